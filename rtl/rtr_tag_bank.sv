@@ -1,0 +1,240 @@
+// Tag bank of one slice: the entry SRAM, the valid bits and target domains, and one read per edge.
+// The owner's writes wait two registers before they reach the SRAM, and the valid bit and domain are
+// set at the same edge. Reads are granted by the slot arbiter; a slot-A read waits one register more
+// than a slot-B read, so both reach the crossbar at the same point of their header.
+module rtr_tag_bank
+  import rtr_pkg::TAGS;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // read requests of the four slices, stage-1 cycle
+  input  logic [3:0]       request,
+  input  logic [3:0][7:0]  request_index,
+  input  logic [3:0][2:0]  request_domain,
+  output logic [3:0]       grant,
+
+  // owner's registered write
+  input  logic             write_valid,
+  input  logic [7:0]       write_index,
+  input  logic [31:0]      write_entry,
+  input  logic [2:0]       write_domain,
+
+  // valid bit clears
+  input  logic [3:0]       free_valid,
+  input  logic [3:0][7:0]  free_index,
+  input  logic             flush_valid,
+  input  logic [7:0]       flush_index,
+
+  // slot-A result, registered
+  output logic             slot_a_valid,
+  output logic [1:0]       slot_a_slice,
+  output logic             slot_a_hit,
+  output logic [31:0]      slot_a_entry,
+
+  // slot-B result, in the cycle after its read
+  output logic             slot_b_valid,
+  output logic [1:0]       slot_b_slice,
+  output logic             slot_b_hit,
+  output logic [31:0]      slot_b_entry
+);
+
+  localparam int IndexWidth = $clog2(TAGS);
+
+  // Write delay
+  logic        write1_valid_q;
+  logic [7:0]  write1_index_q;
+  logic [31:0] write1_entry_q;
+  logic [2:0]  write1_domain_q;
+  logic        write2_valid_q;
+  logic [7:0]  write2_index_q;
+  logic [31:0] write2_entry_q;
+  logic [2:0]  write2_domain_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write1_valid_q <= 1'b0;
+      write2_valid_q <= 1'b0;
+    end else begin
+      write1_valid_q <= write_valid;
+      write2_valid_q <= write1_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write1_index_q <= write_index;
+    write1_entry_q <= write_entry;
+    write1_domain_q <= write_domain;
+    write2_index_q <= write1_index_q;
+    write2_entry_q <= write1_entry_q;
+    write2_domain_q <= write1_domain_q;
+  end
+
+  // Slot arbitration
+  logic [3:0][6:0] request_word;
+  logic [3:0]      grant_a;
+  logic [3:0]      grant_b;
+  logic            slot_a_reserved;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      request_word[s] = request_index[s][7:1];
+    end
+  end
+
+  rtr_tag_arbiter u_arbiter (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .request         (request),
+    .request_word    (request_word),
+    .write1_valid    (write1_valid_q),
+    .write1_word     (write1_index_q[7:1]),
+    .write2_valid    (write2_valid_q),
+    .write2_word     (write2_index_q[7:1]),
+    .grant_a         (grant_a),
+    .grant_b         (grant_b),
+    .slot_a_reserved (slot_a_reserved)
+  );
+
+  assign grant = grant_a | grant_b;
+
+  // Slot-B request waiting for the next edge
+  logic [1:0] reserved_slice_q;
+  logic [7:0] reserved_index_q;
+  logic [2:0] reserved_domain_q;
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (grant_b[s]) begin
+        reserved_slice_q <= 2'(s);
+        reserved_index_q <= request_index[s];
+        reserved_domain_q <= request_domain[s];
+      end
+    end
+  end
+
+  // Read at this edge
+  logic       read_valid;
+  logic [1:0] read_slice;
+  logic [7:0] read_index;
+  logic [2:0] read_domain;
+
+  always_comb begin
+    read_valid = slot_a_reserved || (|grant_a);
+    read_slice = reserved_slice_q;
+    read_index = reserved_index_q;
+    read_domain = reserved_domain_q;
+    if (!slot_a_reserved) begin
+      read_slice = 2'd0;
+      read_index = 8'd0;
+      read_domain = 3'd0;
+      for (int s = 0; s < 4; s++) begin
+        if (grant_a[s]) begin
+          read_slice = read_slice | 2'(s);
+          read_index = read_index | request_index[s];
+          read_domain = read_domain | request_domain[s];
+        end
+      end
+    end
+  end
+
+  logic [63:0] read_data;
+
+  rtr_sram_128x64_2p u_sram (
+    .clk           (clk),
+    .read_enable   (read_valid),
+    .read_address  (read_index[7:1]),
+    .read_data     (read_data),
+    .write_enable  (write2_valid_q),
+    .write_address (write2_index_q[7:1]),
+    .write_mask    (write2_index_q[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
+    .write_data    ({write2_entry_q, write2_entry_q})
+  );
+
+  // Read in flight
+  logic       flight_valid_q;
+  logic       flight_slot_a_q;
+  logic [1:0] flight_slice_q;
+  logic [7:0] flight_index_q;
+  logic [2:0] flight_domain_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      flight_valid_q <= 1'b0;
+      flight_slot_a_q <= 1'b0;
+    end else begin
+      flight_valid_q <= read_valid;
+      flight_slot_a_q <= !slot_a_reserved;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    flight_slice_q <= read_slice;
+    flight_index_q <= read_index;
+    flight_domain_q <= read_domain;
+  end
+
+  // Valid bits and target domains
+  logic [TAGS-1:0]      valid_q;
+  logic [TAGS-1:0][2:0] domain_q;
+
+  // A write that lands in the same edge as a clear of the same tag wins.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (!rst_n) begin
+        valid_q[i] <= 1'b0;
+      end else if (write2_valid_q && write2_index_q == 8'(i)) begin
+        valid_q[i] <= 1'b1;
+      end else begin
+        for (int s = 0; s < 4; s++) begin
+          if (free_valid[s] && free_index[s] == 8'(i)) begin
+            valid_q[i] <= 1'b0;
+          end
+        end
+        if (flush_valid && flush_index == 8'(i)) begin
+          valid_q[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < TAGS; i++) begin
+      if (write2_valid_q && write2_index_q == 8'(i)) begin
+        domain_q[i] <= write2_domain_q;
+      end
+    end
+  end
+
+  // Entry and hit of the read in flight. The valid bit is looked at after the edge of the read,
+  // so a clear in that same edge is seen; a set in that edge cannot meet the read's word.
+  logic        flight_in_range;
+  logic        flight_hit;
+  logic [31:0] flight_entry;
+
+  assign flight_in_range = {1'b0, flight_index_q} < 9'(TAGS);
+  assign flight_hit = flight_in_range && valid_q[flight_index_q[IndexWidth-1:0]]
+                      && domain_q[flight_index_q[IndexWidth-1:0]] == flight_domain_q;
+  assign flight_entry = flight_index_q[0] ? read_data[63:32] : read_data[31:0];
+
+  // Slot-A result waits one register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_a_valid <= 1'b0;
+    end else begin
+      slot_a_valid <= flight_valid_q && flight_slot_a_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    slot_a_slice <= flight_slice_q;
+    slot_a_hit <= flight_hit;
+    slot_a_entry <= flight_entry;
+  end
+
+  assign slot_b_valid = flight_valid_q && !flight_slot_a_q;
+  assign slot_b_slice = flight_slice_q;
+  assign slot_b_hit = flight_hit;
+  assign slot_b_entry = flight_entry;
+
+endmodule
