@@ -7,6 +7,10 @@ proc scan::centre {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc scan::is_load {iterm} {
+  expr {[$iterm getIoType] in {INPUT INOUT} && [$iterm getSigType] ni {POWER GROUND}}
+}
+
 proc scan::reconnect {iterm net} {
   $iterm disconnect
   $iterm connect $net
@@ -15,7 +19,7 @@ proc scan::reconnect {iterm net} {
 # Removes the logic that drove a disconnected port, as far back as nothing else reads it
 proc scan::sweep {net} {
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
+    if {[is_load $iterm]} {
       return
     }
   }
@@ -39,10 +43,10 @@ proc scan::sweep {net} {
       if {$other_net eq "NULL" || [$other isSpecial]} {
         continue
       }
-      if {[$other isOutputSignal] && $other_net ne $net} {
+      if {[$other getIoType] eq "OUTPUT" && $other_net ne $net} {
         return
       }
-      if {[$other isInputSignal]} {
+      if {[is_load $other]} {
         lappend inputs $other_net
       }
     }
@@ -62,22 +66,22 @@ proc scan::stitch_chains {repository} {
   set level [$block getName]
 
   # Chains of this level
-  # A scan_in bit that already enters a hardened block belongs to that block's chains.
+  # A scan_in bit that drives something already feeds a hardened block's chain.
   set chain_ports {}
   foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> bit]} {
       continue
     }
     set net [$bterm getNet]
-    set inner 0
+    set used 0
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
-        if {[[$iterm getInst] isBlock]} {
-          set inner 1
+        if {[is_load $iterm]} {
+          set used 1
         }
       }
     }
-    if {!$inner} {
+    if {!$used} {
       lappend chain_ports $bit
     }
   }
@@ -147,7 +151,8 @@ proc scan::stitch_chains {repository} {
     set x_low [lindex $strip 0 1]
     set x_high [lindex $strip end 1]
     set width [expr {max($x_high - $x_low, 1)}]
-    set height [expr {[$core dy]}]
+    set y_values [lsort -integer [lmap entry $strip { lindex $entry 2 }]]
+    set height [expr {max([lindex $y_values end] - [lindex $y_values 0], 1)}]
     set pitch [expr {sqrt(2.0 * $width * $height / $size)}]
     set columns [expr {max(2, 2 * round($width / (2.0 * $pitch)))}]
     set column_width [expr {double($width) / $columns}]
