@@ -1,0 +1,694 @@
+==========================
+Wivenhoe-RTR specification
+==========================
+
+Wivenhoe-RTR is the address and tag router of a 64-lane PCIe 5.0 multi-host fabric switch. The switch
+serves up to eight host domains over sixteen x4 ports, and every TLP header it carries passes through
+this block once. The router maps addresses and requester IDs through per-domain tables to a destination
+port. It gives a non-posted request that crosses domains a proxy requester ID and tag, and it restores
+the original values when the completions come back. The block is built in ASAP7 for 1.1 GHz
+(0.909 ns) and holds about 90,000 cells, twelve SRAMs and the analog group's thermal sensor.
+
+The block is four identical slices (``rtr_slice``, instances ``u_slice0`` to ``u_slice3``) and a band
+of shared logic at the top level (``wivenhoe_rtr``). Each slice serves four ports. It takes one header
+per cycle on its west edge and gives one decision per cycle on its east edge, eight cycles later. The
+band holds what the slices share: the four tag banks with their arbiters and crossbars, the
+configuration unit, the sensor sequencer and the sensor. Port lists, word formats, routing rules and
+the register map are given in the *Wivenhoe-RTR interface*, and this document does not repeat them.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Module
+     - Level
+     - Work
+   * - ``rtr_decode``
+     - slice
+     - SEC-DED check of the west header, TLP type decode, proxy-completion test
+   * - ``rtr_addr_route``
+     - slice
+     - window compare, address table (256x64 SRAM), translation add, limit and mask checks
+   * - ``rtr_id_route``
+     - slice
+     - bus offset, ID table (256x32 SRAM)
+   * - ``rtr_tag_alloc``
+     - slice
+     - free bitmap and free counter of the slice's proxy tags, round-robin search
+   * - ``rtr_decision``
+     - slice
+     - header rewrite, poison, output SEC-DED, error log
+   * - ``rtr_out_queue``
+     - slice
+     - eight-entry output queue ending in the east port register, output credits
+   * - ``rtr_tag_xbar``
+     - top
+     - four tag banks, valid bits and target domains, slot arbiters, read and free crossbars
+   * - ``rtr_config``
+     - top
+     - management packets, broadcast of table and register writes, tag flush
+   * - ``rtr_sensor_seq``
+     - top
+     - conversion timing, sensor codes and alarm, trip synchronizer
+
+SRAMs, clock gates and synchronizers are used only through the wrappers ``rtr_sram_256x64``,
+``rtr_sram_256x32``, ``rtr_sram_128x64_2p``, ``rtr_clock_gate`` and ``rtr_sync``. The slice number
+comes from the input ``slice_id``, tied at the top, so the four instances share one netlist and one
+abstract.
+
+Line rate
+=========
+
+A slice serves four x4 ports at 32 GT/s. With 128b/130b encoding one port carries
+4 × 32 × 128/130 / 8 = 15.75 GB/s in each direction, so a slice receives at most 63.0 GB/s. TLPs that
+take 64 bytes of link time each arrive at most 63.0 / 64 = 0.98 G times a second. One header per cycle
+at 1.1 GHz is therefore line rate for TLPs of 64 bytes and up, with about 12% to spare. We spend that
+spare on the few cycles in which a slice's front holds for a configuration write or a refused tag bank
+read.
+
+Slice pipeline
+==============
+
+A slice is a fixed-latency pipeline. A header that enters the west port register at edge 0 has its
+decision loaded into the east port register at edge 8, whatever its type. Headers therefore leave in
+the order they came, and no reorder buffer is needed. Only the front of the pipeline (the west port
+register and the stage-1 register) can hold. Every later stage, and every SRAM read, advances each
+cycle without a stall signal.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Cycle
+     - Work
+   * - 0
+     - SEC-DED check and correction of the 176-bit header, type decode, read of the domain registers,
+       proxy-completion test, output credit check
+   * - 1
+     - window compare and segment select, or bus offset. Table addresses set up. Tag bank read request
+       sent to the band and arbitrated in the same cycle. Front hold decided. A non-posted header
+       takes a credit from the free-tag counter as it leaves stage 0.
+   * - 2
+     - table SRAM reads (address at edge 2), tag allocation (round-robin find-first-free and bitmap
+       update)
+   * - 3
+     - SEC-DED correction of the table entries
+   * - 4
+     - 64-bit translation add, limit and source-port mask checks, cross-domain decision. Tag bank
+       write issued. A tag that will not be sent out is released. The bank entry reaches the slice
+       register at edge 5.
+   * - 5
+     - header rewrite (translated address, proxy or restored ID and tag, local bus), poison, free of
+       the tag of a last completion
+   * - 6
+     - output SEC-DED encode
+   * - 7
+     - write into the output queue, or bypass into the east port register at edge 8
+
+The west port is a two-entry skid buffer, so ``westN_ready`` comes from a register and never depends
+on ``westN_valid``. The front holds for exactly three reasons: the output queue has no free credit, a
+configuration write owns the cycle, or the tag bank read of a completion was refused. It never holds
+for a tag, because a full tag pool would then block the very completions that free tags.
+
+Routing
+=======
+
+Every header carries its domain and source port beside the TLP. The domain selects the per-domain
+registers (window, segment size, bus base, proxy IDs, upstream and error ports) and one of the eight
+32-entry partitions of each table, indexed by {domain, offset}.
+
+Memory, IO and atomic requests are routed by address. The window of a domain is 32 segments of
+2\ :sup:`seg_shift` bytes each, starting at the window base. The segment's address table entry gives
+the destination port, the target domain, a translation offset in MiB, the source ports allowed to use
+it and a limit inside the segment. The translated address leaves in the 3DW format when it is below
+4 GB and in the 4DW format otherwise, so a translation can move a request across the 4 GB line in
+either direction.
+
+Configuration requests, completions that are not proxy completions, and ID-routed messages are routed
+by bus number. The bus offset from the domain's bus base selects the ID table entry, which gives port,
+target domain and local bus. Other messages go to the domain's upstream port unchanged.
+
+When a non-posted request crosses into another domain, its requester ID is replaced by the proxy ID of
+this slice in the target domain, and its tag by the proxy tag. Each slice has its own proxy requester
+ID in every domain (the domain's proxy bus and device, with the slice number as function number). The
+proxy tag is an 8-bit tag equal to the tag index, which is legal for completers with and without
+10-bit tag support, for any TAGS from 128 to 256. Posted requests that cross keep their requester ID.
+
+Tag path
+========
+
+The tag path is the one place where the slices meet in the middle of a header's flight, and it sets
+the floorplan.
+
+A cross-domain non-posted request gets its tag at cycle 2 and writes {original requester ID, original
+10-bit tag, source port, parity} into its own slice's bank at that index. Bank k is written only by
+slice k. The write is registered at edge 5 of the header and passes two more registers in the band
+(W1 and W2) before it reaches the bank's write port. The valid bit and the 3-bit target domain that sit
+beside each tag in flip-flops are set at the same edge as the SRAM write.
+
+A completion whose requester ID is one of its domain's proxy IDs names the owner slice in its function
+number and the index in its tag. Its slice sends {owner, index, domain} from the stage-1 register. The
+bank's arbiter offers two read slots, edge 2 of the request (slot A) and edge 3 (slot B). Data read in
+slot A waits one extra register beside the bank, so every entry reaches its slice at edge 5 and one
+return lane per slice is enough. Two completions for the same bank in one cycle cost no cycle. A third
+or fourth is refused in the same cycle, holds its slice's front and asks again, ahead of newer
+requests.
+
+Because the band delays each write by two registers, the arbiter knows two edges ahead which word a
+bank writes. It treats a slot whose edge writes the requested word as taken, so a read never meets a
+write of its own word.
+
+A completion is the last of its request when its status is not Successful Completion, when it carries
+no data, or when its byte count plus lower address bits [1:0] is at most four times its length. An
+expected last completion frees the tag. The free clears the valid bit in the band and then reaches the
+owner's bitmap through the free crossbar. The bitmap takes up to four crossbar frees, the local
+release and one flush free in one cycle, and the free counter adds only bits that actually change from
+busy to free, so a double free cannot inflate it. The allocator searches round-robin from the tag after
+the last one it allocated, so a freed tag is reused as late as possible.
+
+Output credits
+==============
+
+A header takes an output credit when it leaves the front (the decision is made in cycle 1 and the
+counter changes at edge 2). The credit returns at the edge at which its decision is popped from the
+east port register, which is edge 9 at the earliest, and the front can use it again in cycle 9. The
+credit loop is therefore 8 cycles, and 8 credits sustain one header per cycle while ``eastN_ready``
+stays high. The output queue has 8 entries including the east port register, one for every credit.
+While ``eastN_ready`` is low, the headers already past the front (at most 8) all find a queue entry,
+which they must because the back stages cannot stall.
+
+``eastN_ready`` drives the east register's load, the queue pop and the credit counter directly. A
+registered copy would return the credit one edge later and stretch the loop to 9 cycles, which gives
+8/9 of line rate (0.98 G headers/s). The direct path has 909 − 365 − 30 = 514 ps inside the block,
+after the 365 ps outside and the 30 ps setup uncertainty.
+
+Non-posted admission
+====================
+
+The ingress cluster keeps posted requests, non-posted requests and completions in separate queues, as
+PCIe requires, and offers a non-posted request only while ``westN_np_ready`` is high. Posted requests
+and completions always pass. Completions can then free tags while reads wait, and posted writes are
+never stuck behind reads. This follows the convention of *TwinCastle: A Multi-processor North Bridge
+Server Chipset* (section "I/O Performance"), where non-posted requests do not block the head of the
+line.
+
+``westN_np_ready`` is a register. It is high when the quiet timer has expired, ``eastN_np_space`` is
+high and the free-tag counter, after this cycle's changes, is at least NP_MARGIN. NP_MARGIN counts
+the non-posted headers that can still take a tag after the signal falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Where the header can be
+     - Headers
+   * - the two entries of the west skid buffer
+     - 2
+   * - stage 0
+     - 1
+   * - accepted during the signal's one-cycle round trip
+     - 1
+   * - NP_MARGIN
+     - 4
+
+Every non-posted header takes its counter credit as it leaves stage 0, so with at least 4 free tags
+at the check, the allocator always finds a tag at cycle 2.
+
+The scheduler holds ``eastN_np_space`` high only while it can still accept NP_RESERVE more non-posted
+decisions from the slice. NP_RESERVE covers every non-posted header that can still reach ``eastN``
+after ``eastN_np_space`` falls:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Where the header can be
+     - Headers
+   * - not yet counted at the front (NP_MARGIN)
+     - 4
+   * - the stage-1 register
+     - 1
+   * - the back stages 2 to 7
+     - 6
+   * - the output queue with the east port register
+     - 8
+   * - the edge at which ``eastN_np_space`` is sampled into ``westN_np_ready``
+     - 1
+   * - NP_RESERVE
+     - 20
+
+The back stages and the queue together hold at most 8 headers (the output credits), so the true worst
+case is 14 and NP_RESERVE leaves 6 of margin. With this reserve ``eastN_ready`` never needs to wait
+for non-posted credit. A blocked read at the head of the output queue would otherwise hold the posted
+writes and completions behind it, and two ports waiting on each other's completions would deadlock.
+
+Sizes
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - header check bits
+     - 9
+     - 167 data bits need r = 8 Hamming bits (2\ :sup:`8` = 256 ≥ 167 + 8 + 1, while 128 < 176), plus
+       one overall parity bit. 167 + 9 = 176.
+   * - decision check bits
+     - 9
+     - 165 data bits, r = 8, plus parity. 165 + 9 = 174.
+   * - address entry check bits
+     - 7
+     - 57 data bits, r = 6 (64 ≥ 57 + 6 + 1 exactly), plus parity. 57 + 7 fills the 64-bit word.
+   * - ID entry check bits
+     - 6
+     - 26 data bits, r = 5 (32 ≥ 26 + 5 + 1 exactly), plus parity. 26 + 6 fills the 32-bit word.
+   * - TAGS per slice
+     - 256 (128 allowed)
+     - Read data returning to a slice's four ports is at most 63.0 GB/s, or 63 KB over a 1 us round
+       trip. Reads of 512 bytes then need 123 tags in flight and reads of 256 bytes need 246, so
+       128 tags cover 512-byte reads and 256 tags cover 256-byte reads at full bandwidth.
+   * - latency
+     - 8 cycles
+     - the pipeline table above, west port register to east port register
+   * - output queue
+     - 8 entries
+     - the 8-cycle credit loop
+   * - NP_MARGIN
+     - 4
+     - the table above
+   * - NP_RESERVE
+     - 20
+     - the table above
+   * - tag state in the band
+     - 4,096 flip-flops
+     - 4 banks × 256 tags × (1 valid bit + 3 domain bits) at TAGS = 256
+
+Live configuration
+==================
+
+Route tables are rewritten while traffic runs, in the way routes are overwritten on a running network
+in *A Multicore Communication SoC with PCIe* (section "PEARL network route construction"). The
+configuration unit decodes one management packet at a time, computes the SEC-DED bits of a table
+entry once, and broadcasts the write to all four slices through registers of equal depth. Every slice
+sees it at the same edge and holds its front for the same cycle. A table write uses the SRAM port when
+that bubble reaches cycle 2, so headers ahead of the bubble read the old entry and headers behind it
+read the new one, in every slice alike. A domain register write drains instead. The fronts hold until
+every header past stage 0 has left stage 5, the registers change, and the fronts resume. No header
+sees an old value in one slice and a new one in another, and all four slices change at the same edge.
+
+A route that spans several entries is not changed atomically. Software clears the segment's valid bit
+first when a header must never see a mix of old and new entries.
+
+Errors and poison
+=================
+
+We follow the RAS conventions of *TwinCastle: A Multi-processor North Bridge Server Chipset* (sections
+"RAS Features" and "Twin Castle Error Infrastructure"). Internal paths carry ECC, uncorrectable data
+is poisoned and never leaves without its poison bit, and the first error, the next errors and the
+syndrome are logged. The west header and the east decision carry SEC-DED over their whole width, both
+table entries carry SEC-DED, and every tag entry carries even parity. Single-bit errors are corrected
+and counted. A double-bit error in a header or table entry, a bad tag entry parity, an unexpected
+completion, a window miss, an invalid entry and a failed mask, limit or domain check each produce an
+error decision. Such a decision goes to the domain's error port with the poison bit set and the header
+as received, keeps no tag and frees none. The error port comes from a register, never from a table
+entry that may be the bad data.
+
+Special cases
+=============
+
+East backpressure
+   While ``eastN_ready`` is low the back stages keep moving into the output queue. The front holds
+   when the credits run out, the skid buffer fills and ``westN_ready`` falls. Nothing is lost and the
+   order is kept.
+
+Bank conflicts
+   Up to four completions can ask one bank in a cycle. Two are served, the others hold their fronts
+   for a cycle and go first in the next one. Each refusal adds one cycle to that header and the ones
+   behind it in its slice.
+
+Late completions
+   A completion that finds its valid bit clear, its index at or above TAGS, a different stored domain
+   or a bad parity is unexpected. It goes poisoned to the domain's error port and frees nothing.
+   Storing the target domain beside each valid bit keeps a completion from one domain from consuming
+   a tag that a request into another domain holds, even where two domains use the same proxy bus and
+   device numbers.
+
+Tag flush
+   A tag whose completion never returns is flushed by a management command in two steps. The first
+   clears the valid bit, so a late completion is unexpected from then on. Only a second identical
+   command, at least the programmed flush delay later, returns the tag to the pool. Only one flush
+   can be pending.
+
+Quiet time after reset
+   After reset ``westN_np_ready`` stays low for a programmed quiet time, so late completions of
+   requests from before the reset find clear valid bits rather than new owners.
+
+The exact outcome of every case in which two requests meet on one tag, word or table entry is given
+in the *Wivenhoe-RTR interface*, section "Collisions".
+
+Sensor and sequencer
+====================
+
+The sensor (``thermal_sensor``) is a black box of 12 × 8 um with pins ``clk``, ``start``,
+``trim[3:0]``, ``code[9:0]``, ``done``, ``trip``, ``VDDA`` and ``VSS``. It draws 1.2 mW from its own
+VDDA bump at core voltage and shares VSS with the block. We write its views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - View
+     - Content
+   * - LEF
+     - 12 × 8 um outline, signal pins, ``VDDA`` and ``VSS`` power pins, OBS on M1 to M5 over the
+       whole area
+   * - Liberty SS and TT
+     - inputs 70 ps setup and 20 ps hold to ``clk``, outputs 250 ps after ``clk``, ``trip``
+       asynchronous
+   * - Liberty FF
+     - as SS, with outputs 0 ps after ``clk``
+
+The sensor's 250 ps is a maximum. Used as the minimum as well, it would promise that the outputs hold
+for 250 ps after the clock and hide hold failures into our capture registers, so the FF view, which
+carries the hold checks, gives 0 ps.
+
+The sequencer pulses ``start`` every ``interval`` cycles while enabled. The sensor's clock is a gated
+branch of ``clk`` that runs from ``start`` until ``done`` and during reset. On ``done`` the sequencer
+registers the code, pulses ``sensor_valid`` and updates ``sensor_alarm``. The asynchronous ``trip``
+passes a three-stage ``rtr_sync`` to ``east_thermal_trip``.
+
+Reset
+=====
+
+``rst_n`` is active low and synchronous to ``clk``. ASAP7's scan flip-flops have no asynchronous
+reset, so every control register takes reset through its data input. Data registers and the SRAMs
+have no reset. Every clock gate opens while ``rst_n`` is low (its enable is the functional enable or
+``!rst_n``), because a register behind a closed gate would never see the reset. The trip synchronizer
+has neither reset nor gate, so a trip during reset still reaches ``east_thermal_trip``.
+
+What a reset does
+=================
+
+The block has one clock domain, ``clk``, and ``rst_n`` resets all of it at once. A reset of that
+domain, also in mid-traffic, does the following.
+
+* Every header in the skid buffers, the pipeline and the output queues is dropped without a decision.
+  No port accepts a transfer while ``rst_n`` is low, and no decision is offered.
+* Every tag returns to the pool and every valid bit clears, so a completion of a request from before
+  the reset is unexpected. The quiet timer starts and holds ``westN_np_ready`` low.
+* Every domain is disabled, and its upstream and error ports read 0. The other domain registers and
+  the table SRAMs keep whatever they hold, which after power-up is unknown, so software writes them
+  before it enables a domain.
+* A management packet in progress is dropped without a response, and a pending flush is forgotten.
+* The error logs and counters clear, and the control and sensor registers take their reset values.
+* A sensor conversion in progress is not waited for, and its ``done`` is ignored.
+
+The port values during and after reset are listed in the *Wivenhoe-RTR interface*, section "Reset".
+
+Floorplan
+=========
+
+ASAP7 is a FinFET process, so a macro may be placed only in R0, R180, MX or MY, and never turned by
+90 degrees. Upright, the address table SRAM (``fakeram_256x64``) is 16.72 × 42 um, the ID table SRAM
+(``fakeram7_256x32``) 8.36 × 42 um and a tag bank (``fakeregfile_128x64``) 8.36 × 33.6 um, each with
+all its pins on M4 along one 42 or 33.6 um side.
+
+Why two columns
+---------------
+
+Four slices stacked as horizontal strips would each have to be taller than the 42 um SRAMs, about
+46 um with a few rows. With a band of about 38 um the block would be 4 × 46 + 38 = 222 um tall, and
+1.4:1 would make it about 310 um wide. Each strip would then be 310 × 46 = 14,300 um², against the
+planning estimate of about 7,400 um² at 52% utilization, which puts the slices near 27%. A 2 × 2
+arrangement meets both the SRAM height and the 52% start with a block near 1.4:1.
+
+Arrangement
+-----------
+
+::
+
+             north: clk, rst_n, scan_en, mgmt_*, sensor_*, scan of slices 2 and 3 and of the band
+       +-------------------------+---+-------------------------+
+   w2  |  slice 2 (MX)           | c |  slice 3 (MX)           |  e3
+       +-------------------------+---+-------------------------+
+   w3  |  band:  bank 2  bank 0    sensor    bank 1  bank 3     |  e2
+   w1  |                                                        |  e0
+       +-------------------------+---+-------------------------+
+   w0  |  slice 0 (R0)           | c |  slice 1 (R0)           |  e1
+       +-------------------------+---+-------------------------+
+             south: scan of slices 0 and 1
+
+Slice 0 is south-west and slice 1 south-east, both R0. The band runs across the middle. Slice 2 is
+north-west and slice 3 north-east, both MX, so that their north edges, which carry the tag,
+configuration, clock and reset pins, face the band. Slices are never mirrored about the vertical axis,
+because every slice takes headers on its own west edge and gives decisions on its own east edge. A
+plain channel ``c`` of at most 12 um separates the two columns.
+
+Inside a slice the two table SRAMs stand upright (R0 or MY) against the slice's outer edge, about a
+third of the way from west to east where the table read happens, with their pin sides facing the
+logic. The rows on the band side stay free for the tag path. Because slices 0 and 2, and 1 and 3, are
+the same abstract, their SRAMs line up in one column in each half of the block.
+
+The sensor sits at the centre of the band, which is the block centre, with a 4 um cell-free halo
+(20 × 16 um in all) and no signal routing over it on M1 to M5. The four banks stand upright in the
+band, two on each side of the sensor, each on the side of its owner's column, with their pins toward
+the band's logic.
+
+Slice outline
+-------------
+
+Utilization counts standard cells and macros over the core area. The two table SRAMs take
+16.72 × 42 + 8.36 × 42 = 1,053 um². With the block at 1.4:1, a channel ``c``, a buffer strip ``s``
+at the west and east edges and a band of height H\ :sub:`band`::
+
+   A_slice = (A_cells + 1,053 um²) / 0.52
+   2 W_slice + c + 2 s = 1.4 × (2 H_slice + H_band)
+   W_slice × H_slice = A_slice
+
+With c = 12 um, s = 5 um and H\ :sub:`band` = 39 um the second line gives
+W\ :sub:`slice` = 1.4 H\ :sub:`slice` + 16.3 um. H\ :sub:`slice` is rounded up to whole rows (0.27 um)
+and must exceed 42 um with room for the logic rows on the band side. W\ :sub:`slice` is rounded to the
+placement site (0.054 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value
+   * - A\ :sub:`cells`, slice standard-cell area
+     - to be filled from the first synthesis
+   * - A\ :sub:`slice`
+     - to be filled from the first synthesis
+   * - W\ :sub:`slice` × H\ :sub:`slice`
+     - to be filled from the first synthesis
+   * - shared-logic cell area
+     - to be filled from the first synthesis
+   * - block W × H
+     - to be filled from the first synthesis
+
+Channel
+-------
+
+The south half of the channel carries the east group of slice 0 (valid, 174-bit decision, ready,
+np_space, 177 wires) and the west group of slice 1 (valid, 176-bit header, ready, np_ready, 179 wires),
+356 wires in all, and the north half the same for slices 2 and 3. A plain channel has no cells, so the
+top level has the vertical tracks of M3 (36 nm pitch), M5 (48 nm) and M7 (64 nm), 64.2 tracks per um.
+At half of them the 356 wires need 356 / (0.5 × 64.2) = 11.1 um, so the channel is 12 um, where the
+wires take 46% of the tracks.
+
+Band
+----
+
+The band is the bank height plus rows: H\ :sub:`band` = 33.6 um + rows. Its horizontal tracks carry
+the two crossing groups of each half (west1 and west3 in the west half, 358 wires, and east0 and east2
+in the east half, 354 wires) past the banks, which block M1 to M4. Over a bank only M6 is free
+(15.6 tracks per um over the whole band height), and the rows above and below the bank add M4
+(20.8 tracks per um). Keeping the 358 wires at half of the free tracks needs
+15.6 H + 20.8 (H − 33.6) ≥ 716, or H ≥ 38.8 um, so the band is about 39 um (144 rows). The crossing
+groups turn into the channel south and north of the sensor, so only wires that cross the block centre
+north to south pass over the sensor, on M6 and M7.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Pins
+   * - west
+     - ``west0_*`` beside slice 0 and ``west2_*`` beside slice 2. ``west1_*`` and ``west3_*`` lie within
+       the band's height and reach their slices through the band and the channel.
+   * - east
+     - ``east1_*`` beside slice 1 and ``east3_*`` beside slice 3. ``east0_*``, ``east2_*`` and
+       ``east_thermal_trip`` lie within the band's height.
+   * - north
+     - ``clk``, ``rst_n``, ``scan_en``, ``mgmt_*`` and ``sensor_*`` near the centre. Scan pins of
+       slices 2 and 3 and of the band.
+   * - south
+     - scan pins of slices 0 and 1
+
+The 358 pins of ``west1`` and ``west3`` in a band of 39 um are 9.2 pins per um, which uses about half
+of the M4 and M6 tracks at that edge. The management and sensor wires reach the band on M7 over
+slices 2 and 3, which route only up to M6.
+
+In a slice's own frame the west port group is on its west edge, the east port group on its east edge,
+the tag, free, configuration, clock, reset, ``scan_en`` and ``slice_id`` pins on its north edge, and
+its eight scan chains on its south (outer) edge.
+
+Power
+=====
+
+VDD and VSS bumps lie interleaved on a 40 um grid over the whole block, with a row of VDD and VSS bumps
+through the band beside the VDDA bump over the sensor. M9 (vertical) and M8 (horizontal) carry VDD and
+VSS, with straps of each net at most 20 um apart over the two SRAM columns and the band, which are the
+densest parts of the block. Stacks through M7 reach the band's M6 straps and the slices' M6 power
+pins. Slices use M1 and M2 rails with M5 and M6 straps, and the SRAMs' M4 rails meet the M6 straps
+through M5. VDDA has its own M8 and M9 stub from its bump to the sensor's pins.
+
+The static IR budget of 2% is shared between the levels because their drops add. A slice may drop
+0.5% and the top 1.5%, on VDD and on VSS. A slice's own IR run is fed only at the positions of the
+top's stacks, so the drop along slice M6 is counted once, inside the slice. VDDA is held to the top's
+share. At 0.63 V the sensor draws 1.2 mW / 0.63 V = 1.9 mA, and 1.5% is 9.5 mV, so the VDDA stub
+must stay below about 5 Ω. For IR analysis each 256x64 SRAM draws 5 mW, each 256x32 SRAM 3 mW and
+each 128x64 tag bank 4 mW, and the logic draws what the workload run's activity gives.
+
+Clocking
+========
+
+There is one clock, ``clk`` (0.909 ns in mode ``func``, 10 ns in mode ``shift``). It enters on the
+north edge near the centre and a top-level trunk runs south on M7 over the north channel into the
+band. From there the band's tree feeds the four slice clock pins, which sit on the slices' band-facing
+edges, and the band's own registers. Each slice builds its own tree from its pin, and the top balances
+the four pins so that the port registers of all slices see the same insertion delay. The sensor's
+``clk`` pin is a sink of the band's tree behind its own ``rtr_clock_gate``, balanced with the
+sequencer's registers that launch ``start`` and capture ``code``.
+
+Each pipeline stage, each output queue entry and each register bank has its own clock gate. Every gate
+has its test enable tied to ``scan_en``, so all gates are open in shift mode, and every gate opens
+while ``rst_n`` is low. The trip synchronizer runs on the ungated clock. There is no divided or
+generated clock at any port.
+
+Timing budgets
+==============
+
+Timing is signed off flat across both levels on extracted parasitics. The budgets split each cycle
+between the levels so that each can be closed on its own first. Of the 909 ps period, 30 ps of setup
+uncertainty leaves 879 ps. At a block port, the outside takes its input or output delay, the top level
+takes the wire and buffer from the block pin to the slice pin, and the slice gets what remains. A
+slice input budget is then the block's input delay plus the top-level share (for example, the west
+header gives 909 − 410 − 30 = 469 ps to the top wire and the slice together). Paths between a slice and
+the band split the cycle between the slice's side, the top-level wire and the band's logic. The tag
+read request and its grant go to the band and back in cycle 1, which makes that round trip the
+tightest path across the boundary.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 14 21 21
+
+   * - Port group
+     - Dir
+     - Outside (ps)
+     - Top level (ps)
+     - Slice (ps)
+   * - ``westN_valid``, ``westN_header``
+     - in
+     - 410
+     - to be filled
+     - to be filled
+   * - ``westN_ready``, ``westN_np_ready``
+     - out
+     - 410
+     - to be filled
+     - to be filled
+   * - ``eastN_valid``, ``eastN_decision``
+     - out
+     - 365
+     - to be filled
+     - to be filled
+   * - ``eastN_ready`` (unregistered)
+     - in
+     - 365
+     - to be filled
+     - to be filled
+   * - ``eastN_np_space``
+     - in
+     - 365
+     - to be filled
+     - to be filled
+   * - ``east_thermal_trip``
+     - out
+     - 365
+     - to be filled
+     - not in a slice
+   * - ``mgmt_valid``, ``mgmt_data``, ``mgmt_last``, ``mgmt_rsp_ready``
+     - in
+     - 455
+     - to be filled
+     - not in a slice
+   * - ``mgmt_ready``, ``mgmt_rsp_*``
+     - out
+     - 455
+     - to be filled
+     - not in a slice
+   * - ``sensor_code``, ``sensor_valid``, ``sensor_alarm``
+     - out
+     - 455
+     - to be filled
+     - not in a slice
+   * - ``tag_req_*`` to ``tag_req_grant`` (round trip in cycle 1)
+     - out, in
+     - none
+     - to be filled
+     - to be filled
+   * - ``tag_rsp_entry``, ``tag_rsp_hit``
+     - in
+     - none
+     - to be filled
+     - to be filled
+   * - ``tag_wr_*``, ``tag_free_*``
+     - out
+     - none
+     - to be filled
+     - to be filled
+   * - ``free_in_*``, ``cfg_*``
+     - in
+     - none
+     - to be filled
+     - to be filled
+   * - ``cfg_done``, ``cfg_rd_data``
+     - out
+     - none
+     - to be filled
+     - to be filled
+
+The 2 × 2 arrangement lengthens the top-level wire of the crossing groups (``west1``, ``west3``,
+``east0``, ``east2``) to about a slice width plus the channel, and ``eastN_ready`` of slices 0 and 2
+has the least room of them because it fans out to the east register, the queue pop and the credit
+counter in the same cycle.
+
+Scan
+====
+
+Full scan uses SDFH flip-flops, which have only an inverting output, so every stage of a chain inverts
+and a chain of odd length delivers its input inverted. Each slice has eight chains and the band four,
+36 in all, on ``scan_in[35:0]`` and ``scan_out[35:0]`` (slice N on bits 8N+7 to 8N, the band on 35 to
+32). Chains are balanced at each level, so a slice chain holds an eighth of a slice's flip-flops and a
+band chain a quarter of the band's, most of which are the 4,096 tag state flip-flops. Shift runs at
+100 MHz. The RTL leaves the chains unstitched (``scan_out`` tied low). The flow swaps the flip-flops
+after the floorplan and stitches them by location after global placement.
+
+Threshold voltage
+=================
+
+Synthesis uses SLVT cells only where a path needs them, and SLVT stays at or below 35% of cells. The
+tag allocator's find-first search over 256 bits, the input SEC-DED correction and the tag request
+round trip are the paths expected to need it.
