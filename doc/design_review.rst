@@ -1,0 +1,154 @@
+==========================
+Wivenhoe-RTR design review
+==========================
+
+Reviewers who had no part in the design worked concrete cases through the architecture before design
+work began, and again through the changes that their findings caused. Every finding below was shown
+with a failing case and has been fixed in the design. R1 to R10 come from the first review and S1 to
+S6 from the second. A finding is high when its failing case loses, corrupts or misroutes data or stops
+traffic, and medium when it costs throughput, a reset or a physical target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 29 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Cross-domain reads from port 0 to a device on port 1 of the same slice use up 256 tags in
+       233 ns. Read 257 held the front, the device's completions (the only source of frees) queued
+       behind it in the same stream, and the slice stopped, posted writes included.
+     - high
+     - The front never holds for a tag. The registered ``westN_np_ready`` holds back only non-posted
+       requests at the ingress.
+     - planned: bench run offering more than TAGS cross-domain reads with their completions on the
+       same stream and posted writes mixed in, checking in-order delivery
+   * - R2
+     - Completions of slices 1 and 2 meet at bank 0 and slice 1 gets the later slot. Slice 1's next
+       completion reads idle bank 3 at the same edge, and both entries need slice 1's single return
+       lane in one cycle.
+     - high
+     - Data read in the first slot waits one register beside the bank, so every entry reaches its
+       slice at edge 5 of its header.
+     - planned: directed bench case with this pattern, and a random run in which the reference model
+       checks every restored ID, tag and port
+   * - R3
+     - Tags {owner, index} under one proxy ID per domain gave slice 0 Tag[9:8] = 00, which a 10-bit
+       tag requester may not use, and 1,024 tags do not fit the 768 legal values. A completer
+       without 10-bit tags returns 0x205 as 0x005, which restores slice 0's entry 5 and sends the
+       data to another host.
+     - high
+     - One proxy requester ID per slice and domain, with the slice as function number, and 8-bit
+       tags equal to the index.
+     - planned: completions for each slice's proxy ID, one naming another slice, with TAGS at 128
+       and 256
+   * - R4
+     - A flush or a reset frees tag 0 while read A's completion is still out, and read B gets tag 0.
+       A's late completion is restored to B's requester without poison and then frees B's tag.
+     - high
+     - Round-robin allocation, a two-step flush with a programmed delay, a quiet time after reset,
+       a free counter that counts only changed bits, and unexpected completions poisoned to the
+       error port taken from a register.
+     - planned: late completion after a flush, after a double flush, after a reset in mid-traffic,
+       and with an index at or above TAGS
+   * - R5
+     - A cross-domain configuration write returns a completion with no data and byte count 4, UR and
+       CA completions end a read early, and a 2-byte read at an address ending in 0x3F comes back in
+       two completions of which the first looked like the last. Tags were never freed, or freed
+       while a completion was still due.
+     - medium
+     - Last when the status is not Successful Completion, or there is no data, or byte count plus
+       lower address [1:0] is at most four times the length. Every tag not sent out is released in
+       cycle 4.
+     - planned: bench cases of each kind, with the tag pool checked full at the end of every run
+   * - R6
+     - In one cycle slice 0 releases a same-domain tag while all four slices carry the last
+       completion of a slice-0 tag, five frees into a bitmap that took four.
+     - medium
+     - The bitmap takes four crossbar frees, the local release and one flush free per cycle, and the
+       counter adds the bits that change.
+     - planned: directed bench case, and an assertion that no free is dropped
+   * - R7
+     - With reset held and no traffic, the clock gates of the domain registers and the free bitmap
+       stay closed, so those registers never see the synchronous reset and wake with random enables
+       and busy bits.
+     - medium
+     - Reset forces every clock gate open. The trip synchronizer has no reset and an ungated clock.
+     - four-state reset check of the control outputs. planned: bench cases for a reset in
+       mid-traffic and a header in the first cycle after reset
+   * - R8
+     - A credit taken in cycle 1 returns at edge 9, so with ``east_ready`` registered the credit loop
+       is nine cycles and a slice reaches 8/9 of line rate (0.98 G headers/s).
+     - medium
+     - ``eastN_ready`` drives the east register's load, the queue pop and the credit counter
+       directly, with about 500 ps inside the block.
+     - planned: the workload run's throughput figure, and a run toggling ``eastN_ready`` with the
+       model checking order and loss
+   * - R9
+     - A tag bank is 8.36 × 33.6 um with its pins on the long side, so a bank that faces the sensor
+       stands 33.6 um tall in a 21 um band.
+     - medium
+     - Bank rotation was proposed first and is illegal (S3). The banks stand upright in a band of
+       about 39 um in the 2 × 2 floorplan.
+     - planned: floorplan stage and the floorplan check (orientation, halo, channel widths)
+   * - R10
+     - The band reaches about 4 W/mm² beside a column of SRAMs. Scaling the kit's 1.3% at 1.6 W/mm²
+       with 50 um bumps gives about 2% there, above the top's 1.5%. Feeding a slice's IR run over
+       all its M6 pins also hides about 1.7% of drop along slice M6.
+     - medium
+     - Straps at most 20 um apart over the SRAM columns and the band, a row of bumps through the
+       band, and the slice's IR run fed only at the top's stack positions.
+     - planned: IR runs at both levels with the real feed points, and the sum of slice and top drop
+       for VDD and VSS
+   * - S1
+     - A completion for tag 7 reads bank word 3 at the edge at which the owner writes tag 6 into the
+       same word. The two-port bank gives no defined data for a word under write, so tag 7's entry
+       can come back corrupted.
+     - high
+     - Bank writes pass two registers in the band, and the arbiter treats a slot whose edge writes
+       the requested word as taken.
+     - planned: directed bench case of a read and a write of one word, and an assertion that no read
+       shares an edge with a write of its word
+   * - S2
+     - A 3DW write at 0xF000_0000 translated by +4 GB kept its 3DW format and lost the upper address
+       bits, and a 4DW request translated below 4 GB stayed 4DW, which PCIe does not allow.
+     - high
+     - The format is chosen from the translated address (3DW below 4 GB), and Fmt bit 0 and the
+       address words are rewritten together.
+     - planned: bench cases crossing 4 GB in both directions
+   * - S3
+     - The floorplan turned the SRAMs by 90 degrees, which a FinFET process does not allow. Upright,
+       the 42 um address table SRAM does not fit a 33 um slice strip, nor a bank a 21 um band.
+     - high
+     - Macros only in R0, R180, MX or MY, and four slices as 2 × 2 with the band across the middle.
+     - planned: floorplan stage and the floorplan check (orientation, utilization, channel width,
+       pin sides)
+   * - S4
+     - A read at the head of an output queue waits because the scheduler lowers ``east_ready`` for
+       want of non-posted credit. The posted writes and completions behind it wait too, and two
+       ports that wait for each other's completions deadlock.
+     - high
+     - ``eastN_ready`` never waits for non-posted credit. The new input ``eastN_np_space`` promises
+       room for 20 more non-posted decisions and gates ``westN_np_ready``.
+     - planned: bench run toggling ``eastN_np_space`` with a scheduler model that never lowers
+       ready for non-posted credit, checking order, loss and at most 20 non-posted decisions after
+       the fall
+   * - S5
+     - Two domains use the same proxy bus and device. A completion in one domain names slice 0, tag
+       5, which a request into the other domain holds. It finds the valid bit set, sends that
+       request's data to the wrong host and frees its tag.
+     - high
+     - The band stores the 3-bit target domain beside each valid bit, and a completion from another
+       domain is unexpected and frees nothing.
+     - planned: bench case with equal proxy IDs in two domains
+   * - S6
+     - The sensor's 250 ps clock-to-output, a maximum, was also used as its minimum, so hold checks
+       assumed that ``code`` and ``done`` hold for 250 ps and hid hold failures into the capture
+       registers.
+     - medium
+     - The sensor's FF view gives 0 ps, and the SS and TT views keep 250 ps.
+     - sensor FF view with 0 ps. planned: hold at the FF corner in the flat run with the sensor's
+       views
