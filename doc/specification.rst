@@ -153,9 +153,10 @@ A completion whose requester ID is one of its domain's proxy IDs names the owner
 number and the index in its tag. Its slice sends {owner, index, domain} from the stage-1 register. The
 bank's arbiter offers two read slots, edge 2 of the request (slot A) and edge 3 (slot B). Data read in
 slot A waits one extra register beside the bank, so every entry reaches its slice at edge 5 and one
-return lane per slice is enough. Two completions for the same bank in one cycle cost no cycle. A third
-or fourth is refused in the same cycle, holds its slice's front and asks again, ahead of newer
-requests.
+return lane per slice is enough. Two completions for the same bank in one cycle normally cost no cycle. A
+request that finds no free slot (a third or fourth request, or one whose slot A went to the previous
+cycle's slot B or meets a write) is refused in the same cycle, holds its slice's front and asks
+again, ahead of newer requests.
 
 Because the band delays each write by two registers, the arbiter knows two edges ahead which word a
 bank writes. It treats a slot whose edge writes the requested word as taken, so a read never meets a
@@ -257,7 +258,7 @@ Sizes
      - Derivation
    * - header check bits
      - 9
-     - 167 data bits need r = 8 Hamming bits (2\ :sup:`8` = 256 ≥ 167 + 8 + 1, while 128 < 176), plus
+     - 167 data bits need r = 8 Hamming bits (2\ :sup:`8` = 256 ≥ 167 + 8 + 1, while 2\ :sup:`7` = 128 < 167 + 7 + 1), plus
        one overall parity bit. 167 + 9 = 176.
    * - decision check bits
      - 9
