@@ -1,0 +1,89 @@
+# Flow settings for both levels, by stage
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build build/$design
+file mkdir $build
+set_thread_count 8
+
+# libraries
+# Every stage times at the slow corner, the one that sets the clock.
+set vt_flavours {R L SL}
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set cell_libs {}
+foreach vt $vt_flavours {
+    foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
+                   SIMPLE_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
+        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+}
+# LEF and Liberty of each level's macros; the slice's own views are written from its placement
+set macro_views(rtr_slice) [list \
+    $platform/lef/fakeram_256x64.lef $platform/lib/NLDM/fakeram_256x64.lib \
+    $platform/lef/fakeram7_256x32.lef $platform/lib/NLDM/fakeram7_256x32.lib]
+set macro_views(wivenhoe_rtr) [list \
+    $platform/lef/fakeregfile_128x64.lef $platform/lib/NLDM/fakeregfile_128x64.lib \
+    macros/thermal_sensor.lef macros/thermal_sensor_ss.lib \
+    build/rtr_slice/abstract/rtr_slice.lef build/rtr_slice/abstract/rtr_slice_ss.lib]
+
+proc read_libraries {} {
+    global tech_lef cell_lefs cell_libs macro_views design
+    read_lef $tech_lef
+    foreach lef $cell_lefs {
+        read_lef $lef
+    }
+    foreach lib $cell_libs {
+        read_liberty $lib
+    }
+    foreach {lef lib} $macro_views($design) {
+        read_lef $lef
+        read_liberty $lib
+    }
+}
+
+# Each stage starts from the database that the one before it saved.
+proc read_stage {stage} {
+    global build design
+    read_libraries
+    read_db $build/$stage.odb
+    read_sdc constraints/$design.sdc
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+proc save_stage {stage} {
+    global build
+    write_db $build/$stage.odb
+    write_def $build/$stage.def
+}
+
+# floorplan
+set netlist $build/synth/synth.v
+if {[info exists ::env(NETLIST)]} {
+    set netlist $::env(NETLIST)
+}
+set site asap7sc7p5t
+set utilization 0.52
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set macro_halo 2.0
+
+# pins
+set pin_depth 0.5
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.540
+
+# placement
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set place_density [dict get {rtr_slice 0.62 wivenhoe_rtr 0.60} $design]
+set cell_padding 1
+set setup_margin 0
+set signal_layers [dict get {rtr_slice M2-M6 wivenhoe_rtr M2-M7} $design]
+set clock_layers [dict get {rtr_slice M4-M6 wivenhoe_rtr M4-M7} $design]
+
+# routing
+set layer_adjustment 0.25

@@ -1,0 +1,14 @@
+# Slice abstract for the top level: LEF and slow-corner timing model of the placed slice
+
+set design rtr_slice
+source [file join [file dirname [info script]] .. settings.tcl]
+
+# The model is written without port drivers, or each arc would carry the driver's delay.
+set timing_model 1
+read_stage 4_place
+estimate_parasitics -placement
+
+set abstract $build/abstract
+file mkdir $abstract
+write_abstract_lef -bloat_occupied_layers $abstract/rtr_slice.lef
+write_timing_model -library_name rtr_slice_ss $abstract/rtr_slice_ss.lib

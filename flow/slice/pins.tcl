@@ -1,0 +1,63 @@
+# Slice pins: headers west, decisions east at the same heights, shared-logic buses north
+
+set design rtr_slice
+source [file join [file dirname [info script]] .. settings.tcl]
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Port names in bit order, from the netlist.
+proc port_bits {pattern} {
+    lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
+}
+
+# Places pins at the given pitch along an edge, centred on the given point, on alternating layers.
+# A horizontal-layer pin sits on the west or east edge, a vertical-layer pin on the north or south edge.
+proc place_row {names edge layers centre pitch} {
+    global die_width die_height pin_depth
+    set first [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
+    set index 0
+    foreach name $names {
+        set along [expr {$first + $index * $pitch}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        set width [dict get {M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} $layer]
+        switch $edge {
+            west  { set location [list 0 $along]; set size [list $pin_depth $width] }
+            east  { set location [list $die_width $along]; set size [list $pin_depth $width] }
+            south { set location [list $along 0]; set size [list $width $pin_depth] }
+            north { set location [list $along $die_height]; set size [list $width $pin_depth] }
+        }
+        if {$name ne ""} {
+            place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
+        }
+        incr index
+    }
+}
+
+# west and east
+# Slot i of the west edge and slot i of the east edge are at the same height, so a header bit and
+# the decision bit of the same position line up across the slice and across the block.
+set west [concat {west_valid west_ready west_np_ready} [port_bits west_header*]]
+set east [concat {east_valid east_ready east_np_space} [port_bits east_decision*] {"" ""}]
+set middle [expr {$die_height / 2.0}]
+place_row $west west {M4 M6} $middle 0.288
+place_row $east east {M4 M6} $middle 0.288
+
+# north
+# The shared-logic buses, clock, reset and control face the band once the slice is placed at the top.
+set north {}
+foreach pattern {tag_req_* tag_rsp_* tag_wr_* tag_free_* free_in_* clk rst_n slice_id* scan_en cfg_valid cfg_op*
+                 cfg_index* cfg_select* cfg_data* cfg_done cfg_rd_data*} {
+    set north [concat $north [port_bits $pattern]]
+}
+place_row $north north {M5} [expr {$die_width / 2.0}] 0.192
+
+# south
+set south [concat [port_bits scan_in*] [port_bits scan_out*]]
+place_row $south south {M5} [expr {$die_width / 2.0}] 0.192
+
+save_stage 2_pins
