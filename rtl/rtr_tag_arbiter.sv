@@ -16,6 +16,7 @@ module rtr_tag_arbiter (
   input  logic            write2_valid,
   input  logic [6:0]      write2_word,
 
+  output logic [3:0]      grant,
   output logic [3:0]      grant_a,
   output logic [3:0]      grant_b,
   output logic            slot_a_reserved
@@ -58,17 +59,26 @@ module rtr_tag_arbiter (
     end
   end
 
-  // Slot A to the first request that can use it, slot B to the first of the others
-  logic [3:0] want_b;
+  // A request loses slot A to any earlier request that can use it, and slot B to any earlier
+  // request that can use B and does not win A. The second rule is written out over pairs of
+  // earlier requests, so that the grant is two gate levels of products behind can_a and can_b.
+  logic [3:0] lose_a;
+  logic [3:0] lose_b;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      grant_a[s] = can_a[s] && !(|(can_a & ahead[s]));
+      lose_a[s] = |(can_a & ahead[s]);
+      lose_b[s] = 1'b0;
+      for (int t = 0; t < 4; t++) begin
+        lose_b[s] = lose_b[s] || (ahead[s][t] && can_b[t] && !can_a[t]);
+        for (int u = 0; u < 4; u++) begin
+          lose_b[s] = lose_b[s] || (ahead[s][t] && ahead[t][u] && can_b[t] && can_a[u]);
+        end
+      end
+      grant[s] = (can_a[s] && !lose_a[s]) || (can_b[s] && !lose_b[s]);
+      grant_a[s] = can_a[s] && !lose_a[s];
     end
-    want_b = can_b & ~grant_a;
-    for (int s = 0; s < 4; s++) begin
-      grant_b[s] = want_b[s] && !(|(want_b & ahead[s]));
-    end
+    grant_b = grant & ~grant_a;
   end
 
   assign slot_a_reserved = reserved_q;
@@ -78,20 +88,11 @@ module rtr_tag_arbiter (
   logic [1:0] pointer_next;
   logic [5:0] low_first_next;
 
-  assign refused_next = request & ~(grant_a | grant_b);
+  assign refused_next = request & ~grant;
 
-  // The rotation restarts after the last slice served.
-  always_comb begin
-    pointer_next = pointer_q;
-    for (int s = 0; s < 4; s++) begin
-      if (grant_a[s] && grant_b == 4'b0000) begin
-        pointer_next = 2'(s + 1);
-      end
-      if (grant_b[s]) begin
-        pointer_next = 2'(s + 1);
-      end
-    end
-  end
+  // The rotating part of the order turns every cycle instead of following the last slice served,
+  // which would add the grant encoding to the end of an already long path.
+  assign pointer_next = pointer_q + 2'd1;
 
   always_comb begin
     for (int low = 0; low < 3; low++) begin

@@ -91,12 +91,11 @@ module rtr_tag_bank
     .write1_word     (write1_index_q[7:1]),
     .write2_valid    (write2_valid_q),
     .write2_word     (write2_index_q[7:1]),
+    .grant           (grant),
     .grant_a         (grant_a),
     .grant_b         (grant_b),
     .slot_a_reserved (slot_a_reserved)
   );
-
-  assign grant = grant_a | grant_b;
 
   // Slot-B request waiting for the next edge
   logic [1:0] reserved_slice_q;
