@@ -1,0 +1,26 @@
+# Wivenhoe-RTR build
+
+include tools/tools.mk
+
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: synth-slice synth-top
+
+# synthesis
+# The slice is built as its own top. The block takes it as a hardened black box,
+# timed by the slice's abstract Liberty once the layout has written it.
+SLICE_DESIGN := designs/rtr_slice.json
+TOP_DESIGN := design.json
+SLICE_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
+TOP_MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_128x64.lib macros/thermal_sensor_ss.lib \
+                 $(wildcard build/rtr_slice/abstract/rtr_slice_ss.lib)
+
+synth-slice: build/rtr_slice/synth/synth.v
+
+synth-top: build/wivenhoe_rtr/synth/synth.v
+
+build/rtr_slice/synth/synth.v: $(SLICE_DESIGN) $(call design_sources,$(SLICE_DESIGN)) $(SYNTH_SCRIPT)
+	$(call synthesize,$(SLICE_DESIGN),rtr_slice,,$(SLICE_MACRO_LIBS))
+
+build/wivenhoe_rtr/synth/synth.v: $(TOP_DESIGN) $(call design_sources,$(TOP_DESIGN)) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS)
+	$(call synthesize,$(TOP_DESIGN),wivenhoe_rtr,rtr_slice,$(TOP_MACRO_LIBS))
