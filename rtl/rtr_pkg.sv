@@ -12,15 +12,9 @@ package rtr_pkg;
   localparam int HEADER_DATA_WIDTH = 167;
   localparam int DECISION_WIDTH = 174;
   localparam int DECISION_DATA_WIDTH = 165;
-  localparam int ADDRESS_ENTRY_WIDTH = 64;
-  localparam int ADDRESS_ENTRY_DATA_WIDTH = 57;
-  localparam int ID_ENTRY_WIDTH = 32;
-  localparam int ID_ENTRY_DATA_WIDTH = 26;
   localparam int TAG_ENTRY_WIDTH = 32;
 
   localparam int DOMAINS = 8;
-  localparam int PORTS = 16;
-  localparam int SLICES = 4;
 
   // Pipeline and admission
   localparam int OUT_QUEUE_DEPTH = 8;
@@ -147,8 +141,8 @@ package rtr_pkg;
     return {^word, hamming ^ word[174:167]};
   endfunction
 
-  function automatic logic [166:0] header_correct(input logic [175:0] word, input logic [8:0] syndrome);
-    return word[166:0] ^ (flip_bits(syndrome[7:0]) & {167{syndrome[8]}});
+  function automatic logic [166:0] header_correct(input logic [166:0] data, input logic [8:0] syndrome);
+    return data ^ (flip_bits(syndrome[7:0]) & {167{syndrome[8]}});
   endfunction
 
   function automatic logic header_uncorrectable(input logic [8:0] syndrome);
@@ -168,10 +162,10 @@ package rtr_pkg;
     return {^word, hamming ^ word[172:165]};
   endfunction
 
-  function automatic logic [164:0] decision_correct(input logic [173:0] word, input logic [8:0] syndrome);
+  function automatic logic [164:0] decision_correct(input logic [164:0] data, input logic [8:0] syndrome);
     logic [164:0] flip;
     flip = 165'(flip_bits(syndrome[7:0]));
-    return word[164:0] ^ (flip & {165{syndrome[8]}});
+    return data ^ (flip & {165{syndrome[8]}});
   endfunction
 
   function automatic logic decision_uncorrectable(input logic [8:0] syndrome);
@@ -191,10 +185,10 @@ package rtr_pkg;
     return {^word, hamming ^ word[62:57]};
   endfunction
 
-  function automatic logic [56:0] address_correct(input logic [63:0] word, input logic [6:0] syndrome);
+  function automatic logic [56:0] address_correct(input logic [56:0] data, input logic [6:0] syndrome);
     logic [56:0] flip;
     flip = 57'(flip_bits({2'b00, syndrome[5:0]}));
-    return word[56:0] ^ (flip & {57{syndrome[6]}});
+    return data ^ (flip & {57{syndrome[6]}});
   endfunction
 
   // Every 6-bit syndrome names a position of the 63-bit code, so a single
@@ -216,10 +210,10 @@ package rtr_pkg;
     return {^word, hamming ^ word[30:26]};
   endfunction
 
-  function automatic logic [25:0] id_correct(input logic [31:0] word, input logic [5:0] syndrome);
+  function automatic logic [25:0] id_correct(input logic [25:0] data, input logic [5:0] syndrome);
     logic [25:0] flip;
     flip = 26'(flip_bits({3'b000, syndrome[4:0]}));
-    return word[25:0] ^ (flip & {26{syndrome[5]}});
+    return data ^ (flip & {26{syndrome[5]}});
   endfunction
 
   function automatic logic id_uncorrectable(input logic [5:0] syndrome);
