@@ -117,7 +117,8 @@ module rtr_config
     known = 1'b1;
     case (opcode_q)
       MGMT_ADDR_WRITE, MGMT_ID_WRITE, MGMT_DOMAIN_WRITE, MGMT_CONTROL_WRITE: two_beats = 1'b1;
-      MGMT_CLEAR_LOG, MGMT_ADDR_READ, MGMT_ID_READ, MGMT_STATUS_READ, MGMT_SENSOR_READ, MGMT_DOMAIN_READ, MGMT_TAG_FLUSH: two_beats = 1'b0;
+      MGMT_CLEAR_LOG, MGMT_ADDR_READ, MGMT_ID_READ, MGMT_STATUS_READ: two_beats = 1'b0;
+      MGMT_SENSOR_READ, MGMT_DOMAIN_READ, MGMT_TAG_FLUSH: two_beats = 1'b0;
       default: known = 1'b0;
     endcase
   end
