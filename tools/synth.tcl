@@ -54,6 +54,9 @@ set_design_rules -same_polarity -no_loops
 # Leaky SLVT twins count as larger, so that they go only where paths need them.
 set_layout_estimate -figures [list leak_price $::env(SYNTH_LEAK_PRICE)]
 
+# An always-enabled gate would otherwise be dissolved into a plain clock wire.
+set_dont_touch [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_R"]
+
 read_sdc -read_dir $::env(SYNTH_SDC_DIR) $::env(SYNTH_SDC)
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out/stages

@@ -1,7 +1,7 @@
 # Synthesis with gatesyn, included by the top Makefile
 
 SYNTH_SCRIPT := $(dir $(lastword $(MAKEFILE_LIST)))synth.tcl
-SYNTH_EFFORT ?= medium
+SYNTH_EFFORT ?= high
 SYNTH_THREADS ?= 8
 SYNTH_VT ?= R L SL
 SYNTH_LEAK_PRICE ?= 0.04
@@ -35,8 +35,8 @@ define synthesize
 	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) \
 	SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	SYNTH_THREADS=$(SYNTH_THREADS) \
-	gatesyn --run-record build/$(2)/synth/run.json $(SYNTH_SCRIPT) > build/$(2)/synth/synth.log 2>&1 \
-	  || { tail -n 30 build/$(2)/synth/synth.log; exit 1; }
+	gatesyn $(SYNTH_SCRIPT) > build/$(2)/synth/synth.log 2>&1 \
+	  || { tail -n 30 build/$(2)/synth/synth.log; rm -f build/$(2)/synth/synth.v; exit 1; }
 	grep -E '^(Warning|ERROR|Note: \[FLOW-04[0-2]\])' build/$(2)/synth/synth.log || true
 	cat build/$(2)/synth/vt.txt
 endef
