@@ -65,6 +65,31 @@ proc scan::stitch_chains {repository} {
   set db [ord::get_db]
   set level [$block getName]
 
+  # Earlier chains come apart
+  # A second run after later placement orders the chains anew. Every SI returns to its own QN,
+  # and the buffers that drove only SI pins go.
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set input [$inst findITerm SI]
+    set own [[$inst findITerm QN] getNet]
+    set net [$input getNet]
+    if {$net ne $own} {
+      if {$net ne "NULL"} {
+        lappend loose [$net getName]
+      }
+      reconnect $input $own
+    }
+  }
+  foreach name [lsort -unique $loose] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      sweep $net
+    }
+  }
+
   # Chains of this level
   # A scan_in bit that drives something already feeds a hardened block's chain.
   set chain_ports {}
@@ -96,10 +121,6 @@ proc scan::stitch_chains {repository} {
   foreach inst [$block getInsts] {
     if {![string match SDF* [[$inst getMaster] getName]]} {
       continue
-    }
-    set input_net [[$inst findITerm SI] getNet]
-    if {$input_net ne "NULL" && $input_net ne [[$inst findITerm QN] getNet]} {
-      error "scan stitch: [$inst getName] is stitched already"
     }
     lappend flops [list $inst {*}[centre $inst]]
   }
@@ -194,23 +215,28 @@ proc scan::stitch_chains {repository} {
       set previous [list $x $y]
     }
 
-    # Output buffer beside the last flop
-    set old_net [$out_port getNet]
-    if {$old_net ne "NULL"} {
-      $out_port disconnect
-      sweep $old_net
-    }
+    # Output buffer beside the last flop, kept from an earlier run
     set last [lindex $members end 0]
-    regexp {_(ASAP7_75t_\w+)$} [[$last getMaster] getName] -> flavor
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_$flavor] "scan_out_buffer_$bit"]
-    [$buffer findITerm A] connect $net
-    set out_name "scan_out\[$bit\]"
-    if {[$block findNet $out_name] ne "NULL"} {
-      set out_name "scan_out_$bit"
+    set buffer [$block findInst "scan_out_buffer_$bit"]
+    if {$buffer ne "NULL"} {
+      reconnect [$buffer findITerm A] $net
+    } else {
+      set old_net [$out_port getNet]
+      if {$old_net ne "NULL"} {
+        $out_port disconnect
+        sweep $old_net
+      }
+      regexp {_(ASAP7_75t_\w+)$} [[$last getMaster] getName] -> flavor
+      set buffer [odb::dbInst_create $block [$db findMaster BUFx2_$flavor] "scan_out_buffer_$bit"]
+      [$buffer findITerm A] connect $net
+      set out_name "scan_out\[$bit\]"
+      if {[$block findNet $out_name] ne "NULL"} {
+        set out_name "scan_out_$bit"
+      }
+      set out_net [odb::dbNet_create $block $out_name]
+      [$buffer findITerm Y] connect $out_net
+      $out_port connect $out_net
     }
-    set out_net [odb::dbNet_create $block $out_name]
-    [$buffer findITerm Y] connect $out_net
-    $out_port connect $out_net
     $buffer setLocation {*}[$last getLocation]
     $buffer setPlacementStatus PLACED
 
