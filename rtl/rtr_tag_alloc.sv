@@ -57,32 +57,41 @@ module rtr_tag_alloc
   assign lane_valid = {flush_valid, release_valid, free_in_valid};
   assign lane_index = {flush_index, release_index, free_in_index};
 
+  // Lane decode
+  // The lane indices arrive late from the crossbar, so each lane is decoded once and the one-hot
+  // rows serve both the bitmap update and the busy test, which is an AND-OR instead of a mux tree.
+  logic [LANES-1:0][15:0]     lane_high;
+  logic [LANES-1:0][15:0]     lane_low;
+  logic [LANES-1:0][TAGS-1:0] lane_onehot;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int k = 0; k < 16; k++) begin
+        lane_high[lane][k] = lane_valid[lane] && lane_index[lane][7:4] == 4'(k);
+        lane_low[lane][k] = lane_index[lane][3:0] == 4'(k);
+      end
+      for (int i = 0; i < TAGS; i++) begin
+        lane_onehot[lane][i] = lane_high[lane][i / 16] && lane_low[lane][i % 16];
+      end
+    end
+  end
+
   // Free mask
   logic [TAGS-1:0] free_mask;
 
   always_comb begin
     free_mask = '0;
     for (int lane = 0; lane < LANES; lane++) begin
-      for (int i = 0; i < TAGS; i++) begin
-        if (lane_valid[lane] && lane_index[lane] == TAG_INDEX_WIDTH'(i)) begin
-          free_mask[i] = 1'b1;
-        end
-      end
+      free_mask = free_mask | lane_onehot[lane];
     end
   end
 
   // Frees that turn a busy bit free, each tag counted once
-  logic [255:0]     busy_wide;
   logic [LANES-1:0] lane_counts;
 
   always_comb begin
-    busy_wide = '0;
-    busy_wide[TAGS-1:0] = busy;
-  end
-
-  always_comb begin
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_counts[lane] = lane_valid[lane] && busy_wide[lane_index[lane]];
+      lane_counts[lane] = |(lane_onehot[lane] & busy);
       for (int other = 0; other < lane; other++) begin
         if (lane_valid[other] && lane_index[other] == lane_index[lane]) begin
           lane_counts[lane] = 1'b0;
