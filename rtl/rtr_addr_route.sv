@@ -1,8 +1,9 @@
 // Address router, cycles 1 to 4 of an address-routed header.
 // In cycle 1 the address is placed in the domain's window and the segment picks the table word,
 // which the SRAM reads at edge 2. The raw word is registered at edge 3, corrected in cycle 3, and in
-// cycle 4 the entry is checked and the translation offset added. The configuration port takes the
-// SRAM in a cycle that the slice's front leaves empty.
+// cycle 4 the entry is checked and the translation offset added. The segment size comes one-hot
+// (bit s - 12 for 2^s bytes), so every field that depends on it is an AND-OR and not a shifter.
+// The configuration port takes the SRAM in a cycle that the slice's front leaves empty.
 module rtr_addr_route
   import rtr_pkg::*;
 (
@@ -16,7 +17,7 @@ module rtr_addr_route
   input  logic [2:0]  lookup_domain,
   input  logic [63:2] lookup_address,
   input  logic [43:0] window_base,
-  input  logic [5:0]  seg_shift,
+  input  logic [28:0] seg_onehot,
 
   // configuration access
   input  logic        cfg_access,
@@ -25,9 +26,11 @@ module rtr_addr_route
   input  logic [63:0] cfg_write_data,
   output logic [63:0] table_read_data,
 
+  // cycle 3
+  input  logic [63:2] address,
+
   // cycle 4
   input  logic [3:0]  source_port,
-  input  logic [63:2] address,
   output logic [3:0]  error,
   output logic [63:2] translated,
   output logic [3:0]  port,
@@ -43,7 +46,13 @@ module rtr_addr_route
 
   assign rel_high = {1'b0, lookup_address[63:20]} - {1'b0, window_base};
   assign rel = {rel_high[43:0], lookup_address[19:2], 2'b00};
-  assign segment = 5'(rel >> seg_shift);
+
+  always_comb begin
+    segment = '0;
+    for (int s = 12; s <= 40; s++) begin
+      segment = segment | (rel[s +: 5] & {5{seg_onehot[s - 12]}});
+    end
+  end
 
   // Table SRAM
   logic        sram_enable;
@@ -66,25 +75,37 @@ module rtr_addr_route
   // Stage 2
   logic [63:2] stage2_rel;
   logic        stage2_below_base;
-  logic [5:0]  stage2_seg_shift;
+  logic [28:0] stage2_seg_onehot;
 
   always_ff @(posedge stage2_clk) begin
     stage2_rel <= rel[63:2];
     stage2_below_base <= rel_high[44];
-    stage2_seg_shift <= seg_shift;
+    stage2_seg_onehot <= seg_onehot;
   end
 
+  // A miss leaves bits set at or above seg_shift + 5, and the limit field is rel[s-1:s-12].
   logic [63:0] stage2_rel_full;
-  logic [6:0]  window_shift;
-  logic [5:0]  limit_shift;
+  logic [63:0] rel_above;
   logic        window_miss;
   logic [11:0] limit_field;
 
   assign stage2_rel_full = {stage2_rel, 2'b00};
-  assign window_shift = {1'b0, stage2_seg_shift} + 7'd5;
-  assign limit_shift = stage2_seg_shift - 6'd12;
-  assign window_miss = stage2_below_base || (stage2_rel_full >> window_shift) != 64'd0;
-  assign limit_field = 12'(stage2_rel_full >> limit_shift);
+
+  always_comb begin
+    rel_above = stage2_rel_full;
+    for (int step = 1; step < 64; step = step * 2) begin
+      rel_above = rel_above | (rel_above >> step);
+    end
+  end
+
+  always_comb begin
+    window_miss = stage2_below_base;
+    limit_field = '0;
+    for (int s = 12; s <= 40; s++) begin
+      window_miss = window_miss || (stage2_seg_onehot[s - 12] && rel_above[s + 5]);
+      limit_field = limit_field | (stage2_rel_full[s - 12 +: 12] & {12{stage2_seg_onehot[s - 12]}});
+    end
+  end
 
   // Stage 3
   logic [63:0] stage3_entry;
@@ -104,6 +125,12 @@ module rtr_addr_route
   assign entry_data = address_correct(stage3_entry[56:0], syndrome);
 
   // Stage 4
+  // The sign-extended offset only carries into address bits 63:41, so their three possible
+  // values are prepared here and cycle 4 adds 21 bits.
+  logic [40:2]  stage4_address_low;
+  logic [63:41] stage4_address_high;
+  logic [63:41] stage4_address_up;
+  logic [63:41] stage4_address_down;
   logic [56:0] stage4_entry;
   logic [6:0]  stage4_syndrome;
   logic        stage4_uncorrectable;
@@ -116,6 +143,10 @@ module rtr_addr_route
     stage4_uncorrectable <= address_uncorrectable(syndrome);
     stage4_window_miss <= stage3_window_miss;
     stage4_limit_field <= stage3_limit_field;
+    stage4_address_low <= address[40:2];
+    stage4_address_high <= address[63:41];
+    stage4_address_up <= address[63:41] + 1'b1;
+    stage4_address_down <= address[63:41] - 1'b1;
   end
 
   // Entry fields
@@ -152,7 +183,19 @@ module rtr_addr_route
   assign entry_syndrome = stage4_syndrome;
 
   // Translation, modulo 2^64
-  assign translated[63:20] = address[63:20] + {{23{entry_offset[20]}}, entry_offset};
-  assign translated[19:2] = address[19:2];
+  logic [21:0] sum_low;
+
+  assign sum_low = {1'b0, stage4_address_low[40:20]} + {1'b0, entry_offset};
+
+  always_comb begin
+    case ({entry_offset[20], sum_low[21]})
+      2'b01: translated[63:41] = stage4_address_up;
+      2'b10: translated[63:41] = stage4_address_down;
+      default: translated[63:41] = stage4_address_high;
+    endcase
+  end
+
+  assign translated[40:20] = sum_low[20:0];
+  assign translated[19:2] = stage4_address_low[19:2];
 
 endmodule

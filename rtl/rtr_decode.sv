@@ -35,7 +35,7 @@ module rtr_decode
   // registers of the header's domain
   output logic                      enabled,
   output logic [43:0]               window_base,
-  output logic [5:0]                seg_shift,
+  output logic [28:0]               seg_onehot,
   output logic [7:0]                bus_base
 );
 
@@ -110,7 +110,19 @@ module rtr_decode
 
   // Domain registers
   assign window_base = domain_window_base[domain];
-  assign seg_shift = domain_seg_shift[domain];
+
+  // One-hot segment size of every domain, decoded before the domain is known
+  logic [DOMAINS-1:0][28:0] domain_seg_onehot;
+
+  always_comb begin
+    for (int i = 0; i < DOMAINS; i++) begin
+      for (int s = 12; s <= 40; s++) begin
+        domain_seg_onehot[i][s - 12] = domain_seg_shift[i] == 6'(s);
+      end
+    end
+  end
+
+  assign seg_onehot = domain_seg_onehot[domain];
   assign bus_base = domain_bus_base[domain];
 
 endmodule
