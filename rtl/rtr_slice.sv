@@ -303,7 +303,7 @@ module rtr_slice
   logic        decode_tag_request;
   logic        decode_enabled;
   logic [43:0] decode_window_base;
-  logic [5:0]  decode_seg_shift;
+  logic [28:0] decode_seg_onehot;
   logic [7:0]  decode_bus_base;
 
   rtr_decode u_decode (
@@ -328,58 +328,77 @@ module rtr_slice
     .tag_request        (decode_tag_request),
     .enabled            (decode_enabled),
     .window_base        (decode_window_base),
-    .seg_shift          (decode_seg_shift),
+    .seg_onehot         (decode_seg_onehot),
     .bus_base           (decode_bus_base)
   );
 
   // Front control
   // The grant comes back late in cycle 1, so everything else that decides the advance is prepared a
-  // cycle ahead in two registers: stage1_go (stage 1 leaves without a bank read) and tag_req_valid
-  // (stage 1 leaves if granted). The grant then passes one AND-OR and reaches only valid bits,
-  // counters and clock gate enables.
+  // cycle ahead in registers: stage1_go (stage 1 leaves without a bank read) and stage1_asks_tag
+  // (stage 1 leaves if granted, a copy of tag_req_valid). The grant then passes one AND-OR to
+  // advance1, which only selects between results prepared for both of its values.
 
   logic       stage1_go;
+  logic       stage1_asks_tag;
   logic       stage1_tag_request;
   logic       advance1;
-  logic       stage1_open;
   logic       drain_hold;
+  logic       front_ready;
   logic [3:0] credits;
   logic       queue_pop;
 
-  assign advance1 = stage1_go || (tag_req_valid && tag_req_grant);
-  assign stage1_open = !stage1_valid || advance1;
+  assign advance1 = stage1_go || (stage1_asks_tag && tag_req_grant);
   assign drain_hold = cfg_domain_write;
-  assign advance0 = stage0_valid && !drain_hold && stage1_open;
+  assign front_ready = stage0_valid && !drain_hold;
+  assign advance0 = front_ready && (!stage1_valid || advance1);
 
-  logic       stage1_valid_next;
-  logic       stage1_tag_request_next;
+  // Credits after this edge, with and without a header leaving stage 1
+  logic [3:0] credits_keep;
+  logic [3:0] credits_take;
   logic [3:0] credits_next;
-  logic       credit_ok_next;
-  logic       front_free_next;
 
-  assign stage1_valid_next = advance0 || (stage1_valid && !advance1);
-  assign stage1_tag_request_next = advance0 ? decode_tag_request : stage1_tag_request;
+  assign credits_keep = queue_pop ? credits + 1'b1 : credits;
+  assign credits_take = queue_pop ? credits : credits - 1'b1;
+  assign credits_next = advance1 ? credits_take : credits_keep;
+
+  // Stage-1 outlook for the next cycle, with and without stage 1 leaving now
+  logic go_keep;
+  logic ask_keep;
+  logic go_take;
+  logic ask_take;
+  logic slot_free_next;
+
+  assign slot_free_next = !table_slot_next;
 
   always_comb begin
-    case ({advance1, queue_pop})
-      2'b10: credits_next = credits - 1'b1;
-      2'b01: credits_next = credits + 1'b1;
-      default: credits_next = credits;
-    endcase
+    if (stage1_valid) begin
+      go_keep = !stage1_tag_request;
+      ask_keep = stage1_tag_request;
+    end else begin
+      go_keep = front_ready && !decode_tag_request;
+      ask_keep = front_ready && decode_tag_request;
+    end
+    go_keep = go_keep && credits_keep != 4'd0 && slot_free_next;
+    ask_keep = ask_keep && credits_keep != 4'd0 && slot_free_next;
+    go_take = front_ready && !decode_tag_request && credits_take != 4'd0 && slot_free_next;
+    ask_take = front_ready && decode_tag_request && credits_take != 4'd0 && slot_free_next;
   end
 
-  assign credit_ok_next = credits_next != 4'd0;
-  assign front_free_next = stage1_valid_next && credit_ok_next && !table_slot_next;
+  logic stage1_valid_next;
+
+  assign stage1_valid_next = advance0 || (stage1_valid && !advance1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 4'(OUT_QUEUE_DEPTH);
       stage1_go <= 1'b0;
+      stage1_asks_tag <= 1'b0;
       tag_req_valid <= 1'b0;
     end else begin
       credits <= credits_next;
-      stage1_go <= front_free_next && !stage1_tag_request_next;
-      tag_req_valid <= front_free_next && stage1_tag_request_next;
+      stage1_go <= advance1 ? go_take : go_keep;
+      stage1_asks_tag <= advance1 ? ask_take : ask_keep;
+      tag_req_valid <= advance1 ? ask_take : ask_keep;
     end
   end
 
@@ -477,7 +496,7 @@ module rtr_slice
   logic        stage1_proxy;
   logic        stage1_enabled;
   logic [43:0] stage1_window_base;
-  logic [5:0]  stage1_seg_shift;
+  logic [28:0] stage1_seg_onehot;
   logic [7:0]  stage1_bus_base;
 
   always_ff @(posedge stage1_clk) begin
@@ -495,13 +514,16 @@ module rtr_slice
     stage1_tag_request <= decode_tag_request;
     stage1_enabled <= decode_enabled;
     stage1_window_base <= decode_window_base;
-    stage1_seg_shift <= decode_seg_shift;
+    stage1_seg_onehot <= decode_seg_onehot;
     stage1_bus_base <= decode_bus_base;
   end
 
-  assign tag_req_owner = stage1_data[49:48];
-  assign tag_req_index = stage1_data[47:40];
-  assign tag_req_domain = stage1_data[166:164];
+  // The bank request leaves from registers of its own, because the arbiter needs most of cycle 1.
+  always_ff @(posedge stage1_clk) begin
+    tag_req_owner <= decode_data[49:48];
+    tag_req_index <= decode_data[47:40];
+    tag_req_domain <= decode_data[166:164];
+  end
 
   // Stages 2 to 4, header and class
 
@@ -602,11 +624,11 @@ module rtr_slice
 
   logic        stage1_routable;
   logic [63:2] stage1_address;
-  logic [63:2] stage4_address;
+  logic [63:2] stage3_address;
 
   assign stage1_routable = stage1_valid && stage1_enabled && !stage1_uncorrectable;
   assign stage1_address = stage1_data[125] ? {stage1_data[63:32], stage1_data[31:2]} : {32'd0, stage1_data[63:34]};
-  assign stage4_address = stage4_data[125] ? {stage4_data[63:32], stage4_data[31:2]} : {32'd0, stage4_data[63:34]};
+  assign stage3_address = stage3_data[125] ? {stage3_data[63:32], stage3_data[31:2]} : {32'd0, stage3_data[63:34]};
 
   logic [63:0] addr_table_data;
   logic [3:0]  addr_error;
@@ -625,14 +647,14 @@ module rtr_slice
     .lookup_domain   (stage1_data[166:164]),
     .lookup_address  (stage1_address),
     .window_base     (stage1_window_base),
-    .seg_shift       (stage1_seg_shift),
+    .seg_onehot      (stage1_seg_onehot),
     .cfg_access      (addr_cfg_access),
     .cfg_write       (cfg_op_q == CFG_ADDR_WRITE),
     .cfg_address     (cfg_index_q),
     .cfg_write_data  (cfg_data_q),
     .table_read_data (addr_table_data),
+    .address         (stage3_address),
     .source_port     (stage4_data[163:160]),
-    .address         (stage4_address),
     .error           (addr_error),
     .translated      (addr_translated),
     .port            (addr_port),
