@@ -67,5 +67,8 @@ port_budget output 455 [get_ports {cfg_done cfg_rd_data*}]
 
 # reset, slice number and scan
 port_budget input 555 [get_ports {rst_n scan_en slice_id*}]
+# The slice number is tied to a constant beside each slice at the top level and never changes
+# while the clock runs, so paths from it are not timed.
+set_false_path -from [get_ports slice_id*]
 port_budget input 485 [get_ports scan_in*]
 port_budget output 485 [get_ports scan_out*]
