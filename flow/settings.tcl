@@ -41,7 +41,9 @@ proc read_libraries {} {
     }
 }
 
-# Each stage starts from the database that the one before it saved.
+# Each stage starts from the database that the one before it saved. Clock wires are priced on M5,
+# where the tree runs. At the top level the long crossing wires run on M6 and M7, so signal wires
+# are priced there too; inside a slice the platform's average of the lower layers holds.
 proc read_stage {stage} {
     global build design
     read_libraries
@@ -49,6 +51,9 @@ proc read_stage {stage} {
     read_sdc constraints/$design.sdc
     source $::platform/setRC.tcl
     set_wire_rc -clock -layer M5
+    if {$design eq "wivenhoe_rtr"} {
+        set_wire_rc -signal -layers {M6 M7}
+    }
 }
 
 proc save_stage {stage} {
@@ -70,8 +75,23 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set macro_halo 2.0
 
+# block arrangement, shared by both levels
+# The slice's height is chosen so that two columns of slices, the channel, the edge strips
+# and the band make a block of this aspect. The band is taller than its crossing groups alone
+# need, because the slices' tag and configuration buses also run along it to the shared logic:
+# global routing of the placed block overflowed on 34% of the die with a 38.9 um band and on 7%
+# with 58.3 um.
+set block_aspect 1.4
+set channel_width 11.88
+set strip_width 5.4
+set strip_height 5.4
+set band_height 58.32
+
 # pins
+# Edge pins are wider than the wire, so that a track of the mirrored slices at the top also runs
+# through them.
 set pin_depth 0.5
+set pin_width [dict create M3 0.018 M4 0.072 M5 0.024 M6 0.096 M7 0.032]
 
 # power grid
 set rail_width 0.018

@@ -9,8 +9,8 @@ link_design $design
 read_sdc constraints/$design.sdc
 
 # outline
-# The height is fixed so that the 42 um SRAMs stand upright with rows above them, and the width
-# follows from the cells and macros at the target utilization.
+# The width follows from the cells and macros at the target utilization, and the height from the
+# block's aspect with two slice columns and the band. It must leave rows above the 42 um SRAMs.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
@@ -18,16 +18,27 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
 # The south margin is a multiple of both the row height and the M4 pitch, so that SRAMs placed on
 # the core's edge have their pins on tracks.
 set margin 1.08
 set south_margin 2.16
-set core_height [expr {218 * $row_height}]
-set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$south_margin + $core_height + $margin}]
-puts [format "slice outline: cells and macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-    $area $die_width $die_height $core_width $core_height]
+set rows 170
+while {1} {
+    set core_height [expr {$rows * $row_height}]
+    set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
+    set die_width [expr {$core_width + 2 * $margin}]
+    set die_height [expr {$south_margin + $core_height + $margin}]
+    set block_width [expr {2 * $die_width + $channel_width + 2 * $strip_width}]
+    set block_height [expr {2 * $die_height + $band_height + 2 * $strip_height}]
+    if {$block_width <= $block_aspect * $block_height} {
+        break
+    }
+    incr rows
+}
+puts [format "slice outline: cells and macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um (%d rows)" \
+    $area $die_width $die_height $core_width $core_height $rows]
+puts [format "block outline: %.3f x %.3f um, %.2f:1" $block_width $block_height [expr {$block_width / $block_height}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \

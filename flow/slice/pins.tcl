@@ -18,13 +18,13 @@ proc port_bits {pattern} {
 # Places pins at the given pitch along an edge, centred on the given point, on alternating layers.
 # A horizontal-layer pin sits on the west or east edge, a vertical-layer pin on the north or south edge.
 proc place_row {names edge layers centre pitch} {
-    global die_width die_height pin_depth
+    global die_width die_height pin_depth pin_width
     set first [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
     set index 0
     foreach name $names {
         set along [expr {$first + $index * $pitch}]
         set layer [lindex $layers [expr {$index % [llength $layers]}]]
-        set width [dict get {M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} $layer]
+        set width [dict get $pin_width $layer]
         switch $edge {
             west  { set location [list 0 $along]; set size [list $pin_depth $width] }
             east  { set location [list $die_width $along]; set size [list $pin_depth $width] }
@@ -54,7 +54,7 @@ foreach pattern {tag_req_* tag_rsp_* tag_wr_* tag_free_* free_in_* clk rst_n sli
                  cfg_index* cfg_select* cfg_data* cfg_done cfg_rd_data*} {
     set north [concat $north [port_bits $pattern]]
 }
-place_row $north north {M5} [expr {$die_width / 2.0}] 0.192
+place_row $north north {M5} [expr {$die_width / 2.0}] 0.384
 
 # south
 set south [concat [port_bits scan_in*] [port_bits scan_out*]]
