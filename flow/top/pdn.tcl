@@ -1,0 +1,204 @@
+# Block power grid: M8/M9 mesh from the bumps, stacks through M7 to the band and the slices, VDDA to the sensor
+
+set design wivenhoe_rtr
+source [file join [file dirname [info script]] .. settings.tcl]
+read_stage 2_pins
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sensor [get_full_name [get_cells -hierarchical -filter "ref_name == thermal_sensor"]]
+
+# supply nets
+# The sensor has its own supply, VDDA, from a bump of its own, and shares VSS.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDDA -inst_pattern [string map {[ \\[ ] \\] . \\.} $sensor] -pin_pattern {^VDDA$} -power
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDDA
+
+# The M8 and M9 mesh is shifted so that the gap between a VDD and a VSS strap lies over the sensor's
+# centre, where the VDDA stub climbs to its bump. An offset gives the centre line of the first strap.
+set core [$block getCoreArea]
+set sensor_box [[$block findInst $sensor] getBBox]
+set sensor_x [expr {[$sensor_box xCenter] / double($dbu)}]
+set sensor_y [expr {[$sensor_box yCenter] / double($dbu)}]
+set mesh_offset_x [expr {fmod($sensor_x - [$core xMin] / double($dbu) - 2.5, 10.0)}]
+set mesh_offset_y [expr {fmod($sensor_y - [$core yMin] / double($dbu) - 2.5, 10.0)}]
+
+# The M7 straps repeat with the slice columns, so that every slice sees its stacks at the same
+# places in its own frame and one set of feed points serves the slice's own IR run.
+set slice_columns [lsort -real -unique [lmap cell [get_cells -filter "ref_name == rtr_slice"] {
+    expr {[[[$block findInst [get_full_name $cell]] getBBox] xMin] / double($dbu)}
+}]]
+set column_step [expr {[lindex $slice_columns 1] - [lindex $slice_columns 0]}]
+set stack_pitch [expr {round(1000 * $column_step / round($column_step / 10.8)) / 1000.0}]
+set stack_offset [expr {fmod([lindex $slice_columns 0] - [$core xMin] / double($dbu) + 2.0, $stack_pitch)}]
+
+# block grid
+# M1/M2 rails and M5/M6 straps feed the cells in the band and the edge strips, as inside a slice.
+# M7 straps cross everything and stack onto the slices' M6 pins. M8 and M9 carry VDD and VSS from
+# the bumps, each net every 10 um, so the band and the SRAM columns see straps well under 20 um apart.
+define_pdn_grid -name block -voltage_domains CORE
+add_pdn_stripe -grid block -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300 -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.480 -pitch $stack_pitch -offset $stack_offset -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset $mesh_offset_y -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset $mesh_offset_x -nets {VDD VSS}
+add_pdn_connect -grid block -layers {M1 M2}
+add_pdn_connect -grid block -layers {M2 M5}
+add_pdn_connect -grid block -layers {M5 M6}
+# Vias between M6 and M7 straps are spaced out, as the kit's via spacing rule on V6 asks.
+add_pdn_connect -grid block -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid block -layers {M7 M8}
+add_pdn_connect -grid block -layers {M8 M9} -cut_pitch 0.114
+
+# slices
+# Their supply pins are the M6 straps, which the M7 straps above reach directly.
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells rtr_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# tag banks
+define_pdn_grid -name banks -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid banks -layers {M4 M5}
+
+# sensor
+# Its M6 rails carry VDDA and VSS, and M7 straps over it take both up. The block's M8 straps above
+# pick up VSS.
+define_pdn_grid -name sensor -voltage_domains CORE -macro -cells thermal_sensor \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid sensor -layer M7 -width 0.544 -spacing 1.456 -pitch 4.0 -offset 1.0 -nets {VDDA VSS}
+add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid sensor -layers {M7 M8}
+
+pdngen
+
+# VDDA stub
+# An M8 strap across the sensor and an M9 strap up to the bump, 1.6 um wide, joined by via arrays
+# to the sensor's M7 VDDA straps and to each other.
+proc via_array {wire via box pitch} {
+    global dbu
+    lassign $box x0 y0 x1 y1
+    set step [expr {round($pitch * $dbu)}]
+    for {set x [expr {$x0 + $step / 2}]} {$x < $x1} {incr x $step} {
+        for {set y [expr {$y0 + $step / 2}]} {$y < $y1} {incr y $step} {
+            odb::dbSBox_create $wire $via $x $y STRIPE
+        }
+    }
+}
+set tech [ord::get_db_tech]
+set vdda [$block findNet VDDA]
+set stub [odb::dbSWire_create $vdda ROUTED]
+set half [expr {round(0.8 * $dbu)}]
+set centre_x [$sensor_box xCenter]
+set centre_y [$sensor_box yCenter]
+set m8_box [list [$sensor_box xMin] [expr {$centre_y - $half}] [$sensor_box xMax] [expr {$centre_y + $half}]]
+set m9_box [list [expr {$centre_x - $half}] [$sensor_box yMin] [expr {$centre_x + $half}] [$sensor_box yMax]]
+odb::dbSBox_create $stub [$tech findLayer M8] {*}$m8_box STRIPE
+odb::dbSBox_create $stub [$tech findLayer M9] {*}$m9_box STRIPE
+foreach wire [$vdda getSWires] {
+    foreach box [$wire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} {
+            continue
+        }
+        via_array $stub [$tech findVia VIA78] [list [$box xMin] [lindex $m8_box 1] [$box xMax] [lindex $m8_box 3]] 0.16
+    }
+}
+via_array $stub [$tech findVia VIA89] [list {*}[lrange $m9_box 0 0] [lindex $m8_box 1] [lindex $m9_box 2] [lindex $m8_box 3]] 0.16
+
+# bumps
+# VDD and VSS bumps each lie on a 40 um grid, the two grids offset by 20 um in x and y, with the VDDA
+# bump over the sensor's centre in place of a VDD bump. Each bump feeds its net at the nearest M9
+# strap of that net. The points are written for the sign-off configuration's power sources.
+proc strap_centres {net layer} {
+    set centres {}
+    foreach wire [[$::block findNet $net] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                lappend centres [list [$box xCenter] [$box yMin] [$box yMax]]
+            }
+        }
+    }
+    return $centres
+}
+proc nearest_strap {net x y} {
+    set best {}
+    foreach strap [strap_centres $net M9] {
+        lassign $strap centre low high
+        if {$y < $low || $y > $high} {
+            continue
+        }
+        if {$best eq {} || abs($centre - $x) < abs($best - $x)} {
+            set best $centre
+        }
+    }
+    return $best
+}
+set die [$block getDieArea]
+set points [dict create VDD {} VSS {} VDDA [list [list M9 $centre_x $centre_y]]]
+set bump [expr {round(20.0 * $dbu)}]
+set first_x [expr {$centre_x - (($centre_x - [$die xMin]) / $bump) * $bump}]
+set first_y [expr {$centre_y - (($centre_y - [$die yMin]) / $bump) * $bump}]
+for {set x $first_x} {$x < [$die xMax]} {incr x $bump} {
+    for {set y $first_y} {$y < [$die yMax]} {incr y $bump} {
+        set column [expr {($x - $centre_x) / $bump}]
+        set row [expr {($y - $centre_y) / $bump}]
+        if {($column + $row) % 2 != 0 || ($column == 0 && $row == 0)} {
+            continue
+        }
+        set net [expr {$row % 2 == 0 ? "VDD" : "VSS"}]
+        set strap [nearest_strap $net $x $y]
+        if {$strap ne {}} {
+            dict lappend points $net [list M9 $strap $y]
+        }
+    }
+}
+set channel [open $build/power_sources.toml w]
+puts $channel "# Bump feed points of the block, written by the power grid stage"
+puts $channel "\[power\]"
+dict for {net list} $points {
+    set entries [lmap point $list {
+        lassign $point layer x y
+        format {["%s", %.3f, %.3f]} $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+    }]
+    puts $channel "sources.$net = \[[join $entries {, }]\]"
+}
+close $channel
+
+# slice feed points
+# A slice's own IR run is fed where the block's M7 VDD and VSS straps stack onto its M6 pins,
+# given in the slice's frame.
+set slice [$block findInst [get_full_name [lindex [get_cells -filter "ref_name == rtr_slice"] 0]]]
+set slice_box [$slice getBBox]
+set slice_points [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+    set rows {}
+    foreach mpin [[[$slice getMaster] findMTerm $net] getMPins] {
+        foreach shape [$mpin getGeometry] {
+            if {[[$shape getTechLayer] getName] eq "M6"} {
+                lappend rows [$shape yCenter]
+            }
+        }
+    }
+    foreach strap [strap_centres $net M7] {
+        set x [lindex $strap 0]
+        if {$x <= [$slice_box xMin] || $x >= [$slice_box xMax]} {
+            continue
+        }
+        foreach y $rows {
+            dict lappend slice_points $net [format {["M6", %.3f, %.3f]} \
+                [expr {($x - [$slice_box xMin]) / double($dbu)}] [expr {$y / double($dbu)}]]
+        }
+    }
+}
+set channel [open build/rtr_slice/power_sources.toml w]
+puts $channel "# Feed points of the slice where the block's M7 straps stack onto its M6 pins"
+puts $channel "\[power\]"
+dict for {net list} $slice_points {
+    puts $channel "sources.$net = \[[join $list {, }]\]"
+}
+close $channel
+
+save_stage 3_pdn
