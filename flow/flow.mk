@@ -6,7 +6,7 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top check-floorplan
+.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top check-floorplan check-floorplan-case
 
 # slice
 floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
@@ -47,6 +47,12 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/scan/st
 	$(call run_layout,flow/top/place.tcl,$@)
 
 # floorplan and scan targets of the placed levels
-check-floorplan: $(SLICE_BUILD)/4_place.odb
+check-floorplan: $(SLICE_BUILD)/4_place.odb $(TOP_BUILD)/4_place.odb
 	python3 flow/check_floorplan.py rtr_slice
-	$(if $(wildcard $(TOP_BUILD)/4_place.odb),python3 flow/check_floorplan.py wivenhoe_rtr)
+	python3 flow/check_floorplan.py wivenhoe_rtr
+
+# The check must fail on a floorplan with a turned SRAM and a pin on the wrong edge.
+FLOORPLAN_CASE := tests/cases/floorplan_turned_sram
+check-floorplan-case:
+	! python3 flow/check_floorplan.py rtr_slice --def $(FLOORPLAN_CASE)/4_place.def \
+	    --cells $(FLOORPLAN_CASE)/cells.txt --chains $(FLOORPLAN_CASE)/chains.txt
