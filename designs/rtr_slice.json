@@ -1,0 +1,82 @@
+{
+ "top": "rtr_slice",
+ "files": [
+  "rtl/rtr_pkg.sv",
+  "rtl/rtr_clock_gate.sv",
+  "rtl/rtr_sram_256x64.sv",
+  "rtl/rtr_sram_256x32.sv",
+  "rtl/rtr_decode.sv",
+  "rtl/rtr_addr_route.sv",
+  "rtl/rtr_id_route.sv",
+  "rtl/rtr_tag_alloc.sv",
+  "rtl/rtr_decision.sv",
+  "rtl/rtr_out_queue.sv",
+  "rtl/rtr_slice.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 0.909,
+   "target_ns": 0.909
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "wivenhoe_rtr_tb",
+  "files": [
+   "rtl/rtr_sync.sv",
+   "rtl/rtr_sram_128x64_2p.sv",
+   "rtl/rtr_tag_arbiter.sv",
+   "rtl/rtr_tag_bank.sv",
+   "rtl/rtr_tag_xbar.sv",
+   "rtl/rtr_config.sv",
+   "rtl/rtr_sensor_seq.sv",
+   "rtl/wivenhoe_rtr.sv",
+   "macros/thermal_sensor_env.sv",
+   "tb/rtr_ref_model.sv",
+   "tb/wivenhoe_rtr_tb.sv"
+  ],
+  "inc": [],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload",
+   "+test=backpressure",
+   "+test=mgmt_live",
+   "+test=reset",
+   "+test=errors",
+   "+test=tag_pressure",
+   "+test=banks",
+   "+test=completions",
+   "+test=translate",
+   "+test=sensor"
+  ],
+  "instance": "dut.u_slice0"
+ },
+ "spec": "doc/specification.rst",
+ "model": "tb/rtr_ref_model.sv",
+ "macros": [
+  "fakeram_256x64",
+  "fakeram7_256x32"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/settings.tcl",
+  "sdc": [
+   "constraints/rtr_slice.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_slice_mheaders_per_s",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
