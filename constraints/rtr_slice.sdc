@@ -44,26 +44,29 @@ proc port_budget {direction max ports} {
     set_${direction}_delay {*}$::outside -min 0 $ports
 }
 
-# west interface: block budget plus the crossing from the block pin
-port_budget input 510 [get_ports {west_valid west_header*}]
-port_budget output 510 [get_ports {west_ready west_np_ready}]
+# west interface: block budget plus the crossing from the block pin through the band
+port_budget input 660 [get_ports {west_valid west_header*}]
+port_budget output 630 [get_ports {west_ready west_np_ready}]
 
-# east interface: block budget plus the crossing to the block pin
-port_budget output 465 [get_ports {east_valid east_decision*}]
-port_budget input 465 [get_ports {east_ready east_np_space}]
+# east interface: block budget plus the crossing through the band to the block pin
+port_budget output 635 [get_ports {east_valid east_decision*}]
+port_budget input 565 [get_ports {east_ready east_np_space}]
 
 # tag request and grant, one cycle through the shared arbiter
-port_budget output 699 [get_ports {tag_req_valid tag_req_owner* tag_req_index* tag_req_domain*}]
-port_budget input 480 [get_ports tag_req_grant]
+port_budget output 719 [get_ports {tag_req_valid tag_req_owner* tag_req_index* tag_req_domain*}]
+port_budget input 540 [get_ports tag_req_grant]
 
-# tag response, bank writes and frees, registered on both sides
-port_budget input 455 [get_ports {tag_rsp_entry* tag_rsp_hit free_in_valid* free_in_index*}]
-port_budget output 455 [get_ports {tag_wr_valid tag_wr_index* tag_wr_entry* tag_wr_domain*}]
-port_budget output 455 [get_ports {tag_free_valid tag_free_owner* tag_free_index*}]
+# tag response and frees into the bitmap
+port_budget input 550 [get_ports {tag_rsp_entry* tag_rsp_hit}]
+port_budget input 455 [get_ports {free_in_valid* free_in_index*}]
 
-# configuration broadcast, registered on both sides
-port_budget input 455 [get_ports {cfg_valid cfg_op* cfg_index* cfg_select* cfg_data*}]
-port_budget output 455 [get_ports {cfg_done cfg_rd_data*}]
+# bank writes and frees, registered in the slice
+port_budget output 600 [get_ports {tag_wr_valid tag_wr_index* tag_wr_entry* tag_wr_domain*}]
+port_budget output 600 [get_ports {tag_free_valid tag_free_owner* tag_free_index*}]
+
+# configuration broadcast
+port_budget input 520 [get_ports {cfg_valid cfg_op* cfg_index* cfg_select* cfg_data*}]
+port_budget output 600 [get_ports {cfg_done cfg_rd_data*}]
 
 # reset, slice number and scan
 port_budget input 555 [get_ports {rst_n scan_en slice_id*}]

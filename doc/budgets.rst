@@ -1,0 +1,176 @@
+Timing budgets
+==============
+
+The block is timed flat in the end, but each slice is closed on its own first, against port delays
+that stand for everything outside it. This page derives those delays from the block's port budgets
+and from the shared logic's part of each cycle. Every figure is in picoseconds at the slow corner.
+
+The clock period is 909 ps in mode ``func``, and setup uncertainty takes 30 ps, so a path has 879 ps.
+All delays count from the mean clock arrival at the registers (the SDC's ``at_mean_arrival``), and
+every ``-min`` delay is 0. In mode ``shift`` every block port has 3000 ps outside and every slice
+port 3100 ps, which the 10 ns shift period covers many times over, so the rest of this page is about
+``func``.
+
+How a slice budget is made
+--------------------------
+
+For a port group that runs between a block pin and a slice pin, the slice's delay is the block's
+budget plus the top level's share, which is the wire and buffers from the block pin to the slice pin.
+What is left of the 879 ps belongs to the slice. For example, a header bit of ``west1`` has 410 ps
+outside the block and crosses the band to slice 1's west edge, which takes up to 250 ps, so the
+slice sees an input delay of 660 ps and keeps 219 ps for its input buffer, the skid buffer's select
+and the west register's setup.
+
+Two kinds of crossing occur, because one slice abstract serves all four places. ``west0``,
+``west2``, ``east1`` and ``east3`` are beside their slices, with one port buffer and a few
+micrometres of wire. ``west1``, ``west3``, ``east0`` and ``east2`` lie in the band and cross about
+150 um of it, plus the channel, to reach their slices. The slice budget takes the worse of the two.
+
+The top-level shares below were first estimated at 100 ps for the band crossing (two buffers and
+150 um of M6 or M7). The placed block measured far more, so the figures now follow the placement.
+They were read from the placed block before the clock tree, with ideal clocks and wires priced on M6
+and M7, and stay estimates until the block is routed and extracted.
+
+West and east interfaces
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 12 14 12 12
+
+   * - Port group
+     - Dir
+     - Block
+     - Top share (placed: beside / band)
+     - Slice delay
+     - Left in slice
+   * - ``west_valid``, ``west_header``
+     - in
+     - 410
+     - 250 (47 / 261)
+     - 660
+     - 219
+   * - ``west_ready``, ``west_np_ready``
+     - out
+     - 410
+     - 220 (51 / 219)
+     - 630
+     - 249
+   * - ``east_valid``, ``east_decision``
+     - out
+     - 365
+     - 270 (54 / 290)
+     - 635
+     - 244
+   * - ``east_ready``, ``east_np_space``
+     - in
+     - 365
+     - 200 (41 / 199)
+     - 565
+     - 314
+
+``east_ready`` is the tight one inside the slice, because it drives the east register's load, the
+queue pop and the credit counter without a register, and the credit decides ``tag_req_valid`` in the
+same cycle. In the placed slice that path kept 23 ps of slack.
+
+The band crossings measured up to 261 ps for the headers and 290 ps for the decisions, against
+design figures of 250 and 270 ps. The slices used less than they were given (for example 143 to
+153 ps from clock to ``east_decision`` against 244 ps), so both block budgets still held at
+placement, with 72 ps to spare on each side.
+
+Tag request and grant
+---------------------
+
+A proxy completion's bank read request leaves the slice's stage-1 register, reaches the four bank
+arbiters in the band, and the grant comes back to hold the slice's front, all in cycle 1. The 879 ps
+are split three ways.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Budget
+     - Placed slice
+     - Placed block
+   * - slice: stage-1 register to the ``tag_req_*`` pins
+     - 160
+     - 139
+     - 119 to 125
+   * - top: wires to the arbiters, arbitration, grant wire back
+     - 380
+     -
+     - 411
+   * - slice: ``tag_req_grant`` pin to the front registers, with setup
+     - 339
+     - 292
+     - 290
+
+The slice therefore has an output delay of 380 + 339 = 719 ps on ``tag_req_*`` and an input delay
+of 160 + 380 = 540 ps on ``tag_req_grant``. The band's share came out 31 ps over its figure, which the
+two slice shares made up: the whole loop had 53 ps of slack in the placed block.
+
+Shared-logic buses
+------------------
+
+These buses run between a slice's north edge and the band's logic. The slice launches every output
+from a register, and it registers the configuration and response inputs close to its edge, so most
+of the cycle is given to the band, whose logic on these paths is wide (the valid-bit decode of the
+frees, the configuration unit's read multiplexer). The frees into the bitmap are the exception: the
+slice decodes them into the bitmap in the same cycle, so it keeps the larger part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 14 14 22
+
+   * - Port group
+     - Dir
+     - Slice delay
+     - Left in slice
+     - Placed (arrival at the slice pin in the block, or clock-to-pin in the slice)
+   * - ``tag_rsp_entry``, ``tag_rsp_hit``
+     - in
+     - 550
+     - 329
+     - 214 to 301
+   * - ``free_in_valid``, ``free_in_index``
+     - in
+     - 455
+     - 424
+     - 366 to 404
+   * - ``cfg_valid``, ``cfg_op``, ``cfg_index``, ``cfg_select``, ``cfg_data``
+     - in
+     - 520
+     - 359
+     - 237 to 501
+   * - ``tag_wr_*``, ``tag_free_*``
+     - out
+     - 600
+     - 279
+     - 232
+   * - ``cfg_done``, ``cfg_rd_data``
+     - out
+     - 600
+     - 279
+     - 163
+
+A free from slice 3 to bank 2 crosses most of the band and then decodes into 256 valid bits in one
+cycle. On the placed block's global routes it missed by 114 ps after a 209 ps launch, so
+this path needs a register in the band near each slice, or the banks nearer their arbiters' users.
+
+Reset, scan and the slice number
+--------------------------------
+
+``rst_n`` and ``scan_en`` enter on the block's north edge with 455 ps outside. The top level takes
+100 ps to reach the farthest slice, so the slice sees 555 ps (the placed block took 95 to 99 ps).
+``scan_in`` and ``scan_out`` have 455 ps outside and one buffer at the slice's outer edge, 30 ps, so
+the slice sees 485 ps. ``slice_id`` is tied to a constant beside each slice, so the slice does not
+time paths from it.
+
+Block-only ports
+----------------
+
+``mgmt_*`` (455 ps), ``sensor_*`` (455 ps) and ``east_thermal_trip`` (365 ps) are timed at the block
+alone. At placement they kept 84, 96, 160 and 233 ps of slack. The sensor's asynchronous ``trip``
+is bounded by a maximum delay of one functional period to the synchronizer's first stage, with no
+hold check, because it has no relation to ``clk``.
