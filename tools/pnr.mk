@@ -3,11 +3,11 @@
 PNR ?= laypnr
 PNR_THREADS ?= 8
 
-# $(call run_layout,stage script,database it writes)
-# The log goes beside the database, under logs/, and its tail is shown when the stage fails.
+# $(call run_layout,stage script,file it writes[,environment settings])
+# The log goes beside that file, under logs/, and its tail is shown when the stage fails.
 define run_layout
 	mkdir -p $(dir $(2))logs
-	$(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(dir $(2))logs/$(basename $(notdir $(2))).log $(1) \
+	$(3) $(PNR) -threads $(PNR_THREADS) -no_splash -exit -log $(dir $(2))logs/$(basename $(notdir $(2))).log $(1) \
 	  > /dev/null 2>&1 || { tail -n 30 $(dir $(2))logs/$(basename $(notdir $(2))).log; exit 1; }
 	grep -E '^\[(WARNING|ERROR)' $(dir $(2))logs/$(basename $(notdir $(2))).log | sort | uniq -c | sort -rn | head -n 20 || true
 endef
