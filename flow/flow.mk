@@ -26,8 +26,11 @@ $(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_pins.odb flow/slice/pdn.tcl
 $(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/3_pdn.odb flow/slice/place.tcl flow/scan/stitch.tcl
 	$(call run_layout,flow/slice/place.tcl,$@)
 
+# One session a corner, so that each model gets its own corner's delays.
 $(SLICE_BUILD)/abstract/rtr_slice.lef: $(SLICE_BUILD)/4_place.odb flow/slice/abstract.tcl
 	$(call run_layout,flow/slice/abstract.tcl,$@)
+	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_tt.lib,FLOW_CORNER=TT)
+	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_ff.lib,FLOW_CORNER=FF)
 
 # top
 floorplan-top: $(TOP_BUILD)/3_pdn.odb

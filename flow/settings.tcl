@@ -6,25 +6,32 @@ file mkdir $build
 set_thread_count 8
 
 # libraries
-# Every stage times at the slow corner, the one that sets the clock.
+# Every stage times at the slow corner, the one that sets the clock. Only the slice's timing
+# models are also written at the typical and fast corners, each in a session of its own.
+set corner SS
+if {[info exists ::env(FLOW_CORNER)]} {
+    set corner $::env(FLOW_CORNER)
+}
 set vt_flavours {R L SL}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
 set cell_libs {}
 foreach vt $vt_flavours {
-    foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
-                   SIMPLE_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
-        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                   SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
+        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
     }
 }
-# LEF and Liberty of each level's macros; the slice's own views are written from its placement
+# LEF and Liberty of each level's macros; the slice's own views are written from its placement.
+# The SRAM models have one view, which serves every corner.
+set view [string tolower $corner]
 set macro_views(rtr_slice) [list \
     $platform/lef/fakeram_256x64.lef $platform/lib/NLDM/fakeram_256x64.lib \
     $platform/lef/fakeram7_256x32.lef $platform/lib/NLDM/fakeram7_256x32.lib]
 set macro_views(wivenhoe_rtr) [list \
     $platform/lef/fakeregfile_128x64.lef $platform/lib/NLDM/fakeregfile_128x64.lib \
-    macros/thermal_sensor.lef macros/thermal_sensor_ss.lib \
-    build/rtr_slice/abstract/rtr_slice.lef build/rtr_slice/abstract/rtr_slice_ss.lib]
+    macros/thermal_sensor.lef macros/thermal_sensor_$view.lib \
+    build/rtr_slice/abstract/rtr_slice.lef build/rtr_slice/abstract/rtr_slice_$view.lib]
 
 proc read_libraries {} {
     global tech_lef cell_lefs cell_libs macro_views design
@@ -96,6 +103,18 @@ set pin_width [dict create M3 0.018 M4 0.072 M5 0.024 M6 0.096 M7 0.032]
 # power grid
 set rail_width 0.018
 set rail_pitch 0.540
+set strap_pitch 5.4
+set m5_strap_offset 0.300
+set m6_strap_offset 0.513
+
+# Moves a macro's west edge, given in microns, so that its edges stay clear of the M5 straps
+# and every strap that crosses the macro lands on its M4 rails. Macros 8.36 and 16.72 um wide
+# then have their edges 1.0, 3.96 and 4.48 um past a strap.
+proc clear_of_straps {x core_x} {
+    global strap_pitch m5_strap_offset site_width
+    set past [expr {fmod($x - $core_x - $m5_strap_offset, $strap_pitch)}]
+    expr {round(($x + 1.0 - $past) / $site_width) * $site_width}
+}
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}

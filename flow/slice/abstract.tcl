@@ -1,4 +1,4 @@
-# Slice abstract for the top level: LEF and slow-corner timing model of the placed slice
+# Slice abstract for the top level: LEF and the timing model of one corner
 
 set design rtr_slice
 source [file join [file dirname [info script]] .. settings.tcl]
@@ -10,5 +10,7 @@ estimate_parasitics -placement
 
 set abstract $build/abstract
 file mkdir $abstract
-write_abstract_lef -bloat_occupied_layers $abstract/rtr_slice.lef
-write_timing_model -library_name rtr_slice_ss $abstract/rtr_slice_ss.lib
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $abstract/rtr_slice.lef
+}
+write_timing_model -library_name rtr_slice_$view $abstract/rtr_slice_$view.lib

@@ -52,7 +52,7 @@ source $platform/openRoad/make_tracks.tcl
 set id_table [lindex [get_cells -hierarchical -filter "ref_name == fakeram7_256x32"] 0]
 set address_table [lindex [get_cells -hierarchical -filter "ref_name == fakeram_256x64"] 0]
 set id_width [expr {[[[$block findInst [get_full_name $id_table]] getMaster] getWidth] / double($dbu)}]
-set pair_west [expr {round(($die_width / 3.0 - $id_width) / $site_width) * $site_width}]
+set pair_west [clear_of_straps [expr {$die_width / 3.0 - $id_width}] $margin]
 place_macro -macro_name [get_full_name $id_table] -location [list $pair_west $south_margin] -orientation R0 -exact
 place_macro -macro_name [get_full_name $address_table] -location [list [expr {$pair_west + $id_width}] $south_margin] \
     -orientation MY -exact

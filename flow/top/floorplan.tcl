@@ -126,7 +126,7 @@ foreach cell $banks {
     set name [get_full_name $cell]
     regexp {\[(\d+)\]} $name -> number
     lassign [dict get $bank_places $number] x orientation
-    place_macro -macro_name $name -location [list [snap $x $site_width] $bank_y] -orientation $orientation -exact
+    place_macro -macro_name $name -location [list [clear_of_straps $x $margin] $bank_y] -orientation $orientation -exact
 }
 
 # taps, and the halo around the macros

@@ -41,8 +41,8 @@ set stack_offset [expr {fmod([lindex $slice_columns 0] - [$core xMin] / double($
 define_pdn_grid -name block -voltage_domains CORE
 add_pdn_stripe -grid block -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch 5.4 -offset 0.300 -nets {VDD VSS}
-add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset $m5_strap_offset -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.480 -pitch $stack_pitch -offset $stack_offset -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M8 -width 1.600 -spacing 3.400 -pitch 10.0 -offset $mesh_offset_y -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M9 -width 1.600 -spacing 3.400 -pitch 10.0 -offset $mesh_offset_x -nets {VDD VSS}
