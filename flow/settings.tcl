@@ -124,5 +124,48 @@ set setup_margin 0
 set signal_layers [dict get {rtr_slice M2-M6 wivenhoe_rtr M2-M7} $design]
 set clock_layers [dict get {rtr_slice M4-M6 wivenhoe_rtr M4-M7} $design]
 
+# Timing, area, threshold voltage mix and routability of a placed level, in build/LEVEL/reports.
+# Timing is read twice: on placement estimates, and on the global routes' layers and lengths.
+proc report_placement {} {
+    global build
+    set reports $build/reports
+    file mkdir $reports
+    estimate_parasitics -placement
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
+        > $reports/4_place_setup.rpt
+    report_checks -path_delay min -group_path_count 5 -fields {slew cap input_pins fanout} -digits 1 \
+        > $reports/4_place_hold.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.rpt
+    report_wns > $reports/4_place_summary.rpt
+    report_tns >> $reports/4_place_summary.rpt
+    report_design_area >> $reports/4_place_summary.rpt
+
+    # threshold voltage mix
+    set flavours [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+            dict incr flavours $flavour
+        }
+    }
+    set cells [tcl::mathop::+ {*}[dict values $flavours]]
+    set channel [open $reports/4_place_summary.rpt a]
+    dict for {flavour count} $flavours {
+        puts $channel [format "%-2s %6d cells %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+    }
+    close $channel
+    puts [read [open $reports/4_place_summary.rpt]]
+
+    # routability, and timing on the global routes
+    global_route -allow_congestion -verbose -congestion_report_file $reports/4_place_congestion.rpt
+    estimate_parasitics -global_routing
+    report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
+        > $reports/4_place_routed_setup.rpt
+    set channel [open $reports/4_place_summary.rpt a]
+    puts $channel "on global routes:"
+    close $channel
+    report_wns >> $reports/4_place_summary.rpt
+    report_tns >> $reports/4_place_summary.rpt
+}
+
 # routing
 set layer_adjustment 0.25
