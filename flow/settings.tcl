@@ -120,7 +120,7 @@ proc clear_of_straps {x core_x} {
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set place_density [dict get {rtr_slice 0.62 wivenhoe_rtr 0.60} $design]
 set cell_padding 1
-set setup_margin 0
+set setup_margin 20
 set signal_layers [dict get {rtr_slice M2-M6 wivenhoe_rtr M2-M7} $design]
 set clock_layers [dict get {rtr_slice M4-M6 wivenhoe_rtr M4-M7} $design]
 
