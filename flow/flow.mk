@@ -6,7 +6,8 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top check-floorplan check-floorplan-case
+.PHONY: floorplan-slice place-slice abstract-slice floorplan-top place-top
+.PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # slice
 floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
@@ -50,8 +51,12 @@ $(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/scan/st
 	$(call run_layout,flow/top/place.tcl,$@)
 
 # floorplan and scan targets of the placed levels
-check-floorplan: $(SLICE_BUILD)/4_place.odb $(TOP_BUILD)/4_place.odb
+check-floorplan: check-floorplan-slice check-floorplan-top
+
+check-floorplan-slice: $(SLICE_BUILD)/4_place.odb
 	python3 flow/check_floorplan.py rtr_slice
+
+check-floorplan-top: $(TOP_BUILD)/4_place.odb
 	python3 flow/check_floorplan.py wivenhoe_rtr
 
 # The check must fail on a floorplan with a turned SRAM and a pin on the wrong edge.
