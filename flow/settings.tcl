@@ -85,9 +85,9 @@ set macro_halo 2.0
 # block arrangement, shared by both levels
 # The slice's height is chosen so that two columns of slices, the channel, the edge strips
 # and the band make a block of this aspect. The band is taller than its crossing groups alone
-# need, because the slices' tag and configuration buses also run along it to the shared logic:
-# global routing of the placed block overflowed on 34% of the die with a 38.9 um band and on 7%
-# with 58.3 um.
+# need, because the slices' tag and configuration buses also run along it to the shared logic.
+# Global routing of the placed block overflowed 61,000 gcell edges (14% of the die) with a 48.6 um
+# band and 18,500 with 58.3 um.
 set block_aspect 1.4
 set channel_width 11.88
 set strip_width 5.4
