@@ -2,6 +2,15 @@
 
 include tools/tools.mk
 
+# Content stamps: a stage is redone when the content of an input changes, not its date.
+STAMP_DIR := build/stamps
+stamp = $(patsubst %,$(STAMP_DIR)/%.sum,$(1))
+
+.PHONY: FORCE
+$(STAMP_DIR)/%.sum: % FORCE
+	@mkdir -p $(dir $@)
+	@sum=$$(sha256sum $< | cut -d' ' -f1); [ -f $@ ] && [ "$$(cat $@)" = "$$sum" ] || echo $$sum > $@
+
 KIT := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: synth-slice synth-top
@@ -19,8 +28,11 @@ synth-slice: build/rtr_slice/synth/synth.v
 
 synth-top: build/wivenhoe_rtr/synth/synth.v
 
-build/rtr_slice/synth/synth.v: $(SLICE_DESIGN) $(call design_sources,$(SLICE_DESIGN)) $(SYNTH_SCRIPT)
+build/rtr_slice/synth/synth.v: $(call stamp,$(SLICE_DESIGN) $(call design_sources,$(SLICE_DESIGN)) $(SYNTH_SCRIPT))
 	$(call synthesize,$(SLICE_DESIGN),rtr_slice,,$(SLICE_MACRO_LIBS))
 
-build/wivenhoe_rtr/synth/synth.v: $(TOP_DESIGN) $(call design_sources,$(TOP_DESIGN)) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS)
+build/wivenhoe_rtr/synth/synth.v: $(call stamp,$(TOP_DESIGN) $(call design_sources,$(TOP_DESIGN)) $(SYNTH_SCRIPT) $(TOP_MACRO_LIBS))
 	$(call synthesize,$(TOP_DESIGN),wivenhoe_rtr,rtr_slice,$(TOP_MACRO_LIBS))
+
+# layout
+include flow/flow.mk

@@ -14,21 +14,20 @@ floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
 place-slice: $(SLICE_BUILD)/4_place.odb
 abstract-slice: $(SLICE_BUILD)/abstract/rtr_slice.lef
 
-$(SLICE_BUILD)/1_floorplan.odb: $(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/scan/swap.tcl \
-                                constraints/rtr_slice.sdc $(FLOW_COMMON)
+$(SLICE_BUILD)/1_floorplan.odb: $(call stamp,$(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/scan/swap.tcl constraints/rtr_slice.sdc $(FLOW_COMMON))
 	$(call run_layout,flow/slice/floorplan.tcl,$@)
 
-$(SLICE_BUILD)/2_pins.odb: $(SLICE_BUILD)/1_floorplan.odb flow/slice/pins.tcl
+$(SLICE_BUILD)/2_pins.odb: $(call stamp,$(SLICE_BUILD)/1_floorplan.odb flow/slice/pins.tcl)
 	$(call run_layout,flow/slice/pins.tcl,$@)
 
-$(SLICE_BUILD)/3_pdn.odb: $(SLICE_BUILD)/2_pins.odb flow/slice/pdn.tcl
+$(SLICE_BUILD)/3_pdn.odb: $(call stamp,$(SLICE_BUILD)/2_pins.odb flow/slice/pdn.tcl)
 	$(call run_layout,flow/slice/pdn.tcl,$@)
 
-$(SLICE_BUILD)/4_place.odb: $(SLICE_BUILD)/3_pdn.odb flow/slice/place.tcl flow/scan/stitch.tcl
+$(SLICE_BUILD)/4_place.odb: $(call stamp,$(SLICE_BUILD)/3_pdn.odb flow/slice/place.tcl flow/scan/stitch.tcl)
 	$(call run_layout,flow/slice/place.tcl,$@)
 
 # One session a corner, so that each model gets its own corner's delays.
-$(SLICE_BUILD)/abstract/rtr_slice.lef: $(SLICE_BUILD)/4_place.odb flow/slice/abstract.tcl
+$(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/abstract.tcl)
 	$(call run_layout,flow/slice/abstract.tcl,$@)
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_tt.lib,FLOW_CORNER=TT)
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_ff.lib,FLOW_CORNER=FF)
@@ -37,17 +36,16 @@ $(SLICE_BUILD)/abstract/rtr_slice.lef: $(SLICE_BUILD)/4_place.odb flow/slice/abs
 floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 
-$(TOP_BUILD)/1_floorplan.odb: $(TOP_BUILD)/synth/synth.v $(SLICE_BUILD)/abstract/rtr_slice.lef flow/top/floorplan.tcl \
-                              flow/scan/swap.tcl constraints/wivenhoe_rtr.sdc $(FLOW_COMMON)
+$(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_BUILD)/synth/synth.v $(SLICE_BUILD)/abstract/rtr_slice.lef flow/top/floorplan.tcl flow/scan/swap.tcl constraints/wivenhoe_rtr.sdc $(FLOW_COMMON))
 	$(call run_layout,flow/top/floorplan.tcl,$@)
 
-$(TOP_BUILD)/2_pins.odb: $(TOP_BUILD)/1_floorplan.odb flow/top/pins.tcl
+$(TOP_BUILD)/2_pins.odb: $(call stamp,$(TOP_BUILD)/1_floorplan.odb flow/top/pins.tcl)
 	$(call run_layout,flow/top/pins.tcl,$@)
 
-$(TOP_BUILD)/3_pdn.odb: $(TOP_BUILD)/2_pins.odb flow/top/pdn.tcl
+$(TOP_BUILD)/3_pdn.odb: $(call stamp,$(TOP_BUILD)/2_pins.odb flow/top/pdn.tcl)
 	$(call run_layout,flow/top/pdn.tcl,$@)
 
-$(TOP_BUILD)/4_place.odb: $(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/scan/stitch.tcl
+$(TOP_BUILD)/4_place.odb: $(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/scan/stitch.tcl)
 	$(call run_layout,flow/top/place.tcl,$@)
 
 # floorplan and scan targets of the placed levels
