@@ -30,6 +30,7 @@ module rtr_decision
   input  logic                         stage4_non_posted,
   input  logic                         stage4_proxy,
   input  logic                         stage4_tag_request,
+  input  logic                         stage4_last,
   input  logic [TAG_INDEX_WIDTH-1:0]   stage4_tag_index,
 
   // routers, cycle 4
@@ -139,21 +140,6 @@ module rtr_decision
   assign release_valid = stage4_valid && stage4_non_posted && !cross_request;
   assign release_index = stage4_tag_index;
 
-  // Last completion test
-  logic [2:0]  completion_status;
-  logic        completion_data;
-  logic [12:0] byte_count;
-  logic [12:0] length_bytes;
-  logic [12:0] bytes_to_end;
-  logic        last_completion;
-
-  assign completion_status = stage4_data[79:77];
-  assign completion_data = stage4_data[126];
-  assign byte_count = {stage4_data[75:64] == 12'd0, stage4_data[75:64]};
-  assign length_bytes = {stage4_data[105:96] == 10'd0, stage4_data[105:96], 2'b00};
-  assign bytes_to_end = byte_count + {11'd0, stage4_data[33:32]};
-  assign last_completion = completion_status != 3'b000 || !completion_data || bytes_to_end <= length_bytes;
-
   // Log syndrome and corrected words
   logic [8:0] log_syndrome;
   logic       table_corrected;
@@ -204,7 +190,7 @@ module rtr_decision
     stage5_cross_request <= cross_request;
     stage5_proxy <= stage4_proxy;
     stage5_tag_request <= stage4_tag_request;
-    stage5_last <= last_completion;
+    stage5_last <= stage4_last;
     stage5_translated <= addr_translated;
     stage5_local_bus <= id_local_bus;
     stage5_type0 <= id_type0;

@@ -31,6 +31,7 @@ module rtr_slice
   output logic [1:0]                  tag_req_owner,
   output logic [TAG_INDEX_WIDTH-1:0]  tag_req_index,
   output logic [2:0]                  tag_req_domain,
+  output logic                        tag_req_last,
   input  logic                        tag_req_grant,
   input  logic [TAG_ENTRY_WIDTH-1:0]  tag_rsp_entry,
   input  logic                        tag_rsp_hit,
@@ -301,6 +302,7 @@ module rtr_slice
   logic        decode_non_posted;
   logic        decode_proxy;
   logic        decode_tag_request;
+  logic        decode_last;
   logic        decode_enabled;
   logic [43:0] decode_window_base;
   logic [28:0] decode_seg_onehot;
@@ -326,6 +328,7 @@ module rtr_slice
     .non_posted         (decode_non_posted),
     .proxy              (decode_proxy),
     .tag_request        (decode_tag_request),
+    .last               (decode_last),
     .enabled            (decode_enabled),
     .window_base        (decode_window_base),
     .seg_onehot         (decode_seg_onehot),
@@ -494,6 +497,7 @@ module rtr_slice
   logic        stage1_unsupported;
   logic        stage1_non_posted;
   logic        stage1_proxy;
+  logic        stage1_last;
   logic        stage1_enabled;
   logic [43:0] stage1_window_base;
   logic [28:0] stage1_seg_onehot;
@@ -512,6 +516,7 @@ module rtr_slice
     stage1_non_posted <= decode_non_posted;
     stage1_proxy <= decode_proxy;
     stage1_tag_request <= decode_tag_request;
+    stage1_last <= decode_last;
     stage1_enabled <= decode_enabled;
     stage1_window_base <= decode_window_base;
     stage1_seg_onehot <= decode_seg_onehot;
@@ -523,6 +528,7 @@ module rtr_slice
     tag_req_owner <= decode_data[49:48];
     tag_req_index <= decode_data[47:40];
     tag_req_domain <= decode_data[166:164];
+    tag_req_last <= decode_last;
   end
 
   // Stages 2 to 4, header and class
@@ -539,6 +545,7 @@ module rtr_slice
   logic       stage2_non_posted;
   logic       stage2_proxy;
   logic       stage2_tag_request;
+  logic       stage2_last;
   logic       stage2_enabled;
 
   always_ff @(posedge stage2_clk) begin
@@ -554,6 +561,7 @@ module rtr_slice
     stage2_non_posted <= stage1_non_posted;
     stage2_proxy <= stage1_proxy;
     stage2_tag_request <= stage1_tag_request;
+    stage2_last <= stage1_last;
     stage2_enabled <= stage1_enabled;
   end
 
@@ -569,6 +577,7 @@ module rtr_slice
   logic       stage3_non_posted;
   logic       stage3_proxy;
   logic       stage3_tag_request;
+  logic       stage3_last;
   logic       stage3_enabled;
 
   always_ff @(posedge stage3_clk) begin
@@ -584,6 +593,7 @@ module rtr_slice
     stage3_non_posted <= stage2_non_posted;
     stage3_proxy <= stage2_proxy;
     stage3_tag_request <= stage2_tag_request;
+    stage3_last <= stage2_last;
     stage3_enabled <= stage2_enabled;
   end
 
@@ -599,6 +609,7 @@ module rtr_slice
   logic       stage4_non_posted;
   logic       stage4_proxy;
   logic       stage4_tag_request;
+  logic       stage4_last;
   logic       stage4_enabled;
   logic [TAG_INDEX_WIDTH-1:0] stage3_tag_index;
   logic [TAG_INDEX_WIDTH-1:0] stage4_tag_index;
@@ -616,6 +627,7 @@ module rtr_slice
     stage4_non_posted <= stage3_non_posted;
     stage4_proxy <= stage3_proxy;
     stage4_tag_request <= stage3_tag_request;
+    stage4_last <= stage3_last;
     stage4_enabled <= stage3_enabled;
     stage4_tag_index <= stage3_tag_index;
   end
@@ -753,6 +765,7 @@ module rtr_slice
     .stage4_non_posted     (stage4_non_posted),
     .stage4_proxy          (stage4_proxy),
     .stage4_tag_request    (stage4_tag_request),
+    .stage4_last           (stage4_last),
     .stage4_tag_index      (stage4_tag_index),
     .addr_error            (addr_error),
     .addr_translated       (addr_translated),

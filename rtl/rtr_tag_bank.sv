@@ -1,7 +1,8 @@
 // Tag bank of one slice: the entry SRAM, the valid bits and target domains, and one read per edge.
 // The owner's writes wait two registers before they reach the SRAM, and the valid bit and domain are
 // set at the same edge. Reads are granted by the slot arbiter; a slot-A read waits one register more
-// than a slot-B read, so both reach the crossbar at the same point of their header.
+// than a slot-B read, so both reach the crossbar at the same point of their header. A last
+// completion's read that finds its entry clears the valid bit at the next edge.
 module rtr_tag_bank
   import rtr_pkg::TAGS;
 (
@@ -12,6 +13,7 @@ module rtr_tag_bank
   input  logic [3:0]       request,
   input  logic [3:0][7:0]  request_index,
   input  logic [3:0][2:0]  request_domain,
+  input  logic [3:0]       request_last,
   output logic [3:0]       grant,
 
   // owner's registered write
@@ -101,6 +103,7 @@ module rtr_tag_bank
   logic [1:0] reserved_slice_q;
   logic [7:0] reserved_index_q;
   logic [2:0] reserved_domain_q;
+  logic       reserved_last_q;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -108,6 +111,7 @@ module rtr_tag_bank
         reserved_slice_q <= 2'(s);
         reserved_index_q <= request_index[s];
         reserved_domain_q <= request_domain[s];
+        reserved_last_q <= request_last[s];
       end
     end
   end
@@ -117,21 +121,25 @@ module rtr_tag_bank
   logic [1:0] read_slice;
   logic [7:0] read_index;
   logic [2:0] read_domain;
+  logic       read_last;
 
   always_comb begin
     read_valid = slot_a_reserved || (|grant_a);
     read_slice = reserved_slice_q;
     read_index = reserved_index_q;
     read_domain = reserved_domain_q;
+    read_last = reserved_last_q;
     if (!slot_a_reserved) begin
       read_slice = 2'd0;
       read_index = 8'd0;
       read_domain = 3'd0;
+      read_last = 1'b0;
       for (int s = 0; s < 4; s++) begin
         if (grant_a[s]) begin
           read_slice = read_slice | 2'(s);
           read_index = read_index | request_index[s];
           read_domain = read_domain | request_domain[s];
+          read_last = read_last | request_last[s];
         end
       end
     end
@@ -156,6 +164,7 @@ module rtr_tag_bank
   logic [1:0] flight_slice_q;
   logic [7:0] flight_index_q;
   logic [2:0] flight_domain_q;
+  logic       flight_last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -171,13 +180,28 @@ module rtr_tag_bank
     flight_slice_q <= read_slice;
     flight_index_q <= read_index;
     flight_domain_q <= read_domain;
+    flight_last_q <= read_last;
   end
 
   // Valid bits and target domains
   logic [TAGS-1:0]      valid_q;
   logic [TAGS-1:0][2:0] domain_q;
 
-  // A write that lands in the same edge as a clear of the same tag wins.
+  // A last completion that finds its entry clears the valid bit at the edge after its read, not when
+  // its free passes at edge 7. A duplicate last completion reads at a later edge, finds the bit clear
+  // and frees nothing, so it cannot release the tag after the owner has handed it out again.
+  logic [TAGS-1:0] consume;
+
+  always_comb begin
+    for (int i = 0; i < TAGS; i++) begin
+      consume[i] = flight_valid_q && flight_last_q && flight_index_q == 8'(i)
+                   && valid_q[i] && domain_q[i] == flight_domain_q;
+    end
+  end
+
+  // A write that lands in the same edge as a clear of the same tag wins. The owner allocates a tag
+  // only after its free has reached the bitmap, so a write never meets the clear of the completion
+  // that freed the tag, which came at least ten edges earlier.
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
       if (!rst_n) begin
@@ -185,6 +209,9 @@ module rtr_tag_bank
       end else if (write2_valid_q && write2_index_q == 8'(i)) begin
         valid_q[i] <= 1'b1;
       end else begin
+        if (consume[i]) begin
+          valid_q[i] <= 1'b0;
+        end
         for (int s = 0; s < 4; s++) begin
           if (free_valid[s] && free_index[s] == 8'(i)) begin
             valid_q[i] <= 1'b0;

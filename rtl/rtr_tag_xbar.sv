@@ -1,7 +1,8 @@
 // Tag banks of the four slices with their read and free crossbars.
 // A proxy completion in any slice reads the bank of the slice that owns its tag, and the entry comes
-// back on the reading slice's own return lane at edge 5 of its header. A last completion frees its
-// tag here first (the valid bit) and then in the owner's bitmap through one register.
+// back on the reading slice's own return lane at edge 5 of its header. A last completion that finds
+// its entry clears the valid bit at the edge after its read, and its free later reaches the owner's
+// bitmap through one register.
 module rtr_tag_xbar (
   input  logic             clk,
   input  logic             rst_n,
@@ -11,6 +12,7 @@ module rtr_tag_xbar (
   input  logic [3:0][1:0]  tag_req_owner,
   input  logic [3:0][7:0]  tag_req_index,
   input  logic [3:0][2:0]  tag_req_domain,
+  input  logic [3:0]       tag_req_last,
   output logic [3:0]       tag_req_grant,
   output logic [3:0][31:0] tag_rsp_entry,
   output logic [3:0]       tag_rsp_hit,
@@ -65,6 +67,7 @@ module rtr_tag_xbar (
       .request        (bank_request[b]),
       .request_index  (tag_req_index),
       .request_domain (tag_req_domain),
+      .request_last   (tag_req_last),
       .grant          (bank_grant[b]),
       .write_valid    (tag_wr_valid[b]),
       .write_index    (tag_wr_index[b]),

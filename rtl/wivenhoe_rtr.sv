@@ -71,6 +71,7 @@ module wivenhoe_rtr (
   logic [3:0][1:0]  tag_req_owner;
   logic [3:0][7:0]  tag_req_index;
   logic [3:0][2:0]  tag_req_domain;
+  logic [3:0]       tag_req_last;
   logic [3:0]       tag_req_grant;
   logic [3:0][31:0] tag_rsp_entry;
   logic [3:0]       tag_rsp_hit;
@@ -112,6 +113,7 @@ module wivenhoe_rtr (
     .tag_req_owner  (tag_req_owner[0]),
     .tag_req_index  (tag_req_index[0]),
     .tag_req_domain (tag_req_domain[0]),
+    .tag_req_last   (tag_req_last[0]),
     .tag_req_grant  (tag_req_grant[0]),
     .tag_rsp_entry  (tag_rsp_entry[0]),
     .tag_rsp_hit    (tag_rsp_hit[0]),
@@ -153,6 +155,7 @@ module wivenhoe_rtr (
     .tag_req_owner  (tag_req_owner[1]),
     .tag_req_index  (tag_req_index[1]),
     .tag_req_domain (tag_req_domain[1]),
+    .tag_req_last   (tag_req_last[1]),
     .tag_req_grant  (tag_req_grant[1]),
     .tag_rsp_entry  (tag_rsp_entry[1]),
     .tag_rsp_hit    (tag_rsp_hit[1]),
@@ -194,6 +197,7 @@ module wivenhoe_rtr (
     .tag_req_owner  (tag_req_owner[2]),
     .tag_req_index  (tag_req_index[2]),
     .tag_req_domain (tag_req_domain[2]),
+    .tag_req_last   (tag_req_last[2]),
     .tag_req_grant  (tag_req_grant[2]),
     .tag_rsp_entry  (tag_rsp_entry[2]),
     .tag_rsp_hit    (tag_rsp_hit[2]),
@@ -235,6 +239,7 @@ module wivenhoe_rtr (
     .tag_req_owner  (tag_req_owner[3]),
     .tag_req_index  (tag_req_index[3]),
     .tag_req_domain (tag_req_domain[3]),
+    .tag_req_last   (tag_req_last[3]),
     .tag_req_grant  (tag_req_grant[3]),
     .tag_rsp_entry  (tag_rsp_entry[3]),
     .tag_rsp_hit    (tag_rsp_hit[3]),
@@ -270,6 +275,7 @@ module wivenhoe_rtr (
     .tag_req_owner  (tag_req_owner),
     .tag_req_index  (tag_req_index),
     .tag_req_domain (tag_req_domain),
+    .tag_req_last   (tag_req_last),
     .tag_req_grant  (tag_req_grant),
     .tag_rsp_entry  (tag_rsp_entry),
     .tag_rsp_hit    (tag_rsp_hit),
