@@ -174,10 +174,11 @@ header enters the west port register.
      - out
      - 1
      - a proxy completion in the stage-1 register asks for its bank entry (cycle 1)
-   * - ``tag_req_owner``, ``tag_req_index``, ``tag_req_domain``
+   * - ``tag_req_owner``, ``tag_req_index``, ``tag_req_domain``, ``tag_req_last``
      - out
-     - 2, 8, 3
-     - owner slice (function number), tag index, the completion's domain
+     - 2, 8, 3, 1
+     - owner slice (function number), tag index, the completion's domain, and 1 when the
+       completion is the last of its request
    * - ``tag_req_grant``
      - in
      - 1
@@ -186,7 +187,8 @@ header enters the west port register.
      - in
      - 32, 1
      - captured at edge 5 of a granted request. hit = index below TAGS, valid bit set and stored
-       domain equal to ``tag_req_domain``. Parity is checked in the slice.
+       domain equal to ``tag_req_domain``. Parity is checked in the slice. A hit of a request with
+       ``tag_req_last`` = 1 clears the valid bit at the edge after the bank read.
    * - ``tag_wr_valid``, ``tag_wr_index``, ``tag_wr_entry``, ``tag_wr_domain``
      - out
      - 1, 8, 32, 3
@@ -676,6 +678,13 @@ A completion is the last of its request when its status is not 000, or it carrie
 2 + 3 = 5 > 4, so it is not the last. The second has byte count 1, lower address 0x40 and Length 1,
 and 1 + 0 ≤ 4, so it is the last.
 
+A last completion that finds the valid bit of {f, i} set and the stored domain equal to d clears the
+valid bit right after its bank read, before the slice checks the entry's parity. A completion for
+that tag that reads the bank later is unexpected, until the tag's next request writes its entry. A
+last completion that fails only the parity check therefore leaves poisoned with TAG_PARITY, frees
+nothing and leaves the valid bit clear, so the tag stays busy in the owner's pool until a tag flush
+(both steps) returns it.
+
 Decisions and poison
 --------------------
 
@@ -788,8 +797,10 @@ from the free-tag count as it leaves stage 0, and the allocator picks the tag at
 bitmap, searching round-robin from the tag after the last one it allocated. A tag is released at
 edge 5 of its header if the header does not leave as a cross-domain proxy request.
 
-An expected last completion frees its tag. The valid bit clears at edge 7 of the completion and the
-free lands in the owner's bitmap at edge 8. A flush free lands when the slice applies the flush
+A last completion that finds its entry clears the valid bit at the edge after its bank read, which
+is edge 3 of the completion with slot A and edge 4 with slot B. An expected last completion also
+frees its tag, and the free lands in the owner's bitmap at edge 8. On its way the free clears the
+valid bit again at edge 7, which changes nothing. A flush free lands when the slice applies the flush
 operation. A tag is searchable in the cycle after its free lands. The free-tag count adds only bits
 that change from busy to free, so it never exceeds TAGS. After reset every tag is free and the count
 is TAGS.
@@ -1076,7 +1087,10 @@ Several frees into one bitmap
    applied, and the count adds the number of bits that actually change.
 
 Valid bit set and clear at one edge
-   A bank write that sets a valid bit wins over a free or flush that clears it at the same edge.
+   A bank write that sets a valid bit wins over a clear at the same edge by a last completion, a free
+   or a flush. A write never meets the clear of a completion of the tag's previous request, because
+   the owner allocates the tag again only after that completion's free has reached the bitmap, and
+   the write lands at least ten edges after the completion's clear.
 
 Flush and a late completion
    A completion whose bank read comes after the first flush step has cleared the valid bit is
@@ -1088,15 +1102,14 @@ Flush and a late completion
    has passed.
 
 Two last completions for one tag
-   The bank reads the valid bit after the read edge, so a clear that lands at the read edge is seen.
-   The first completion's free clears the valid bit at its edge 7. A second last completion whose bank
-   read is at or before the first one's edge 6 (accepted at most 4 cycles later with slot A, 3 with
-   slot B) still finds the bit set. It is expected, restored from the unchanged entry, and sends a
-   second free. That free changes no bit while the tag is still free, so the count is not raised. Only
-   if the allocator has handed the tag out again before the second free lands, at most 4 cycles after
-   the first, does the second free release the new owner's tag. For that the round-robin search must
-   reach the tag within those cycles, with every tag between the search position and it busy. A later
-   second completion is unexpected and frees nothing.
+   A faulty completer can send two last completions for one tag, into one slice or two. A bank serves
+   one read per edge, and the valid bit is looked at after the read edge. The completion that reads
+   first clears the bit at the next edge, so the other one finds it clear however close behind it
+   is. The first is restored and frees the tag. The second is unexpected, goes poisoned to
+   error_port[d] with UNEXPECTED and frees nothing, so the owner's pool sees exactly one free and a
+   tag handed out again meanwhile stays with its new request. When both are in stage 1 in the same
+   cycle the bank's arbiter decides which of them reads first. If the first fails the parity check,
+   neither frees the tag (section Proxy completions).
 
 Header in the first cycle after reset
    It moves at edge R + 1. Its domain is disabled, so it leaves as an error decision with code
