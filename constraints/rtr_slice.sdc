@@ -69,9 +69,9 @@ port_budget input 520 [get_ports {cfg_valid cfg_op* cfg_index* cfg_select* cfg_d
 port_budget output 600 [get_ports {cfg_done cfg_rd_data*}]
 
 # reset, slice number and scan
-port_budget input 555 [get_ports {rst_n scan_en slice_id*}]
-# The slice number is tied to a constant beside each slice at the top level and never changes
-# while the clock runs, so paths from it are not timed.
-set_false_path -from [get_ports slice_id*]
+port_budget input 555 [get_ports {rst_n scan_en}]
+# The slice number is tied to a constant beside each slice at the top level, so its budget only
+# covers the tie cell and the short wire to the slice pin.
+port_budget input 100 [get_ports slice_id*]
 port_budget input 485 [get_ports scan_in*]
 port_budget output 485 [get_ports scan_out*]
