@@ -16,6 +16,11 @@ source flow/scan/stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
+# The timing-driven pass moves the flops, so the chains are ordered again. Stitching adds
+# scan_out buffers after the grid's global_connect, so their supply pins are joined here.
+source flow/scan/stitch.tcl
+global_connect
+
 # port buffers and electrical repair
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
