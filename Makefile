@@ -36,3 +36,37 @@ build/wivenhoe_rtr/synth/synth.v: $(call stamp,$(TOP_DESIGN) $(call design_sourc
 
 # layout
 include flow/flow.mk
+include flow/check.mk
+
+# equivalence of the netlists with the RTL
+include tools/eqcheck.mk
+
+# scan flush and four-state reset check
+include tools/dft.mk
+
+.PHONY: check check-four-state check-four-state-cases check-scan-slice check-scan-cases netlist-slice-placed
+
+SLICE_PLACED_NETLIST := build/equiv/rtr_slice/4_place.v
+
+check:
+	scripts/run_checks
+
+check-four-state:
+	scripts/four_state
+
+# Each patch drops a reset that the check must miss.
+check-four-state-cases:
+	for patch in tests/cases/four_state_*.patch; do \
+	  if scripts/four_state --patch $$patch; then echo "$$patch was not caught"; exit 1; fi; \
+	done
+
+check-scan-slice: $(SLICE_PLACED_NETLIST)
+	scripts/scan_flush $(SLICE_PLACED_NETLIST)
+
+# One chain cut, and one flop that never shifts: the flush must reject both.
+check-scan-cases: $(SLICE_PLACED_NETLIST)
+	mkdir -p build/checks/scan_cases
+	for pin in SI SE; do \
+	  python3 tests/cases/scan_break.py $$pin $(SLICE_PLACED_NETLIST) build/checks/scan_cases/broken_$$pin.v || exit 1; \
+	  if scripts/scan_flush build/checks/scan_cases/broken_$$pin.v; then echo "a broken $$pin was not caught"; exit 1; fi; \
+	done
