@@ -16,13 +16,12 @@ KIT := $(FLOW_HOME)/platforms/asap7
 .PHONY: synth-slice synth-top
 
 # synthesis
-# The slice is built as its own top. The block takes it as a hardened black box,
-# timed by the slice's abstract Liberty once the layout has written it.
+# The slice is built as its own top. The block takes it as a black box with the ports of its RTL,
+# so the block's synthesis never waits for the slice's layout.
 SLICE_DESIGN := designs/rtr_slice.json
 TOP_DESIGN := design.json
 SLICE_MACRO_LIBS := $(KIT)/lib/NLDM/fakeram_256x64.lib $(KIT)/lib/NLDM/fakeram7_256x32.lib
-TOP_MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_128x64.lib macros/thermal_sensor_ss.lib \
-                 $(wildcard build/rtr_slice/abstract/rtr_slice_ss.lib)
+TOP_MACRO_LIBS = $(KIT)/lib/NLDM/fakeregfile_128x64.lib macros/thermal_sensor_ss.lib
 
 synth-slice: build/rtr_slice/synth/synth.v
 
