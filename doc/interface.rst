@@ -799,8 +799,8 @@ edge 5 of its header if the header does not leave as a cross-domain proxy reques
 
 A last completion that finds its entry clears the valid bit at the edge after its bank read, which
 is edge 3 of the completion with slot A and edge 4 with slot B. An expected last completion also
-frees its tag, and the free lands in the owner's bitmap at edge 8. On its way the free clears the
-valid bit again at edge 7, which changes nothing. A flush free lands when the slice applies the flush
+frees its tag. The free leaves the valid bit alone and only passes the free crossbar's register to
+land in the owner's bitmap at edge 8. A flush free lands when the slice applies the flush
 operation. A tag is searchable in the cycle after its free lands. The free-tag count adds only bits
 that change from busy to free, so it never exceeds TAGS. After reset every tag is free and the count
 is TAGS.
@@ -1087,8 +1087,8 @@ Several frees into one bitmap
    applied, and the count adds the number of bits that actually change.
 
 Valid bit set and clear at one edge
-   A bank write that sets a valid bit wins over a clear at the same edge by a last completion, a free
-   or a flush. A write never meets the clear of a completion of the tag's previous request, because
+   A bank write that sets a valid bit wins over a clear at the same edge by a last completion or a
+   flush. A write never meets the clear of a completion of the tag's previous request, because
    the owner allocates the tag again only after that completion's free has reached the bitmap, and
    the write lands at least ten edges after the completion's clear.
 

@@ -22,9 +22,7 @@ module rtr_tag_bank
   input  logic [31:0]      write_entry,
   input  logic [2:0]       write_domain,
 
-  // valid bit clears
-  input  logic [3:0]       free_valid,
-  input  logic [3:0][7:0]  free_index,
+  // first flush step, clears the valid bit
   input  logic             flush_valid,
   input  logic [7:0]       flush_index,
 
@@ -187,8 +185,8 @@ module rtr_tag_bank
   logic [TAGS-1:0]      valid_q;
   logic [TAGS-1:0][2:0] domain_q;
 
-  // A last completion that finds its entry clears the valid bit at the edge after its read, not when
-  // its free passes at edge 7. A duplicate last completion reads at a later edge, finds the bit clear
+  // A last completion that finds its entry clears the valid bit at the edge after its read, so its
+  // free needs no clear here. A duplicate last completion reads at a later edge, finds the bit clear
   // and frees nothing, so it cannot release the tag after the owner has handed it out again.
   logic [TAGS-1:0] consume;
 
@@ -211,11 +209,6 @@ module rtr_tag_bank
       end else begin
         if (consume[i]) begin
           valid_q[i] <= 1'b0;
-        end
-        for (int s = 0; s < 4; s++) begin
-          if (free_valid[s] && free_index[s] == 8'(i)) begin
-            valid_q[i] <= 1'b0;
-          end
         end
         if (flush_valid && flush_index == 8'(i)) begin
           valid_q[i] <= 1'b0;

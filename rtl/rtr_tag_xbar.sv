@@ -73,8 +73,6 @@ module rtr_tag_xbar (
       .write_index    (tag_wr_index[b]),
       .write_entry    (tag_wr_entry[b]),
       .write_domain   (tag_wr_domain[b]),
-      .free_valid     (bank_free[b]),
-      .free_index     (tag_free_index),
       .flush_valid    (flush_valid && flush_slice == 2'(b)),
       .flush_index    (flush_index),
       .slot_a_valid   (slot_a_valid[b]),
