@@ -67,9 +67,7 @@ port_budget output $budget [get_ports scan_out*]
 # thermal trip
 set sensor [get_cells -hierarchical -filter "ref_name == thermal_sensor"]
 set trip [get_pins [get_full_name $sensor]/trip]
-# The trip output is asynchronous to clk and only enters the three-stage synchronizer. Its view has
-# no arc, so it is made a startpoint on clk here, which the two exceptions below then replace.
-set_input_delay -clock clk 0 $trip
+# The trip output is asynchronous to clk and only enters the three-stage synchronizer.
 # Its wire is bounded to one functional period so that the first stage sees a new level within a cycle.
 set_max_delay -ignore_clock_latency 909 -from $trip
 # A level from an asynchronous source has no hold relation to clk.
