@@ -15,45 +15,70 @@ if {[info exists ::env(FLOW_CORNER)]} {
 set vt_flavours {R L SL}
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set cell_lefs [lmap vt $vt_flavours { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
-set cell_libs {}
-foreach vt $vt_flavours {
-    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
-                   SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
-        lappend cell_libs $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+proc cell_libraries {corner} {
+    global platform vt_flavours
+    set libraries {}
+    foreach vt $vt_flavours {
+        foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                       SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
+            lappend libraries $platform/lib/NLDM/asap7sc7p5t_[format $group $vt $corner]
+        }
     }
+    return $libraries
 }
-# LEF and Liberty of each level's macros; the slice's own views are written from its placement.
-# The SRAM models have one view, which serves every corner.
-set view [string tolower $corner]
-set macro_views(rtr_slice) [list \
-    $platform/lef/fakeram_256x64.lef $platform/lib/NLDM/fakeram_256x64.lib \
-    $platform/lef/fakeram7_256x32.lef $platform/lib/NLDM/fakeram7_256x32.lib]
-set macro_views(wivenhoe_rtr) [list \
-    $platform/lef/fakeregfile_128x64.lef $platform/lib/NLDM/fakeregfile_128x64.lib \
-    macros/thermal_sensor.lef macros/thermal_sensor_$view.lib \
-    build/rtr_slice/abstract/rtr_slice.lef build/rtr_slice/abstract/rtr_slice_$view.lib]
+set cell_libs [cell_libraries $corner]
 
-proc read_libraries {} {
-    global tech_lef cell_lefs cell_libs macro_views design
+# LEF and Liberty of each level's macros; the slice's own views are written from its routed layout.
+# The SRAM models have one view, which serves every corner.
+proc macro_views {level corner} {
+    global platform
+    set view [string tolower $corner]
+    dict get [dict create \
+        rtr_slice [list \
+            $platform/lef/fakeram_256x64.lef $platform/lib/NLDM/fakeram_256x64.lib \
+            $platform/lef/fakeram7_256x32.lef $platform/lib/NLDM/fakeram7_256x32.lib] \
+        wivenhoe_rtr [list \
+            $platform/lef/fakeregfile_128x64.lef $platform/lib/NLDM/fakeregfile_128x64.lib \
+            macros/thermal_sensor.lef macros/thermal_sensor_$view.lib \
+            build/rtr_slice/abstract/rtr_slice.lef build/rtr_slice/abstract/rtr_slice_$view.lib]] $level
+}
+set view [string tolower $corner]
+
+# With a list of corners, each corner's libraries are read under its own name, so that one
+# session can repair setup at the slow corner and hold at the fast one.
+proc read_libraries {{corners {}}} {
+    global tech_lef cell_lefs cell_libs design corner
     read_lef $tech_lef
     foreach lef $cell_lefs {
         read_lef $lef
     }
-    foreach lib $cell_libs {
-        read_liberty $lib
+    if {![llength $corners]} {
+        foreach lib $cell_libs {
+            read_liberty $lib
+        }
+        foreach {lef lib} [macro_views $design $corner] {
+            read_lef $lef
+            read_liberty $lib
+        }
+        return
     }
-    foreach {lef lib} $macro_views($design) {
+    define_corners {*}$corners
+    foreach {lef lib} [macro_views $design [lindex $corners 0]] {
         read_lef $lef
-        read_liberty $lib
+    }
+    foreach each $corners {
+        foreach lib [concat [cell_libraries $each] [dict values [macro_views $design $each]]] {
+            read_liberty -corner $each $lib
+        }
     }
 }
 
 # Each stage starts from the database that the one before it saved. Clock wires are priced on M5,
 # where the tree runs. At the top level the long crossing wires run on M6 and M7, so signal wires
 # are priced there too; inside a slice the platform's average of the lower layers holds.
-proc read_stage {stage} {
+proc read_stage {stage {corners {}}} {
     global build design
-    read_libraries
+    read_libraries $corners
     read_db $build/$stage.odb
     read_sdc constraints/$design.sdc
     source $::platform/setRC.tcl
@@ -166,6 +191,19 @@ proc report_placement {} {
     report_wns >> $reports/4_place_summary.rpt
     report_tns >> $reports/4_place_summary.rpt
 }
+
+# clock tree and repair behind it
+# Both corners are read into one session, so that setup is repaired at the slow one and hold at
+# the fast one. The hold margin covers the 4 to 6 ps that a slice's hold loses once the block is
+# timed flat.
+set repair_corners {SS FF}
+# Behind the tree the scan flops may change size and threshold, as other cells do. Only the
+# rising-edge twins can take their place, since a flop is never swapped for another function.
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*}
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_max_skew 25
+set clock_max_slew 60
+set hold_margin 10
 
 # routing
 set layer_adjustment 0.25
