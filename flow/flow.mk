@@ -6,13 +6,14 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice cts-slice abstract-slice floorplan-top place-top
+.PHONY: floorplan-slice place-slice cts-slice route-slice abstract-slice floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # slice
 floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
 place-slice: $(SLICE_BUILD)/4_place.odb
 cts-slice: $(SLICE_BUILD)/5_cts.odb
+route-slice: $(SLICE_BUILD)/6_route.odb
 abstract-slice: $(SLICE_BUILD)/abstract/rtr_slice.lef
 
 $(SLICE_BUILD)/1_floorplan.odb: $(call stamp,$(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/scan/swap.tcl constraints/rtr_slice.sdc $(FLOW_COMMON))
@@ -29,6 +30,10 @@ $(SLICE_BUILD)/4_place.odb: $(call stamp,$(SLICE_BUILD)/3_pdn.odb flow/slice/pla
 
 $(SLICE_BUILD)/5_cts.odb: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/cts.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/cts.tcl,$@)
+
+# The route stage also writes the final DEF and netlist under final/.
+$(SLICE_BUILD)/6_route.odb: $(call stamp,$(SLICE_BUILD)/5_cts.odb flow/slice/route.tcl $(FLOW_COMMON))
+	$(call run_layout,flow/slice/route.tcl,$@)
 
 # One session a corner, so that each model gets its own corner's delays.
 $(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/abstract.tcl)

@@ -206,4 +206,14 @@ set clock_max_slew 60
 set hold_margin 10
 
 # routing
+# Setup is repaired again on the global routes, with a smaller margin, since detailed routes and
+# extraction came out better than the global routes' estimate.
 set layer_adjustment 0.25
+set route_setup_margin 10
+# Each gap is filled with cells of its neighbours' threshold flavour, whose implant they continue.
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}

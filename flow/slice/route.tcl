@@ -1,0 +1,77 @@
+# Slice routing: global route, repair on its wires, detailed route, fill, final views
+
+set design rtr_slice
+source [file join [file dirname [info script]] .. settings.tcl]
+set ::clock_tree_built 1
+read_stage 5_cts $repair_corners
+
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+set block [ord::get_db_block]
+set reports $build/reports
+file mkdir $reports
+
+# global route
+# A route that still overflows stops here, before the detailed router spends its time on it.
+file delete $reports/6_congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $reports/6_congestion.rpt
+if {[file exists $reports/6_congestion.rpt]} {
+    set overflow [regexp -all {violation type} [read [open $reports/6_congestion.rpt]]]
+    if {$overflow} {
+        error "global route overflows on $overflow gcell edges, see $reports/6_congestion.rpt"
+    }
+}
+
+# repair on the global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route_setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+
+estimate_parasitics -global_routing
+set channel [open $reports/6_global_summary.rpt w]
+foreach each $repair_corners {
+    puts $channel [format "%s on global routes: setup wns %.1f tns %.1f, hold wns %.1f" $each \
+        [sta::worst_slack -max -corner $each] [sta::total_negative_slack -max -corner $each] \
+        [sta::worst_slack -min -corner $each]]
+}
+close $channel
+puts [read [open $reports/6_global_summary.rpt]]
+
+# detailed route
+detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database, DEF and netlist are written before any extraction, which drops the router's patches.
+write_db $build/6_route.odb
+set final $build/final
+file mkdir $final
+write_def $final/$design.def
+write_verilog $final/$design.v
+
+# timing on the extracted wires, one corner after the other
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set channel [open $reports/6_route_summary.rpt w]
+foreach each $repair_corners {
+    report_checks -path_delay max -corner $each -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
+        > $reports/6_route_setup_[string tolower $each].rpt
+    report_checks -path_delay min -corner $each -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
+        > $reports/6_route_hold_[string tolower $each].rpt
+    puts $channel [format "%s extracted: setup wns %.1f tns %.1f, hold wns %.1f" $each \
+        [sta::worst_slack -max -corner $each] [sta::total_negative_slack -max -corner $each] \
+        [sta::worst_slack -min -corner $each]]
+}
+close $channel
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_route_electrical.rpt
+report_clock_skew >> $reports/6_route_summary.rpt
+report_design_area >> $reports/6_route_summary.rpt
+puts [read [open $reports/6_route_summary.rpt]]
