@@ -6,14 +6,29 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice abstract-slice floorplan-top place-top
+.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice abstract-slice floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
+
+# GDS
+# $(call stream,top cell,DEF,GDS,macro LEFs)
+# The kit ships no drawing of the fakeram macros, so they stay empty cells, which sign-off takes as
+# black boxes by their LEF pins.
+STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+STREAM_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+define stream
+	mkdir -p $(dir $(3))logs
+	klayout -zz -r flow/stream.py -rd top=$(1) -rd source=$(2) -rd out=$(3) \
+	  -rd lefs="$(STREAM_LEFS) $(4)" -rd gds="$(STREAM_GDS)" -rd empty='fake(ram|regfile).*' \
+	  > $(dir $(3))logs/stream.log 2>&1 || { tail -n 20 $(dir $(3))logs/stream.log; rm -f $(3); exit 1; }
+	grep '^stream:' $(dir $(3))logs/stream.log
+endef
 
 # slice
 floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
 place-slice: $(SLICE_BUILD)/4_place.odb
 cts-slice: $(SLICE_BUILD)/5_cts.odb
 route-slice: $(SLICE_BUILD)/6_route.odb
+gds-slice: $(SLICE_BUILD)/final/rtr_slice.gds
 abstract-slice: $(SLICE_BUILD)/abstract/rtr_slice.lef
 
 $(SLICE_BUILD)/1_floorplan.odb: $(call stamp,$(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/scan/swap.tcl constraints/rtr_slice.sdc $(FLOW_COMMON))
@@ -34,6 +49,9 @@ $(SLICE_BUILD)/5_cts.odb: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/cts
 # The route stage also writes the final DEF and netlist under final/.
 $(SLICE_BUILD)/6_route.odb: $(call stamp,$(SLICE_BUILD)/5_cts.odb flow/slice/route.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/route.tcl,$@)
+
+$(SLICE_BUILD)/final/rtr_slice.gds: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/stream.py)
+	$(call stream,rtr_slice,$(SLICE_BUILD)/final/rtr_slice.def,$@,$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef)
 
 # One session a corner, so that each model gets its own corner's delays.
 $(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/abstract.tcl)
