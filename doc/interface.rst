@@ -1103,13 +1103,13 @@ Flush and a late completion
 
 Two last completions for one tag
    A faulty completer can send two last completions for one tag, into one slice or two. A bank serves
-   one read per edge, and the valid bit is looked at after the read edge. The completion that reads
-   first clears the bit at the next edge, so the other one finds it clear however close behind it
-   is. The first is restored and frees the tag. The second is unexpected, goes poisoned to
-   error_port[d] with UNEXPECTED and frees nothing, so the owner's pool sees exactly one free and a
-   tag handed out again meanwhile stays with its new request. When both are in stage 1 in the same
-   cycle the bank's arbiter decides which of them reads first. If the first fails the parity check,
-   neither frees the tag (section Proxy completions).
+   one read per edge, and a read sees the valid bit as it stands after its read edge, including a clear
+   that lands at that edge. The completion that reads first clears the bit at the next edge, so the
+   other one finds it clear however close behind it is. The first is restored and frees the tag. The
+   second is unexpected, goes poisoned to error_port[d] with UNEXPECTED and frees nothing, so the
+   owner's pool sees exactly one free and a tag handed out again meanwhile stays with its new request.
+   When both are in stage 1 in the same cycle the bank's arbiter decides which of them reads first. If
+   the first fails the parity check, neither frees the tag (section Proxy completions).
 
 Header in the first cycle after reset
    It moves at edge R + 1. Its domain is disabled, so it leaves as an error decision with code

@@ -1,8 +1,9 @@
 // Tag bank of one slice: the entry SRAM, the valid bits and target domains, and one read per edge.
 // The owner's writes wait two registers before they reach the SRAM, and the valid bit and domain are
 // set at the same edge. Reads are granted by the slot arbiter; a slot-A read waits one register more
-// than a slot-B read, so both reach the crossbar at the same point of their header. A last
-// completion's read that finds its entry clears the valid bit at the next edge.
+// than a slot-B read, so both reach the crossbar at the same point of their header. A slot-B read
+// has its hit looked up a cycle ahead, a slot-A read in its extra cycle. A last completion's read that
+// finds its entry clears the valid bit at the next edge.
 module rtr_tag_bank
   import rtr_pkg::TAGS;
 (
@@ -156,6 +157,10 @@ module rtr_tag_bank
     .write_data    ({write2_entry_q, write2_entry_q})
   );
 
+  // Valid bits and target domains
+  logic [TAGS-1:0]      valid_q;
+  logic [TAGS-1:0][2:0] domain_q;
+
   // Read in flight
   logic       flight_valid_q;
   logic       flight_slot_a_q;
@@ -163,6 +168,45 @@ module rtr_tag_bank
   logic [7:0] flight_index_q;
   logic [2:0] flight_domain_q;
   logic       flight_last_q;
+  logic       flight_early_hit_q;
+
+  // Hit of a slot-A read, looked up after the read edge. Its result waits a register in the bank
+  // anyway, so the lookup does not reach the return lanes.
+  logic flight_late_hit;
+  logic flight_hit;
+
+  assign flight_late_hit = {1'b0, flight_index_q} < 9'(TAGS)
+                           && valid_q[flight_index_q[IndexWidth-1:0]]
+                           && domain_q[flight_index_q[IndexWidth-1:0]] == flight_domain_q;
+  assign flight_hit = flight_slot_a_q ? flight_late_hit : flight_early_hit_q;
+
+  // A last completion that finds its entry clears the valid bit at the edge after its read, so its
+  // free needs no clear here. A duplicate last completion reads at a later edge, finds the bit clear
+  // and frees nothing, so it cannot release the tag after the owner has handed it out again.
+  logic consume_valid;
+
+  assign consume_valid = flight_valid_q && flight_last_q && flight_hit;
+
+  // Hit of a slot-B read, looked up in the cycle before its read edge from the reserved request and
+  // registered with the read, so that only the lane crossbar lies between it and the slice. The
+  // clears that land at the read edge (a consume by the read in flight, a flush) are applied here,
+  // which gives the hit that the bits hold after that edge. No set needs the same, because the
+  // arbiter never lets a write land on a read's word at the read edge.
+  logic reserved_valid;
+  logic reserved_hit;
+
+  always_comb begin
+    reserved_valid = valid_q[reserved_index_q[IndexWidth-1:0]];
+    if (consume_valid && flight_index_q == reserved_index_q) begin
+      reserved_valid = 1'b0;
+    end
+    if (flush_valid && flush_index == reserved_index_q) begin
+      reserved_valid = 1'b0;
+    end
+  end
+
+  assign reserved_hit = {1'b0, reserved_index_q} < 9'(TAGS) && reserved_valid
+                        && domain_q[reserved_index_q[IndexWidth-1:0]] == reserved_domain_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -179,22 +223,7 @@ module rtr_tag_bank
     flight_index_q <= read_index;
     flight_domain_q <= read_domain;
     flight_last_q <= read_last;
-  end
-
-  // Valid bits and target domains
-  logic [TAGS-1:0]      valid_q;
-  logic [TAGS-1:0][2:0] domain_q;
-
-  // A last completion that finds its entry clears the valid bit at the edge after its read, so its
-  // free needs no clear here. A duplicate last completion reads at a later edge, finds the bit clear
-  // and frees nothing, so it cannot release the tag after the owner has handed it out again.
-  logic [TAGS-1:0] consume;
-
-  always_comb begin
-    for (int i = 0; i < TAGS; i++) begin
-      consume[i] = flight_valid_q && flight_last_q && flight_index_q == 8'(i)
-                   && valid_q[i] && domain_q[i] == flight_domain_q;
-    end
+    flight_early_hit_q <= reserved_hit;
   end
 
   // A write that lands in the same edge as a clear of the same tag wins. The owner allocates a tag
@@ -207,7 +236,7 @@ module rtr_tag_bank
       end else if (write2_valid_q && write2_index_q == 8'(i)) begin
         valid_q[i] <= 1'b1;
       end else begin
-        if (consume[i]) begin
+        if (consume_valid && flight_index_q == 8'(i)) begin
           valid_q[i] <= 1'b0;
         end
         if (flush_valid && flush_index == 8'(i)) begin
@@ -225,15 +254,9 @@ module rtr_tag_bank
     end
   end
 
-  // Entry and hit of the read in flight. The valid bit is looked at after the edge of the read,
-  // so a clear in that same edge is seen; a set in that edge cannot meet the read's word.
-  logic        flight_in_range;
-  logic        flight_hit;
+  // Entry of the read in flight
   logic [31:0] flight_entry;
 
-  assign flight_in_range = {1'b0, flight_index_q} < 9'(TAGS);
-  assign flight_hit = flight_in_range && valid_q[flight_index_q[IndexWidth-1:0]]
-                      && domain_q[flight_index_q[IndexWidth-1:0]] == flight_domain_q;
   assign flight_entry = flight_index_q[0] ? read_data[63:32] : read_data[31:0];
 
   // Slot-A result waits one register
@@ -247,13 +270,13 @@ module rtr_tag_bank
 
   always_ff @(posedge clk) begin
     slot_a_slice <= flight_slice_q;
-    slot_a_hit <= flight_hit;
+    slot_a_hit <= flight_late_hit;
     slot_a_entry <= flight_entry;
   end
 
   assign slot_b_valid = flight_valid_q && !flight_slot_a_q;
   assign slot_b_slice = flight_slice_q;
-  assign slot_b_hit = flight_hit;
+  assign slot_b_hit = flight_early_hit_q;
   assign slot_b_entry = flight_entry;
 
 endmodule
