@@ -6,7 +6,7 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice abstract-slice floorplan-top place-top
+.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # GDS
@@ -29,6 +29,7 @@ place-slice: $(SLICE_BUILD)/4_place.odb
 cts-slice: $(SLICE_BUILD)/5_cts.odb
 route-slice: $(SLICE_BUILD)/6_route.odb
 gds-slice: $(SLICE_BUILD)/final/rtr_slice.gds
+final-slice: gds-slice abstract-slice
 abstract-slice: $(SLICE_BUILD)/abstract/rtr_slice.lef
 
 $(SLICE_BUILD)/1_floorplan.odb: $(call stamp,$(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/scan/swap.tcl constraints/rtr_slice.sdc $(FLOW_COMMON))
@@ -54,7 +55,7 @@ $(SLICE_BUILD)/final/rtr_slice.gds: $(call stamp,$(SLICE_BUILD)/6_route.odb flow
 	$(call stream,rtr_slice,$(SLICE_BUILD)/final/rtr_slice.def,$@,$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef)
 
 # One session a corner, so that each model gets its own corner's delays.
-$(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/abstract.tcl)
+$(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/slice/abstract.tcl)
 	$(call run_layout,flow/slice/abstract.tcl,$@)
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_tt.lib,FLOW_CORNER=TT)
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_ff.lib,FLOW_CORNER=FF)

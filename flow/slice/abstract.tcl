@@ -1,12 +1,14 @@
-# Slice abstract for the top level: LEF and the timing model of one corner
+# Slice abstract for the top level: LEF and the timing model of one corner, from the routed slice
 
 set design rtr_slice
 source [file join [file dirname [info script]] .. settings.tcl]
 
-# The model is written without port drivers, or each arc would carry the driver's delay.
+# The model is written without port drivers, or each arc would carry the driver's delay. The
+# clock is propagated through the built tree.
 set timing_model 1
-read_stage 4_place
-estimate_parasitics -placement
+set ::clock_tree_built 1
+read_stage 6_route
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set abstract $build/abstract
 file mkdir $abstract
