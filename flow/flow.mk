@@ -6,7 +6,8 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice floorplan-top place-top
+.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice
+.PHONY: check-sources-slice floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # GDS
@@ -29,7 +30,7 @@ place-slice: $(SLICE_BUILD)/4_place.odb
 cts-slice: $(SLICE_BUILD)/5_cts.odb
 route-slice: $(SLICE_BUILD)/6_route.odb
 gds-slice: $(SLICE_BUILD)/final/rtr_slice.gds
-final-slice: gds-slice abstract-slice
+final-slice: gds-slice abstract-slice check-sources-slice
 abstract-slice: $(SLICE_BUILD)/abstract/rtr_slice.lef
 
 $(SLICE_BUILD)/1_floorplan.odb: $(call stamp,$(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/scan/swap.tcl constraints/rtr_slice.sdc $(FLOW_COMMON))
@@ -53,6 +54,11 @@ $(SLICE_BUILD)/6_route.odb: $(call stamp,$(SLICE_BUILD)/5_cts.odb flow/slice/rou
 
 $(SLICE_BUILD)/final/rtr_slice.gds: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/stream.py)
 	$(call stream,rtr_slice,$(SLICE_BUILD)/final/rtr_slice.def,$@,$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef)
+
+# The power feed points are copied into the sign-off configuration by hand, so they are held to
+# the routed grid here.
+check-sources-slice: $(SLICE_BUILD)/6_route.odb
+	$(call run_layout,flow/slice/check_sources.tcl,$(SLICE_BUILD)/reports/check_sources)
 
 # One session a corner, so that each model gets its own corner's delays.
 $(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/slice/abstract.tcl)
