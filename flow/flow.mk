@@ -6,7 +6,7 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice
+.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice picture-slice
 .PHONY: check-sources-slice floorplan-top place-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
@@ -59,6 +59,10 @@ $(SLICE_BUILD)/final/rtr_slice.gds: $(call stamp,$(SLICE_BUILD)/6_route.odb flow
 # the routed grid here.
 check-sources-slice: $(SLICE_BUILD)/6_route.odb
 	$(call run_layout,flow/slice/check_sources.tcl,$(SLICE_BUILD)/reports/check_sources)
+
+picture-slice: $(SLICE_BUILD)/final/rtr_slice.gds
+	mkdir -p doc/images
+	klayout -zz -r flow/picture.py -rd gds=$< -rd out=doc/images/rtr_slice.png -rd width=900
 
 # One session a corner, so that each model gets its own corner's delays.
 $(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/slice/abstract.tcl)
