@@ -58,7 +58,7 @@ port_budget input 540 [get_ports tag_req_grant]
 
 # tag response and frees into the bitmap
 port_budget input 550 [get_ports {tag_rsp_entry* tag_rsp_hit}]
-port_budget input 455 [get_ports {free_in_valid* free_in_index*}]
+port_budget input 600 [get_ports {free_in_valid* free_in_index*}]
 
 # bank writes and frees, registered in the slice
 port_budget output 600 [get_ports {tag_wr_valid tag_wr_index* tag_wr_entry* tag_wr_domain*}]

@@ -201,8 +201,8 @@ header enters the west port register.
    * - ``free_in_valid``, ``free_in_index``
      - in
      - 4, 32
-     - frees for this slice's bitmap, lane j at ``free_in_index[8j+7:8j]``, applied at the next
-       edge
+     - frees for this slice's bitmap, lane j at ``free_in_index[8j+7:8j]``, registered at the next
+       edge and applied at the edge after
    * - ``cfg_valid``, ``cfg_op``, ``cfg_index``, ``cfg_select``, ``cfg_data``
      - in
      - 1, 3, 8, 2, 64
@@ -797,13 +797,14 @@ from the free-tag count as it leaves stage 0, and the allocator picks the tag at
 bitmap, searching round-robin from the tag after the last one it allocated. A tag is released at
 edge 5 of its header if the header does not leave as a cross-domain proxy request.
 
-A last completion that finds its entry clears the valid bit at the edge after its bank read, which
-is edge 3 of the completion with slot A and edge 4 with slot B. An expected last completion also
-frees its tag. The free leaves the valid bit alone and only passes the free crossbar's register to
-land in the owner's bitmap at edge 8. A flush free lands when the slice applies the flush
+A last completion that finds its entry clears the valid bit at the edge after its bank read, which is
+edge 3 of the completion with slot A and edge 4 with slot B. An expected last completion also frees its
+tag. The free leaves the valid bit alone. It passes the free crossbar's register and the owner's input
+register and lands in the owner's bitmap at edge 9. A flush free lands when the slice applies the flush
 operation. A tag is searchable in the cycle after its free lands. The free-tag count adds only bits
-that change from busy to free, so it never exceeds TAGS. After reset every tag is free and the count
-is TAGS.
+that change from busy to free, so it never exceeds TAGS. A free reaches the count only after it has
+landed, so the count can lag the pool but never overstates it, and NP_MARGIN still covers every
+non-posted header admitted on it. After reset every tag is free and the count is TAGS.
 
 Exact tag numbers depend on the landing edges above. A testbench may predict them, or check that every
 proxy tag is below TAGS, is not held by another outstanding request of the slice, and is restored
@@ -1090,7 +1091,7 @@ Valid bit set and clear at one edge
    A bank write that sets a valid bit wins over a clear at the same edge by a last completion or a
    flush. A write never meets the clear of a completion of the tag's previous request, because
    the owner allocates the tag again only after that completion's free has reached the bitmap, and
-   the write lands at least ten edges after the completion's clear.
+   the write lands at least eleven edges after the completion's clear.
 
 Flush and a late completion
    A completion whose bank read comes after the first flush step has cleared the valid bit is

@@ -711,6 +711,24 @@ module rtr_slice
 
   // Tags
 
+  // Frees from the crossbar are registered at the pins before they reach the bitmap, because they
+  // cross the band late in their cycle. A freed tag therefore becomes searchable one cycle later,
+  // which only understates the pool.
+  logic [3:0]  free_in_valid_q;
+  logic [31:0] free_in_index_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_in_valid_q <= 4'b0000;
+    end else begin
+      free_in_valid_q <= free_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    free_in_index_q <= free_in_index;
+  end
+
   logic                       release_valid;
   logic [TAG_INDEX_WIDTH-1:0] release_index;
   logic [TAG_COUNT_WIDTH-1:0] free_count;
@@ -727,8 +745,8 @@ module rtr_slice
     .release_index    (release_index),
     .flush_valid      (flush_valid),
     .flush_index      (cfg_data_q[7:0]),
-    .free_in_valid    (free_in_valid),
-    .free_in_index    (free_in_index),
+    .free_in_valid    (free_in_valid_q),
+    .free_in_index    (free_in_index_q),
     .np_space         (east_np_space),
     .quiet_write      (quiet_write),
     .quiet_value      (cfg_data_q[QUIET_WIDTH-1:0]),

@@ -228,7 +228,7 @@ module rtr_tag_bank
 
   // A write that lands in the same edge as a clear of the same tag wins. The owner allocates a tag
   // only after its free has reached the bitmap, so a write never meets the clear of the completion
-  // that freed the tag, which came at least ten edges earlier.
+  // that freed the tag, which came at least eleven edges earlier.
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAGS; i++) begin
       if (!rst_n) begin
