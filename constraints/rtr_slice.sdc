@@ -53,8 +53,10 @@ port_budget output 635 [get_ports {east_valid east_decision*}]
 port_budget input 565 [get_ports {east_ready east_np_space}]
 
 # tag request and grant, one cycle through the shared arbiter
-port_budget output 719 [get_ports {tag_req_valid tag_req_owner* tag_req_index* tag_req_domain* tag_req_last}]
+port_budget output 719 [get_ports {tag_req_valid tag_req_owner* tag_req_index* tag_req_domain*}]
 port_budget input 540 [get_ports tag_req_grant]
+# The bank takes the last flag only at the read edge, so it is worked out in cycle 1.
+port_budget output 300 [get_ports tag_req_last]
 
 # tag response and frees into the bitmap
 port_budget input 550 [get_ports {tag_rsp_entry* tag_rsp_hit}]

@@ -178,7 +178,8 @@ header enters the west port register.
      - out
      - 2, 8, 3, 1
      - owner slice (function number), tag index, the completion's domain, and 1 when the
-       completion is the last of its request
+       completion is the last of its request. ``tag_req_last`` is worked out in cycle 1 and is
+       taken only at the read edge.
    * - ``tag_req_grant``
      - in
      - 1

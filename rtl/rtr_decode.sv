@@ -1,9 +1,8 @@
 // Header decoder, the cycle-0 logic of a slice.
 // It corrects the west header with its SEC-DED check bits, sorts the TLP by Fmt and Type, and
 // reads the registers of the header's domain. A completion whose requester ID is one of the
-// domain's proxy IDs asks for its tag bank entry, and the decoder tells whether a completion is the
-// last of its request. We compare all eight proxy IDs at once and let the corrected domain pick the
-// result, so the register read does not wait for the correction.
+// domain's proxy IDs asks for its tag bank entry. We compare all eight proxy IDs at once and let the
+// corrected domain pick the result, so the register read does not wait for the correction.
 module rtr_decode
   import rtr_pkg::*;
 (
@@ -32,7 +31,6 @@ module rtr_decode
   output logic                      non_posted,
   output logic                      proxy,
   output logic                      tag_request,
-  output logic                      last,
 
   // registers of the header's domain
   output logic                      enabled,
@@ -109,18 +107,6 @@ module rtr_decode
   assign unsupported = !(route_address || config_request || completion || message);
   assign non_posted = !uncorrectable && (memory_read || io_request || atomic || config_request);
   assign tag_request = proxy && !tag9 && !tag8 && enabled && !uncorrectable;
-
-  // Last completion of its request
-  logic [2:0]  completion_status;
-  logic [12:0] byte_count;
-  logic [12:0] length_bytes;
-  logic [12:0] bytes_to_end;
-
-  assign completion_status = data[79:77];
-  assign byte_count = {data[75:64] == 12'd0, data[75:64]};
-  assign length_bytes = {data[105:96] == 10'd0, data[105:96], 2'b00};
-  assign bytes_to_end = byte_count + {11'd0, data[33:32]};
-  assign last = completion_status != 3'b000 || !fmt[1] || bytes_to_end <= length_bytes;
 
   // Domain registers
   assign window_base = domain_window_base[domain];

@@ -302,7 +302,6 @@ module rtr_slice
   logic        decode_non_posted;
   logic        decode_proxy;
   logic        decode_tag_request;
-  logic        decode_last;
   logic        decode_enabled;
   logic [43:0] decode_window_base;
   logic [28:0] decode_seg_onehot;
@@ -328,7 +327,6 @@ module rtr_slice
     .non_posted         (decode_non_posted),
     .proxy              (decode_proxy),
     .tag_request        (decode_tag_request),
-    .last               (decode_last),
     .enabled            (decode_enabled),
     .window_base        (decode_window_base),
     .seg_onehot         (decode_seg_onehot),
@@ -516,7 +514,6 @@ module rtr_slice
     stage1_non_posted <= decode_non_posted;
     stage1_proxy <= decode_proxy;
     stage1_tag_request <= decode_tag_request;
-    stage1_last <= decode_last;
     stage1_enabled <= decode_enabled;
     stage1_window_base <= decode_window_base;
     stage1_seg_onehot <= decode_seg_onehot;
@@ -528,8 +525,21 @@ module rtr_slice
     tag_req_owner <= decode_data[49:48];
     tag_req_index <= decode_data[47:40];
     tag_req_domain <= decode_data[166:164];
-    tag_req_last <= decode_last;
   end
+
+  // Last completion of its request
+  // This is worked out in cycle 1 rather than behind the header correction in cycle 0. The bank
+  // takes tag_req_last only at the read edge, and it has an output budget of its own.
+  logic [12:0] stage1_byte_count;
+  logic [12:0] stage1_length_bytes;
+  logic [12:0] stage1_bytes_to_end;
+
+  assign stage1_byte_count = {stage1_data[75:64] == 12'd0, stage1_data[75:64]};
+  assign stage1_length_bytes = {stage1_data[105:96] == 10'd0, stage1_data[105:96], 2'b00};
+  assign stage1_bytes_to_end = stage1_byte_count + {11'd0, stage1_data[33:32]};
+  assign stage1_last = stage1_data[79:77] != 3'b000 || !stage1_data[126]
+                       || stage1_bytes_to_end <= stage1_length_bytes;
+  assign tag_req_last = stage1_last;
 
   // Stages 2 to 4, header and class
 
