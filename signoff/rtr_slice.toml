@@ -54,9 +54,14 @@ modes = ["func"]
 input_ns = [0.0, 0.565]
 
 [[timing.port]]
-name = ["tag_req_valid", "tag_req_owner*", "tag_req_index*", "tag_req_domain*", "tag_req_last"]
+name = ["tag_req_valid", "tag_req_owner*", "tag_req_index*", "tag_req_domain*"]
 modes = ["func"]
 output_ns = [0.0, 0.719]
+
+[[timing.port]]
+name = ["tag_req_last"]
+modes = ["func"]
+output_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = ["tag_req_grant"]
@@ -71,7 +76,7 @@ input_ns = [0.0, 0.550]
 [[timing.port]]
 name = ["free_in_valid*", "free_in_index*"]
 modes = ["func"]
-input_ns = [0.0, 0.455]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["tag_wr_*", "tag_free_*", "cfg_done", "cfg_rd_data*"]
