@@ -13,25 +13,28 @@ set reports $build/reports
 file mkdir $reports
 
 # global route
-# A route that still overflows stops here, before the detailed router spends its time on it.
-file delete $reports/6_congestion.rpt
-global_route -allow_congestion -verbose -congestion_report_file $reports/6_congestion.rpt
-if {[file exists $reports/6_congestion.rpt]} {
-    set overflow [regexp -all {violation type} [read [open $reports/6_congestion.rpt]]]
-    if {$overflow} {
-        error "global route overflows on $overflow gcell edges, see $reports/6_congestion.rpt"
+# A route that still overflows stops here, before the detailed router spends its time on it. The
+# route is made again in full behind the repair, whose incremental update can leave an edge over.
+proc route_globally {report} {
+    file delete $report
+    global_route -allow_congestion -verbose -congestion_report_file $report
+    if {[file exists $report]} {
+        set overflow [regexp -all {violation type} [read [open $report]]]
+        if {$overflow} {
+            error "global route overflows on $overflow gcell edges, see $report"
+        }
     }
 }
+route_globally $reports/6_congestion.rpt
 
 # repair on the global routes
 estimate_parasitics -global_routing
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
 check_placement -verbose
+route_globally $reports/6_congestion_repaired.rpt
 
 estimate_parasitics -global_routing
 set channel [open $reports/6_global_summary.rpt w]
