@@ -1,0 +1,57 @@
+# Model checking of the proxy-tag protocol and the tag pipeline (rumur), outside CI
+
+MODEL_DIR ?= build/formal
+MODEL_THREADS ?= 8
+MODEL_LIMIT ?= 300
+MODEL_RUN = MODEL_DIR=$(MODEL_DIR) MODEL_THREADS=$(MODEL_THREADS) MODEL_LIMIT=$(MODEL_LIMIT) \
+	sh formal/run_model.sh
+
+PROTOCOL_MODEL = formal/tag_protocol.m
+PIPELINE_MODEL = formal/tag_pipeline.m
+PROTOCOL_QUIET_ENV = FAULTS=false MANAGEMENT=false
+PIPELINE_WORDS = TAGS=3 WORDS=2 FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false
+
+.PHONY: model model-checks model-variants
+
+model: model-checks model-variants
+
+model-checks:
+	$(MODEL_RUN) protocol $(PROTOCOL_MODEL) pass
+	$(MODEL_RUN) protocol_progress $(PROTOCOL_MODEL) pass $(PROTOCOL_QUIET_ENV)
+	$(MODEL_RUN) pipeline $(PIPELINE_MODEL) pass
+	$(MODEL_RUN) pipeline_two_words $(PIPELINE_MODEL) pass $(PIPELINE_WORDS)
+
+# each variant drops one design rule and must stop on the check that guards it
+model-variants:
+	$(MODEL_RUN) protocol_no_index_check $(PROTOCOL_MODEL) \
+	  "completion of no request restored to a requester" INDEX_CHECK=false
+	$(MODEL_RUN) protocol_no_domain_check $(PROTOCOL_MODEL) \
+	  "completion of no request restored to a requester" DOMAIN_CHECK=false
+	$(MODEL_RUN) protocol_one_step_flush $(PROTOCOL_MODEL) \
+	  "completion restored to a request that does not own the tag" TWO_STEP_FLUSH=false
+	$(MODEL_RUN) protocol_no_quiet_time $(PROTOCOL_MODEL) \
+	  "completion restored to a request that does not own the tag" QUIET_TIME=false
+	$(MODEL_RUN) protocol_front_holds_for_tag $(PROTOCOL_MODEL) \
+	  "deadlock" NP_READY=false $(PROTOCOL_QUIET_ENV)
+	MODEL_DEADLOCK=off $(MODEL_RUN) protocol_front_holds_for_tag_liveness $(PROTOCOL_MODEL) \
+	  "every request can finish" NP_READY=false $(PROTOCOL_QUIET_ENV)
+	$(MODEL_RUN) protocol_last_by_byte_count $(PROTOCOL_MODEL) \
+	  "a request that the completer has finished holds no tag" LAST_ON_ERROR=false $(PROTOCOL_QUIET_ENV)
+	$(MODEL_RUN) pipeline_no_write_delay $(PIPELINE_MODEL) \
+	  "bank read and write hit one word at one edge" WRITE_DELAY=false
+	$(MODEL_RUN) pipeline_no_return_register $(PIPELINE_MODEL) \
+	  "two entries need one return lane in one cycle" RETURN_ALIGN=false
+	$(MODEL_RUN) pipeline_fixed_priority $(PIPELINE_MODEL) \
+	  "refused completion waited too long" OLDEST_FIRST=false
+	$(MODEL_RUN) pipeline_one_free_port $(PIPELINE_MODEL) \
+	  "more crossbar frees than free ports" FREE_PORTS=1
+	$(MODEL_RUN) pipeline_np_ready_without_front $(PIPELINE_MODEL) \
+	  "np_ready covers the request in the front" NP_READY_PENDING=false
+	$(MODEL_RUN) pipeline_credit_at_allocation $(PIPELINE_MODEL) \
+	  "free counter equals clear bits minus reserved credits" CREDIT_AT_FRONT=false
+	$(MODEL_RUN) pipeline_free_without_clear $(PIPELINE_MODEL) \
+	  "a busy tag has exactly one holder" TEST_AND_CLEAR=false
+	$(MODEL_RUN) pipeline_flush_races_free $(PIPELINE_MODEL) \
+	  "a busy tag has exactly one holder" FLUSH_YIELDS=false
+	$(MODEL_RUN) pipeline_refused_completion_steps_aside $(PIPELINE_MODEL) \
+	  "header left the slice out of order" FRONT_IN_ORDER=false

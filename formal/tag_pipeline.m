@@ -1,0 +1,689 @@
+-- Tag path of two slices and their banks, one clock edge per step
+
+const
+  SLICES: 2;
+  TAGS: 2;
+  WORDS: 1;
+  FREE_PORTS: 4;
+  IN_FLIGHT: 3;
+  REQUESTERS: 1;
+  MAX_WAIT: 1;
+
+  FLUSH_COMMANDS: true;
+  IDLE_BANK_READS: true;
+  REQUESTER_READS: true;
+
+  -- design rules, each cleared by one variant run
+  WRITE_DELAY: true;
+  OLDEST_FIRST: true;
+  RETURN_ALIGN: true;
+  NP_READY_PENDING: true;
+  CREDIT_AT_FRONT: true;
+  TEST_AND_CLEAR: true;
+  FLUSH_YIELDS: true;
+  FRONT_IN_ORDER: true;
+
+  -- inputs of one slice: nothing, a non-posted request, then completions
+  -- (last for each tag or not last for each word, owner by owner; one kind for a bank never written)
+  IDLE: 0;
+  REQUEST: 1;
+  COMPLETIONS: REQUESTERS * (TAGS + WORDS) + SLICES - REQUESTERS;
+  FLUSH_NONE: 0;
+  FLUSH_FIRST: 1;
+  FLUSH_SECOND: 2;
+
+type
+  Slice: 0..SLICES-1;
+  Tag: 0..TAGS-1;
+  Word: 0..WORDS-1;
+  Count: 0..TAGS;
+  Wait: 0..MAX_WAIT;
+  Delay: 1..3;
+  Later: 2..5;
+  Input: 0..REQUEST + COMPLETIONS;
+  Flush: 0..2;
+  Flight: 0..IN_FLIGHT;
+  Kind: enum { NONE, NP, CPL };
+
+  -- a completion that is not the last of its request is written with the word's first index
+  Header: record
+    kind: Kind;
+    owner: Slice;
+    index: Tag;
+    last: boolean;
+    seq: boolean;
+  end;
+
+  Stage: record
+    kind: Kind;
+    tag: Tag;
+    owner: Slice;
+    index: Tag;
+    last: boolean;
+    seq: boolean;
+  end;
+
+  Entry: record
+    present: boolean;
+    owner: Slice;
+    index: Tag;
+    last: boolean;
+    valid: boolean;
+    early: boolean;
+  end;
+
+  Free: record
+    present: boolean;
+    owner: Slice;
+    index: Tag;
+  end;
+
+  SliceState: record
+    front: Header;
+    park: Header;
+    wait: Wait;
+    stage: array[Later] of Stage;
+    lane: array[Delay] of Entry;
+    entry: Entry;
+    early: Entry;
+    free: Free;
+    busy: array[Tag] of boolean;
+    counter: Count;
+    last: Tag;
+    np_ready: boolean;
+    next_seq: boolean;
+    exit_seq: boolean;
+  end;
+
+  Read: record
+    present: boolean;
+    slice: Slice;
+    index: Tag;
+    last: boolean;
+  end;
+
+  Write: record
+    present: boolean;
+    index: Tag;
+  end;
+
+  BankState: record
+    valid: array[Tag] of boolean;
+    booked: Read;
+    write: array[1..2] of Write;
+  end;
+
+var
+  slice: array[Slice] of SliceState;
+  bank: array[Slice] of BankState;
+  stale: boolean;
+  in_flight: 0..SLICES * 7;
+
+function WordOf(t: Tag): Word;
+begin
+  return t / 2;
+end;
+
+procedure ClearEntry(var e: Entry);
+begin
+  e.present := false;
+  undefine e.owner;
+  undefine e.index;
+  undefine e.last;
+  undefine e.valid;
+  undefine e.early;
+end;
+
+procedure ClearHeader(var h: Header);
+begin
+  h.kind := NONE;
+  undefine h.owner;
+  undefine h.index;
+  undefine h.last;
+  undefine h.seq;
+end;
+
+procedure ClearStage(var g: Stage);
+begin
+  g.kind := NONE;
+  undefine g.tag;
+  undefine g.owner;
+  undefine g.index;
+  undefine g.last;
+  undefine g.seq;
+end;
+
+procedure Enter(var g: Stage; h: Header);
+begin
+  ClearStage(g);
+  g.kind := h.kind;
+  g.seq := h.seq;
+  if h.kind = CPL then
+    g.owner := h.owner;
+    g.index := h.index;
+    g.last := h.last;
+  endif;
+end;
+
+procedure Decode(i: Input; var h: Header);
+var c: 0..COMPLETIONS;
+begin
+  ClearHeader(h);
+  if i = REQUEST then
+    h.kind := NP;
+  elsif i > REQUEST then
+    h.kind := CPL;
+    c := i - REQUEST - 1;
+    if c < REQUESTERS * (TAGS + WORDS) then
+      h.owner := c / (TAGS + WORDS);
+      if c % (TAGS + WORDS) < TAGS then
+        h.index := c % (TAGS + WORDS);
+        h.last := true;
+      else
+        h.index := (c % (TAGS + WORDS) - TAGS) * 2;
+        h.last := false;
+      endif;
+    else
+      h.owner := REQUESTERS + c - REQUESTERS * (TAGS + WORDS);
+      h.index := 0;
+      h.last := false;
+    endif;
+  endif;
+end;
+
+procedure ClearRead(var r: Read);
+begin
+  r.present := false;
+  undefine r.slice;
+  undefine r.index;
+  undefine r.last;
+end;
+
+procedure ClearWrite(var w: Write);
+begin
+  w.present := false;
+  undefine w.index;
+end;
+
+procedure ClearFree(var f: Free);
+begin
+  f.present := false;
+  undefine f.owner;
+  undefine f.index;
+end;
+
+function InFlight(): Flight;
+var n: 0..SLICES * 7;
+begin
+  n := 0;
+  for s: Slice do
+    if slice[s].front.kind != NONE then n := n + 1; endif;
+    if slice[s].park.kind != NONE then n := n + 1; endif;
+    for g: Later do
+      if slice[s].stage[g].kind != NONE then n := n + 1; endif;
+    endfor;
+  endfor;
+  return n;
+end;
+
+function Offered(i: Input): 0..1;
+begin
+  if i > IDLE then return 1; else return 0; endif;
+end;
+
+-- only the first REQUESTERS slices issue requests, so only their banks are ever written
+function Offerable(s: Slice; i: Input): boolean;
+begin
+  if i = REQUEST then
+    return s < REQUESTERS & slice[s].np_ready;
+  elsif i > REQUEST + REQUESTERS * (TAGS + WORDS) then
+    return IDLE_BANK_READS;
+  elsif i > REQUEST then
+    return s >= REQUESTERS | REQUESTER_READS;
+  endif;
+  return true;
+end;
+
+function FreeTags(s: Slice): Count;
+var n: Count;
+begin
+  n := 0;
+  for t: Tag do
+    if !slice[s].busy[t] then n := n + 1; endif;
+  endfor;
+  return n;
+end;
+
+function Reserved(s: Slice): 0..1;
+begin
+  if slice[s].stage[2].kind = NP then return 1; else return 0; endif;
+end;
+
+function Pending(s: Slice): 0..1;
+begin
+  if slice[s].front.kind = NP then return 1; else return 0; endif;
+end;
+
+-- every place that can hold a tag between allocation and its free
+function Holders(o: Slice; t: Tag): 0..12;
+var n: 0..12;
+begin
+  n := 0;
+  for g: 3..4 do
+    if slice[o].stage[g].kind = NP then
+      if slice[o].stage[g].tag = t then n := n + 1; endif;
+    endif;
+  endfor;
+  for w: 1..2 do
+    if bank[o].write[w].present then
+      if bank[o].write[w].index = t then n := n + 1; endif;
+    endif;
+  endfor;
+  if bank[o].valid[t] then n := n + 1; endif;
+  if stale & o = 0 & t = 0 then n := n + 1; endif;
+  for s: Slice do
+    if slice[s].free.present then
+      if slice[s].free.owner = o & slice[s].free.index = t then n := n + 1; endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+startstate "reset"
+begin
+  for s: Slice do
+    ClearHeader(slice[s].front);
+    ClearHeader(slice[s].park);
+    slice[s].wait := 0;
+    for g: Later do ClearStage(slice[s].stage[g]); endfor;
+    for d: Delay do ClearEntry(slice[s].lane[d]); endfor;
+    ClearEntry(slice[s].entry);
+    ClearEntry(slice[s].early);
+    ClearFree(slice[s].free);
+    for t: Tag do slice[s].busy[t] := false; endfor;
+    slice[s].counter := TAGS;
+    slice[s].last := TAGS - 1;
+    slice[s].np_ready := true;
+    slice[s].next_seq := false;
+    slice[s].exit_seq := false;
+    for t: Tag do bank[s].valid[t] := false; endfor;
+    ClearRead(bank[s].booked);
+    for w: 1..2 do ClearWrite(bank[s].write[w]); endfor;
+  endfor;
+  stale := false;
+  in_flight := 0;
+end;
+
+ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
+  rule "clock edge"
+    Offerable(0, in0) & Offerable(1, in1)
+    & (!cross0 | slice[0].stage[4].kind = NP)
+    & (flush = FLUSH_NONE | FLUSH_COMMANDS)
+    & (flush != FLUSH_FIRST | bank[0].valid[0])
+    & (flush != FLUSH_SECOND | stale)
+    & in_flight + Offered(in0) + Offered(in1) <= IN_FLIGHT
+  ==>
+  var was: array[Slice] of SliceState;
+      was_bank: array[Slice] of BankState;
+      input: array[Slice] of Input;
+      cross: array[Slice] of boolean;
+      refused: array[Slice] of boolean;
+      advance: array[Slice] of boolean;
+      from_park: array[Slice] of boolean;
+      reader: Header;
+      grant_now: array[Slice] of Read;
+      grant_next: array[Slice] of Read;
+      read: Read;
+      order: array[0..1] of Slice;
+      s: Slice;
+      k: Slice;
+      t: Tag;
+      d: Delay;
+      a_free: boolean;
+      b_free: boolean;
+      found: boolean;
+      lands: 0..SLICES;
+      changed: Count;
+      cleared: boolean;
+      returns: array[Slice] of 0..SLICES;
+      writing: boolean;
+      written: Word;
+      new_header: Header;
+  begin
+    was := slice;
+    was_bank := bank;
+    input[0] := in0;
+    input[1] := in1;
+    cross[0] := cross0;
+    cross[1] := false;
+
+    -- read arbiter, oldest refused request first
+    for x: Slice do
+      refused[x] := false;
+      from_park[x] := false;
+      ClearRead(grant_now[x]);
+      ClearRead(grant_next[x]);
+    endfor;
+    if OLDEST_FIRST & was[1].wait > was[0].wait then
+      order[0] := 1;
+      order[1] := 0;
+    else
+      order[0] := 0;
+      order[1] := 1;
+    endif;
+    for n: 0..1 do
+      s := order[n];
+      reader := was[s].front;
+      if !FRONT_IN_ORDER & was[s].park.kind = CPL & was[s].front.kind = NONE then
+        reader := was[s].park;
+        from_park[s] := true;
+      endif;
+      if reader.kind = CPL then
+        k := reader.owner;
+        a_free := !was_bank[k].booked.present & !grant_now[k].present;
+        b_free := !grant_next[k].present;
+        if WRITE_DELAY then
+          if was_bank[k].write[2].present then
+            if WordOf(was_bank[k].write[2].index) = WordOf(reader.index) then a_free := false; endif;
+          endif;
+          if was_bank[k].write[1].present then
+            if WordOf(was_bank[k].write[1].index) = WordOf(reader.index) then b_free := false; endif;
+          endif;
+        else
+          -- without the write registers only this cycle's write is known
+          if was[k].stage[4].kind = NP & cross[k] then
+            if WordOf(was[k].stage[4].tag) = WordOf(reader.index) then a_free := false; endif;
+          endif;
+        endif;
+        if a_free then
+          grant_now[k].present := true;
+          grant_now[k].slice := s;
+          grant_now[k].index := reader.index;
+          grant_now[k].last := reader.last;
+        elsif b_free then
+          grant_next[k].present := true;
+          grant_next[k].slice := s;
+          grant_next[k].index := reader.index;
+          grant_next[k].last := reader.last;
+        else
+          refused[s] := true;
+        endif;
+      endif;
+    endfor;
+
+    cover "completion read at edge 3" exists b: Slice do grant_next[b].present end;
+    cover "completion refused" exists x: Slice do refused[x] end;
+
+    -- bank reads at this edge
+    for x: Slice do
+      for d2: Delay do slice[x].lane[d2] := was[x].lane[d2]; endfor;
+    endfor;
+    for x: Slice do
+      ClearEntry(slice[x].entry);
+      ClearEntry(slice[x].early);
+      if was[x].early.present then
+        slice[x].entry := was[x].early;
+      endif;
+      if was[x].lane[1].present then
+        slice[x].entry := was[x].lane[1];
+        if !RETURN_ALIGN then
+          if was[x].lane[1].early then
+            slice[x].early := was[x].lane[1];
+            if was[x].early.present then
+              slice[x].entry := was[x].early;
+            else
+              ClearEntry(slice[x].entry);
+            endif;
+          endif;
+        endif;
+      endif;
+      slice[x].lane[1] := was[x].lane[2];
+      slice[x].lane[2] := was[x].lane[3];
+      ClearEntry(slice[x].lane[3]);
+    endfor;
+    for x: Slice do returns[x] := 0; endfor;
+    for b: Slice do
+      ClearRead(read);
+      if was_bank[b].booked.present then
+        read := was_bank[b].booked;
+        d := 2;
+      elsif grant_now[b].present then
+        read := grant_now[b];
+        if RETURN_ALIGN then d := 3; else d := 2; endif;
+      endif;
+      if read.present then
+        writing := false;
+        if WRITE_DELAY then
+          if was_bank[b].write[2].present then
+            writing := true;
+            written := WordOf(was_bank[b].write[2].index);
+          endif;
+        elsif was[b].stage[4].kind = NP & cross[b] then
+          writing := true;
+          written := WordOf(was[b].stage[4].tag);
+        endif;
+        if writing then
+          assert written != WordOf(read.index) "bank read and write hit one word at one edge";
+        endif;
+        cover "bank reads one word at the edge that writes the other" WORDS = 1 | writing;
+        assert !slice[read.slice].lane[d].present "two entries need one return lane in one cycle";
+        returns[read.slice] := returns[read.slice] + 1;
+        slice[read.slice].lane[d].present := true;
+        slice[read.slice].lane[d].owner := b;
+        slice[read.slice].lane[d].index := read.index;
+        slice[read.slice].lane[d].last := read.last;
+        slice[read.slice].lane[d].valid := was_bank[b].valid[read.index];
+        if !RETURN_ALIGN then
+          -- variant: data read at edge 2 waits in a register of the slice instead
+          slice[read.slice].lane[d].early := !was_bank[b].booked.present;
+        endif;
+      endif;
+      bank[b].booked := grant_next[b];
+    endfor;
+    cover "entries read at edges 2 and 3 return to one slice"
+      !IDLE_BANK_READS | exists x: Slice do returns[x] = 2 end;
+
+    -- the entry lands with its completion at edge 5
+    for x: Slice do
+      if slice[x].entry.present then
+        assert was[x].stage[4].kind = CPL "entry reached the slice without its completion";
+        assert slice[x].entry.owner = was[x].stage[4].owner
+             & slice[x].entry.index = was[x].stage[4].index
+             & slice[x].entry.last = was[x].stage[4].last "entry reached the slice with another completion";
+      else
+        assert was[x].stage[4].kind != CPL "completion reached stage 5 without its entry";
+      endif;
+    endfor;
+
+    -- last completions in stage 5 clear the valid bit and send a free
+    for x: Slice do
+      ClearFree(slice[x].free);
+      if was[x].entry.present then
+        if was[x].entry.last & was[x].entry.valid then
+          k := was[x].entry.owner;
+          t := was[x].entry.index;
+          cover "repeated last completion finds the valid bit clear" !bank[k].valid[t];
+          if bank[k].valid[t] | !TEST_AND_CLEAR then
+            bank[k].valid[t] := false;
+            slice[x].free.present := true;
+            slice[x].free.owner := k;
+            slice[x].free.index := t;
+          endif;
+        endif;
+      endif;
+    endfor;
+
+    -- management flush of tag 0 in slice 0
+    cover "first flush step meets a completion clearing the tag"
+      !FLUSH_COMMANDS | flush = FLUSH_FIRST & was_bank[0].valid[0] & !bank[0].valid[0];
+    if flush = FLUSH_FIRST then
+      if FLUSH_YIELDS then
+        cleared := bank[0].valid[0];
+      else
+        cleared := was_bank[0].valid[0];
+      endif;
+      if cleared then
+        bank[0].valid[0] := false;
+        stale := true;
+      endif;
+    endif;
+
+    -- bitmaps: crossbar frees, local release, flush free, then allocation
+    for o: Slice do
+      lands := 0;
+      changed := 0;
+      for x: Slice do
+        if was[x].free.present then
+          if was[x].free.owner = o then
+            lands := lands + 1;
+            if slice[o].busy[was[x].free.index] then
+              slice[o].busy[was[x].free.index] := false;
+              changed := changed + 1;
+            endif;
+          endif;
+        endif;
+      endfor;
+      assert lands <= FREE_PORTS "more crossbar frees than free ports";
+      cover "two crossbar frees reach one bitmap" !REQUESTER_READS | lands = 2;
+      if was[o].stage[4].kind = NP & !cross[o] then
+        if slice[o].busy[was[o].stage[4].tag] then
+          slice[o].busy[was[o].stage[4].tag] := false;
+          changed := changed + 1;
+        endif;
+      endif;
+      cover "crossbar free and local release in one cycle"
+        lands > 0 & was[o].stage[4].kind = NP & !cross[o];
+      if flush = FLUSH_SECOND & o = 0 then
+        stale := false;
+        if slice[0].busy[0] then
+          slice[0].busy[0] := false;
+          changed := changed + 1;
+        endif;
+      endif;
+
+      -- only bits that change from busy to free count
+      slice[o].counter := slice[o].counter + changed;
+
+      -- round robin over the registered bitmap
+      if was[o].stage[2].kind = NP then
+        t := was[o].last;
+        found := false;
+        for n: Tag do
+          if !found then
+            if t = TAGS - 1 then t := 0; else t := t + 1; endif;
+            if !was[o].busy[t] then found := true; endif;
+          endif;
+        endfor;
+        assert found "allocator found no free tag";
+        slice[o].busy[t] := true;
+        slice[o].last := t;
+        cover "allocator takes the last free tag" FreeTags(o) = 0;
+        if !CREDIT_AT_FRONT then
+          slice[o].counter := slice[o].counter - 1;
+        endif;
+      endif;
+    endfor;
+
+    -- bank writes two edges after they are issued
+    for b: Slice do
+      if WRITE_DELAY then
+        if was_bank[b].write[2].present then
+          assert !bank[b].valid[was_bank[b].write[2].index] "bank write over a live entry";
+          cover "tag written while an old completion of it is in flight"
+            exists x: Slice do exists d2: Delay do
+              slice[x].lane[d2].present & slice[x].lane[d2].owner = b
+              & slice[x].lane[d2].index = was_bank[b].write[2].index
+            end end;
+          bank[b].valid[was_bank[b].write[2].index] := true;
+        endif;
+        bank[b].write[2] := was_bank[b].write[1];
+        ClearWrite(bank[b].write[1]);
+        if was[b].stage[4].kind = NP & cross[b] then
+          bank[b].write[1].present := true;
+          bank[b].write[1].index := was[b].stage[4].tag;
+        endif;
+      else
+        if was[b].stage[4].kind = NP & cross[b] then
+          assert !bank[b].valid[was[b].stage[4].tag] "bank write over a live entry";
+          bank[b].valid[was[b].stage[4].tag] := true;
+        endif;
+      endif;
+    endfor;
+
+    -- pipeline advance; only the front holds, and only for a refused read
+    -- (holds for output credit or configuration only delay the front, so idle inputs stand for them)
+    for x: Slice do
+      if was[x].stage[5].kind != NONE then
+        assert was[x].stage[5].seq = was[x].exit_seq "header left the slice out of order";
+        slice[x].exit_seq := !was[x].exit_seq;
+      endif;
+      slice[x].stage[5] := was[x].stage[4];
+      undefine slice[x].stage[5].tag;
+      slice[x].stage[4] := was[x].stage[3];
+      slice[x].stage[3] := was[x].stage[2];
+      if was[x].stage[2].kind = NP then
+        slice[x].stage[3].tag := slice[x].last;
+      endif;
+
+      ClearStage(slice[x].stage[2]);
+      advance[x] := false;
+      if from_park[x] & !refused[x] then
+        Enter(slice[x].stage[2], was[x].park);
+        ClearHeader(slice[x].park);
+      elsif was[x].front.kind != NONE & !refused[x] then
+        advance[x] := true;
+        Enter(slice[x].stage[2], was[x].front);
+        if was[x].front.kind = NP & CREDIT_AT_FRONT then
+          assert was[x].counter > 0 "credit taken with no free tag";
+          slice[x].counter := slice[x].counter - 1;
+        endif;
+      elsif !FRONT_IN_ORDER & refused[x] & !from_park[x] & was[x].park.kind = NONE then
+        -- variant: a refused completion steps aside until the front has a gap
+        slice[x].park := was[x].front;
+        advance[x] := true;
+      endif;
+
+      if advance[x] | was[x].front.kind = NONE then
+        Decode(input[x], new_header);
+        if new_header.kind != NONE then
+          new_header.seq := slice[x].next_seq;
+          slice[x].next_seq := !slice[x].next_seq;
+        endif;
+        slice[x].front := new_header;
+      endif;
+
+      if refused[x] then
+        assert was[x].wait < MAX_WAIT "refused completion waited too long";
+        slice[x].wait := was[x].wait + 1;
+      else
+        cover "refused completion served in the next cycle" was[x].wait > 0;
+        slice[x].wait := 0;
+      endif;
+    endfor;
+
+    -- np_ready is registered, so it must cover the request still in the front
+    for x: Slice do
+      if NP_READY_PENDING then
+        slice[x].np_ready := slice[x].counter >= Pending(x) + 1;
+      else
+        slice[x].np_ready := slice[x].counter >= 1;
+      endif;
+    endfor;
+
+    cover "np_ready low with a free tag" exists x: Slice do !slice[x].np_ready & FreeTags(x) > 0 end;
+    in_flight := InFlight();
+  end;
+end;
+
+invariant "free counter equals clear bits minus reserved credits"
+  forall s: Slice do slice[s].counter = FreeTags(s) - Reserved(s) end;
+
+invariant "np_ready covers the request in the front"
+  forall s: Slice do
+    slice[s].np_ready -> slice[s].counter >= Pending(s) + 1
+  end;
+
+invariant "a busy tag has exactly one holder"
+  forall o: Slice do forall t: Tag do
+    (slice[o].busy[t] -> Holders(o, t) = 1) & (!slice[o].busy[t] -> Holders(o, t) = 0)
+  end end;
