@@ -36,13 +36,13 @@ abstract-slice: $(SLICE_BUILD)/abstract/rtr_slice.lef
 $(SLICE_BUILD)/1_floorplan.odb: $(call stamp,$(SLICE_BUILD)/synth/synth.v flow/slice/floorplan.tcl flow/scan/swap.tcl constraints/rtr_slice.sdc $(FLOW_COMMON))
 	$(call run_layout,flow/slice/floorplan.tcl,$@)
 
-$(SLICE_BUILD)/2_pins.odb: $(call stamp,$(SLICE_BUILD)/1_floorplan.odb flow/slice/pins.tcl)
+$(SLICE_BUILD)/2_pins.odb: $(call stamp,$(SLICE_BUILD)/1_floorplan.odb flow/slice/pins.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/pins.tcl,$@)
 
-$(SLICE_BUILD)/3_pdn.odb: $(call stamp,$(SLICE_BUILD)/2_pins.odb flow/slice/pdn.tcl)
+$(SLICE_BUILD)/3_pdn.odb: $(call stamp,$(SLICE_BUILD)/2_pins.odb flow/slice/pdn.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/pdn.tcl,$@)
 
-$(SLICE_BUILD)/4_place.odb: $(call stamp,$(SLICE_BUILD)/3_pdn.odb flow/slice/place.tcl flow/scan/stitch.tcl)
+$(SLICE_BUILD)/4_place.odb: $(call stamp,$(SLICE_BUILD)/3_pdn.odb flow/slice/place.tcl flow/scan/stitch.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/place.tcl,$@)
 
 $(SLICE_BUILD)/5_cts.odb: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/cts.tcl $(FLOW_COMMON))
