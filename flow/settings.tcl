@@ -205,6 +205,16 @@ set clock_max_skew 25
 set clock_max_slew 60
 set hold_margin 10
 
+# The SDC holds scan_en by case analysis, under which the timer leaves the enable's buffer tree out
+# of its slew and load checks, though sign-off checks them in both modes. Electrical repair runs
+# with the enable free, and the SDC is read again after it.
+proc repair_design_with_scan_free {} {
+    global design
+    unset_case_analysis [get_ports scan_en]
+    repair_design
+    read_sdc constraints/$design.sdc
+}
+
 # routing
 # Setup is repaired again on the global routes, with a smaller margin, since detailed routes and
 # extraction came out better than the global routes' estimate.

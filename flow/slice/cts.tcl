@@ -136,7 +136,7 @@ foreach {pin root} $sram_clocks {
 
 # timing repair
 estimate_parasitics -placement
-repair_design
+repair_design_with_scan_free
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -29,7 +29,7 @@ route_globally $reports/6_congestion.rpt
 
 # repair on the global routes
 estimate_parasitics -global_routing
-repair_design
+repair_design_with_scan_free
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
