@@ -131,6 +131,8 @@ set rail_pitch 0.540
 set strap_pitch 5.4
 set m5_strap_offset 0.300
 set m6_strap_offset 0.513
+set sram_strap_pitch 1.35
+set sram_strap_offset 0.6
 
 # Moves a macro's west edge, given in microns, so that its edges stay clear of the M5 straps
 # and every strap that crosses the macro lands on its M4 rails. Macros 8.36 and 16.72 um wide

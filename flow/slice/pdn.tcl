@@ -24,10 +24,16 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAMs
-# Their supply rails run on M4 across the whole macro, so the M5 straps above reach them directly.
+# Their supply rails run on M4 across the whole macro. Each SRAM draws 3 to 5 mW through them, and
+# with only the core's M5 straps, one to three a net over each, the ID table dropped 1.0% against
+# the slice's 0.5%. M5 straps of their own, four times as dense, reach the rails over the SRAMs.
 set srams [lsort -unique [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] { get_property $cell ref_name }]]
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# The grid ends at the SRAMs' edges, so that the core's straps still reach the rails at the edge
+# of their halo.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {0 0 0 0}
+add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.072 -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
