@@ -222,6 +222,10 @@ proc repair_design_with_scan_free {} {
 # extraction came out better than the global routes' estimate.
 set layer_adjustment 0.25
 set route_setup_margin 10
+# Global routing keeps a quarter of M2 and M3 for pin access but less of the upper layers, which
+# the detailed router filled without a violation at 110% of the global router's capacity. With
+# 0.25 on every layer, the route of one placement still overflowed 6 gcell edges west of the SRAMs.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0.15 M5 0.15 M6 0.15}
 # Each gap is filled with cells of its neighbours' threshold flavour, whose implant they continue.
 set fill_cells {}
 foreach vt $vt_flavours {

@@ -7,7 +7,9 @@ read_stage 5_cts $repair_corners
 
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 set block [ord::get_db_block]
 set reports $build/reports
 file mkdir $reports
