@@ -145,7 +145,9 @@ proc clear_of_straps {x core_x} {
 
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
-set place_density [dict get {rtr_slice 0.62 wivenhoe_rtr 0.60} $design]
+# The band's logic is spread thinner than the slice's, because the crossing groups and the tag
+# buses take much of the band's horizontal wiring.
+set place_density [dict get {rtr_slice 0.62 wivenhoe_rtr 0.45} $design]
 set cell_padding 1
 set setup_margin 20
 set signal_layers [dict get {rtr_slice M2-M6 wivenhoe_rtr M2-M7} $design]

@@ -112,7 +112,10 @@ foreach layer {M1 M2 M3 M4 M5} {
 # the sensor, each bank on the side of the column whose slice writes it: from west to east banks 2,
 # 0, sensor, 1, 3. Their pins face the centre, where the arbiters and crossbars are. The rows above
 # and below them carry the slices' tag and configuration wires past the banks, which block M1 to M4.
+# The channel between an inner and an outer bank holds the outer bank's pins and the logic that
+# drives them, so it is wider than the one beside the sensor.
 set bank_gap 16.0
+set outer_bank_gap 24.0
 set banks [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
 set bank_width [microns [[[$block findInst [get_full_name [lindex $banks 0]]] getMaster] getWidth]]
 set bank_height [microns [[[$block findInst [get_full_name [lindex $banks 0]]] getMaster] getHeight]]
@@ -120,8 +123,8 @@ set bank_y [snap [expr {$centre_y - $bank_height / 2.0}] 0.048]
 set inner_west [expr {$x0 - 4 - $bank_gap - $bank_width}]
 set inner_east [expr {$x1 + 4 + $bank_gap}]
 set bank_places [dict create \
-    0 [list $inner_west MY] 2 [list [expr {$inner_west - $bank_gap - $bank_width}] MY] \
-    1 [list $inner_east R0] 3 [list [expr {$inner_east + $bank_gap + $bank_width}] R0]]
+    0 [list $inner_west MY] 2 [list [expr {$inner_west - $outer_bank_gap - $bank_width}] MY] \
+    1 [list $inner_east R0] 3 [list [expr {$inner_east + $outer_bank_gap + $bank_width}] R0]]
 foreach cell $banks {
     set name [get_full_name $cell]
     regexp {\[(\d+)\]} $name -> number
