@@ -4,6 +4,10 @@ set design wivenhoe_rtr
 source [file join [file dirname [info script]] .. settings.tcl]
 read_stage 1_floorplan
 
+# Block pins are as wide as the wire, since the width tables of M4 and M6 allow no width between
+# the wire's and five times it.
+set pin_width [dict create M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
