@@ -76,8 +76,9 @@ add_pdn_connect -grid sensor -layers {M7 M8}
 pdngen
 
 # VDDA stub
-# An M8 strap across the sensor and an M9 strap up to the bump, 1.6 um wide, joined by via arrays
-# to the sensor's M7 VDDA straps and to each other.
+# An M8 strap across the sensor and an M9 strap up to the bump, joined by via arrays to the
+# sensor's M7 VDDA straps and to each other. They are 1.4 um wide, so that they keep the 1 um
+# that wide M8 and M9 wires need from the mesh straps on either side.
 proc via_array {wire via box pitch} {
     global dbu
     lassign $box x0 y0 x1 y1
@@ -91,7 +92,7 @@ proc via_array {wire via box pitch} {
 set tech [ord::get_db_tech]
 set vdda [$block findNet VDDA]
 set stub [odb::dbSWire_create $vdda ROUTED]
-set half [expr {round(0.8 * $dbu)}]
+set half [expr {round(0.7 * $dbu)}]
 set centre_x [$sensor_box xCenter]
 set centre_y [$sensor_box yCenter]
 set m8_box [list [$sensor_box xMin] [expr {$centre_y - $half}] [$sensor_box xMax] [expr {$centre_y + $half}]]
