@@ -7,7 +7,7 @@ serves up to eight host domains over sixteen x4 ports, and every TLP header it c
 this block once. The router maps addresses and requester IDs through per-domain tables to a destination
 port. It gives a non-posted request that crosses domains a proxy requester ID and tag, and it restores
 the original values when the completions come back. The block is built in ASAP7 for 1.1 GHz
-(0.909 ns) and holds about 90,000 cells, twelve SRAMs and the analog group's thermal sensor.
+(0.909 ns) and holds about 100,000 cells, twelve SRAMs and the analog group's thermal sensor.
 
 The block is four identical slices (``rtr_slice``, instances ``u_slice0`` to ``u_slice3``) and a band
 of shared logic at the top level (``wivenhoe_rtr``). Each slice serves four ports. It takes one header
@@ -46,7 +46,14 @@ Units
      - eight-entry output queue ending in the east port register, output credits
    * - ``rtr_tag_xbar``
      - top
-     - four tag banks, valid bits and target domains, slot arbiters, read and free crossbars
+     - the four tag banks, the return lanes to the slices and the free crossbar
+   * - ``rtr_tag_bank``
+     - top
+     - one bank: the 128x64 SRAM, the write registers W1 and W2, the valid bits and target domains,
+       the hit of each read
+   * - ``rtr_tag_arbiter``
+     - top
+     - the two read slots of one bank, oldest request first
    * - ``rtr_config``
      - top
      - management packets, broadcast of table and register writes, tag flush
@@ -89,8 +96,9 @@ cycle without a stall signal.
        proxy-completion test, output credit check
    * - 1
      - window compare and segment select, or bus offset. Table addresses set up. Tag bank read request
-       sent to the band and arbitrated in the same cycle. Front hold decided. A non-posted header
-       takes a credit from the free-tag counter as it leaves stage 0.
+       sent to the band and arbitrated in the same cycle, with the completion's last flag worked out
+       beside it. Front hold decided. A non-posted header takes a credit from the free-tag counter as
+       it leaves stage 0.
    * - 2
      - table SRAM reads (address at edge 2), tag allocation (round-robin find-first-free and bitmap
        update)
@@ -98,11 +106,11 @@ cycle without a stall signal.
      - SEC-DED correction of the table entries
    * - 4
      - 64-bit translation add, limit and source-port mask checks, cross-domain decision. Tag bank
-       write issued. A tag that will not be sent out is released. The bank entry reaches the slice
-       register at edge 5.
+       write issued (registered at edge 5). A tag that will not be sent out is released. The bank
+       entry reaches the slice register at edge 5.
    * - 5
      - header rewrite (translated address, proxy or restored ID and tag, local bus), poison, free of
-       the tag of a last completion
+       the tag of an expected last completion (registered at edge 6)
    * - 6
      - output SEC-DED encode
    * - 7
@@ -110,8 +118,9 @@ cycle without a stall signal.
 
 The west port is a two-entry skid buffer, so ``westN_ready`` comes from a register and never depends
 on ``westN_valid``. The front holds for exactly three reasons: the output queue has no free credit, a
-configuration write owns the cycle, or the tag bank read of a completion was refused. It never holds
-for a tag, because a full tag pool would then block the very completions that free tags.
+configuration operation owns the front (one cycle for a table access, until the pipeline has drained
+for a domain register write), or the tag bank read of a completion was refused. It never holds for a
+tag, because a full tag pool would then block the very completions that free tags.
 
 Routing
 =======
@@ -146,29 +155,47 @@ the floorplan.
 A cross-domain non-posted request gets its tag at cycle 2 and writes {original requester ID, original
 10-bit tag, source port, parity} into its own slice's bank at that index. Bank k is written only by
 slice k. The write is registered at edge 5 of the header and passes two more registers in the band
-(W1 and W2) before it reaches the bank's write port. The valid bit and the 3-bit target domain that sit
-beside each tag in flip-flops are set at the same edge as the SRAM write.
+(W1 and W2), so the SRAM word, the valid bit and the 3-bit target domain that sit beside each tag in
+flip-flops are all set at edge 8.
 
 A completion whose requester ID is one of its domain's proxy IDs names the owner slice in its function
-number and the index in its tag. Its slice sends {owner, index, domain} from the stage-1 register. The
-bank's arbiter offers two read slots, edge 2 of the request (slot A) and edge 3 (slot B). Data read in
-slot A waits one extra register beside the bank, so every entry reaches its slice at edge 5 and one
-return lane per slice is enough. Two completions for the same bank in one cycle normally cost no cycle. A
-request that finds no free slot (a third or fourth request, or one whose slot A went to the previous
-cycle's slot B or meets a write) is refused in the same cycle, holds its slice's front and asks
-again, ahead of newer requests.
+number and the index in its tag. Its slice sends {owner, index, domain} from the stage-1 register,
+with a flag that tells whether the completion is the last of its request. The flag is worked out from
+the stage-1 header in cycle 1, because the band needs it only at edge 2, where it is registered with
+the read. The bank's arbiter offers two read slots, edge 2 of the request (slot A) and edge 3
+(slot B). Data read in slot A waits one extra register beside the bank, so every entry reaches the
+band's return-lane register at edge 4 and its slice at edge 5, and one return lane per slice is
+enough. Two completions for the same bank in one cycle normally cost no cycle. A request that finds no
+free slot (a third or fourth request, or one whose slot A went to the previous cycle's slot B or meets
+a write) is refused in the same cycle, holds its slice's front and asks again, ahead of newer
+requests.
+
+A read hits when its index is below TAGS, the valid bit is set and the stored domain equals the
+completion's domain, all taken as they stand after the read edge. A slot-B read has its hit looked up
+a cycle early, from the request waiting for its slot, with any clear that lands at the read edge
+applied on the way. Only the return-lane multiplexer then lies between the bank and the lane register,
+which is what the far slices need. A slot-A read looks up its hit after the read edge, in the cycle
+in which its data waits anyway.
 
 Because the band delays each write by two registers, the arbiter knows two edges ahead which word a
 bank writes. It treats a slot whose edge writes the requested word as taken, so a read never meets a
 write of its own word.
 
 A completion is the last of its request when its status is not Successful Completion, when it carries
-no data, or when its byte count plus lower address bits [1:0] is at most four times its length. An
-expected last completion frees the tag. The free clears the valid bit in the band and then reaches the
-owner's bitmap through the free crossbar. The bitmap takes up to four crossbar frees, the local
-release and one flush free in one cycle, and the free counter adds only bits that actually change from
-busy to free, so a double free cannot inflate it. The allocator searches round-robin from the tag after
-the last one it allocated, so a freed tag is reused as late as possible.
+no data, or when its byte count plus lower address bits [1:0] is at most four times its length. When
+the read of a last completion hits, the bank clears the valid bit at the next edge (edge 3 with
+slot A, edge 4 with slot B), before the slice has checked the entry's parity. A second last
+completion for the same tag, which only a faulty completer sends, therefore finds the bit clear
+however close behind it comes, and it is unexpected and frees nothing.
+
+An expected last completion (a hit with good parity) frees the tag. The free is registered at edge 6,
+passes the free crossbar's register in the band and a register at the owner's pins, and lands in the
+owner's bitmap at edge 9. It leaves the valid bit alone, since the bank read has already cleared it.
+The bitmap takes up to four crossbar frees, the local release and one flush free in one cycle, and the
+free counter adds only bits that actually change from busy to free, one edge after they land, so a
+double free cannot inflate it. The allocator searches round-robin from the tag after the last one it
+allocated, so a freed tag is reused as late as possible. A tag freed by a completion is written again
+no earlier than eleven edges after that completion cleared its valid bit.
 
 Output credits
 ==============
@@ -273,7 +300,8 @@ Sizes
      - 256 (128 allowed)
      - Read data returning to a slice's four ports is at most 63.0 GB/s, or 63 KB over a 1 us round
        trip. Reads of 512 bytes then need 123 tags in flight and reads of 256 bytes need 246, so
-       128 tags cover 512-byte reads and 256 tags cover 256-byte reads at full bandwidth.
+       128 tags cover 512-byte reads and 256 tags cover 256-byte reads at full bandwidth. The
+       choice between them is made below.
    * - latency
      - 8 cycles
      - the pipeline table above, west port register to east port register
@@ -290,6 +318,40 @@ Sizes
      - 4,096 flip-flops
      - 4 banks × 256 tags × (1 valid bit + 3 domain bits) at TAGS = 256
 
+Tag count
+---------
+
+Bandwidth allows either 128 or 256 tags, so the block was synthesized at both sizes. The first syntheses
+gave these cell counts, against the planning estimate of 20,000 cells for a slice and 10,000 for the
+shared logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Level
+     - TAGS = 128
+     - TAGS = 256
+     - Plan
+   * - slice
+     - 16,102
+     - 18,776
+     - 20,000
+   * - shared logic
+     - 14,555
+     - 24,461
+     - 10,000
+   * - block, four slices and the shared logic
+     - 78,963
+     - 99,565
+     - 90,000
+
+The shared logic is above its estimate at either size, because every tag has a valid bit and a 3-bit
+target domain in flip-flops, with their decode and compare logic beside the banks. We chose
+TAGS = 256. Its slice is the nearer to the planned 20,000 cells, and the whole block, at about 99,600
+cells against 79,000, is also the nearer to the planned 90,000. It keeps 256-byte reads at full
+bandwidth as well.
+
 Live configuration
 ==================
 
@@ -299,9 +361,14 @@ configuration unit decodes one management packet at a time, computes the SEC-DED
 entry once, and broadcasts the write to all four slices through registers of equal depth. Every slice
 sees it at the same edge and holds its front for the same cycle. A table write uses the SRAM port when
 that bubble reaches cycle 2, so headers ahead of the bubble read the old entry and headers behind it
-read the new one, in every slice alike. A domain register write drains instead. The fronts hold until
-every header past stage 0 has left stage 5, the registers change, and the fronts resume. No header
-sees an old value in one slice and a new one in another, and all four slices change at the same edge.
+read the new one, and all four slices change at the same edge.
+
+A domain register write drains instead. Each slice holds its front until every header past stage 0
+has left stage 5, changes its registers and resumes. A slice whose stage 1 waits for an output credit
+or a refused bank read drains later than the others, so the four copies can change a few cycles
+apart, and longer while a scheduler holds one slice's ``eastN_ready`` low. Within a slice every header
+uses either all old or all new values, because no header is between its two reads of the domain
+registers (cycles 0 and 5) when they change. The response is sent once all four slices have changed.
 
 A route that spans several entries is not changed atomically. Software clears the segment's valid bit
 first when a header must never see a mix of old and new entries.
@@ -449,33 +516,44 @@ Slice 0 is south-west and slice 1 south-east, both R0. The band runs across the 
 north-west and slice 3 north-east, both MX, so that their north edges, which carry the tag,
 configuration, clock and reset pins, face the band. Slices are never mirrored about the vertical axis,
 because every slice takes headers on its own west edge and gives decisions on its own east edge. A
-plain channel ``c`` of at most 12 um separates the two columns.
+plain channel ``c`` of 11.5 um separates the two columns. A strip of 5.4 um runs along each edge of
+the block for the port buffers.
 
-Inside a slice the two table SRAMs stand upright (R0 or MY) against the slice's outer edge, about a
-third of the way from west to east where the table read happens, with their pin sides facing the
-logic. The rows on the band side stay free for the tag path. Because slices 0 and 2, and 1 and 3, are
-the same abstract, their SRAMs line up in one column in each half of the block.
+Inside a slice the two table SRAMs stand back to back against the slice's outer edge, about a third
+of the way from west to east where the table read happens. The ID table (R0) faces west toward the
+address set-up logic and the address table (MY) faces east toward the entry correction and the
+translation. The rows on the band side stay free for the tag path. Because slices 0 and 2, and 1
+and 3, are the same abstract, their SRAMs line up in one column in each half of the block.
 
 The sensor sits at the centre of the band, which is the block centre, with a 4 um cell-free halo
-(20 × 16 um in all) and no signal routing over it on M1 to M5. The four banks stand upright in the
-band, two on each side of the sensor, each on the side of its owner's column, with their pins toward
-the band's logic.
+(20 × 16 um in all) and no signal routing over it on M1 to M5. The four banks stand upright in one
+row with the sensor, centred in the band's height, two on each side of the sensor and each on the side
+of its owner's column. From west to east they are banks 2 and 0 (MY), the sensor, and banks 1 and 3
+(R0), so that all their pins face the centre, where the arbiters and crossbars are. The inner banks
+stand about 16 um from the sensor's halo. The outer ones stand about 24 um beyond them, because that
+gap also holds the outer bank's pins and the logic that drives them.
 
 Slice outline
 -------------
 
-Utilization counts standard cells and macros over the core area. The two table SRAMs take
-16.72 × 42 + 8.36 × 42 = 1,053 um². With the block at 1.4:1, a channel ``c``, a buffer strip ``s``
-at the west and east edges and a band of height H\ :sub:`band`::
+Utilization counts standard cells and macros over the core area. The slice's floorplan is sized from
+its netlist. The area A of its cells and its two table SRAMs (16.72 × 42 + 8.36 × 42 = 1,053 um² by
+their outlines) sets the core at 52% utilization, and the height is the fewest rows of 0.27 um that
+keep the block at most 1.4 times as wide as tall::
 
-   A_slice = (A_cells + 1,053 um²) / 0.52
-   2 W_slice + c + 2 s = 1.4 × (2 H_slice + H_band)
-   W_slice × H_slice = A_slice
+   A_core = A / 0.52
+   W_core = A_core / H_core, rounded up to the 0.054 um site
+   W_slice = W_core + 2.16 um,  H_slice = H_core + 3.24 um
+   2 W_slice + c + 2 s  ≤  1.4 × (2 H_slice + H_band + 2 s)
 
-With c = 12 um, s = 5 um and H\ :sub:`band` = 39 um the second line gives
-W\ :sub:`slice` = 1.4 H\ :sub:`slice` + 16.3 um. H\ :sub:`slice` is rounded up to whole rows (0.27 um)
-and must exceed 42 um with room for the logic rows on the band side. W\ :sub:`slice` is rounded to the
-placement site (0.054 um).
+Here c = 11.88 um is the channel, s = 5.4 um the edge strip and H\ :sub:`band` = 58.32 um the band.
+The core keeps 1.08 um from the slice's edges, and 2.16 um on the south side, a multiple of both the
+row height and the M4 pitch, so that the SRAMs' pins on the core's edge lie on tracks. The core must
+be taller than the 42 um SRAMs with logic rows to spare on the band side.
+
+The figures below are those of the first synthesis and of the first block layout with the 58.3 um
+band. The floorplan is derived again from every new netlist, so later netlists move the outline
+slightly.
 
 .. list-table::
    :header-rows: 1
@@ -483,16 +561,27 @@ placement site (0.054 um).
 
    * - Quantity
      - Value
-   * - A\ :sub:`cells`, slice standard-cell area
-     - to be filled from the first synthesis
-   * - A\ :sub:`slice`
-     - to be filled from the first synthesis
+   * - slice at the first synthesis
+     - 18,776 cells, 5,004 of them flip-flops
+   * - A, cells and SRAMs
+     - 3,919 um², of which 2,887 um² are standard cells
+   * - core
+     - 124.1 × 61.0 um (226 rows), 7,575 um²
    * - W\ :sub:`slice` × H\ :sub:`slice`
-     - to be filled from the first synthesis
-   * - shared-logic cell area
-     - to be filled from the first synthesis
+     - 126.3 × 64.3 um
+   * - starting utilization
+     - 51.7%
+   * - shared logic at the first synthesis
+     - 24,461 cells
+   * - channel ``c``
+     - 11.5 um
+   * - band H\ :sub:`band`
+     - 58.3 um
    * - block W × H
-     - to be filled from the first synthesis
+     - 275.2 × 197.6 um, 1.39:1
+
+The channel is set to 11.88 um, and the east column's origin is then rounded down to the 0.432 um
+pitch that M4 to M6 share, which leaves 11.5 um.
 
 Channel
 -------
@@ -501,8 +590,8 @@ The south half of the channel carries the east group of slice 0 (valid, 174-bit 
 np_space, 177 wires) and the west group of slice 1 (valid, 176-bit header, ready, np_ready, 179 wires),
 356 wires in all, and the north half the same for slices 2 and 3. A plain channel has no cells, so the
 top level has the vertical tracks of M3 (36 nm pitch), M5 (48 nm) and M7 (64 nm), 64.2 tracks per um.
-At half of them the 356 wires need 356 / (0.5 × 64.2) = 11.1 um, so the channel is 12 um, where the
-wires take 46% of the tracks.
+At half of them the 356 wires need 356 / (0.5 × 64.2) = 11.1 um. The channel of 11.5 um leaves the
+wires 48% of the tracks.
 
 Band
 ----
@@ -512,9 +601,32 @@ the two crossing groups of each half (west1 and west3 in the west half, 358 wire
 in the east half, 354 wires) past the banks, which block M1 to M4. Over a bank only M6 is free
 (15.6 tracks per um over the whole band height), and the rows above and below the bank add M4
 (20.8 tracks per um). Keeping the 358 wires at half of the free tracks needs
-15.6 H + 20.8 (H − 33.6) ≥ 716, or H ≥ 38.8 um, so the band is about 39 um (144 rows). The crossing
-groups turn into the channel south and north of the sensor, so only wires that cross the block centre
-north to south pass over the sensor, on M6 and M7.
+15.6 H + 20.8 (H − 33.6) ≥ 716, or H ≥ 38.8 um, which made the first estimate about 39 um (144 rows).
+The crossing groups turn into the channel south and north of the sensor, so only wires that cross the
+block centre north to south pass over the sensor, on M6 and M7.
+
+Placement showed that 39 um is far too little. Besides the crossing groups, the band carries every
+slice's tag, free and configuration buses along its length to the shared logic, and the sensor blocks
+M1 to M5 at its centre. Global routing of the placed block overflowed as follows (run record
+*Band height of the block*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Band height
+     - Global routing
+   * - 38.9 um
+     - 34% of the die over capacity, up to 681%
+   * - 48.6 um
+     - 61,282 gcell edges over capacity (14% of the die)
+   * - 58.3 um
+     - 18,517 gcell edges over capacity
+
+The first two rows came from a placeholder netlist of the slice. We kept 58.3 um (216 rows). The
+remaining overflow came down to between 29 and 80 gcell edges over three placer seeds, once the band's
+logic was placed at a density of 0.45 instead of 0.60 and the gap between each inner and outer bank
+grew from 16 to 24 um.
 
 Pins
 ----
@@ -537,8 +649,10 @@ Pins
    * - south
      - scan pins of slices 0 and 1
 
-The 358 pins of ``west1`` and ``west3`` in a band of 39 um are 9.2 pins per um, which uses about half
-of the M4 and M6 tracks at that edge. The management and sensor wires reach the band on M7 over
+Each crossing group is one row of pins at a pitch of 0.192 um, centred on the band, with ``west1``
+and ``east0`` on M4 and ``west3`` and ``east2`` (with ``east_thermal_trip``) on M6. A group of 179
+pins is about 34 um long, well inside the 58.3 um band. The north pins alternate between M5 and M7
+near the centre of the north edge, and the management and sensor wires reach the band on M7 over
 slices 2 and 3, which route only up to M6.
 
 In a slice's own frame the west port group is on its west edge, the east port group on its east edge,
@@ -603,73 +717,97 @@ tightest path across the boundary.
    * - ``westN_valid``, ``westN_header``
      - in
      - 410
-     - to be filled
-     - to be filled
+     - 250
+     - 219
    * - ``westN_ready``, ``westN_np_ready``
      - out
      - 410
-     - to be filled
-     - to be filled
+     - 220
+     - 249
    * - ``eastN_valid``, ``eastN_decision``
      - out
      - 365
-     - to be filled
-     - to be filled
-   * - ``eastN_ready`` (unregistered)
+     - 270
+     - 244
+   * - ``eastN_ready`` (unregistered), ``eastN_np_space``
      - in
      - 365
-     - to be filled
-     - to be filled
-   * - ``eastN_np_space``
-     - in
-     - 365
-     - to be filled
-     - to be filled
+     - 200
+     - 314
    * - ``east_thermal_trip``
      - out
      - 365
-     - to be filled
+     - 514
      - not in a slice
    * - ``mgmt_valid``, ``mgmt_data``, ``mgmt_last``, ``mgmt_rsp_ready``
      - in
      - 455
-     - to be filled
+     - 424
      - not in a slice
    * - ``mgmt_ready``, ``mgmt_rsp_*``
      - out
      - 455
-     - to be filled
+     - 424
      - not in a slice
    * - ``sensor_code``, ``sensor_valid``, ``sensor_alarm``
      - out
      - 455
-     - to be filled
+     - 424
      - not in a slice
+   * - ``rst_n``, ``scan_en``
+     - in
+     - 455
+     - 100
+     - 324
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 455
+     - 30
+     - 394
+   * - ``slice_id``
+     - in
+     - none
+     - 100
+     - 779
    * - ``tag_req_*`` to ``tag_req_grant`` (round trip in cycle 1)
      - out, in
      - none
-     - to be filled
-     - to be filled
+     - 380
+     - 160 + 339
+   * - ``tag_req_last``
+     - out
+     - none
+     - 300
+     - 579
    * - ``tag_rsp_entry``, ``tag_rsp_hit``
      - in
      - none
-     - to be filled
-     - to be filled
+     - 550
+     - 329
    * - ``tag_wr_*``, ``tag_free_*``
      - out
      - none
-     - to be filled
-     - to be filled
-   * - ``free_in_*``, ``cfg_*``
+     - 600
+     - 279
+   * - ``free_in_*``
      - in
      - none
-     - to be filled
-     - to be filled
+     - 600
+     - 279
+   * - ``cfg_*``
+     - in
+     - none
+     - 520
+     - 359
    * - ``cfg_done``, ``cfg_rd_data``
      - out
      - none
-     - to be filled
-     - to be filled
+     - 600
+     - 279
+
+For a port between a slice and the band, the top level's share is the slice's input or output
+delay and covers the wire and the band's logic. For a block-only port it is the rest of the
+879 ps. The shares are derived, and compared with the placed block, in *Timing budgets*.
 
 The 2 × 2 arrangement lengthens the top-level wire of the crossing groups (``west1``, ``west3``,
 ``east0``, ``east2``) to about a slice width plus the channel, and ``eastN_ready`` of slices 0 and 2
