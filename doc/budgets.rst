@@ -110,14 +110,22 @@ The slice therefore has an output delay of 380 + 339 = 719 ps on ``tag_req_*`` a
 of 160 + 380 = 540 ps on ``tag_req_grant``. The band's share came out 31 ps over its figure, which the
 two slice shares made up: the whole loop had 53 ps of slack in the placed block.
 
+``tag_req_last`` is the exception among the request outputs. The band does not arbitrate on it and
+only registers it with the read at the end of cycle 1, so the slice works the flag out from the
+stage-1 header in cycle 1 instead of behind the header correction in cycle 0. Its output delay of
+300 ps covers the crossing and the read slot's select in the band, and leaves the slice 579 ps for
+the byte count, length and status compare. An output delay of 400 ps made the synthesis estimate of
+the slice miss by 60 ps on this port.
+
 Shared-logic buses
 ------------------
 
 These buses run between a slice's north edge and the band's logic. The slice launches every output
-from a register, and it registers the configuration and response inputs close to its edge, so most
-of the cycle is given to the band, whose logic on these paths is wide (the valid-bit decode of the
-frees, the configuration unit's read multiplexer). The frees into the bitmap are the exception: the
-slice decodes them into the bitmap in the same cycle, so it keeps the larger part.
+from a register, and it registers every input of these buses close to its edge, so most of the cycle
+is given to the band, whose wires to the far slices are long and whose logic on some of these paths
+is wide (the read-slot select and return lanes, the configuration unit's read multiplexer). The frees
+from the crossbar are registered at the slice's pins as well, and reach the bitmap and the free count
+only in the next cycle.
 
 .. list-table::
    :header-rows: 1
@@ -135,8 +143,8 @@ slice decodes them into the bitmap in the same cycle, so it keeps the larger par
      - 214 to 301
    * - ``free_in_valid``, ``free_in_index``
      - in
-     - 455
-     - 424
+     - 600
+     - 279
      - 366 to 404
    * - ``cfg_valid``, ``cfg_op``, ``cfg_index``, ``cfg_select``, ``cfg_data``
      - in
@@ -148,15 +156,28 @@ slice decodes them into the bitmap in the same cycle, so it keeps the larger par
      - 600
      - 279
      - 232
+   * - ``tag_req_last``
+     - out
+     - 300
+     - 579
+     -
    * - ``cfg_done``, ``cfg_rd_data``
      - out
      - 600
      - 279
      - 163
 
-A free from slice 3 to bank 2 crosses most of the band and then decodes into 256 valid bits in one
-cycle. On the placed block's global routes it missed by 114 ps after a 209 ps launch, so
-this path needs a register in the band near each slice, or the banks nearer their arbiters' users.
+The placed figures were read before the frees were registered at the slice's pins, and before the
+``tag_req_last`` flag existed. The free's arrival at the slice pin comes from the band's crossbar
+register and did not change.
+
+Frees once also cleared the valid bit of their tag in the owner's bank. A free from one side of the
+block decoded into the 256 valid bits of a bank on the other side in one cycle and missed on the
+placed block's global routes. The RTL has removed that path. A last completion's own bank read now
+clears the valid bit, so a free only passes the free crossbar's register in the band, and the slice
+registers it at its pins before the bitmap. In synthesis, by ideal wires, the band's side of a free
+now has 608 ps of slack from the slice pin to the crossbar register (67 ps into the valid bits
+before), and the slice's side 218 ps into its pin register (-203 ps into the bitmap before).
 
 Reset, scan and the slice number
 --------------------------------
@@ -164,8 +185,9 @@ Reset, scan and the slice number
 ``rst_n`` and ``scan_en`` enter on the block's north edge with 455 ps outside. The top level takes
 100 ps to reach the farthest slice, so the slice sees 555 ps (the placed block took 95 to 99 ps).
 ``scan_in`` and ``scan_out`` have 455 ps outside and one buffer at the slice's outer edge, 30 ps, so
-the slice sees 485 ps. ``slice_id`` is tied to a constant beside each slice, so the slice does not
-time paths from it.
+the slice sees 485 ps. ``slice_id`` is tied to a constant beside each slice at the top level and gets
+an input delay of 100 ps, which covers the tie cell and its short wire to the slice pin. Its paths
+are timed like any other input's, because cutting them left the input unconstrained.
 
 Block-only ports
 ----------------
