@@ -132,7 +132,8 @@ Slice ports
 
 ``rtr_slice`` is the hardened partition. Its west and east ports behave as the top's ``westN`` and
 ``eastN``. Edge numbers below are those of the header concerned, with edge 0 the edge at which the
-header enters the west port register.
+header enters the west port register. They are those of a header that meets no hold, and every cycle
+that its slice's front holds it adds one to its later edges.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +179,9 @@ header enters the west port register.
      - out
      - 2, 8, 3, 1
      - owner slice (function number), tag index, the completion's domain, and 1 when the
-       completion is the last of its request. ``tag_req_last`` is worked out in cycle 1 and is
-       taken only at the read edge.
+       completion is the last of its request. The band does not arbitrate on ``tag_req_last``. It
+       registers the flag with the read at edge 2, for either slot, so the slice works it out in
+       cycle 1.
    * - ``tag_req_grant``
      - in
      - 1
@@ -187,27 +189,32 @@ header enters the west port register.
    * - ``tag_rsp_entry``, ``tag_rsp_hit``
      - in
      - 32, 1
-     - captured at edge 5 of a granted request. hit = index below TAGS, valid bit set and stored
-       domain equal to ``tag_req_domain``. Parity is checked in the slice. A hit of a request with
-       ``tag_req_last`` = 1 clears the valid bit at the edge after the bank read.
+     - driven from a band register from edge 4 and captured at edge 5 of a granted request.
+       hit = index below TAGS, valid bit set and stored domain equal to ``tag_req_domain``, as they
+       stand after the bank read (edge 2 with slot A, edge 3 with slot B). Parity is checked in the
+       slice. A hit of a request with ``tag_req_last`` = 1 clears the valid bit at the edge after
+       the bank read.
    * - ``tag_wr_valid``, ``tag_wr_index``, ``tag_wr_entry``, ``tag_wr_domain``
      - out
      - 1, 8, 32, 3
      - registered at edge 5 of a cross-domain non-posted request: its own bank entry and target
-       domain
+       domain. The bank word, the valid bit and the domain are set at edge 8.
    * - ``tag_free_valid``, ``tag_free_owner``, ``tag_free_index``
      - out
      - 1, 2, 8
-     - registered at edge 6 of an expected last completion: the tag to free
+     - registered at edge 6 of an expected last completion: the tag to free. The free leaves the
+       valid bit alone.
    * - ``free_in_valid``, ``free_in_index``
      - in
      - 4, 32
-     - frees for this slice's bitmap, lane j at ``free_in_index[8j+7:8j]``, registered at the next
-       edge and applied at the edge after
+     - frees for this slice's bitmap, lane j (slice j's free) at ``free_in_index[8j+7:8j]``. They
+       come from the band's free crossbar register from edge 7 of the completion, and the slice
+       registers them at edge 8 and applies them to the bitmap at edge 9.
    * - ``cfg_valid``, ``cfg_op``, ``cfg_index``, ``cfg_select``, ``cfg_data``
      - in
      - 1, 3, 8, 2, 64
-     - configuration operation, the same edge in all four slices
+     - configuration operation. ``cfg_valid`` pulses for one cycle at the same edge in all four
+       slices, and the other fields hold until the next operation.
    * - ``cfg_done``, ``cfg_rd_data``
      - out
      - 1, 64
@@ -250,10 +257,18 @@ response is used at edge 5.
        Select 2 frees tag ``cfg_data[7:0]`` (a flush free), applied only by slice ``cfg_data[9:8]``.
        Select 3 reads register ``cfg_data[1:0]`` of domain ``cfg_index[7:5]`` in its write layout.
 
-Table writes and reads take one bubble: every slice's front holds for one cycle and the SRAM port is
-used when the bubble reaches cycle 2. A domain write drains: the front holds until every header past
-stage 0 has left stage 5, the registers change, and the front resumes. All four slices do this in
-lockstep because they see ``cfg_valid`` at the same edge and their back stages never stall.
+Let E be the edge at which the slices register an operation, the first edge at which they sample
+``cfg_valid`` = 1. A table write or read takes one bubble. No header moves from stage 1 to stage 2 at
+edge E + 1, and the SRAM port serves the operation at that edge. A table write lands at E + 1 with
+``cfg_done``, and a table read's data is on ``cfg_rd_data`` with ``cfg_done`` at E + 2. A status read
+answers at E + 1, and a CONTROL operation acts at E + 1 with ``cfg_done``. All four slices take
+these at the same edges.
+
+A domain write drains. No header enters stage 1 after edge E. The registers change at the end of the
+first cycle in which stages 1 to 5 are empty, ``cfg_done`` rises at that edge, and the front resumes.
+A slice whose stage 1 waits for an output credit or a refused bank read drains later than the others,
+so the four slices can change their copies a few cycles apart, and longer while one slice's
+``east_ready`` is held low.
 
 Word formats
 ============
@@ -486,8 +501,10 @@ uncorrectable.
 Domain registers
 ================
 
-Each slice holds a copy of every domain's registers. Management writes reach all copies at the same
-edge, so the copies are always identical.
+Each slice holds a copy of every domain's registers. A management write reaches every copy, and
+each slice changes its copy once its own pipeline has drained, so the copies can differ for a few
+cycles while a write lands. No header ever sees part of an update (section Collisions). The response
+is sent after all four copies have changed.
 
 .. list-table::
    :header-rows: 1
@@ -793,16 +810,17 @@ The scheduler must keep these rules.
 Tags
 ====
 
-Each slice owns TAGS proxy tags (planned 256, 128 to 256 allowed). A non-posted header takes a credit
-from the free-tag count as it leaves stage 0, and the allocator picks the tag at cycle 2 from the free
-bitmap, searching round-robin from the tag after the last one it allocated. A tag is released at
-edge 5 of its header if the header does not leave as a cross-domain proxy request.
+Each slice owns TAGS proxy tags (256 in ``rtr_pkg``, 128 to 256 allowed). A non-posted header takes
+a credit from the free-tag count as it leaves stage 0, and the allocator picks the tag at cycle 2 from
+the free bitmap, searching round-robin from the tag after the last one it allocated. A tag is released
+at edge 5 of its header if the header does not leave as a cross-domain proxy request.
 
 A last completion that finds its entry clears the valid bit at the edge after its bank read, which is
 edge 3 of the completion with slot A and edge 4 with slot B. An expected last completion also frees its
 tag. The free leaves the valid bit alone. It passes the free crossbar's register and the owner's input
-register and lands in the owner's bitmap at edge 9. A flush free lands when the slice applies the flush
-operation. A tag is searchable in the cycle after its free lands. The free-tag count adds only bits
+register and lands in the owner's bitmap at edge 9. A flush free lands at the third edge after the
+edge that takes the second flush command's last beat. A tag is searchable in the cycle after its free
+lands, and a new request's entry and valid bit are set at its edge 8. The free-tag count adds only bits
 that change from busy to free, so it never exceeds TAGS. A free reaches the count only after it has
 landed, so the count can lag the pool but never overstates it, and NP_MARGIN still covers every
 non-posted header admitted on it. After reset every tag is free and the count is TAGS.
@@ -1001,13 +1019,19 @@ Tag flush
 
 A tag whose completion never comes is returned to the pool in two steps with opcode 0x10.
 
-1. With no flush pending, the command marks the tag stale: its valid bit clears, so any later
-   completion for it is unexpected. The flush is now pending.
+1. With no flush pending, the command marks the tag stale. Its valid bit clears at the second edge
+   after the edge that takes the command's last beat, so a completion that reads the bank at or
+   after that edge is unexpected until the tag is written again. The flush is now pending.
 2. The same command again frees the tag into the owner's bitmap and ends the pending flush. It must
    come late enough. A second command whose last beat is taken fewer than flush_delay cycles after the
-   first command's last beat answers NOT_READY and changes nothing, and the flush stays pending.
+   first command's last beat answers NOT_READY and changes nothing, and the flush stays pending. The
+   free lands in the owner's bitmap at the third edge after the edge that takes the second command's
+   last beat, before the response.
 
-While a flush is pending, a flush command for any other tag answers BUSY.
+While a flush is pending, a flush command for any other tag answers BUSY. Neither step looks at the
+valid bit or at the bitmap. The first step clears the bit whichever request holds it, and the second
+frees the tag whichever request holds it. Section Collisions gives the outcome when a flush meets the
+tag's own last completion.
 
 Sensor
 ======
@@ -1055,16 +1079,19 @@ Each case below gives the outcome where two requests meet on one entry, word, ta
 says that the order is free.
 
 Table write and header on one entry
-   The write's bubble enters all four slices at the same edge. Headers ahead of it read the old entry
-   and headers behind it read the new one, in every slice alike. At the ports, a header accepted
-   before the edge that takes the command's last beat reads the old entry, and one accepted after the
-   first response beat has moved reads the new entry. Between the two the bubble decides, the same
-   way in all slices.
+   The write's bubble enters all four slices at the same edge, and the write lands at the same edge in
+   all four. Headers ahead of the bubble read the old entry and headers behind it read the new one,
+   in every slice alike. At the ports, a header that meets no hold and is accepted before the edge
+   that takes the command's last beat reads the old entry, and any header accepted after the first
+   response beat has moved reads the new entry. Between the two the bubble decides.
 
 Domain register write and headers
-   The fronts drain, so every header past stage 0 finishes with the old values and every later header
-   uses the new ones, in all slices at the same edge. The port-level bounds are those of a table
-   write.
+   Each slice drains and changes its own copy, so the four copies can differ for a few cycles, and
+   longer while one slice's ``eastN_ready`` is held low. Within a slice every header that entered
+   stage 1 before the drain finishes with the old values and every later header uses the new ones.
+   No header ever sees a partial update, because a header passes through one slice only, reads the
+   domain registers in cycles 0 and 5, and is never between those two when its slice's copy changes.
+   The port-level bounds are those of a table write.
 
 Two or more completions for one bank
    A bank has two read slots per request cycle. The oldest request (one refused in the previous cycle)
@@ -1095,13 +1122,26 @@ Valid bit set and clear at one edge
    the write lands at least eleven edges after the completion's clear.
 
 Flush and a late completion
-   A completion whose bank read comes after the first flush step has cleared the valid bit is
-   unexpected. It goes poisoned to error_port[d] and frees nothing, also after the second step. A
-   completion whose bank read comes before the clear is expected, is restored and frees the tag. The
-   second step then frees the tag again. That changes nothing while the tag is free, but if the tag
-   has been allocated again in between, the first step clears the new owner's valid bit and the
-   second frees the new owner's tag. Software therefore flushes only a tag whose completion time-out
-   has passed.
+   A completion whose bank read comes at or after the edge at which the first flush step clears the
+   valid bit is unexpected. It goes poisoned to error_port[d] and frees nothing, also after the
+   second step, until the tag is written again.
+
+Flush and the tag's own last completion
+   A flush can race with the last completion of the request it is meant to retire. A last completion
+   whose bank read comes before the first step's clear is expected, is restored and frees the tag,
+   and the two steps then act on a tag that its request no longer holds.
+
+   * If the tag is still free at both steps, the first step clears a clear bit and the second frees
+     a free tag, which the count does not add. Nothing changes.
+   * If the tag has been given to a new request before the first step, the first step clears that
+     request's valid bit. Its completion, if it reads the bank before the tag is written again, is
+     unexpected, goes poisoned to error_port[d] and frees nothing, and the second step returns the
+     tag to the pool.
+   * If the tag is given to a new request between the two steps, that request's valid bit is set
+     after the clear, and the second step frees the tag while the request still holds it. The tag can
+     then be handed out again while that request is outstanding.
+
+   Software must therefore flush only tags whose requests are older than its completion time-out.
 
 Two last completions for one tag
    A faulty completer can send two last completions for one tag, into one slice or two. A bank serves
