@@ -4,9 +4,14 @@ Wivenhoe-RTR design review
 
 Reviewers who had no part in the design worked concrete cases through the architecture before design
 work began, and again through the changes that their findings caused. Every finding below was shown
-with a failing case and has been fixed in the design. R1 to R10 come from the first review and S1 to
-S6 from the second. A finding is high when its failing case loses, corrupts or misroutes data or stops
+with a failing case. R1 to R10 come from the first review and S1 to S6 from the second, and all of
+them have been fixed in the design. I1 and I2 were found later, while the interface was reviewed
+against the RTL. I1 has been fixed in the RTL. I2 has no fix, and its outcome is documented in the
+interface instead. A finding is high when its failing case loses, corrupts or misroutes data or stops
 traffic, and medium when it costs throughput, a reset or a physical target.
+
+A model check in the last column names the variant of the tag protocol or tag pipeline model
+(``formal/model.mk``) that drops the row's fix and must then fail.
 
 .. list-table::
    :header-rows: 1
@@ -24,8 +29,9 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - high
      - The front never holds for a tag. The registered ``westN_np_ready`` holds back only non-posted
        requests at the ingress.
-     - planned: bench run offering more than TAGS cross-domain reads with their completions on the
-       same stream and posted writes mixed in, checking in-order delivery
+     - model check, variant ``protocol_front_holds_for_tag``. planned: bench run offering more than
+       TAGS cross-domain reads with their completions on the same stream and posted writes mixed in,
+       checking in-order delivery
    * - R2
      - Completions of slices 1 and 2 meet at bank 0 and slice 1 gets the later slot. Slice 1's next
        completion reads idle bank 3 at the same edge, and both entries need slice 1's single return
@@ -33,8 +39,8 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - high
      - Data read in the first slot waits one register beside the bank, so every entry reaches its
        slice at edge 5 of its header.
-     - planned: directed bench case with this pattern, and a random run in which the reference model
-       checks every restored ID, tag and port
+     - model check, variant ``pipeline_no_return_register``. planned: directed bench case with this
+       pattern, and a random run in which the reference model checks every restored ID, tag and port
    * - R3
      - Tags {owner, index} under one proxy ID per domain gave slice 0 Tag[9:8] = 00, which a 10-bit
        tag requester may not use, and 1,024 tags do not fit the 768 legal values. A completer
@@ -52,8 +58,9 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - Round-robin allocation, a two-step flush with a programmed delay, a quiet time after reset,
        a free counter that counts only changed bits, and unexpected completions poisoned to the
        error port taken from a register.
-     - planned: late completion after a flush, after a double flush, after a reset in mid-traffic,
-       and with an index at or above TAGS
+     - model check, variants ``protocol_one_step_flush`` and ``protocol_no_quiet_time``. planned: late
+       completion after a flush, after a double flush, after a reset in mid-traffic, and with an index
+       at or above TAGS
    * - R5
      - A cross-domain configuration write returns a completion with no data and byte count 4, UR and
        CA completions end a read early, and a 2-byte read at an address ending in 0x3F comes back in
@@ -63,22 +70,25 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - Last when the status is not Successful Completion, or there is no data, or byte count plus
        lower address [1:0] is at most four times the length. Every tag not sent out is released in
        cycle 4.
-     - planned: bench cases of each kind, with the tag pool checked full at the end of every run
+     - model check, variant ``protocol_last_by_byte_count``. planned: bench cases of each kind, with
+       the tag pool checked full at the end of every run
    * - R6
      - In one cycle slice 0 releases a same-domain tag while all four slices carry the last
        completion of a slice-0 tag, five frees into a bitmap that took four.
      - medium
      - The bitmap takes four crossbar frees, the local release and one flush free per cycle, and the
        counter adds the bits that change.
-     - planned: directed bench case, and an assertion that no free is dropped
+     - model check, variant ``pipeline_one_free_port``. planned: directed bench case, and an
+       assertion that no free is dropped
    * - R7
      - With reset held and no traffic, the clock gates of the domain registers and the free bitmap
        stay closed, so those registers never see the synchronous reset and wake with random enables
        and busy bits.
      - medium
      - Reset forces every clock gate open. The trip synchronizer has no reset and an ungated clock.
-     - four-state reset check of the control outputs. planned: bench cases for a reset in
-       mid-traffic and a header in the first cycle after reset
+     - four-state reset check of the control outputs (``make check-four-state``, run record *Scan
+       flush and four-state reset check*). planned: bench cases for a reset in mid-traffic and a
+       header in the first cycle after reset
    * - R8
      - A credit taken in cycle 1 returns at edge 9, so with ``east_ready`` registered the credit loop
        is nine cycles and a slice reaches 8/9 of line rate (0.98 G headers/s).
@@ -93,7 +103,9 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - medium
      - Bank rotation was proposed first and is illegal (S3). The banks stand upright in a band of
        about 39 um in the 2 × 2 floorplan.
-     - planned: floorplan stage and the floorplan check (orientation, halo, channel widths)
+     - floorplan check of both placed levels (``make check-floorplan``: banks upright in one row
+       inside the band, macro halos, channels at most 12 um), which must reject a turned SRAM
+       (``make check-floorplan-case``)
    * - R10
      - The band reaches about 4 W/mm² beside a column of SRAMs. Scaling the kit's 1.3% at 1.6 W/mm²
        with 50 um bumps gives about 2% there, above the top's 1.5%. Feeding a slice's IR run over
@@ -101,8 +113,9 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - medium
      - Straps at most 20 um apart over the SRAM columns and the band, a row of bumps through the
        band, and the slice's IR run fed only at the top's stack positions.
-     - planned: IR runs at both levels with the real feed points, and the sum of slice and top drop
-       for VDD and VSS
+     - summed IR check (``make ir-sum``), which adds the drop of the slice's and the block's sign-off
+       IR runs per net against 2%. The slice's run is fed at the block's stack positions, which
+       ``make check-sources-slice`` holds to the routed grid.
    * - S1
      - A completion for tag 7 reads bank word 3 at the edge at which the owner writes tag 6 into the
        same word. The two-port bank gives no defined data for a word under write, so tag 7's entry
@@ -110,8 +123,8 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - high
      - Bank writes pass two registers in the band, and the arbiter treats a slot whose edge writes
        the requested word as taken.
-     - planned: directed bench case of a read and a write of one word, and an assertion that no read
-       shares an edge with a write of its word
+     - model check, variant ``pipeline_no_write_delay``. planned: directed bench case of a read and a
+       write of one word, and an assertion that no read shares an edge with a write of its word
    * - S2
      - A 3DW write at 0xF000_0000 translated by +4 GB kept its 3DW format and lost the upper address
        bits, and a 4DW request translated below 4 GB stayed 4DW, which PCIe does not allow.
@@ -124,8 +137,9 @@ traffic, and medium when it costs throughput, a reset or a physical target.
        the 42 um address table SRAM does not fit a 33 um slice strip, nor a bank a 21 um band.
      - high
      - Macros only in R0, R180, MX or MY, and four slices as 2 × 2 with the band across the middle.
-     - planned: floorplan stage and the floorplan check (orientation, utilization, channel width,
-       pin sides)
+     - floorplan check of both placed levels (``make check-floorplan``: macros upright, outline at
+       52% of the synthesized area, channels at most 12 um, pin sides), which must reject a turned
+       SRAM (``make check-floorplan-case``)
    * - S4
      - A read at the head of an output queue waits because the scheduler lowers ``east_ready`` for
        want of non-posted credit. The posted writes and completions behind it wait too, and two
@@ -143,12 +157,33 @@ traffic, and medium when it costs throughput, a reset or a physical target.
      - high
      - The band stores the 3-bit target domain beside each valid bit, and a completion from another
        domain is unexpected and frees nothing.
-     - planned: bench case with equal proxy IDs in two domains
+     - model check, variant ``protocol_no_domain_check``. planned: bench case with equal proxy IDs in
+       two domains
    * - S6
      - The sensor's 250 ps clock-to-output, a maximum, was also used as its minimum, so hold checks
        assumed that ``code`` and ``done`` hold for 250 ps and hid hold failures into the capture
        registers.
      - medium
      - The sensor's FF view gives 0 ps, and the SS and TT views keep 250 ps.
-     - sensor FF view with 0 ps. planned: hold at the FF corner in the flat run with the sensor's
-       views
+     - sensor FF view with 0 ps, and hold at FF in the flat timing of both levels with the sensor's
+       views (``make flat-timing``)
+   * - I1
+     - Two last completions for one tag arrive within four cycles of each other, from a faulty
+       completer, into one slice or two. The valid bit was cleared only when the first one's free
+       passed the band at edge 7, so the second read still found it set, was restored again and sent
+       a second free, which could release the tag after its owner had given it to a new request.
+     - high
+     - The bank read request carries a last flag (``tag_req_last``), and a last completion whose read
+       hits clears the valid bit at the next edge (edge 3 or 4). A second last completion then always
+       finds the bit clear, is unexpected and frees nothing.
+     - model check, variant ``pipeline_free_without_clear``
+   * - I2
+     - A tag flush races with the tag's own last completion, which reads the bank before step 1, is
+       restored and frees the tag. If the tag goes to a new request before step 1, step 1 clears that
+       request's valid bit, its completion is poisoned to the error port and frees nothing, and
+       step 2 frees the tag. If the tag goes to a new request between the steps, step 2 frees it
+       while that request still holds it.
+     - high
+     - No fix. The outcome is documented in the *Wivenhoe-RTR interface* (section "Collisions"), and
+       software flushes only tags whose requests are older than its completion time-out.
+     - none
