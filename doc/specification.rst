@@ -580,8 +580,9 @@ slightly.
    * - block W × H
      - 275.2 × 197.6 um, 1.39:1
 
-The channel is set to 11.88 um, and the east column's origin is then rounded down to the 0.432 um
-pitch that M4 to M6 share, which leaves 11.5 um.
+The channel is set to 11.88 um, and the east column's origin is then rounded down to a multiple of
+0.432 um, which keeps it on the vertical tracks of M4 to M6 and on the site grid. That leaves
+11.5 um.
 
 Channel
 -------
