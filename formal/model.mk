@@ -9,10 +9,12 @@ MODEL_RUN = MODEL_DIR=$(MODEL_DIR) MODEL_THREADS=$(MODEL_THREADS) MODEL_LIMIT=$(
 PROTOCOL_MODEL = formal/tag_protocol.m
 PIPELINE_MODEL = formal/tag_pipeline.m
 PROTOCOL_QUIET_ENV = FAULTS=false MANAGEMENT=false
-PIPELINE_WORDS = TAGS=3 WORDS=2 FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false
+PIPELINE_WORDS = TAGS=3 WORDS=2 IN_FLIGHT=4 MAX_WAIT=2 FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false
 
 .PHONY: model model-checks model-variants
 
+# the checked runs must not share the machine with the variants, or they near the time limit
+.NOTPARALLEL: model
 model: model-checks model-variants
 
 model-checks:
@@ -21,7 +23,8 @@ model-checks:
 	$(MODEL_RUN) pipeline $(PIPELINE_MODEL) pass
 	$(MODEL_RUN) pipeline_two_words $(PIPELINE_MODEL) pass $(PIPELINE_WORDS)
 
-# each variant drops one design rule and must stop on the check that guards it
+# each variant drops one design rule (the late duplicate widens what the completer
+# may do) and must stop on the check that guards it
 model-variants:
 	$(MODEL_RUN) protocol_no_index_check $(PROTOCOL_MODEL) \
 	  "completion of no request restored to a requester" INDEX_CHECK=false
@@ -37,16 +40,20 @@ model-variants:
 	  "every request can finish" NP_READY=false $(PROTOCOL_QUIET_ENV)
 	$(MODEL_RUN) protocol_last_by_byte_count $(PROTOCOL_MODEL) \
 	  "a request that the completer has finished holds no tag" LAST_ON_ERROR=false $(PROTOCOL_QUIET_ENV)
+	$(MODEL_RUN) protocol_late_duplicate $(PROTOCOL_MODEL) \
+	  "completion restored to a request that does not own the tag" LATE_DUPLICATES=true
 	$(MODEL_RUN) pipeline_no_write_delay $(PIPELINE_MODEL) \
 	  "bank read and write hit one word at one edge" WRITE_DELAY=false
+	$(MODEL_RUN) pipeline_entry_conflict $(PIPELINE_MODEL) \
+	  "bank read and write hit one word at one edge" WORD_CONFLICT=false
 	$(MODEL_RUN) pipeline_no_return_register $(PIPELINE_MODEL) \
 	  "two entries need one return lane in one cycle" RETURN_ALIGN=false
 	$(MODEL_RUN) pipeline_fixed_priority $(PIPELINE_MODEL) \
 	  "refused completion waited too long" OLDEST_FIRST=false
 	$(MODEL_RUN) pipeline_one_free_port $(PIPELINE_MODEL) \
 	  "more crossbar frees than free ports" FREE_PORTS=1
-	$(MODEL_RUN) pipeline_np_ready_without_front $(PIPELINE_MODEL) \
-	  "np_ready covers the request in the front" NP_READY_PENDING=false
+	$(MODEL_RUN) pipeline_np_ready_from_old_count $(PIPELINE_MODEL) \
+	  "np_ready covers the request it lets in" NP_READY_NEXT_COUNT=false
 	$(MODEL_RUN) pipeline_credit_at_allocation $(PIPELINE_MODEL) \
 	  "free counter equals clear bits minus reserved credits" CREDIT_AT_FRONT=false
 	$(MODEL_RUN) pipeline_free_without_clear $(PIPELINE_MODEL) \

@@ -1,9 +1,6 @@
 #!/bin/sh
-# Usage: run_model.sh NAME MODEL EXPECT [CONSTANT=VALUE ...]
-#
-# Generates the verifier of MODEL with rumur, with the listed constants changed,
-# compiles and runs it. EXPECT is "pass", or the message that a broken variant
-# must stop on. A missing tool, a crash or a run past MODEL_LIMIT seconds fails.
+# run_model.sh NAME MODEL EXPECT [CONSTANT=VALUE ...], EXPECT being "pass" or the
+# message that a broken variant must stop on
 
 set -u
 

@@ -8,6 +8,7 @@ const
   IN_FLIGHT: 3;
   REQUESTERS: 1;
   MAX_WAIT: 1;
+  NP_MARGIN: 1;
 
   FLUSH_COMMANDS: true;
   IDLE_BANK_READS: true;
@@ -15,9 +16,10 @@ const
 
   -- design rules, each cleared by one variant run
   WRITE_DELAY: true;
+  WORD_CONFLICT: true;
   OLDEST_FIRST: true;
   RETURN_ALIGN: true;
-  NP_READY_PENDING: true;
+  NP_READY_NEXT_COUNT: true;
   CREDIT_AT_FRONT: true;
   TEST_AND_CLEAR: true;
   FLUSH_YIELDS: true;
@@ -122,6 +124,15 @@ var
 function WordOf(t: Tag): Word;
 begin
   return t / 2;
+end;
+
+-- the arbiter's view of a write; a variant compares entries instead of words
+function Collides(write: Tag; read: Tag): boolean;
+begin
+  if WORD_CONFLICT then
+    return WordOf(write) = WordOf(read);
+  endif;
+  return write = read;
 end;
 
 procedure ClearEntry(var e: Entry);
@@ -254,14 +265,14 @@ begin
   return n;
 end;
 
-function Reserved(s: Slice): 0..1;
+-- credits taken by requests that have no tag bit yet
+function Reserved(s: Slice): 0..2;
+var n: 0..2;
 begin
-  if slice[s].stage[2].kind = NP then return 1; else return 0; endif;
-end;
-
-function Pending(s: Slice): 0..1;
-begin
-  if slice[s].front.kind = NP then return 1; else return 0; endif;
+  n := 0;
+  if slice[s].front.kind = NP then n := n + 1; endif;
+  if slice[s].stage[2].kind = NP then n := n + 1; endif;
+  return n;
 end;
 
 -- every place that can hold a tag between allocation and its free
@@ -384,15 +395,15 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         b_free := !grant_next[k].present;
         if WRITE_DELAY then
           if was_bank[k].write[2].present then
-            if WordOf(was_bank[k].write[2].index) = WordOf(reader.index) then a_free := false; endif;
+            if Collides(was_bank[k].write[2].index, reader.index) then a_free := false; endif;
           endif;
           if was_bank[k].write[1].present then
-            if WordOf(was_bank[k].write[1].index) = WordOf(reader.index) then b_free := false; endif;
+            if Collides(was_bank[k].write[1].index, reader.index) then b_free := false; endif;
           endif;
         else
           -- without the write registers only this cycle's write is known
           if was[k].stage[4].kind = NP & cross[k] then
-            if WordOf(was[k].stage[4].tag) = WordOf(reader.index) then a_free := false; endif;
+            if Collides(was[k].stage[4].tag, reader.index) then a_free := false; endif;
           endif;
         endif;
         if a_free then
@@ -633,10 +644,6 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       elsif was[x].front.kind != NONE & !refused[x] then
         advance[x] := true;
         Enter(slice[x].stage[2], was[x].front);
-        if was[x].front.kind = NP & CREDIT_AT_FRONT then
-          assert was[x].counter > 0 "credit taken with no free tag";
-          slice[x].counter := slice[x].counter - 1;
-        endif;
       elsif !FRONT_IN_ORDER & refused[x] & !from_park[x] & was[x].park.kind = NONE then
         -- variant: a refused completion steps aside until the front has a gap
         slice[x].park := was[x].front;
@@ -649,24 +656,29 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
           new_header.seq := slice[x].next_seq;
           slice[x].next_seq := !slice[x].next_seq;
         endif;
+        -- the credit is taken as the request leaves stage 0, here as it enters stage 1
+        if new_header.kind = NP & CREDIT_AT_FRONT then
+          assert was[x].counter > 0 "credit taken with no free tag";
+          slice[x].counter := slice[x].counter - 1;
+        endif;
         slice[x].front := new_header;
       endif;
 
       if refused[x] then
         assert was[x].wait < MAX_WAIT "refused completion waited too long";
+        cover "refused completion waits the longest" was[x].wait = MAX_WAIT - 1;
         slice[x].wait := was[x].wait + 1;
       else
-        cover "refused completion served in the next cycle" was[x].wait > 0;
         slice[x].wait := 0;
       endif;
     endfor;
 
-    -- np_ready is registered, so it must cover the request still in the front
+    -- np_ready is a register loaded from the counter after this cycle's changes
     for x: Slice do
-      if NP_READY_PENDING then
-        slice[x].np_ready := slice[x].counter >= Pending(x) + 1;
+      if NP_READY_NEXT_COUNT then
+        slice[x].np_ready := slice[x].counter >= NP_MARGIN;
       else
-        slice[x].np_ready := slice[x].counter >= 1;
+        slice[x].np_ready := was[x].counter >= NP_MARGIN;
       endif;
     endfor;
 
@@ -678,9 +690,9 @@ end;
 invariant "free counter equals clear bits minus reserved credits"
   forall s: Slice do slice[s].counter = FreeTags(s) - Reserved(s) end;
 
-invariant "np_ready covers the request in the front"
+invariant "np_ready covers the request it lets in"
   forall s: Slice do
-    slice[s].np_ready -> slice[s].counter >= Pending(s) + 1
+    slice[s].np_ready -> slice[s].counter >= NP_MARGIN
   end;
 
 invariant "a busy tag has exactly one holder"
