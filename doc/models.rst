@@ -1,0 +1,450 @@
+==============================
+Model checking of the tag path
+==============================
+
+The proxy-tag path is the part of the router where a protocol, and not only a datapath, decides
+whether the result is right. A tag must belong to one request at a time, a completion must find the
+entry of the request it answers, and a full pool must never stop the completions that empty it. We
+checked this with two small Murphi models before the RTL was written, using rumur. One model follows
+the messages, the other follows the tag path of two slices and their banks edge by edge. Both run at
+the smallest size at which requests collide: two slices, two or three tags per slice and two domains.
+
+``make model`` runs them outside CI (``formal/model.mk``). For each run, ``formal/run_model.sh``
+generates the verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it with 8 threads and
+fails on any error, on a cover that is never hit, or after five minutes. After the four checked runs
+it runs the broken variants, each of which drops one rule of the design and must stop on the check
+that guards that rule. A variant that no longer stops there fails ``make model`` as well. Logs go to
+``build/formal``.
+
+Runs
+====
+
+The figures below were measured on the 15-core development machine with 8 verifier threads, while
+other jobs shared the machine (an earlier run of ``pipeline_two_words`` on a quieter machine took
+125 s). The whole target, with the compiles and the 18 variants, took 9 minutes 23 seconds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 14 14 12
+
+   * - Run
+     - Size
+     - States
+     - Rules fired
+     - Time
+   * - ``protocol``
+     - 2 slices, 2 tags, 2 domains, 3 reads from 2 hosts, faults and management
+     - 104,620
+     - 2,972,162
+     - 12 s
+   * - ``protocol_progress``
+     - as ``protocol``, without faults, flush or reset
+     - 1,494
+     - 5,478
+     - 0 s
+   * - ``pipeline``
+     - 2 slices, 2 tags (one bank word), up to 3 headers in flight, flush of one tag
+     - 1,219,952
+     - 4,769,324
+     - 36 s
+   * - ``pipeline_two_words``
+     - 2 slices, 3 tags (two bank words), up to 4 headers in flight, completions on slice 1 only,
+       no flush
+     - 4,082,452
+     - 14,382,892
+     - 174 s
+
+Message model
+=============
+
+``formal/tag_protocol.m`` treats each event as one atomic step. Two hosts sit on slice 0 in domain 0
+and use three original tags between them (host 0 two, host 1 one), so three reads can be outstanding
+against the two proxy tags of the slice. A host issues a read into its own domain or into domain 1.
+Slice 0 admits a non-posted request only while its free counter is not zero, takes a tag round-robin
+from the last one allocated, and for a cross-domain read writes the entry {requester ID, tag, source
+port, parity} with the valid bit and the target domain. A same-domain read takes a tag and gives it
+back at once, which still moves the round-robin pointer.
+
+The completer of a read answers with one completion or with two (not last, then last). It may answer
+late, after a flush or a reset. It may send the last completion twice, end a split read early with an
+error status, or never answer. A faulty completer may at any time send a completion from a domain
+other than the one the tag's read went to, for an index at or above TAGS, or naming slice 1, which
+owns no tag. An entry may take a parity error. Management may flush any valid tag and may reset the
+router at any time. The programmed flush delay and the quiet time after reset are modelled as lasting
+until every completion of a dropped request has arrived or has been given up by its completer.
+
+The router's test for an expected completion is the one of the specification: index below TAGS,
+valid bit set, stored target domain equal to the completion's domain, and good parity. Any other
+completion is unexpected, is poisoned to the error port, and frees nothing.
+
+.. list-table:: Checks of the message model
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Meaning
+   * - completion restored to a request that does not own the tag
+     - an expected completion carries the entry of the read it answers, and that read is the entry's
+       owner (host, original tag and port compared)
+   * - completion of no request restored to a requester
+     - a forged completion is never expected
+   * - completion restored after its request was dropped
+     - after a flush or reset nothing is restored to the dropped read
+   * - a live request holds its own tag and entry, a tag has at most one live request
+     - ownership
+   * - a valid entry is busy and not stale, a busy tag is valid or stale
+     - every busy tag is accounted for, so none leaks
+   * - free counter equals free tags
+     - a double free cannot inflate the counter
+   * - a request that the completer has finished holds no tag
+     - without faults, the end of a read always frees its tag
+   * - quiescent router has a full pool
+     - when no read is queued or outstanding and no completion is in flight, every tag is free
+   * - every request can finish (liveness) and rumur's deadlock check
+     - from every state all reads can still complete, in particular with more reads than tags
+       while completions return on the same stream
+
+The ``protocol_progress`` run repeats the model without faults, flush or reset, so that liveness rests
+on the protocol alone and not on a management command that frees a stuck tag.
+
+Pipeline model
+==============
+
+``formal/tag_pipeline.m`` steps both slices and both banks by one clock edge at a time. Slice 0 issues
+the non-posted requests, and its cross-domain decision is taken in cycle 4. Both slices take
+completions for slice 0's tags: the last completion of each tag, or a completion that frees nothing
+(not last, or failing the domain or parity check), and completions for bank 1, which is never written.
+Management may flush tag 0 of slice 0 in any cycle, and the second step may follow the first after
+any number of cycles, since the flush delay matters only to the message model. Edges are numbered as
+in the specification: a header is in the west port register at edge 0 and in the stage-1 register at
+edge 1. The model has no west port register, so its headers start in stage 1.
+
+.. list-table:: Timing in the model
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Edge
+     - Non-posted request
+     - Completion
+   * - 1
+     - enters stage 1 and takes its credit
+     - enters stage 1, read request arbitrated in cycle 1
+   * - 2
+     - enters stage 2
+     - read in slot A
+   * - 3
+     - allocation sets its bit in the bitmap
+     - read in slot B
+   * - 5
+     - a tag that is not sent out is released into the bitmap, or the write enters the first write
+       register
+     - the entry reaches the slice register (slot A data waits in the return register)
+   * - 6
+     - the write moves to the second write register
+     - test-and-clear of the valid bit beside the bank, free into the crossbar register
+   * - 7
+     - bank write, valid bit set
+     - free lands in the owner's bitmap
+
+In the RTL the bank write lands at edge 8 and the free at edge 9 (*Wivenhoe-RTR specification*,
+section "Tag path", and *Wivenhoe-RTR interface*, section "Tags"). Both only lengthen the time a tag
+stays busy.
+
+The tables in the model are the free bitmap, the free counter, the round-robin pointer, the
+``np_ready`` register, the stage-1 to stage-5 registers, the booked slot-B read of each bank, the two
+write registers, the valid bits, the stale mark, the return lane with its three delays, and the
+crossbar free register of each slice. The only hold is the front hold for a refused read. The arbiter
+serves the request refused longest first and otherwise slice 0 first.
+
+.. list-table:: Checks of the pipeline model
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Meaning
+   * - bank read and write hit one word at one edge
+     - the arbiter sees every write it must avoid
+   * - two entries need one return lane in one cycle, entry reached the slice without (or with
+       another) completion, completion reached stage 5 without its entry
+     - every entry reaches its own completion at edge 5 and no two entries need one lane (R2)
+   * - more crossbar frees than free ports
+     - no free is dropped (R6)
+   * - free counter equals clear bits minus reserved credits
+     - credits are taken exactly once and frees counted exactly once
+   * - np_ready covers the request it lets in, credit taken with no free tag, allocator found no
+       free tag
+     - every admitted request finds a tag at cycle 2
+   * - a busy tag has exactly one holder
+     - a busy tag is held by exactly one of: a request in stage 3 or 4, a write register, the valid
+       bit, the stale mark, a pending free. A free tag is held by none. This is ownership, and it
+       also means no free ever reaches a free tag.
+   * - header left the slice out of order
+     - headers leave stage 5 in the order they entered
+   * - refused completion waited too long
+     - a refused completion is served within one cycle (``pipeline``) or two cycles
+       (``pipeline_two_words``)
+
+Covers make sure that the hard cases happen at all. Among them are a completion read in slot B, a
+refusal, two entries read at edges 2 and 3 for one slice, two crossbar frees into one bitmap, a
+crossbar free together with a local release, a flush step at the edge at which a completion clears
+the tag, a last completion that finds its valid bit already clear, a new owner's write while an old
+completion of the tag is still in flight, and a read of one word at the edge that writes the other.
+
+What the models found
+=====================
+
+With every rule below in place, both models pass. Apart from the counterexamples of the broken
+variants, they showed these facts, which the specification can rely on.
+
+* At most two crossbar frees reach one bitmap in a cycle. Frees leave stage 5 at a fixed edge, so the
+  completions freeing into bitmap k in one cycle all left the front together and read bank k in slot
+  A or slot B. The model passes with two free ports and fails with one. The same argument holds for
+  four slices, so the four-slice case of R6 (five frees at once) cannot arise, and four crossbar
+  ports leave room to spare.
+* No free ever reaches a free tag. The holder check proves it, so the rule that the counter adds only
+  bits that change is a safeguard that the design never needs.
+* A refused completion is served in the next cycle when every write conflicts with every read
+  (one bank word), but it can be refused twice in a row with two words. In the two-word
+  counterexample slice 0 sends three cross-domain reads back to back and gets tags 2, 0 and 1, so
+  bank 0 writes word 1, then word 0 twice. A completion for tag 2 on slice 1 takes slot B, and the
+  next completion on slice 1, for tag 0, finds slot A booked and then both slots written. Round-robin
+  allocation gives consecutive reads the two halves of one word, so this pattern is common. By the
+  same reasoning, which the two-slice model cannot show, the fourth of four requests to one bank in
+  one cycle also waits two cycles, because slot A of the next cycle already holds the previous slot-B
+  read. A refused completion that goes first in the next cycle is therefore not always served in it.
+* An earlier version of the pipeline model offered front holds for output credit and configuration
+  as an input. At two headers in flight it reached exactly the same 684,848 states with and without
+  them, so the model leaves them out. They only delay a header, provided a held header makes no read
+  request.
+* A same-domain read also waits for a credit, so a full pool stops it too. In the deadlock
+  counterexample the read that held the front was a same-domain one.
+* A duplicate completion that arrives after its tag was given to a new request of the same domain is
+  restored to the new requester. The router cannot tell it from the new request's own completion.
+  PCIe forbids a completer to send anything after the last completion, and round-robin allocation
+  makes the window as late as possible, but the router does not detect it.
+
+Rules for the specification
+===========================
+
+Each rule was decided while writing the models. The last column names the variant whose
+counterexample shows what happens without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 62 38
+
+   * - Rule
+     - Variant
+   * - A non-posted request takes its credit as it leaves stage 0. The counter equals the free bits
+       minus the credits of requests that have no bit yet. The allocator sets the bit at edge 3.
+     - ``pipeline_credit_at_allocation``
+   * - ``westN_np_ready`` is loaded from the counter after the cycle's changes, and is high only
+       while that value covers every request that can still take a credit after the signal falls.
+     - ``pipeline_np_ready_from_old_count``
+   * - The front never holds for a tag. Posted requests and completions pass a waiting read.
+     - ``protocol_front_holds_for_tag``
+   * - The allocator searches the registered bitmap. A tag freed at an edge can be allocated from the
+       next cycle on.
+     - (model structure)
+   * - The arbiter treats a slot as taken when the bank writes the requested word (either half) at
+       that edge. It needs the writes of both candidate edges, hence the two write registers.
+     - ``pipeline_no_write_delay``, ``pipeline_entry_conflict``
+   * - Data read in slot A waits one register beside the bank, so every entry reaches its slice at
+       edge 5.
+     - ``pipeline_no_return_register``
+   * - The request refused longest is served first.
+     - ``pipeline_fixed_priority``
+   * - A header that the front holds for an output credit or a configuration cycle makes no bank read
+       request in that cycle.
+     - (needed for the held header to keep its timing)
+   * - A completion whose index is at or above TAGS makes no bank read and is unexpected.
+     - ``protocol_no_index_check``
+   * - A completion whose stored target domain differs from its own domain is unexpected.
+     - ``protocol_no_domain_check``
+   * - A completion with an error status or without data is the last of its request.
+     - ``protocol_last_by_byte_count``
+   * - Valid bit and domain are sampled at the bank read, parity is checked in cycle 5, and the last
+       completion's free is a test-and-clear of the valid bit beside the bank at edge 6. Only the
+       completion that clears a set bit sends a free. A completion that read a set bit is restored
+       even when the bit was cleared after its read, but it frees nothing.
+     - ``pipeline_free_without_clear``
+   * - The first flush step marks a tag stale only if it clears a set valid bit itself. At the edge
+       at which a completion clears the same bit, the completion wins and the flush marks nothing.
+       The second step frees only a stale tag.
+     - ``pipeline_flush_races_free``
+   * - The flush delay and the quiet time after reset are longer than any completion of a dropped
+       read can still take to arrive (its completion time-out plus its time in the fabric).
+     - ``protocol_one_step_flush``, ``protocol_no_quiet_time``
+   * - An unexpected completion, a bad parity included, leaves the valid bit set. A tag whose last
+       completion failed parity stays busy until both flush steps return it.
+     - (follows from the two rules above)
+   * - A duplicate completion is detected only while its tag has not been given to another request
+       of the same domain.
+     - ``protocol_late_duplicate``
+
+The test-and-clear and flush rules differ from the present text of *Wivenhoe-RTR interface*, which
+clears the valid bit at the edge after the bank read, before the parity check, and lets both flush
+steps act whatever the valid bit shows. With that text a completion that reads its entry just before
+the first flush step frees the tag, and the second step frees it again, which the interface leaves to
+software. The two rules above remove that case in hardware. Because an unexpected completion then
+leaves the valid bit set, a flush still returns a tag whose last completion failed parity.
+
+Counterexamples and testbench cases
+===================================
+
+Every counterexample below, from a broken variant or from a cover, is a directed testbench case. The
+states column gives how far the single-threaded search went before it stopped, which also tells how
+short the trace is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 40 32
+
+   * - Variant
+     - States
+     - Scenario
+     - Expected in the RTL
+   * - ``protocol_no_index_check``
+     - 78
+     - A cross-domain read gets tag 0 of slice 0. A completion with slice 0's proxy ID of the
+       target domain and tag TAGS (128 when TAGS = 128) arrives. Without the check it aliases
+       entry 0 and is restored to the read's requester.
+     - UNEXPECTED to the error port, poisoned. Tag 0 stays busy and the read's own completion is
+       then restored.
+   * - ``protocol_no_domain_check``
+     - 78
+     - A read from domain 0 into domain 1 gets tag t. A completion with the proxy ID of slice 0 in
+       domain 0 and tag t arrives. Without the check it is restored.
+     - UNEXPECTED, poisoned, nothing freed. The real completion from domain 1 is restored later.
+   * - ``protocol_one_step_flush``
+     - 20,629
+     - Read A gets tag 0 and its completer delays the answer. A same-domain read moves the
+       round-robin pointer. The first flush step hits tag 0. Read B then gets tag 0, and A's late
+       completion is restored to B.
+     - Between the two steps tag 0 is not allocated. A's late completion is poisoned and frees
+       nothing. After the second step a new read gets tag 0 and is restored exactly.
+   * - ``protocol_no_quiet_time``
+     - 6,798
+     - A read gets tag 0 and its completion is on its way when the router is reset. The first read
+       after reset gets tag 0 again, and the old completion is restored to it.
+     - ``westN_np_ready`` stays low for the quiet time. The old completion arrives in the quiet time
+       and is poisoned. Reads after the quiet time are restored exactly.
+   * - ``protocol_front_holds_for_tag``
+     - 2,334
+     - Two cross-domain reads take both tags. A third (same-domain) read waits in the front, and the
+       completions that would free the tags are behind it in the same stream. Nothing can move.
+     - More than TAGS reads from one port to a device on the same slice, with the completions and
+       posted writes on the same west stream. ``westN_np_ready`` falls and rises, every header is
+       delivered in order, and the pool is full at the end (R1).
+   * - ``protocol_last_by_byte_count``
+     - 161
+     - A split read's first completion carries an error status. Counted by byte count alone it is
+       not the last, and the tag never frees.
+     - A UR or CA completion, and a completion without data, free the tag. The pool is full at the
+       end (R5).
+   * - ``protocol_late_duplicate``
+     - 20,032
+     - Read A's last completion is sent twice. A frees tag 0, read B gets tag 0 in the same domain,
+       and the copy is restored to B.
+     - A copy that arrives before the tag is reused is poisoned and frees nothing. The later case
+       is outside what the router detects, and the testbench does not send it.
+   * - ``pipeline_no_write_delay``
+     - 8,598
+     - Slice 0's cross-domain read writes its entry in word 0. Completions for bank 0 enter both
+       slices together, and slice 1's goes to slot B, whose edge the write takes. Without the write
+       registers the arbiter could not know it.
+     - Completions for the request's word on both slices, timed so that a slot-B read would fall on
+       the bank write's edge. The read is moved or refused, the bank model's read-during-write check
+       stays quiet, and both are restored exactly.
+   * - ``pipeline_entry_conflict``
+     - 24,265
+     - A completion for tag 1 is read at the edge that writes tag 0 of the same word, because the
+       arbiter compared entries instead of words.
+     - The slot counts as taken. A stray completion for a free tag is poisoned.
+   * - ``pipeline_no_return_register``
+     - 1,428
+     - Completions for bank 0 enter slices 0 and 1 together. Slice 0 reads in slot A, slice 1 in slot
+       B. Next cycle slice 1 takes a completion for idle bank 1, read in slot A at the same edge.
+       Both entries need slice 1's lane at once.
+     - Both entries return in consecutive cycles with their own completions, and the restored IDs,
+       tags and ports are exact (R2).
+   * - ``pipeline_fixed_priority``
+     - 62,674
+     - Slice 0's write takes slot A. Completions for bank 0 on both slices in one cycle: slice 0
+       gets slot B and slice 1 is refused. Next cycle slice 0 sends another completion for bank 0
+       and, with a fixed order, wins again.
+     - The refused completion of slice 1 goes first in the next cycle and is served.
+   * - ``pipeline_one_free_port``
+     - 1,021,375
+     - Two cross-domain reads of slice 0 hold tags 0 and 1. Their last completions enter slices 0
+       and 1 in one cycle, and both frees reach slice 0's bitmap at one edge.
+     - Both frees land and the count rises by two. Repeat with a released same-domain tag at the
+       same edge (R6).
+   * - ``pipeline_np_ready_from_old_count``
+     - 155
+     - With ``np_ready`` loaded from the old count, two requests back to back leave the count at 0
+       with ``np_ready`` still high, and the next request takes a credit that does not exist.
+     - Non-posted requests every cycle and no completions. Exactly TAGS are admitted before
+       ``westN_np_ready`` falls, and no allocation fails.
+   * - ``pipeline_credit_at_allocation``
+     - 5
+     - With the credit taken at allocation, three requests back to back pass with two free
+       tags, and the third finds no tag at cycle 2 (seen with the counter check removed).
+     - As above, with the pool two tags from empty when the burst starts.
+   * - ``pipeline_free_without_clear``
+     - 547,451
+     - A last completion for tag 0 on slice 1 reads its entry. The first flush step clears the valid
+       bit before the completion leaves stage 5. The completion still sends a free, and the stale
+       mark holds the tag as well.
+     - The completion is restored and frees nothing. The second flush step frees tag 0 once, and
+       the next allocations hand it to one request at a time.
+   * - ``pipeline_flush_races_free``
+     - 547,422
+     - The first flush step for tag 0 lands at the edge at which a last completion clears the same
+       valid bit. Both act: the completion frees and the flush marks the tag stale.
+     - The completion frees the tag and the flush marks nothing stale. A second step then frees
+       nothing.
+   * - ``pipeline_refused_completion_steps_aside``
+     - 724,452
+     - A refused completion on slice 1 steps aside into a retry register and the next completion
+       passes it, so the two leave in the wrong order.
+     - A refused completion holds the front, nothing behind it passes, and decisions leave in west
+       order.
+   * - ``pipeline_two_words`` with a one-cycle wait bound
+     - 1,018,286
+     - Three back-to-back cross-domain reads get tags 2, 0 and 1. A completion for tag 2 and then one
+       for tag 0 arrive on slice 1. The second is refused in two consecutive cycles.
+     - The second completion holds the front two cycles, is served in the third, and is restored
+       exactly. Order is kept.
+   * - ``pipeline`` (cover)
+     - n/a
+     - A cross-domain read is written into a tag while a second last completion of the tag's
+       previous owner is still between its bank read and stage 5.
+     - The old copy is poisoned or frees nothing, and the new owner's valid bit stays set.
+   * - ``protocol`` (cover)
+     - n/a
+     - A tag entry takes a parity error before its last completion arrives.
+     - TAG_PARITY, poisoned, nothing freed. The tag stays busy until both flush steps return it.
+
+What the models leave out
+=========================
+
+The message model has requesters on slice 0 only, because the pools of two slices never interact at
+message level, and completions enter on the owner's stream, because no front holds for a tag. It does
+not time anything: admission, write and free are single steps, and the pipeline model covers the
+cycles between them. It treats the flush delay and the quiet time as long enough by assumption, and
+it lets a duplicate arrive only before its tag is reused, except in ``protocol_late_duplicate``. A
+forged completion for a tag that a read into the same domain holds is not modelled, since nothing
+distinguishes it from the real one.
+
+The pipeline model has no west skid buffer or stage-0 register, so a header enters stage 1 directly
+and its ``np_ready`` margin is 1, where the specification's NP_MARGIN of 4 also counts the skid
+buffer and stage 0. It has no output queue, east backpressure or configuration writes, which only
+delay the front, and no stages 6 and 7, in which nothing touches a tag. Order is checked as headers
+leave stage 5. Completions with an index at or above TAGS make no bank read and are left to the
+message model. Only slice 0 writes its bank, since bank 1 would behave the same, and only tag 0 of
+slice 0 is flushed. The main run has one bank word, so every write conflicts with every read. The
+two-word run needs four headers in flight to show the double refusal, and to stay well inside five
+minutes it drops the flush, completions on slice 0 and reads of bank 1. The arbiter's rotating order
+among equally old requests was not modelled, and the model has two slices, so the refusal bounds
+above are those of two slices.
