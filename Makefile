@@ -70,3 +70,6 @@ check-scan-cases: $(SLICE_PLACED_NETLIST)
 	  python3 tests/cases/scan_break.py $$pin $(SLICE_PLACED_NETLIST) build/checks/scan_cases/broken_$$pin.v || exit 1; \
 	  if scripts/scan_flush build/checks/scan_cases/broken_$$pin.v; then echo "a broken $$pin was not caught"; exit 1; fi; \
 	done
+
+# protocol models, run outside the landing checks
+include formal/model.mk
