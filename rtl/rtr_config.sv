@@ -28,10 +28,11 @@ module rtr_config
   input  logic [3:0]       cfg_done,
   input  logic [3:0][63:0] cfg_rd_data,
 
-  // first step of a tag flush
+  // tag flush: first step, pending tag, and a free or write of it in the band
   output logic             flush_valid,
   output logic [1:0]       flush_slice,
   output logic [7:0]       flush_index,
+  input  logic             flush_cancel,
 
   // sensor registers and readings
   output logic [15:0]      sensor_interval,
@@ -46,6 +47,9 @@ module rtr_config
 
   // Flush delay after reset, the longest that can be programmed
   localparam logic [15:0] FlushDelayReset = 16'hFFFF;
+
+  // Fewest cycles between the two flush steps, whatever the flush delay
+  localparam logic [15:0] FlushSettle = 16'd7;
 
   typedef enum logic [2:0] {
     ReceiveCommand,
@@ -142,9 +146,12 @@ module rtr_config
   logic [7:0]  pending_index_q;
   logic [15:0] pending_age_q;
   logic [15:0] flush_delay_q;
+  logic        cancelled_q;
   logic        same_tag;
+  logic        too_early;
 
   assign same_tag = pending_slice_q == slice_q && pending_index_q == index_q;
+  assign too_early = pending_age_q < flush_delay_q || pending_age_q < FlushSettle;
 
   logic [7:0] status;
 
@@ -157,8 +164,10 @@ module rtr_config
       status = MGMT_BAD_ARG;
     end else if (opcode_q == MGMT_TAG_FLUSH && pending_q && !same_tag) begin
       status = MGMT_BUSY;
-    end else if (opcode_q == MGMT_TAG_FLUSH && pending_q && pending_age_q < flush_delay_q) begin
+    end else if (opcode_q == MGMT_TAG_FLUSH && pending_q && too_early) begin
       status = MGMT_NOT_READY;
+    end else if (opcode_q == MGMT_TAG_FLUSH && pending_q && cancelled_q) begin
+      status = MGMT_CANCELLED;
     end else begin
       status = MGMT_OK;
     end
@@ -350,25 +359,41 @@ module rtr_config
   // Tag flush
   logic flush_start;
   logic flush_finish;
+  logic flush_drop;
 
   assign flush_start = state_q == Execute && opcode_q == MGMT_TAG_FLUSH && status == MGMT_OK && !pending_q;
   assign flush_finish = state_q == WaitSlices && slices_done && opcode_q == MGMT_TAG_FLUSH;
+  assign flush_drop = state_q == Execute && opcode_q == MGMT_TAG_FLUSH && status == MGMT_CANCELLED;
 
+  // A pending flush is cancelled when its tag is freed or written again after the first step, so
+  // that the second step cannot free a tag that a request holds. With A the edge that takes the
+  // first step's last beat, pending_q rises at A + 1 and the valid bit clears at A + 2. We compare
+  // from the cycle after A + 1, which catches every free that passes the crossbar register at A + 1
+  // or later and every write that lands at A + 2 or later (a write at A + 2 wins over the clear).
+  // A free that passed earlier is in the bitmap by A + 2, and a write that landed earlier has its
+  // valid bit cleared by the step, so its completion frees nothing and the second step must free.
+  // A completion that reads the bank by A + 1 passes the crossbar by A + 6 and is registered here
+  // at A + 7, hence the settle time before the second step.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;
       pending_age_q <= 16'd0;
+      cancelled_q <= 1'b0;
       flush_valid <= 1'b0;
     end else begin
       flush_valid <= flush_start;
       if (pending_age_q != 16'hFFFF) begin
         pending_age_q <= pending_age_q + 16'd1;
       end
+      if (pending_q && flush_cancel) begin
+        cancelled_q <= 1'b1;
+      end
       if (flush_start) begin
         pending_q <= 1'b1;
         pending_age_q <= 16'd1;
+        cancelled_q <= 1'b0;
       end
-      if (flush_finish) begin
+      if (flush_finish || flush_drop) begin
         pending_q <= 1'b0;
       end
     end

@@ -83,6 +83,7 @@ package rtr_pkg;
   localparam logic [7:0] MGMT_BAD_ARG = 8'd3;
   localparam logic [7:0] MGMT_NOT_READY = 8'd4;
   localparam logic [7:0] MGMT_BUSY = 8'd5;
+  localparam logic [7:0] MGMT_CANCELLED = 8'd6;
 
   // Codeword position of every data bit. The Hamming check bits sit at the
   // powers of two, so data bit j lands on the j-th position that is not one.

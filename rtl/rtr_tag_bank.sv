@@ -23,9 +23,10 @@ module rtr_tag_bank
   input  logic [31:0]      write_entry,
   input  logic [2:0]       write_domain,
 
-  // first flush step, clears the valid bit
+  // pending flush; the first step clears the valid bit
   input  logic             flush_valid,
   input  logic [7:0]       flush_index,
+  output logic             flush_written,
 
   // slot-A result, registered
   output logic             slot_a_valid,
@@ -156,6 +157,9 @@ module rtr_tag_bank
     .write_mask    (write2_index_q[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
     .write_data    ({write2_entry_q, write2_entry_q})
   );
+
+  // The flushed tag is written at the next edge
+  assign flush_written = write2_valid_q && write2_index_q == flush_index;
 
   // Valid bits and target domains
   logic [TAGS-1:0]      valid_q;

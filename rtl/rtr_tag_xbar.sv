@@ -30,10 +30,11 @@ module rtr_tag_xbar (
   output logic [3:0][3:0]  free_in_valid,
   output logic [3:0][31:0] free_in_index,
 
-  // first step of a management flush
+  // management flush: first step, and the pending tag freed or written since
   input  logic             flush_valid,
   input  logic [1:0]       flush_slice,
-  input  logic [7:0]       flush_index
+  input  logic [7:0]       flush_index,
+  output logic             flush_cancel
 );
 
   // Requests and frees sorted by bank
@@ -59,6 +60,7 @@ module rtr_tag_xbar (
   logic [3:0][1:0]  slot_b_slice;
   logic [3:0]       slot_b_hit;
   logic [3:0][31:0] slot_b_entry;
+  logic [3:0]       flush_written;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
     rtr_tag_bank u_bank (
@@ -75,6 +77,7 @@ module rtr_tag_xbar (
       .write_domain   (tag_wr_domain[b]),
       .flush_valid    (flush_valid && flush_slice == 2'(b)),
       .flush_index    (flush_index),
+      .flush_written  (flush_written[b]),
       .slot_a_valid   (slot_a_valid[b]),
       .slot_a_slice   (slot_a_slice[b]),
       .slot_a_hit     (slot_a_hit[b]),
@@ -149,5 +152,21 @@ module rtr_tag_xbar (
       free_in_index[o] = free_index_q;
     end
   end
+
+  // Pending flush overtaken. Both terms look at band registers: a free in the crossbar register,
+  // which passed it at the last edge, and a write in the bank's second write register, which lands
+  // at the next edge.
+  logic flush_freed;
+
+  always_comb begin
+    flush_freed = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      if (free_in_valid[flush_slice][s] && free_index_q[s] == flush_index) begin
+        flush_freed = 1'b1;
+      end
+    end
+  end
+
+  assign flush_cancel = flush_freed || flush_written[flush_slice];
 
 endmodule

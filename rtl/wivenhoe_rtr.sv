@@ -267,6 +267,7 @@ module wivenhoe_rtr (
   logic       flush_valid;
   logic [1:0] flush_slice;
   logic [7:0] flush_index;
+  logic       flush_cancel;
 
   rtr_tag_xbar u_tag_xbar (
     .clk            (clk),
@@ -290,7 +291,8 @@ module wivenhoe_rtr (
     .free_in_index  (free_in_index),
     .flush_valid    (flush_valid),
     .flush_slice    (flush_slice),
-    .flush_index    (flush_index)
+    .flush_index    (flush_index),
+    .flush_cancel   (flush_cancel)
   );
 
   // Configuration unit
@@ -321,6 +323,7 @@ module wivenhoe_rtr (
     .flush_valid       (flush_valid),
     .flush_slice       (flush_slice),
     .flush_index       (flush_index),
+    .flush_cancel      (flush_cancel),
     .sensor_interval   (sensor_interval),
     .sensor_threshold  (sensor_threshold),
     .sensor_trim       (sensor_trim),
