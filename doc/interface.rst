@@ -1009,6 +1009,9 @@ response of a write is sent after the write has landed in every slice.
    * - 5
      - BUSY
      - flush of another tag while one is pending, nothing done
+   * - 6
+     - CANCELLED
+     - second flush step after the tag was freed or written again, nothing freed, the flush ends
 
 The checks are made in the order of the status values, and the first that fails answers. A two-beat
 opcode sent with ``mgmt_last`` on beat 0 answers BAD_LENGTH. Beats after the expected last one are
@@ -1017,21 +1020,42 @@ taken and dropped until ``mgmt_last``, and the command answers BAD_LENGTH.
 Tag flush
 ---------
 
-A tag whose completion never comes is returned to the pool in two steps with opcode 0x10.
+A tag whose completion never comes is returned to the pool in two steps with opcode 0x10. Let A be
+the edge that takes the first command's last beat.
 
-1. With no flush pending, the command marks the tag stale. Its valid bit clears at the second edge
-   after the edge that takes the command's last beat, so a completion that reads the bank at or
-   after that edge is unexpected until the tag is written again. The flush is now pending.
-2. The same command again frees the tag into the owner's bitmap and ends the pending flush. It must
-   come late enough. A second command whose last beat is taken fewer than flush_delay cycles after the
-   first command's last beat answers NOT_READY and changes nothing, and the flush stays pending. The
-   free lands in the owner's bitmap at the third edge after the edge that takes the second command's
-   last beat, before the response.
+1. With no flush pending, the command marks the tag stale. Its valid bit clears at edge A + 2, so a
+   completion that reads the bank at or after that edge is unexpected until the tag is written
+   again. The flush is now pending.
+2. The same command again ends the pending flush and, unless the flush was cancelled, frees the tag
+   into the owner's bitmap. It must come late enough. A second command whose last beat is taken
+   fewer than flush_delay cycles, or fewer than 7 cycles, after edge A answers NOT_READY and changes
+   nothing, and the flush stays pending. A cancelled flush answers CANCELLED and frees nothing.
+   Otherwise the free lands in the owner's bitmap at the third edge after the edge that takes the
+   second command's last beat, before the response.
 
-While a flush is pending, a flush command for any other tag answers BUSY. Neither step looks at the
-valid bit or at the bitmap. The first step clears the bit whichever request holds it, and the second
-frees the tag whichever request holds it. Section Collisions gives the outcome when a flush meets the
-tag's own last completion.
+While a flush is pending, a flush command for any other tag answers BUSY, also after a cancel.
+
+The first step clears the valid bit whichever request holds the tag. The pending flush is then
+cancelled by either of these:
+
+* a free of the tag that passes the free crossbar register at edge A + 1 or later (edge 7 of the
+  completion, section Tags),
+* a bank write of the tag that lands at edge A + 2 or later (edge 8 of the new request).
+
+A completion that reads the bank at A + 1 or earlier is expected and frees the tag. Its free passes
+the crossbar by A + 6 and has cancelled the flush by A + 7, hence the 7 cycles. A free that passed the
+crossbar by A has landed by A + 2, so the tag is free when the first step clears it, and a new request
+that takes it afterwards cancels the flush with its write. A write that lands by A + 1 has its valid
+bit cleared by the first step, so its completion frees nothing and the second step returns the tag.
+
+The cancel sees a write only once it has landed. A new request that takes a free tag at its edge 3
+within the seven edges before the second step's free lands, so that its write lands after the edge
+that takes the second command's last beat, is missed, and the second step frees the tag while the
+request holds it. For example, with the second command's last beat taken at edge B, a cross-domain
+request accepted at edge B − 7 to B − 1 that gets the tag is exposed, one accepted at B − 8 or
+earlier cancels the flush, and one accepted at B or later takes the tag at or after the free's edge,
+where the allocation wins. This needs the tag to be free at the first step, so only a flush whose
+completion had already returned can meet it.
 
 Sensor
 ======
@@ -1128,20 +1152,25 @@ Flush and a late completion
 
 Flush and the tag's own last completion
    A flush can race with the last completion of the request it is meant to retire. A last completion
-   whose bank read comes before the first step's clear is expected, is restored and frees the tag,
-   and the two steps then act on a tag that its request no longer holds.
+   whose bank read comes before the first step's clear is expected, is restored and frees the tag.
+   If its free passes the free crossbar after the first step, the flush is cancelled and the second
+   step answers CANCELLED and frees nothing. If the free passed earlier, the tag is already free when
+   the first step acts.
 
-   * If the tag is still free at both steps, the first step clears a clear bit and the second frees
-     a free tag, which the count does not add. Nothing changes.
-   * If the tag has been given to a new request before the first step, the first step clears that
-     request's valid bit. Its completion, if it reads the bank before the tag is written again, is
-     unexpected, goes poisoned to error_port[d] and frees nothing, and the second step returns the
-     tag to the pool.
-   * If the tag is given to a new request between the two steps, that request's valid bit is set
-     after the clear, and the second step frees the tag while the request still holds it. The tag can
-     then be handed out again while that request is outstanding.
+   * If the tag is still free at the second step, that step frees a free tag, which the count does
+     not add. Nothing changes.
+   * If the tag has been given to a new request whose bank write lands before the first step's
+     clear, the first step clears that request's valid bit. Its completion, if it reads the bank
+     before the tag is written again, is unexpected, goes poisoned to error_port[d] and frees
+     nothing, and the second step returns the tag to the pool.
+   * If the tag is given to a new request whose bank write lands at or after the first step's
+     clear, the write cancels the flush. The second step answers CANCELLED and the request keeps its
+     tag.
+   * If the new request's write lands only after the second command has been taken, the second step
+     frees the tag while the request holds it (section Tag flush gives the edges).
 
-   Software must therefore flush only tags whose requests are older than its completion time-out.
+   Software must therefore still flush only tags whose requests are older than its completion
+   time-out. CANCELLED tells it that the tag came back without the flush.
 
 Two last completions for one tag
    A faulty completer can send two last completions for one tag, into one slice or two. A bank serves

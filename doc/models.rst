@@ -282,12 +282,14 @@ counterexample shows what happens without it.
        of the same domain.
      - ``protocol_late_duplicate``
 
-The test-and-clear and flush rules differ from the present text of *Wivenhoe-RTR interface*, which
-clears the valid bit at the edge after the bank read, before the parity check, and lets both flush
-steps act whatever the valid bit shows. With that text a completion that reads its entry just before
-the first flush step frees the tag, and the second step frees it again, which the interface leaves to
-software. The two rules above remove that case in hardware. Because an unexpected completion then
-leaves the valid bit set, a flush still returns a tag whose last completion failed parity.
+The RTL removes the same case in another way (*Wivenhoe-RTR interface*, section "Tag flush"). It
+clears the valid bit at the edge after the bank read, before the parity check, so a completion that
+reads its entry just before the first flush step still frees the tag. The first step clears the bit
+whatever it shows, and the configuration unit then cancels the pending flush when a free of the tag
+passes the free crossbar or a bank write of the tag lands. The second step of a cancelled flush
+answers CANCELLED and frees nothing. A completion that fails parity sends no free, so a flush still
+returns its tag. The model's stale rule is not what the RTL does, and no constant of the model
+selects the RTL's rule.
 
 Counterexamples and testbench cases
 ===================================
@@ -396,14 +398,15 @@ short the trace is.
      - A last completion for tag 0 on slice 1 reads its entry. The first flush step clears the valid
        bit before the completion leaves stage 5. The completion still sends a free, and the stale
        mark holds the tag as well.
-     - The completion is restored and frees nothing. The second flush step frees tag 0 once, and
-       the next allocations hand it to one request at a time.
+     - The completion is restored and frees tag 0, which cancels the pending flush. The second
+       step answers CANCELLED and frees nothing, and the next allocations hand tag 0 to one request
+       at a time.
    * - ``pipeline_flush_races_free``
      - 547,422
      - The first flush step for tag 0 lands at the edge at which a last completion clears the same
        valid bit. Both act: the completion frees and the flush marks the tag stale.
-     - The completion frees the tag and the flush marks nothing stale. A second step then frees
-       nothing.
+     - The completion frees the tag, which cancels the pending flush. The second step answers
+       CANCELLED and frees nothing.
    * - ``pipeline_refused_completion_steps_aside``
      - 724,452
      - A refused completion on slice 1 steps aside into a retry register and the next completion
