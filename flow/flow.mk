@@ -7,7 +7,7 @@ TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
 .PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice picture-slice
-.PHONY: check-sources-slice floorplan-top place-top
+.PHONY: check-sources-slice floorplan-top place-top cts-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # GDS
@@ -73,6 +73,7 @@ $(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_route.odb f
 # top
 floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
+cts-top: $(TOP_BUILD)/5_cts.odb
 
 $(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_BUILD)/synth/synth.v $(SLICE_BUILD)/abstract/rtr_slice.lef flow/top/floorplan.tcl flow/scan/swap.tcl constraints/wivenhoe_rtr.sdc $(FLOW_COMMON))
 	$(call run_layout,flow/top/floorplan.tcl,$@)
@@ -85,6 +86,11 @@ $(TOP_BUILD)/3_pdn.odb: $(call stamp,$(TOP_BUILD)/2_pins.odb flow/top/pdn.tcl)
 
 $(TOP_BUILD)/4_place.odb: $(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/scan/stitch.tcl)
 	$(call run_layout,flow/top/place.tcl,$@)
+
+# The tree is balanced against the slice's insertion delay, which its timing models give.
+SLICE_MODELS := $(SLICE_BUILD)/abstract/rtr_slice_ss.lib $(SLICE_BUILD)/abstract/rtr_slice_ff.lib
+$(TOP_BUILD)/5_cts.odb: $(call stamp,$(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/trunk.tcl $(FLOW_COMMON) $(SLICE_MODELS))
+	$(call run_layout,flow/top/cts.tcl,$@)
 
 # floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-slice check-floorplan-top
