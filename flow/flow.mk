@@ -84,7 +84,7 @@ $(TOP_BUILD)/2_pins.odb: $(call stamp,$(TOP_BUILD)/1_floorplan.odb flow/top/pins
 $(TOP_BUILD)/3_pdn.odb: $(call stamp,$(TOP_BUILD)/2_pins.odb flow/top/pdn.tcl)
 	$(call run_layout,flow/top/pdn.tcl,$@)
 
-$(TOP_BUILD)/4_place.odb: $(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/scan/stitch.tcl)
+$(TOP_BUILD)/4_place.odb: $(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/trunk.tcl flow/scan/stitch.tcl)
 	$(call run_layout,flow/top/place.tcl,$@)
 
 # The tree is balanced against the slice's insertion delay, which its timing models give.

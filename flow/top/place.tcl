@@ -21,9 +21,22 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 source flow/scan/stitch.tcl
 global_connect
 
-# port buffers and electrical repair
+# port buffers
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# reset trunk
+# A slice spreads its reset over most of the period inside, so the reset must reach the four
+# slices' pins, which lie beside their clock pins at the band's edges, soon after its port. It
+# takes the clock's way, over a trunk of large buffers that starts at the port, beside its port
+# buffer, and that repair leaves alone. The band's own reset loads stay on the port buffer.
+source [file join [file dirname [info script]] trunk.tcl]
+set reset_port [[$block findBTerm rst_n] getNet]
+build_trunk reset rst_n $reset_port rst_n BUFx16f_ASAP7_75t_SL
+hold_trunk reset 1
+set_dont_touch [get_nets [$reset_port getName]]
+
+# electrical repair
 repair_design
 
 # timing repair against ideal clocks
