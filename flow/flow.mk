@@ -7,7 +7,7 @@ TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
 .PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice picture-slice
-.PHONY: check-sources-slice floorplan-top place-top cts-top
+.PHONY: check-sources-slice floorplan-top place-top cts-top route-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # GDS
@@ -74,6 +74,7 @@ $(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_route.odb f
 floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 cts-top: $(TOP_BUILD)/5_cts.odb
+route-top: $(TOP_BUILD)/6_route.odb
 
 $(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_BUILD)/synth/synth.v $(SLICE_BUILD)/abstract/rtr_slice.lef flow/top/floorplan.tcl flow/scan/swap.tcl constraints/wivenhoe_rtr.sdc $(FLOW_COMMON))
 	$(call run_layout,flow/top/floorplan.tcl,$@)
@@ -91,6 +92,10 @@ $(TOP_BUILD)/4_place.odb: $(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl
 SLICE_MODELS := $(SLICE_BUILD)/abstract/rtr_slice_ss.lib $(SLICE_BUILD)/abstract/rtr_slice_ff.lib
 $(TOP_BUILD)/5_cts.odb: $(call stamp,$(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/trunk.tcl $(FLOW_COMMON) $(SLICE_MODELS))
 	$(call run_layout,flow/top/cts.tcl,$@)
+
+# The route stage also writes the final DEF and netlist under final/.
+$(TOP_BUILD)/6_route.odb: $(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/trunk.tcl $(FLOW_COMMON))
+	$(call run_layout,flow/top/route.tcl,$@)
 
 # floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-slice check-floorplan-top
