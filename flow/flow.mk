@@ -7,11 +7,11 @@ TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
 .PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice picture-slice
-.PHONY: check-sources-slice floorplan-top place-top cts-top route-top
+.PHONY: check-sources-slice floorplan-top place-top cts-top route-top gds-top picture-top
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # GDS
-# $(call stream,top cell,DEF,GDS,macro LEFs)
+# $(call stream,top cell,DEF,GDS,macro LEFs[,cells left empty])
 # The kit ships no drawing of the fakeram macros, so they stay empty cells, which sign-off takes as
 # black boxes by their LEF pins.
 STREAM_LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -19,7 +19,7 @@ STREAM_GDS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 define stream
 	mkdir -p $(dir $(3))logs
 	klayout -zz -r flow/stream.py -rd top=$(1) -rd source=$(2) -rd out=$(3) \
-	  -rd lefs="$(STREAM_LEFS) $(4)" -rd gds="$(STREAM_GDS)" -rd empty='fake(ram|regfile).*' \
+	  -rd lefs="$(STREAM_LEFS) $(4)" -rd gds="$(STREAM_GDS)" -rd empty='$(or $(5),fake(ram|regfile).*)' \
 	  > $(dir $(3))logs/stream.log 2>&1 || { tail -n 20 $(dir $(3))logs/stream.log; rm -f $(3); exit 1; }
 	grep '^stream:' $(dir $(3))logs/stream.log
 endef
@@ -75,6 +75,7 @@ floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 cts-top: $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
+gds-top: $(TOP_BUILD)/final/wivenhoe_rtr.gds
 
 $(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_BUILD)/synth/synth.v $(SLICE_BUILD)/abstract/rtr_slice.lef flow/top/floorplan.tcl flow/scan/swap.tcl constraints/wivenhoe_rtr.sdc $(FLOW_COMMON))
 	$(call run_layout,flow/top/floorplan.tcl,$@)
@@ -96,6 +97,20 @@ $(TOP_BUILD)/5_cts.odb: $(call stamp,$(TOP_BUILD)/4_place.odb flow/top/cts.tcl f
 # The route stage also writes the final DEF and netlist under final/.
 $(TOP_BUILD)/6_route.odb: $(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/trunk.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/top/route.tcl,$@)
+
+# The block is streamed with the slices as empty cells, and the routed slice's GDS is merged in.
+# The tag banks and the sensor have no drawing and stay black boxes.
+TOP_STREAM_LEFS := $(KIT)/lef/fakeregfile_128x64.lef macros/thermal_sensor.lef $(SLICE_BUILD)/abstract/rtr_slice.lef
+$(TOP_BUILD)/final/wivenhoe_rtr.gds: $(call stamp,$(TOP_BUILD)/6_route.odb $(SLICE_BUILD)/final/rtr_slice.gds flow/stream.py flow/merge.py)
+	$(call stream,wivenhoe_rtr,$(TOP_BUILD)/final/wivenhoe_rtr.def,$(TOP_BUILD)/final/wivenhoe_rtr_streamed.gds,$(TOP_STREAM_LEFS),fakeregfile_128x64|thermal_sensor|rtr_slice)
+	klayout -zz -r flow/merge.py -rd source=$(TOP_BUILD)/final/wivenhoe_rtr_streamed.gds \
+	  -rd blocks=$(SLICE_BUILD)/final/rtr_slice.gds -rd out=$@ \
+	  > $(TOP_BUILD)/final/logs/merge.log 2>&1 || { tail -n 20 $(TOP_BUILD)/final/logs/merge.log; rm -f $@; exit 1; }
+	grep '^merge:' $(TOP_BUILD)/final/logs/merge.log
+
+picture-top: $(TOP_BUILD)/final/wivenhoe_rtr.gds
+	mkdir -p doc/images
+	klayout -zz -r flow/picture.py -rd gds=$< -rd out=doc/images/wivenhoe_rtr.png -rd width=900
 
 # floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-slice check-floorplan-top
