@@ -104,10 +104,36 @@ proc distance_to_net {net x y} {
     return $nearest
 }
 
+# The x of the M5 strap of a net that lies nearest to a point, outside a macro and its halo. Rows
+# beside an SRAM begin at its halo, so a strap inside the halo feeds none of their rails.
+proc strap_beside {net macro x} {
+    global block macro_halo
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set box [$macro getBBox]
+    set nearest {}
+    foreach wire [[$block findNet $net] getSWires] {
+        foreach shape [$wire getWires] {
+            if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} {
+                continue
+            }
+            set centre [$shape xCenter]
+            if {$centre > [$box xMin] - $halo && $centre < [$box xMax] + $halo} {
+                continue
+            }
+            if {$nearest eq {} || abs($centre - $x) < abs($nearest - $x)} {
+                set nearest $centre
+            }
+        }
+    }
+    return $nearest
+}
+
 # SRAM clock buffers
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net above the nearest
-# plain leaf, so that it is clocked with the registers around it. Its 25 fF pin would slow a
-# leaf that it joined.
+# Each SRAM gets a buffer of its own, fed from the net above the nearest plain leaf, so that it is
+# clocked with the registers around it. Its 25 fF pin would slow a leaf that it joined. The buffer
+# stands at the height of the clock pin, beside the nearest VDD strap outside the SRAM's halo:
+# placed at the pin, at the end of a row beside the SRAM, it drew its current 4 um along the
+# rails to the next strap and dropped 0.64% of the supply.
 set sram_buffer [lindex $clock_buffers end]
 set dbu [$block getDbUnitsPerMicron]
 foreach {pin root} $sram_clocks {
@@ -129,9 +155,11 @@ foreach {pin root} $sram_clocks {
     set parent [[$driver findITerm A] getNet]
     $pin connect $parent
     set name [[$pin getInst] getName]
+    set strap [strap_beside VDD [$pin getInst] $x]
     insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins $name/clk] \
-        -buffer_name clkbuf_sram -net_name clknet_sram -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-    puts "$name clk buffered from [$parent getName], beside leaf [$leaf getName]"
+        -buffer_name clkbuf_sram -net_name clknet_sram -location [list [expr {$strap / double($dbu)}] [expr {$y / double($dbu)}]]
+    puts [format "%s clk buffered from %s, beside leaf %s, at x %.3f um" $name [$parent getName] [$leaf getName] \
+        [expr {$strap / double($dbu)}]]
 }
 
 # timing repair
