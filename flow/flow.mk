@@ -8,6 +8,7 @@ FLOW_COMMON := flow/settings.tcl
 
 .PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice picture-slice
 .PHONY: check-sources-slice floorplan-top place-top cts-top route-top gds-top picture-top
+.PHONY: check-sources-top check-sources-top-case
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
 # GDS
@@ -107,6 +108,16 @@ $(TOP_BUILD)/final/wivenhoe_rtr.gds: $(call stamp,$(TOP_BUILD)/6_route.odb $(SLI
 	  -rd blocks=$(SLICE_BUILD)/final/rtr_slice.gds -rd out=$@ \
 	  > $(TOP_BUILD)/final/logs/merge.log 2>&1 || { tail -n 20 $(TOP_BUILD)/final/logs/merge.log; rm -f $@; exit 1; }
 	grep '^merge:' $(TOP_BUILD)/final/logs/merge.log
+
+# The bump feed points are copied into the sign-off configuration by hand, so they are held to
+# those that the power grid stage wrote. The check must fail with one point moved.
+check-sources-top: $(TOP_BUILD)/3_pdn.odb
+	python3 flow/top/check_sources.py signoff/wivenhoe_rtr.toml $(TOP_BUILD)/power_sources.toml
+
+check-sources-top-case: $(TOP_BUILD)/3_pdn.odb
+	mkdir -p build/checks
+	sed -E 's/^(sources\.VSS = \[\["M9", [0-9.]+, )[0-9.]+/\1 0.5/' signoff/wivenhoe_rtr.toml > build/checks/sources_moved.toml
+	! python3 flow/top/check_sources.py build/checks/sources_moved.toml $(TOP_BUILD)/power_sources.toml
 
 picture-top: $(TOP_BUILD)/final/wivenhoe_rtr.gds
 	mkdir -p doc/images
