@@ -3,3 +3,7 @@ slice-place-m0,2026-12-20,rtr_slice,global placement,-0.0163,-0.1207,,,,,3e1581e
 slice-place-m20,2026-12-20,rtr_slice,global placement,-0.0057,-0.0124,0.015,12 edges,,4507,3e1581e,repair toward 20 ps margin; -21.3 ps on global routes; 59% utilization
 top-place-band48,2026-12-20,wivenhoe_rtr,global placement,0.0,0.0,,61282 edges,,,5450d1b,band 48.6 um tall: 14% of the die over capacity; -311.9 ps on global routes
 top-place-band58,2026-12-20,wivenhoe_rtr,global placement,-0.0027,-0.0027,,18517 edges,,38955,87d16e3,band 58.3 um tall; -90.3 ps on global routes (tag response and free paths across the band)
+top-place-d45,2026-12-20,wivenhoe_rtr,global placement,0.0,0.0,,29 edges,,39835,ed867d1,density 0.45 and 24 um between inner and outer banks; 29 to 80 edges over three seeds against 744 at 0.60 and 16 um
+top-route-pins,2026-12-20,wivenhoe_rtr,detailed route,-0.0246,-0.0884,0.0109,95 edges,4300,40251,ed867d1,first route (stage scripts not yet committed); 0.072 and 0.096 um edge pins broke the width tables; rst_n to the slices short
+top-route-abstract2,2026-12-20,wivenhoe_rtr,detailed route,-0.0655,-0.2372,0.0036,90 edges,1397,40190,86352ca,second slice abstract asks 147 ps of reset setup; rst_n to the slices 65.5 ps short
+top-route-reset-trunk,2026-12-20,wivenhoe_rtr,detailed route,0.0078,0.0,0.0090,114 edges,1393,40209,330eabf,reset over its own trunk; 1392 Rect Only markers at the slice's 0.072 and 0.096 um pins; edges over the 0.25 adjustment only (routability check passes)
