@@ -1,0 +1,2154 @@
+// Self-checking testbench of the router, driven and observed only at its ports
+module wivenhoe_rtr_tb;
+  import rtr_ref_model_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  // Proxy tags per slice. This is the only place that names the value.
+  localparam int TAGS = 256;
+  localparam int QUIET_RESET = 512;
+  localparam int LATENCY = 8;
+  localparam int CONVERSION_CYCLES = 24;
+  localparam int NO_PROGRESS_LIMIT = 4000;
+
+  typedef struct packed {
+    logic [175:0] header;
+    logic         non_posted;
+  } item_t;
+
+  typedef struct packed {
+    logic [175:0] header;
+    logic         non_posted;
+    int           due;
+  } timed_t;
+
+  typedef struct packed {
+    int           slice;
+    int           accept_edge;
+    int           load_edge;
+    logic [175:0] header;
+    logic [173:0] decision;
+    prediction_t  pred;
+  } capture_t;
+
+  typedef struct packed {
+    int accept_edge;
+    int proxy_bank;
+    int proxy_word;
+  } accept_note_t;
+
+  typedef struct packed {
+    int slice;
+    int accept_edge;
+    int load_edge;
+    int proxy_bank;
+    int proxy_word;
+    int write_word;
+  } latency_note_t;
+
+  typedef struct packed {
+    logic [63:0] data;
+    logic        last;
+  } beat_t;
+
+  // clock and reset
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  real  period_ns = 0.909;
+  int   period_ps = 909;
+
+  // ports of the router
+  logic         west_valid [4];
+  logic [175:0] west_header [4];
+  logic         west_ready [4];
+  logic         west_np_ready [4];
+  logic         east_valid [4];
+  logic [173:0] east_decision [4];
+  logic         east_ready [4];
+  logic         east_np_space [4];
+  logic         east_thermal_trip;
+  logic         mgmt_valid = 1'b0;
+  logic [63:0]  mgmt_data = '0;
+  logic         mgmt_last = 1'b0;
+  logic         mgmt_ready;
+  logic         mgmt_rsp_valid;
+  logic [63:0]  mgmt_rsp_data;
+  logic         mgmt_rsp_last;
+  logic         mgmt_rsp_ready = 1'b1;
+  logic [9:0]   sensor_code;
+  logic         sensor_valid;
+  logic         sensor_alarm;
+  logic         scan_en = 1'b0;
+  logic [35:0]  scan_in = '0;
+  logic [35:0]  scan_out;
+
+  wivenhoe_rtr dut (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .west0_valid       (west_valid[0]),
+    .west0_header      (west_header[0]),
+    .west0_ready       (west_ready[0]),
+    .west0_np_ready    (west_np_ready[0]),
+    .west1_valid       (west_valid[1]),
+    .west1_header      (west_header[1]),
+    .west1_ready       (west_ready[1]),
+    .west1_np_ready    (west_np_ready[1]),
+    .west2_valid       (west_valid[2]),
+    .west2_header      (west_header[2]),
+    .west2_ready       (west_ready[2]),
+    .west2_np_ready    (west_np_ready[2]),
+    .west3_valid       (west_valid[3]),
+    .west3_header      (west_header[3]),
+    .west3_ready       (west_ready[3]),
+    .west3_np_ready    (west_np_ready[3]),
+    .east0_valid       (east_valid[0]),
+    .east0_decision    (east_decision[0]),
+    .east0_ready       (east_ready[0]),
+    .east0_np_space    (east_np_space[0]),
+    .east1_valid       (east_valid[1]),
+    .east1_decision    (east_decision[1]),
+    .east1_ready       (east_ready[1]),
+    .east1_np_space    (east_np_space[1]),
+    .east2_valid       (east_valid[2]),
+    .east2_decision    (east_decision[2]),
+    .east2_ready       (east_ready[2]),
+    .east2_np_space    (east_np_space[2]),
+    .east3_valid       (east_valid[3]),
+    .east3_decision    (east_decision[3]),
+    .east3_ready       (east_ready[3]),
+    .east3_np_space    (east_np_space[3]),
+    .east_thermal_trip (east_thermal_trip),
+    .mgmt_valid        (mgmt_valid),
+    .mgmt_data         (mgmt_data),
+    .mgmt_last         (mgmt_last),
+    .mgmt_ready        (mgmt_ready),
+    .mgmt_rsp_valid    (mgmt_rsp_valid),
+    .mgmt_rsp_data     (mgmt_rsp_data),
+    .mgmt_rsp_last     (mgmt_rsp_last),
+    .mgmt_rsp_ready    (mgmt_rsp_ready),
+    .sensor_code       (sensor_code),
+    .sensor_valid      (sensor_valid),
+    .sensor_alarm      (sensor_alarm),
+    .scan_en           (scan_en),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out)
+  );
+
+  rtr_model model;
+  string    test_name = "workload";
+  int       seed = 1;
+  int       cycle = 0;
+  int       cycle_limit = 60000;
+  event     monitor_done;
+
+  // run bookkeeping
+  bit  reset_seen = 1'b0;
+  bit  in_reset = 1'b0;
+  bit  want_reset = 1'b1;
+  int  release_edge = -1;
+  int  quiet_min_edge = -1;
+  int  quiet_max_edge = -1;
+  int  last_progress_edge = 0;
+  int  decisions_checked = 0;
+  int  min_latency = 1000;
+  bit  finishing = 1'b0;
+
+  // ingress queues and the device model
+  item_t  direct_q [4][$];
+  item_t  posted_q [4][$];
+  item_t  np_q [4][$];
+  timed_t device_q [4][$];
+  item_t  present [4];
+  bit     presenting [4];
+  bit     generate_on = 1'b0;
+  bit     device_auto = 1'b1;
+  bit     capture_on = 1'b0;
+  capture_t captured [$];
+  accept_note_t accept_notes [4][$];
+  latency_note_t latency_notes [$];
+  bit     latency_record = 1'b0;
+
+  // traffic mix, in percent unless noted
+  int offer_percent = 100;
+  int w_mwr = 40;
+  int w_mrd = 28;
+  int w_cfg = 5;
+  int w_msg = 6;
+  int w_io = 3;
+  int w_atomic = 3;
+  int w_stray = 0;
+  int w_bad = 0;
+  int cross_percent = 25;
+  int miss_percent = 2;
+  int error1_per_mille = 0;
+  int error2_per_mille = 0;
+  int ep_percent = 1;
+  int split_percent = 20;
+  int ur_percent = 2;
+  int device_delay_min = 40;
+  int device_delay_max = 160;
+  int foreign_domain_percent = 10;
+  logic [3:0] traffic_slices = 4'b1111;
+  logic [7:0] allowed_domains = 8'hff;
+
+  // east side and management response policies
+  int  east_ready_percent [4];
+  int  np_space_percent [4];
+  int  east_force [4];
+  int  np_space_force [4];
+  int  rsp_ready_percent = 100;
+  bit  east_ready_ever_low [4];
+
+  // management driver
+  beat_t       mgmt_beats [$];
+  int          mgmt_submitted = 0;
+  int          mgmt_completed = 0;
+  logic [7:0]  mgmt_status_log [$];
+  logic [63:0] mgmt_data_log [$];
+  logic [63:0] rx_beat0;
+  logic [63:0] rx_beat1;
+  int          rx_count = 0;
+  int          rx_first_edge = -1;
+  bit          mgmt_beat_taken = 1'b0;
+  int          sensor_config_edge = -100000;
+  int          disabled_domain = -1;
+  bit          cmd_outstanding = 1'b0;
+  int          rsp_beat = 0;
+  logic [63:0] rsp_beat0;
+  bit          rsp_seen = 1'b0;
+  logic [63:0] rsp_hold;
+  int          quiet_write_edge = -1;
+  int          quiet_write_value = 0;
+
+  // sensor observation
+  int          code_now = 0;
+  int          sensor_last_valid_edge = -1;
+  int          sensor_pulses = 0;
+  int          sensor_spacing_check = 0;
+  logic [9:0]  sensor_last_code = '0;
+  logic        sensor_last_alarm = 1'b0;
+  bit          sensor_seen = 1'b0;
+  int          trip_change_edge = -1;
+  logic        trip_expected = 1'b0;
+
+  // sampled state of the previous edge
+  logic        prev_rst = 1'b0;
+  logic        prev_east_valid [4];
+  logic        prev_east_taken [4];
+  logic [173:0] prev_east_decision [4];
+  int          east_first_seen [4];
+  logic        prev_np_space [4];
+  logic        prev_rsp_valid = 1'b0;
+  logic        prev_rsp_taken = 1'b0;
+  logic        prev_sensor_valid = 1'b0;
+  int          np_ready_low_edges [4];
+  int          posted_while_np_low [4];
+  int          np_accepted [4];
+  int          accepted [4];
+  int          transfers [4];
+  int          window_start = -1;
+  int          window_end = -1;
+  int          window_count [4];
+
+  // table plan of the run
+  domain_t     plan_domain [8];
+  logic [56:0] plan_addr [256];
+  logic [25:0] plan_id [256];
+
+  // ------------------------------------------------------------------
+  // random numbers: own generator, so every simulator draws the same
+  longint unsigned rng_state = 64'h9e37_79b9_7f4a_7c15;
+
+  function automatic longint unsigned rand64();
+    rng_state = rng_state ^ (rng_state << 13);
+    rng_state = rng_state ^ (rng_state >> 7);
+    rng_state = rng_state ^ (rng_state << 17);
+    return rng_state;
+  endfunction
+
+  function automatic logic [31:0] rand32();
+    return 32'(rand64());
+  endfunction
+
+  function automatic int rand_below(int n);
+    if (n <= 1) return 0;
+    return int'(rand64() % 64'(n));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return rand_below(100) < percent;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // failure and pass
+
+  bit failed = 1'b0;
+
+  // $finish lets the current time step run on, so only the first failure is reported.
+  function automatic void fail(string message);
+    if (failed) return;
+    failed = 1'b1;
+    $display("cycle %0d: %s", cycle, message);
+    $display("BENCH FAIL: %s", message);
+    $finish;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // header construction
+
+  function automatic logic [175:0] seal_header(logic [166:0] data);
+    logic [8:0] check;
+    check = model.header_code.encode({89'b0, data});
+    return {check, data};
+  endfunction
+
+  function automatic logic [175:0] make_header(logic [2:0] d, logic [3:0] port, logic [31:0] dw0,
+                                               logic [31:0] dw1, logic [31:0] dw2, logic [31:0] dw3);
+    return seal_header({d, port, rand32(), dw0, dw1, dw2, dw3});
+  endfunction
+
+  function automatic logic [31:0] make_dw0(logic [2:0] fmt, logic [4:0] typ, logic t9, logic t8,
+                                           logic ep, logic [9:0] length);
+    logic [31:0] dw0;
+    dw0 = rand32();
+    dw0[31:29] = fmt;
+    dw0[28:24] = typ;
+    dw0[23] = t9;
+    dw0[19] = t8;
+    dw0[14] = ep;
+    dw0[9:0] = length;
+    return dw0;
+  endfunction
+
+  function automatic logic [15:0] host_requester(logic [2:0] d);
+    domain_t dr;
+    dr = plan_domain[d];
+    return {8'(dr.bus_base + 8'(rand_below(30))), 5'(rand_below(32)), 3'(rand_below(8))};
+  endfunction
+
+  function automatic logic [9:0] random_length();
+    if (chance(3)) return 10'd0;
+    return 10'(1 + rand_below(32));
+  endfunction
+
+  // an address in the window of domain d: cross < 0 any segment, 0 same domain, 1 other domain
+  function automatic logic [63:0] pick_address(logic [2:0] d, logic [3:0] port, int want_cross, bit miss);
+    domain_t dr;
+    logic [63:0] base;
+    logic [56:0] entry;
+    int shift;
+    int segment;
+    logic [63:0] offset;
+    logic [63:0] high;
+    int step;
+    dr = plan_domain[d];
+    base = {dr.window_base, 20'b0};
+    shift = int'(dr.seg_shift);
+    if (miss) begin
+      step = 4 * (1 + rand_below(1000));
+      if (base >= 64'h10_0000 && chance(50)) return base - 64'(step);
+      return base + (64'd32 << shift) + 64'(step);
+    end
+    segment = rand_below(32);
+    for (int tries = 0; tries < 24; tries++) begin
+      entry = plan_addr[{d, 5'(segment)}];
+      if (entry[56] && entry[33 + int'(port)] && (want_cross < 0 || (entry[51:49] != d) == (want_cross == 1))) break;
+      segment = rand_below(32);
+    end
+    entry = plan_addr[{d, 5'(segment)}];
+    high = 64'(rand_below(int'(entry[11:0]) + 1));
+    if (chance(2)) high = 64'(rand_below(4096));
+    offset = (high << (shift - 12)) | (rand64() & ((64'd1 << (shift - 12)) - 1));
+    offset = offset & ~64'd3;
+    return base + (64'(segment) << shift) + offset;
+  endfunction
+
+  function automatic item_t gen_memory(logic [2:0] d, logic [3:0] port, int kind, int want_cross);
+    item_t item;
+    logic [63:0] address;
+    logic [2:0] fmt;
+    logic [4:0] typ;
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [31:0] dw2;
+    logic [31:0] dw3;
+    bit four;
+    address = pick_address(d, port, want_cross, chance(miss_percent));
+    if (kind == KIND_IO && address[63:32] != 0) kind = KIND_MRD;
+    four = (address[63:32] != 0) || (kind != KIND_IO && chance(4));
+    case (kind)
+      KIND_MWR: begin
+        fmt = four ? 3'b011 : 3'b010;
+        typ = 5'b00000;
+      end
+      KIND_MRDLK: begin
+        fmt = four ? 3'b001 : 3'b000;
+        typ = 5'b00001;
+      end
+      KIND_IO: begin
+        fmt = chance(50) ? 3'b000 : 3'b010;
+        typ = 5'b00010;
+      end
+      KIND_ATOMIC: begin
+        fmt = four ? 3'b011 : 3'b010;
+        typ = 5'(5'b01100 + 5'(rand_below(3)));
+      end
+      default: begin
+        fmt = four ? 3'b001 : 3'b000;
+        typ = 5'b00000;
+      end
+    endcase
+    dw0 = make_dw0(fmt, typ, chance(20), chance(20), chance(ep_percent), random_length());
+    dw1 = {host_requester(d), 16'(rand64())};
+    if (four) begin
+      dw2 = address[63:32];
+      dw3 = {address[31:2], 2'(rand_below(4))};
+    end else begin
+      dw2 = {address[31:2], 2'(rand_below(4))};
+      dw3 = rand32();
+    end
+    item.header = make_header(d, port, dw0, dw1, dw2, dw3);
+    item.non_posted = (kind != KIND_MWR);
+    return item;
+  endfunction
+
+  function automatic logic [175:0] memory_header(logic [2:0] d, logic [3:0] port, int kind, int want_cross);
+    item_t item;
+    item = gen_memory(d, port, kind, want_cross);
+    return item.header;
+  endfunction
+
+  function automatic logic [7:0] pick_bus(logic [2:0] d, bit miss);
+    domain_t dr;
+    dr = plan_domain[d];
+    if (miss) return dr.bus_base + 8'(32 + rand_below(200));
+    return dr.bus_base + 8'(rand_below(32));
+  endfunction
+
+  function automatic item_t gen_config(logic [2:0] d, logic [3:0] port);
+    item_t item;
+    logic [31:0] dw0;
+    logic [31:0] dw2;
+    dw0 = make_dw0(chance(50) ? 3'b000 : 3'b010, chance(70) ? 5'b00101 : 5'b00100, chance(20), chance(20),
+                   chance(ep_percent), 10'd1);
+    dw2 = {pick_bus(d, chance(miss_percent)), 5'(rand_below(32)), 3'(rand_below(8)), 4'b0, 10'(rand_below(1024)), 2'b0};
+    item.header = make_header(d, port, dw0, {host_requester(d), 16'(rand64())}, dw2, rand32());
+    item.non_posted = 1'b1;
+    return item;
+  endfunction
+
+  function automatic item_t gen_message(logic [2:0] d, logic [3:0] port);
+    item_t item;
+    logic [2:0] routing;
+    logic [31:0] dw0;
+    logic [31:0] dw2;
+    routing = chance(40) ? 3'b010 : 3'(rand_below(6));
+    dw0 = make_dw0(chance(70) ? 3'b001 : 3'b011, {2'b10, routing}, 1'b0, 1'b0, chance(ep_percent),
+                   chance(70) ? 10'd0 : 10'd1);
+    dw2 = {pick_bus(d, chance(miss_percent)), 24'(rand64())};
+    item.header = make_header(d, port, dw0, {host_requester(d), 16'(rand64())}, dw2, rand32());
+    item.non_posted = 1'b0;
+    return item;
+  endfunction
+
+  // completion that no request asked for: ID routed, or proxy-like and unexpected
+  function automatic item_t gen_stray(logic [2:0] d, logic [3:0] port);
+    item_t item;
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [31:0] dw2;
+    domain_t dr;
+    logic [1:0] owner;
+    logic [7:0] index;
+    dr = plan_domain[d];
+    dw0 = make_dw0(chance(50) ? 3'b000 : 3'b010, chance(90) ? 5'b01010 : 5'b01011, 1'b0, 1'b0,
+                   chance(ep_percent), 10'd1);
+    dw1 = {16'(rand64()), 3'b000, 1'b0, 12'd4};
+    if (chance(60)) begin
+      dw2 = {pick_bus(d, chance(miss_percent)), 8'(rand64()), 16'(rand64())};
+    end else begin
+      owner = 2'(rand_below(4));
+      index = 8'(rand_below(256));
+      dw2 = {dr.proxy_bus, dr.proxy_dev, 1'b0, owner, index, 1'b0, 7'(rand_below(128))};
+      // A tag may be allocated and written before its request is seen at the east port, so
+      // a random index could hit it. T9 or T8 makes the completion unexpected whatever the bank holds.
+      if (chance(50)) dw0[23] = 1'b1;
+      else dw0[19] = 1'b1;
+    end
+    item.header = make_header(d, port, dw0, dw1, dw2, rand32());
+    item.non_posted = 1'b0;
+    return item;
+  endfunction
+
+  function automatic item_t gen_unsupported(logic [2:0] d, logic [3:0] port);
+    item_t item;
+    logic [31:0] dw0;
+    dw0 = rand32();
+    while (rtr_model::kind_of(dw0) != KIND_OTHER) dw0 = rand32();
+    item.header = make_header(d, port, dw0, rand32(), rand32(), rand32());
+    item.non_posted = 1'b0;
+    return item;
+  endfunction
+
+  function automatic logic [175:0] inject_errors(logic [175:0] header);
+    int first;
+    int second;
+    if (rand_below(1000) < error1_per_mille) begin
+      first = rand_below(176);
+      header[first] = ~header[first];
+    end else if (rand_below(1000) < error2_per_mille) begin
+      first = rand_below(176);
+      second = rand_below(175);
+      if (second >= first) second++;
+      header[first] = ~header[first];
+      header[second] = ~header[second];
+    end
+    return header;
+  endfunction
+
+  function automatic logic [2:0] pick_domain(logic [3:0] port);
+    logic [2:0] d;
+    d = chance(100 - foreign_domain_percent) ? 3'(port % 8) : 3'(rand_below(8));
+    for (int tries = 0; tries < 16 && !allowed_domains[d]; tries++) d = 3'(rand_below(8));
+    return d;
+  endfunction
+
+  function automatic item_t gen_random(int s);
+    item_t item;
+    logic [3:0] port;
+    logic [2:0] d;
+    int total;
+    int pick;
+    int want_cross;
+    port = 4'(4 * s + rand_below(4));
+    d = pick_domain(port);
+    want_cross = chance(cross_percent) ? 1 : (chance(50) ? 0 : -1);
+    total = w_mwr + w_mrd + w_cfg + w_msg + w_io + w_atomic + w_stray + w_bad;
+    pick = rand_below(total);
+    if (pick < w_mwr) item = gen_memory(d, port, KIND_MWR, want_cross);
+    else if ((pick -= w_mwr) < w_mrd) item = gen_memory(d, port, chance(5) ? KIND_MRDLK : KIND_MRD, want_cross);
+    else if ((pick -= w_mrd) < w_cfg) item = gen_config(d, port);
+    else if ((pick -= w_cfg) < w_msg) item = gen_message(d, port);
+    else if ((pick -= w_msg) < w_io) item = gen_memory(d, port, KIND_IO, want_cross);
+    else if ((pick -= w_io) < w_atomic) item = gen_memory(d, port, KIND_ATOMIC, want_cross);
+    else if ((pick -= w_atomic) < w_stray) item = gen_stray(d, port);
+    else item = gen_unsupported(d, port);
+    item.header = inject_errors(item.header);
+    return item;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // device model: answers every routed non-posted request
+
+  function automatic void schedule(int s, logic [175:0] header, int due);
+    timed_t entry;
+    int position;
+    entry.header = header;
+    entry.non_posted = 1'b0;
+    entry.due = due;
+    position = device_q[s].size();
+    while (position > 0 && device_q[s][position - 1].due > due) position--;
+    device_q[s].insert(position, entry);
+  endfunction
+
+  function automatic logic [175:0] make_completion(logic [2:0] d, logic [3:0] port, logic [173:0] request,
+                                                   logic [2:0] status, bit with_data, logic [9:0] length,
+                                                   logic [11:0] byte_count, logic [6:0] lower);
+    logic [31:0] rq0;
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [31:0] dw2;
+    rq0 = request[127:96];
+    dw0 = make_dw0(with_data ? 3'b010 : 3'b000, (rtr_model::kind_of(rq0) == KIND_MRDLK) ? 5'b01011 : 5'b01010,
+                   rq0[23], rq0[19], 1'b0, with_data ? length : 10'd0);
+    dw0[22:20] = rq0[22:20];
+    dw0[13:12] = rq0[13:12];
+    dw1 = {16'(rand64()), status, 1'b0, byte_count};
+    dw2 = {request[95:80], request[79:72], 1'b0, lower};
+    return make_header(d, port, dw0, dw1, dw2, rand32());
+  endfunction
+
+  function automatic void device_answer(logic [173:0] decision, prediction_t pr);
+    logic [3:0] port;
+    int s;
+    int due;
+    int kind;
+    logic [31:0] rq0;
+    logic [6:0] lower;
+    int length;
+    int parts;
+    int remaining;
+    port = decision[163:160];
+    s = int'(port) / 4;
+    rq0 = decision[127:96];
+    kind = int'(pr.kind);
+    due = cycle + device_delay_min + rand_below(device_delay_max - device_delay_min + 1);
+    lower = rq0[29] ? {decision[6:2], 2'b00} : {decision[38:34], 2'b00};
+    if (chance(ur_percent)) begin
+      schedule(s, make_completion(pr.target_domain, port, decision, chance(50) ? 3'b001 : 3'b100, 1'b0, 10'd0,
+                                  12'd4, lower), due);
+      return;
+    end
+    if (kind == KIND_MRD || kind == KIND_MRDLK) begin
+      length = (rq0[9:0] == 0) ? 1024 : int'(rq0[9:0]);
+      parts = (length >= 3 && chance(split_percent)) ? 2 + rand_below(2) : 1;
+      remaining = length;
+      for (int i = 0; i < parts; i++) begin
+        int piece;
+        piece = (i == parts - 1) ? remaining : 1 + rand_below(remaining - (parts - 1 - i));
+        schedule(s, make_completion(pr.target_domain, port, decision, 3'b000, 1'b1, 10'(piece),
+                                    12'(4 * remaining), 7'(int'(lower) + 4 * (length - remaining))), due + i);
+        remaining -= piece;
+      end
+    end else if ((kind == KIND_IO || kind == KIND_CFG) && rq0[30]) begin
+      schedule(s, make_completion(pr.target_domain, port, decision, 3'b000, 1'b0, 10'd0, 12'd4, lower), due);
+    end else begin
+      schedule(s, make_completion(pr.target_domain, port, decision, 3'b000, 1'b1, 10'd1, 12'd4, lower), due);
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // table contents
+
+  localparam logic [63:0] WINDOW_BASE [8] = '{
+    64'h0000_0000_8000_0000, 64'h0000_0000_C000_0000, 64'h0000_0001_0000_0000, 64'h0000_0040_0000_0000,
+    64'h0000_0000_0010_0000, 64'h0000_0000_F000_0000, 64'hFFFF_FF00_0000_0000, 64'h0000_1000_0000_0000};
+  localparam int SEG_SHIFT [8] = '{20, 24, 28, 30, 12, 24, 34, 40};
+
+  function automatic logic [20:0] offset_for(logic [2:0] d, int segment);
+    logic [63:0] start;
+    int kind;
+    start = WINDOW_BASE[d] + (64'(segment) << SEG_SHIFT[d]);
+    kind = segment % 8;
+    if (kind == 3) return 21'd0;
+    if (kind == 2) begin
+      if (start[63:32] == 0) return 21'(4096 + rand_below(2048));
+      return 21'(-(int'(start[51:20]) & 32'h000f_ffff)) + 21'(rand_below(2048));
+    end
+    return 21'(rand64());
+  endfunction
+
+  function automatic void plan_tables();
+    for (int d = 0; d < 8; d++) begin
+      plan_domain[d] = '0;
+      plan_domain[d].enable = (d != disabled_domain);
+      plan_domain[d].upstream_port = 4'(rand_below(16));
+      plan_domain[d].error_port = 4'(rand_below(16));
+      plan_domain[d].window_base = WINDOW_BASE[d][63:20];
+      plan_domain[d].seg_shift = 6'(SEG_SHIFT[d]);
+      plan_domain[d].bus_base = 8'(32 * d);
+      plan_domain[d].proxy_bus = 8'(32 * d + 31);
+      plan_domain[d].proxy_dev = 5'(rand_below(32));
+      plan_domain[d].known = 4'hf;
+      for (int i = 0; i < 32; i++) begin
+        logic [56:0] entry;
+        logic [25:0] id;
+        logic [2:0] target;
+        target = 3'(d);
+        if (i % 4 == 1) target = 3'(d + 1 + rand_below(7));
+        if (int'(target) == disabled_domain) target = 3'(d);
+        entry = '0;
+        entry[56] = (i != 31) && chance(97);
+        entry[55:52] = 4'(rand_below(16));
+        entry[51:49] = target;
+        entry[48:33] = (i == 30) ? 16'(rand64()) : (chance(8) ? ~(16'd1 << rand_below(16)) : 16'hffff);
+        entry[32:12] = offset_for(3'(d), i);
+        entry[11:0] = (i == 29) ? 12'(rand_below(1024)) : 12'hfff;
+        plan_addr[32 * d + i] = entry;
+        id = '0;
+        id[25] = (i != 30) && chance(97);
+        id[24:21] = 4'(rand_below(16));
+        id[20:18] = (i % 5 == 2 || i % 5 == 4) ? 3'(d + 1 + rand_below(7)) : 3'(d);
+        if (int'(id[20:18]) == disabled_domain) id[20:18] = 3'(d);
+        id[17:10] = 8'(rand64());
+        id[9] = chance(50);
+        id[8] = (i % 5 == 2) ? 1'b1 : ((i % 5 == 4) ? 1'b0 : chance(50));
+        id[7:0] = 8'(rand64());
+        plan_id[32 * d + i] = id;
+      end
+    end
+  endfunction
+
+  // ------------------------------------------------------------------
+  // management port
+
+  function automatic logic [63:0] command(logic [7:0] opcode, int s, int d, int index, int select);
+    return {opcode, 2'(s), 3'(d), 8'(index), 3'(select), 40'b0};
+  endfunction
+
+  // beats: 1 or 2 as the opcode needs; 3 adds an extra beat; 0 ends a two-beat command early
+  function automatic int mgmt_post(logic [63:0] beat0, logic [63:0] beat1, int beats);
+    beat_t b;
+    b.data = beat0;
+    b.last = (beats <= 1);
+    mgmt_beats.push_back(b);
+    if (beats >= 2) begin
+      b.data = beat1;
+      b.last = (beats == 2);
+      mgmt_beats.push_back(b);
+    end
+    if (beats == 3) begin
+      b.data = ~beat1;
+      b.last = 1'b1;
+      mgmt_beats.push_back(b);
+    end
+    mgmt_status_log.push_back(8'hff);
+    mgmt_data_log.push_back('0);
+    return mgmt_submitted++;
+  endfunction
+
+  task automatic mgmt(input logic [63:0] beat0, input logic [63:0] beat1, input int beats,
+                      output logic [7:0] status, output logic [63:0] data);
+    int id;
+    int start;
+    id = mgmt_post(beat0, beat1, beats);
+    start = cycle;
+    while (mgmt_completed <= id) begin
+      @(monitor_done);
+      if (cycle - start > 3000) fail($sformatf("management command %h got no response", beat0));
+    end
+    status = mgmt_status_log[id];
+    data = mgmt_data_log[id];
+  endtask
+
+  task automatic mgmt_write(input logic [7:0] opcode, input int d, input int index, input int select,
+                            input logic [63:0] value);
+    logic [7:0] status;
+    logic [63:0] data;
+    mgmt(command(opcode, 0, d, index, select), value, 2, status, data);
+  endtask
+
+  task automatic mgmt_read(input logic [7:0] opcode, input int s, input int d, input int index, input int select,
+                           output logic [63:0] data);
+    logic [7:0] status;
+    mgmt(command(opcode, s, d, index, select), '0, 1, status, data);
+  endtask
+
+  task automatic write_domain(int d, domain_t value);
+    mgmt_write(OP_DOMAIN_WRITE, d, 0, 1, {value.window_base, 20'b0});
+    mgmt_write(OP_DOMAIN_WRITE, d, 0, 2, 64'(value.seg_shift));
+    mgmt_write(OP_DOMAIN_WRITE, d, 0, 3, 64'({value.proxy_dev, value.proxy_bus, value.bus_base}));
+    mgmt_write(OP_DOMAIN_WRITE, d, 0, 0, 64'({value.error_port, value.upstream_port, 3'b0, value.enable}));
+  endtask
+
+  task automatic program_tables();
+    for (int i = 0; i < 256; i++) begin
+      mgmt_write(OP_ADDR_WRITE, i / 32, i % 32, 0, 64'(plan_addr[i]));
+      mgmt_write(OP_ID_WRITE, i / 32, i % 32, 0, 64'(plan_id[i]));
+    end
+    for (int d = 0; d < 8; d++) write_domain(d, plan_domain[d]);
+  endtask
+
+  task automatic read_free_counts(output int counts [4]);
+    logic [63:0] data;
+    for (int s = 0; s < 4; s++) begin
+      mgmt_read(OP_STATUS_READ, s, 0, 0, 2, data);
+      counts[s] = int'(data[8:0]);
+    end
+  endtask
+
+  task automatic check_pool_full(string when);
+    int counts [4];
+    read_free_counts(counts);
+    for (int s = 0; s < 4; s++) begin
+      if (counts[s] != TAGS) fail($sformatf("%s: slice %0d free count %0d, not %0d", when, s, counts[s], TAGS));
+    end
+  endtask
+
+  task automatic check_logs();
+    logic [63:0] data;
+    for (int s = 0; s < 4; s++) begin
+      mgmt_read(OP_STATUS_READ, s, 0, 0, 0, data);
+      mgmt_read(OP_STATUS_READ, s, 0, 0, 1, data);
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // sequencing helpers
+
+  task automatic tick(int n = 1);
+    repeat (n) @(monitor_done);
+  endtask
+
+  function automatic bit traffic_idle();
+    for (int s = 0; s < 4; s++) begin
+      if (presenting[s] || direct_q[s].size() > 0 || posted_q[s].size() > 0 || np_q[s].size() > 0
+          || device_q[s].size() > 0) return 1'b0;
+    end
+    return model.in_flight() == 0;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    int start;
+    start = cycle;
+    generate_on = 1'b0;
+    while (!traffic_idle()) begin
+      tick();
+      if (cycle - start > limit) fail($sformatf("traffic did not drain: %0d decisions missing", model.in_flight()));
+    end
+    tick(16);
+    captured.delete();
+  endtask
+
+  task automatic apply_reset(int cycles);
+    want_reset = 1'b1;
+    tick(cycles);
+    want_reset = 1'b0;
+    while (in_reset) tick();
+  endtask
+
+  task automatic bring_up();
+    logic [63:0] data;
+    apply_reset(6);
+    plan_tables();
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd64);
+    program_tables();
+    mgmt_read(OP_DOMAIN_READ, 0, 3, 0, 1, data);
+    mgmt_read(OP_DOMAIN_READ, 0, 5, 0, 3, data);
+    mgmt_read(OP_ADDR_READ, 1, 2, 7, 0, data);
+    mgmt_read(OP_ID_READ, 3, 6, 9, 0, data);
+    while (cycle < quiet_max_edge + 2) tick();
+  endtask
+
+  // injects a header into slice s at the next free cycle
+  task automatic inject(int s, logic [175:0] header, bit non_posted);
+    item_t item;
+    item.header = header;
+    item.non_posted = non_posted;
+    direct_q[s].push_back(item);
+  endtask
+
+  // waits for the decision of the given header and returns it
+  task automatic await_decision(logic [175:0] header, output capture_t found);
+    int start;
+    start = cycle;
+    forever begin
+      for (int i = 0; i < captured.size(); i++) begin
+        if (captured[i].header == header) begin
+          found = captured[i];
+          captured.delete(i);
+          return;
+        end
+      end
+      tick();
+      if (cycle - start > 2000) fail($sformatf("no decision for directed header %h", header));
+    end
+  endtask
+
+  // a cross-domain read from slice s; returns its decision
+  task automatic cross_read(int s, logic [2:0] d, output capture_t found);
+    item_t item;
+    logic [3:0] port;
+    port = 4'(4 * s);
+    for (int tries = 0; tries < 64; tries++) begin
+      item = gen_memory(d, port, KIND_MRD, 1);
+      found.pred = model.predict(item.header, s, '0, 1'b1);
+      if (found.pred.error == 0 && found.pred.proxy_request) break;
+    end
+    if (!(found.pred.error == 0 && found.pred.proxy_request)) fail("no cross-domain segment for a directed read");
+    inject(s, item.header, 1'b1);
+    await_decision(item.header, found);
+  endtask
+
+  function automatic logic [175:0] answer_for(capture_t request, logic [2:0] status, bit with_data,
+                                              logic [9:0] length, logic [11:0] byte_count, logic [6:0] lower);
+    logic [3:0] port;
+    port = request.decision[163:160];
+    return make_completion(request.pred.target_domain, port, request.decision, status, with_data, length,
+                           byte_count, lower);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // driver: every input changes at the falling edge
+
+  always @(negedge clk) begin : driver
+    if (want_reset) begin
+      rst_n = 1'b0;
+      for (int s = 0; s < 4; s++) begin
+        presenting[s] = 1'b0;
+        west_valid[s] = 1'b0;
+        direct_q[s].delete();
+        posted_q[s].delete();
+        np_q[s].delete();
+        device_q[s].delete();
+        accept_notes[s].delete();
+      end
+      mgmt_beats.delete();
+      mgmt_valid = 1'b0;
+      mgmt_last = 1'b0;
+    end else begin
+      rst_n = 1'b1;
+    end
+
+    for (int s = 0; s < 4; s++) begin
+      bit np_allowed;
+      while (device_q[s].size() > 0 && device_q[s][0].due <= cycle) begin
+        item_t item;
+        item.header = device_q[s][0].header;
+        item.non_posted = 1'b0;
+        posted_q[s].push_back(item);
+        void'(device_q[s].pop_front());
+      end
+      np_allowed = rst_n && west_ready[s] === 1'b1 && west_np_ready[s] === 1'b1;
+      if (rst_n && !presenting[s]) begin
+        if (direct_q[s].size() > 0 && (!direct_q[s][0].non_posted || np_allowed)) begin
+          present[s] = direct_q[s].pop_front();
+          presenting[s] = 1'b1;
+        end else if (direct_q[s].size() == 0) begin
+          if (np_q[s].size() > 0 && np_allowed && (posted_q[s].size() == 0 || chance(50))) begin
+            present[s] = np_q[s].pop_front();
+            presenting[s] = 1'b1;
+          end else if (posted_q[s].size() > 0) begin
+            present[s] = posted_q[s].pop_front();
+            presenting[s] = 1'b1;
+          end else if (generate_on && traffic_slices[s] && chance(offer_percent)) begin
+            item_t item;
+            item = gen_random(s);
+            if (!item.non_posted) begin
+              present[s] = item;
+              presenting[s] = 1'b1;
+            end else if (np_allowed && np_q[s].size() == 0) begin
+              present[s] = item;
+              presenting[s] = 1'b1;
+            end else if (np_q[s].size() < 4) begin
+              np_q[s].push_back(item);
+            end
+          end
+        end
+      end
+      west_valid[s] = presenting[s];
+      west_header[s] = presenting[s] ? present[s].header : 176'({rand64(), rand64(), rand64()});
+
+      case (east_force[s])
+        0: east_ready[s] = 1'b0;
+        1: east_ready[s] = 1'b1;
+        default: east_ready[s] = chance(east_ready_percent[s]);
+      endcase
+      case (np_space_force[s])
+        0: east_np_space[s] = 1'b0;
+        1: east_np_space[s] = 1'b1;
+        default: east_np_space[s] = chance(np_space_percent[s]);
+      endcase
+    end
+
+    if (!want_reset && (!mgmt_valid || mgmt_beat_taken)) begin
+      if (mgmt_beats.size() > 0) begin
+        beat_t b;
+        b = mgmt_beats.pop_front();
+        mgmt_valid = 1'b1;
+        mgmt_data = b.data;
+        mgmt_last = b.last;
+      end else begin
+        mgmt_valid = 1'b0;
+        mgmt_last = 1'b0;
+      end
+    end
+    mgmt_rsp_ready = chance(rsp_ready_percent);
+  end
+
+  // ------------------------------------------------------------------
+  // monitor: samples at the rising edge, before the router's registers change
+
+  task automatic check_reset_outputs();
+    for (int s = 0; s < 4; s++) begin
+      if (west_ready[s] !== 1'b0 || west_np_ready[s] !== 1'b0 || east_valid[s] !== 1'b0)
+        fail($sformatf("slice %0d: ready %b np_ready %b east_valid %b while in reset", s, west_ready[s],
+                       west_np_ready[s], east_valid[s]));
+    end
+    if (mgmt_ready !== 1'b0 || mgmt_rsp_valid !== 1'b0 || sensor_valid !== 1'b0 || sensor_alarm !== 1'b0
+        || sensor_code !== 10'd0)
+      fail($sformatf("management or sensor output active in reset: ready %b rsp %b sensor %b %b %h",
+                     mgmt_ready, mgmt_rsp_valid, sensor_valid, sensor_alarm, sensor_code));
+  endtask
+
+  task automatic check_unknowns();
+    for (int s = 0; s < 4; s++) begin
+      if ($isunknown({west_ready[s], west_np_ready[s], east_valid[s]}))
+        fail($sformatf("slice %0d: unknown control output", s));
+      if (east_valid[s] && $isunknown(east_decision[s])) fail($sformatf("slice %0d: unknown decision bits", s));
+    end
+    if ($isunknown({mgmt_ready, mgmt_rsp_valid, sensor_valid, sensor_alarm, sensor_code}))
+      fail("unknown management or sensor output");
+    if (mgmt_rsp_valid && $isunknown({mgmt_rsp_data, mgmt_rsp_last})) fail("unknown management response");
+    if ($isunknown(east_thermal_trip)) fail("unknown east_thermal_trip");
+  endtask
+
+  task automatic east_output(int s);
+    prediction_t matched;
+    string message;
+    int load_edge;
+    int read_edge;
+    int accept_edge;
+    accept_note_t note;
+    capture_t entry;
+    load_edge = east_first_seen[s] - 1;
+    read_edge = east_ready_ever_low[s] ? -1 : load_edge - 6;
+    accept_edge = model.inflight[s].size() > 0 ? model.inflight[s][0].accept_edge : -1;
+    entry.header = model.inflight[s].size() > 0 ? model.inflight[s][0].header : '0;
+    if (!model.check_output(s, east_decision[s], load_edge, read_edge, matched, message)) fail(message);
+    decisions_checked++;
+    transfers[s]++;
+    last_progress_edge = cycle;
+    if (load_edge - accept_edge < min_latency) min_latency = load_edge - accept_edge;
+    if (load_edge - accept_edge < LATENCY)
+      fail($sformatf("slice %0d: decision loaded %0d edges after its header", s, load_edge - accept_edge));
+    note = accept_notes[s].pop_front();
+    if (latency_record) begin
+      latency_note_t l;
+      l.slice = s;
+      l.accept_edge = accept_edge;
+      l.load_edge = load_edge;
+      l.proxy_bank = note.proxy_bank;
+      l.proxy_word = note.proxy_word;
+      l.write_word = matched.proxy_request ? int'(east_decision[s][79:73]) : -1;
+      latency_notes.push_back(l);
+    end
+    if (cycle >= window_start && cycle < window_end) window_count[s]++;
+    if (device_auto && matched.respond && !finishing) device_answer(east_decision[s], matched);
+    if (capture_on) begin
+      entry.slice = s;
+      entry.accept_edge = accept_edge;
+      entry.load_edge = load_edge;
+      entry.decision = east_decision[s];
+      entry.pred = matched;
+      captured.push_back(entry);
+    end
+  endtask
+
+  task automatic mgmt_response_done();
+    logic [7:0] opcode;
+    logic [7:0] status;
+    logic [7:0] status_alt;
+    logic [63:0] data;
+    logic [63:0] care;
+    logic [7:0] got_status;
+    mgmt_command_t cmd;
+    model.mgmt_expect(cycle, opcode, status, status_alt, data, care, cmd);
+    got_status = rsp_beat0[55:48];
+    if (rsp_beat0[63:56] != opcode || rsp_beat0[47:0] != 48'b0)
+      fail($sformatf("management response beat %h to command %h", rsp_beat0, opcode));
+    if (got_status != status && got_status != status_alt)
+      fail($sformatf("management command %h (slice %0d domain %0d index %0d select %0d): status %0d, expected %0d",
+                     opcode, cmd.slice, cmd.domain, cmd.index, cmd.select, got_status, status));
+    if ((mgmt_rsp_data & care) != (data & care))
+      fail($sformatf("management command %h (slice %0d domain %0d index %0d select %0d): data %h, expected %h under %h",
+                     opcode, cmd.slice, cmd.domain, cmd.index, cmd.select, mgmt_rsp_data, data, care));
+    if (opcode == OP_SENSOR_READ && got_status == ST_OK) begin
+      if (mgmt_rsp_data[9:0] != sensor_last_code || mgmt_rsp_data[16] != sensor_last_alarm
+          || mgmt_rsp_data[18] != sensor_seen || mgmt_rsp_data[17] != east_thermal_trip)
+        fail($sformatf("sensor read %h: code %h alarm %b trip %b seen %b expected", mgmt_rsp_data,
+                       sensor_last_code, sensor_last_alarm, east_thermal_trip, sensor_seen));
+    end
+    if (opcode == OP_FLUSH) model.flush_done(cmd, got_status);
+    if (opcode == OP_CTRL_WRITE && cmd.select == 3'd0 && cmd.length_status == ST_OK && quiet_max_edge >= cmd.cmd_edge) begin
+      quiet_min_edge = cmd.cmd_edge + int'(cmd.data[19:0]) - 1;
+      quiet_max_edge = cycle + int'(cmd.data[19:0]) + 4;
+    end
+    model.mgmt_retire();
+    mgmt_status_log[mgmt_completed] = got_status;
+    mgmt_data_log[mgmt_completed] = mgmt_rsp_data;
+    mgmt_completed++;
+    cmd_outstanding = 1'b0;
+  endtask
+
+  always @(posedge clk) begin : monitor
+    cycle++;
+    mgmt_beat_taken = 1'b0;
+
+    if (cycle > cycle_limit) fail($sformatf("watchdog: run still going after %0d cycles", cycle_limit));
+    if (model.in_flight() > 0 && cycle - last_progress_edge > NO_PROGRESS_LIMIT)
+      fail($sformatf("no decision for %0d cycles with %0d headers inside", NO_PROGRESS_LIMIT, model.in_flight()));
+
+    // reset
+    if (reset_seen && !prev_rst) check_reset_outputs();
+    if (!rst_n) begin
+      if (!in_reset) begin
+        model.reset();
+        cmd_outstanding = 1'b0;
+        rx_count = 0;
+        rsp_beat = 0;
+        rsp_seen = 1'b0;
+        while (mgmt_completed < mgmt_submitted) begin
+          mgmt_status_log[mgmt_completed] = 8'hfe;
+          mgmt_completed++;
+        end
+        for (int s = 0; s < 4; s++) begin
+          accept_notes[s].delete();
+          east_ready_ever_low[s] = 1'b0;
+        end
+      end
+      in_reset = 1'b1;
+      reset_seen = 1'b1;
+      last_progress_edge = cycle;
+    end else if (in_reset) begin
+      in_reset = 1'b0;
+      release_edge = cycle;
+      quiet_min_edge = cycle + QUIET_RESET;
+      quiet_max_edge = cycle + QUIET_RESET + 4;
+      sensor_last_valid_edge = -1;
+      sensor_seen = 1'b0;
+      sensor_last_code = '0;
+      sensor_last_alarm = 1'b0;
+    end
+
+    if (reset_seen && !in_reset) begin
+      if (prev_rst) check_unknowns();
+      if (release_edge == cycle - 1) begin
+        for (int s = 0; s < 4; s++) begin
+          if (west_ready[s] !== 1'b1) fail($sformatf("slice %0d: west ready low in the first cycle after reset", s));
+        end
+        if (mgmt_ready !== 1'b1) fail("management ready low in the first cycle after reset");
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        // quiet time, non-posted space and admission
+        if (cycle <= quiet_min_edge && west_np_ready[s])
+          fail($sformatf("slice %0d: np_ready high %0d cycles after reset, inside the quiet time", s, cycle - release_edge));
+        if (cycle == quiet_max_edge + 1 && prev_np_space[s] && !west_np_ready[s] && model.outstanding(s) < TAGS - 16)
+          fail($sformatf("slice %0d: np_ready still low %0d cycles after reset", s, cycle - release_edge));
+        if (!prev_np_space[s] && west_np_ready[s] && cycle - release_edge > 1)
+          fail($sformatf("slice %0d: np_ready high one cycle after np_space was low", s));
+        if (!west_np_ready[s] && cycle > quiet_max_edge) np_ready_low_edges[s]++;
+
+        // west acceptance
+        if (west_valid[s] && west_ready[s]) begin
+          prediction_t pr;
+          accept_note_t note;
+          if (present[s].non_posted && !west_np_ready[s])
+            fail($sformatf("slice %0d: bench offered a non-posted header without np_ready", s));
+          pr = model.accept(s, west_header[s], cycle);
+          note.accept_edge = cycle;
+          note.proxy_bank = pr.snap.proxy ? int'(pr.snap.owner) : -1;
+          note.proxy_word = pr.snap.proxy ? int'(pr.snap.index[7:1]) : -1;
+          accept_notes[s].push_back(note);
+          presenting[s] = 1'b0;
+          accepted[s]++;
+          if (present[s].non_posted) np_accepted[s]++;
+          else if (!west_np_ready[s]) posted_while_np_low[s]++;
+          if (model.in_flight() == 1) last_progress_edge = cycle;
+        end
+
+        // east port
+        if (!east_ready[s]) east_ready_ever_low[s] = 1'b1;
+        if (prev_east_valid[s] && !prev_east_taken[s]) begin
+          if (!east_valid[s] || east_decision[s] != prev_east_decision[s])
+            fail($sformatf("slice %0d: east decision dropped or changed before its transfer", s));
+        end
+        if (east_valid[s] && (!prev_east_valid[s] || prev_east_taken[s])) east_first_seen[s] = cycle;
+        prev_east_taken[s] = east_valid[s] && east_ready[s];
+        prev_east_valid[s] = east_valid[s];
+        prev_east_decision[s] = east_decision[s];
+        if (east_valid[s] && east_ready[s]) east_output(s);
+        prev_np_space[s] = east_np_space[s];
+      end
+
+      // management commands
+      if (cmd_outstanding && mgmt_ready) fail("management ready while a command is pending");
+      if (mgmt_valid && mgmt_ready) begin
+        mgmt_beat_taken = 1'b1;
+        if (rx_count == 0) rx_first_edge = cycle;
+        if (rx_count == 0) rx_beat0 = mgmt_data;
+        else if (rx_count == 1) rx_beat1 = mgmt_data;
+        rx_count++;
+        if (mgmt_last) begin
+          model.mgmt_command(rx_beat0, rx_beat1, rx_count, cycle);
+          if (rx_beat0[63:56] == OP_CTRL_WRITE && rx_beat0[42:40] == 3'd0) quiet_write_edge = cycle;
+          if (rx_beat0[63:56] == OP_CTRL_WRITE && rx_beat0[42:40] >= 3'd2) sensor_config_edge = cycle;
+          rx_count = 0;
+          cmd_outstanding = 1'b1;
+        end
+      end
+
+      // management responses
+      if (prev_rsp_valid && !prev_rsp_taken && (!mgmt_rsp_valid || mgmt_rsp_data != rsp_hold))
+        fail("management response dropped or changed before its transfer");
+      if (mgmt_rsp_valid && !rsp_seen && rsp_beat == 0) begin
+        model.mgmt_response_seen(cycle);
+        rsp_seen = 1'b1;
+      end
+      if (mgmt_rsp_valid && mgmt_rsp_ready) begin
+        if (model.mgmt_pending.size() == 0) fail("management response with no command");
+        if (rsp_beat == 0) begin
+          if (mgmt_rsp_last) fail("management response ends on its first beat");
+          rsp_beat0 = mgmt_rsp_data;
+          rsp_beat = 1;
+        end else begin
+          if (!mgmt_rsp_last) fail("management response longer than two beats");
+          mgmt_response_done();
+          rsp_beat = 0;
+          rsp_seen = 1'b0;
+        end
+      end
+      prev_rsp_valid = mgmt_rsp_valid;
+      prev_rsp_taken = mgmt_rsp_valid && mgmt_rsp_ready;
+      rsp_hold = mgmt_rsp_data;
+
+      // sensor
+      if (sensor_valid) begin
+        if (prev_sensor_valid) fail("sensor_valid longer than one cycle");
+        if (sensor_code != 10'(code_now)) fail($sformatf("sensor code %0d, sensor gave %0d", sensor_code, code_now));
+        // A conversion that started before a configuration write may end under the new values.
+        if (cycle - sensor_config_edge > CONVERSION_CYCLES + 16) begin
+          if (sensor_alarm != (sensor_code >= model.sensor_threshold))
+            fail($sformatf("sensor alarm %b for code %0d and threshold %0d", sensor_alarm, sensor_code, model.sensor_threshold));
+          if (!model.sensor_enable) fail("sensor conversion while disabled");
+        end
+        if (sensor_spacing_check > 0 && sensor_last_valid_edge >= 0 && cycle - sensor_last_valid_edge != sensor_spacing_check)
+          fail($sformatf("sensor conversions %0d cycles apart, interval %0d", cycle - sensor_last_valid_edge, sensor_spacing_check));
+        if (cycle - sensor_config_edge > model.sensor_interval + CONVERSION_CYCLES + 16
+            && thermal_sensor_env::trim_value != model.sensor_trim)
+          fail($sformatf("sensor trim %0d, programmed %0d", thermal_sensor_env::trim_value, model.sensor_trim));
+        sensor_last_valid_edge = cycle;
+        sensor_last_code = sensor_code;
+        sensor_last_alarm = sensor_alarm;
+        sensor_seen = 1'b1;
+        sensor_pulses++;
+      end
+      prev_sensor_valid = sensor_valid;
+    end
+    if (trip_change_edge >= 0) begin
+      int age;
+      age = cycle - trip_change_edge;
+      if (age <= 3 && east_thermal_trip === trip_expected)
+        fail($sformatf("east_thermal_trip followed the sensor after %0d edges, before three synchronizer stages", age));
+      if (age == 4 && east_thermal_trip !== trip_expected) fail("east_thermal_trip late by more than three stages");
+      if (age == 4) trip_change_edge = -1;
+    end
+    prev_rst = rst_n;
+    -> monitor_done;
+  end
+
+  // ------------------------------------------------------------------
+  // runs
+
+  task automatic run_workload();
+    int lowest;
+    int latency_max;
+    int traffic_start;
+    real rate;
+    bring_up();
+    traffic_start = cycle;
+    generate_on = 1'b1;
+    window_start = cycle + 1500;
+    window_end = window_start + 6000;
+    latency_record = 1'b1;
+    while (cycle < window_end) tick();
+    generate_on = 1'b0;
+    latency_record = 1'b0;
+    drain();
+    check_pool_full("end of workload");
+    check_logs();
+
+    lowest = 1 << 30;
+    for (int s = 0; s < 4; s++) begin
+      int rounded;
+      rate = real'(window_count[s]) * 1000.0 / (real'(window_end - window_start) * real'(period_ps) / 1000.0);
+      rounded = $rtoi(rate + 0.5);
+      $display("slice %0d: %0d decisions in %0d cycles, %0.1f M headers/s", s, window_count[s],
+               window_end - window_start, rate);
+      if (rounded < lowest) lowest = rounded;
+    end
+    latency_max = worst_latency();
+    $display("proxied %0d, restored %0d, unexpected %0d, decisions %0d, traffic from cycle %0d", model.proxied,
+             model.restored, model.unexpected, decisions_checked, traffic_start);
+    $display("FIGURE slice_mheaders_per_s %0d", lowest);
+    $display("FIGURE latency_cycles %0d", latency_max);
+  endtask
+
+  // Longest latency of a header that met no bank conflict (east_ready stays high in this run).
+  // A proxy completion is counted as conflicting when another one asked for its bank within
+  // three edges, or when its owner wrote the same bank word shortly before; every header of
+  // that slice accepted up to twelve edges after it is left out.
+  function automatic int worst_latency();
+    int worst;
+    int first;
+    int last;
+    int span;
+    int bank_count [];
+    int written_word [];
+    bit risky [];
+    worst = 0;
+    first = 1 << 30;
+    last = -1;
+    foreach (latency_notes[i]) begin
+      if (latency_notes[i].accept_edge < first) first = latency_notes[i].accept_edge;
+      if (latency_notes[i].accept_edge > last) last = latency_notes[i].accept_edge;
+    end
+    if (last < 0) return 0;
+    span = last - first + 32;
+    bank_count = new[4 * span];
+    written_word = new[4 * span];
+    risky = new[4 * span];
+    foreach (written_word[i]) begin
+      bank_count[i] = 0;
+      written_word[i] = -1;
+      risky[i] = 1'b0;
+    end
+    foreach (latency_notes[i]) begin
+      latency_note_t n;
+      n = latency_notes[i];
+      if (n.proxy_bank >= 0) bank_count[4 * (n.accept_edge - first + 16) + n.proxy_bank]++;
+      if (n.write_word >= 0) written_word[4 * (n.accept_edge - first + 16) + n.slice] = n.write_word;
+    end
+    foreach (latency_notes[i]) begin
+      latency_note_t c;
+      int e;
+      int requests;
+      bit conflict;
+      c = latency_notes[i];
+      if (c.proxy_bank < 0) continue;
+      e = c.accept_edge - first + 16;
+      requests = 0;
+      conflict = 1'b0;
+      for (int k = e - 3; k <= e + 3; k++) requests += bank_count[4 * k + c.proxy_bank];
+      for (int k = e - 12; k <= e + 2; k++) if (written_word[4 * k + c.proxy_bank] == c.proxy_word) conflict = 1'b1;
+      if (requests > 1 || conflict) risky[4 * e + c.slice] = 1'b1;
+    end
+    foreach (latency_notes[i]) begin
+      latency_note_t h;
+      int e;
+      bit skip;
+      h = latency_notes[i];
+      e = h.accept_edge - first + 16;
+      skip = 1'b0;
+      for (int k = e - 12; k <= e; k++) if (risky[4 * k + h.slice]) skip = 1'b1;
+      if (!skip && h.load_edge - h.accept_edge > worst) worst = h.load_edge - h.accept_edge;
+    end
+    return worst;
+  endfunction
+
+  task automatic run_backpressure();
+    capture_t found;
+    int decisions_before;
+    bring_up();
+    for (int s = 0; s < 4; s++) begin
+      east_force[s] = 2;
+      np_space_force[s] = 2;
+      np_space_percent[s] = 80;
+    end
+    east_ready_percent[0] = 50;
+    east_ready_percent[1] = 90;
+    east_ready_percent[2] = 25;
+    east_ready_percent[3] = 70;
+    rsp_ready_percent = 60;
+    offer_percent = 90;
+    generate_on = 1'b1;
+    tick(3000);
+    for (int s = 0; s < 4; s++) east_force[s] = 0;
+    tick(200);
+    for (int s = 0; s < 4; s++) if (west_ready[s]) fail($sformatf("slice %0d: west ready with east blocked for 200 cycles", s));
+    for (int s = 0; s < 4; s++) east_ready_percent[s] = 60;
+    for (int s = 0; s < 4; s++) east_force[s] = 2;
+    tick(2000);
+
+    // a full output queue drains at one per cycle while np_space stays low
+    generate_on = 1'b0;
+    w_mrd = 80;
+    w_mwr = 10;
+    for (int s = 0; s < 4; s++) begin
+      east_force[s] = 0;
+      np_space_force[s] = 1;
+    end
+    generate_on = 1'b1;
+    tick(60);
+    generate_on = 1'b0;
+    for (int s = 0; s < 4; s++) np_space_force[s] = 0;
+    tick(4);
+    for (int s = 0; s < 4; s++) begin
+      if (west_np_ready[s]) fail($sformatf("slice %0d: np_ready high while np_space low", s));
+      east_force[s] = 1;
+    end
+    decisions_before = decisions_checked;
+    tick(8);
+    if (decisions_checked - decisions_before != 32)
+      fail($sformatf("output queues gave %0d decisions in 8 cycles with np_space low, expected 32", decisions_checked - decisions_before));
+    for (int s = 0; s < 4; s++) np_space_force[s] = 1;
+    rsp_ready_percent = 100;
+    drain();
+    capture_on = 1'b1;
+    cross_read(0, 3'd0, found);
+    capture_on = 1'b0;
+    drain();
+    check_pool_full("end of backpressure");
+  endtask
+
+  task automatic run_mgmt_live();
+    logic [7:0] status;
+    logic [63:0] data;
+    logic [56:0] entry_a;
+    logic [56:0] entry_b;
+    logic [25:0] id_a;
+    logic [25:0] id_b;
+    domain_t dom;
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    // all slices hammer domain 0 and 1 segments and buses that are about to change
+    allowed_domains = 8'b0000_0011;
+    foreign_domain_percent = 100;
+    w_mwr = 35;
+    w_mrd = 30;
+    w_cfg = 20;
+    w_msg = 15;
+    w_io = 0;
+    w_atomic = 0;
+    cross_percent = 10;
+    generate_on = 1'b1;
+    entry_a = plan_addr[5];
+    entry_b = entry_a;
+    entry_b[55:52] = entry_a[55:52] + 4'd7;
+    entry_b[32:12] = entry_a[32:12] + 21'd3;
+    id_a = plan_id[32 + 3];
+    id_b = id_a;
+    id_b[24:21] = id_a[24:21] + 4'd5;
+    id_b[17:10] = id_a[17:10] ^ 8'h5a;
+    tick(200);
+    for (int round = 0; round < 12; round++) begin
+      for (int i = 0; i < 32; i++) begin
+        logic [56:0] entry;
+        entry = (round % 2 == 0) ? entry_b : entry_a;
+        mgmt_write(OP_ADDR_WRITE, 0, i, 0, 64'(round % 2 == 0 ? {entry[56:56], entry[55:52] + 4'(i), entry[51:0]} : plan_addr[i]));
+      end
+      mgmt_write(OP_ID_WRITE, 1, 3, 0, 64'((round % 2 == 0) ? id_b : id_a));
+      for (int i = 0; i < 32; i++) mgmt_write(OP_ID_WRITE, 1, i, 0, 64'(round % 2 == 0 ? {id_b[25:25], 4'(i), id_b[20:0]} : plan_id[32 + i]));
+      dom = model.domain[0];
+      dom.upstream_port = dom.upstream_port + 4'd1;
+      mgmt_write(OP_DOMAIN_WRITE, 0, 0, 0, 64'({dom.error_port, dom.upstream_port, 3'b0, dom.enable}));
+      dom = model.domain[1];
+      dom.error_port = dom.error_port + 4'd3;
+      mgmt_write(OP_DOMAIN_WRITE, 1, 0, 0, 64'({dom.error_port, dom.upstream_port, 3'b0, dom.enable}));
+      mgmt_read(OP_ADDR_READ, round % 4, 0, round, 0, data);
+      mgmt_read(OP_ID_READ, (round + 1) % 4, 1, round, 0, data);
+      mgmt_read(OP_DOMAIN_READ, 0, 1, 0, 0, data);
+      tick(rand_below(20));
+    end
+
+    // command faults: nothing may change
+    mgmt(command(8'h06, 0, 0, 0, 0), '0, 1, status, data);
+    if (status != ST_BAD_OPCODE) fail("opcode 06 not refused");
+    mgmt(command(OP_ADDR_WRITE, 0, 0, 4, 0), 64'h1, 0, status, data);
+    if (status != ST_BAD_LENGTH) fail("short address write not refused");
+    mgmt(command(OP_ID_WRITE, 0, 1, 4, 0), 64'h155, 3, status, data);
+    if (status != ST_BAD_LENGTH) fail("long ID write not refused");
+    mgmt(command(OP_ADDR_READ, 0, 0, 4, 0), 64'h155, 2, status, data);
+    if (status != ST_BAD_LENGTH) fail("long address read not refused");
+    mgmt(command(OP_DOMAIN_WRITE, 0, 2, 0, 2), 64'd11, 2, status, data);
+    if (status != ST_BAD_ARG) fail("segment shift 11 accepted");
+    mgmt(command(OP_DOMAIN_WRITE, 0, 2, 0, 2), 64'd41, 2, status, data);
+    if (status != ST_BAD_ARG) fail("segment shift 41 accepted");
+    mgmt_read(OP_ADDR_READ, 2, 0, 4, 0, data);
+    mgmt_read(OP_ID_READ, 1, 1, 4, 0, data);
+    mgmt_read(OP_DOMAIN_READ, 0, 2, 0, 2, data);
+
+    // window and segment size of a live domain
+    mgmt_write(OP_DOMAIN_WRITE, 0, 0, 2, 64'd21);
+    tick(100);
+    mgmt_write(OP_DOMAIN_WRITE, 0, 0, 1, 64'h0000_0000_8100_0000);
+    tick(100);
+    generate_on = 1'b0;
+    drain();
+    $display("table switches seen both ways: %0d, ambiguous decisions %0d", model.switches_seen, model.candidates_ambiguous);
+    if (model.switches_seen < 20) fail($sformatf("only %0d table changes were seen old and new under traffic", model.switches_seen));
+    check_pool_full("end of management run");
+    check_logs();
+  endtask
+
+  task automatic run_reset();
+    capture_t request;
+    capture_t late_request;
+    logic [175:0] late;
+    logic [175:0] first_header [4];
+    logic [63:0] data;
+    logic [7:0] status;
+    bring_up();
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+    cross_read(1, 3'd2, late_request);
+    device_auto = 1'b1;
+    capture_on = 1'b0;
+    captured.delete();
+    generate_on = 1'b1;
+    tick(300 + rand_below(50));
+
+    // reset in mid-traffic, with a table write on the way
+    void'(mgmt_post(command(OP_ADDR_WRITE, 0, 4, 9, 0), 64'(plan_addr[4 * 32 + 9]), 2));
+    tick(2);
+    want_reset = 1'b1;
+    generate_on = 1'b0;
+    tick(5);
+    want_reset = 1'b0;
+
+    // first cycle after reset: a header on every slice and a management beat, offered from
+    // the last reset cycle on
+    for (int s = 0; s < 4; s++) begin
+      item_t item;
+      item = gen_memory(3'(s), 4'(4 * s), KIND_MWR, 0);
+      first_header[s] = item.header;
+      inject(s, item.header, 1'b0);
+    end
+    void'(mgmt_post(command(OP_CTRL_WRITE, 0, 0, 0, 0), 64'd300, 2));
+    while (in_reset) tick();
+    tick(1);
+    for (int s = 0; s < 4; s++) begin
+      if (model.inflight[s].size() == 0 || model.inflight[s][0].accept_edge != release_edge + 1)
+        fail($sformatf("slice %0d: header offered in the first cycle after reset not taken then", s));
+    end
+    if (rx_first_edge != release_edge + 1) fail("management beat offered after reset not taken in the first cycle");
+    while (mgmt_completed < mgmt_submitted) tick();
+    if (mgmt_status_log[mgmt_submitted - 1] != ST_OK) fail("quiet-time write after reset refused");
+
+    // sensor sequencer restarted with its reset interval
+    while (!sensor_seen && cycle - release_edge < 1024 + CONVERSION_CYCLES + 16) tick();
+    if (!sensor_seen) fail("no sensor conversion within the reset interval");
+
+    // tables are unknown after reset: program again, then a late completion
+    program_tables();
+    while (cycle < quiet_max_edge + 2) tick();
+    late = answer_for(late_request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+    capture_on = 1'b1;
+    inject(2, late, 1'b0);
+    await_decision(late, request);
+    capture_on = 1'b0;
+    if (request.pred.error != ERR_UNEXPECTED) fail("late completion after reset not unexpected");
+    generate_on = 1'b1;
+    tick(1500);
+    drain();
+    check_pool_full("after reset");
+    mgmt(command(OP_SENSOR_READ, 0, 0, 0, 0), '0, 1, status, data);
+  endtask
+
+  task automatic run_errors();
+    logic [63:0] data;
+    logic [7:0] status;
+    capture_t request;
+    capture_t got;
+    logic [175:0] header;
+    // domain 6 stays disabled and no table entry leads into it
+    disabled_domain = 6;
+    bring_up();
+    error1_per_mille = 20;
+    error2_per_mille = 10;
+    ep_percent = 3;
+    w_stray = 8;
+    w_bad = 3;
+    miss_percent = 8;
+    generate_on = 1'b1;
+    tick(3000);
+    drain();
+    check_logs();
+    mgmt(command(OP_CLEAR_LOGS, 0, 0, 0, 0), '0, 1, status, data);
+    check_logs();
+
+    // one correctable, then one uncorrectable header in slice 2
+    error1_per_mille = 0;
+    error2_per_mille = 0;
+    capture_on = 1'b1;
+    header = memory_header(3'd2, 4'd8, KIND_MWR, 0);
+    header[100] = ~header[100];
+    inject(2, header, 1'b0);
+    await_decision(header, got);
+    check_logs();
+    header = memory_header(3'd2, 4'd9, KIND_MWR, 0);
+    header[7] = ~header[7];
+    header[170] = ~header[170];
+    inject(2, header, 1'b0);
+    await_decision(header, got);
+    if (got.pred.error != ERR_HEADER_ECC) fail("double-bit header error not reported");
+    check_logs();
+
+    // unexpected completions against a live tag of slice 1
+    cross_read(1, 3'd1, request);
+    begin
+      logic [175:0] wrong;
+      logic [31:0] dw0;
+      logic [31:0] dw2;
+      logic [2:0] other_domain;
+      domain_t other;
+      // wrong function: names slice 3
+      wrong = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+      dw2 = wrong[63:32];
+      dw2[17:16] = 2'd3;
+      wrong = seal_header({wrong[166:64], dw2, wrong[31:0]});
+      inject(3, wrong, 1'b0);
+      await_decision(wrong, got);
+      if (got.pred.error != ERR_UNEXPECTED) fail("completion naming another slice not unexpected");
+      // T9 and T8 set
+      for (int b = 0; b < 2; b++) begin
+        wrong = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+        dw0 = wrong[127:96];
+        if (b == 0) dw0[23] = 1'b1;
+        else dw0[19] = 1'b1;
+        wrong = seal_header({wrong[166:128], dw0, wrong[95:0]});
+        inject(b, wrong, 1'b0);
+        await_decision(wrong, got);
+        if (got.pred.error != ERR_UNEXPECTED) fail("completion with T9 or T8 set not unexpected");
+      end
+      // clear valid bit: a free index of slice 1
+      wrong = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+      dw2 = wrong[63:32];
+      dw2[15:8] = dw2[15:8] + 8'd77;
+      wrong = seal_header({wrong[166:64], dw2, wrong[31:0]});
+      inject(0, wrong, 1'b0);
+      await_decision(wrong, got);
+      if (got.pred.error != ERR_UNEXPECTED) fail("completion on a clear valid bit not unexpected");
+      // another domain, with its own proxy ID and the live index
+      other_domain = request.pred.target_domain + 3'd1;
+      if (int'(other_domain) == disabled_domain) other_domain = other_domain + 3'd1;
+      other = model.domain[other_domain];
+      wrong = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+      dw2 = wrong[63:32];
+      dw2[31:18] = {other.proxy_bus, other.proxy_dev, 1'b0};
+      wrong = seal_header({other_domain, wrong[163:64], dw2, wrong[31:0]});
+      inject(2, wrong, 1'b0);
+      await_decision(wrong, got);
+      if (got.pred.error != ERR_UNEXPECTED) fail("completion from another domain not unexpected");
+      if (!got.decision[164]) fail("unexpected completion not poisoned");
+      if (TAGS < 256) begin
+        wrong = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+        dw2 = wrong[63:32];
+        dw2[15:8] = 8'(TAGS);
+        wrong = seal_header({wrong[166:64], dw2, wrong[31:0]});
+        inject(0, wrong, 1'b0);
+        await_decision(wrong, got);
+        if (got.pred.error != ERR_UNEXPECTED) fail("completion with index at TAGS not unexpected");
+      end
+      // the real completion still restores
+      header = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+      inject(1, header, 1'b0);
+      await_decision(header, got);
+      if (!got.pred.frees) fail("real completion after the unexpected ones did not restore");
+    end
+    capture_on = 1'b0;
+    drain();
+    check_logs();
+
+    // table words read back with their check bits
+    for (int i = 0; i < 24; i++) begin
+      mgmt_read(OP_ADDR_READ, i % 4, i % 8, (i * 7) % 32, 0, data);
+      mgmt_read(OP_ID_READ, (i + 1) % 4, (i + 3) % 8, (i * 11) % 32, 0, data);
+    end
+    check_pool_full("end of errors");
+  endtask
+
+  task automatic run_tag_pressure();
+    logic [56:0] entry;
+    int counts [4];
+    bring_up();
+    // domain 0, segments 0..3: reads to a device on port 1 (slice 0) in domain 5
+    for (int i = 0; i < 4; i++) begin
+      entry = plan_addr[i];
+      entry[56] = 1'b1;
+      entry[55:52] = 4'd1;
+      entry[51:49] = 3'd5;
+      entry[48:33] = 16'hffff;
+      entry[11:0] = 12'hfff;
+      mgmt_write(OP_ADDR_WRITE, 0, i, 0, 64'(entry));
+      plan_addr[i] = entry;
+    end
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    device_delay_min = 500;
+    device_delay_max = 700;
+    split_percent = 30;
+    ur_percent = 3;
+    traffic_slices = 4'b1110;
+    offer_percent = 40;
+    generate_on = 1'b1;
+    for (int n = 0; n < 3 * TAGS; n++) begin
+      item_t item;
+      logic [63:0] address;
+      logic [31:0] dw0;
+      address = {32'b0, 32'h8000_0000} + 64'(rand_below(4) << 20) + 64'(4 * rand_below(1000));
+      dw0 = make_dw0(3'b000, 5'b00000, chance(30), chance(30), 1'b0, 10'(1 + rand_below(8)));
+      item.header = make_header(3'd0, 4'd0, dw0, {host_requester(3'd0), 16'(rand64())}, {address[31:2], 2'b00},
+                                rand32());
+      item.non_posted = 1'b1;
+      np_q[0].push_back(item);
+      if (n % 2 == 0) begin
+        item = gen_memory(3'd0, 4'd2, KIND_MWR, 0);
+        posted_q[0].push_back(item);
+      end
+    end
+    while (np_q[0].size() > 0) begin
+      tick();
+      if (cycle > cycle_limit - 8000) fail("reads did not get through");
+    end
+    $display("slice 0: np_ready low for %0d cycles, %0d posted or completions taken meanwhile, %0d reads",
+             np_ready_low_edges[0], posted_while_np_low[0], np_accepted[0]);
+    if (np_ready_low_edges[0] < 100) fail("tag pool never ran dry: np_ready did not fall");
+    if (posted_while_np_low[0] < 100) fail("posted headers and completions did not pass while np_ready was low");
+    generate_on = 1'b0;
+    drain();
+    read_free_counts(counts);
+    check_pool_full("end of tag pressure");
+  endtask
+
+  task automatic run_banks();
+    capture_t owner0 [4];
+    capture_t owner3;
+    capture_t request;
+    capture_t pair [2];
+    capture_t got;
+    logic [175:0] header;
+    int reached;
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+
+    // R2: slices 1 and 2 hit bank 0 together, then slice 1 hits bank 3
+    for (int offset = 0; offset < 4; offset++) begin
+      for (int i = 0; i < 2; i++) cross_read(0, 3'd0, owner0[i]);
+      cross_read(3, 3'd4, owner3);
+      drain();
+      inject(1, answer_for(owner0[0], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+      inject(2, answer_for(owner0[1], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+      for (int k = 0; k < offset; k++) inject(1, memory_header(3'd4, 4'd4, KIND_MWR, 0), 1'b0);
+      inject(1, answer_for(owner3, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+      drain();
+    end
+
+    // four completions for one bank in one cycle, then one per bank
+    for (int round = 0; round < 2; round++) begin
+      for (int i = 0; i < 4; i++) cross_read(round == 0 ? 0 : i, 3'(i), owner0[i]);
+      drain();
+      for (int s = 0; s < 4; s++) inject(s, answer_for(owner0[s], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+      drain();
+    end
+
+    // R6: last completions of slice-0 tags with a local release and a flush free in slice 0
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd8);
+    for (int trial = 0; trial < 21; trial++) begin
+      capture_t flushed;
+      logic [7:0] status;
+      logic [63:0] data;
+      int release_shift;
+      int flush_lead;
+      release_shift = trial % 7;
+      flush_lead = 3 * (trial / 7);
+      for (int i = 0; i < 4; i++) cross_read(0, 3'(i), owner0[i]);
+      cross_read(0, 3'd2, flushed);
+      drain();
+      mgmt(command(OP_FLUSH, 0, 0, int'(flushed.decision[79:72]), 0), '0, 1, status, data);
+      tick(20);
+      void'(mgmt_post(command(OP_FLUSH, 0, 0, int'(flushed.decision[79:72]), 0), '0, 1));
+      tick(flush_lead);
+      for (int s = 0; s < 4; s++) inject(s, answer_for(owner0[s], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+      tick(release_shift);
+      inject(0, memory_header(3'd0, 4'd1, KIND_MRD, 0), 1'b1);
+      drain();
+      while (mgmt_completed < mgmt_submitted) tick();
+      check_pool_full($sformatf("after five frees, trial %0d", trial));
+    end
+
+    // a bank read on the word that the owner is writing in the same edge
+    reached = 0;
+    for (int delta = 0; delta < 14; delta++) begin
+      cross_read(0, 3'd1, pair[0]);
+      if (pair[0].decision[72]) begin
+        inject(1, answer_for(pair[0], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+        cross_read(0, 3'd1, pair[0]);
+      end
+      drain();
+      // the next cross-domain read of slice 0 takes the odd half of the same word
+      header = answer_for(pair[0], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+      begin
+        item_t item;
+        for (int tries = 0; tries < 64; tries++) begin
+          item = gen_memory(3'd1, 4'd0, KIND_MRD, 1);
+          request.pred = model.predict(item.header, 0, '0, 1'b1);
+          if (request.pred.error == 0 && request.pred.proxy_request) break;
+        end
+        inject(0, item.header, 1'b1);
+        tick(1);
+        tick(delta);
+        inject(2, header, 1'b0);
+        await_decision(item.header, pair[1]);
+      end
+      await_decision(header, got);
+      if (!got.pred.frees) fail("completion colliding with a bank write not restored");
+      if (pair[1].decision[79:73] == pair[0].decision[79:73]) reached++;
+      inject(3, answer_for(pair[1], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+      drain();
+      captured.delete();
+    end
+    $display("same-word bank cases: %0d of 14", reached);
+    if (reached < 10) fail($sformatf("only %0d reads met a write of the same bank word", reached));
+    device_auto = 1'b1;
+    capture_on = 1'b0;
+    generate_on = 1'b1;
+    w_mrd = 50;
+    cross_percent = 80;
+    tick(2000);
+    drain();
+    check_pool_full("end of bank cases");
+  endtask
+
+  task automatic run_completions();
+    capture_t reads [10];
+    capture_t got;
+    capture_t stale;
+    logic [175:0] header;
+    logic [7:0] status;
+    logic [63:0] data;
+    int counts [4];
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+
+    // split completions keep the tag until the last
+    for (int i = 0; i < 10; i++) cross_read(0, 3'(i % 4), reads[i]);
+    drain();
+    read_free_counts(counts);
+    if (counts[0] != TAGS - 10) fail($sformatf("free count %0d with 10 reads out", counts[0]));
+    for (int i = 0; i < 10; i++) begin
+      logic [6:0] lower;
+      lower = 7'(4 * i);
+      case (i % 5)
+        0: header = answer_for(reads[i], 3'b000, 1'b1, 10'd1, 12'd8, lower);
+        1: header = answer_for(reads[i], 3'b000, 1'b1, 10'd1, 12'd2, 7'h3f);
+        2: header = answer_for(reads[i], 3'b000, 1'b1, 10'd512, 12'd0, 7'd0);
+        3: header = answer_for(reads[i], 3'b000, 1'b1, 10'd2, 12'd12, lower);
+        default: header = answer_for(reads[i], 3'b000, 1'b1, 10'd3, 12'd16, 7'h02);
+      endcase
+      inject(1 + i % 3, header, 1'b0);
+      await_decision(header, got);
+      if (got.pred.frees || got.pred.error != 0) fail($sformatf("split completion %0d freed its tag", i));
+    end
+    drain();
+    read_free_counts(counts);
+    if (counts[0] != TAGS - 10) fail($sformatf("free count %0d after first parts, tags freed early", counts[0]));
+    for (int i = 0; i < 10; i++) begin
+      case (i % 5)
+        0: header = answer_for(reads[i], 3'b000, 1'b1, 10'd1, 12'd4, 7'(4 * i + 4));
+        1: header = answer_for(reads[i], 3'b000, 1'b1, 10'd1, 12'd1, 7'h40);
+        2: header = answer_for(reads[i], 3'b000, 1'b1, 10'd0, 12'd0, 7'd0);
+        3: header = answer_for(reads[i], 3'b100, 1'b0, 10'd0, 12'd4, 7'd0);
+        default: header = answer_for(reads[i], 3'b001, 1'b0, 10'd0, 12'd4, 7'd0);
+      endcase
+      inject(3 - i % 3, header, 1'b0);
+      await_decision(header, got);
+      if (!got.pred.frees) fail($sformatf("last completion %0d kept its tag", i));
+    end
+    // completion without data and SC status ends a configuration write
+    for (int i = 0; i < 3; i++) begin
+      cross_read(2, 3'd3, reads[0]);
+      header = answer_for(reads[0], 3'b000, 1'b0, 10'd0, 12'd4, 7'd0);
+      inject(1, header, 1'b0);
+      await_decision(header, got);
+      if (!got.pred.frees) fail("completion without data kept its tag");
+    end
+    drain();
+    check_pool_full("after split completions");
+
+    // late completion after a two-step flush, and after a double flush
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd200);
+    cross_read(3, 3'd5, stale);
+    cross_read(3, 3'd6, reads[1]);
+    drain();
+    mgmt(command(OP_FLUSH, 3, 0, int'(stale.decision[79:72]), 0), '0, 1, status, data);
+    if (status != ST_OK) fail("first flush step refused");
+    header = answer_for(stale, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+    inject(0, header, 1'b0);
+    await_decision(header, got);
+    if (got.pred.error != ERR_UNEXPECTED || !got.decision[164]) fail("completion of a stale tag not unexpected");
+    mgmt(command(OP_FLUSH, 3, 0, int'(stale.decision[79:72]), 0), '0, 1, status, data);
+    if (status != ST_NOT_READY) fail("second flush step before the delay not refused");
+    mgmt(command(OP_FLUSH, 3, 0, int'(reads[1].decision[79:72]), 0), '0, 1, status, data);
+    if (status != ST_BUSY) fail("flush of another tag while one is pending not refused");
+    read_free_counts(counts);
+    if (counts[3] != TAGS - 2) fail($sformatf("free count %0d during the flush delay", counts[3]));
+    tick(240);
+    mgmt(command(OP_FLUSH, 3, 0, int'(stale.decision[79:72]), 0), '0, 1, status, data);
+    if (status != ST_OK) fail("second flush step refused after the delay");
+    read_free_counts(counts);
+    if (counts[3] != TAGS - 1) fail($sformatf("free count %0d after the flush", counts[3]));
+    inject(1, header, 1'b0);
+    await_decision(header, got);
+    if (got.pred.error != ERR_UNEXPECTED) fail("late completion after a flush not unexpected");
+    // second full flush of the same, now free, tag must not add to the count
+    mgmt(command(OP_FLUSH, 3, 0, int'(stale.decision[79:72]), 0), '0, 1, status, data);
+    tick(240);
+    mgmt(command(OP_FLUSH, 3, 0, int'(stale.decision[79:72]), 0), '0, 1, status, data);
+    read_free_counts(counts);
+    if (counts[3] != TAGS - 1) fail($sformatf("free count %0d after a double flush", counts[3]));
+    inject(2, header, 1'b0);
+    await_decision(header, got);
+    if (got.pred.error != ERR_UNEXPECTED) fail("late completion after a double flush not unexpected");
+    header = answer_for(reads[1], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+    inject(0, header, 1'b0);
+    await_decision(header, got);
+    capture_on = 1'b0;
+    device_auto = 1'b1;
+    drain();
+
+    // random traffic with many splits and errored completions
+    split_percent = 60;
+    ur_percent = 15;
+    cross_percent = 60;
+    generate_on = 1'b1;
+    tick(2500);
+    drain();
+    check_pool_full("end of completions");
+  endtask
+
+  task automatic run_translate();
+    logic [56:0] entry;
+    logic [25:0] id;
+    capture_t got;
+    capture_t request;
+    logic [175:0] header;
+    logic [63:0] address;
+    logic [31:0] dw0;
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+
+    // across 4 GB both ways, and onto its edges
+    begin
+      logic [63:0] targets [6];
+      logic [2:0] doms [6];
+      logic [63:0] sources [6];
+      targets[0] = 64'h0000_0001_0000_0000;  doms[0] = 3'd0; sources[0] = 64'h0000_0000_8040_0000;
+      targets[1] = 64'h0000_0000_FFF0_0000;  doms[1] = 3'd0; sources[1] = 64'h0000_0000_8050_0000;
+      targets[2] = 64'h0000_0000_4000_0000;  doms[2] = 3'd2; sources[2] = 64'h0000_0001_2000_0000;
+      targets[3] = 64'h0000_0000_FFF0_0000;  doms[3] = 3'd2; sources[3] = 64'h0000_0001_4000_0000;
+      targets[4] = 64'h0000_0000_00F0_0000;  doms[4] = 3'd6; sources[4] = 64'hFFFF_FF00_0100_0000;
+      targets[5] = 64'h0000_0012_3450_0000;  doms[5] = 3'd1; sources[5] = 64'h0000_0000_C100_0000;
+      for (int i = 0; i < 6; i++) begin
+        domain_t dr;
+        int segment;
+        logic [63:0] difference;
+        dr = model.domain[doms[i]];
+        segment = int'((sources[i] - {dr.window_base, 20'b0}) >> dr.seg_shift);
+        difference = targets[i] - sources[i];
+        entry = plan_addr[32 * doms[i] + segment];
+        entry[56] = 1'b1;
+        entry[51:49] = doms[i];
+        entry[48:33] = 16'hffff;
+        entry[32:12] = difference[40:20];
+        entry[11:0] = 12'hfff;
+        mgmt_write(OP_ADDR_WRITE, int'(doms[i]), segment, 0, 64'(entry));
+        for (int form = 0; form < 4; form++) begin
+          address = sources[i] + ((form == 3) ? 64'h000f_fff0 : 64'(16 * form));
+          dw0 = make_dw0((form % 2 == 0) ? 3'b000 : 3'b011, 5'b00000, 1'b0, 1'b0, 1'b0, 10'd4);
+          if (address[63:32] != 0 || form % 2 == 1)
+            header = make_header(doms[i], 4'(i), {dw0[31:30], 1'b1, dw0[28:0]}, rand32(), address[63:32],
+                                 {address[31:2], 2'b01});
+          else
+            header = make_header(doms[i], 4'(i), dw0, rand32(), {address[31:2], 2'b10}, rand32());
+          inject(i % 4, header, dw0[30] == 1'b0);
+          await_decision(header, got);
+          if (got.pred.error != 0) fail($sformatf("translation case %0d routed with error %0d", i, got.pred.error));
+          if (got.decision[125] != ((address + (targets[i] - sources[i])) >> 32 != 0))
+            fail($sformatf("translation case %0d: format bit %b", i, got.decision[125]));
+        end
+      end
+    end
+
+    // configuration: bus rewrite, type 1 to type 0, cross rules
+    for (int off = 0; off < 8; off++) begin
+      id = plan_id[32 * 3 + off];
+      id[25] = 1'b1;
+      id[20:18] = (off < 4) ? 3'd3 : 3'd5;
+      id[9] = off[0];
+      id[8] = off[1];
+      mgmt_write(OP_ID_WRITE, 3, off, 0, 64'(id));
+      for (int typ = 0; typ < 2; typ++) begin
+        dw0 = make_dw0(3'b000, typ == 0 ? 5'b00101 : 5'b00100, 1'b0, 1'b1, 1'b0, 10'd1);
+        header = make_header(3'd3, 4'd3, dw0, {host_requester(3'd3), 16'(rand64())},
+                             {8'(8'd96 + 8'(off)), 5'd1, 3'd2, 4'd0, 10'd16, 2'd0}, rand32());
+        inject(off % 4, header, 1'b1);
+        await_decision(header, got);
+        if (off >= 4 && got.pred.error == 0) begin
+          inject(3, answer_for(got, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0), 1'b0);
+        end
+      end
+    end
+    drain();
+
+    // messages
+    for (int routing = 0; routing < 6; routing++) begin
+      for (int off = 0; off < 8; off++) begin
+        dw0 = make_dw0(3'b001, {2'b10, 3'(routing)}, 1'b0, 1'b0, 1'b0, 10'd0);
+        header = make_header(3'd3, 4'd5, dw0, rand32(), {8'(8'd96 + 8'(off)), 24'h0}, rand32());
+        inject(off % 4, header, 1'b0);
+      end
+    end
+    drain();
+
+    // proxy completions for every slice's proxy ID
+    for (int s = 0; s < 4; s++) begin
+      cross_read(s, 3'(s), request);
+      header = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+      inject(3 - s, header, 1'b0);
+      await_decision(header, got);
+      if (!got.pred.frees) fail($sformatf("completion for slice %0d's proxy ID not restored", s));
+    end
+    capture_on = 1'b0;
+    device_auto = 1'b1;
+    drain();
+    generate_on = 1'b1;
+    cross_percent = 50;
+    tick(2000);
+    drain();
+    check_pool_full("end of translation");
+  endtask
+
+  task automatic run_sensor();
+    int codes [8];
+    logic [7:0] status;
+    logic [63:0] data;
+    codes = '{100, 499, 500, 1023, 0, 777, 501, 3};
+    apply_reset(4);
+    code_now = 321;
+    thermal_sensor_env::code_value = code_now;
+    while (!sensor_seen && cycle - release_edge < 1024 + CONVERSION_CYCLES + 16) tick();
+    if (!sensor_seen) fail("no sensor conversion within the reset interval");
+    $display("first conversion %0d cycles after reset", sensor_last_valid_edge - release_edge);
+    if (sensor_alarm) fail("alarm below the reset threshold");
+    mgmt(command(OP_SENSOR_READ, 0, 0, 0, 0), '0, 1, status, data);
+
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 2, 64'd64);
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 3, 64'({1'b1, 4'd5, 6'd0, 10'd500}));
+    for (int i = 0; i < 2; i++) begin
+      int pulses;
+      int start;
+      pulses = sensor_pulses;
+      start = cycle;
+      while (sensor_pulses == pulses) begin
+        tick();
+        if (cycle - start > 1100) fail("no sensor conversion after the interval was set to 64");
+      end
+    end
+    sensor_spacing_check = 64;
+    for (int i = 0; i < 8; i++) begin
+      int pulses;
+      pulses = sensor_pulses;
+      while (sensor_pulses == pulses) tick();
+      code_now = codes[i];
+      thermal_sensor_env::code_value = code_now;
+      tick(2);
+      mgmt(command(OP_SENSOR_READ, 0, 0, 0, 0), '0, 1, status, data);
+    end
+    begin
+      int pulses;
+      pulses = sensor_pulses;
+      while (sensor_pulses == pulses) tick();
+    end
+    sensor_spacing_check = 0;
+
+    // threshold and trim change
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 3, 64'({1'b1, 4'd9, 6'd0, 10'd2}));
+    tick(3 * 64);
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 3, 64'({1'b0, 4'd9, 6'd0, 10'd2}));
+    begin
+      int pulses;
+      tick(CONVERSION_CYCLES + 4);
+      pulses = sensor_pulses;
+      tick(4 * 64);
+      if (sensor_pulses != pulses) fail("sensor converted while disabled");
+    end
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 3, 64'({1'b1, 4'd2, 6'd0, 10'd700}));
+    tick(3 * 64);
+
+    // trip: three synchronizer stages, also through reset
+    for (int i = 0; i < 4; i++) begin
+      @(posedge clk);
+      /* verilator lint_off ZERODLY */
+      #(real'(period_ps) / 3000.0);
+      /* verilator lint_on ZERODLY */
+      trip_expected = ~trip_expected;
+      thermal_sensor_env::trip_level = trip_expected;
+      trip_change_edge = cycle;
+      if (i == 2) want_reset = 1'b1;
+      tick(8);
+      want_reset = 1'b0;
+      mgmt(command(OP_SENSOR_READ, 0, 0, 0, 0), '0, 1, status, data);
+    end
+    while (in_reset) tick();
+    tick(4);
+  endtask
+
+  // ------------------------------------------------------------------
+
+  initial begin
+    $timeformat(-9, 3, " ns", 12);
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
+    void'(rand64());
+    model = new(TAGS);
+    for (int s = 0; s < 4; s++) begin
+      west_valid[s] = 1'b0;
+      west_header[s] = '0;
+      east_ready[s] = 1'b1;
+      east_np_space[s] = 1'b1;
+      east_force[s] = 1;
+      np_space_force[s] = 1;
+      east_ready_percent[s] = 100;
+      np_space_percent[s] = 100;
+      presenting[s] = 1'b0;
+      present[s] = '0;
+      prev_east_valid[s] = 1'b0;
+      prev_east_taken[s] = 1'b0;
+      prev_east_decision[s] = '0;
+      east_first_seen[s] = 0;
+      prev_np_space[s] = 1'b1;
+      np_ready_low_edges[s] = 0;
+      posted_while_np_low[s] = 0;
+      np_accepted[s] = 0;
+      accepted[s] = 0;
+      transfers[s] = 0;
+      window_count[s] = 0;
+      east_ready_ever_low[s] = 1'b0;
+    end
+    thermal_sensor_env::code_value = 0;
+    thermal_sensor_env::trip_level = 1'b0;
+    rsp_hold = '0;
+    rx_beat0 = '0;
+    rx_beat1 = '0;
+    rsp_beat0 = '0;
+    $display("test %s seed %0d period %0d ps TAGS %0d", test_name, seed, period_ps, TAGS);
+
+    case (test_name)
+      "workload":     begin cycle_limit = 30000; run_workload(); end
+      "backpressure": begin cycle_limit = 30000; run_backpressure(); end
+      "mgmt_live":    begin cycle_limit = 40000; run_mgmt_live(); end
+      "reset":        begin cycle_limit = 40000; run_reset(); end
+      "errors":       begin cycle_limit = 30000; run_errors(); end
+      "tag_pressure": begin cycle_limit = 30000; run_tag_pressure(); end
+      "banks":        begin cycle_limit = 60000; run_banks(); end
+      "completions":  begin cycle_limit = 30000; run_completions(); end
+      "translate":    begin cycle_limit = 30000; run_translate(); end
+      "sensor":       begin cycle_limit = 12000; run_sensor(); end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    finishing = 1'b1;
+    if (model.in_flight() != 0) fail($sformatf("%0d headers never came out", model.in_flight()));
+    $display("%0d decisions checked, errors by code: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+             decisions_checked, model.errors_seen[1], model.errors_seen[2], model.errors_seen[3], model.errors_seen[4],
+             model.errors_seen[5], model.errors_seen[6], model.errors_seen[7], model.errors_seen[8],
+             model.errors_seen[9], model.errors_seen[10], model.errors_seen[11], model.errors_seen[12]);
+    $display("BENCH PASS");
+    $finish;
+  end
+
+  // clock: the half periods add up to the exact period at 1 ps resolution
+  /* verilator lint_off ZERODLY */
+  initial begin
+    #0.001;
+    forever begin
+      #(real'(period_ps - period_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+  /* verilator lint_on ZERODLY */
+
+endmodule
