@@ -1063,9 +1063,11 @@ Sensor
 While enabled, the sequencer starts a conversion every ``interval`` cycles, never while one is in
 progress. When the sensor reports done, ``sensor_code`` takes the code, ``sensor_valid`` pulses for
 one cycle, and ``sensor_alarm`` becomes (code ≥ threshold). All three are registers and hold between
-conversions. A done that no start of the sequencer asked for is ignored. ``east_thermal_trip``
-follows the sensor's asynchronous trip through three register stages that have no reset, so it is
-valid in reset too.
+conversions. A done that no start of the sequencer asked for is ignored. After reset the sequencer
+runs the sensor's clock for 32 cycles before its first start, so that a conversion left over from
+power-up ends unseen, and the first ``sensor_valid`` comes at the earliest in the cycle after edge
+R + 58 (R as in section Reset). ``east_thermal_trip`` follows the sensor's asynchronous trip through
+three register stages that have no reset, so it is valid in reset too.
 
 Reset
 =====

@@ -447,9 +447,12 @@ for 250 ps after the clock and hide hold failures into our capture registers, so
 carries the hold checks, gives 0 ps.
 
 The sequencer pulses ``start`` every ``interval`` cycles while enabled. The sensor's clock is a gated
-branch of ``clk`` that runs from ``start`` until ``done`` and during reset. On ``done`` the sequencer
-registers the code, pulses ``sensor_valid`` and updates ``sensor_alarm``. The asynchronous ``trip``
-passes a three-stage ``rtr_sync`` to ``east_thermal_trip``.
+branch of ``clk`` that runs from ``start`` until ``done`` and during reset. The sensor has no reset and
+can power up in mid-conversion, so after reset the gate stays open with ``start`` low for 32 cycles,
+which outlasts a 24-cycle conversion and its ``done`` by seven cycles, before the first start may be
+issued. On ``done`` the sequencer registers the code, pulses ``sensor_valid`` and updates
+``sensor_alarm``. The asynchronous ``trip`` passes a three-stage ``rtr_sync`` to
+``east_thermal_trip``.
 
 Reset
 =====

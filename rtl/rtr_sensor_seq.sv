@@ -1,7 +1,8 @@
 // Thermal sensor sequencer.
 // While enabled it starts a conversion every interval cycles and registers the code when the sensor
 // reports done, with an alarm when the code reaches the threshold. The sensor's clock runs only from
-// start until done, and during reset. The asynchronous trip passes a three-stage synchronizer.
+// start until done, during reset and for 32 cycles after it. The asynchronous trip passes a
+// three-stage synchronizer.
 module rtr_sensor_seq (
   input  logic        clk,
   input  logic        rst_n,
@@ -32,14 +33,30 @@ module rtr_sensor_seq (
   logic [15:0] count_q;
   logic        start_q;
   logic        converting_q;
+  logic [5:0]  settle_q;
+  logic        settling;
   logic        due;
   logic        finished;
+
+  // The sensor has no reset, so it can power up, or be caught by a reset, in mid-conversion. Behind
+  // a closed gate that conversion would freeze and swallow our first start, so after reset we keep
+  // the gate open with start low until settle_q reaches 32, which outlasts any conversion.
+  assign settling = !settle_q[5];
 
   assign due = enable && ({1'b0, count_q} + 17'd1 >= {1'b0, interval});
 
   // done is looked at only from the second edge after start, because before that the sensor has
   // not yet taken the start and still shows the previous conversion's done.
   assign finished = converting_q && sensor_done;
+
+  // Settle after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= 6'd0;
+    end else if (settling) begin
+      settle_q <= settle_q + 6'd1;
+    end
+  end
 
   // Interval and conversion
   always_ff @(posedge clk) begin
@@ -54,7 +71,7 @@ module rtr_sensor_seq (
       end else if (count_q != 16'hFFFF) begin
         count_q <= count_q + 16'd1;
       end
-      if (due && !start_q && !converting_q) begin
+      if (due && !start_q && !converting_q && !settling) begin
         start_q <= 1'b1;
         count_q <= 16'd0;
       end
@@ -87,7 +104,7 @@ module rtr_sensor_seq (
   // Sensor clock
   rtr_clock_gate u_clock_gate (
     .clk       (clk),
-    .enable    (start_q || converting_q || !rst_n),
+    .enable    (start_q || converting_q || settling || !rst_n),
     .scan_en   (scan_en),
     .gated_clk (sensor_clk)
   );
