@@ -299,7 +299,10 @@ def main():
     kit = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(kit, "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
         [os.path.join(kit, f"{m}.lef") for m in ("fakeram_256x64", "fakeram7_256x32", "fakeregfile_128x64")] + \
-        ["macros/thermal_sensor.lef", "build/rtr_slice/abstract/rtr_slice.lef"]
+        ["macros/thermal_sensor.lef"]
+    # Only the block places the slice, so only the block needs its abstract.
+    if args.level == "wivenhoe_rtr":
+        lefs.append("build/rtr_slice/abstract/rtr_slice.lef")
     missing = [p for p in [args.def_path or f"build/{args.level}/4_place.def", args.settings] + lefs if not os.path.exists(p)]
     if missing:
         print(f"FAIL inputs: missing {', '.join(missing)}")
