@@ -17,6 +17,27 @@ file mkdir $reports
 # estimates of the ordinary clock layers.
 set_net_routing -layers M6-M7 [get_nets {rst_root rst_hub rst_spine*}]
 
+# tag bank pin edges
+# A bank's pins are 24 nm squares on its edge, 24 nm short of its M4 supply bars, and on the
+# upright banks they lie half-way between two M5 tracks. Vias dropped at that edge crowded each
+# other and the bars (cut spacing on V4 and V5, end-of-line spacing on M4). M3 and M5 are kept out
+# of a strip along each bank's pin edge while routing, so that every pin leaves on its own M4
+# track before it turns. The strips are removed before the database is written.
+set tech [ord::get_db_tech]
+set strip [expr {round(0.15 * $dbu)}]
+set bank_strips {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
+        continue
+    }
+    set box [$inst getBBox]
+    set edge [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
+    foreach layer {M3 M5} {
+        lappend bank_strips [odb::dbObstruction_create $block [$tech findLayer $layer] \
+            [expr {$edge - $strip}] [$box yMin] [expr {$edge + $strip}] [$box yMax]]
+    }
+}
+
 # global route
 # Edges over the layer adjustment's share of their tracks are reported. The route goes on to the
 # detailed router only if the router's own routability check finds that every area fits, and
@@ -39,10 +60,15 @@ proc route_globally {report} {
 route_globally $reports/6_congestion.rpt
 
 # repair on the global routes
+# Electrical repair is not repeated here. On the global routes it buffered some 11,000 nets into
+# and over the slices, for sharper edges than any limit asks, and setup fell to -113 ps. The
+# extracted routes meet every slew and load limit without it.
+# Hold is repaired with a wider margin than at the tree, because the global routes' estimate read
+# the port to slice paths 7 to 12 ps better than extraction.
+set route_hold_margin 15
 estimate_parasitics -global_routing
-repair_design_with_scan_free
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement -verbose
 route_globally $reports/6_congestion_repaired.rpt
@@ -59,6 +85,10 @@ puts [read [open $reports/6_global_summary.rpt]]
 
 # detailed route
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
+
+foreach obstruction $bank_strips {
+    odb::dbObstruction_destroy $obstruction
+}
 
 # fill
 filler_placement $fill_cells
