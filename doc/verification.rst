@@ -1,0 +1,282 @@
+===========================
+Wivenhoe-RTR verification
+===========================
+
+The top-level testbench (``tb/wivenhoe_rtr_tb.sv``, top ``wivenhoe_rtr_tb``) drives one instance of
+``wivenhoe_rtr`` (``dut``) only through its ports and checks every decision against a reference model
+(``tb/rtr_ref_model.sv``). Both were written from the *Wivenhoe-RTR interface* and not from the RTL.
+A run is chosen with ``+test=NAME`` and takes its clock period from ``+period_ns``. It ends with
+``BENCH PASS`` as its last line, or stops at the first mismatch with ``BENCH FAIL`` and the reason.
+
+How the testbench works
+=======================
+
+Every input of the router changes at the falling edge of ``clk``, and everything is sampled at the
+rising edge, before the router's registers change. So a transfer is seen at exactly the edge at which
+the router takes it, and nothing in the testbench races with the design.
+
+A slice keeps the order of its headers, so each east port has its own in-order scoreboard. When a
+header is taken on west port N, the model works out its decision and keeps it in slice N's queue.
+When a decision leaves east port N, the model compares all 174 bits with the head of that queue,
+check bits included. It also decodes the decision's own SEC-DED field, so a wrong check field is
+reported as such.
+
+The model does not predict which proxy tag a slice will take. For a cross-domain non-posted request it
+reads the tag from the decision, checks that it is below TAGS, that T9 and T8 are clear and that the
+tag is not already outstanding in that slice, and then records the bank entry that the completion must
+restore. A completion is judged against the bank state at the edge of its bank read. An expected last
+completion frees its tag in the model when the completion is taken, which is earlier than in the
+router. A router that frees a tag too early, or twice, is therefore caught when it hands the tag out
+again.
+
+TAGS is set once, as a localparam of the testbench. After every reset the free count read over the
+management port must equal it, so a router built with another value fails at once.
+
+Table and register changes under traffic
+----------------------------------------
+
+A management write changes the model at the edge that takes the command's last beat. The router may
+apply it a few cycles later, up to the edge of its response. For a header whose life (from the west
+edge to the east register) overlaps such a window, the model tries both the old and the new value and
+accepts either. It also records which one was used, and the edge at which the header read the table
+(six edges before its decision reached the east register while ``east_ready`` stays high). Every
+change must then show one switch edge, the same in all four slices. Before it every reader uses the
+old value and after it every reader uses the new one. A header that reads the table after the response
+and still uses the old value fails, because the response may only come after the write has landed.
+
+Traffic and the device model
+----------------------------
+
+Each slice has its own ingress model with separate queues for non-posted requests and for posted
+requests and completions. It offers a non-posted request only in a cycle in which ``westN_ready`` and
+``westN_np_ready`` are both high. The testbench checks that it never breaks this rule itself.
+
+A device model answers every non-posted request that was routed without an error. It sends its
+completions on the west port of the slice that serves the destination port, in the target domain,
+with a delay of 40 to 160 cycles (500 to 700 in the tag pressure run). Reads are split into two or
+three completions in 20% of cases. 2% of answers carry UR or CA status without data.
+
+The tables are filled at the start of every run from a seeded plan that covers every entry of both
+tables in all eight domains. The plan includes window bases below and above 4 GB and one window that
+crosses 4 GB, segment shifts from 12 to 40, invalid entries, cleared mask bits, small limits,
+translations that cross 4 GB and ID entries that lead into other domains with and without the cross
+bit. The workload mix per offered header is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15
+
+   * - Header
+     - Share
+   * - memory write (3DW or 4DW)
+     - 40%
+   * - memory read, 5% of them locked
+     - 28%
+   * - message (40% ID routed)
+     - 6%
+   * - configuration request
+     - 5%
+   * - IO request
+     - 3%
+   * - AtomicOp
+     - 3%
+
+A quarter of the memory requests is aimed at a segment that leads into another domain, and 2% of the
+addresses and buses miss their window. The completions come on top of this mix.
+
+Runs
+====
+
+Every run programs the tables and domains over the management port, waits out the quiet time, runs its
+cases, lets all traffic drain and then reads the free count of every slice, which must be TAGS again.
+The wall times were measured with Verilator 5.046 on the 15-core development machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 60 10 10
+
+   * - ``+test=``
+     - What it checks
+     - Decisions
+     - Wall time
+   * - ``workload``
+     - All four slices at one header per cycle with the mix above, ``east_ready`` high. Measures the
+       throughput of the lowest slice over a window of 6000 cycles and the longest latency of a
+       header that met no bank conflict. The error logs are compared at the end.
+     - 30164
+     - 1.7 s
+   * - ``backpressure``
+     - ``east_ready`` toggling at a different duty cycle per slice, ``np_space`` and
+       ``mgmt_rsp_ready`` toggling, order and no loss. With ``east_ready`` low for 200 cycles
+       ``westN_ready`` must fall. A full output queue must then drain at one decision per cycle
+       (32 in 8 cycles) while ``np_space`` is low, and ``np_ready`` must be low.
+     - 11682
+     - 1.1 s
+   * - ``mgmt_live``
+     - An address entry, an ID entry and two domain control registers rewritten 60 times while 60% of
+       the traffic uses them, with table reads in between. At least 20 changes must be seen both old
+       and new (119 were). It also checks the refused commands (opcode 06, a short and a long write,
+       a long read, segment shifts 11 and 41) followed by read-backs that prove that nothing changed,
+       and a change of segment shift and window base of a live domain.
+     - 9639
+     - 0.9 s
+   * - ``reset``
+     - A reset in mid-traffic with a table write on its way. During reset every port is idle. A
+       header on each slice and a management beat, offered from the last reset cycle, must be taken at
+       the first edge after reset. A quiet-time write in that first command reloads the timer. The
+       sensor sequencer must convert within its reset interval. The tables are programmed again, and a
+       completion of a tag that was outstanding before the reset must come out unexpected.
+     - 7406
+     - 1.2 s
+   * - ``errors``
+     - Single-bit (2%) and double-bit (1%) header errors, EP set, unsupported types, window misses,
+       invalid entries, mask and limit failures, a disabled domain, stray completions, and the error
+       logs before and after a clear. Unexpected completions against a live tag: another slice named
+       in the function, T9 set, T8 set, a clear valid bit, another domain using its own proxy ID and
+       the live index (and an index at TAGS when TAGS is below 256). The real completion must still
+       restore afterwards. Table words read back with their check bits.
+     - 12098
+     - 1.1 s
+   * - ``tag_pressure``
+     - 768 cross-domain reads from port 0 to a device on port 1 of the same slice, whose completions
+       return 500 to 700 cycles later on the same west port, with posted writes mixed in. The pool
+       must run dry (``np_ready`` low for at least 100 cycles, 503 seen), posted headers and
+       completions must pass meanwhile (503 taken), and every header must come out in order.
+     - 5560
+     - 0.8 s
+   * - ``banks``
+     - Completions of slices 1 and 2 on bank 0 in one cycle with slice 1's next completion on bank 3
+       one to four cycles later; four completions for one bank in one cycle, then one per bank. A
+       flush free, a local release and four last completions aimed at one bitmap in 21 timings, each
+       followed by a full pool. A bank read of the word that the owner writes at the same edge, swept
+       over 14 offsets, in which both halves must restore (14 of 14 reached the same word).
+     - 8370
+     - 1.1 s
+   * - ``completions``
+     - Split completions that keep the tag (free count unchanged after the first parts), the
+       2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
+       without data. Late completions after a first flush step, after a full flush and after a double
+       flush. NOT_READY and BUSY answers, and the free count at each step.
+     - 10105
+     - 0.9 s
+   * - ``translate``
+     - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
+       64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
+       Type 0, cross allowed and refused. Messages of every routing code. A completion for every
+       slice's proxy ID.
+     - 8245
+     - 0.7 s
+   * - ``sensor``
+     - The first conversion after reset, codes and alarm against the threshold (below, equal, above),
+       conversions exactly one interval apart, trim as the sensor receives it, no conversion while
+       disabled, the sensor status read, and ``east_thermal_trip`` rising and falling exactly three
+       edges after the sensor's trip, also through a reset.
+     - 0
+     - 0.1 s
+
+The ten runs take 9.6 s together.
+
+Checks in every run
+-------------------
+
+* Every decision matches the model bit for bit, in order, and none is missing at the end.
+* No decision reaches the east register earlier than eight edges after its header was taken.
+* A valid on the east port or the management response port is never dropped, and its data never
+  changes, before the transfer.
+* While ``rst_n`` is low every ready, valid and sensor output is 0. In the first cycle after reset
+  ``westN_ready`` and ``mgmt_ready`` are 1.
+* ``westN_np_ready`` stays 0 for 512 cycles after reset and is 1 within five edges after that (while
+  ``np_space`` is high and tags are free). It is 0 in the cycle after ``np_space`` was sampled low.
+* ``mgmt_ready`` is 0 while a command is pending. Every response has two beats, the opcode and zeros
+  in beat 0, and ``mgmt_rsp_last`` on beat 1 alone.
+* No control output is unknown after reset. This only means something in a four-state simulator.
+* Every management response matches the model: status, table words with their check bits, domain
+  registers in the write layout, first error, next-error mask, correctable count and free count.
+* A watchdog stops every run after a fixed number of cycles, and after 4000 cycles without a decision
+  while headers are inside.
+
+Figures
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 15
+
+   * - Figure
+     - Target
+     - Measured
+   * - ``slice_mheaders_per_s`` (lowest slice)
+     - 1100 or more
+     - 1099
+   * - ``latency_cycles``
+     - 8
+     - 8
+
+The throughput is the number of decisions that leave the slice in a window of 6000 cycles of
+sustained traffic, divided by the window's simulated time, in millions per second. At 0.909 ns one
+decision per cycle is 1100.1. The lowest slice gave 5996 decisions in the window, so four cycles were
+lost. Every cycle in the window in which a slice held its west port came right after three or more
+completions had asked for one tag bank within a few edges. The third request finds no slot, and the
+front holds for a cycle. Split completions of one read, which arrive back to back on one stream, make
+such bursts common at this mix. So the design stays below its target whenever more than two reads per
+cycle aim at one bank.
+
+The latency is counted from the edge that takes a header on the west port to the edge that loads its
+decision into the east port register. The figure is the longest such latency among headers that met
+no bank conflict. A completion counts as conflicting when another completion asked for its bank within
+three edges, or when its owner wrote the same bank word shortly before. Every header that its slice
+took up to twelve edges later is left out.
+
+What is not checked
+===================
+
+Some errors cannot be caused from the ports, so their paths are not exercised by the testbench:
+
+* Table entries always carry correct check bits, because the management port computes them. ADDR_ECC,
+  ID_ECC and the correctable count of table reads are never reached. Only the check bits that the
+  management port writes are checked, by reading table words back.
+* A tag entry is written by the router itself, so its parity is always good and TAG_PARITY is never
+  reached.
+* With TAGS at 256 an 8-bit tag index can never be at or above TAGS. That case runs only with a
+  smaller TAGS.
+* The syndrome in the first-error log is compared only for HEADER_ECC, the only code whose syndrome
+  the testbench can cause.
+
+Some outcomes are left open by the interface, or are only bounded:
+
+* The ports of an error decision for a domain whose control register has not been written since reset
+  are not compared. The decision must still be poisoned and carry the header as received.
+* ``westN_np_ready`` is checked against the quiet timer and ``np_space``. The free-count term is only
+  checked indirectly, because a slice that admits a request without a free tag hands out a duplicate
+  tag, which the model catches.
+* After a quiet-time write the rise of ``np_ready`` is only bounded, between the command edge plus the
+  written value and the response edge plus the value.
+* Near a sensor configuration write, the alarm, enable and trim checks are skipped for the conversion
+  that was already running.
+* The next-error mask is taken as one bit per error code, bit n for code n. The sensor status bit
+  "valid seen" is taken as set from the first conversion after reset until the next reset.
+* Only two completions of one owner can restore in the same cycle, because the arbiter serves two
+  reads of one bank per cycle. So the case of five frees into one bitmap reaches at most two crossbar
+  frees, the local release and a flush free at one edge. No free is dropped, because the pool is full
+  again after each of the 21 timings.
+* The latency figure depends on the rule above for bank conflicts, which is read from the ports and
+  can miss a conflict of another kind.
+
+The testbench never drives ``scan_en`` and does not look at ``scan_out``. Scan is checked by its own
+shift simulation. Clock gating cannot be seen at the ports beyond its effect on reset, which the reset
+checks cover.
+
+Running it
+==========
+
+The sign-off command builds the testbench with Verilator (``--binary --timing``) from the files and
+plusargs in ``design.json`` and adds ``+period_ns=0.909``. By hand, with the kit's clock gate replaced by
+a latch model outside the repository::
+
+    verilator --binary --timing --timescale 1ns/1ps --top wivenhoe_rtr_tb -o simv \
+        RTL_FILES MACRO_MODELS CLOCK_GATE_MODEL \
+        macros/thermal_sensor_env.sv tb/rtr_ref_model.sv tb/wivenhoe_rtr_tb.sv
+    obj_dir/simv +test=workload +period_ns=0.909
+
+``+seed=N`` changes the random traffic and the table plan. The testbench uses its own random number
+generator, so a seed gives the same run in every simulator.
