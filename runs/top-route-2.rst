@@ -8,11 +8,8 @@ reached the block with its edge pins at 0.12 um on M4 (179 pins) and 0.16 um on 
 Slice pins
 ----------
 
-The router still marks every block wire that meets a slice edge pin::
-
-    Violations left: 716 Rect Only on M4, 692 Rect Only on M6.
-
-All 1,408 markers sit on the slices' west and east edges. The wider pins did not cure them,
+The router still marks every block wire that meets a slice edge pin, with 716 Rect Only markers
+on M4 and 692 on M6. All 1,408 sit on the slices' west and east edges. The wider pins did not cure them,
 because the cause is not the width table. M4 and M6 are ``RECTONLY`` layers, so every shape,
 once merged with the pin it touches, must be a rectangle. A 0.024 um wire that runs into a
 0.12 um pin end-on makes a T, whatever the pin's width, unless the two are equally wide. Inside
@@ -43,13 +40,9 @@ Timing
 ------
 
 The first rebuild missed setup by 69 ps at SS. Electrical repair on the global routes had
-buffered 13,338 nets, mostly into and over the slices for sharper edges than any limit asks,
-which took setup to -1,284 ps before timing repair took most of them out again::
-
-    [INFO RSZ-9972] Found 6794 net(s) into or over blocks that need sharper edges.
-    [INFO RSZ-0038] Inserted 13338 buffers in 11068 nets.
-
-The route stage no longer repeats electrical repair, and the extracted block has no slew, load
+asked for sharper edges than any limit sets on 6,794 nets into or over the slices, and inserted
+13,338 buffers in 11,068 nets. That took setup to -1,284 ps before timing
+repair took most of the buffers out again. The route stage no longer repeats electrical repair, and the extracted block has no slew, load
 or fanout miss without it. The hold margin on the global routes went from 10 to 15 ps, because
 extraction read the port to slice hold paths 7 to 12 ps worse than the global routes.
 
