@@ -39,12 +39,12 @@ strips before the database is written. No marker is left at any bank.
 Timing
 ------
 
-The first rebuild missed setup by 69 ps at SS. Electrical repair on the global routes had
-asked for sharper edges than any limit sets on 6,794 nets into or over the slices, and inserted
-13,338 buffers in 11,068 nets. That took setup to -1,284 ps before timing
-repair took most of the buffers out again. The route stage no longer repeats electrical repair, and the extracted block has no slew, load
-or fanout miss without it. The hold margin on the global routes went from 10 to 15 ps, because
-extraction read the port to slice hold paths 7 to 12 ps worse than the global routes.
+The first rebuild missed setup by 69 ps at SS. Electrical repair on the global routes had asked for
+sharper edges than any limit sets on 6,794 nets into or over the slices, and inserted 13,338
+buffers in 11,068 nets. That took setup to -1,284 ps before timing repair took most of the buffers
+out again. The route stage no longer repeats electrical repair, and the extracted block has no
+slew, load or fanout miss without it. The hold margin on the global routes went from 10 to 15 ps,
+because extraction read the port to slice hold paths 7 to 12 ps worse than the global routes.
 
 .. table:: Extracted block after the route stage (flow's own extraction)
 
