@@ -11,7 +11,12 @@ interface instead. A finding is high when its failing case loses, corrupts or mi
 traffic, and medium when it costs throughput, a reset or a physical target.
 
 A model check in the last column names the variant of the tag protocol or tag pipeline model
-(``formal/model.mk``) that drops the row's fix and must then fail.
+(``formal/model.mk``) that drops the row's fix and must then fail. A bench run is a run of the
+testbench (``tb/wivenhoe_rtr_tb.sv``, ``+test=NAME``), and the column gives the part of the case that
+its code carries out. All ten runs passed in the sign-off command's design and bench checks at commit
+b8c465c. The random traffic of those runs held memory writes only, because the simulator carries out
+the subtractions in the later conditions of the testbench's traffic mix before the first condition is
+tested. So no run offered a random read, configuration request or message, and no row counts on them.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +34,11 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - high
      - The front never holds for a tag. The registered ``westN_np_ready`` holds back only non-posted
        requests at the ingress.
-     - model check, variant ``protocol_front_holds_for_tag``. planned: bench run offering more than
-       TAGS cross-domain reads with their completions on the same stream and posted writes mixed in,
-       checking in-order delivery
+     - model check, variant ``protocol_front_holds_for_tag``. bench run ``tag_pressure``: 768
+       cross-domain reads (three times TAGS) from port 0 to a device on port 1, whose completions
+       return on the same west port with posted writes mixed in. The pool must run dry, posted headers
+       and completions must pass while ``west0_np_ready`` is low, and every decision must come out in
+       order
    * - R2
      - Completions of slices 1 and 2 meet at bank 0 and slice 1 gets the later slot. Slice 1's next
        completion reads idle bank 3 at the same edge, and both entries need slice 1's single return
@@ -39,8 +46,10 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - high
      - Data read in the first slot waits one register beside the bank, so every entry reaches its
        slice at edge 5 of its header.
-     - model check, variant ``pipeline_no_return_register``. planned: directed bench case with this
-       pattern, and a random run in which the reference model checks every restored ID, tag and port
+     - model check, variant ``pipeline_no_return_register``. bench run ``banks``: completions of
+       slices 1 and 2 on bank 0 in one cycle, then slice 1's next completion on bank 3 one to four
+       cycles later, with the model checking every restored ID, tag and port. Which completion got the
+       later slot is not checked. not yet covered: a random run with restored completions
    * - R3
      - Tags {owner, index} under one proxy ID per domain gave slice 0 Tag[9:8] = 00, which a 10-bit
        tag requester may not use, and 1,024 tags do not fit the 768 legal values. A completer
@@ -49,8 +58,10 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - high
      - One proxy requester ID per slice and domain, with the slice as function number, and 8-bit
        tags equal to the index.
-     - planned: completions for each slice's proxy ID, one naming another slice, with TAGS at 128
-       and 256
+     - bench runs ``translate``, in which a completion for each slice's proxy ID is taken on another
+       slice and restored, and ``errors``, in which a completion naming another slice in its function
+       number, or with T9 or T8 set, comes out unexpected. not yet covered: TAGS at 128, because the
+       router and the testbench are built with 256
    * - R4
      - A flush or a reset frees tag 0 while read A's completion is still out, and read B gets tag 0.
        A's late completion is restored to B's requester without poison and then frees B's tag.
@@ -58,9 +69,11 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - Round-robin allocation, a two-step flush with a programmed delay, a quiet time after reset,
        a free counter that counts only changed bits, and unexpected completions poisoned to the
        error port taken from a register.
-     - model check, variants ``protocol_one_step_flush`` and ``protocol_no_quiet_time``. planned: late
-       completion after a flush, after a double flush, after a reset in mid-traffic, and with an index
-       at or above TAGS
+     - model check, variants ``protocol_one_step_flush`` and ``protocol_no_quiet_time``. bench runs
+       ``completions``, with a late completion between the two flush steps (unexpected and poisoned),
+       after the flush and after a double flush, and the free count at each step, and ``reset``, in
+       which the completion of a tag that was outstanding before a reset in mid-traffic comes out
+       unexpected. not yet covered: an index at or above TAGS, which exists only when TAGS is below 256
    * - R5
      - A cross-domain configuration write returns a completion with no data and byte count 4, UR and
        CA completions end a read early, and a 2-byte read at an address ending in 0x3F comes back in
@@ -70,16 +83,21 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - Last when the status is not Successful Completion, or there is no data, or byte count plus
        lower address [1:0] is at most four times the length. Every tag not sent out is released in
        cycle 4.
-     - model check, variant ``protocol_last_by_byte_count``. planned: bench cases of each kind, with
-       the tag pool checked full at the end of every run
+     - model check, variant ``protocol_last_by_byte_count``. bench run ``completions``: split
+       completions keep the tag until the last, including a first part with byte count 2 at lower
+       address 0x3F, CA and UR end a read early, and a completion without data and byte count 4 frees
+       its tag. That completion answers a read, whose tag entry holds nothing that tells it from a
+       configuration write's. Every run that carries headers ends with the pool checked full
    * - R6
      - In one cycle slice 0 releases a same-domain tag while all four slices carry the last
        completion of a slice-0 tag, five frees into a bitmap that took four.
      - medium
      - The bitmap takes four crossbar frees, the local release and one flush free per cycle, and the
        counter adds the bits that change.
-     - model check, variant ``pipeline_one_free_port``. planned: directed bench case, and an
-       assertion that no free is dropped
+     - model check, variant ``pipeline_one_free_port``. bench run ``banks``: last completions of four
+       slice-0 tags on all four slices, a same-domain read in slice 0 and a flush free of slice 0, in
+       21 relative timings, each followed by a full pool. not yet covered: a check that the frees met
+       at one edge, and an assertion that no free is dropped
    * - R7
      - With reset held and no traffic, the clock gates of the domain registers and the free bitmap
        stay closed, so those registers never see the synchronous reset and wake with random enables
@@ -87,16 +105,18 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - medium
      - Reset forces every clock gate open. The trip synchronizer has no reset and an ungated clock.
      - four-state reset check of the control outputs (``make check-four-state``, run record *Scan
-       flush and four-state reset check*). planned: bench cases for a reset in mid-traffic and a
-       header in the first cycle after reset
+       flush and four-state reset check*). bench run ``reset``: a reset in mid-traffic with a table
+       write on its way, every port idle during reset, a header on each slice and a management beat
+       taken at the first edge after reset, and the pool full after further traffic
    * - R8
      - A credit taken in cycle 1 returns at edge 9, so with ``east_ready`` registered the credit loop
        is nine cycles and a slice reaches 8/9 of line rate (0.98 G headers/s).
      - medium
      - ``eastN_ready`` drives the east register's load, the queue pop and the credit counter
        directly, with about 500 ps inside the block.
-     - planned: the workload run's throughput figure, and a run toggling ``eastN_ready`` with the
-       model checking order and loss
+     - bench runs ``workload``, whose figure is one decision per cycle on every slice (1100 M
+       headers/s over 6000 cycles, with memory writes only), and ``backpressure``, which toggles
+       ``eastN_ready`` at a different duty cycle per slice while the model checks order and loss
    * - R9
      - A tag bank is 8.36 × 33.6 um with its pins on the long side, so a bank that faces the sensor
        stands 33.6 um tall in a 21 um band.
@@ -123,15 +143,20 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - high
      - Bank writes pass two registers in the band, and the arbiter treats a slot whose edge writes
        the requested word as taken.
-     - model check, variant ``pipeline_no_write_delay``. planned: directed bench case of a read and a
-       write of one word, and an assertion that no read shares an edge with a write of its word
+     - model check, variant ``pipeline_no_write_delay``. bench run ``banks``: a completion reads the
+       bank word whose other half the owner writes for a new read, swept over 14 offsets (all 14
+       reached the same word), and must restore. not yet covered: a check that one offset put the
+       read at the edge of the write, and an assertion that no read shares an edge with a write of
+       its word
    * - S2
      - A 3DW write at 0xF000_0000 translated by +4 GB kept its 3DW format and lost the upper address
        bits, and a 4DW request translated below 4 GB stayed 4DW, which PCIe does not allow.
      - high
      - The format is chosen from the translated address (3DW below 4 GB), and Fmt bit 0 and the
        address words are rewritten together.
-     - planned: bench cases crossing 4 GB in both directions
+     - bench run ``translate``: 3DW and 4DW requests translated upwards and downwards across 4 GB,
+       onto both sides of it and across the 64-bit wrap, with the format bit and the address words
+       checked
    * - S3
      - The floorplan turned the SRAMs by 90 degrees, which a FinFET process does not allow. Upright,
        the 42 um address table SRAM does not fit a 33 um slice strip, nor a bank a 21 um band.
@@ -147,9 +172,12 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - high
      - ``eastN_ready`` never waits for non-posted credit. The new input ``eastN_np_space`` promises
        room for 20 more non-posted decisions and gates ``westN_np_ready``.
-     - planned: bench run toggling ``eastN_np_space`` with a scheduler model that never lowers
-       ready for non-posted credit, checking order, loss and at most 20 non-posted decisions after
-       the fall
+     - bench run ``backpressure``: ``eastN_np_space`` toggles while ``eastN_ready`` follows its own
+       duty cycle, ``westN_np_ready`` must be low in the cycle after ``np_space`` was low, the model
+       checks order and loss, and a full output queue drains at one decision per cycle while
+       ``np_space`` is low. not yet covered: a read at the head of the queue while ``np_space`` is
+       low, because the queues are filled from the random mix, and the bound of 20 non-posted
+       decisions after the fall
    * - S5
      - Two domains use the same proxy bus and device. A completion in one domain names slice 0, tag
        5, which a request into the other domain holds. It finds the valid bit set, sends that
@@ -157,8 +185,10 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - high
      - The band stores the 3-bit target domain beside each valid bit, and a completion from another
        domain is unexpected and frees nothing.
-     - model check, variant ``protocol_no_domain_check``. planned: bench case with equal proxy IDs in
-       two domains
+     - model check, variant ``protocol_no_domain_check``. bench run ``errors``: a completion in
+       another domain, with that domain's proxy ID and the live slice and index, comes out unexpected
+       and poisoned, and the real completion still restores afterwards. not yet covered: two domains
+       programmed with the same proxy bus and device
    * - S6
      - The sensor's 250 ps clock-to-output, a maximum, was also used as its minimum, so hold checks
        assumed that ``code`` and ``done`` hold for 250 ps and hid hold failures into the capture
@@ -176,7 +206,8 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - The bank read request carries a last flag (``tag_req_last``), and a last completion whose read
        hits clears the valid bit at the next edge (edge 3 or 4). A second last completion then always
        finds the bit clear, is unexpected and frees nothing.
-     - model check, variant ``pipeline_free_without_clear``
+     - model check, variant ``pipeline_free_without_clear``. not yet covered: a bench case with two
+       last completions for one tag within four cycles, into one slice and into two
    * - I2
      - A tag flush races with the tag's own last completion, which reads the bank before step 1, is
        restored and frees the tag. If the tag goes to a new request before step 1, step 1 clears that
@@ -186,4 +217,5 @@ A model check in the last column names the variant of the tag protocol or tag pi
      - high
      - No fix. The outcome is documented in the *Wivenhoe-RTR interface* (section "Collisions"), and
        software flushes only tags whose requests are older than its completion time-out.
-     - none
+     - none. not yet covered: a bench case that races a flush with the tag's own last completion
+       and checks the outcome documented in the interface
