@@ -46,6 +46,16 @@ package rtr_ref_model_pkg;
   localparam logic [7:0] ST_BAD_ARG    = 8'd3;
   localparam logic [7:0] ST_NOT_READY  = 8'd4;
   localparam logic [7:0] ST_BUSY       = 8'd5;
+  localparam logic [7:0] ST_CANCELLED  = 8'd6;
+
+  // flush command outcomes known at the command edge
+  localparam int FLUSH_NONE      = 0;
+  localparam int FLUSH_FIRST     = 1;
+  localparam int FLUSH_SECOND    = 2;
+  localparam int FLUSH_BUSY      = 3;
+  localparam int FLUSH_NOT_READY = 4;
+  localparam int FLUSH_BAD_ARG   = 5;
+  localparam int FLUSH_MIN_GAP   = 7;
 
   localparam int NEVER = 32'h7fff_ffff;
 
@@ -96,6 +106,7 @@ package rtr_ref_model_pkg;
     logic [31:0]   tag_entry;
     logic [2:0]    target_domain;
     logic          frees;
+    logic          last;
     logic [1:0]    free_owner;
     logic [7:0]    free_index;
     logic          corrected;
@@ -114,7 +125,7 @@ package rtr_ref_model_pkg;
     logic [175:0]  header;
     int            accept_edge;
     tag_snapshot_t snap;
-    logic          freed;
+    logic          last;
   } inflight_t;
 
   typedef struct {
@@ -146,6 +157,7 @@ package rtr_ref_model_pkg;
     logic [7:0]  length_status;   // ST_OK or ST_BAD_LENGTH from the beat count
     int          cmd_edge;
     int          change_id;       // change record of a write, else -1
+    int          flush_action;
   } mgmt_command_t;
 
   // Extended Hamming code of contract section 3
@@ -233,9 +245,17 @@ package rtr_ref_model_pkg;
     logic [25:0] id_table [256];
     logic        id_known [256];
 
-    // tag state: busy = allocated in the bitmap, valid = bank valid bit
+    // Tag state: busy = allocated in the bitmap. The bank valid bit is kept as the edge of the
+    // last write and the first clear after it, so that a read can be judged at its own edge.
     logic        busy [4][256];
-    logic        valid [4][256];
+    int          set_edge [4][256];
+    int          clear_edge [4][256];
+    int          free_edge [4][256];
+    int          flush_free_edge [4][256];
+    int          claim_load [4][256];
+    int          live_read_edge;
+    // load edge of the decision that each slice hands over at the current edge, else -1
+    int          edge_load [4];
     logic [2:0]  tag_domain [4][256];
     logic [31:0] tag_entry [4][256];
     int          busy_count [4];
@@ -299,7 +319,9 @@ package rtr_ref_model_pkg;
       switches_seen = 0;
       for (int i = 0; i < 16; i++) errors_seen[i] = 0;
       quiet_time = 512;
-      flush_delay = 0;
+      flush_delay = 65535;
+      live_read_edge = NEVER;
+      for (int s = 0; s < 4; s++) edge_load[s] = -1;
       sensor_interval = 1024;
       sensor_threshold = 10'h3ff;
       sensor_trim = 4'd0;
@@ -319,7 +341,11 @@ package rtr_ref_model_pkg;
       for (int s = 0; s < 4; s++) begin
         for (int i = 0; i < 256; i++) begin
           busy[s][i] = 1'b0;
-          valid[s][i] = 1'b0;
+          set_edge[s][i] = NEVER;
+          clear_edge[s][i] = -NEVER;
+          free_edge[s][i] = -NEVER;
+          flush_free_edge[s][i] = -NEVER;
+          claim_load[s][i] = -NEVER;
           tag_domain[s][i] = '0;
           tag_entry[s][i] = '0;
         end
@@ -341,6 +367,7 @@ package rtr_ref_model_pkg;
       flush_slice = '0;
       flush_index = '0;
       flush_edge = 0;
+      flush_delay = 65535;
       quiet_time = 512;
       sensor_interval = 1024;
       sensor_threshold = 10'h3ff;
@@ -392,6 +419,16 @@ package rtr_ref_model_pkg;
       entry = {requester, tag, port, 1'b0, 1'b0};
       entry[0] = ^entry[31:1];
       return entry;
+    endfunction
+
+    // A bank write that lands at the edge of a clear wins over it.
+    function bit valid_at(int o, int i, int e);
+      return set_edge[o][i] <= e && !(clear_edge[o][i] > set_edge[o][i] && clear_edge[o][i] <= e);
+    endfunction
+
+    function void clear_valid(int o, int i, int e);
+      if (clear_edge[o][i] > set_edge[o][i] && clear_edge[o][i] < e) return;
+      clear_edge[o][i] = e;
     endfunction
 
     static function bit is_last_completion(logic [31:0] dw0, logic [31:0] dw1, logic [31:0] dw2);
@@ -562,7 +599,7 @@ package rtr_ref_model_pkg;
           snap.owner = dw2[17:16];
           snap.index = dw2[15:8];
           if (int'(dw2[15:8]) < tags) begin
-            snap.valid = valid[dw2[17:16]][dw2[15:8]];
+            snap.valid = valid_at(int'(dw2[17:16]), int'(dw2[15:8]), live_read_edge);
             snap.domain = tag_domain[dw2[17:16]][dw2[15:8]];
             snap.entry = tag_entry[dw2[17:16]][dw2[15:8]];
           end
@@ -570,6 +607,7 @@ package rtr_ref_model_pkg;
         end else begin
           snap = snap_in;
         end
+        pr.last = is_last_completion(dw0, dw1, dw2);
         if (dw0[23] || dw0[19] || int'(snap.index) >= tags || !snap.valid || snap.domain != d) begin
           make_error(pr, ERR_UNEXPECTED, data);
           return pr;
@@ -583,7 +621,7 @@ package rtr_ref_model_pkg;
         tlp_out[119] = snap.entry[15];
         tlp_out[115] = snap.entry[14];
         dest = snap.entry[5:2];
-        if (is_last_completion(dw0, dw1, dw2)) begin
+        if (pr.last) begin
           pr.frees = 1'b1;
           pr.free_owner = snap.owner;
           pr.free_index = snap.index;
@@ -636,22 +674,33 @@ package rtr_ref_model_pkg;
       return pr;
     endfunction
 
-    // Acceptance of a header on a west port: a last expected completion frees its tag here.
+    // Acceptance of a header on a west port. The tag state is read and changed when the decision
+    // leaves, in the order of the bank reads, which a front hold can move.
     function prediction_t accept(int s, logic [175:0] h, int edge_number);
       prediction_t pr;
       inflight_t item;
+      live_read_edge = edge_number + 2;
       pr = predict(h, s, '0, 1'b1);
       item.header = h;
       item.accept_edge = edge_number;
       item.snap = pr.snap;
-      item.freed = pr.frees;
-      if (pr.frees) begin
-        valid[pr.free_owner][pr.free_index] = 1'b0;
-        if (busy[pr.free_owner][pr.free_index]) busy_count[pr.free_owner]--;
-        busy[pr.free_owner][pr.free_index] = 1'b0;
-      end
+      item.last = pr.last;
       inflight[s].push_back(item);
       return pr;
+    endfunction
+
+    // A proxy completion of the same tag that another slice, later in the monitor's order, hands
+    // over with the same load edge. The two read the bank in slots A and B of one cycle, in an
+    // order that the arbiter chooses.
+    function bit same_cycle_partner(int s, inflight_t item, int load_edge);
+      inflight_t other;
+      for (int t = s + 1; t < 4; t++) begin
+        if (edge_load[t] != load_edge || inflight[t].size() == 0) continue;
+        other = inflight[t][0];
+        if (other.snap.proxy && other.snap.owner == item.snap.owner && other.snap.index == item.snap.index
+            && other.last) return 1'b1;
+      end
+      return 1'b0;
     endfunction
 
     function int oldest_accept_edge();
@@ -703,6 +752,10 @@ package rtr_ref_model_pkg;
       prediction_t pr;
       prediction_t first_pr;
       secded_result_t dd;
+      bit tag_read;
+      int tag_owner;
+      int tag_index;
+      int tag_edge;
 
       message = "";
       matched = '0;
@@ -717,6 +770,18 @@ package rtr_ref_model_pkg;
         message = $sformatf("slice %0d: decision check bits wrong, syndrome %h, decision %h, header %h",
                             s, dd.syndrome, got, item.header);
         return 1'b0;
+      end
+
+      // A proxy completion reads its bank at edge 2, or at edge 3 after a completion of the same
+      // tag that was read in slot A of the same cycle. Edge 8 is the load edge.
+      tag_read = item.snap.proxy && int'(item.snap.index) < tags;
+      if (tag_read) begin
+        tag_owner = int'(item.snap.owner);
+        tag_index = int'(item.snap.index);
+        tag_edge = (claim_load[tag_owner][tag_index] == load_edge) ? load_edge - 5 : load_edge - 6;
+        item.snap.valid = valid_at(tag_owner, tag_index, tag_edge);
+        item.snap.domain = tag_domain[tag_owner][tag_index];
+        item.snap.entry = tag_entry[tag_owner][tag_index];
       end
 
       for (int i = 0; i < changes.size(); i++) begin
@@ -759,6 +824,31 @@ package rtr_ref_model_pkg;
       end
       for (int i = 0; i < revert.size(); i++) revert[i] = 1'b0;
 
+      // Of two completions of one tag read in one cycle, the arbiter may serve either first. The
+      // first in the monitor's order may have read after a last partner's clear, and a second
+      // one that is not last may have read ahead of the first.
+      if (match_count == 0 && tag_read) begin
+        tag_snapshot_t swapped;
+        bit alternative;
+        swapped = item.snap;
+        alternative = 1'b0;
+        if (item.snap.valid && same_cycle_partner(s, item, load_edge)) begin
+          swapped.valid = 1'b0;
+          alternative = 1'b1;
+        end else if (!item.snap.valid && !item.last && claim_load[tag_owner][tag_index] == load_edge
+                     && valid_at(tag_owner, tag_index, load_edge - 6)) begin
+          swapped.valid = 1'b1;
+          alternative = 1'b1;
+        end
+        if (alternative) begin
+          pr = predict(item.header, s, swapped, 1'b0);
+          if (pr.decision == got) begin
+            matched = pr;
+            match_count = 1;
+          end
+        end
+      end
+
       if (match_count == 0) begin
         message = $sformatf("slice %0d: decision mismatch for header %h accepted at edge %0d (error %0d expected):%s",
                             s, item.header, item.accept_edge, first_pr.error,
@@ -795,9 +885,16 @@ package rtr_ref_model_pkg;
         end
       end
 
-      if (item.freed != matched.frees) begin
-        message = $sformatf("slice %0d: completion %h freeing differs between acceptance and output", s, item.header);
-        return 1'b0;
+      // A last completion that hits clears the valid bit at the edge after its read, and an
+      // expected one sends its free through the free crossbar at edge 7.
+      if (tag_read && (matched.error == ERR_NONE || matched.error == ERR_TAG_PARITY) && matched.last) begin
+        clear_valid(tag_owner, tag_index, tag_edge + 1);
+        claim_load[tag_owner][tag_index] = load_edge;
+      end
+      if (matched.frees) begin
+        if (busy[tag_owner][tag_index]) busy_count[tag_owner]--;
+        busy[tag_owner][tag_index] = 1'b0;
+        free_edge[tag_owner][tag_index] = load_edge - 1;
       end
 
       // proxy tag of a cross-domain non-posted request
@@ -812,9 +909,12 @@ package rtr_ref_model_pkg;
           message = $sformatf("slice %0d: proxy tag %0d given while still outstanding, header %h", s, index, item.header);
           return 1'b0;
         end
-        busy[s][index] = 1'b1;
-        busy_count[s]++;
-        valid[s][index] = 1'b1;
+        // A flush free that lands after the allocation (edge 3) returns the tag at once.
+        if (flush_free_edge[s][index] <= load_edge - 5) begin
+          busy[s][index] = 1'b1;
+          busy_count[s]++;
+        end
+        set_edge[s][index] = load_edge;
         tag_domain[s][index] = matched.target_domain;
         tag_entry[s][index] = matched.tag_entry;
         proxied++;
@@ -854,6 +954,7 @@ package rtr_ref_model_pkg;
       cmd.data = beat1;
       cmd.cmd_edge = cmd_edge;
       cmd.change_id = -1;
+      cmd.flush_action = FLUSH_NONE;
       cmd.length_status = ST_OK;
       needed = (cmd.opcode >= OP_ADDR_WRITE && cmd.opcode <= OP_CTRL_WRITE) ? 2 : 1;
       if (beats != needed) cmd.length_status = ST_BAD_LENGTH;
@@ -882,10 +983,41 @@ package rtr_ref_model_pkg;
               correctable[s] = 0;
             end
           end
+          OP_FLUSH: cmd.flush_action = flush_command(cmd);
           default: ;
         endcase
       end
       mgmt_pending.push_back(cmd);
+    endfunction
+
+    // A flush step at the edge that takes its last beat. The first step clears the valid bit two
+    // edges later whichever request holds the tag. Whether a second step was cancelled is
+    // decided at its response, when every free and write that could cancel it has been seen.
+    function int flush_command(mgmt_command_t cmd);
+      int gap;
+      if (int'(cmd.index) >= tags) return FLUSH_BAD_ARG;
+      if (!flush_pending) begin
+        flush_pending = 1'b1;
+        flush_slice = cmd.slice;
+        flush_index = cmd.index;
+        flush_edge = cmd.cmd_edge;
+        clear_valid(int'(cmd.slice), int'(cmd.index), cmd.cmd_edge + 2);
+        return FLUSH_FIRST;
+      end
+      if (flush_slice != cmd.slice || flush_index != cmd.index) return FLUSH_BUSY;
+      gap = (flush_delay > FLUSH_MIN_GAP) ? flush_delay : FLUSH_MIN_GAP;
+      if (cmd.cmd_edge - flush_edge < gap) return FLUSH_NOT_READY;
+      return FLUSH_SECOND;
+    endfunction
+
+    function bit flush_cancelled(mgmt_command_t cmd);
+      int s;
+      int i;
+      s = int'(cmd.slice);
+      i = int'(cmd.index);
+      if (free_edge[s][i] >= flush_edge + 1 && free_edge[s][i] <= cmd.cmd_edge) return 1'b1;
+      if (set_edge[s][i] != NEVER && set_edge[s][i] >= flush_edge + 2 && set_edge[s][i] <= cmd.cmd_edge) return 1'b1;
+      return 1'b0;
     endfunction
 
     function int add_change(change_t change);
@@ -1023,7 +1155,7 @@ package rtr_ref_model_pkg;
                 data[38:36] = first_domain[cmd.slice];
                 data[35:32] = first_port[cmd.slice];
                 data[31:0] = first_dw0[cmd.slice];
-                if (first_code[cmd.slice] != ERR_HEADER_ECC) care[48:40] = '0;
+                if (first_code[cmd.slice] == ERR_ADDR_ECC || first_code[cmd.slice] == ERR_ID_ECC) care[48:40] = '0;
               end else begin
                 care = '0;
                 care[63] = 1'b1;
@@ -1068,19 +1200,13 @@ package rtr_ref_model_pkg;
           endcase
         end
         OP_FLUSH: begin
-          if (!flush_pending) begin
-            status = ST_OK;
-          end else if (flush_slice != cmd.slice || flush_index != cmd.index) begin
-            status = ST_BUSY;
-          end else if (cmd.cmd_edge - flush_edge >= flush_delay + 16) begin
-            status = ST_OK;
-          end else if (cmd.cmd_edge - flush_edge < flush_delay - 16) begin
-            status = ST_NOT_READY;
-          end else begin
-            status = ST_OK;
-            status_alt = ST_NOT_READY;
-            alt_set = 1'b1;
-          end
+          case (cmd.flush_action)
+            FLUSH_BAD_ARG: status = ST_BAD_ARG;
+            FLUSH_BUSY: status = ST_BUSY;
+            FLUSH_NOT_READY: status = ST_NOT_READY;
+            FLUSH_SECOND: status = flush_cancelled(cmd) ? ST_CANCELLED : ST_OK;
+            default: status = ST_OK;
+          endcase
         end
         default: begin
           status = ST_BAD_OPCODE;
@@ -1091,23 +1217,15 @@ package rtr_ref_model_pkg;
       if (!alt_set) status_alt = status;
     endfunction
 
-    // Applies the effect of a flush step once its status is known.
+    // Ends a second flush step at its response. Its free lands at the third edge after the
+    // command edge, before the response.
     function void flush_done(mgmt_command_t cmd, logic [7:0] status);
+      if (cmd.flush_action != FLUSH_SECOND) return;
+      flush_pending = 1'b0;
       if (status != ST_OK) return;
-      if (!flush_pending) begin
-        flush_pending = 1'b1;
-        flush_slice = cmd.slice;
-        flush_index = cmd.index;
-        flush_edge = cmd.cmd_edge;
-        if (int'(cmd.index) < tags) valid[cmd.slice][cmd.index] = 1'b0;
-      end else begin
-        flush_pending = 1'b0;
-        if (int'(cmd.index) < tags) begin
-          valid[cmd.slice][cmd.index] = 1'b0;
-          if (busy[cmd.slice][cmd.index]) busy_count[cmd.slice]--;
-          busy[cmd.slice][cmd.index] = 1'b0;
-        end
-      end
+      flush_free_edge[cmd.slice][cmd.index] = cmd.cmd_edge + 3;
+      if (busy[cmd.slice][cmd.index]) busy_count[cmd.slice]--;
+      busy[cmd.slice][cmd.index] = 1'b0;
     endfunction
 
     function void mgmt_retire();

@@ -189,6 +189,7 @@ module wivenhoe_rtr_tb;
   int device_delay_min = 40;
   int device_delay_max = 160;
   int foreign_domain_percent = 10;
+  int focus_percent = 0;
   logic [3:0] traffic_slices = 4'b1111;
   logic [7:0] allowed_domains = 8'hff;
 
@@ -273,7 +274,7 @@ module wivenhoe_rtr_tb;
 
   function automatic int rand_below(int n);
     if (n <= 1) return 0;
-    return int'(rand64() % 64'(n));
+    return int'(rand64() >> 33) % n;
   endfunction
 
   function automatic bit chance(int percent);
@@ -284,6 +285,7 @@ module wivenhoe_rtr_tb;
   // failure and pass
 
   bit failed = 1'b0;
+  bit trace_on = 1'b0;
 
   // $finish lets the current time step run on, so only the first failure is reported.
   function automatic void fail(string message);
@@ -324,7 +326,8 @@ module wivenhoe_rtr_tb;
   function automatic logic [15:0] host_requester(logic [2:0] d);
     domain_t dr;
     dr = plan_domain[d];
-    return {8'(dr.bus_base + 8'(rand_below(30))), 5'(rand_below(32)), 3'(rand_below(8))};
+    if (d == 3'd1 && chance(focus_percent)) return {8'(dr.bus_base + 8'd3), 5'(rand_below(32)), 3'(rand_below(8))};
+    return {8'(dr.bus_base + 8'(rand_below(24))), 5'(rand_below(32)), 3'(rand_below(8))};
   endfunction
 
   function automatic logic [9:0] random_length();
@@ -351,6 +354,7 @@ module wivenhoe_rtr_tb;
       return base + (64'd32 << shift) + 64'(step);
     end
     segment = rand_below(32);
+    if (d == 3'd0 && chance(focus_percent)) return base + (64'd5 << shift) + (rand64() & ((64'd1 << shift) - 4));
     for (int tries = 0; tries < 24; tries++) begin
       entry = plan_addr[{d, 5'(segment)}];
       if (entry[56] && entry[33 + int'(port)] && (want_cross < 0 || (entry[51:49] != d) == (want_cross == 1))) break;
@@ -423,6 +427,7 @@ module wivenhoe_rtr_tb;
     domain_t dr;
     dr = plan_domain[d];
     if (miss) return dr.bus_base + 8'(32 + rand_below(200));
+    if (d == 3'd1 && chance(focus_percent)) return dr.bus_base + 8'd3;
     return dr.bus_base + 8'(rand_below(32));
   endfunction
 
@@ -527,12 +532,12 @@ module wivenhoe_rtr_tb;
     total = w_mwr + w_mrd + w_cfg + w_msg + w_io + w_atomic + w_stray + w_bad;
     pick = rand_below(total);
     if (pick < w_mwr) item = gen_memory(d, port, KIND_MWR, want_cross);
-    else if ((pick -= w_mwr) < w_mrd) item = gen_memory(d, port, chance(5) ? KIND_MRDLK : KIND_MRD, want_cross);
-    else if ((pick -= w_mrd) < w_cfg) item = gen_config(d, port);
-    else if ((pick -= w_cfg) < w_msg) item = gen_message(d, port);
-    else if ((pick -= w_msg) < w_io) item = gen_memory(d, port, KIND_IO, want_cross);
-    else if ((pick -= w_io) < w_atomic) item = gen_memory(d, port, KIND_ATOMIC, want_cross);
-    else if ((pick -= w_atomic) < w_stray) item = gen_stray(d, port);
+    else if (pick < w_mwr + w_mrd) item = gen_memory(d, port, chance(5) ? KIND_MRDLK : KIND_MRD, want_cross);
+    else if (pick < w_mwr + w_mrd + w_cfg) item = gen_config(d, port);
+    else if (pick < w_mwr + w_mrd + w_cfg + w_msg) item = gen_message(d, port);
+    else if (pick < w_mwr + w_mrd + w_cfg + w_msg + w_io) item = gen_memory(d, port, KIND_IO, want_cross);
+    else if (pick < w_mwr + w_mrd + w_cfg + w_msg + w_io + w_atomic) item = gen_memory(d, port, KIND_ATOMIC, want_cross);
+    else if (pick < total - w_bad) item = gen_stray(d, port);
     else item = gen_unsupported(d, port);
     item.header = inject_errors(item.header);
     return item;
@@ -656,14 +661,15 @@ module wivenhoe_rtr_tb;
         entry[32:12] = offset_for(3'(d), i);
         entry[11:0] = (i == 29) ? 12'(rand_below(1024)) : 12'hfff;
         plan_addr[32 * d + i] = entry;
+        // bus offsets 0..23 hold the domain's own requesters, 24..29 lead into other domains
         id = '0;
         id[25] = (i != 30) && chance(97);
         id[24:21] = 4'(rand_below(16));
-        id[20:18] = (i % 5 == 2 || i % 5 == 4) ? 3'(d + 1 + rand_below(7)) : 3'(d);
+        id[20:18] = (i >= 24 && i < 30) ? 3'(d + 1 + rand_below(7)) : 3'(d);
         if (int'(id[20:18]) == disabled_domain) id[20:18] = 3'(d);
         id[17:10] = 8'(rand64());
         id[9] = chance(50);
-        id[8] = (i % 5 == 2) ? 1'b1 : ((i % 5 == 4) ? 1'b0 : chance(50));
+        id[8] = (i >= 24 && i < 27) ? 1'b1 : ((i >= 27 && i < 30) ? 1'b0 : chance(50));
         id[7:0] = 8'(rand64());
         plan_id[32 * d + i] = id;
       end
@@ -859,6 +865,95 @@ module wivenhoe_rtr_tb;
                            byte_count, lower);
   endfunction
 
+  // directed reads held by the tag runs, by slice and by tag
+  logic [175:0] batch_headers [4][$];
+  capture_t     held [4][$];
+  capture_t     by_tag [4][256];
+  bit           has_tag [4][256];
+
+  // a cross-domain read for slice s from any enabled domain
+  function automatic item_t cross_item(int s);
+    item_t item;
+    prediction_t pred;
+    logic [2:0] d;
+    for (int tries = 0; tries < 256; tries++) begin
+      d = 3'(rand_below(8));
+      if (!plan_domain[d].enable) continue;
+      item = gen_memory(d, 4'(4 * s + rand_below(4)), chance(10) ? KIND_MRDLK : KIND_MRD, 1);
+      pred = model.predict(item.header, s, '0, 1'b1);
+      if (pred.error == 0 && pred.proxy_request) return item;
+    end
+    fail("no cross-domain segment for a directed read");
+    return item;
+  endfunction
+
+  // a non-posted read for slice s that stays in its domain and holds no tag
+  function automatic logic [175:0] local_read(int s);
+    item_t item;
+    prediction_t pred;
+    for (int tries = 0; tries < 256; tries++) begin
+      item = gen_memory(3'(rand_below(8)), 4'(4 * s + rand_below(4)), KIND_MRD, 0);
+      pred = model.predict(item.header, s, '0, 1'b1);
+      if (!pred.proxy_request) return item.header;
+    end
+    fail("no local read for a directed burst");
+    return item.header;
+  endfunction
+
+  task automatic issue_reads(int s, int n);
+    item_t item;
+    for (int k = 0; k < n; k++) begin
+      item = cross_item(s);
+      inject(s, item.header, 1'b1);
+      batch_headers[s].push_back(item.header);
+    end
+  endtask
+
+  // waits for the reads issued on slice s and files them by proxy tag
+  task automatic collect_reads(int s);
+    capture_t found;
+    int tag;
+    while (batch_headers[s].size() > 0) begin
+      await_decision(batch_headers[s].pop_front(), found);
+      tag = int'(found.decision[79:72]);
+      if (has_tag[s][tag]) fail($sformatf("slice %0d: tag %0d handed out twice", s, tag));
+      held[s].push_back(found);
+      by_tag[s][tag] = found;
+      has_tag[s][tag] = 1'b1;
+    end
+  endtask
+
+  function automatic logic [175:0] last_answer(capture_t request);
+    return answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+  endfunction
+
+  // the request's completion sent with the proxy ID of another domain
+  function automatic logic [175:0] wrong_domain_answer(capture_t request);
+    logic [2:0] other_domain;
+    domain_t other;
+    logic [175:0] header;
+    logic [31:0] dw2;
+    other_domain = request.pred.target_domain + 3'(1 + rand_below(7));
+    other = model.domain[other_domain];
+    header = last_answer(request);
+    dw2 = header[63:32];
+    dw2[31:18] = {other.proxy_bus, other.proxy_dev, 1'b0};
+    return seal_header({other_domain, header[163:64], dw2, header[31:0]});
+  endfunction
+
+  // a last completion for tag {owner, index} with the proxy ID of domain d
+  function automatic logic [175:0] stray_answer(int owner, int index, logic [2:0] d);
+    domain_t dr;
+    logic [31:0] dw0;
+    logic [31:0] dw1;
+    logic [31:0] dw2;
+    dr = model.domain[d];
+    dw0 = make_dw0(chance(50) ? 3'b010 : 3'b000, 5'b01010, 1'b0, 1'b0, 1'b0, 10'd1);
+    dw1 = {16'(rand64()), 3'b000, 1'b0, 12'd4};
+    dw2 = {dr.proxy_bus, dr.proxy_dev, 1'b0, 2'(owner), 8'(index), 1'b0, 7'd0};
+    return make_header(d, 4'(rand_below(16)), dw0, dw1, dw2, rand32());
+  endfunction
+
   // ------------------------------------------------------------------
   // driver: every input changes at the falling edge
 
@@ -986,6 +1081,7 @@ module wivenhoe_rtr_tb;
     read_edge = east_ready_ever_low[s] ? -1 : load_edge - 6;
     accept_edge = model.inflight[s].size() > 0 ? model.inflight[s][0].accept_edge : -1;
     entry.header = model.inflight[s].size() > 0 ? model.inflight[s][0].header : '0;
+    if (trace_on) $display("TRACE %0d output s%0d %h load %0d", cycle, s, east_decision[s], load_edge);
     if (!model.check_output(s, east_decision[s], load_edge, read_edge, matched, message)) fail(message);
     decisions_checked++;
     transfers[s]++;
@@ -1101,6 +1197,32 @@ module wivenhoe_rtr_tb;
         if (mgmt_ready !== 1'b1) fail("management ready low in the first cycle after reset");
       end
 
+      // management commands, ahead of the headers of the same edge, whose bank reads come two
+      // edges later and see a flush step taken now
+      if (cmd_outstanding && mgmt_ready) fail("management ready while a command is pending");
+      if (mgmt_valid && mgmt_ready) begin
+        mgmt_beat_taken = 1'b1;
+        if (rx_count == 0) rx_first_edge = cycle;
+        if (rx_count == 0) rx_beat0 = mgmt_data;
+        else if (rx_count == 1) rx_beat1 = mgmt_data;
+        rx_count++;
+        if (mgmt_last) begin
+          model.mgmt_command(rx_beat0, rx_beat1, rx_count, cycle);
+          if (rx_beat0[63:56] == OP_CTRL_WRITE && rx_beat0[42:40] == 3'd0) quiet_write_edge = cycle;
+          if (rx_beat0[63:56] == OP_CTRL_WRITE && rx_beat0[42:40] >= 3'd2) sensor_config_edge = cycle;
+          rx_count = 0;
+          cmd_outstanding = 1'b1;
+        end
+      end
+
+      // load edges of this edge's east transfers, so that the model can pair completions of one
+      // tag that two slices read in one cycle
+      for (int s = 0; s < 4; s++) begin
+        model.edge_load[s] = -1;
+        if (east_valid[s] && east_ready[s])
+          model.edge_load[s] = (!prev_east_valid[s] || prev_east_taken[s]) ? cycle - 1 : east_first_seen[s] - 1;
+      end
+
       for (int s = 0; s < 4; s++) begin
         // quiet time, non-posted space and admission
         if (cycle <= quiet_min_edge && west_np_ready[s])
@@ -1118,6 +1240,7 @@ module wivenhoe_rtr_tb;
           if (present[s].non_posted && !west_np_ready[s])
             fail($sformatf("slice %0d: bench offered a non-posted header without np_ready", s));
           pr = model.accept(s, west_header[s], cycle);
+          if (trace_on) $display("TRACE %0d accept s%0d %h err %0d frees %b snap %b", cycle, s, west_header[s], pr.error, pr.frees, pr.snap);
           note.accept_edge = cycle;
           note.proxy_bank = pr.snap.proxy ? int'(pr.snap.owner) : -1;
           note.proxy_word = pr.snap.proxy ? int'(pr.snap.index[7:1]) : -1;
@@ -1141,23 +1264,6 @@ module wivenhoe_rtr_tb;
         prev_east_decision[s] = east_decision[s];
         if (east_valid[s] && east_ready[s]) east_output(s);
         prev_np_space[s] = east_np_space[s];
-      end
-
-      // management commands
-      if (cmd_outstanding && mgmt_ready) fail("management ready while a command is pending");
-      if (mgmt_valid && mgmt_ready) begin
-        mgmt_beat_taken = 1'b1;
-        if (rx_count == 0) rx_first_edge = cycle;
-        if (rx_count == 0) rx_beat0 = mgmt_data;
-        else if (rx_count == 1) rx_beat1 = mgmt_data;
-        rx_count++;
-        if (mgmt_last) begin
-          model.mgmt_command(rx_beat0, rx_beat1, rx_count, cycle);
-          if (rx_beat0[63:56] == OP_CTRL_WRITE && rx_beat0[42:40] == 3'd0) quiet_write_edge = cycle;
-          if (rx_beat0[63:56] == OP_CTRL_WRITE && rx_beat0[42:40] >= 3'd2) sensor_config_edge = cycle;
-          rx_count = 0;
-          cmd_outstanding = 1'b1;
-        end
       end
 
       // management responses
@@ -1395,33 +1501,44 @@ module wivenhoe_rtr_tb;
     cross_percent = 10;
     generate_on = 1'b1;
     entry_a = plan_addr[5];
+    entry_a[56] = 1'b1;
+    entry_a[51:49] = 3'd0;
+    entry_a[48:33] = 16'hffff;
+    entry_a[11:0] = 12'hfff;
+    plan_addr[5] = entry_a;
     entry_b = entry_a;
     entry_b[55:52] = entry_a[55:52] + 4'd7;
     entry_b[32:12] = entry_a[32:12] + 21'd3;
     id_a = plan_id[32 + 3];
+    id_a[25] = 1'b1;
+    id_a[20:18] = 3'd1;
+    plan_id[32 + 3] = id_a;
     id_b = id_a;
     id_b[24:21] = id_a[24:21] + 4'd5;
     id_b[17:10] = id_a[17:10] ^ 8'h5a;
+    mgmt_write(OP_ADDR_WRITE, 0, 5, 0, 64'(entry_a));
+    mgmt_write(OP_ID_WRITE, 1, 3, 0, 64'(id_a));
+    focus_percent = 60;
     tick(200);
-    for (int round = 0; round < 12; round++) begin
-      for (int i = 0; i < 32; i++) begin
-        logic [56:0] entry;
-        entry = (round % 2 == 0) ? entry_b : entry_a;
-        mgmt_write(OP_ADDR_WRITE, 0, i, 0, 64'(round % 2 == 0 ? {entry[56:56], entry[55:52] + 4'(i), entry[51:0]} : plan_addr[i]));
-      end
+    for (int round = 0; round < 60; round++) begin
+      mgmt_write(OP_ADDR_WRITE, 0, 5, 0, 64'((round % 2 == 0) ? entry_b : entry_a));
       mgmt_write(OP_ID_WRITE, 1, 3, 0, 64'((round % 2 == 0) ? id_b : id_a));
-      for (int i = 0; i < 32; i++) mgmt_write(OP_ID_WRITE, 1, i, 0, 64'(round % 2 == 0 ? {id_b[25:25], 4'(i), id_b[20:0]} : plan_id[32 + i]));
-      dom = model.domain[0];
-      dom.upstream_port = dom.upstream_port + 4'd1;
-      mgmt_write(OP_DOMAIN_WRITE, 0, 0, 0, 64'({dom.error_port, dom.upstream_port, 3'b0, dom.enable}));
-      dom = model.domain[1];
-      dom.error_port = dom.error_port + 4'd3;
-      mgmt_write(OP_DOMAIN_WRITE, 1, 0, 0, 64'({dom.error_port, dom.upstream_port, 3'b0, dom.enable}));
-      mgmt_read(OP_ADDR_READ, round % 4, 0, round, 0, data);
-      mgmt_read(OP_ID_READ, (round + 1) % 4, 1, round, 0, data);
-      mgmt_read(OP_DOMAIN_READ, 0, 1, 0, 0, data);
-      tick(rand_below(20));
+      if (round % 3 == 0) begin
+        dom = model.domain[0];
+        dom.upstream_port = dom.upstream_port + 4'd1;
+        mgmt_write(OP_DOMAIN_WRITE, 0, 0, 0, 64'({dom.error_port, dom.upstream_port, 3'b0, dom.enable}));
+        dom = model.domain[1];
+        dom.error_port = dom.error_port + 4'd3;
+        mgmt_write(OP_DOMAIN_WRITE, 1, 0, 0, 64'({dom.error_port, dom.upstream_port, 3'b0, dom.enable}));
+      end
+      if (round % 5 == 0) begin
+        mgmt_read(OP_ADDR_READ, round % 4, 0, 5, 0, data);
+        mgmt_read(OP_ID_READ, (round + 1) % 4, 1, round % 32, 0, data);
+        mgmt_read(OP_DOMAIN_READ, 0, 1, 0, 0, data);
+      end
+      tick(rand_below(12));
     end
+    focus_percent = 0;
 
     // command faults: nothing may change
     mgmt(command(8'h06, 0, 0, 0, 0), '0, 1, status, data);
@@ -1627,7 +1744,70 @@ module wivenhoe_rtr_tb;
       mgmt_read(OP_ADDR_READ, i % 4, i % 8, (i * 7) % 32, 0, data);
       mgmt_read(OP_ID_READ, (i + 1) % 4, (i + 3) % 8, (i * 11) % 32, 0, data);
     end
+
+    // every single-bit header error in every slice, and a sample of double errors
+    for (int s = 0; s < 4; s++) begin
+      for (int b = 0; b < 176; b++) begin
+        header = memory_header(3'((s + b) % 6), 4'(4 * s + b % 4), KIND_MWR, 0);
+        header[b] = ~header[b];
+        inject(s, header, 1'b0);
+      end
+      for (int k = 0; k < 32; k++) begin
+        int first;
+        int second;
+        first = rand_below(176);
+        second = (first + 1 + rand_below(175)) % 176;
+        header = memory_header(3'((s + k) % 6), 4'(4 * s + k % 4), KIND_MWR, 0);
+        header[first] = ~header[first];
+        header[second] = ~header[second];
+        inject(s, header, 1'b0);
+      end
+    end
+    drain();
+    check_logs();
+
+    // The first error's syndrome is the header's for every routing error: a corrected header that
+    // misses its window, then one of the disabled domain, first in every slice.
+    miss_percent = 100;
+    for (int round = 0; round < 2; round++) begin
+      mgmt(command(OP_CLEAR_LOGS, 0, 0, 0, 0), '0, 1, status, data);
+      for (int s = 0; s < 4; s++) begin
+        header = memory_header(round == 0 ? 3'(s) : 3'(disabled_domain), 4'(4 * s), KIND_MWR, 0);
+        header[17 + 37 * s + 11 * round] = ~header[17 + 37 * s + 11 * round];
+        inject(s, header, 1'b0);
+        header = memory_header(3'(s + 1), 4'(4 * s + 1), KIND_MWR, 0);
+        header[140 - s] = ~header[140 - s];
+        inject(s, header, 1'b0);
+      end
+      drain();
+      check_logs();
+    end
+    miss_percent = 8;
     check_pool_full("end of errors");
+
+    // errors in flight in every slice when reset comes: the logs read clear after it, and the
+    // first headers after it log DISABLED
+    error1_per_mille = 30;
+    error2_per_mille = 20;
+    w_bad = 10;
+    generate_on = 1'b1;
+    tick(300);
+    want_reset = 1'b1;
+    generate_on = 1'b0;
+    tick(4);
+    want_reset = 1'b0;
+    while (in_reset) tick();
+    check_logs();
+    error1_per_mille = 0;
+    error2_per_mille = 0;
+    for (int s = 0; s < 4; s++) begin
+      header = make_header(3'(s), 4'(4 * s), make_dw0(3'b010, 5'b00000, 1'b0, 1'b0, 1'b0, 10'd1), rand32(), rand32(), rand32());
+      header[60 + s] = ~header[60 + s];
+      inject(s, header, 1'b0);
+    end
+    drain();
+    check_logs();
+    check_pool_full("after reset in the errors run");
   endtask
 
   task automatic run_tag_pressure();
@@ -1773,6 +1953,45 @@ module wivenhoe_rtr_tb;
     end
     $display("same-word bank cases: %0d of 14", reached);
     if (reached < 10) fail($sformatf("only %0d reads met a write of the same bank word", reached));
+
+    // Every slice sends bursts at one bank, with other headers between the completions. The
+    // completions are not the last of their requests, so one held tag can be read again and again.
+    for (int b = 0; b < 4; b++) issue_reads(b, 6);
+    for (int b = 0; b < 4; b++) collect_reads(b);
+    for (int round = 0; round < 40; round++) begin
+      for (int s = 0; s < 4; s++) begin
+        for (int k = 0; k < 8; k++) begin
+          int b;
+          int free_index;
+          capture_t c;
+          b = (round + k / 2 + ((s == round % 4 && k % 3 == 0) ? 1 : 0)) % 4;
+          c = held[b][rand_below(held[b].size())];
+          case (rand_below(6))
+            0, 1: inject(s, answer_for(c, 3'b000, 1'b1, 10'd1, 12'd8, 7'd0), 1'b0);
+            2: inject(s, memory_header(3'(s), 4'(4 * s + k % 4), KIND_MWR, 0), 1'b0);
+            3: begin
+              free_index = rand_below(TAGS);
+              while (model.busy[b][free_index]) free_index = rand_below(TAGS);
+              inject(s, stray_answer(b, free_index, c.pred.target_domain), 1'b0);
+            end
+            4: inject(s, wrong_domain_answer(c), 1'b0);
+            default: inject(s, local_read(s), 1'b1);
+          endcase
+        end
+      end
+      tick(rand_below(8));
+    end
+    drain();
+    for (int b = 0; b < 4; b++) begin
+      while (held[b].size() > 0) begin
+        capture_t c;
+        c = held[b].pop_front();
+        has_tag[b][int'(c.decision[79:72])] = 1'b0;
+        inject((b + 1) % 4, last_answer(c), 1'b0);
+      end
+    end
+    drain();
+    check_pool_full("after the bank bursts");
     device_auto = 1'b1;
     capture_on = 1'b0;
     generate_on = 1'b1;
@@ -1878,6 +2097,9 @@ module wivenhoe_rtr_tb;
     header = answer_for(reads[1], 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
     inject(0, header, 1'b0);
     await_decision(header, got);
+    drain();
+
+    completion_races();
     capture_on = 1'b0;
     device_auto = 1'b1;
     drain();
@@ -1890,6 +2112,210 @@ module wivenhoe_rtr_tb;
     tick(2500);
     drain();
     check_pool_full("end of completions");
+  endtask
+
+  // Edge cases of the tag flush and of duplicate completions, from the interface's sections
+  // Tag flush and Collisions. Each case is placed by the edges at which the router takes the
+  // flush command and the headers, and is judged from the edges it actually got.
+  task automatic completion_races();
+    capture_t request;
+    capture_t got;
+    capture_t got2;
+    logic [175:0] header;
+    logic [175:0] header2;
+    logic [7:0] status;
+    logic [63:0] data;
+    int counts [4];
+    int first_edge;
+    int second_edge;
+    int offset;
+    int tag;
+    int id;
+    int reached;
+    bit seen [int];
+
+    // second flush step just before and at the delay, and at the seven-cycle floor
+    begin
+      int delays [2];
+      int gaps [8];
+      delays = '{40, 3};
+      gaps = '{38, 39, 40, 41, 5, 6, 7, 8};
+      for (int trial = 0; trial < 8; trial++) begin
+        int delay;
+        int floor_gap;
+        delay = delays[trial / 4];
+        floor_gap = (delay > 7) ? delay : 7;
+        mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'(delay));
+        cross_read(trial % 4, 3'(trial), request);
+        tag = int'(request.decision[79:72]);
+        mgmt(command(OP_FLUSH, trial % 4, 0, tag, 0), '0, 1, status, data);
+        first_edge = rx_first_edge;
+        while (cycle < first_edge + gaps[trial] - 1) tick();
+        mgmt(command(OP_FLUSH, trial % 4, 0, tag, 0), '0, 1, status, data);
+        offset = rx_first_edge - first_edge;
+        seen[offset] = 1'b1;
+        if (status != ((offset < floor_gap) ? ST_NOT_READY : ST_OK))
+          fail($sformatf("second flush step %0d edges after the first, delay %0d: status %0d", offset, delay, status));
+        if (status == ST_NOT_READY) begin
+          tick(floor_gap);
+          mgmt(command(OP_FLUSH, trial % 4, 0, tag, 0), '0, 1, status, data);
+        end
+        header = last_answer(request);
+        inject((trial + 1) % 4, header, 1'b0);
+        await_decision(header, got);
+        if (got.pred.error != ERR_UNEXPECTED) fail("completion of a flushed tag not unexpected");
+      end
+      $display("second flush steps seen at gaps of %p edges", seen);
+      if (!seen.exists(39) || !seen.exists(40) || !seen.exists(6) || !seen.exists(7))
+        fail("second flush steps did not reach the edges around the delay");
+      seen.delete();
+    end
+    read_free_counts(counts);
+
+    // two last completions for one tag, 0 to 4 cycles apart, in one slice or in two
+    for (int gap = 0; gap <= 4; gap++) begin
+      for (int two = 0; two < 2; two++) begin
+        int owner;
+        int first;
+        int second;
+        logic [3:0] error_port;
+        if (gap == 0 && two == 0) continue;
+        owner = (gap + 2 * two) % 4;
+        first = (owner + 1 + gap) % 4;
+        second = two ? (first + 1 + gap % 3) % 4 : first;
+        cross_read(owner, 3'(gap + 3 * two), request);
+        drain();
+        header = answer_for(request, 3'b000, 1'b1, 10'd1, 12'd4, 7'd0);
+        header2 = answer_for(request, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0);
+        inject(first, header, 1'b0);
+        if (gap > 0) tick(gap);
+        inject(second, header2, 1'b0);
+        await_decision(header, got);
+        await_decision(header2, got2);
+        if (got2.accept_edge - got.accept_edge != gap)
+          fail($sformatf("duplicate completions taken %0d edges apart, not %0d", got2.accept_edge - got.accept_edge, gap));
+        error_port = model.domain[request.pred.target_domain].error_port;
+        if (gap == 0) begin
+          if (got.pred.frees == got2.pred.frees) fail("two last completions in one cycle: not exactly one restored");
+          if (got2.pred.frees) begin
+            request = got;
+            got = got2;
+            got2 = request;
+          end
+        end
+        if (!got.pred.frees) fail($sformatf("first of two last completions %0d cycles apart not restored", gap));
+        if (got2.pred.error != ERR_UNEXPECTED || !got2.decision[164] || got2.decision[163:160] != error_port)
+          fail($sformatf("second of two last completions %0d cycles apart not unexpected and poisoned to the error port", gap));
+        read_free_counts(counts);
+      end
+    end
+
+    // flush against the tag's own last completion, taken 9 edges before to 2 edges after the first step
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd7);
+    for (int delta = -9; delta <= 2; delta++) begin
+      int owner;
+      owner = (delta + 9) % 4;
+      cross_read(owner, 3'(delta + 9), request);
+      drain();
+      tag = int'(request.decision[79:72]);
+      header = last_answer(request);
+      if (delta < 0) begin
+        inject((owner + 1) % 4, header, 1'b0);
+        tick(-delta);
+        id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+      end else begin
+        id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+        tick(delta);
+        inject((owner + 1) % 4, header, 1'b0);
+      end
+      await_decision(header, got);
+      while (mgmt_completed <= id) tick();
+      first_edge = rx_first_edge;
+      offset = got.accept_edge - first_edge;
+      seen[offset] = 1'b1;
+      while (cycle < first_edge + 8) tick();
+      mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
+      if (got.pred.frees != (offset <= -1))
+        fail($sformatf("completion taken %0d edges from the first flush step: restored %b", offset, got.pred.frees));
+      if (status != ((offset >= -6 && offset <= -1) ? ST_CANCELLED : ST_OK))
+        fail($sformatf("completion taken %0d edges from the first flush step: second step status %0d", offset, status));
+      read_free_counts(counts);
+    end
+    $display("completions against a flush at offsets %p", seen);
+    for (int k = -7; k <= 0; k++) if (!seen.exists(k)) fail($sformatf("no completion %0d edges from a flush step", k));
+    seen.delete();
+
+    // flush of a free tag against the request that takes it next, with its bank write landing
+    // before the first step's clear, after it, or after the second step
+    reached = 0;
+    for (int trial = 0; trial < 22; trial++) begin
+      capture_t previous;
+      item_t item;
+      int owner;
+      int delta;
+      int landing;
+      owner = trial % 4;
+      cross_read(owner, 3'(trial), previous);
+      inject((owner + 1) % 4, last_answer(previous), 1'b0);
+      drain();
+      tag = (int'(previous.decision[79:72]) + 1) % TAGS;
+      item = cross_item(owner);
+      if (trial < 12) begin
+        // request accepted 10 edges before to 1 edge after the first step
+        delta = trial - 10;
+        if (delta < 0) begin
+          inject(owner, item.header, 1'b1);
+          tick(-delta);
+          id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+        end else begin
+          id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+          tick(delta);
+          inject(owner, item.header, 1'b1);
+        end
+        await_decision(item.header, request);
+        while (mgmt_completed <= id) tick();
+        first_edge = rx_first_edge;
+        while (cycle < first_edge + 8) tick();
+        id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+        while (mgmt_completed <= id) tick();
+        second_edge = rx_first_edge;
+      end else begin
+        // request accepted 9 edges before to the edge of the second step
+        delta = trial - 21;
+        mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
+        first_edge = rx_first_edge;
+        while (cycle < first_edge + 12) tick();
+        inject(owner, item.header, 1'b1);
+        tick(-delta);
+        id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+        await_decision(item.header, request);
+        while (mgmt_completed <= id) tick();
+        second_edge = rx_first_edge;
+      end
+      status = mgmt_status_log[id];
+      read_free_counts(counts);
+      header = last_answer(request);
+      inject((owner + 2) % 4, header, 1'b0);
+      await_decision(header, got);
+      if (trace_on) $display("TRACE race trial %0d: request at %0d, steps at %0d and %0d, landing %0d, tag %0d/%0d status %0d restored %b",
+                             trial, request.accept_edge, first_edge, second_edge, request.load_edge, request.decision[79:72], tag, status, got.pred.frees);
+      if (int'(request.decision[79:72]) == tag) begin
+        reached++;
+        landing = request.load_edge;
+        seen[landing - first_edge] = 1'b1;
+        if (status != ((landing >= first_edge + 2 && landing <= second_edge) ? ST_CANCELLED : ST_OK))
+          fail($sformatf("write landing %0d edges after the first flush step, %0d after the second: status %0d",
+                         landing - first_edge, landing - second_edge, status));
+        if (got.pred.frees != (landing >= first_edge + 2))
+          fail($sformatf("request written %0d edges after the first flush step: completion restored %b",
+                         landing - first_edge, got.pred.frees));
+      end
+      drain();
+      read_free_counts(counts);
+    end
+    $display("requests on a flushed free tag: %0d of 22 took it, landing offsets %p", reached, seen);
+    if (reached < 20) fail($sformatf("only %0d requests took the flushed tag", reached));
+    seen.delete();
   endtask
 
   task automatic run_translate();
@@ -1989,11 +2415,150 @@ module wivenhoe_rtr_tb;
     capture_on = 1'b0;
     device_auto = 1'b1;
     drain();
+    register_fields();
+    type_sweep();
+    window_edges();
+    segment_sizes();
     generate_on = 1'b1;
     cross_percent = 50;
     tick(2000);
     drain();
     check_pool_full("end of translation");
+  endtask
+
+  function automatic logic [175:0] write_to(logic [2:0] d, logic [3:0] port, logic [63:0] address);
+    logic [31:0] dw0;
+    dw0 = make_dw0((address[63:32] != 0) ? 3'b011 : 3'b010, 5'b00000, 1'b0, 1'b0, chance(5), 10'(1 + rand_below(16)));
+    if (address[63:32] != 0)
+      return make_header(d, port, dw0, rand32(), address[63:32], {address[31:2], 2'(rand_below(4))});
+    return make_header(d, port, dw0, rand32(), {address[31:2], 2'(rand_below(4))}, rand32());
+  endfunction
+
+  // Domain registers written with data outside their fields. The bits that sit where select 0
+  // keeps enable and ports differ from them, and must change nothing there.
+  task automatic register_fields();
+    logic [63:0] data;
+    domain_t dr;
+    logic [19:0] low;
+    for (int d = 0; d < 8; d++) begin
+      dr = model.domain[d];
+      low = {8'(rand64()), ~dr.error_port, ~dr.upstream_port, 3'(rand64()), ~dr.enable};
+      mgmt_write(OP_DOMAIN_WRITE, d, 0, 1, {dr.window_base, low});
+      mgmt_write(OP_DOMAIN_WRITE, d, 0, 3, {43'(rand64()), dr.proxy_dev, dr.proxy_bus, dr.bus_base});
+      mgmt_read(OP_DOMAIN_READ, 0, d, 0, 0, data);
+      mgmt_read(OP_DOMAIN_READ, 0, d, 0, 1, data);
+      mgmt_read(OP_DOMAIN_READ, 0, d, 0, 3, data);
+    end
+    // errors go to error_port and messages to upstream_port in every slice
+    miss_percent = 100;
+    for (int s = 0; s < 4; s++) begin
+      for (int d = 0; d < 8; d++) begin
+        logic [31:0] dw0;
+        inject(s, memory_header(3'(d), 4'(4 * s + d % 4), KIND_MWR, 0), 1'b0);
+        dw0 = make_dw0(3'b001, 5'b10000 + 5'(d % 2), 1'b0, 1'b0, 1'b0, 10'd0);
+        inject(s, make_header(3'(d), 4'(4 * s), dw0, rand32(), rand32(), rand32()), 1'b0);
+      end
+    end
+    miss_percent = 2;
+    drain();
+  endtask
+
+  // every Fmt with every Type, in every slice
+  task automatic type_sweep();
+    localparam logic [2:0] LOW_DOMAINS [4] = '{3'd0, 3'd1, 3'd4, 3'd5};
+    for (int s = 0; s < 4; s++) begin
+      for (int fmt = 0; fmt < 8; fmt++) begin
+        for (int typ = 0; typ < 32; typ++) begin
+          logic [2:0] d;
+          logic [3:0] port;
+          logic [31:0] dw0;
+          logic [31:0] dw2;
+          logic [31:0] dw3;
+          logic [63:0] address;
+          int kind;
+          d = LOW_DOMAINS[rand_below(4)];
+          port = 4'(4 * s + rand_below(4));
+          dw0 = make_dw0(3'(fmt), 5'(typ), chance(10), chance(10), chance(5), random_length());
+          kind = rtr_model::kind_of(dw0);
+          address = pick_address(d, port, -1, chance(10));
+          if (fmt % 2 == 1) begin
+            dw2 = address[63:32];
+            dw3 = {address[31:2], 2'(rand_below(4))};
+          end else begin
+            dw2 = {address[31:2], 2'(rand_below(4))};
+            dw3 = rand32();
+          end
+          if (kind == KIND_CFG || kind == KIND_CPL || kind == KIND_MSG) dw2 = {pick_bus(d, chance(10)), 24'(rand64())};
+          inject(s, make_header(d, port, dw0, {host_requester(d), 16'(rand64())}, dw2, dw3),
+                 rtr_model::kind_non_posted(kind));
+        end
+      end
+    end
+    drain();
+  endtask
+
+  // Limits probed at the limit and one above, with limits of every width, for every segment size
+  // in use, then addresses around the window and far above it.
+  task automatic window_edges();
+    logic [56:0] entry;
+    logic [63:0] base;
+    logic [63:0] address;
+    int shift;
+    for (int d = 0; d < 8; d++) begin
+      base = {model.domain[d].window_base, 20'b0};
+      shift = int'(model.domain[d].seg_shift);
+      for (int b = 0; b < 12; b++) begin
+        entry = '0;
+        entry[56] = 1'b1;
+        entry[55:52] = 4'(rand_below(16));
+        entry[51:49] = 3'(d);
+        entry[48:33] = 16'hffff;
+        entry[11:0] = 12'((1 << b) - 1);
+        mgmt_write(OP_ADDR_WRITE, d, b, 0, 64'(entry));
+        plan_addr[32 * d + b] = entry;
+      end
+      for (int s = 0; s < 4; s++) begin
+        for (int b = 0; b < 12; b++) begin
+          for (int above = 0; above < 2; above++) begin
+            logic [63:0] field;
+            field = 64'((1 << b) - 1 + above);
+            address = base + (64'(b) << shift) + (field << (shift - 12))
+                      + (rand64() & ((64'd1 << (shift - 12)) - 1) & ~64'd3);
+            inject(s, write_to(3'(d), 4'(4 * s + b % 4), address), 1'b0);
+          end
+        end
+        if (base >= 64'd4) inject(s, write_to(3'(d), 4'(4 * s), base - 64'd4), 1'b0);
+        inject(s, write_to(3'(d), 4'(4 * s), base + (64'd32 << shift) - 64'd4), 1'b0);
+        for (int k = shift + 5; k < 64; k++) begin
+          address = base + (64'd1 << k);
+          if (address > base) inject(s, write_to(3'(d), 4'(4 * s + 1), address), 1'b0);
+        end
+      end
+      drain();
+    end
+  endtask
+
+  // every segment size from 12 to 40 in every domain, probed at segment starts and ends
+  task automatic segment_sizes();
+    for (int d = 0; d < 8; d++) begin
+      logic [5:0] saved;
+      logic [63:0] base;
+      saved = model.domain[d].seg_shift;
+      base = {model.domain[d].window_base, 20'b0};
+      for (int shift = 12; shift <= 40; shift++) begin
+        mgmt_write(OP_DOMAIN_WRITE, d, 0, 2, 64'(shift));
+        plan_domain[d].seg_shift = 6'(shift);
+        for (int s = 0; s < 4; s++) begin
+          logic [63:0] rel;
+          rel = (64'(rand_below(32)) << shift) + ((s + shift) % 2 == 1 ? (64'd1 << shift) - 64'd4 : 64'(4 * rand_below(64)));
+          inject(s, write_to(3'(d), 4'(4 * s + shift % 4), base + rel), 1'b0);
+          if ((s + shift) % 4 == 0) inject(s, write_to(3'(d), 4'(4 * s), base + (64'd32 << shift)), 1'b0);
+        end
+      end
+      mgmt_write(OP_DOMAIN_WRITE, d, 0, 2, 64'(saved));
+      plan_domain[d].seg_shift = saved;
+    end
+    drain();
   endtask
 
   task automatic run_sensor();
@@ -2053,6 +2618,31 @@ module wivenhoe_rtr_tb;
     mgmt_write(OP_CTRL_WRITE, 0, 0, 3, 64'({1'b1, 4'd2, 6'd0, 10'd700}));
     tick(3 * 64);
 
+    // writes of the other control registers leave threshold, trim and enable alone
+    code_now = 650;
+    thermal_sensor_env::code_value = code_now;
+    for (int select = 0; select < 3; select++) begin
+      int pulses;
+      int start;
+      logic [63:0] value;
+      value = (select == 2) ? 64'd80 : 64'h0000_0000_0003_0041;
+      mgmt_write(OP_CTRL_WRITE, 0, 0, select, value);
+      for (int i = 0; i < 2; i++) begin
+        pulses = sensor_pulses;
+        start = cycle;
+        while (sensor_pulses == pulses) begin
+          tick();
+          if (cycle - start > 4 * 80) fail($sformatf("no sensor conversion after a write of control register %0d", select));
+        end
+        if (cycle - sensor_config_edge > CONVERSION_CYCLES + 16 && sensor_alarm)
+          fail($sformatf("alarm for code %0d after a write of control register %0d", code_now, select));
+      end
+    end
+    code_now = 700;
+    thermal_sensor_env::code_value = code_now;
+    tick(3 * 80);
+    if (!sensor_alarm) fail("no alarm for a code at the threshold");
+
     // trip: three synchronizer stages, also through reset
     for (int i = 0; i < 4; i++) begin
       @(posedge clk);
@@ -2071,6 +2661,104 @@ module wivenhoe_rtr_tb;
     tick(4);
   endtask
 
+  task automatic run_tags();
+    logic [7:0] status;
+    logic [63:0] data;
+    int counts [4];
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd7);
+
+    // Every tag of every bank is written, answered from another domain, answered through another
+    // slice and answered again. A batch is answered before the next one writes the following tags.
+    for (int batch = 0; batch < TAGS / 8; batch++) begin
+      for (int s = 0; s < 4; s++) issue_reads(s, 8);
+      for (int s = 0; s < 4; s++) collect_reads(s);
+      for (int s = 0; s < 4; s++) begin
+        for (int j = 0; j < 8; j++) begin
+          capture_t c;
+          c = held[s].pop_front();
+          has_tag[s][int'(c.decision[79:72])] = 1'b0;
+          inject((s + j) % 4, wrong_domain_answer(c), 1'b0);
+          inject((s + 1 + j + batch) % 4, last_answer(c), 1'b0);
+          inject((s + 2 + j + batch) % 4, last_answer(c), 1'b0);
+        end
+      end
+      drain();
+    end
+    check_pool_full("after every tag was used once");
+
+    // a completion for every free tag, in the domain its last request went to
+    for (int o = 0; o < 4; o++) begin
+      for (int i = 0; i < TAGS; i++) inject((o + i) % 4, stray_answer(o, i, model.tag_domain[o][i]), 1'b0);
+    end
+    drain();
+
+    // all but NP_MARGIN tags of every slice held at once
+    for (int s = 0; s < 4; s++) issue_reads(s, TAGS - 4);
+    for (int s = 0; s < 4; s++) collect_reads(s);
+    read_free_counts(counts);
+
+    // completions of one owner through each slice while the other banks hold the same indexes
+    for (int o = 0; o < 4; o++) begin
+      for (int v = 0; v < 4; v++) begin
+        int k;
+        k = TAGS - 28 + 4 * v + o;
+        if (has_tag[o][k]) begin
+          inject(v, last_answer(by_tag[o][k]), 1'b0);
+          has_tag[o][k] = 1'b0;
+        end
+      end
+    end
+    drain();
+    read_free_counts(counts);
+
+    // after freeing the newest tags, new reads must wrap past every held tag
+    for (int o = 0; o < 4; o++) begin
+      for (int k = TAGS - 12; k < TAGS - 4; k++) begin
+        if (has_tag[o][k]) begin
+          inject((o + k) % 4, last_answer(by_tag[o][k]), 1'b0);
+          has_tag[o][k] = 1'b0;
+        end
+      end
+    end
+    drain();
+    for (int s = 0; s < 4; s++) issue_reads(s, 5);
+    for (int s = 0; s < 4; s++) collect_reads(s);
+    read_free_counts(counts);
+
+    // One flush per index, of the slice index % 4, while the other banks' tags of that index are
+    // answered. The flushed tag's own completion comes after the first step and is unexpected.
+    for (int k = 0; k < TAGS; k++) begin
+      int f;
+      int first_edge;
+      f = k % 4;
+      mgmt(command(OP_FLUSH, f, 0, k, 0), '0, 1, status, data);
+      first_edge = rx_first_edge;
+      for (int o = 0; o < 4; o++) begin
+        if (!has_tag[o][k]) continue;
+        if (o == f) begin
+          inject((o + 1) % 4, last_answer(by_tag[o][k]), 1'b0);
+        end else begin
+          inject((o + k) % 4, wrong_domain_answer(by_tag[o][k]), 1'b0);
+          inject((o + 1 + k / 4) % 4, last_answer(by_tag[o][k]), 1'b0);
+          inject((o + 2 + k / 4) % 4, last_answer(by_tag[o][k]), 1'b0);
+        end
+        has_tag[o][k] = 1'b0;
+      end
+      while (cycle < first_edge + 8) tick();
+      mgmt(command(OP_FLUSH, f, 0, k, 0), '0, 1, status, data);
+      if (k % 64 == 63) read_free_counts(counts);
+    end
+    drain();
+    for (int s = 0; s < 4; s++) held[s].delete();
+    check_pool_full("after the flush sweep");
+    check_logs();
+    $display("tags: proxied %0d, restored %0d, unexpected %0d", model.proxied, model.restored, model.unexpected);
+  endtask
+
   // ------------------------------------------------------------------
 
   initial begin
@@ -2078,6 +2766,7 @@ module wivenhoe_rtr_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    trace_on = $test$plusargs("trace");
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     void'(rand64());
@@ -2125,6 +2814,7 @@ module wivenhoe_rtr_tb;
       "completions":  begin cycle_limit = 30000; run_completions(); end
       "translate":    begin cycle_limit = 30000; run_translate(); end
       "sensor":       begin cycle_limit = 12000; run_sensor(); end
+      "tags":         begin cycle_limit = 40000; run_tags(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
