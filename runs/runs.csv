@@ -13,3 +13,4 @@ slice-final-2,2026-12-20,rtr_slice,sign-off,0.0113,0.0,0.0071,0 edges,0,3739.4,1
 slice-final-3,2026-12-20,rtr_slice,sign-off,0.0113,0.0,0.0074,0 edges,0,3734.4,01405de,SRAM clock buffers beside a strap; IR 0.42%; every layout and timing check passes; bench and gatesim failing on the RTL
 slice-final-4,2026-12-20,rtr_slice,sign-off,0.0115,0.0,0.0081,0 edges,0,3736.9,5ceff7f,SIGNOFF PASS; edge pins 0.12 (M4) and 0.16 um (M6) so the router leaves no marker; bench passes on the testbench of b8c465c with uncommitted sensor and testbench edits
 top-route-2,2026-12-20,wivenhoe_rtr,detailed route,0.0234,0.0,0.0030,87 edges,1408,40115,f9c96de,slice-final-4 abstract (0.12/0.16 um edge pins); 1408 Rect Only markers remain at the slice pins (RECTONLY T joins); bank pin strips clear the bank markers; no electrical repair on global routes (it had cost setup to -69 ps); route hold margin 15 ps
+top-final-1,2026-12-20,wivenhoe_rtr,sign-off,0.0222,0.0,0.0054,87 edges,3574,5355.1,3f451b5,SIGNOFF OPEN after FAIL: routing and drc at the slice edge pins (RECTONLY joins); IR 4.63% VDD and 3.68% VSS against 1.5%; throughput goal 1099 against 1100; mutants 19 and 23 of 30; recorded; area is sign-off cell area
