@@ -3,6 +3,9 @@
 PNR ?= laypnr
 PNR_THREADS ?= 8
 
+# The router's own commands, which the layout scripts reach through the procedures of this file
+export LAYOUT_HOOKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))pnr_hooks.tcl)
+
 # $(call run_layout,stage script,file it writes[,environment settings])
 # The log goes beside that file, under logs/, and its tail is shown when the stage fails.
 define run_layout
