@@ -1,6 +1,11 @@
 # Flow settings for both levels, by stage
 
 set platform $::env(FLOW_HOME)/platforms/asap7
+
+# procedures that wrap the router's own commands, given by the tool's make include
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 set build build/$design
 file mkdir $build
 set_thread_count 8

@@ -15,7 +15,7 @@ file mkdir $reports
 # The reset trunk's long wires keep to M6 and M7, whose resistance is the lowest. The clock
 # trunk is left to the router, because its balance against the band's tree was struck on
 # estimates of the ordinary clock layers.
-set_net_routing -layers M6-M7 [get_nets {rst_root rst_hub rst_spine*}]
+keep_nets_on_layers M6-M7 [get_nets {rst_root rst_hub rst_spine*}]
 
 # tag bank pin edges
 # A bank's pins are 24 nm squares on its edge, 24 nm short of its M4 supply bars, and on the
@@ -53,7 +53,7 @@ proc route_globally {report} {
         return
     }
     puts "global route: $overflow gcell edges over the adjusted capacity, see $report"
-    if {![check_routability -allow_congestion -report_file [file rootname $report]_crowded.rpt]} {
+    if {![routable_despite_congestion [file rootname $report]_crowded.rpt]} {
         error "global route overflows on $overflow gcell edges, and the routability check fails"
     }
 }
