@@ -285,7 +285,6 @@ module wivenhoe_rtr_tb;
   // failure and pass
 
   bit failed = 1'b0;
-  bit trace_on = 1'b0;
 
   // $finish lets the current time step run on, so only the first failure is reported.
   function automatic void fail(string message);
@@ -1081,7 +1080,6 @@ module wivenhoe_rtr_tb;
     read_edge = east_ready_ever_low[s] ? -1 : load_edge - 6;
     accept_edge = model.inflight[s].size() > 0 ? model.inflight[s][0].accept_edge : -1;
     entry.header = model.inflight[s].size() > 0 ? model.inflight[s][0].header : '0;
-    if (trace_on) $display("TRACE %0d output s%0d %h load %0d", cycle, s, east_decision[s], load_edge);
     if (!model.check_output(s, east_decision[s], load_edge, read_edge, matched, message)) fail(message);
     decisions_checked++;
     transfers[s]++;
@@ -1240,7 +1238,6 @@ module wivenhoe_rtr_tb;
           if (present[s].non_posted && !west_np_ready[s])
             fail($sformatf("slice %0d: bench offered a non-posted header without np_ready", s));
           pr = model.accept(s, west_header[s], cycle);
-          if (trace_on) $display("TRACE %0d accept s%0d %h err %0d frees %b snap %b", cycle, s, west_header[s], pr.error, pr.frees, pr.snap);
           note.accept_edge = cycle;
           note.proxy_bank = pr.snap.proxy ? int'(pr.snap.owner) : -1;
           note.proxy_word = pr.snap.proxy ? int'(pr.snap.index[7:1]) : -1;
@@ -1860,6 +1857,7 @@ module wivenhoe_rtr_tb;
     drain();
     read_free_counts(counts);
     check_pool_full("end of tag pressure");
+    tag_sweeps();
   endtask
 
   task automatic run_banks();
@@ -2297,8 +2295,6 @@ module wivenhoe_rtr_tb;
       header = last_answer(request);
       inject((owner + 2) % 4, header, 1'b0);
       await_decision(header, got);
-      if (trace_on) $display("TRACE race trial %0d: request at %0d, steps at %0d and %0d, landing %0d, tag %0d/%0d status %0d restored %b",
-                             trial, request.accept_edge, first_edge, second_edge, request.load_edge, request.decision[79:72], tag, status, got.pred.frees);
       if (int'(request.decision[79:72]) == tag) begin
         reached++;
         landing = request.load_edge;
@@ -2441,7 +2437,13 @@ module wivenhoe_rtr_tb;
     domain_t dr;
     logic [19:0] low;
     for (int d = 0; d < 8; d++) begin
+      // new ports first, none of them 0, the value after reset
       dr = model.domain[d];
+      dr.error_port = 4'(1 + (int'(dr.error_port) + d) % 15);
+      dr.upstream_port = 4'(1 + (int'(dr.upstream_port) + 2 * d) % 15);
+      plan_domain[d].error_port = dr.error_port;
+      plan_domain[d].upstream_port = dr.upstream_port;
+      mgmt_write(OP_DOMAIN_WRITE, d, 0, 0, 64'({dr.error_port, dr.upstream_port, 3'b0, dr.enable}));
       low = {8'(rand64()), ~dr.error_port, ~dr.upstream_port, 3'(rand64()), ~dr.enable};
       mgmt_write(OP_DOMAIN_WRITE, d, 0, 1, {dr.window_base, low});
       mgmt_write(OP_DOMAIN_WRITE, d, 0, 3, {43'(rand64()), dr.proxy_dev, dr.proxy_bus, dr.bus_base});
@@ -2549,9 +2551,12 @@ module wivenhoe_rtr_tb;
         mgmt_write(OP_DOMAIN_WRITE, d, 0, 2, 64'(shift));
         plan_domain[d].seg_shift = 6'(shift);
         for (int s = 0; s < 4; s++) begin
-          logic [63:0] rel;
-          rel = (64'(rand_below(32)) << shift) + ((s + shift) % 2 == 1 ? (64'd1 << shift) - 64'd4 : 64'(4 * rand_below(64)));
-          inject(s, write_to(3'(d), 4'(4 * s + shift % 4), base + rel), 1'b0);
+          for (int j = 0; j < 3; j++) begin
+            logic [63:0] rel;
+            rel = (64'(1 + (7 * shift + 3 * s + 11 * j) % 31) << shift)
+                  + ((s + j) % 2 == 1 ? (64'd1 << shift) - 64'd4 : 64'(4 * rand_below(64)));
+            inject(s, write_to(3'(d), 4'(4 * s + (shift + j) % 4), base + rel), 1'b0);
+          end
           if ((s + shift) % 4 == 0) inject(s, write_to(3'(d), 4'(4 * s), base + (64'd32 << shift)), 1'b0);
         end
       end
@@ -2661,11 +2666,12 @@ module wivenhoe_rtr_tb;
     tick(4);
   endtask
 
-  task automatic run_tags();
+  // every tag of every bank through its whole life, then flushes of every index
+  task automatic tag_sweeps();
     logic [7:0] status;
     logic [63:0] data;
     int counts [4];
-    bring_up();
+    int first_tag [4];
     for (int s = 0; s < 4; s++) east_force[s] = 1;
     capture_on = 1'b1;
     device_auto = 1'b0;
@@ -2696,16 +2702,18 @@ module wivenhoe_rtr_tb;
     end
     drain();
 
-    // all but NP_MARGIN tags of every slice held at once
+    // All but NP_MARGIN tags of every slice held at once. The pool hands them out in round-robin
+    // order, so first_tag[s] + n is the slice's n-th read of the batch.
     for (int s = 0; s < 4; s++) issue_reads(s, TAGS - 4);
     for (int s = 0; s < 4; s++) collect_reads(s);
+    for (int s = 0; s < 4; s++) first_tag[s] = int'(held[s][0].decision[79:72]);
     read_free_counts(counts);
 
     // completions of one owner through each slice while the other banks hold the same indexes
     for (int o = 0; o < 4; o++) begin
       for (int v = 0; v < 4; v++) begin
         int k;
-        k = TAGS - 28 + 4 * v + o;
+        k = (first_tag[o] + TAGS - 28 + 4 * v + o) % TAGS;
         if (has_tag[o][k]) begin
           inject(v, last_answer(by_tag[o][k]), 1'b0);
           has_tag[o][k] = 1'b0;
@@ -2717,9 +2725,11 @@ module wivenhoe_rtr_tb;
 
     // after freeing the newest tags, new reads must wrap past every held tag
     for (int o = 0; o < 4; o++) begin
-      for (int k = TAGS - 12; k < TAGS - 4; k++) begin
+      for (int n = TAGS - 12; n < TAGS - 4; n++) begin
+        int k;
+        k = (first_tag[o] + n) % TAGS;
         if (has_tag[o][k]) begin
-          inject((o + k) % 4, last_answer(by_tag[o][k]), 1'b0);
+          inject((o + n) % 4, last_answer(by_tag[o][k]), 1'b0);
           has_tag[o][k] = 1'b0;
         end
       end
@@ -2756,7 +2766,7 @@ module wivenhoe_rtr_tb;
     for (int s = 0; s < 4; s++) held[s].delete();
     check_pool_full("after the flush sweep");
     check_logs();
-    $display("tags: proxied %0d, restored %0d, unexpected %0d", model.proxied, model.restored, model.unexpected);
+    $display("tag sweeps: proxied %0d, restored %0d, unexpected %0d", model.proxied, model.restored, model.unexpected);
   endtask
 
   // ------------------------------------------------------------------
@@ -2766,7 +2776,6 @@ module wivenhoe_rtr_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    trace_on = $test$plusargs("trace");
     period_ps = $rtoi(period_ns * 1000.0 + 0.5);
     rng_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) * 64'h0000_0100_0000_01b3);
     void'(rand64());
@@ -2809,12 +2818,11 @@ module wivenhoe_rtr_tb;
       "mgmt_live":    begin cycle_limit = 40000; run_mgmt_live(); end
       "reset":        begin cycle_limit = 40000; run_reset(); end
       "errors":       begin cycle_limit = 30000; run_errors(); end
-      "tag_pressure": begin cycle_limit = 30000; run_tag_pressure(); end
+      "tag_pressure": begin cycle_limit = 50000; run_tag_pressure(); end
       "banks":        begin cycle_limit = 60000; run_banks(); end
       "completions":  begin cycle_limit = 30000; run_completions(); end
       "translate":    begin cycle_limit = 30000; run_translate(); end
       "sensor":       begin cycle_limit = 12000; run_sensor(); end
-      "tags":         begin cycle_limit = 40000; run_tags(); end
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
