@@ -2803,6 +2803,7 @@ module wivenhoe_rtr_tb;
       transfers[s] = 0;
       window_count[s] = 0;
       east_ready_ever_low[s] = 1'b0;
+      for (int i = 0; i < 256; i++) has_tag[s][i] = 1'b0;
     end
     thermal_sensor_env::code_value = 0;
     thermal_sensor_env::trip_level = 1'b0;
