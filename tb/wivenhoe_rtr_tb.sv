@@ -1537,6 +1537,39 @@ module wivenhoe_rtr_tb;
     end
     focus_percent = 0;
 
+    // Enable and both ports of a domain change in one write while every slice sends that domain's
+    // messages and window misses back to back. Each header must see the whole write or none of it.
+    generate_on = 1'b0;
+    drain();
+    miss_percent = 100;
+    for (int d = 0; d < 8; d++) begin
+      for (int round = 0; round < 4; round++) begin
+        dom = model.domain[d];
+        dom.enable = ~dom.enable;
+        dom.upstream_port = dom.upstream_port + 4'd5;
+        dom.error_port = dom.error_port + 4'd3;
+        for (int s = 0; s < 4; s++) begin
+          for (int k = 0; k < 24; k++) begin
+            logic [31:0] dw0;
+            if (k % 3 == 2) begin
+              inject(s, memory_header(3'(d), 4'(4 * s + k % 4), KIND_MWR, 0), 1'b0);
+            end else begin
+              dw0 = make_dw0(3'b001 | 3'(2 * (k % 2)), 5'b10000 | 5'(k % 2), 1'b0, 1'b0, 1'b0, 10'(k % 2));
+              inject(s, make_header(3'(d), 4'(4 * s + k % 4), dw0, rand32(), rand32(), rand32()), 1'b0);
+            end
+          end
+        end
+        tick(4 + rand_below(8));
+        mgmt_write(OP_DOMAIN_WRITE, d, 0, 0, 64'({dom.error_port, dom.upstream_port, 3'b0, dom.enable}));
+        plan_domain[d].enable = dom.enable;
+        plan_domain[d].upstream_port = dom.upstream_port;
+        plan_domain[d].error_port = dom.error_port;
+        drain();
+      end
+    end
+    miss_percent = 2;
+    generate_on = 1'b1;
+
     // command faults: nothing may change
     mgmt(command(8'h06, 0, 0, 0, 0), '0, 1, status, data);
     if (status != ST_BAD_OPCODE) fail("opcode 06 not refused");
