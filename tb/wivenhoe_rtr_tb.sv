@@ -1891,6 +1891,37 @@ module wivenhoe_rtr_tb;
     read_free_counts(counts);
     check_pool_full("end of tag pressure");
     tag_sweeps();
+
+    // Cross-domain reads offered in every cycle that np_ready allows, and no completion, each of
+    // which must get a tag of its own. A read taken at edge e leaves stage 0 at e + 1, and
+    // np_ready at that edge already counts its credit, so a stream that never waits stops after
+    // TAGS - 2 reads: the two skid entries of NP_MARGIN stay empty.
+    begin
+      int admitted;
+      int quiet;
+      admitted = np_accepted[0];
+      issue_reads(0, TAGS + 8);
+      quiet = 0;
+      while (quiet < 100) begin
+        tick();
+        quiet = west_np_ready[0] ? 0 : quiet + 1;
+      end
+      admitted = np_accepted[0] - admitted;
+      $display("slice 0: %0d reads admitted back to back with no completion", admitted);
+      if (admitted != TAGS - 2)
+        fail($sformatf("%0d reads admitted back to back with no completion, not %0d", admitted, TAGS - 2));
+      direct_q[0].delete();
+      while (batch_headers[0].size() > admitted) void'(batch_headers[0].pop_back());
+      collect_reads(0);
+      while (held[0].size() > 0) begin
+        capture_t c;
+        c = held[0].pop_front();
+        has_tag[0][int'(c.decision[79:72])] = 1'b0;
+        inject(held[0].size() % 4, last_answer(c), 1'b0);
+      end
+      drain();
+      check_pool_full("after the back-to-back reads");
+    end
   endtask
 
   task automatic run_banks();
