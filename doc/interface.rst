@@ -1123,7 +1123,10 @@ Two or more completions for one bank
    A bank has two read slots per request cycle. The oldest request (one refused in the previous cycle)
    is served first, then a rotating order. A request that gets no slot is refused in the same cycle,
    holds its slice's front for that cycle and asks again. No entry is lost or swapped, and each slice
-   keeps its order.
+   keeps its order. A request whose slot A is booked by the previous cycle's slot-B read of the same
+   slice, index and domain shares that read, unless the booked request is a last completion, and is
+   not refused. Both get the entry as it stands at that read's edge, so a last sharer's clear comes
+   after both hits.
 
 Bank read and write of one word
    The arbiter treats a slot whose edge writes the requested word (either half) as taken. A read never

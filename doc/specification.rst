@@ -170,6 +170,16 @@ free slot (a third or fourth request, or one whose slot A went to the previous c
 a write) is refused in the same cycle, holds its slice's front and asks again, ahead of newer
 requests.
 
+Split completions of one read arrive back to back on one slice and all read the same entry. When a
+request's slot A went to the previous cycle's slot B, and that booked read is for the same slice, tag
+and domain and is not a last completion, the request shares the booked read instead of taking a slot
+of its own. The booked request gets its entry through slot B and the sharer gets the same entry one
+cycle later through the slot-A return register, so each keeps its fixed latency. A booked last
+completion is never shared, so that a duplicate behind it reads the valid bit after the clear. In the
+workload run this took the slowest slice from four lost cycles in 6000 to three. The cycles still
+lost follow three completions for different tags of one bank within two edges, which two read slots
+cannot serve.
+
 A read hits when its index is below TAGS, the valid bit is set and the stored domain equals the
 completion's domain, all taken as they stand after the read edge. A slot-B read has its hit looked up
 a cycle early, from the request waiting for its slot, with any clear that lands at the read edge

@@ -3,7 +3,9 @@
 // set at the same edge. Reads are granted by the slot arbiter; a slot-A read waits one register more
 // than a slot-B read, so both reach the crossbar at the same point of their header. A slot-B read
 // has its hit looked up a cycle ahead, a slot-A read in its extra cycle. A last completion's read that
-// finds its entry clears the valid bit at the next edge.
+// finds its entry clears the valid bit at the next edge. The next completion of the same tag from the
+// same slice shares a reserved slot-B read and takes its result on the slot-A path, because split
+// completions of one read arrive back to back and would otherwise each need a read of their own.
 module rtr_tag_bank
   import rtr_pkg::TAGS;
 (
@@ -74,13 +76,28 @@ module rtr_tag_bank
 
   // Slot arbitration
   logic [3:0][6:0] request_word;
+  logic [3:0]      share;
   logic [3:0]      grant_a;
   logic [3:0]      grant_b;
   logic            slot_a_reserved;
 
+  // Slot-B request waiting for the next edge
+  logic [1:0] reserved_slice_q;
+  logic [7:0] reserved_index_q;
+  logic [2:0] reserved_domain_q;
+  logic       reserved_last_q;
+
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       request_word[s] = request_index[s][7:1];
+    end
+  end
+
+  // A reserved last completion is never shared, so that a duplicate behind it still reads a clear bit.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      share[s] = request[s] && slot_a_reserved && !reserved_last_q && reserved_slice_q == 2'(s)
+                 && request_index[s] == reserved_index_q && request_domain[s] == reserved_domain_q;
     end
   end
 
@@ -89,6 +106,7 @@ module rtr_tag_bank
     .rst_n           (rst_n),
     .request         (request),
     .request_word    (request_word),
+    .share           (share),
     .write1_valid    (write1_valid_q),
     .write1_word     (write1_index_q[7:1]),
     .write2_valid    (write2_valid_q),
@@ -98,12 +116,6 @@ module rtr_tag_bank
     .grant_b         (grant_b),
     .slot_a_reserved (slot_a_reserved)
   );
-
-  // Slot-B request waiting for the next edge
-  logic [1:0] reserved_slice_q;
-  logic [7:0] reserved_index_q;
-  logic [2:0] reserved_domain_q;
-  logic       reserved_last_q;
 
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
@@ -128,7 +140,7 @@ module rtr_tag_bank
     read_slice = reserved_slice_q;
     read_index = reserved_index_q;
     read_domain = reserved_domain_q;
-    read_last = reserved_last_q;
+    read_last = reserved_last_q || (|(share & request_last));
     if (!slot_a_reserved) begin
       read_slice = 2'd0;
       read_index = 8'd0;
@@ -168,6 +180,7 @@ module rtr_tag_bank
   // Read in flight
   logic       flight_valid_q;
   logic       flight_slot_a_q;
+  logic       flight_shared_q;
   logic [1:0] flight_slice_q;
   logic [7:0] flight_index_q;
   logic [2:0] flight_domain_q;
@@ -216,9 +229,11 @@ module rtr_tag_bank
     if (!rst_n) begin
       flight_valid_q <= 1'b0;
       flight_slot_a_q <= 1'b0;
+      flight_shared_q <= 1'b0;
     end else begin
       flight_valid_q <= read_valid;
       flight_slot_a_q <= !slot_a_reserved;
+      flight_shared_q <= |share;
     end
   end
 
@@ -264,11 +279,14 @@ module rtr_tag_bank
   assign flight_entry = flight_index_q[0] ? read_data[63:32] : read_data[31:0];
 
   // Slot-A result waits one register
+  // A shared read gives the reserved request its slot-B result now and the sharer its slot-A result
+  // a cycle later, both to the same slice. The sharer's hit is looked up after the read edge like any
+  // slot-A hit, so a last sharer's own clear comes after it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_a_valid <= 1'b0;
     end else begin
-      slot_a_valid <= flight_valid_q && flight_slot_a_q;
+      slot_a_valid <= flight_valid_q && (flight_slot_a_q || flight_shared_q);
     end
   end
 
