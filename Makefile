@@ -37,6 +37,7 @@ build/wivenhoe_rtr/synth/synth.v: $(call stamp,$(TOP_DESIGN) $(call design_sourc
 include flow/flow.mk
 include flow/check.mk
 include flow/own_checks.mk
+include flow/handoff.mk
 
 # equivalence of the netlists with the RTL
 include tools/eqcheck.mk

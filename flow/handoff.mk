@@ -1,0 +1,61 @@
+# Hand-off views and the whole sign-off of both levels, included by the top Makefile
+
+HANDOFF_DIR := build/handoff
+SIGNOFF_RUNS := build/signoff
+HANDOFF_LIBS := $(foreach vt,R L SL,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_*.lib*))
+
+.PHONY: handoff handoff-views signoff signoff-slice signoff-top signoff-scripts check-scan-final
+
+# views
+# The flat netlist joins the block's and the slice's netlists under the block's top, with the
+# cells and macros as black boxes.
+handoff: gds-top final-slice
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)/logs
+	cp $(TOP_BUILD)/final/wivenhoe_rtr.gds $(HANDOFF_DIR)/
+	cp $(SLICE_BUILD)/abstract/rtr_slice.lef $(SLICE_BUILD)/abstract/rtr_slice_*.lib $(HANDOFF_DIR)/
+	cp macros/thermal_sensor.lef macros/thermal_sensor_*.lib $(HANDOFF_DIR)/
+	cp doc/budgets.rst $(HANDOFF_DIR)/
+	yosys -q -l $(HANDOFF_DIR)/logs/flatten.log -p "$(foreach lib,$(HANDOFF_LIBS) $(TOP_MACRO_LIBS) $(SLICE_MACRO_LIBS),read_liberty -lib $(lib);) \
+	  read_verilog $(SLICE_BUILD)/final/rtr_slice.v $(TOP_BUILD)/final/wivenhoe_rtr.v; \
+	  hierarchy -check -top wivenhoe_rtr; flatten; write_verilog -noattr $(HANDOFF_DIR)/wivenhoe_rtr_flat.v"
+	$(MAKE) handoff-views
+
+# constraints of both modes and the parasitics, one session for each level and mode
+HANDOFF_SDCS := $(foreach level,rtr_slice wivenhoe_rtr,$(foreach mode,func shift,$(HANDOFF_DIR)/$(level)_$(mode).sdc))
+handoff_mode = $(lastword $(subst _, ,$(1)))
+handoff_level = $(patsubst %_$(call handoff_mode,$(1)),%,$(1))
+
+handoff-views: $(HANDOFF_SDCS)
+	ls -l $(HANDOFF_DIR)
+
+$(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc:
+	$(call run_layout,flow/handoff.tcl,$@,HANDOFF_LEVEL=$(call handoff_level,$*) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_MODE=$(call handoff_mode,$*))
+
+# whole sign-off
+# Both levels are built to GDS, then each gets its whole sign-off run and the project's own checks
+# run across them. Every part runs even after another fails, and the target fails if any did.
+signoff: final-slice gds-top
+	status=0; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) signoff-scripts || status=1; \
+	exit $$status
+
+signoff-slice:
+	signoff run signoff/rtr_slice.toml --out $(SIGNOFF_RUNS)/rtr_slice
+
+signoff-top:
+	signoff run signoff/wivenhoe_rtr.toml --out $(SIGNOFF_RUNS)/wivenhoe_rtr
+
+signoff-scripts:
+	status=0; \
+	for target in own-checks check-four-state check-scan-final; do \
+	  $(MAKE) $$target || { echo "$$target failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# The chains are flushed again through the routed netlists of both levels.
+check-scan-final: final-slice route-top
+	scripts/scan_flush $(SLICE_BUILD)/final/rtr_slice.v
+	scripts/scan_flush $(TOP_BUILD)/final/wivenhoe_rtr.v $(SLICE_BUILD)/final/rtr_slice.v
