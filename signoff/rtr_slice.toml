@@ -119,5 +119,5 @@ output_ns = [0.0, 3.1]
 # Feed points where the block's M7 straps stack onto the slice's M6 supply pins, in the slice's
 # frame. flow/slice/check_sources.tcl holds them to the routed grid.
 [power]
-sources.VDD = [["M6", 118.611, 62.457], ["M6", 118.611, 57.057], ["M6", 118.611, 51.657], ["M6", 118.611, 46.257], ["M6", 118.611, 40.857], ["M6", 118.611, 35.457], ["M6", 118.611, 30.057], ["M6", 118.611, 24.657], ["M6", 118.611, 19.257], ["M6", 118.611, 13.857], ["M6", 118.611, 8.457], ["M6", 118.611, 3.057], ["M6", 108.010, 62.457], ["M6", 108.010, 57.057], ["M6", 108.010, 51.657], ["M6", 108.010, 46.257], ["M6", 108.010, 40.857], ["M6", 108.010, 35.457], ["M6", 108.010, 30.057], ["M6", 108.010, 24.657], ["M6", 108.010, 19.257], ["M6", 108.010, 13.857], ["M6", 108.010, 8.457], ["M6", 108.010, 3.057], ["M6", 97.409, 62.457], ["M6", 97.409, 57.057], ["M6", 97.409, 51.657], ["M6", 97.409, 46.257], ["M6", 97.409, 40.857], ["M6", 97.409, 35.457], ["M6", 97.409, 30.057], ["M6", 97.409, 24.657], ["M6", 97.409, 19.257], ["M6", 97.409, 13.857], ["M6", 97.409, 8.457], ["M6", 97.409, 3.057], ["M6", 86.808, 62.457], ["M6", 86.808, 57.057], ["M6", 86.808, 51.657], ["M6", 86.808, 46.257], ["M6", 86.808, 40.857], ["M6", 86.808, 35.457], ["M6", 86.808, 30.057], ["M6", 86.808, 24.657], ["M6", 86.808, 19.257], ["M6", 86.808, 13.857], ["M6", 86.808, 8.457], ["M6", 86.808, 3.057], ["M6", 76.207, 62.457], ["M6", 76.207, 57.057], ["M6", 76.207, 51.657], ["M6", 76.207, 46.257], ["M6", 76.207, 40.857], ["M6", 76.207, 35.457], ["M6", 76.207, 30.057], ["M6", 76.207, 24.657], ["M6", 76.207, 19.257], ["M6", 76.207, 13.857], ["M6", 76.207, 8.457], ["M6", 76.207, 3.057], ["M6", 65.606, 62.457], ["M6", 65.606, 57.057], ["M6", 65.606, 51.657], ["M6", 65.606, 46.257], ["M6", 65.606, 40.857], ["M6", 65.606, 35.457], ["M6", 65.606, 30.057], ["M6", 65.606, 24.657], ["M6", 65.606, 19.257], ["M6", 65.606, 13.857], ["M6", 65.606, 8.457], ["M6", 65.606, 3.057], ["M6", 55.005, 62.457], ["M6", 55.005, 57.057], ["M6", 55.005, 51.657], ["M6", 55.005, 46.257], ["M6", 55.005, 40.857], ["M6", 55.005, 35.457], ["M6", 55.005, 30.057], ["M6", 55.005, 24.657], ["M6", 55.005, 19.257], ["M6", 55.005, 13.857], ["M6", 55.005, 8.457], ["M6", 55.005, 3.057], ["M6", 44.404, 62.457], ["M6", 44.404, 57.057], ["M6", 44.404, 51.657], ["M6", 44.404, 46.257], ["M6", 44.404, 40.857], ["M6", 44.404, 35.457], ["M6", 44.404, 30.057], ["M6", 44.404, 24.657], ["M6", 44.404, 19.257], ["M6", 44.404, 13.857], ["M6", 44.404, 8.457], ["M6", 44.404, 3.057], ["M6", 33.803, 62.457], ["M6", 33.803, 57.057], ["M6", 33.803, 51.657], ["M6", 33.803, 46.257], ["M6", 33.803, 40.857], ["M6", 33.803, 35.457], ["M6", 33.803, 30.057], ["M6", 33.803, 24.657], ["M6", 33.803, 19.257], ["M6", 33.803, 13.857], ["M6", 33.803, 8.457], ["M6", 33.803, 3.057], ["M6", 23.202, 62.457], ["M6", 23.202, 57.057], ["M6", 23.202, 51.657], ["M6", 23.202, 46.257], ["M6", 23.202, 40.857], ["M6", 23.202, 35.457], ["M6", 23.202, 30.057], ["M6", 23.202, 24.657], ["M6", 23.202, 19.257], ["M6", 23.202, 13.857], ["M6", 23.202, 8.457], ["M6", 23.202, 3.057], ["M6", 12.601, 62.457], ["M6", 12.601, 57.057], ["M6", 12.601, 51.657], ["M6", 12.601, 46.257], ["M6", 12.601, 40.857], ["M6", 12.601, 35.457], ["M6", 12.601, 30.057], ["M6", 12.601, 24.657], ["M6", 12.601, 19.257], ["M6", 12.601, 13.857], ["M6", 12.601, 8.457], ["M6", 12.601, 3.057], ["M6", 2.000, 62.457], ["M6", 2.000, 57.057], ["M6", 2.000, 51.657], ["M6", 2.000, 46.257], ["M6", 2.000, 40.857], ["M6", 2.000, 35.457], ["M6", 2.000, 30.057], ["M6", 2.000, 24.657], ["M6", 2.000, 19.257], ["M6", 2.000, 13.857], ["M6", 2.000, 8.457], ["M6", 2.000, 3.057]]
-sources.VSS = [["M6", 119.635, 62.073], ["M6", 119.635, 56.673], ["M6", 119.635, 51.273], ["M6", 119.635, 45.873], ["M6", 119.635, 40.473], ["M6", 119.635, 35.073], ["M6", 119.635, 29.673], ["M6", 119.635, 24.273], ["M6", 119.635, 18.873], ["M6", 119.635, 13.473], ["M6", 119.635, 8.073], ["M6", 119.635, 2.673], ["M6", 109.034, 62.073], ["M6", 109.034, 56.673], ["M6", 109.034, 51.273], ["M6", 109.034, 45.873], ["M6", 109.034, 40.473], ["M6", 109.034, 35.073], ["M6", 109.034, 29.673], ["M6", 109.034, 24.273], ["M6", 109.034, 18.873], ["M6", 109.034, 13.473], ["M6", 109.034, 8.073], ["M6", 109.034, 2.673], ["M6", 98.433, 62.073], ["M6", 98.433, 56.673], ["M6", 98.433, 51.273], ["M6", 98.433, 45.873], ["M6", 98.433, 40.473], ["M6", 98.433, 35.073], ["M6", 98.433, 29.673], ["M6", 98.433, 24.273], ["M6", 98.433, 18.873], ["M6", 98.433, 13.473], ["M6", 98.433, 8.073], ["M6", 98.433, 2.673], ["M6", 87.832, 62.073], ["M6", 87.832, 56.673], ["M6", 87.832, 51.273], ["M6", 87.832, 45.873], ["M6", 87.832, 40.473], ["M6", 87.832, 35.073], ["M6", 87.832, 29.673], ["M6", 87.832, 24.273], ["M6", 87.832, 18.873], ["M6", 87.832, 13.473], ["M6", 87.832, 8.073], ["M6", 87.832, 2.673], ["M6", 77.231, 62.073], ["M6", 77.231, 56.673], ["M6", 77.231, 51.273], ["M6", 77.231, 45.873], ["M6", 77.231, 40.473], ["M6", 77.231, 35.073], ["M6", 77.231, 29.673], ["M6", 77.231, 24.273], ["M6", 77.231, 18.873], ["M6", 77.231, 13.473], ["M6", 77.231, 8.073], ["M6", 77.231, 2.673], ["M6", 66.630, 62.073], ["M6", 66.630, 56.673], ["M6", 66.630, 51.273], ["M6", 66.630, 45.873], ["M6", 66.630, 40.473], ["M6", 66.630, 35.073], ["M6", 66.630, 29.673], ["M6", 66.630, 24.273], ["M6", 66.630, 18.873], ["M6", 66.630, 13.473], ["M6", 66.630, 8.073], ["M6", 66.630, 2.673], ["M6", 56.029, 62.073], ["M6", 56.029, 56.673], ["M6", 56.029, 51.273], ["M6", 56.029, 45.873], ["M6", 56.029, 40.473], ["M6", 56.029, 35.073], ["M6", 56.029, 29.673], ["M6", 56.029, 24.273], ["M6", 56.029, 18.873], ["M6", 56.029, 13.473], ["M6", 56.029, 8.073], ["M6", 56.029, 2.673], ["M6", 45.428, 62.073], ["M6", 45.428, 56.673], ["M6", 45.428, 51.273], ["M6", 45.428, 45.873], ["M6", 45.428, 40.473], ["M6", 45.428, 35.073], ["M6", 45.428, 29.673], ["M6", 45.428, 24.273], ["M6", 45.428, 18.873], ["M6", 45.428, 13.473], ["M6", 45.428, 8.073], ["M6", 45.428, 2.673], ["M6", 34.827, 62.073], ["M6", 34.827, 56.673], ["M6", 34.827, 51.273], ["M6", 34.827, 45.873], ["M6", 34.827, 40.473], ["M6", 34.827, 35.073], ["M6", 34.827, 29.673], ["M6", 34.827, 24.273], ["M6", 34.827, 18.873], ["M6", 34.827, 13.473], ["M6", 34.827, 8.073], ["M6", 34.827, 2.673], ["M6", 24.226, 62.073], ["M6", 24.226, 56.673], ["M6", 24.226, 51.273], ["M6", 24.226, 45.873], ["M6", 24.226, 40.473], ["M6", 24.226, 35.073], ["M6", 24.226, 29.673], ["M6", 24.226, 24.273], ["M6", 24.226, 18.873], ["M6", 24.226, 13.473], ["M6", 24.226, 8.073], ["M6", 24.226, 2.673], ["M6", 13.625, 62.073], ["M6", 13.625, 56.673], ["M6", 13.625, 51.273], ["M6", 13.625, 45.873], ["M6", 13.625, 40.473], ["M6", 13.625, 35.073], ["M6", 13.625, 29.673], ["M6", 13.625, 24.273], ["M6", 13.625, 18.873], ["M6", 13.625, 13.473], ["M6", 13.625, 8.073], ["M6", 13.625, 2.673], ["M6", 3.024, 62.073], ["M6", 3.024, 56.673], ["M6", 3.024, 51.273], ["M6", 3.024, 45.873], ["M6", 3.024, 40.473], ["M6", 3.024, 35.073], ["M6", 3.024, 29.673], ["M6", 3.024, 24.273], ["M6", 3.024, 18.873], ["M6", 3.024, 13.473], ["M6", 3.024, 8.073], ["M6", 3.024, 2.673]]
+sources.VDD = [["M6", 117.067, 62.457], ["M6", 117.067, 57.057], ["M6", 117.067, 51.657], ["M6", 117.067, 46.257], ["M6", 117.067, 40.857], ["M6", 117.067, 35.457], ["M6", 117.067, 30.057], ["M6", 117.067, 24.657], ["M6", 117.067, 19.257], ["M6", 117.067, 13.857], ["M6", 117.067, 8.457], ["M6", 117.067, 3.057], ["M6", 106.333, 62.457], ["M6", 106.333, 57.057], ["M6", 106.333, 51.657], ["M6", 106.333, 46.257], ["M6", 106.333, 40.857], ["M6", 106.333, 35.457], ["M6", 106.333, 30.057], ["M6", 106.333, 24.657], ["M6", 106.333, 19.257], ["M6", 106.333, 13.857], ["M6", 106.333, 8.457], ["M6", 106.333, 3.057], ["M6", 95.599, 62.457], ["M6", 95.599, 57.057], ["M6", 95.599, 51.657], ["M6", 95.599, 46.257], ["M6", 95.599, 40.857], ["M6", 95.599, 35.457], ["M6", 95.599, 30.057], ["M6", 95.599, 24.657], ["M6", 95.599, 19.257], ["M6", 95.599, 13.857], ["M6", 95.599, 8.457], ["M6", 95.599, 3.057], ["M6", 84.865, 62.457], ["M6", 84.865, 57.057], ["M6", 84.865, 51.657], ["M6", 84.865, 46.257], ["M6", 84.865, 40.857], ["M6", 84.865, 35.457], ["M6", 84.865, 30.057], ["M6", 84.865, 24.657], ["M6", 84.865, 19.257], ["M6", 84.865, 13.857], ["M6", 84.865, 8.457], ["M6", 84.865, 3.057], ["M6", 74.131, 62.457], ["M6", 74.131, 57.057], ["M6", 74.131, 51.657], ["M6", 74.131, 46.257], ["M6", 74.131, 40.857], ["M6", 74.131, 35.457], ["M6", 74.131, 30.057], ["M6", 74.131, 24.657], ["M6", 74.131, 19.257], ["M6", 74.131, 13.857], ["M6", 74.131, 8.457], ["M6", 74.131, 3.057], ["M6", 63.397, 62.457], ["M6", 63.397, 57.057], ["M6", 63.397, 51.657], ["M6", 63.397, 46.257], ["M6", 63.397, 40.857], ["M6", 63.397, 35.457], ["M6", 63.397, 30.057], ["M6", 63.397, 24.657], ["M6", 63.397, 19.257], ["M6", 63.397, 13.857], ["M6", 63.397, 8.457], ["M6", 63.397, 3.057], ["M6", 52.663, 62.457], ["M6", 52.663, 57.057], ["M6", 52.663, 51.657], ["M6", 52.663, 46.257], ["M6", 52.663, 40.857], ["M6", 52.663, 35.457], ["M6", 52.663, 30.057], ["M6", 52.663, 24.657], ["M6", 52.663, 19.257], ["M6", 52.663, 13.857], ["M6", 52.663, 8.457], ["M6", 52.663, 3.057], ["M6", 41.929, 62.457], ["M6", 41.929, 57.057], ["M6", 41.929, 51.657], ["M6", 41.929, 46.257], ["M6", 41.929, 40.857], ["M6", 41.929, 35.457], ["M6", 41.929, 30.057], ["M6", 41.929, 24.657], ["M6", 41.929, 19.257], ["M6", 41.929, 13.857], ["M6", 41.929, 8.457], ["M6", 41.929, 3.057], ["M6", 31.195, 62.457], ["M6", 31.195, 57.057], ["M6", 31.195, 51.657], ["M6", 31.195, 46.257], ["M6", 31.195, 40.857], ["M6", 31.195, 35.457], ["M6", 31.195, 30.057], ["M6", 31.195, 24.657], ["M6", 31.195, 19.257], ["M6", 31.195, 13.857], ["M6", 31.195, 8.457], ["M6", 31.195, 3.057], ["M6", 20.461, 62.457], ["M6", 20.461, 57.057], ["M6", 20.461, 51.657], ["M6", 20.461, 46.257], ["M6", 20.461, 40.857], ["M6", 20.461, 35.457], ["M6", 20.461, 30.057], ["M6", 20.461, 24.657], ["M6", 20.461, 19.257], ["M6", 20.461, 13.857], ["M6", 20.461, 8.457], ["M6", 20.461, 3.057], ["M6", 9.727, 62.457], ["M6", 9.727, 57.057], ["M6", 9.727, 51.657], ["M6", 9.727, 46.257], ["M6", 9.727, 40.857], ["M6", 9.727, 35.457], ["M6", 9.727, 30.057], ["M6", 9.727, 24.657], ["M6", 9.727, 19.257], ["M6", 9.727, 13.857], ["M6", 9.727, 8.457], ["M6", 9.727, 3.057]]
+sources.VSS = [["M6", 118.091, 62.073], ["M6", 118.091, 56.673], ["M6", 118.091, 51.273], ["M6", 118.091, 45.873], ["M6", 118.091, 40.473], ["M6", 118.091, 35.073], ["M6", 118.091, 29.673], ["M6", 118.091, 24.273], ["M6", 118.091, 18.873], ["M6", 118.091, 13.473], ["M6", 118.091, 8.073], ["M6", 118.091, 2.673], ["M6", 107.357, 62.073], ["M6", 107.357, 56.673], ["M6", 107.357, 51.273], ["M6", 107.357, 45.873], ["M6", 107.357, 40.473], ["M6", 107.357, 35.073], ["M6", 107.357, 29.673], ["M6", 107.357, 24.273], ["M6", 107.357, 18.873], ["M6", 107.357, 13.473], ["M6", 107.357, 8.073], ["M6", 107.357, 2.673], ["M6", 96.623, 62.073], ["M6", 96.623, 56.673], ["M6", 96.623, 51.273], ["M6", 96.623, 45.873], ["M6", 96.623, 40.473], ["M6", 96.623, 35.073], ["M6", 96.623, 29.673], ["M6", 96.623, 24.273], ["M6", 96.623, 18.873], ["M6", 96.623, 13.473], ["M6", 96.623, 8.073], ["M6", 96.623, 2.673], ["M6", 85.889, 62.073], ["M6", 85.889, 56.673], ["M6", 85.889, 51.273], ["M6", 85.889, 45.873], ["M6", 85.889, 40.473], ["M6", 85.889, 35.073], ["M6", 85.889, 29.673], ["M6", 85.889, 24.273], ["M6", 85.889, 18.873], ["M6", 85.889, 13.473], ["M6", 85.889, 8.073], ["M6", 85.889, 2.673], ["M6", 75.155, 62.073], ["M6", 75.155, 56.673], ["M6", 75.155, 51.273], ["M6", 75.155, 45.873], ["M6", 75.155, 40.473], ["M6", 75.155, 35.073], ["M6", 75.155, 29.673], ["M6", 75.155, 24.273], ["M6", 75.155, 18.873], ["M6", 75.155, 13.473], ["M6", 75.155, 8.073], ["M6", 75.155, 2.673], ["M6", 64.421, 62.073], ["M6", 64.421, 56.673], ["M6", 64.421, 51.273], ["M6", 64.421, 45.873], ["M6", 64.421, 40.473], ["M6", 64.421, 35.073], ["M6", 64.421, 29.673], ["M6", 64.421, 24.273], ["M6", 64.421, 18.873], ["M6", 64.421, 13.473], ["M6", 64.421, 8.073], ["M6", 64.421, 2.673], ["M6", 53.687, 62.073], ["M6", 53.687, 56.673], ["M6", 53.687, 51.273], ["M6", 53.687, 45.873], ["M6", 53.687, 40.473], ["M6", 53.687, 35.073], ["M6", 53.687, 29.673], ["M6", 53.687, 24.273], ["M6", 53.687, 18.873], ["M6", 53.687, 13.473], ["M6", 53.687, 8.073], ["M6", 53.687, 2.673], ["M6", 42.953, 62.073], ["M6", 42.953, 56.673], ["M6", 42.953, 51.273], ["M6", 42.953, 45.873], ["M6", 42.953, 40.473], ["M6", 42.953, 35.073], ["M6", 42.953, 29.673], ["M6", 42.953, 24.273], ["M6", 42.953, 18.873], ["M6", 42.953, 13.473], ["M6", 42.953, 8.073], ["M6", 42.953, 2.673], ["M6", 32.219, 62.073], ["M6", 32.219, 56.673], ["M6", 32.219, 51.273], ["M6", 32.219, 45.873], ["M6", 32.219, 40.473], ["M6", 32.219, 35.073], ["M6", 32.219, 29.673], ["M6", 32.219, 24.273], ["M6", 32.219, 18.873], ["M6", 32.219, 13.473], ["M6", 32.219, 8.073], ["M6", 32.219, 2.673], ["M6", 21.485, 62.073], ["M6", 21.485, 56.673], ["M6", 21.485, 51.273], ["M6", 21.485, 45.873], ["M6", 21.485, 40.473], ["M6", 21.485, 35.073], ["M6", 21.485, 29.673], ["M6", 21.485, 24.273], ["M6", 21.485, 18.873], ["M6", 21.485, 13.473], ["M6", 21.485, 8.073], ["M6", 21.485, 2.673], ["M6", 10.751, 62.073], ["M6", 10.751, 56.673], ["M6", 10.751, 51.273], ["M6", 10.751, 45.873], ["M6", 10.751, 40.473], ["M6", 10.751, 35.073], ["M6", 10.751, 29.673], ["M6", 10.751, 24.273], ["M6", 10.751, 18.873], ["M6", 10.751, 13.473], ["M6", 10.751, 8.073], ["M6", 10.751, 2.673]]
