@@ -676,12 +676,32 @@ its eight scan chains on its south (outer) edge.
 Power
 =====
 
-VDD and VSS bumps lie interleaved on a 40 um grid over the whole block, with a row of VDD and VSS bumps
-through the band beside the VDDA bump over the sensor. M9 (vertical) and M8 (horizontal) carry VDD and
-VSS, with straps of each net at most 20 um apart over the two SRAM columns and the band, which are the
-densest parts of the block. Stacks through M7 reach the band's M6 straps and the slices' M6 power
-pins. Slices use M1 and M2 rails with M5 and M6 straps, and the SRAMs' M4 rails meet the M6 straps
-through M5. VDDA has its own M8 and M9 stub from its bump to the sensor's pins.
+VDD and VSS bumps lie interleaved on a 40 um grid over the whole block, each net's grid offset by
+20 um in x and y from the other's, and the VDDA bump over the sensor's centre stands in place of a VDD
+bump. We take each bump's pad as 20 um square (an assumption of the package interface), and the pad
+feeds every M9 strap of its net that lies wholly under it.
+
+.. table:: Block grid
+
+   ======  ============  ======================  ==========================================
+   layer   width         pitch for each net      connects
+   ======  ============  ======================  ==========================================
+   M9      4.0 um        10 um                   bumps, M8
+   M8      2.0 um        6 um                    M9, M7 (the layer's largest width)
+   M7      0.544 um      10.734 um               band M6, slice M6 pins, tag bank grid
+   M6      0.288 um      5.4 um                  band and edge strips
+   M5      0.12 um       5.4 um                  M2 rails
+   ======  ============  ======================  ==========================================
+
+M8 and M9 carry only supply. Wide M8 and M9 wires need 1 um of spacing, so each pair of straps
+leaves 1 um gaps. The M7 straps repeat with the slice columns (13 to a column), and one VDD and one
+VSS strap stand either side of each slice's centre line. The sign-off analysis draws a hardened
+slice's current from its M6 pins at that line, so the stacks there keep that current off the thin
+pins. The grid takes 13.4% of the M7 tracks. Each tag bank has a grid of its own: 0.216 um M5 straps
+every 1.35 um land on its M4 rails, the band's M6 straps cross it, and M7 straps every 2.7 um take
+the current up to M8. The slice SRAMs' M4 rails meet the slice's M6 straps through M5 in the same
+way inside a slice. VDDA has its own M8 and M9 stub from its bump to the sensor's M7 straps, in the
+place of the VDD straps over the sensor, which are cut back 1 um past it.
 
 The static IR budget of 2% is shared between the levels because their drops add. A slice may drop
 0.5% and the top 1.5%, on VDD and on VSS. A slice's own IR run is fed only at the positions of the
@@ -689,6 +709,13 @@ top's stacks, so the drop along slice M6 is counted once, inside the slice. VDDA
 share. At 0.63 V the sensor draws 1.2 mW / 0.63 V = 1.9 mA, and 1.5% is 9.5 mV, so the VDDA stub
 must stay below about 5 Ω. For IR analysis each 256x64 SRAM draws 5 mW, each 256x32 SRAM 3 mW and
 each 128x64 tag bank 4 mW, and the logic draws what the workload run's activity gives.
+
+At the block's 142 mW (203 mA a net at 0.7 V) a VDD pad serves about 6 mA and a VSS pad about
+8.5 mA, since the VDD grid has 34 bumps and the VSS grid 24. The placed block reads 0.79% on VDD
+(5.5 mV at a slice, 5.1 mV at a tag bank, 4.2 mV in the band's cells), 0.73% on VSS and 0.47% on
+VDDA, so about 0.7% of the top's 1.5% is left for the difference between placement and the routed
+block and for changes in power. Without the stacks beside the slices' centre lines the slices read
+9.5 mV on VDD and 10.4 mV on VSS.
 
 Clocking
 ========
