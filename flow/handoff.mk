@@ -2,13 +2,12 @@
 
 HANDOFF_DIR := build/handoff
 SIGNOFF_RUNS := build/signoff
-HANDOFF_LIBS := $(foreach vt,R L SL,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_*.lib*))
 
 .PHONY: handoff handoff-views signoff signoff-slice signoff-top signoff-scripts check-scan-final
 
 # views
-# The flat netlist joins the block's and the slice's netlists under the block's top, with the
-# cells and macros as black boxes.
+# The flat netlist puts the slice's cells in place of the four slice instances. Kit cells and
+# macros stay instances of their own names.
 handoff: gds-top final-slice
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
@@ -16,9 +15,8 @@ handoff: gds-top final-slice
 	cp $(SLICE_BUILD)/abstract/rtr_slice.lef $(SLICE_BUILD)/abstract/rtr_slice_*.lib $(HANDOFF_DIR)/
 	cp macros/thermal_sensor.lef macros/thermal_sensor_*.lib $(HANDOFF_DIR)/
 	cp doc/budgets.rst $(HANDOFF_DIR)/
-	yosys -q -l $(HANDOFF_DIR)/logs/flatten.log -p "$(foreach lib,$(HANDOFF_LIBS) $(TOP_MACRO_LIBS) $(SLICE_MACRO_LIBS),read_liberty -lib $(lib);) \
-	  read_verilog $(SLICE_BUILD)/final/rtr_slice.v $(TOP_BUILD)/final/wivenhoe_rtr.v; \
-	  hierarchy -check -top wivenhoe_rtr; flatten; write_verilog -noattr $(HANDOFF_DIR)/wivenhoe_rtr_flat.v"
+	yosys -q -l $(HANDOFF_DIR)/logs/flatten.log -p "read_verilog $(SLICE_BUILD)/final/rtr_slice.v $(TOP_BUILD)/final/wivenhoe_rtr.v; \
+	  hierarchy -top wivenhoe_rtr; flatten; write_verilog -noattr $(HANDOFF_DIR)/wivenhoe_rtr_flat.v"
 	$(MAKE) handoff-views
 
 # constraints of both modes and the parasitics, one session for each level and mode
