@@ -1957,6 +1957,8 @@ module wivenhoe_rtr_tb;
       drain();
     end
 
+    shared_reads();
+
     // R6: last completions of slice-0 tags with a local release and a flush free in slice 0
     mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd8);
     for (int trial = 0; trial < 21; trial++) begin
@@ -2062,6 +2064,156 @@ module wivenhoe_rtr_tb;
     tick(2000);
     drain();
     check_pool_full("end of bank cases");
+  endtask
+
+  // headers of the shared-read cases, by slice, and the outcome each must have
+  localparam int OUT_PART = 0;
+  localparam int OUT_LAST = 1;
+  localparam int OUT_UNEXPECTED = 2;
+  localparam int OUT_ANY = 3;
+  logic [175:0] round_header [4][$];
+  int           round_outcome [4][$];
+
+  function automatic logic [175:0] part_answer(capture_t request);
+    return answer_for(request, 3'b000, 1'b1, 10'd1, 12'd8, 7'd0);
+  endfunction
+
+  function automatic void plan_round(int s, logic [175:0] header, int outcome);
+    round_header[s].push_back(header);
+    round_outcome[s].push_back(outcome);
+  endfunction
+
+  // Sends the planned headers of every slice back to back from one edge, so that the r-th header of
+  // each slice is taken at the same edge. Headers of the first exact_rounds rounds must take exactly
+  // LATENCY edges, and the slices together must lose lost_cycles cycles (-1: not checked).
+  task automatic play_rounds(string name, int exact_rounds, int lost_cycles);
+    capture_t got [4][$];
+    capture_t found;
+    int first;
+    int lost;
+    for (int s = 0; s < 4; s++) begin
+      foreach (round_header[s][r]) inject(s, round_header[s][r], 1'b0);
+    end
+    first = 1 << 30;
+    for (int s = 0; s < 4; s++) begin
+      foreach (round_header[s][r]) begin
+        await_decision(round_header[s][r], found);
+        got[s].push_back(found);
+        if (r == 0 && found.accept_edge < first) first = found.accept_edge;
+      end
+    end
+    lost = 0;
+    for (int s = 0; s < 4; s++) begin
+      foreach (got[s][r]) begin
+        capture_t c;
+        int latency;
+        logic [3:0] error_port;
+        c = got[s][r];
+        latency = c.load_edge - c.accept_edge;
+        if (c.accept_edge != first + r)
+          fail($sformatf("%s: header %0d of slice %0d taken at edge %0d, not %0d", name, r, s, c.accept_edge, first + r));
+        if (r < exact_rounds && latency != LATENCY)
+          fail($sformatf("%s: header %0d of slice %0d took %0d edges, its front held", name, r, s, latency));
+        if (r == got[s].size() - 1) lost += latency - LATENCY;
+        error_port = model.domain[c.header[166:164]].error_port;
+        case (round_outcome[s][r])
+          OUT_PART: if (c.pred.error != ERR_NONE || c.pred.frees)
+            fail($sformatf("%s: part completion %0d of slice %0d not restored with its tag kept", name, r, s));
+          OUT_LAST: if (c.pred.error != ERR_NONE || !c.pred.frees)
+            fail($sformatf("%s: last completion %0d of slice %0d did not free its tag", name, r, s));
+          OUT_UNEXPECTED: if (c.pred.error != ERR_UNEXPECTED || !c.decision[164] || c.decision[163:160] != error_port)
+            fail($sformatf("%s: completion %0d of slice %0d not unexpected and poisoned to the error port", name, r, s));
+          default: ;
+        endcase
+      end
+    end
+    if (lost_cycles >= 0 && lost != lost_cycles)
+      fail($sformatf("%s: %0d cycles lost, not %0d", name, lost, lost_cycles));
+    for (int s = 0; s < 4; s++) begin
+      round_header[s].delete();
+      round_outcome[s].delete();
+    end
+  endtask
+
+  // Two slices send completions of two tags of one bank in the same cycles. Whichever read took
+  // slot B in a cycle books slot A of the next, and the next completion of that tag from the same
+  // slice shares the booked read, while the other slice's completion takes slot B. With no sharing
+  // one of the two would find no slot and hold its front.
+  task automatic shared_reads();
+    capture_t first;
+    capture_t second;
+    int counts [4];
+    for (int trial = 0; trial < 40; trial++) begin
+      int variant;
+      int place;
+      int bank;
+      int x;
+      int y;
+      variant = trial % 5;
+      place = trial / 5;
+      bank = place % 4;
+      x = (bank + place / 4) % 4;
+      y = (x + 1 + place % 3) % 4;
+      cross_read(bank, 3'(trial), first);
+      cross_read(bank, 3'(trial + 3), second);
+      drain();
+      case (variant)
+        // split completions of both tags, then their last ones
+        0: begin
+          for (int r = 0; r < 2 + place % 3; r++) begin
+            plan_round(x, part_answer(first), OUT_PART);
+            plan_round(y, part_answer(second), OUT_PART);
+          end
+          plan_round(x, last_answer(first), OUT_LAST);
+          plan_round(y, last_answer(second), OUT_LAST);
+          play_rounds($sformatf("split completions of bank %0d on slices %0d and %0d", bank, x, y), 8, 0);
+        end
+        // the last completion shares, and a duplicate behind it on the same slice reads the clear bit
+        1: begin
+          plan_round(x, part_answer(first), OUT_PART);
+          plan_round(y, part_answer(second), OUT_PART);
+          plan_round(x, last_answer(first), OUT_LAST);
+          plan_round(y, last_answer(second), OUT_LAST);
+          plan_round(x, answer_for(first, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
+          plan_round(y, memory_header(3'(y), 4'(4 * y), KIND_MWR, 0), OUT_ANY);
+          plan_round(y, last_answer(second), OUT_UNEXPECTED);
+          play_rounds($sformatf("last sharer of bank %0d on slices %0d and %0d", bank, x, y), 4, 0);
+        end
+        // a booked last completion is not shared, so its duplicate needs a slot of its own
+        2: begin
+          plan_round(x, last_answer(first), OUT_LAST);
+          plan_round(y, last_answer(second), OUT_LAST);
+          plan_round(x, answer_for(first, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
+          plan_round(y, last_answer(second), OUT_UNEXPECTED);
+          play_rounds($sformatf("duplicates behind booked last completions of bank %0d on slices %0d and %0d", bank, x, y),
+                      1, 1);
+        end
+        // the next completion of each tag comes through the other slice
+        3: begin
+          plan_round(x, part_answer(first), OUT_PART);
+          plan_round(y, part_answer(second), OUT_PART);
+          plan_round(x, part_answer(second), OUT_PART);
+          plan_round(y, part_answer(first), OUT_PART);
+          play_rounds($sformatf("swapped completions of bank %0d on slices %0d and %0d", bank, x, y), 1, -1);
+        end
+        // the next completion of each tag comes with another domain's proxy ID
+        default: begin
+          plan_round(x, part_answer(first), OUT_PART);
+          plan_round(y, part_answer(second), OUT_PART);
+          plan_round(x, wrong_domain_answer(first), OUT_UNEXPECTED);
+          plan_round(y, wrong_domain_answer(second), OUT_UNEXPECTED);
+          play_rounds($sformatf("completions from another domain on bank %0d, slices %0d and %0d", bank, x, y), 1, -1);
+        end
+      endcase
+      if (variant >= 3) begin
+        plan_round(y, last_answer(first), OUT_LAST);
+        plan_round(x, last_answer(second), OUT_LAST);
+        play_rounds($sformatf("last completions of bank %0d after case %0d", bank, variant), 0, -1);
+      end
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("shared-read case %0d: bank %0d free count %0d", variant, bank, counts[bank]));
+    end
   endtask
 
   task automatic run_completions();
