@@ -119,5 +119,5 @@ output_ns = [0.0, 3.1]
 # Feed points where the block's M7 straps stack onto the slice's M6 supply pins, in the slice's
 # frame. flow/slice/check_sources.tcl holds them to the routed grid.
 [power]
-sources.VDD = [["M6", 117.067, 62.457], ["M6", 117.067, 57.057], ["M6", 117.067, 51.657], ["M6", 117.067, 46.257], ["M6", 117.067, 40.857], ["M6", 117.067, 35.457], ["M6", 117.067, 30.057], ["M6", 117.067, 24.657], ["M6", 117.067, 19.257], ["M6", 117.067, 13.857], ["M6", 117.067, 8.457], ["M6", 117.067, 3.057], ["M6", 106.333, 62.457], ["M6", 106.333, 57.057], ["M6", 106.333, 51.657], ["M6", 106.333, 46.257], ["M6", 106.333, 40.857], ["M6", 106.333, 35.457], ["M6", 106.333, 30.057], ["M6", 106.333, 24.657], ["M6", 106.333, 19.257], ["M6", 106.333, 13.857], ["M6", 106.333, 8.457], ["M6", 106.333, 3.057], ["M6", 95.599, 62.457], ["M6", 95.599, 57.057], ["M6", 95.599, 51.657], ["M6", 95.599, 46.257], ["M6", 95.599, 40.857], ["M6", 95.599, 35.457], ["M6", 95.599, 30.057], ["M6", 95.599, 24.657], ["M6", 95.599, 19.257], ["M6", 95.599, 13.857], ["M6", 95.599, 8.457], ["M6", 95.599, 3.057], ["M6", 84.865, 62.457], ["M6", 84.865, 57.057], ["M6", 84.865, 51.657], ["M6", 84.865, 46.257], ["M6", 84.865, 40.857], ["M6", 84.865, 35.457], ["M6", 84.865, 30.057], ["M6", 84.865, 24.657], ["M6", 84.865, 19.257], ["M6", 84.865, 13.857], ["M6", 84.865, 8.457], ["M6", 84.865, 3.057], ["M6", 74.131, 62.457], ["M6", 74.131, 57.057], ["M6", 74.131, 51.657], ["M6", 74.131, 46.257], ["M6", 74.131, 40.857], ["M6", 74.131, 35.457], ["M6", 74.131, 30.057], ["M6", 74.131, 24.657], ["M6", 74.131, 19.257], ["M6", 74.131, 13.857], ["M6", 74.131, 8.457], ["M6", 74.131, 3.057], ["M6", 63.397, 62.457], ["M6", 63.397, 57.057], ["M6", 63.397, 51.657], ["M6", 63.397, 46.257], ["M6", 63.397, 40.857], ["M6", 63.397, 35.457], ["M6", 63.397, 30.057], ["M6", 63.397, 24.657], ["M6", 63.397, 19.257], ["M6", 63.397, 13.857], ["M6", 63.397, 8.457], ["M6", 63.397, 3.057], ["M6", 52.663, 62.457], ["M6", 52.663, 57.057], ["M6", 52.663, 51.657], ["M6", 52.663, 46.257], ["M6", 52.663, 40.857], ["M6", 52.663, 35.457], ["M6", 52.663, 30.057], ["M6", 52.663, 24.657], ["M6", 52.663, 19.257], ["M6", 52.663, 13.857], ["M6", 52.663, 8.457], ["M6", 52.663, 3.057], ["M6", 41.929, 62.457], ["M6", 41.929, 57.057], ["M6", 41.929, 51.657], ["M6", 41.929, 46.257], ["M6", 41.929, 40.857], ["M6", 41.929, 35.457], ["M6", 41.929, 30.057], ["M6", 41.929, 24.657], ["M6", 41.929, 19.257], ["M6", 41.929, 13.857], ["M6", 41.929, 8.457], ["M6", 41.929, 3.057], ["M6", 31.195, 62.457], ["M6", 31.195, 57.057], ["M6", 31.195, 51.657], ["M6", 31.195, 46.257], ["M6", 31.195, 40.857], ["M6", 31.195, 35.457], ["M6", 31.195, 30.057], ["M6", 31.195, 24.657], ["M6", 31.195, 19.257], ["M6", 31.195, 13.857], ["M6", 31.195, 8.457], ["M6", 31.195, 3.057], ["M6", 20.461, 62.457], ["M6", 20.461, 57.057], ["M6", 20.461, 51.657], ["M6", 20.461, 46.257], ["M6", 20.461, 40.857], ["M6", 20.461, 35.457], ["M6", 20.461, 30.057], ["M6", 20.461, 24.657], ["M6", 20.461, 19.257], ["M6", 20.461, 13.857], ["M6", 20.461, 8.457], ["M6", 20.461, 3.057], ["M6", 9.727, 62.457], ["M6", 9.727, 57.057], ["M6", 9.727, 51.657], ["M6", 9.727, 46.257], ["M6", 9.727, 40.857], ["M6", 9.727, 35.457], ["M6", 9.727, 30.057], ["M6", 9.727, 24.657], ["M6", 9.727, 19.257], ["M6", 9.727, 13.857], ["M6", 9.727, 8.457], ["M6", 9.727, 3.057]]
-sources.VSS = [["M6", 118.091, 62.073], ["M6", 118.091, 56.673], ["M6", 118.091, 51.273], ["M6", 118.091, 45.873], ["M6", 118.091, 40.473], ["M6", 118.091, 35.073], ["M6", 118.091, 29.673], ["M6", 118.091, 24.273], ["M6", 118.091, 18.873], ["M6", 118.091, 13.473], ["M6", 118.091, 8.073], ["M6", 118.091, 2.673], ["M6", 107.357, 62.073], ["M6", 107.357, 56.673], ["M6", 107.357, 51.273], ["M6", 107.357, 45.873], ["M6", 107.357, 40.473], ["M6", 107.357, 35.073], ["M6", 107.357, 29.673], ["M6", 107.357, 24.273], ["M6", 107.357, 18.873], ["M6", 107.357, 13.473], ["M6", 107.357, 8.073], ["M6", 107.357, 2.673], ["M6", 96.623, 62.073], ["M6", 96.623, 56.673], ["M6", 96.623, 51.273], ["M6", 96.623, 45.873], ["M6", 96.623, 40.473], ["M6", 96.623, 35.073], ["M6", 96.623, 29.673], ["M6", 96.623, 24.273], ["M6", 96.623, 18.873], ["M6", 96.623, 13.473], ["M6", 96.623, 8.073], ["M6", 96.623, 2.673], ["M6", 85.889, 62.073], ["M6", 85.889, 56.673], ["M6", 85.889, 51.273], ["M6", 85.889, 45.873], ["M6", 85.889, 40.473], ["M6", 85.889, 35.073], ["M6", 85.889, 29.673], ["M6", 85.889, 24.273], ["M6", 85.889, 18.873], ["M6", 85.889, 13.473], ["M6", 85.889, 8.073], ["M6", 85.889, 2.673], ["M6", 75.155, 62.073], ["M6", 75.155, 56.673], ["M6", 75.155, 51.273], ["M6", 75.155, 45.873], ["M6", 75.155, 40.473], ["M6", 75.155, 35.073], ["M6", 75.155, 29.673], ["M6", 75.155, 24.273], ["M6", 75.155, 18.873], ["M6", 75.155, 13.473], ["M6", 75.155, 8.073], ["M6", 75.155, 2.673], ["M6", 64.421, 62.073], ["M6", 64.421, 56.673], ["M6", 64.421, 51.273], ["M6", 64.421, 45.873], ["M6", 64.421, 40.473], ["M6", 64.421, 35.073], ["M6", 64.421, 29.673], ["M6", 64.421, 24.273], ["M6", 64.421, 18.873], ["M6", 64.421, 13.473], ["M6", 64.421, 8.073], ["M6", 64.421, 2.673], ["M6", 53.687, 62.073], ["M6", 53.687, 56.673], ["M6", 53.687, 51.273], ["M6", 53.687, 45.873], ["M6", 53.687, 40.473], ["M6", 53.687, 35.073], ["M6", 53.687, 29.673], ["M6", 53.687, 24.273], ["M6", 53.687, 18.873], ["M6", 53.687, 13.473], ["M6", 53.687, 8.073], ["M6", 53.687, 2.673], ["M6", 42.953, 62.073], ["M6", 42.953, 56.673], ["M6", 42.953, 51.273], ["M6", 42.953, 45.873], ["M6", 42.953, 40.473], ["M6", 42.953, 35.073], ["M6", 42.953, 29.673], ["M6", 42.953, 24.273], ["M6", 42.953, 18.873], ["M6", 42.953, 13.473], ["M6", 42.953, 8.073], ["M6", 42.953, 2.673], ["M6", 32.219, 62.073], ["M6", 32.219, 56.673], ["M6", 32.219, 51.273], ["M6", 32.219, 45.873], ["M6", 32.219, 40.473], ["M6", 32.219, 35.073], ["M6", 32.219, 29.673], ["M6", 32.219, 24.273], ["M6", 32.219, 18.873], ["M6", 32.219, 13.473], ["M6", 32.219, 8.073], ["M6", 32.219, 2.673], ["M6", 21.485, 62.073], ["M6", 21.485, 56.673], ["M6", 21.485, 51.273], ["M6", 21.485, 45.873], ["M6", 21.485, 40.473], ["M6", 21.485, 35.073], ["M6", 21.485, 29.673], ["M6", 21.485, 24.273], ["M6", 21.485, 18.873], ["M6", 21.485, 13.473], ["M6", 21.485, 8.073], ["M6", 21.485, 2.673], ["M6", 10.751, 62.073], ["M6", 10.751, 56.673], ["M6", 10.751, 51.273], ["M6", 10.751, 45.873], ["M6", 10.751, 40.473], ["M6", 10.751, 35.073], ["M6", 10.751, 29.673], ["M6", 10.751, 24.273], ["M6", 10.751, 18.873], ["M6", 10.751, 13.473], ["M6", 10.751, 8.073], ["M6", 10.751, 2.673]]
+sources.VDD = [["M6", 36.562, 62.457], ["M6", 36.562, 57.057], ["M6", 36.562, 51.657], ["M6", 36.562, 46.257], ["M6", 36.562, 40.857], ["M6", 36.562, 35.457], ["M6", 36.562, 30.057], ["M6", 36.562, 24.657], ["M6", 36.562, 19.257], ["M6", 36.562, 13.857], ["M6", 36.562, 8.457], ["M6", 36.562, 3.057], ["M6", 117.067, 62.457], ["M6", 117.067, 57.057], ["M6", 117.067, 51.657], ["M6", 117.067, 46.257], ["M6", 117.067, 40.857], ["M6", 117.067, 35.457], ["M6", 117.067, 30.057], ["M6", 117.067, 24.657], ["M6", 117.067, 19.257], ["M6", 117.067, 13.857], ["M6", 117.067, 8.457], ["M6", 117.067, 3.057], ["M6", 106.333, 62.457], ["M6", 106.333, 57.057], ["M6", 106.333, 51.657], ["M6", 106.333, 46.257], ["M6", 106.333, 40.857], ["M6", 106.333, 35.457], ["M6", 106.333, 30.057], ["M6", 106.333, 24.657], ["M6", 106.333, 19.257], ["M6", 106.333, 13.857], ["M6", 106.333, 8.457], ["M6", 106.333, 3.057], ["M6", 95.599, 62.457], ["M6", 95.599, 57.057], ["M6", 95.599, 51.657], ["M6", 95.599, 46.257], ["M6", 95.599, 40.857], ["M6", 95.599, 35.457], ["M6", 95.599, 30.057], ["M6", 95.599, 24.657], ["M6", 95.599, 19.257], ["M6", 95.599, 13.857], ["M6", 95.599, 8.457], ["M6", 95.599, 3.057], ["M6", 84.865, 62.457], ["M6", 84.865, 57.057], ["M6", 84.865, 51.657], ["M6", 84.865, 46.257], ["M6", 84.865, 40.857], ["M6", 84.865, 35.457], ["M6", 84.865, 30.057], ["M6", 84.865, 24.657], ["M6", 84.865, 19.257], ["M6", 84.865, 13.857], ["M6", 84.865, 8.457], ["M6", 84.865, 3.057], ["M6", 74.131, 62.457], ["M6", 74.131, 57.057], ["M6", 74.131, 51.657], ["M6", 74.131, 46.257], ["M6", 74.131, 40.857], ["M6", 74.131, 35.457], ["M6", 74.131, 30.057], ["M6", 74.131, 24.657], ["M6", 74.131, 19.257], ["M6", 74.131, 13.857], ["M6", 74.131, 8.457], ["M6", 74.131, 3.057], ["M6", 63.397, 62.457], ["M6", 63.397, 57.057], ["M6", 63.397, 51.657], ["M6", 63.397, 46.257], ["M6", 63.397, 40.857], ["M6", 63.397, 35.457], ["M6", 63.397, 30.057], ["M6", 63.397, 24.657], ["M6", 63.397, 19.257], ["M6", 63.397, 13.857], ["M6", 63.397, 8.457], ["M6", 63.397, 3.057], ["M6", 52.663, 62.457], ["M6", 52.663, 57.057], ["M6", 52.663, 51.657], ["M6", 52.663, 46.257], ["M6", 52.663, 40.857], ["M6", 52.663, 35.457], ["M6", 52.663, 30.057], ["M6", 52.663, 24.657], ["M6", 52.663, 19.257], ["M6", 52.663, 13.857], ["M6", 52.663, 8.457], ["M6", 52.663, 3.057], ["M6", 41.929, 62.457], ["M6", 41.929, 57.057], ["M6", 41.929, 51.657], ["M6", 41.929, 46.257], ["M6", 41.929, 40.857], ["M6", 41.929, 35.457], ["M6", 41.929, 30.057], ["M6", 41.929, 24.657], ["M6", 41.929, 19.257], ["M6", 41.929, 13.857], ["M6", 41.929, 8.457], ["M6", 41.929, 3.057], ["M6", 31.195, 62.457], ["M6", 31.195, 57.057], ["M6", 31.195, 51.657], ["M6", 31.195, 46.257], ["M6", 31.195, 40.857], ["M6", 31.195, 35.457], ["M6", 31.195, 30.057], ["M6", 31.195, 24.657], ["M6", 31.195, 19.257], ["M6", 31.195, 13.857], ["M6", 31.195, 8.457], ["M6", 31.195, 3.057], ["M6", 20.461, 62.457], ["M6", 20.461, 57.057], ["M6", 20.461, 51.657], ["M6", 20.461, 46.257], ["M6", 20.461, 40.857], ["M6", 20.461, 35.457], ["M6", 20.461, 30.057], ["M6", 20.461, 24.657], ["M6", 20.461, 19.257], ["M6", 20.461, 13.857], ["M6", 20.461, 8.457], ["M6", 20.461, 3.057], ["M6", 9.727, 62.457], ["M6", 9.727, 57.057], ["M6", 9.727, 51.657], ["M6", 9.727, 46.257], ["M6", 9.727, 40.857], ["M6", 9.727, 35.457], ["M6", 9.727, 30.057], ["M6", 9.727, 24.657], ["M6", 9.727, 19.257], ["M6", 9.727, 13.857], ["M6", 9.727, 8.457], ["M6", 9.727, 3.057]]
+sources.VSS = [["M6", 37.586, 62.073], ["M6", 37.586, 56.673], ["M6", 37.586, 51.273], ["M6", 37.586, 45.873], ["M6", 37.586, 40.473], ["M6", 37.586, 35.073], ["M6", 37.586, 29.673], ["M6", 37.586, 24.273], ["M6", 37.586, 18.873], ["M6", 37.586, 13.473], ["M6", 37.586, 8.073], ["M6", 37.586, 2.673], ["M6", 118.091, 62.073], ["M6", 118.091, 56.673], ["M6", 118.091, 51.273], ["M6", 118.091, 45.873], ["M6", 118.091, 40.473], ["M6", 118.091, 35.073], ["M6", 118.091, 29.673], ["M6", 118.091, 24.273], ["M6", 118.091, 18.873], ["M6", 118.091, 13.473], ["M6", 118.091, 8.073], ["M6", 118.091, 2.673], ["M6", 107.357, 62.073], ["M6", 107.357, 56.673], ["M6", 107.357, 51.273], ["M6", 107.357, 45.873], ["M6", 107.357, 40.473], ["M6", 107.357, 35.073], ["M6", 107.357, 29.673], ["M6", 107.357, 24.273], ["M6", 107.357, 18.873], ["M6", 107.357, 13.473], ["M6", 107.357, 8.073], ["M6", 107.357, 2.673], ["M6", 96.623, 62.073], ["M6", 96.623, 56.673], ["M6", 96.623, 51.273], ["M6", 96.623, 45.873], ["M6", 96.623, 40.473], ["M6", 96.623, 35.073], ["M6", 96.623, 29.673], ["M6", 96.623, 24.273], ["M6", 96.623, 18.873], ["M6", 96.623, 13.473], ["M6", 96.623, 8.073], ["M6", 96.623, 2.673], ["M6", 85.889, 62.073], ["M6", 85.889, 56.673], ["M6", 85.889, 51.273], ["M6", 85.889, 45.873], ["M6", 85.889, 40.473], ["M6", 85.889, 35.073], ["M6", 85.889, 29.673], ["M6", 85.889, 24.273], ["M6", 85.889, 18.873], ["M6", 85.889, 13.473], ["M6", 85.889, 8.073], ["M6", 85.889, 2.673], ["M6", 75.155, 62.073], ["M6", 75.155, 56.673], ["M6", 75.155, 51.273], ["M6", 75.155, 45.873], ["M6", 75.155, 40.473], ["M6", 75.155, 35.073], ["M6", 75.155, 29.673], ["M6", 75.155, 24.273], ["M6", 75.155, 18.873], ["M6", 75.155, 13.473], ["M6", 75.155, 8.073], ["M6", 75.155, 2.673], ["M6", 64.421, 62.073], ["M6", 64.421, 56.673], ["M6", 64.421, 51.273], ["M6", 64.421, 45.873], ["M6", 64.421, 40.473], ["M6", 64.421, 35.073], ["M6", 64.421, 29.673], ["M6", 64.421, 24.273], ["M6", 64.421, 18.873], ["M6", 64.421, 13.473], ["M6", 64.421, 8.073], ["M6", 64.421, 2.673], ["M6", 53.687, 62.073], ["M6", 53.687, 56.673], ["M6", 53.687, 51.273], ["M6", 53.687, 45.873], ["M6", 53.687, 40.473], ["M6", 53.687, 35.073], ["M6", 53.687, 29.673], ["M6", 53.687, 24.273], ["M6", 53.687, 18.873], ["M6", 53.687, 13.473], ["M6", 53.687, 8.073], ["M6", 53.687, 2.673], ["M6", 42.953, 62.073], ["M6", 42.953, 56.673], ["M6", 42.953, 51.273], ["M6", 42.953, 45.873], ["M6", 42.953, 40.473], ["M6", 42.953, 35.073], ["M6", 42.953, 29.673], ["M6", 42.953, 24.273], ["M6", 42.953, 18.873], ["M6", 42.953, 13.473], ["M6", 42.953, 8.073], ["M6", 42.953, 2.673], ["M6", 32.219, 62.073], ["M6", 32.219, 56.673], ["M6", 32.219, 51.273], ["M6", 32.219, 45.873], ["M6", 32.219, 40.473], ["M6", 32.219, 35.073], ["M6", 32.219, 29.673], ["M6", 32.219, 24.273], ["M6", 32.219, 18.873], ["M6", 32.219, 13.473], ["M6", 32.219, 8.073], ["M6", 32.219, 2.673], ["M6", 21.485, 62.073], ["M6", 21.485, 56.673], ["M6", 21.485, 51.273], ["M6", 21.485, 45.873], ["M6", 21.485, 40.473], ["M6", 21.485, 35.073], ["M6", 21.485, 29.673], ["M6", 21.485, 24.273], ["M6", 21.485, 18.873], ["M6", 21.485, 13.473], ["M6", 21.485, 8.073], ["M6", 21.485, 2.673], ["M6", 10.751, 62.073], ["M6", 10.751, 56.673], ["M6", 10.751, 51.273], ["M6", 10.751, 45.873], ["M6", 10.751, 40.473], ["M6", 10.751, 35.073], ["M6", 10.751, 29.673], ["M6", 10.751, 24.273], ["M6", 10.751, 18.873], ["M6", 10.751, 13.473], ["M6", 10.751, 8.073], ["M6", 10.751, 2.673]]

@@ -44,16 +44,26 @@ set stack_pitch [expr {round(1000 * $column_step / round($column_step / 10.8)) /
 set slice_width [expr {[[[ord::get_db] findMaster rtr_slice] getWidth] / double($dbu)}]
 set stack_offset [expr {fmod([lindex $slice_columns 0] + $slice_width / 2 - 0.512 - [$core xMin] / double($dbu), $stack_pitch)}]
 
+# The slice's ID table SRAM draws its current at its centre line, 38.956 um into the slice and
+# 3 um from the nearest stack, which left the slice's own run at 0.85% on VDD. One more VDD and VSS
+# stack in the middle of that bay, in every slice column, brings it to 0.35%.
+set id_table_centre 38.956
+set first_stack [expr {fmod($slice_width / 2 - 0.512, $stack_pitch)}]
+set table_stack [expr {$first_stack + (floor(($id_table_centre - $first_stack) / $stack_pitch) + 0.5) * $stack_pitch}]
+set table_stack_offset [expr {fmod([lindex $slice_columns 0] + $table_stack - [$core xMin] / double($dbu), $column_step)}]
+
 # block grid
 # M1/M2 rails and M5/M6 straps feed the cells in the band and the edge strips, as inside a slice.
-# M7 straps cross everything and stack onto the slices' M6 pins. M8 and M9 carry VDD and VSS from
-# the bumps, M8 each net every 6 um at the layer's largest width and M9 every 10 um.
+# M7 straps cross everything and stack onto the slices' M6 pins, with one more pair over each
+# slice's ID table. M8 and M9 carry VDD and VSS from the bumps, M8 each net every 6 um at the
+# layer's largest width and M9 every 10 um.
 define_pdn_grid -name block -voltage_domains CORE
 add_pdn_stripe -grid block -layer M1 -width $rail_width -pitch $rail_pitch -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset $m5_strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.480 -pitch $stack_pitch -offset $stack_offset -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.480 -pitch $column_step -offset $table_stack_offset -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset $mesh_offset_y -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $mesh_offset_x -nets {VDD VSS}
 add_pdn_connect -grid block -layers {M1 M2}
