@@ -2528,6 +2528,42 @@ module wivenhoe_rtr_tb;
     $display("requests on a flushed free tag: %0d of 22 took it, landing offsets %p", reached, seen);
     if (reached < 20) fail($sformatf("only %0d requests took the flushed tag", reached));
     seen.delete();
+
+    // A second flush step that frees the tag of a request already holding it leaves the request's
+    // entry alone. The allocator then offers the tag to every header that passes once it has handed
+    // out all the others, and the request's completion must still find its entry and domain.
+    for (int owner = 0; owner < 4; owner++) begin
+      capture_t previous;
+      item_t item;
+      logic [2:0] other_domain;
+      cross_read(owner, 3'(owner + 2), previous);
+      inject((owner + 1) % 4, last_answer(previous), 1'b0);
+      drain();
+      tag = (int'(previous.decision[79:72]) + 1) % TAGS;
+      item = cross_item(owner);
+      mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
+      first_edge = rx_first_edge;
+      while (cycle < first_edge + 12) tick();
+      inject(owner, item.header, 1'b1);
+      tick(3);
+      id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+      await_decision(item.header, request);
+      while (mgmt_completed <= id) tick();
+      second_edge = rx_first_edge;
+      if (int'(request.decision[79:72]) != tag || mgmt_status_log[id] != ST_OK || request.load_edge <= second_edge)
+        fail($sformatf("slice %0d: request on a flushed tag not exposed (tag %0d of %0d, status %0d, write %0d edges after the second step)",
+                       owner, int'(request.decision[79:72]), tag, mgmt_status_log[id], request.load_edge - second_edge));
+      for (int n = 0; n < TAGS - 1; n++) inject(owner, local_read(owner), 1'b1);
+      other_domain = request.pred.target_domain + 3'(1 + owner);
+      for (int n = 0; n < 8; n++) inject(owner, memory_header(other_domain, 4'(4 * owner + n % 4), KIND_MWR, 0), 1'b0);
+      drain();
+      header = last_answer(request);
+      inject((owner + 2) % 4, header, 1'b0);
+      await_decision(header, got);
+      if (!got.pred.frees) fail($sformatf("slice %0d: request whose tag the flush freed lost its entry", owner));
+      drain();
+      check_pool_full("after the exposed flushes");
+    end
   endtask
 
   task automatic run_translate();
