@@ -6,10 +6,16 @@ MODEL_LIMIT ?= 300
 MODEL_RUN = MODEL_DIR=$(MODEL_DIR) MODEL_THREADS=$(MODEL_THREADS) MODEL_LIMIT=$(MODEL_LIMIT) \
 	sh formal/run_model.sh
 
+# a variant whose first counterexample depends on the search order runs on one thread
+MODEL_RUN_ONE_THREAD = MODEL_DIR=$(MODEL_DIR) MODEL_THREADS=1 MODEL_LIMIT=$(MODEL_LIMIT) \
+	sh formal/run_model.sh
+
 PROTOCOL_MODEL = formal/tag_protocol.m
 PIPELINE_MODEL = formal/tag_pipeline.m
 PROTOCOL_QUIET_ENV = FAULTS=false MANAGEMENT=false
-PIPELINE_WORDS = TAGS=3 WORDS=2 IN_FLIGHT=4 MAX_WAIT=2 FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false
+PIPELINE_WORDS = TAGS=3 WORDS=2 IN_FLIGHT=4 MAX_WAIT=2 FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false \
+	PART_WORDS=0
+PIPELINE_RTL_CLEAR = CLEAR_AFTER_READ=true OTHER_DOMAIN_LASTS=1
 
 .PHONY: model model-checks model-variants
 
@@ -22,6 +28,7 @@ model-checks:
 	$(MODEL_RUN) protocol_progress $(PROTOCOL_MODEL) pass $(PROTOCOL_QUIET_ENV)
 	$(MODEL_RUN) pipeline $(PIPELINE_MODEL) pass
 	$(MODEL_RUN) pipeline_two_words $(PIPELINE_MODEL) pass $(PIPELINE_WORDS)
+	$(MODEL_RUN) pipeline_clear_after_read $(PIPELINE_MODEL) pass $(PIPELINE_RTL_CLEAR)
 
 # each variant drops one design rule (the late duplicate widens what the completer
 # may do) and must stop on the check that guards it
@@ -62,3 +69,9 @@ model-variants:
 	  "a busy tag has exactly one holder" FLUSH_YIELDS=false
 	$(MODEL_RUN) pipeline_refused_completion_steps_aside $(PIPELINE_MODEL) \
 	  "header left the slice out of order" FRONT_IN_ORDER=false
+	$(MODEL_RUN) pipeline_share_last $(PIPELINE_MODEL) \
+	  "a busy tag has exactly one holder" $(PIPELINE_RTL_CLEAR) SHARE_SKIPS_LAST=false
+	$(MODEL_RUN) pipeline_share_other_domain $(PIPELINE_MODEL) \
+	  "completion from another domain found its entry" $(PIPELINE_RTL_CLEAR) SHARE_SAME_DOMAIN=false
+	$(MODEL_RUN_ONE_THREAD) pipeline_share_other_slice $(PIPELINE_MODEL) \
+	  "completion reached stage 5 without its entry" $(PIPELINE_RTL_CLEAR) SHARE_SAME_SLICE=false

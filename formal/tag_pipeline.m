@@ -13,6 +13,11 @@ const
   FLUSH_COMMANDS: true;
   IDLE_BANK_READS: true;
   REQUESTER_READS: true;
+  PART_WORDS: WORDS;
+  OTHER_DOMAIN_LASTS: 0;
+
+  -- the RTL's clear: a last completion whose read hits clears the valid bit at the next edge
+  CLEAR_AFTER_READ: false;
 
   -- design rules, each cleared by one variant run
   WRITE_DELAY: true;
@@ -24,9 +29,15 @@ const
   TEST_AND_CLEAR: true;
   FLUSH_YIELDS: true;
   FRONT_IN_ORDER: true;
+  SHARE_BOOKED_READ: true;
+  SHARE_SAME_SLICE: true;
+  SHARE_SAME_DOMAIN: true;
+  SHARE_SKIPS_LAST: true;
 
   -- inputs of one slice: nothing, a non-posted request, then completions
-  -- (last for each tag or not last for each word, owner by owner; one kind for a bank never written)
+  -- (last for each tag or not last for each word, owner by owner; one kind for a bank never written;
+  -- last completions from another domain for the first OTHER_DOMAIN_LASTS tags of slice 0;
+  -- not-last completions only for the first PART_WORDS words)
   IDLE: 0;
   REQUEST: 1;
   COMPLETIONS: REQUESTERS * (TAGS + WORDS) + SLICES - REQUESTERS;
@@ -42,7 +53,7 @@ type
   Wait: 0..MAX_WAIT;
   Delay: 1..3;
   Later: 2..5;
-  Input: 0..REQUEST + COMPLETIONS;
+  Input: 0..REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS;
   Flush: 0..2;
   Flight: 0..IN_FLIGHT;
   Kind: enum { NONE, NP, CPL };
@@ -53,6 +64,7 @@ type
     owner: Slice;
     index: Tag;
     last: boolean;
+    foreign: boolean;
     seq: boolean;
   end;
 
@@ -62,6 +74,7 @@ type
     owner: Slice;
     index: Tag;
     last: boolean;
+    foreign: boolean;
     seq: boolean;
   end;
 
@@ -70,6 +83,7 @@ type
     owner: Slice;
     index: Tag;
     last: boolean;
+    foreign: boolean;
     valid: boolean;
     early: boolean;
   end;
@@ -102,6 +116,7 @@ type
     slice: Slice;
     index: Tag;
     last: boolean;
+    foreign: boolean;
   end;
 
   Write: record
@@ -113,6 +128,7 @@ type
     valid: array[Tag] of boolean;
     booked: Read;
     write: array[1..2] of Write;
+    clearing: Write;
   end;
 
 var
@@ -141,6 +157,7 @@ begin
   undefine e.owner;
   undefine e.index;
   undefine e.last;
+  undefine e.foreign;
   undefine e.valid;
   undefine e.early;
 end;
@@ -151,6 +168,7 @@ begin
   undefine h.owner;
   undefine h.index;
   undefine h.last;
+  undefine h.foreign;
   undefine h.seq;
 end;
 
@@ -161,6 +179,7 @@ begin
   undefine g.owner;
   undefine g.index;
   undefine g.last;
+  undefine g.foreign;
   undefine g.seq;
 end;
 
@@ -173,17 +192,25 @@ begin
     g.owner := h.owner;
     g.index := h.index;
     g.last := h.last;
+    g.foreign := h.foreign;
   endif;
 end;
 
 procedure Decode(i: Input; var h: Header);
-var c: 0..COMPLETIONS;
+var c: 0..COMPLETIONS + OTHER_DOMAIN_LASTS;
 begin
   ClearHeader(h);
   if i = REQUEST then
     h.kind := NP;
+  elsif i > REQUEST + COMPLETIONS then
+    h.kind := CPL;
+    h.owner := 0;
+    h.index := i - REQUEST - COMPLETIONS - 1;
+    h.last := true;
+    h.foreign := true;
   elsif i > REQUEST then
     h.kind := CPL;
+    h.foreign := false;
     c := i - REQUEST - 1;
     if c < REQUESTERS * (TAGS + WORDS) then
       h.owner := c / (TAGS + WORDS);
@@ -208,6 +235,7 @@ begin
   undefine r.slice;
   undefine r.index;
   undefine r.last;
+  undefine r.foreign;
 end;
 
 procedure ClearWrite(var w: Write);
@@ -247,9 +275,12 @@ function Offerable(s: Slice; i: Input): boolean;
 begin
   if i = REQUEST then
     return s < REQUESTERS & slice[s].np_ready;
+  elsif i > REQUEST + COMPLETIONS then
+    return s >= REQUESTERS | REQUESTER_READS;
   elsif i > REQUEST + REQUESTERS * (TAGS + WORDS) then
     return IDLE_BANK_READS;
   elsif i > REQUEST then
+    if (i - REQUEST - 1) % (TAGS + WORDS) >= TAGS + PART_WORDS then return false; endif;
     return s >= REQUESTERS | REQUESTER_READS;
   endif;
   return true;
@@ -275,9 +306,19 @@ begin
   return n;
 end;
 
+-- a last completion whose read hit, on its way to its free
+function Carries(e: Entry; o: Slice; t: Tag): boolean;
+begin
+  if CLEAR_AFTER_READ & e.present then
+    return e.owner = o & e.index = t & e.last & e.valid;
+  endif;
+  return false;
+end;
+
 -- every place that can hold a tag between allocation and its free
-function Holders(o: Slice; t: Tag): 0..12;
-var n: 0..12;
+-- (with the RTL's clear, a read that hits in a last completion takes over from the valid bit)
+function Holders(o: Slice; t: Tag): 0..24;
+var n: 0..24;
 begin
   n := 0;
   for g: 3..4 do
@@ -290,7 +331,20 @@ begin
       if bank[o].write[w].index = t then n := n + 1; endif;
     endif;
   endfor;
-  if bank[o].valid[t] then n := n + 1; endif;
+  if bank[o].valid[t] then
+    if !(CLEAR_AFTER_READ & bank[o].clearing.present) then
+      n := n + 1;
+    elsif bank[o].clearing.index != t then
+      n := n + 1;
+    endif;
+  endif;
+  for s: Slice do
+    for d: Delay do
+      if Carries(slice[s].lane[d], o, t) then n := n + 1; endif;
+    endfor;
+    if Carries(slice[s].entry, o, t) then n := n + 1; endif;
+    if Carries(slice[s].early, o, t) then n := n + 1; endif;
+  endfor;
   if stale & o = 0 & t = 0 then n := n + 1; endif;
   for s: Slice do
     if slice[s].free.present then
@@ -320,6 +374,7 @@ begin
     for t: Tag do bank[s].valid[t] := false; endfor;
     ClearRead(bank[s].booked);
     for w: 1..2 do ClearWrite(bank[s].write[w]); endfor;
+    ClearWrite(bank[s].clearing);
   endfor;
   stale := false;
   in_flight := 0;
@@ -344,7 +399,14 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       reader: Header;
       grant_now: array[Slice] of Read;
       grant_next: array[Slice] of Read;
+      shared: array[Slice] of array[Slice] of Read;
+      sharing: boolean;
       read: Read;
+      reads: array[Slice] of Read;
+      depth: array[Slice] of Delay;
+      hit: boolean;
+      read_lasts: array[Slice] of boolean;
+      missed: boolean;
       order: array[0..1] of Slice;
       s: Slice;
       k: Slice;
@@ -374,6 +436,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       from_park[x] := false;
       ClearRead(grant_now[x]);
       ClearRead(grant_next[x]);
+      for y: Slice do ClearRead(shared[x][y]); endfor;
     endfor;
     if OLDEST_FIRST & was[1].wait > was[0].wait then
       order[0] := 1;
@@ -391,6 +454,18 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
       if reader.kind = CPL then
         k := reader.owner;
+
+        -- the next completion of a booked tag from the booking slice shares its slot-B read
+        sharing := false;
+        if SHARE_BOOKED_READ & was_bank[k].booked.present then
+          if (was_bank[k].booked.slice = s | !SHARE_SAME_SLICE)
+             & was_bank[k].booked.index = reader.index
+             & (was_bank[k].booked.foreign = reader.foreign | !SHARE_SAME_DOMAIN)
+             & (!was_bank[k].booked.last | !SHARE_SKIPS_LAST) then
+            sharing := true;
+          endif;
+        endif;
+
         a_free := !was_bank[k].booked.present & !grant_now[k].present;
         b_free := !grant_next[k].present;
         if WRITE_DELAY then
@@ -406,16 +481,24 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
             if Collides(was[k].stage[4].tag, reader.index) then a_free := false; endif;
           endif;
         endif;
-        if a_free then
+        if sharing then
+          shared[k][s].present := true;
+          shared[k][s].slice := s;
+          shared[k][s].index := reader.index;
+          shared[k][s].last := reader.last;
+          shared[k][s].foreign := reader.foreign;
+        elsif a_free then
           grant_now[k].present := true;
           grant_now[k].slice := s;
           grant_now[k].index := reader.index;
           grant_now[k].last := reader.last;
+          grant_now[k].foreign := reader.foreign;
         elsif b_free then
           grant_next[k].present := true;
           grant_next[k].slice := s;
           grant_next[k].index := reader.index;
           grant_next[k].last := reader.last;
+          grant_next[k].foreign := reader.foreign;
         else
           refused[s] := true;
         endif;
@@ -424,6 +507,12 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
 
     cover "completion read at edge 3" exists b: Slice do grant_next[b].present end;
     cover "completion refused" exists x: Slice do refused[x] end;
+    cover "completion shares a booked read"
+      !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do shared[b][x].present end end;
+    cover "last completion shares a booked read"
+      !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do
+        shared[b][x].present & shared[b][x].last
+      end end;
 
     -- bank reads at this edge
     for x: Slice do
@@ -455,6 +544,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
     for x: Slice do returns[x] := 0; endfor;
     for b: Slice do
       ClearRead(read);
+      d := 2;
       if was_bank[b].booked.present then
         read := was_bank[b].booked;
         d := 2;
@@ -462,6 +552,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         read := grant_now[b];
         if RETURN_ALIGN then d := 3; else d := 2; endif;
       endif;
+      reads[b] := read;
+      depth[b] := d;
+      read_lasts[b] := false;
       if read.present then
         writing := false;
         if WRITE_DELAY then
@@ -483,11 +576,34 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         slice[read.slice].lane[d].owner := b;
         slice[read.slice].lane[d].index := read.index;
         slice[read.slice].lane[d].last := read.last;
-        slice[read.slice].lane[d].valid := was_bank[b].valid[read.index];
+        slice[read.slice].lane[d].foreign := read.foreign;
+        hit := was_bank[b].valid[read.index] & !read.foreign;
+        slice[read.slice].lane[d].valid := hit;
         if !RETURN_ALIGN then
           -- variant: data read at edge 2 waits in a register of the slice instead
           slice[read.slice].lane[d].early := !was_bank[b].booked.present;
         endif;
+        read_lasts[b] := read.last;
+
+        -- a sharer takes the same read on the slot-A path of the booked request's slice, with the
+        -- hit of the booked request's domain and its own last flag
+        for y: Slice do
+          if shared[b][y].present then
+            if RETURN_ALIGN then d := 3; else d := 2; endif;
+            assert !slice[read.slice].lane[d].present "two entries need one return lane in one cycle";
+            returns[read.slice] := returns[read.slice] + 1;
+            slice[read.slice].lane[d].present := true;
+            slice[read.slice].lane[d].owner := b;
+            slice[read.slice].lane[d].index := shared[b][y].index;
+            slice[read.slice].lane[d].last := shared[b][y].last;
+            slice[read.slice].lane[d].foreign := shared[b][y].foreign;
+            slice[read.slice].lane[d].valid := hit;
+            if !RETURN_ALIGN then
+              slice[read.slice].lane[d].early := true;
+            endif;
+            read_lasts[b] := read_lasts[b] | shared[b][y].last;
+          endif;
+        endfor;
       endif;
       bank[b].booked := grant_next[b];
     endfor;
@@ -500,7 +616,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         assert was[x].stage[4].kind = CPL "entry reached the slice without its completion";
         assert slice[x].entry.owner = was[x].stage[4].owner
              & slice[x].entry.index = was[x].stage[4].index
-             & slice[x].entry.last = was[x].stage[4].last "entry reached the slice with another completion";
+             & slice[x].entry.last = was[x].stage[4].last
+             & slice[x].entry.foreign = was[x].stage[4].foreign "entry reached the slice with another completion";
+        assert !(slice[x].entry.foreign & slice[x].entry.valid) "completion from another domain found its entry";
       else
         assert was[x].stage[4].kind != CPL "completion reached stage 5 without its entry";
       endif;
@@ -513,14 +631,25 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         if was[x].entry.last & was[x].entry.valid then
           k := was[x].entry.owner;
           t := was[x].entry.index;
-          cover "repeated last completion finds the valid bit clear" !bank[k].valid[t];
-          if bank[k].valid[t] | !TEST_AND_CLEAR then
+          cover "repeated last completion finds the valid bit clear" CLEAR_AFTER_READ | !bank[k].valid[t];
+          if CLEAR_AFTER_READ then
+            slice[x].free.present := true;
+            slice[x].free.owner := k;
+            slice[x].free.index := t;
+          elsif bank[k].valid[t] | !TEST_AND_CLEAR then
             bank[k].valid[t] := false;
             slice[x].free.present := true;
             slice[x].free.owner := k;
             slice[x].free.index := t;
           endif;
         endif;
+      endif;
+    endfor;
+
+    -- with the RTL's clear, the clear of the last edge's read lands first
+    for b: Slice do
+      if was_bank[b].clearing.present then
+        bank[b].valid[was_bank[b].clearing.index] := false;
       endif;
     endfor;
 
@@ -538,6 +667,32 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         stale := true;
       endif;
     endif;
+
+    -- with the RTL's clear, a read's hit is taken after the clears of its edge, and a last read
+    -- that hits clears the bit at the next edge
+    missed := false;
+    for b: Slice do
+      ClearWrite(bank[b].clearing);
+      if CLEAR_AFTER_READ & reads[b].present then
+        hit := bank[b].valid[reads[b].index] & !reads[b].foreign;
+        if read_lasts[b] & !hit & was_bank[b].clearing.present then
+          if was_bank[b].clearing.index = reads[b].index then missed := true; endif;
+        endif;
+        slice[reads[b].slice].lane[depth[b]].valid := hit;
+        if RETURN_ALIGN then d := 3; else d := 2; endif;
+        for y: Slice do
+          if shared[b][y].present then
+            slice[reads[b].slice].lane[d].valid := hit;
+          endif;
+        endfor;
+        if read_lasts[b] & hit then
+          bank[b].clearing.present := true;
+          bank[b].clearing.index := reads[b].index;
+        endif;
+      endif;
+    endfor;
+    cover "last completion reads its tag at the edge that the clear of another lands"
+      !CLEAR_AFTER_READ | missed;
 
     -- bitmaps: crossbar frees, local release, flush free, then allocation
     for o: Slice do
