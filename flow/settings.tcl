@@ -125,11 +125,10 @@ set strip_height 5.4
 set band_height 58.32
 
 # pins
-# Edge pins are wider than the wire, so that a track of the mirrored slices at the top also runs
-# through them. Their widths must be in the layer's width table (M4 0.024, 0.12 and up; M6 0.032,
-# 0.16 and up): at 0.072 and 0.096 um every wire that met them broke the table at the top level.
+# Pins are exactly as wide as the wire. M4 and M6 take rectangles only, so a wire that runs end-on
+# into a wider pin makes a T, which the block's router marks at every slice edge pin.
 set pin_depth 0.5
-set pin_width [dict create M3 0.018 M4 0.120 M5 0.024 M6 0.160 M7 0.032]
+set pin_width [dict create M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032]
 
 # power grid
 set rail_width 0.018

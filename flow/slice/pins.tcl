@@ -15,11 +15,28 @@ proc port_bits {pattern} {
     lsort -dictionary [lmap port [get_ports $pattern] { get_full_name $port }]
 }
 
+# Nearest track of a layer to a coordinate across its direction, in microns
+proc on_track {layer value} {
+    global block dbu
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    set grid [$block findTrackGrid $tech_layer]
+    set tracks [expr {[$tech_layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
+    set target [expr {round($value * $dbu)}]
+    set nearest [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - $target) < abs($nearest - $target)} {
+            set nearest $track
+        }
+    }
+    expr {$nearest / double($dbu)}
+}
+
 # Places pins at the given pitch along an edge, centred on the given point, on alternating layers.
 # A horizontal-layer pin sits on the west or east edge, a vertical-layer pin on the north or south edge.
+# The first pin is put on a track of its layer, so the pitch must be a whole number of tracks.
 proc place_row {names edge layers centre pitch} {
     global die_width die_height pin_depth pin_width
-    set first [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]
+    set first [on_track [lindex $layers 0] [expr {$centre - $pitch * ([llength $names] - 1) / 2.0}]]
     set index 0
     foreach name $names {
         set along [expr {$first + $index * $pitch}]
@@ -41,11 +58,13 @@ proc place_row {names edge layers centre pitch} {
 # west and east
 # Slot i of the west edge and slot i of the east edge are at the same height, so a header bit and
 # the decision bit of the same position line up across the slice and across the block.
+# All of them are on M4, every sixth track. The block can set a mirrored slice on its own M4
+# tracks or on its M6 tracks, never on both, so M6 is not used here.
 set west [concat {west_valid west_ready west_np_ready} [port_bits west_header*]]
 set east [concat {east_valid east_ready east_np_space} [port_bits east_decision*] {"" ""}]
 set middle [expr {$die_height / 2.0}]
-place_row $west west {M4 M6} $middle 0.288
-place_row $east east {M4 M6} $middle 0.288
+place_row $west west {M4} $middle 0.288
+place_row $east east {M4} $middle 0.288
 
 # north
 # The shared-logic buses, clock, reset and control face the band once the slice is placed at the top.
