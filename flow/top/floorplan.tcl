@@ -62,13 +62,24 @@ puts [format "block outline: %.3f x %.3f um, %.2f:1; slice %.3f x %.3f um" \
 
 # slices
 # The south slices are upright and the north ones mirrored about the x axis, so that every
-# slice's tag, configuration, clock and reset pins face the band. Their origins sit on the pitch
-# of M4, M5 and M6, so that the pins of the upright slices lie on the block's tracks.
+# slice's tag, configuration, clock and reset pins face the band. Their x origins and the south
+# row's y origin sit on the pitch of M4, M5 and M6, so that the pins of the upright slices lie on
+# the block's tracks.
 set west_x [snap $strip_width 0.432]
 set east_x [expr {floor(($west_x + $slice_width + $channel_width) / 0.432) * 0.432}]
 set south_y [snap $strip_height 0.192]
 set band_y [expr {$south_y + $slice_height}]
-set north_y [snap [expr {$band_y + $band_height}] 0.192]
+
+# The west and east pins of a mirrored slice land at north_y + height - y, which is on a block
+# track only for one north_y in every M4 pitch. The north row is raised to the first such place
+# above the band, so a pin is met end-on by a wire of its own width.
+set m4_tracks [$block findTrackGrid [[ord::get_db_tech] findLayer M4]]
+set track_origin [lindex [$m4_tracks getGridY] 0]
+set track_pitch [expr {[lindex [$m4_tracks getGridY] 1] - $track_origin}]
+set edge_pin_y [[[$slice_master findMTerm west_valid] getBBox] yCenter]
+set band_end [expr {round(($band_y + $band_height) * $dbu)}]
+set raise [expr {($track_origin + $edge_pin_y - [$slice_master getHeight] - $band_end) % $track_pitch}]
+set north_y [microns [expr {$band_end + $raise}]]
 set band_top $north_y
 set slice_places [dict create \
     0 [list $west_x $south_y R0] 1 [list $east_x $south_y R0] \
@@ -80,6 +91,13 @@ foreach cell [get_cells -filter "ref_name == rtr_slice"] {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 set channel [expr {$east_x - $west_x - $slice_width}]
+foreach cell [get_cells -filter "ref_name == rtr_slice"] {
+    set inst [$block findInst [get_full_name $cell]]
+    set box [$inst getBBox]
+    set pin_y [[[$inst findITerm west_valid] getBBox] yCenter]
+    puts [format "%s %s at (%.3f, %.3f): edge pins %.3f um above an M4 track" [$inst getName] [$inst getOrient] \
+        [microns [$box xMin]] [microns [$box yMin]] [microns [expr {($pin_y - $track_origin) % $track_pitch}]]]
+}
 puts [format "channel %.3f um, band %.3f um from %.3f to %.3f" $channel [expr {$band_top - $band_y}] $band_y $band_top]
 
 # The channels between the columns hold no rows, so their tracks are all for the crossing wires.
