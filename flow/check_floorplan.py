@@ -14,6 +14,8 @@ PLACED_UTILIZATION_MAX = 0.70
 SENSOR_HALO = 4.0
 SENSOR_REACH = 10.0
 CHANNEL_MAX = 12.0
+EDGE_PIN_LAYER = "M4"
+EDGE_PIN_WIDTH = 0.024
 
 
 class Report:
@@ -52,7 +54,9 @@ def read_def(path):
     text = open(path).read()
     scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     numbers = [float(v) / scale for v in re.search(r"DIEAREA\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", text).groups()]
-    design = {"die": tuple(numbers), "components": {}, "pins": {}, "blockages": [], "rows": []}
+    design = {"die": tuple(numbers), "components": {}, "pins": {}, "pin_shapes": {}, "blockages": [], "rows": [], "tracks": {}}
+    for axis, start, step, layer in re.findall(r"^TRACKS ([XY]) (\S+) DO \d+ STEP (\S+) LAYER (\S+)", text, re.M):
+        design["tracks"][(layer, axis)] = (float(start) / scale, float(step) / scale)
     for origin_x, origin_y, sites, step in re.findall(r"^\s*ROW \S+ \S+ (\S+) (\S+) \S+ DO (\d+) BY 1 STEP (\d+)", text, re.M):
         x, y = float(origin_x) / scale, float(origin_y) / scale
         design["rows"].append((x, y, x + int(sites) * float(step) / scale))
@@ -67,8 +71,11 @@ def read_def(path):
         name = re.search(r"-\s+(\S+)", entry)
         layer = re.search(r"\+\s+LAYER\s+(\S+)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED|FIRM)\s*\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        shape = re.search(r"\+\s+LAYER\s+\S+\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", entry)
         if name and layer and place and "USE POWER" not in entry and "USE GROUND" not in entry:
             design["pins"][name.group(1)] = (layer.group(1), float(place.group(1)) / scale, float(place.group(2)) / scale)
+            if shape:
+                design["pin_shapes"][name.group(1)] = tuple(float(v) / scale for v in shape.groups())
     blockages = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
     for layer, *box in re.findall(r"-\s+LAYER\s+(\S+).*?RECT\s*\(\s*(\S+)\s+(\S+)\s*\)\s*\(\s*(\S+)\s+(\S+)\s*\)", blockages.group(1) if blockages else ""):
         design["blockages"].append((layer, *[float(v) / scale for v in box]))
@@ -199,6 +206,25 @@ def check_slice(report, design, masters, settings, core, macros, cells_path, cha
         pins = [p for p in design["pins"] if re.match(pattern, p)]
         wrong = [p for p in pins if edge_of(design, p) != side]
         report.check(f"{side} pins on the {side} edge", bool(pins) and not wrong, f"{len(pins)} pins, wrong {wrong[:5]}")
+
+    # west and east pin shapes
+    # M4 takes rectangles only, so a block wire can meet a west or east pin end-on only where the
+    # pin is exactly as wide as the wire and centred on the wire's track.
+    edge_pins = [p for p in design["pins"] if re.match(r"(west|east)_", p)]
+    tracks = design["tracks"].get((EDGE_PIN_LAYER, "Y"))
+
+    def fits_wire(pin):
+        layer, x, y = design["pins"][pin]
+        if layer != EDGE_PIN_LAYER or pin not in design["pin_shapes"] or not tracks:
+            return False
+        low, high = design["pin_shapes"][pin][1], design["pin_shapes"][pin][3]
+        steps = (y + (low + high) / 2 - tracks[0]) / tracks[1]
+        return abs(high - low - EDGE_PIN_WIDTH) < 1e-4 and abs(steps - round(steps)) < 1e-3
+
+    misfits = [p for p in edge_pins if not fits_wire(p)]
+    report.check(f"west and east pins {EDGE_PIN_WIDTH:g} um wide on {EDGE_PIN_LAYER} tracks", bool(edge_pins) and not misfits,
+                 f"{len(edge_pins)} pins, {len(misfits)} misfits, first {misfits[:3]}" + ("" if tracks else f", no {EDGE_PIN_LAYER} tracks"))
+
     pairs = [(f"west_header[{i}]", f"east_decision[{i}]") for i in range(174)] + [("west_valid", "east_valid")]
     uneven = [a for a, b in pairs if a in design["pins"] and b in design["pins"] and abs(design["pins"][a][2] - design["pins"][b][2]) > 0.05]
     report.check("headers and decisions at matching heights", not uneven, ", ".join(uneven[:5]))
