@@ -103,22 +103,24 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - All four slices at one header per cycle with the mix above, ``east_ready`` high. Measures the
        throughput of the lowest slice over a window of 6000 cycles and the longest latency of a
        header that met no bank conflict. The error logs are compared at the end.
-     - 30164
+     - 30158
      - 1.7 s
    * - ``backpressure``
      - ``east_ready`` toggling at a different duty cycle per slice, ``np_space`` and
        ``mgmt_rsp_ready`` toggling, order and no loss. With ``east_ready`` low for 200 cycles
        ``westN_ready`` must fall. A full output queue must then drain at one decision per cycle
        (32 in 8 cycles) while ``np_space`` is low, and ``np_ready`` must be low.
-     - 11682
-     - 1.1 s
+     - 11689
+     - 0.8 s
    * - ``mgmt_live``
      - An address entry, an ID entry and two domain control registers rewritten 60 times while 60% of
        the traffic uses them, with table reads in between. At least 20 changes must be seen both old
-       and new (119 were). It also checks the refused commands (opcode 06, a short and a long write,
-       a long read, segment shifts 11 and 41) followed by read-backs that prove that nothing changed,
-       and a change of segment shift and window base of a live domain.
-     - 9639
+       and new (148 were). Enable and both ports of every domain are changed in one write while all
+       slices send that domain's messages and window misses, and each header must see all of the write
+       or none of it. It also checks the refused commands (opcode 06, a short and a long write, a long
+       read, segment shifts 11 and 41) followed by read-backs that prove that nothing changed, and a
+       change of segment shift and window base of a live domain.
+     - 12974
      - 0.9 s
    * - ``reset``
      - A reset in mid-traffic with a table write on its way. During reset every port is idle. A
@@ -126,8 +128,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        the first edge after reset. A quiet-time write in that first command reloads the timer. The
        sensor sequencer must convert within its reset interval. The tables are programmed again, and a
        completion of a tag that was outstanding before the reset must come out unexpected.
-     - 7406
-     - 1.2 s
+     - 7400
+     - 0.9 s
    * - ``errors``
      - Single-bit (2%) and double-bit (1%) header errors, EP set, unsupported types, window misses,
        invalid entries, mask and limit failures, a disabled domain, stray completions, and the error
@@ -135,37 +137,49 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        in the function, T9 set, T8 set, a clear valid bit, another domain using its own proxy ID and
        the live index (and an index at TAGS when TAGS is below 256). The real completion must still
        restore afterwards. Table words read back with their check bits.
-     - 12098
-     - 1.1 s
+     - 14148
+     - 1.0 s
    * - ``tag_pressure``
      - 768 cross-domain reads from port 0 to a device on port 1 of the same slice, whose completions
        return 500 to 700 cycles later on the same west port, with posted writes mixed in. The pool
        must run dry (``np_ready`` low for at least 100 cycles, 503 seen), posted headers and
-       completions must pass meanwhile (503 taken), and every header must come out in order.
-     - 5560
-     - 0.8 s
+       completions must pass meanwhile (503 taken), and every header must come out in order. Then
+       every tag of every bank is written and answered from another domain, through another slice
+       and twice, all but NP_MARGIN tags of every slice are held at once, new reads must wrap past
+       the held tags, and one tag per index is flushed while the other banks' tags of that index are
+       answered. Cross-domain reads offered back to back with no completion must stop after exactly
+       TAGS − 2 in slice 0.
+     - 14720
+     - 1.4 s
    * - ``banks``
      - Completions of slices 1 and 2 on bank 0 in one cycle with slice 1's next completion on bank 3
-       one to four cycles later; four completions for one bank in one cycle, then one per bank. A
-       flush free, a local release and four last completions aimed at one bitmap in 21 timings, each
-       followed by a full pool. A bank read of the word that the owner writes at the same edge, swept
-       over 14 offsets, in which both halves must restore (14 of 14 reached the same word).
-     - 8370
-     - 1.1 s
+       one to four cycles later, and four completions for one bank in one cycle, then one per bank.
+       Shared reads in 40 cases, described below. A flush free, a local release and four last
+       completions aimed at one bitmap in 21 timings, each followed by a full pool. A bank read of the
+       word that the owner writes at the same edge, swept over 14 offsets, in which both halves must
+       restore (14 of 14 reached the same word). Bursts at one bank from every slice that mix split
+       completions of held tags, stray completions, completions with another domain's proxy ID and
+       local reads, then random traffic with 80% of the memory requests crossing domains.
+     - 10104
+     - 1.2 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
        without data. Late completions after a first flush step, after a full flush and after a double
-       flush. NOT_READY and BUSY answers, and the free count at each step.
-     - 10105
-     - 0.9 s
+       flush. NOT_READY and BUSY answers, and the free count at each step. Second flush steps around
+       the delay and the seven-cycle floor, two last completions of one tag 0 to 4 cycles apart, and a
+       flush against the tag's own last completion and against the next request on a free tag. A
+       request whose tag a second step freed while it held the tag must still restore after the
+       allocator has offered that tag to writes of another domain.
+     - 11441
+     - 1.2 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
        64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
        Type 0, cross allowed and refused. Messages of every routing code. A completion for every
        slice's proxy ID.
-     - 8245
-     - 0.7 s
+     - 14206
+     - 0.9 s
    * - ``sensor``
      - The first conversion after reset, codes and alarm against the threshold (below, equal, above),
        conversions exactly one interval apart, trim as the sensor receives it, no conversion while
@@ -174,7 +188,54 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.1 s
 
-The ten runs take 9.6 s together.
+The ten runs take 10.1 s together.
+
+Shared bank reads
+-----------------
+
+A bank has two read slots per request cycle. A completion whose slot A is booked by the previous
+cycle's slot-B read of the same tag, from its own slice and in its own domain, shares that read
+instead of needing a slot, unless the booked completion is a last one. The ``banks`` run checks this
+with two slices, X and Y, that send completions of two held tags of one bank (T through X, U through
+Y) in the same cycles. In the first cycle one of the two reads in slot B, and the arbiter chooses
+which. Either way the next completion of that tag from the same slice shares the booked read and the
+other slice's completion takes slot B, so no front holds. Without sharing both would need slot B.
+
+Each case runs eight times, twice for every bank, with the owner's own slice as X in one of the two
+and the next slice in the other, 40 cases in all. Each header must be taken at its planned edge, the scoreboard checks the restored ID, tag
+and port of every completion, and the owner's free count must be TAGS afterwards.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Case
+     - Sent through X and Y, cycle by cycle
+     - Must hold
+   * - Split completions
+     - Two to four rounds of split completions of T and U, then their last completions
+     - Every header takes exactly 8 edges. Each tag is freed by its last completion.
+   * - Last sharer
+     - Split completions, last completions, then a duplicate last of T through X and one cycle later a
+       duplicate last of U through Y
+     - Every header takes exactly 8 edges. The duplicates are unexpected and poisoned to the error
+       port of their domain.
+   * - Booked last
+     - Last completions, then a duplicate last of each tag through the same slice
+     - The first pair takes 8 edges. The duplicates lose exactly one cycle between them, because
+       neither may share and both need slot B, and both are unexpected.
+   * - Other slice
+     - Split completions, then the next ones swapped between X and Y
+     - The first pair takes 8 edges. All restore and keep their tags.
+   * - Other domain
+     - Split completions, then completions with another domain's proxy ID and the same tag
+     - The first pair takes 8 edges. The second pair is unexpected and poisoned, and the real last
+       completions restore afterwards.
+
+Each of these checks was seen to fail on a copy of the bank built outside the repository: with no
+sharing, the split-completion and last-sharer cases report a held front, and with sharing behind a
+last completion, across slices or across domains, the scoreboard reports a wrongly restored or
+unexpected completion.
 
 Checks in every run
 -------------------
@@ -207,19 +268,26 @@ Figures
      - Measured
    * - ``slice_mheaders_per_s`` (lowest slice)
      - 1100 or more
-     - 1099
+     - 1100 (1099.6)
    * - ``latency_cycles``
      - 8
      - 8
 
 The throughput is the number of decisions that leave the slice in a window of 6000 cycles of
 sustained traffic, divided by the window's simulated time, in millions per second. At 0.909 ns one
-decision per cycle is 1100.1. The lowest slice gave 5996 decisions in the window, so four cycles were
-lost. Every cycle in the window in which a slice held its west port came right after three or more
-completions had asked for one tag bank within a few edges. The third request finds no slot, and the
-front holds for a cycle. Split completions of one read, which arrive back to back on one stream, make
-such bursts common at this mix. So the design stays below its target whenever more than two reads per
-cycle aim at one bank.
+decision per cycle is 1100.1. The lowest slice (slice 1) gave 5997 decisions in the window, which is
+1099.6 M headers/s. The testbench reports the figure as a whole number and rounds this to 1100, so
+the target is met only after rounding. That slice lost three cycles, and the four slices lost seven
+together.
+
+Each of the seven lost cycles followed completions for three different tags that asked for one bank
+within two edges. Four followed three such completions in one cycle, and three
+followed two in one cycle and a third tag in the next. Two read slots cannot serve three reads, so
+one is refused and its front holds for a cycle.
+Split completions of one read, which arrive back to back on one slice, no longer cost a cycle when
+they meet another completion for their bank, because each shares the slot-B read of the one before
+it. So the design stays just below its target whenever three reads for different tags aim at one
+bank within two edges.
 
 The latency is counted from the edge that takes a header on the west port to the edge that loads its
 decision into the east port register. The figure is the longest such latency among headers that met
@@ -255,6 +323,10 @@ Some outcomes are left open by the interface, or are only bounded:
   that was already running.
 * The next-error mask is taken as one bit per error code, bit n for code n. The sensor status bit
   "valid seen" is taken as set from the first conversion after reset until the next reset.
+* The shared-read cases leave it to the arbiter which of two reads in one cycle takes slot B, and
+  they hold for either choice. A slot B that a read takes because its slot A meets a write, followed
+  by a sharer, is not aimed at. In the other-slice and other-domain cases only the outcome is
+  checked, not which front holds.
 * Only two completions of one owner can restore in the same cycle, because the arbiter serves two
   reads of one bank per cycle. So the case of five frees into one bitmap reaches at most two crossbar
   frees, the local release and a flush free at one edge. No free is dropped, because the pool is full
