@@ -513,6 +513,10 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do
         shared[b][x].present & shared[b][x].last
       end end;
+    cover "first flush step at the edge of a shared read of the tag"
+      !SHARE_BOOKED_READ | PART_WORDS = 0 | !FLUSH_COMMANDS
+      | flush = FLUSH_FIRST & was_bank[0].booked.present & was_bank[0].booked.index = 0
+        & exists x: Slice do shared[0][x].present end;
 
     -- bank reads at this edge
     for x: Slice do
