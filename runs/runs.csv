@@ -14,3 +14,8 @@ slice-final-3,2026-12-20,rtr_slice,sign-off,0.0113,0.0,0.0074,0 edges,0,3734.4,0
 slice-final-4,2026-12-20,rtr_slice,sign-off,0.0115,0.0,0.0081,0 edges,0,3736.9,5ceff7f,SIGNOFF PASS; edge pins 0.12 (M4) and 0.16 um (M6) so the router leaves no marker; bench passes on the testbench of b8c465c with uncommitted sensor and testbench edits
 top-route-2,2026-12-20,wivenhoe_rtr,detailed route,0.0234,0.0,0.0030,87 edges,1408,40115,f9c96de,slice-final-4 abstract (0.12/0.16 um edge pins); 1408 Rect Only markers remain at the slice pins (RECTONLY T joins); bank pin strips clear the bank markers; no electrical repair on global routes (it had cost setup to -69 ps); route hold margin 15 ps
 top-final-1,2026-12-20,wivenhoe_rtr,sign-off,0.0222,0.0,0.0054,87 edges,3574,5355.1,3f451b5,SIGNOFF OPEN after FAIL: routing and drc at the slice edge pins (RECTONLY joins); IR 4.63% VDD and 3.68% VSS against 1.5%; throughput goal 1099 against 1100; mutants 19 and 23 of 30; recorded; area is sign-off cell area
+top-place-grid,2026-12-20,wivenhoe_rtr,global placement,0.0,0.0,,103 edges,,39893,1f05b53,new power grid; sign-off style IR on placement VDD 0.79% VSS 0.73% VDDA 0.47%; -53.3 ps on global routes (record top-power-grid)
+slice-pins,2026-12-20,rtr_slice,abstract,0.0057,0.0,0.0056,0 edges,0,4822,f5bfa50,route-stage figures (flow extraction; area is route design area); west and east pins all on M4 at 0.024 um on every sixth track; no router marker; sign-off --only slack +8.8/+5.1 ps and --only electrical pass
+top-route-pins,2026-12-20,wivenhoe_rtr,detailed route,0.0200,0.0,-0.0020,119 edges,0,40095,ca66d73,slice-pins abstract; north_y 129.036 puts the mirrored pins on M4 tracks; 0 router markers (1408 before) and 0 Rect Only in sign-off --only routing; FF hold -2.0 ps scan_in[31] to slice 3; built on the earlier netlist and grid (record slice-pins)
+slice-route-5,2026-12-20,rtr_slice,abstract,0.0057,0.0,0.0056,1 edge,0,4822,0a9c15e,integration build of the slice with M4 edge pins; flow extraction; 1 min 45 s from floorplan to abstract at 8 threads
+top-route-3,2026-12-20,wivenhoe_rtr,detailed route,0.0314,0.0,0.0044,116 edges,0,40138,0a9c15e,integration build: shared slot-B read RTL (b3f1a69); new power grid with stacks over the ID tables; slice-route-5 abstract; 0 router markers; flow extraction; 2 min 52 s floorplan to merged GDS
