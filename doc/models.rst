@@ -10,18 +10,19 @@ the messages, the other follows the tag path of two slices and their banks edge 
 the smallest size at which requests collide: two slices, two or three tags per slice and two domains.
 
 ``make model`` runs them outside CI (``formal/model.mk``). For each run, ``formal/run_model.sh``
-generates the verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it with 8 threads and
-fails on any error, on a cover that is never hit, or after five minutes. After the four checked runs
-it runs the broken variants, each of which drops one rule of the design and must stop on the check
-that guards that rule. A variant that no longer stops there fails ``make model`` as well. Logs go to
-``build/formal``.
+generates the verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it with
+``MODEL_THREADS`` threads (8 unless given) and fails on any error, on a cover that is never hit, or
+after five minutes. After the five checked runs it runs the broken variants, each of which drops one
+rule of the design and must stop on the check that guards that rule. A variant that no longer stops
+there fails ``make model`` as well. Logs go to ``build/formal``.
 
 Runs
 ====
 
-The figures below were measured on the 15-core development machine with 8 verifier threads, while
-other jobs shared the machine (an earlier run of ``pipeline_two_words`` on a quieter machine took
-125 s). The whole target, with the compiles and the 18 variants, took 9 minutes 23 seconds.
+The figures below were measured on the 15-core development machine with ``MODEL_THREADS=3``, while
+other jobs shared the machine. The whole target, with the compiles and the 21 variants, took 16
+minutes 48 seconds. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
+its broken rule can fail on more than one check and the search order decides which comes first.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ other jobs shared the machine (an earlier run of ``pipeline_two_words`` on a qui
      - 2 slices, 2 tags, 2 domains, 3 reads from 2 hosts, faults and management
      - 104,620
      - 2,972,162
-     - 12 s
+     - 17 s
    * - ``protocol_progress``
      - as ``protocol``, without faults, flush or reset
      - 1,494
@@ -44,15 +45,20 @@ other jobs shared the machine (an earlier run of ``pipeline_two_words`` on a qui
      - 0 s
    * - ``pipeline``
      - 2 slices, 2 tags (one bank word), up to 3 headers in flight, flush of one tag
-     - 1,219,952
-     - 4,769,324
-     - 36 s
+     - 1,213,512
+     - 4,755,204
+     - 107 s
    * - ``pipeline_two_words``
-     - 2 slices, 3 tags (two bank words), up to 4 headers in flight, completions on slice 1 only,
-       no flush
-     - 4,082,452
-     - 14,382,892
-     - 174 s
+     - 2 slices, 3 tags (two bank words), up to 4 headers in flight, last completions on slice 1
+       only, no flush
+     - 937,428
+     - 3,012,644
+     - 84 s
+   * - ``pipeline_clear_after_read``
+     - as ``pipeline``, with the RTL's clear and last completions from another domain for tag 0
+     - 1,538,436
+     - 6,540,584
+     - 166 s
 
 Message model
 =============
@@ -150,6 +156,22 @@ In the RTL the bank write lands at edge 8 and the free at edge 9 (*Wivenhoe-RTR 
 section "Tag path", and *Wivenhoe-RTR interface*, section "Tags"). Both only lengthen the time a tag
 stays busy.
 
+The RTL also clears the valid bit earlier than the table shows. A last completion whose read hits
+clears the bit at the edge after its read (edge 3 or 4), and a read hits when the bit is set after
+the clears of its own edge. The constant ``CLEAR_AFTER_READ`` selects this rule, and the
+``pipeline_clear_after_read`` run checks it. In that run the free leaves stage 5 for every last
+completion whose read hit, without a second test. That run also offers a last completion from
+another domain for tag 0, which must never hit.
+
+Split completions of one read arrive back to back on one slice, so the bank lets the next one share
+a booked read. A completion whose slot A is booked by the previous cycle's slot-B read of the same
+slice, tag and domain shares that read, unless the booked completion is a last one. The sharer gets
+no slot of its own and is never refused. Its entry and hit are those of the booked read, and it
+takes them through the slot-A return register, so it reaches stage 5 one cycle after the booked
+completion, as any completion does. The read's last flag is the sharer's, so a last sharer clears
+the bit when the read hits. The constant ``SHARE_BOOKED_READ`` turns sharing on, which is the
+default in every run.
+
 The tables in the model are the free bitmap, the free counter, the round-robin pointer, the
 ``np_ready`` register, the stage-1 to stage-5 registers, the booked slot-B read of each bank, the two
 write registers, the valid bits, the stale mark, the return lane with its three delays, and the
@@ -177,7 +199,11 @@ serves the request refused longest first and otherwise slice 0 first.
    * - a busy tag has exactly one holder
      - a busy tag is held by exactly one of: a request in stage 3 or 4, a write register, the valid
        bit, the stale mark, a pending free. A free tag is held by none. This is ownership, and it
-       also means no free ever reaches a free tag.
+       also means no free ever reaches a free tag. With the RTL's clear, a last completion whose
+       read hit holds the tag from its read until its free, and the valid bit no longer counts
+       once such a read has hit it.
+   * - completion from another domain found its entry
+     - a completion whose domain differs from the tag's never hits, shared or not
    * - header left the slice out of order
      - headers leave stage 5 in the order they entered
    * - refused completion waited too long
@@ -189,6 +215,10 @@ refusal, two entries read at edges 2 and 3 for one slice, two crossbar frees int
 crossbar free together with a local release, a flush step at the edge at which a completion clears
 the tag, a last completion that finds its valid bit already clear, a new owner's write while an old
 completion of the tag is still in flight, and a read of one word at the edge that writes the other.
+Three covers ask for a shared read, for a shared read whose sharer is a last completion, and for a
+first flush step at the edge of a shared read of the flushed tag. With the RTL's clear, a fourth
+asks for a last completion that reads its tag at the edge at which another completion's clear of
+that tag lands.
 
 What the models found
 =====================
@@ -222,6 +252,15 @@ variants, they showed these facts, which the specification can rely on.
   restored to the new requester. The router cannot tell it from the new request's own completion.
   PCIe forbids a completer to send anything after the last completion, and round-robin allocation
   makes the window as late as possible, but the router does not detect it.
+* Sharing a booked last completion is harmless under the model's own rule, where the free is a
+  test-and-clear at edge 6. With ``SHARE_SKIPS_LAST`` cleared and that rule, the pipeline run still
+  passes (1,204,616 states). Under the RTL's clear both completions of a shared read see the bit as
+  it stands after the read edge, so a duplicate last completion that shared the read would hit and
+  free as well. The exception for a booked last completion is needed only because the RTL clears at
+  the edge after the read.
+* A sharer takes no slot, so in its own cycle it never pushes another completion out of slot B. The
+  one-cycle refusal bound of the main run holds with sharing, and that run reaches slightly fewer
+  states with it (1,213,512) than without it (1,219,952).
 
 Rules for the specification
 ===========================
@@ -281,6 +320,16 @@ counterexample shows what happens without it.
    * - A duplicate completion is detected only while its tag has not been given to another request
        of the same domain.
      - ``protocol_late_duplicate``
+   * - A completion whose slot A is booked by the previous cycle's slot-B read shares that read only
+       when the booked read is not a last completion's. A duplicate last completion behind a booked
+       one then reads at a later edge and finds the bit clear.
+     - ``pipeline_share_last``
+   * - Only a completion of the booking slice shares, and its entry returns on that slice's lane
+       through the slot-A return register.
+     - ``pipeline_share_other_slice``
+   * - Only a completion of the booked read's domain shares, because the shared hit is the one of
+       the booked read's domain.
+     - ``pipeline_share_other_domain``
 
 The RTL removes the same case in another way (*Wivenhoe-RTR interface*, section "Tag flush"). It
 clears the valid bit at the edge after the bank read, before the parity check, so a completion that
@@ -288,8 +337,8 @@ reads its entry just before the first flush step still frees the tag. The first 
 whatever it shows, and the configuration unit then cancels the pending flush when a free of the tag
 passes the free crossbar or a bank write of the tag lands. The second step of a cancelled flush
 answers CANCELLED and frees nothing. A completion that fails parity sends no free, so a flush still
-returns its tag. The model's stale rule is not what the RTL does, and no constant of the model
-selects the RTL's rule.
+returns its tag. The model's stale rule is not what the RTL does. ``CLEAR_AFTER_READ`` selects the
+RTL's clear but keeps the model's stale rule for the flush.
 
 Counterexamples and testbench cases
 ===================================
@@ -419,6 +468,27 @@ short the trace is.
        for tag 0 arrive on slice 1. The second is refused in two consecutive cycles.
      - The second completion holds the front two cycles, is served in the third, and is restored
        exactly. Order is kept.
+   * - ``pipeline_share_last``
+     - 107,195
+     - Slice 0's cross-domain read gets tag 0. While its write is in the second write register, a
+       last completion for tag 0 on slice 1 is pushed to slot B. A duplicate last completion on slice
+       1 in the next cycle shares the booked read, so both hit and both carry the tag to a free.
+     - The duplicate takes a slot of its own one edge later, finds the bit clear, and is unexpected
+       and poisoned. The first completion is restored and frees the tag once.
+   * - ``pipeline_share_other_slice``
+     - 28,438
+     - In one cycle a completion for tag 0 on slice 0 reads in slot A and a part completion for tag
+       0 on slice 1 is booked for slot B. Slice 0's next completion for tag 0 shares slice 1's read,
+       and its entry returns on slice 1's lane, so slice 0's completion reaches stage 5 without it.
+     - Slice 0's completion takes slot B of the next edge or is refused, and both slices restore
+       their own completions.
+   * - ``pipeline_share_other_domain``
+     - 774,100
+     - As in ``pipeline_share_last``, a part completion for tag 0 on slice 1 is booked. In the next
+       cycle a last completion for tag 0 from another domain on slice 1 shares the read, hits with
+       the booked read's domain, clears the bit and would free the tag.
+     - The completion from the other domain takes a slot of its own and is unexpected and poisoned.
+       The tag stays busy, and the real last completion is restored and frees it.
    * - ``pipeline`` (cover)
      - n/a
      - A cross-domain read is written into a tag while a second last completion of the tag's
@@ -447,7 +517,16 @@ delay the front, and no stages 6 and 7, in which nothing touches a tag. Order is
 leave stage 5. Completions with an index at or above TAGS make no bank read and are left to the
 message model. Only slice 0 writes its bank, since bank 1 would behave the same, and only tag 0 of
 slice 0 is flushed. The main run has one bank word, so every write conflicts with every read. The
-two-word run needs four headers in flight to show the double refusal, and to stay well inside five
-minutes it drops the flush, completions on slice 0 and reads of bank 1. The arbiter's rotating order
-among equally old requests was not modelled, and the model has two slices, so the refusal bounds
-above are those of two slices.
+two-word run needs four headers in flight to show the double refusal, and to stay inside five
+minutes on three threads it drops the flush, completions on slice 0, reads of bank 1 and completions
+that are not last. With them it reached 4,021,996 states in 384 s, over the limit on a loaded
+machine. So the two-word run never shares a read, and sharing is checked with one bank word only,
+where the booked read and its sharer read one index and so meet the same writes. The arbiter's
+rotating order among equally old requests was not modelled, and the model has two slices, so the
+refusal bounds above are those of two slices.
+
+The RTL's clear is checked in ``pipeline_clear_after_read`` with the model's stale rule for the
+flush, not the RTL's cancel. A completion that fails parity is still modelled as one that is not
+last, which clears nothing, whereas the RTL clears the bit for a last completion that fails parity
+and leaves the tag to the flush. Completions from another domain are offered only in that run, only
+as last completions and only for tag 0.
