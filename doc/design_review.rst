@@ -7,8 +7,10 @@ work began, and again through the changes that their findings caused. Every find
 with a failing case. R1 to R10 come from the first review and S1 to S6 from the second, and all of
 them have been fixed in the design. I1 and I2 were found later, while the interface was reviewed
 against the RTL. I1 has been fixed in the RTL. I2 has no fix, and its outcome is documented in the
-interface instead. A finding is high when its failing case loses, corrupts or misroutes data or stops
-traffic, and medium when it costs throughput, a reset or a physical target.
+interface instead. C1 records a review of a later change, the shared slot-B read of a tag bank, in
+which no case failed, so it lists the cases tried instead of a failing one. A finding is high when
+its failing case loses, corrupts or misroutes data or stops traffic, and medium when it costs
+throughput, a reset or a physical target.
 
 A model check in the last column names the variant of the tag protocol or tag pipeline model
 (``formal/model.mk``) that drops the row's fix and must then fail. A bench run is a run of the
@@ -219,3 +221,26 @@ tested. So no run offered a random read, configuration request or message, and n
        software flushes only tags whose requests are older than its completion time-out.
      - none. not yet covered: a bench case that races a flush with the tag's own last completion
        and checks the outcome documented in the interface
+   * - C1
+     - A completion whose slot A is booked by its own slice's slot-B read of the previous cycle, for
+       the same tag and domain, shares that read unless the booked completion is last. Tried edge by
+       edge with the booked read at edge c+1: a part completion booked, a last sharer and then a
+       duplicate last on the same slice (the duplicate reads at edge c+2 or later, after the
+       sharer's clear); a first flush step at edge c+1 (both miss and the flush keeps the tag) and at
+       c+2 (the sharer frees and its free cancels the flush); a bank write of either half of the
+       word at c+1, which the arbiter already kept off the booked read's edge, and at c+2, after the
+       entry has left the SRAM; the booking after a share, which can only be another slice's; the
+       same tag on another slice, whose later read applies the sharer's clear; the sharer's lane in
+       the cycle of its result, when no other result for that slice can be due; and the
+       refused-first order, in which a sharer is never refused. None failed.
+     - none
+     - None needed. The booked read's hit, looked up a cycle early with the clears of its edge,
+       equals the sharer's hit looked up after the edge, because no write may land on the read's
+       word at that edge.
+     - model check, runs ``pipeline`` and ``pipeline_clear_after_read`` with sharing and the covers
+       for a shared read, a last sharer and a flush step at a shared read's edge, and variants
+       ``pipeline_share_last``, ``pipeline_share_other_slice`` and ``pipeline_share_other_domain``.
+       bench run ``banks``: two tags of one bank from two slices in the same cycles, with split
+       completions, a last sharer, duplicates behind a shared and a booked last completion, and
+       completions swapped between the slices or from another domain. not yet covered: a flush step
+       or a bank write at the edge of a shared read in a bench run
