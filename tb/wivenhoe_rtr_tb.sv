@@ -2530,37 +2530,53 @@ module wivenhoe_rtr_tb;
     seen.delete();
 
     // A second flush step that frees the tag of a request already holding it leaves the request's
-    // entry alone. The allocator then offers the tag to every header that passes once it has handed
-    // out all the others, and the request's completion must still find its entry and domain.
+    // entry alone. Every tag of every slice is exposed that way, one after the other, by reads that
+    // all go to one domain. Local reads of other domains then take and release every tag once, and
+    // each exposed read's completion must still find its entry and domain.
     for (int owner = 0; owner < 4; owner++) begin
       capture_t previous;
+      capture_t exposed [$];
       item_t item;
-      logic [2:0] other_domain;
+      logic [2:0] target;
       cross_read(owner, 3'(owner + 2), previous);
       inject((owner + 1) % 4, last_answer(previous), 1'b0);
       drain();
-      tag = (int'(previous.decision[79:72]) + 1) % TAGS;
-      item = cross_item(owner);
-      mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
-      first_edge = rx_first_edge;
-      while (cycle < first_edge + 12) tick();
-      inject(owner, item.header, 1'b1);
-      tick(3);
-      id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
-      await_decision(item.header, request);
-      while (mgmt_completed <= id) tick();
-      second_edge = rx_first_edge;
-      if (int'(request.decision[79:72]) != tag || mgmt_status_log[id] != ST_OK || request.load_edge <= second_edge)
-        fail($sformatf("slice %0d: request on a flushed tag not exposed (tag %0d of %0d, status %0d, write %0d edges after the second step)",
-                       owner, int'(request.decision[79:72]), tag, mgmt_status_log[id], request.load_edge - second_edge));
-      for (int n = 0; n < TAGS - 1; n++) inject(owner, local_read(owner), 1'b1);
-      other_domain = request.pred.target_domain + 3'(1 + owner);
-      for (int n = 0; n < 8; n++) inject(owner, memory_header(other_domain, 4'(4 * owner + n % 4), KIND_MWR, 0), 1'b0);
+      tag = int'(previous.decision[79:72]);
+      target = previous.pred.target_domain;
+      for (int n = 0; n < TAGS; n++) begin
+        tag = (tag + 1) % TAGS;
+        for (int tries = 0; tries < 256; tries++) begin
+          item = cross_item(owner);
+          if (model.predict(item.header, owner, '0, 1'b1).target_domain == target) break;
+        end
+        mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
+        first_edge = rx_first_edge;
+        while (cycle < first_edge + 12) tick();
+        inject(owner, item.header, 1'b1);
+        tick(3);
+        id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+        await_decision(item.header, request);
+        while (mgmt_completed <= id) tick();
+        second_edge = rx_first_edge;
+        if (int'(request.decision[79:72]) != tag || request.pred.target_domain != target
+            || mgmt_status_log[id] != ST_OK || request.load_edge <= second_edge)
+          fail($sformatf("slice %0d: request on a flushed tag not exposed (tag %0d of %0d, status %0d, write %0d edges after the second step)",
+                         owner, int'(request.decision[79:72]), tag, mgmt_status_log[id], request.load_edge - second_edge));
+        exposed.push_back(request);
+      end
+      for (int n = 0; n < TAGS + 8; n++) begin
+        header = local_read(owner);
+        while (model.predict(header, owner, '0, 1'b1).target_domain == target) header = local_read(owner);
+        inject(owner, header, 1'b1);
+      end
       drain();
-      header = last_answer(request);
-      inject((owner + 2) % 4, header, 1'b0);
-      await_decision(header, got);
-      if (!got.pred.frees) fail($sformatf("slice %0d: request whose tag the flush freed lost its entry", owner));
+      foreach (exposed[n]) begin
+        header = last_answer(exposed[n]);
+        inject((owner + 1 + n) % 4, header, 1'b0);
+        await_decision(header, got);
+        if (!got.pred.frees) fail($sformatf("slice %0d: request whose tag %0d the flush freed lost its entry", owner,
+                                            int'(exposed[n].decision[79:72])));
+      end
       drain();
       check_pool_full("after the exposed flushes");
     end
@@ -3073,7 +3089,7 @@ module wivenhoe_rtr_tb;
       "errors":       begin cycle_limit = 30000; run_errors(); end
       "tag_pressure": begin cycle_limit = 50000; run_tag_pressure(); end
       "banks":        begin cycle_limit = 60000; run_banks(); end
-      "completions":  begin cycle_limit = 30000; run_completions(); end
+      "completions":  begin cycle_limit = 80000; run_completions(); end
       "translate":    begin cycle_limit = 30000; run_translate(); end
       "sensor":       begin cycle_limit = 12000; run_sensor(); end
       default: fail($sformatf("unknown test %s", test_name));
