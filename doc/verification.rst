@@ -104,14 +104,14 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        throughput of the lowest slice over a window of 6000 cycles and the longest latency of a
        header that met no bank conflict. The error logs are compared at the end.
      - 30158
-     - 1.7 s
+     - 1.4 s
    * - ``backpressure``
      - ``east_ready`` toggling at a different duty cycle per slice, ``np_space`` and
        ``mgmt_rsp_ready`` toggling, order and no loss. With ``east_ready`` low for 200 cycles
        ``westN_ready`` must fall. A full output queue must then drain at one decision per cycle
        (32 in 8 cycles) while ``np_space`` is low, and ``np_ready`` must be low.
      - 11689
-     - 0.8 s
+     - 0.7 s
    * - ``mgmt_live``
      - An address entry, an ID entry and two domain control registers rewritten 60 times while 60% of
        the traffic uses them, with table reads in between. At least 20 changes must be seen both old
@@ -129,7 +129,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        sensor sequencer must convert within its reset interval. The tables are programmed again, and a
        completion of a tag that was outstanding before the reset must come out unexpected.
      - 7400
-     - 0.9 s
+     - 0.8 s
    * - ``errors``
      - Single-bit (2%) and double-bit (1%) header errors, EP set, unsupported types, window misses,
        invalid entries, mask and limit failures, a disabled domain, stray completions, and the error
@@ -138,7 +138,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        the live index (and an index at TAGS when TAGS is below 256). The real completion must still
        restore afterwards. Table words read back with their check bits.
      - 14148
-     - 1.0 s
+     - 0.9 s
    * - ``tag_pressure``
      - 768 cross-domain reads from port 0 to a device on port 1 of the same slice, whose completions
        return 500 to 700 cycles later on the same west port, with posted writes mixed in. The pool
@@ -150,7 +150,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        answered. Cross-domain reads offered back to back with no completion must stop after exactly
        TAGS − 2 in slice 0.
      - 14720
-     - 1.4 s
+     - 1.3 s
    * - ``banks``
      - Completions of slices 1 and 2 on bank 0 in one cycle with slice 1's next completion on bank 3
        one to four cycles later, and four completions for one bank in one cycle, then one per bank.
@@ -161,34 +161,35 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        completions of held tags, stray completions, completions with another domain's proxy ID and
        local reads, then random traffic with 80% of the memory requests crossing domains.
      - 10104
-     - 1.2 s
+     - 0.9 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
        without data. Late completions after a first flush step, after a full flush and after a double
        flush. NOT_READY and BUSY answers, and the free count at each step. Second flush steps around
        the delay and the seven-cycle floor, two last completions of one tag 0 to 4 cycles apart, and a
-       flush against the tag's own last completion and against the next request on a free tag. A
-       request whose tag a second step freed while it held the tag must still restore after the
-       allocator has offered that tag to writes of another domain.
-     - 11441
-     - 1.2 s
+       flush against the tag's own last completion and against the next request on a free tag. Every
+       tag of every slice is then freed by a second step while a read to one domain holds it, local
+       reads of other domains take and release every tag once, and each of those reads must still
+       restore.
+     - 13438
+     - 2.1 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
        64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
        Type 0, cross allowed and refused. Messages of every routing code. A completion for every
        slice's proxy ID.
      - 14206
-     - 0.9 s
+     - 1.1 s
    * - ``sensor``
      - The first conversion after reset, codes and alarm against the threshold (below, equal, above),
        conversions exactly one interval apart, trim as the sensor receives it, no conversion while
        disabled, the sensor status read, and ``east_thermal_trip`` rising and falling exactly three
        edges after the sensor's trip, also through a reset.
      - 0
-     - 0.1 s
+     - 0.2 s
 
-The ten runs take 10.1 s together.
+The ten runs take 10.2 s together.
 
 Shared bank reads
 -----------------
