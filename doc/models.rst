@@ -20,8 +20,8 @@ Runs
 ====
 
 The figures below were measured on the 15-core development machine with ``MODEL_THREADS=3``, while
-other jobs shared the machine. The whole target, with the compiles and the 21 variants, took 16
-minutes 48 seconds. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
+other jobs shared the machine. The whole target, with the compiles and the 21 variants, took 15
+minutes 57 seconds. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
 its broken rule can fail on more than one check and the search order decides which comes first.
 
 .. list-table::
@@ -42,23 +42,23 @@ its broken rule can fail on more than one check and the search order decides whi
      - as ``protocol``, without faults, flush or reset
      - 1,494
      - 5,478
-     - 0 s
+     - 1 s
    * - ``pipeline``
      - 2 slices, 2 tags (one bank word), up to 3 headers in flight, flush of one tag
      - 1,213,512
      - 4,755,204
-     - 107 s
+     - 108 s
    * - ``pipeline_two_words``
      - 2 slices, 3 tags (two bank words), up to 4 headers in flight, last completions on slice 1
        only, no flush
      - 937,428
      - 3,012,644
-     - 84 s
+     - 79 s
    * - ``pipeline_clear_after_read``
      - as ``pipeline``, with the RTL's clear and last completions from another domain for tag 0
      - 1,538,436
      - 6,540,584
-     - 166 s
+     - 163 s
 
 Message model
 =============
@@ -463,7 +463,7 @@ short the trace is.
      - A refused completion holds the front, nothing behind it passes, and decisions leave in west
        order.
    * - ``pipeline_two_words`` with a one-cycle wait bound
-     - 1,018,286
+     - 255,232
      - Three back-to-back cross-domain reads get tags 2, 0 and 1. A completion for tag 2 and then one
        for tag 0 arrive on slice 1. The second is refused in two consecutive cycles.
      - The second completion holds the front two cycles, is served in the third, and is restored
