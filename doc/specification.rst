@@ -597,6 +597,31 @@ The channel is set to 11.88 um, and the east column's origin is then rounded dow
 0.432 um, which keeps it on the vertical tracks of M4 to M6 and on the site grid. That leaves
 11.5 um.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b3f1a69``, the last change that a failing goal called for (the shared
+slot-B read of a tag bank). From then on an RTL change needs a reason from a report, a review or a
+failing test. The outline below is the one of the layouts built from that RTL (runs ``slice-route-5``
+and ``top-route-3``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Quantity
+     - Value at RTL freeze
+   * - slice netlist
+     - 19,535 cells, 5,211 of them flip-flops, at synthesis; the block level 24,372 cells
+   * - slice die, core
+     - 127.818 × 65.340 um, core 125.658 × 62.100 um (230 rows), 7,803.4 um²
+   * - slice utilization
+     - 52.0% at the floorplan (cells and SRAMs 4,057.6 um²), 61.8% routed
+   * - channel, band
+     - 11.718 um, 58.320 um
+   * - block die
+     - 278.208 × 199.800 um, 55,586 um², 1.39:1
+
 Channel
 -------
 
