@@ -19,3 +19,6 @@ slice-pins,2026-12-20,rtr_slice,abstract,0.0057,0.0,0.0056,0 edges,0,4822,f5bfa5
 top-route-pins,2026-12-20,wivenhoe_rtr,detailed route,0.0200,0.0,-0.0020,119 edges,0,40095,ca66d73,slice-pins abstract; north_y 129.036 puts the mirrored pins on M4 tracks; 0 router markers (1408 before) and 0 Rect Only in sign-off --only routing; FF hold -2.0 ps scan_in[31] to slice 3; built on the earlier netlist and grid (record slice-pins)
 slice-route-5,2026-12-20,rtr_slice,abstract,0.0057,0.0,0.0056,1 edge,0,4822,0a9c15e,integration build of the slice with M4 edge pins; flow extraction; 1 min 45 s from floorplan to abstract at 8 threads
 top-route-3,2026-12-20,wivenhoe_rtr,detailed route,0.0314,0.0,0.0044,116 edges,0,40138,0a9c15e,integration build: shared slot-B read RTL (b3f1a69); new power grid with stacks over the ID tables; slice-route-5 abstract; 0 router markers; flow extraction; 2 min 52 s floorplan to merged GDS
+slice-final-5,2026-12-20,rtr_slice,sign-off,0.0088,0.0,0.0051,1 edge,0,3733.0,a810ef8,SIGNOFF PASS; M4 edge pins; 144 feed points a net from the new block grid; IR 0.45% VDD 0.41% VSS; coverage lines 94.9% branches 96.0%; mutants 27 of 30 and 18 of 20
+top-final-2,2026-12-20,wivenhoe_rtr,sign-off,0.0234,0.0,0.0078,116 edges,0,5378.4,a810ef8,SIGNOFF PASS; IR 1.21% VDD 1.17% VSS 0.47% VDDA; 0 routing and drc markers (112 of 560 drc windows); throughput 1100 (1099.6); mutants 27 of 30 and 17 of 20; area is sign-off cell area
+own-checks-2,2026-12-20,both,own checks,0.0138,0.0,0.0052,,,,a810ef8,all pass: flat timing, port skew 17.4 ps, IR sum 1.254% VDD 1.166% VSS, SLVT 12.6%, sensor checks

@@ -1,0 +1,36 @@
+Whole sign-off of the slice with M4 edge pins
+=============================================
+
+This run judges the slice built by ``slice-route-5``: the RTL frozen at ``b3f1a69`` (unchanged in
+the slice since ``slice-final-4``), the west and east pins all on M4 at the wire's width, and the
+power feed points of the block's new grid, 144 a net, where the block's M7 stacks land on the
+slice's M6 pins. It ran with ``--record`` on commit ``a810ef8``'s configuration.
+
+The verdict was SIGNOFF PASS, with 27 checks passed and none failing.
+
+.. table:: Sign-off figures
+
+   ======================  ==================  ==================
+   figure                  slice-final-4       slice-final-5
+   ======================  ==================  ==================
+   setup slack (SS)        +11.5 ps            +8.8 ps
+   hold slack (FF)         +8.1 ps             +5.1 ps
+   IR drop, VDD / VSS      0.42% / 0.39%       0.45% / 0.41%
+   clock skew              24.6 ps             21.5 ps
+   port skew (SS)          16.8 ps             13.6 ps
+   coverage, lines         not recorded        94.9%
+   coverage, branches      not recorded        96.0%
+   mutants, all / control  passed              27 of 30 / 18 of 20
+   cell area               3736.9 um2          3733.0 um2
+   utilization             61.8%               61.8%
+   power                   20.94 mW            21.45 mW
+   ======================  ==================  ==================
+
+The slack fell by about 3 ps, because placement started from new pins. The worst setup path is
+still a header bit into the west port register, and the worst hold path a scan shift between two
+pipeline registers. The IR drop rose although the block now feeds the slice at 144 points
+instead of 132. The earlier figure came from feed points of an older block floorplan, and the
+points that the block's grid of that time really gave read 0.77% (record ``slice-power-feed``).
+The worst point is now a leaf clock buffer near the address table.
+
+The drc check ran the deck on 36 of the die's 91 windows. The other windows were not judged.

@@ -1,0 +1,47 @@
+Whole sign-off of the block on the new grid and pins
+====================================================
+
+This run judges the block of ``top-route-3``: the shared slot-B read of the tag banks
+(``b3f1a69``), the power grid with wide M8 and M9 straps, 20 um bump pads, the bank macro grid
+and the stacks over the slices' ID tables (records ``top-power-grid`` and ``slice-power-feed``),
+and the slice of ``slice-final-5`` with every edge pin on M4 at the wire's width (record
+``slice-pins``). It ran with ``--record`` on a clean checkout of ``a810ef8``, whose open-item list
+no longer held the rows that a short ``--only ir,routing`` run had shown to pass.
+
+The verdict was SIGNOFF PASS, with 29 checks passed and none failing. The run took 46 minutes at
+``-j 4``, 42 of them until drc finished.
+
+.. table:: Sign-off figures
+
+   =======================  ==================  ==================
+   figure                   top-final-1         top-final-2
+   =======================  ==================  ==================
+   setup slack (SS)         +22.2 ps            +23.4 ps
+   hold slack (FF)          +5.4 ps             +7.8 ps
+   clock skew               22.7 ps             22.8 ps
+   port skew (SS)           13.2 ps             12.3 ps
+   IR drop, VDD             4.63%               1.21%
+   IR drop, VSS             3.68%               1.17%
+   IR drop, VDDA            0.47%               0.47%
+   routing markers          3,574               0
+   drc rules failing        3                   0
+   throughput, lowest       1,099               1,100 (1,099.6)
+   mutants, all / control   19 and 23 of 30     27 of 30 / 17 of 20
+   coverage, lines          not recorded        96.8%
+   coverage, branches       not recorded        96.2%
+   power                    144.1 mW            145.6 mW
+   cell area                5,355 um2           5,378 um2
+   =======================  ==================  ==================
+
+Every item that failed in ``top-final-1`` passes. The routing and drc markers went with the T
+joints at the slices' pins. The worst IR drop is now at the tag banks' clock buffers,
+8.45 mV on VDD at ``clock_bank0``. The bench's throughput figure is a whole number: the lowest
+slice made 5,997 decisions in the 6,000 cycles of the window, 1,099.6 M headers/s, which the
+testbench rounds to 1,100. The three lost cycles each followed completions for three different
+tags of one bank within two edges, which two read slots cannot serve.
+
+Sign-off adds the specification's 4 mW for each tag bank to the power that the bank's Liberty view
+already gives, so each bank is analysed at about 10 mW. The grid was sized for that.
+
+Not checked: the drc deck ran on 112 of the die's 560 windows, and the others were not judged.
+The slices are traced to their pins in LVS and checked inside only by their own run.
