@@ -33,4 +33,9 @@ instead of 132. The earlier figure came from feed points of an older block floor
 points that the block's grid of that time really gave read 0.77% (record ``slice-power-feed``).
 The worst point is now a leaf clock buffer near the address table.
 
+The mutants that survived this draw: 5 (``u_decode.message`` stuck at 1 in the test for a
+message routed by ID), 10 (the ID table's enable stuck at 1), 20 (the reset of
+``free_in_valid_q`` cut), 99 (bit 3 of ``credits_take`` stuck at 0) and 109 (the ID table read
+decode of a configuration request stuck at 1).
+
 The drc check ran the deck on 36 of the die's 91 windows. The other windows were not judged.

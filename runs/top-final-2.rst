@@ -43,5 +43,11 @@ tags of one bank within two edges, which two read slots cannot serve.
 Sign-off adds the specification's 4 mW for each tag bank to the power that the bank's Liberty view
 already gives, so each bank is analysed at about 10 mW. The grid was sized for that.
 
+The mutants that survived this draw: 12 and 14 (clock pins inverted at a domain register's clock
+gate and at a tag bank's write clock), 30 (a lane's valid stuck at 0 in the allocator's count of
+equal frees), 91 (``decode_tag_request`` stuck at 1 in stage 1's hold), 96 (the error log's reset
+term) and 105 (a bank writing one tag's domain without a write). The testbench of ``24180c9``
+catches 105, which this run did not use.
+
 Not checked: the drc deck ran on 112 of the die's 560 windows, and the others were not judged.
 The slices are traced to their pins in LVS and checked inside only by their own run.
