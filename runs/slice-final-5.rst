@@ -39,3 +39,44 @@ message routed by ID), 10 (the ID table's enable stuck at 1), 20 (the reset of
 decode of a configuration request stuck at 1).
 
 The drc check ran the deck on 36 of the die's 91 windows. The other windows were not judged.
+
+Report excerpt
+--------------
+
+The verdict lines of the run, as printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   frozen       the configuration freezes nothing
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 16 s
+    PASS  grid         7 of 7 items passed, 21 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  structure    6 of 6 items passed, 38 s
+    PASS  design       14 of 14 items passed, 43 s
+    PASS  lvs          7 of 7 items passed, 106 s
+    PASS  equiv        6 of 6 items passed, 116 s
+    PASS  parasitics   3 of 3 items passed, 117 s
+    PASS  electrical   13 of 13 items passed, 117 s
+    PASS  slack        36 of 36 items passed, 118 s
+    PASS  corners      11 of 11 items passed, 118 s
+    PASS  routing      6 of 6 items passed, 332 s
+    PASS  crossings    2 of 2 items passed, 482 s
+    PASS  exceptions   3 of 3 items passed, 490 s
+    PASS  constrained  19 of 19 items passed, 490 s
+    PASS  clocks       10 of 10 items passed, 491 s
+    PASS  sdc          20 of 20 items passed, 492 s
+    PASS  coverage     3 of 3 items passed, 596 s
+    PASS  power        3 of 3 items passed, 658 s
+    PASS  macros       11 of 11 items passed, 700 s
+    PASS  rtl          7 of 7 items passed, 800 s
+    PASS  bench        13 of 13 items passed, 824 s
+    PASS  drc          3 of 3 items passed, 1021 s
+    PASS  gatesim      20 of 20 items passed, 1022 s
+    PASS  ir           2 of 2 items passed, 1033 s
+    PASS  mutants      2 of 2 items passed, 1150 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    N/A   goals        no [[goal]] has a bound
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rtr_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record

@@ -51,3 +51,44 @@ catches 105, which this run did not use.
 
 Not checked: the drc deck ran on 112 of the die's 560 windows, and the others were not judged.
 The slices are traced to their pins in LVS and checked inside only by their own run.
+
+Report excerpt
+--------------
+
+The verdict lines of the run, as printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 29 s
+    PASS  size         2 of 2 items passed, 37 s
+    PASS  structure    6 of 6 items passed, 41 s
+    PASS  design       14 of 14 items passed, 64 s
+    PASS  equiv        6 of 6 items passed, 173 s
+    PASS  grid         9 of 9 items passed, 227 s
+    PASS  lvs          7 of 7 items passed, 324 s
+    PASS  crossings    3 of 3 items passed, 599 s
+    PASS  parasitics   3 of 3 items passed, 778 s
+    PASS  electrical   13 of 13 items passed, 778 s
+    PASS  slack        36 of 36 items passed, 778 s
+    PASS  corners      11 of 11 items passed, 779 s
+    PASS  routing      6 of 6 items passed, 975 s
+    PASS  bench        13 of 13 items passed, 1145 s
+    PASS  power        3 of 3 items passed, 1190 s
+    PASS  macros       15 of 15 items passed, 1364 s
+    PASS  exceptions   3 of 3 items passed, 1364 s
+    PASS  clocks       10 of 10 items passed, 1364 s
+    PASS  constrained  19 of 19 items passed, 1365 s
+    PASS  sdc          20 of 20 items passed, 1370 s
+    PASS  rtl          7 of 7 items passed, 1471 s
+    PASS  coverage     3 of 3 items passed, 1474 s
+    PASS  ir           3 of 3 items passed, 1505 s
+    PASS  gatesim      20 of 20 items passed, 1658 s
+    PASS  drc          3 of 3 items passed, 2508 s
+    PASS  mutants      2 of 2 items passed, 2750 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS wivenhoe_rtr: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
