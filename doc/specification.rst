@@ -701,8 +701,9 @@ its eight scan chains on its south (outer) edge.
 The slice's west and east pins are all on M4, exactly as wide as an M4 wire (24 nm) and centred on
 every sixth M4 track, 0.288 um apart. M4 and M6 allow only rectangles, so a block wire must meet a
 pin end-on at the pin's own width, and the block cannot reach a pin from above through the slice's
-obstruction. Under the MX mirror an M4 pin and an M6 pin cannot both land on the block's tracks,
-because the two layers' track offsets differ by 8 nm modulo their common pitch of 16 nm. The north
+obstruction. Under the MX mirror an M4 pin and an M6 pin cannot both land on the block's tracks:
+the slice heights that suit M4 and those that suit M6 differ by 8 nm modulo 16 nm, the greatest
+common divisor of the two pitches (48 and 64 nm). The north
 slices are therefore placed at the first height above the band (129.036 um) where their mirrored
 M4 pins fall on the block's M4 tracks.
 
