@@ -1325,12 +1325,52 @@ module wivenhoe_rtr_tb;
   // ------------------------------------------------------------------
   // runs
 
+  // Headers that find their slice's pipeline empty, with east_ready high, no management command and
+  // no completion among them, meet none of the three front holds and must take exactly LATENCY edges.
+  task automatic lone_headers();
+    capture_t found;
+    logic [175:0] header;
+    logic [3:0] port;
+    logic [2:0] d;
+    capture_t answers [$];
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+    for (int s = 0; s < 4; s++) begin
+      for (int k = 0; k < 10; k++) begin
+        port = 4'(4 * s + k % 4);
+        d = 3'(k % 8);
+        case (k % 5)
+          0: header = memory_header(d, port, KIND_MWR, 0);
+          1: header = local_read(s);
+          2: header = cross_item(s).header;
+          3: header = gen_config(d, port).header;
+          default: header = gen_message(d, port).header;
+        endcase
+        inject(s, header, k % 5 == 1 || k % 5 == 2 || k % 5 == 3);
+        await_decision(header, found);
+        if (found.load_edge - found.accept_edge != LATENCY)
+          fail($sformatf("slice %0d: lone header %h took %0d edges, not %0d", s, header[127:96],
+                         found.load_edge - found.accept_edge, LATENCY));
+        if (found.pred.respond) answers.push_back(found);
+        tick(1 + k % 4);
+      end
+    end
+
+    // answered only now, so that no completion meets a lone header
+    foreach (answers[i]) device_answer(answers[i].decision, answers[i].pred);
+    device_auto = 1'b1;
+    capture_on = 1'b0;
+    drain();
+  endtask
+
   task automatic run_workload();
     int lowest;
     int latency_max;
     int traffic_start;
     real rate;
     bring_up();
+    lone_headers();
     traffic_start = cycle;
     generate_on = 1'b1;
     window_start = cycle + 1500;
