@@ -22,3 +22,6 @@ top-route-3,2026-12-20,wivenhoe_rtr,detailed route,0.0314,0.0,0.0044,116 edges,0
 slice-final-5,2026-12-20,rtr_slice,sign-off,0.0088,0.0,0.0051,1 edge,0,3733.0,a810ef8,SIGNOFF PASS; M4 edge pins; 144 feed points a net from the new block grid; IR 0.45% VDD 0.41% VSS; coverage lines 94.9% branches 96.0%; mutants 27 of 30 and 18 of 20
 top-final-2,2026-12-20,wivenhoe_rtr,sign-off,0.0234,0.0,0.0078,116 edges,0,5378.4,a810ef8,SIGNOFF PASS; IR 1.21% VDD 1.17% VSS 0.47% VDDA; 0 routing and drc markers (112 of 560 drc windows); throughput 1100 (1099.6); mutants 27 of 30 and 17 of 20; area is sign-off cell area
 own-checks-2,2026-12-20,both,own checks,0.0138,0.0,0.0052,,,,a810ef8,all pass: flat timing, port skew 17.4 ps, IR sum 1.254% VDD 1.166% VSS, SLVT 12.6%, sensor checks
+top-drc-seed2,2026-12-21,wivenhoe_rtr,sign-off drc only,,,,,0,,a810ef8,drc check alone on the top-final-2 GDS with --seed 2: pass (112 other drawn windows)
+top-drc-seed3,2026-12-21,wivenhoe_rtr,sign-off drc only,,,,,0,,a810ef8,as top-drc-seed2 with --seed 3: pass
+top-drc-seed4,2026-12-21,wivenhoe_rtr,sign-off drc only,,,,,0,,a810ef8,as top-drc-seed2 with --seed 4: pass

@@ -49,7 +49,11 @@ equal frees), 91 (``decode_tag_request`` stuck at 1 in stage 1's hold), 96 (the 
 term) and 105 (a bank writing one tag's domain without a write). The testbench of ``24180c9``
 catches 105, which this run did not use.
 
-Not checked: the drc deck ran on 112 of the die's 560 windows, and the others were not judged.
+The drc deck runs on 112 of the die's 560 windows, drawn by the run's seed. Three more runs of
+the drc check alone on the same GDS, with ``--seed 2``, ``3`` and ``4`` (``top-drc-seed2`` to
+``top-drc-seed4``, 20 minutes each at ``-j 4``), passed as well. Which windows the four draws
+share is not reported, so the part of the die judged lies between 112 and 448 windows. The rest
+was not judged.
 The slices are traced to their pins in LVS and checked inside only by their own run.
 
 Report excerpt
