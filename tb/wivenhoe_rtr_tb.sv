@@ -2311,6 +2311,34 @@ module wivenhoe_rtr_tb;
       await_decision(header, got);
       if (!got.pred.frees) fail("completion without data kept its tag");
     end
+
+    // a completion without data is routed by its tag entry alone, also while the ID entry of the
+    // domain's proxy bus is invalid or leads into another domain
+    for (int k = 0; k < 4; k++) begin
+      logic [25:0] id;
+      logic [2:0] target;
+      int entry;
+      cross_read(k, 3'(2 * k + 1), reads[0]);
+      target = reads[0].pred.target_domain;
+      entry = 32 * int'(target) + int'(plan_domain[target].proxy_bus - plan_domain[target].bus_base);
+      id = plan_id[entry];
+      if (k % 2 == 0) begin
+        id[25] = 1'b0;
+      end else begin
+        id[25] = 1'b1;
+        id[20:18] = target + 3'(k);
+        id[8] = 1'b0;
+      end
+      mgmt_write(OP_ID_WRITE, int'(target), entry % 32, 0, 64'(id));
+      status = (k == 1) ? 3'b001 : ((k == 2) ? 3'b100 : 3'b000);
+      header = answer_for(reads[0], 3'(status), 1'b0, 10'd0, 12'd4, 7'd0);
+      inject(k, header, 1'b0);
+      await_decision(header, got);
+      if (!got.pred.frees || got.pred.error != ERR_NONE || got.decision[164])
+        fail($sformatf("completion without data, status %0d, through slice %0d not restored while its proxy bus entry %s",
+                       status, k, (k % 2 == 0) ? "is invalid" : "leads into another domain"));
+      mgmt_write(OP_ID_WRITE, int'(target), entry % 32, 0, 64'(plan_id[entry]));
+    end
     drain();
     check_pool_full("after split completions");
 
@@ -2604,6 +2632,32 @@ module wivenhoe_rtr_tb;
                          owner, int'(request.decision[79:72]), tag, mgmt_status_log[id], request.load_edge - second_edge));
         exposed.push_back(request);
       end
+
+      // The first exposed reads complete through the owner's own slice while a local read takes
+      // their tag again, placed so that its release and the completion's free land at one edge.
+      for (int n = 0; n < 4; n++) begin
+        capture_t taker;
+        logic [175:0] read;
+        header = last_answer(exposed[0]);
+        read = local_read(owner);
+        while (model.predict(read, owner, '0, 1'b1).target_domain == target) read = local_read(owner);
+        inject(owner, header, 1'b0);
+        for (int f = 0; f < 3; f++) inject(owner, memory_header(3'(f), 4'(4 * owner + f), KIND_MWR, 0), 1'b0);
+        inject(owner, read, 1'b1);
+        await_decision(header, got);
+        await_decision(read, taker);
+        if (!got.pred.frees) fail($sformatf("slice %0d: exposed read's completion not restored", owner));
+        if (taker.accept_edge - got.accept_edge != 4)
+          fail($sformatf("slice %0d: local read taken %0d edges after the completion, not 4", owner,
+                         taker.accept_edge - got.accept_edge));
+        void'(exposed.pop_front());
+      end
+      drain();
+      read_free_counts(counts);
+      if (counts[owner] != TAGS)
+        fail($sformatf("slice %0d: free count %0d after frees of one tag by a completion and a local release at one edge",
+                       owner, counts[owner]));
+
       for (int n = 0; n < TAGS + 8; n++) begin
         header = local_read(owner);
         while (model.predict(header, owner, '0, 1'b1).target_domain == target) header = local_read(owner);
