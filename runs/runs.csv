@@ -25,3 +25,5 @@ own-checks-2,2026-12-20,both,own checks,0.0138,0.0,0.0052,,,,a810ef8,all pass: f
 top-drc-seed2,2026-12-21,wivenhoe_rtr,sign-off drc only,,,,,0,,a810ef8,drc check alone on the top-final-2 GDS with --seed 2: pass (112 other drawn windows)
 top-drc-seed3,2026-12-21,wivenhoe_rtr,sign-off drc only,,,,,0,,a810ef8,as top-drc-seed2 with --seed 3: pass
 top-drc-seed4,2026-12-21,wivenhoe_rtr,sign-off drc only,,,,,0,,a810ef8,as top-drc-seed2 with --seed 4: pass
+slice-drc-seed2,2026-12-21,rtr_slice,sign-off drc only,,,,,0,,a810ef8,drc check alone on the slice-final-5 GDS with --seed 2: pass
+slice-drc-seed3,2026-12-21,rtr_slice,sign-off drc only,,,,,0,,a810ef8,as slice-drc-seed2 with --seed 3: pass

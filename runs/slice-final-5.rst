@@ -38,7 +38,10 @@ message routed by ID), 10 (the ID table's enable stuck at 1), 20 (the reset of
 ``free_in_valid_q`` cut), 99 (bit 3 of ``credits_take`` stuck at 0) and 109 (the ID table read
 decode of a configuration request stuck at 1).
 
-The drc check ran the deck on 36 of the die's 91 windows. The other windows were not judged.
+The drc check ran the deck on 36 of the die's 91 windows. Two more runs of the drc check alone on
+the same GDS, with ``--seed 2`` and ``3`` (``slice-drc-seed2`` and ``slice-drc-seed3``, 10 minutes
+each at ``-j 3``), passed too, so between 36 and 91 windows were judged. The overlap of the draws is
+not reported.
 
 Report excerpt
 --------------
