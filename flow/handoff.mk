@@ -2,6 +2,8 @@
 
 HANDOFF_DIR := build/handoff
 SIGNOFF_RUNS := build/signoff
+# The block's run at about 100,000 cells fits in memory with four jobs.
+SIGNOFF_JOBS ?= 4
 
 .PHONY: handoff handoff-views signoff signoff-slice signoff-top signoff-scripts check-scan-final
 
@@ -41,10 +43,10 @@ signoff: final-slice gds-top
 	exit $$status
 
 signoff-slice:
-	signoff run signoff/rtr_slice.toml --out $(SIGNOFF_RUNS)/rtr_slice
+	signoff run signoff/rtr_slice.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/rtr_slice
 
 signoff-top:
-	signoff run signoff/wivenhoe_rtr.toml --out $(SIGNOFF_RUNS)/wivenhoe_rtr
+	signoff run signoff/wivenhoe_rtr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/wivenhoe_rtr
 
 signoff-scripts:
 	status=0; \
