@@ -11,6 +11,7 @@ module wivenhoe_rtr_tb;
   localparam int LATENCY = 8;
   localparam int CONVERSION_CYCLES = 24;
   localparam int NO_PROGRESS_LIMIT = 4000;
+  localparam int NP_RESERVE = 20;
 
   typedef struct packed {
     logic [175:0] header;
@@ -248,6 +249,7 @@ module wivenhoe_rtr_tb;
   int          np_accepted [4];
   int          accepted [4];
   int          transfers [4];
+  int          np_out [4];
   int          window_start = -1;
   int          window_end = -1;
   int          window_count [4];
@@ -1083,6 +1085,7 @@ module wivenhoe_rtr_tb;
     if (!model.check_output(s, east_decision[s], load_edge, read_edge, matched, message)) fail(message);
     decisions_checked++;
     transfers[s]++;
+    if (matched.non_posted) np_out[s]++;
     last_progress_edge = cycle;
     if (load_edge - accept_edge < min_latency) min_latency = load_edge - accept_edge;
     if (load_edge - accept_edge < LATENCY)
@@ -1513,7 +1516,49 @@ module wivenhoe_rtr_tb;
     cross_read(0, 3'd0, found);
     capture_on = 1'b0;
     drain();
+    np_space_fall();
     check_pool_full("end of backpressure");
+  endtask
+
+  // Reads queued behind a blocked east port (first pass) or flowing at one per cycle (second pass)
+  // when np_space falls. The reads at the heads of the queues must leave while np_space stays low,
+  // posted writes behind them must pass, and no slice may give more than NP_RESERVE non-posted
+  // decisions after the fall.
+  task automatic np_space_fall();
+    int at_fall [4];
+    // local reads hold no tag, so the device need not answer them
+    device_auto = 1'b0;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int s = 0; s < 4; s++) begin
+        east_force[s] = pass;
+        np_space_force[s] = 1;
+        for (int n = 0; n < 40; n++) inject(s, local_read(s), 1'b1);
+      end
+      tick(pass == 0 ? 60 : 12);
+      for (int s = 0; s < 4; s++) begin
+        direct_q[s].delete();
+        np_space_force[s] = 0;
+        at_fall[s] = np_out[s];
+        for (int n = 0; n < 6; n++) inject(s, memory_header(3'(n), 4'(4 * s + n % 4), KIND_MWR, 0), 1'b0);
+      end
+      tick(4);
+      for (int s = 0; s < 4; s++) east_force[s] = 1;
+      tick(60);
+      if (model.in_flight() != 0)
+        fail($sformatf("%0d headers still inside 60 cycles after np_space fell", model.in_flight()));
+      for (int s = 0; s < 4; s++) begin
+        $display("slice %0d: %0d non-posted decisions after np_space fell, east port %s", s, np_out[s] - at_fall[s],
+                 pass == 0 ? "blocked" : "flowing");
+        if (np_out[s] - at_fall[s] > NP_RESERVE)
+          fail($sformatf("slice %0d: %0d non-posted decisions after np_space fell, more than %0d", s,
+                         np_out[s] - at_fall[s], NP_RESERVE));
+        if (pass == 0 && np_out[s] - at_fall[s] < LATENCY)
+          fail($sformatf("slice %0d: only %0d reads left a blocked queue after np_space fell", s, np_out[s] - at_fall[s]));
+        np_space_force[s] = 1;
+      end
+      drain();
+    end
+    device_auto = 1'b1;
   endtask
 
   task automatic run_mgmt_live();
@@ -1702,6 +1747,21 @@ module wivenhoe_rtr_tb;
     drain();
     check_pool_full("after reset");
     mgmt(command(OP_SENSOR_READ, 0, 0, 0, 0), '0, 1, status, data);
+
+    // a window miss logged in every slice, then a reset with no error decision inside: every log
+    // must read clear afterwards
+    begin
+      int usual;
+      usual = miss_percent;
+      miss_percent = 100;
+      for (int s = 0; s < 4; s++) inject(s, memory_header(3'(s), 4'(4 * s), KIND_MWR, 0), 1'b0);
+      miss_percent = usual;
+    end
+    drain();
+    check_logs();
+    apply_reset(3);
+    check_logs();
+    check_pool_full("after a quiet reset");
   endtask
 
   task automatic run_errors();
