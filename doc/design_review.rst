@@ -177,9 +177,10 @@ tested. So no run offered a random read, configuration request or message, and n
      - bench run ``backpressure``: ``eastN_np_space`` toggles while ``eastN_ready`` follows its own
        duty cycle, ``westN_np_ready`` must be low in the cycle after ``np_space`` was low, the model
        checks order and loss, and a full output queue drains at one decision per cycle while
-       ``np_space`` is low. not yet covered: a read at the head of the queue while ``np_space`` is
-       low, because the queues are filled from the random mix, and the bound of 20 non-posted
-       decisions after the fall
+       ``np_space`` is low. ``np_space`` then falls behind reads queued at a blocked east port and
+       behind reads flowing at one per cycle. The reads at the queue heads must leave while it stays
+       low, posted writes behind them must pass, and no slice may give more than 20 non-posted
+       decisions after the fall (11 and 9 were seen)
    * - S5
      - Two domains use the same proxy bus and device. A completion in one domain names slice 0, tag
        5, which a request into the other domain holds. It finds the valid bit set, sends that

@@ -102,16 +102,22 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
    * - ``workload``
      - All four slices at one header per cycle with the mix above, ``east_ready`` high. Measures the
        throughput of the lowest slice over a window of 6000 cycles and the longest latency of a
-       header that met no bank conflict. The error logs are compared at the end.
-     - 30158
-     - 1.4 s
+       header that met no bank conflict. The error logs are compared at the end. Before the traffic,
+       ten lone headers per slice (writes, local and cross-domain reads, configuration requests and
+       messages) find an empty pipeline and must take exactly eight edges.
+     - 30203
+     - 1.5 s
    * - ``backpressure``
      - ``east_ready`` toggling at a different duty cycle per slice, ``np_space`` and
        ``mgmt_rsp_ready`` toggling, order and no loss. With ``east_ready`` low for 200 cycles
        ``westN_ready`` must fall. A full output queue must then drain at one decision per cycle
-       (32 in 8 cycles) while ``np_space`` is low, and ``np_ready`` must be low.
-     - 11689
-     - 0.7 s
+       (32 in 8 cycles) while ``np_space`` is low, and ``np_ready`` must be low. At the end
+       ``np_space`` falls behind local reads queued at a blocked east port and again behind reads
+       flowing at one per cycle. The reads at the queue heads must leave while ``np_space`` stays
+       low, posted writes behind them must pass, and no slice may give more than NP_RESERVE (20)
+       non-posted decisions after the fall (11 blocked and 9 flowing were seen).
+     - 11829
+     - 0.9 s
    * - ``mgmt_live``
      - An address entry, an ID entry and two domain control registers rewritten 60 times while 60% of
        the traffic uses them, with table reads in between. At least 20 changes must be seen both old
@@ -127,8 +133,10 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        header on each slice and a management beat, offered from the last reset cycle, must be taken at
        the first edge after reset. A quiet-time write in that first command reloads the timer. The
        sensor sequencer must convert within its reset interval. The tables are programmed again, and a
-       completion of a tag that was outstanding before the reset must come out unexpected.
-     - 7400
+       completion of a tag that was outstanding before the reset must come out unexpected. Every
+       slice's error log is read after the reset in mid-traffic, and again after a quiet reset that
+       follows a window miss in every slice, when it must read clear.
+     - 7404
      - 0.8 s
    * - ``errors``
      - Single-bit (2%) and double-bit (1%) header errors, EP set, unsupported types, window misses,
@@ -171,9 +179,13 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        flush against the tag's own last completion and against the next request on a free tag. Every
        tag of every slice is then freed by a second step while a read to one domain holds it, local
        reads of other domains take and release every tag once, and each of those reads must still
-       restore.
-     - 13438
-     - 2.1 s
+       restore. Before that walk, four exposed reads of each slice complete through their owner's
+       slice while a local read takes their tag again, so that its release and the completion's free
+       land at one edge, and the free count must stay at TAGS. Completions without data (SC, UR, CA)
+       pass through every slice while the ID entry of the domain's proxy bus is invalid or leads
+       into another domain, and must restore.
+     - 13501
+     - 2.7 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
        64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
@@ -189,7 +201,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.2 s
 
-The ten runs take 10.2 s together.
+The ten runs take 11.4 s together.
 
 Shared bank reads
 -----------------
@@ -338,6 +350,60 @@ Some outcomes are left open by the interface, or are only bounded:
 The testbench never drives ``scan_en`` and does not look at ``scan_out``. Scan is checked by its own
 shift simulation. Clock gating cannot be seen at the ports beyond its effect on reset, which the reset
 checks cover.
+
+Mutants
+=======
+
+The sign-off draws mutants of the RTL at both levels and runs the ten runs against each. With the
+testbench of this document the block level caught 46 of 50 (one more set aside by rule) and the
+slice level 46 of 50. The survivors below were judged against the specification and the SRAM
+models. All but one change nothing that can be seen at the ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Level, mutant
+     - Change
+     - Why it survives
+   * - slice 10
+     - ID table enable held at 1
+     - The table then reads in every cycle. Each reader samples the output in the cycle right after
+       its own read (stage 3, and the management read in the cycle after its slot), and a read never
+       writes, so no sampled value changes.
+   * - slice 20
+     - ``free_in_valid_q`` not reset
+     - A free that was in the crossbar register at the reset edge lands one edge after reset. The
+       bitmap was reset to all free at the same edge, so it frees a free tag, which neither the
+       bitmap nor the count takes, and no tag can be allocated before the quiet time ends.
+   * - slice 99
+     - bit 3 of the credit count after a header leaves stage 1 held at 0
+     - The value is used only when a header leaves stage 1, which needs a credit, and a pop needs a
+       decision that holds one, so the value is at most 7 and bit 3 is always 0.
+   * - slice 109
+     - ID table accessed in every table slot
+     - In an address table slot the ID table is only read. No header leaves stage 1 in the slot, and
+       the management read takes the address table, so the read is never sampled.
+   * - block 12
+     - clock of domain 4's register bank in slice 1 inverted
+     - The write lands at the falling edge inside its cycle instead of at its end. The front holds
+       and stages 1 to 5 are empty in that cycle, so no header reads the registers in between.
+   * - block 14
+     - write clock of tag bank 1 inverted
+     - The write lands half a cycle early. The arbiter never places a read at the edge that writes
+       its word, so no read falls between the two edges.
+   * - block 96
+     - the reset term of slice 2's error log clock enable held at 1
+     - The log's clock is then always on. Without an event or a clear every log register keeps its
+       value, so only power changes. The reset run's new log reads catch the opposite mutant, a
+       log gate that stays shut during reset.
+   * - block 30
+     - duplicate test against crossbar lane 0 dropped in the count of slice 0's frees
+     - Not caught. The completions run meets lane 0 with the local release of the same busy tag,
+       which fails a copy built with the test dropped against lane 0 for every lane, but the drawn
+       mutant removes it for one lane only. Lanes 1 to 3 cannot free a busy tag in the same cycle as
+       lane 0 (the second last completion misses), and a flush free cannot meet a free of its own
+       tag, because such a free cancels the flush.
 
 Running it
 ==========
