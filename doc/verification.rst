@@ -201,7 +201,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.2 s
 
-The ten runs take 11.4 s together.
+The wall times above add up to 11.1 s.
 
 Shared bank reads
 -----------------
