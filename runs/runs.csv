@@ -29,3 +29,4 @@ slice-drc-seed2,2026-12-21,rtr_slice,sign-off drc only,,,,,0,,a810ef8,drc check 
 slice-drc-seed3,2026-12-21,rtr_slice,sign-off drc only,,,,,0,,a810ef8,as slice-drc-seed2 with --seed 3: pass
 tb-mutants2,2026-12-21,wivenhoe_rtr,sign-off lock design bench mutants,,,,,,,1a6d73e,testbench with lone-header latency, proxy-ID completions routed by ID, np_space fall and error-log-after-reset cases: mutants 27 of 30 and 19 of 20; survivors 12 14 30 96
 tb-mutants2-slice,2026-12-21,rtr_slice,sign-off lock design bench mutants,,,,,,,1a6d73e,same testbench: mutants 28 of 30 and 18 of 20; survivors 10 20 99 109
+make-signoff-1,2026-12-21,both,sign-off,0.0234,0.0,0.0078,,0,5378.4,ccb988c,make signoff in a clean clone: both levels SIGNOFF PASS, own checks, four-state and scan flush of 44 chains pass; 71.6 min; layouts equal to slice-final-5 and top-final-2
