@@ -115,7 +115,10 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        ``np_space`` falls behind local reads queued at a blocked east port and again behind reads
        flowing at one per cycle. The reads at the queue heads must leave while ``np_space`` stays
        low, posted writes behind them must pass, and no slice may give more than NP_RESERVE (20)
-       non-posted decisions after the fall (11 blocked and 9 flowing were seen).
+       non-posted decisions after the fall (11 blocked and 9 flowing were seen). The bound was seen to
+       fail (27 per slice) on a copy of the RTL whose output queue was deepened to 24 entries. It
+       cannot see ``np_ready`` ignoring ``np_space``, because no read is offered after the fall, and
+       such a copy stops the run earlier at the per-cycle ``np_ready`` check.
      - 11829
      - 0.9 s
    * - ``mgmt_live``
