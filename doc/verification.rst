@@ -358,8 +358,9 @@ Mutants
 =======
 
 The sign-off draws mutants of the RTL at both levels and runs the ten runs against each. With the
-testbench of this document the block level caught 46 of 50 (one more set aside by rule) and the
-slice level 46 of 50. The survivors below were judged against the specification and the SRAM
+testbench of this document the block level caught 27 of 30 over all modules (one more set aside by
+rule) and 19 of 20 in control logic, and the slice level 28 of 30 and 18 of 20 (runs ``tb-mutants2``
+and ``tb-mutants2-slice``). The survivors below were judged against the specification and the SRAM
 models. All but one change nothing that can be seen at the ports.
 
 .. list-table::
