@@ -149,6 +149,9 @@ module rtr_config
   logic        cancelled_q;
   logic        same_tag;
   logic        too_early;
+  logic        flush_start;
+  logic        flush_finish;
+  logic        flush_drop;
 
   assign same_tag = pending_slice_q == slice_q && pending_index_q == index_q;
   assign too_early = pending_age_q < flush_delay_q || pending_age_q < FlushSettle;
@@ -175,6 +178,7 @@ module rtr_config
 
   // Work of an accepted command
   logic        to_slices;
+  logic        flush_first;
   logic [2:0]  slice_op;
   logic [7:0]  slice_index;
   logic [1:0]  slice_select;
@@ -221,15 +225,18 @@ module rtr_config
         slice_data = {62'd0, select_q[1:0]};
       end
       MGMT_TAG_FLUSH: begin
-        to_slices = pending_q;
         slice_select = CONTROL_FLUSH_FREE;
-        slice_data = {54'd0, slice_q, index_q};
+        slice_data = {53'd0, pending_q, slice_q, index_q};
       end
       default: begin
         to_slices = 1'b0;
       end
     endcase
   end
+
+  // The first flush step only arms the owner's allocator, which takes one cycle in every slice, so
+  // its answer does not wait for the slices and keeps the earliest second step at seven cycles.
+  assign flush_first = opcode_q == MGMT_TAG_FLUSH && !pending_q;
 
   // States
   logic slices_done;
@@ -253,7 +260,7 @@ module rtr_config
         end
       end
       Execute: begin
-        state_next = (status == MGMT_OK && to_slices) ? WaitSlices : RespondStatus;
+        state_next = (status == MGMT_OK && to_slices && !flush_first) ? WaitSlices : RespondStatus;
       end
       WaitSlices: begin
         if (slices_done) begin
@@ -300,7 +307,7 @@ module rtr_config
       cfg_valid <= 1'b0;
       done_seen_q <= 4'b0000;
     end else begin
-      cfg_valid <= state_q == Execute && state_next == WaitSlices;
+      cfg_valid <= state_q == Execute && status == MGMT_OK && to_slices;
       if (state_q == Execute) begin
         done_seen_q <= 4'b0000;
       end else begin
@@ -334,11 +341,14 @@ module rtr_config
     endcase
   end
 
+  // The owner slice answers a second flush step that found its tag handed out since the first.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_q <= 8'd0;
     end else if (state_q == Execute) begin
       status_q <= status;
+    end else if (flush_finish && cfg_rd_data[pending_slice_q][0]) begin
+      status_q <= MGMT_CANCELLED;
     end
   end
 
@@ -357,23 +367,18 @@ module rtr_config
   assign mgmt_rsp_data = mgmt_rsp_last ? result_q : {opcode_q, status_q, 48'd0};
 
   // Tag flush
-  logic flush_start;
-  logic flush_finish;
-  logic flush_drop;
-
   assign flush_start = state_q == Execute && opcode_q == MGMT_TAG_FLUSH && status == MGMT_OK && !pending_q;
-  assign flush_finish = state_q == WaitSlices && slices_done && opcode_q == MGMT_TAG_FLUSH;
+  assign flush_finish = state_q == WaitSlices && slices_done && opcode_q == MGMT_TAG_FLUSH && cfg_data[10];
   assign flush_drop = state_q == Execute && opcode_q == MGMT_TAG_FLUSH && status == MGMT_CANCELLED;
 
-  // A pending flush is cancelled when its tag is freed or written again after the first step, so
-  // that the second step cannot free a tag that a request holds. With A the edge that takes the
-  // first step's last beat, pending_q rises at A + 1 and the valid bit clears at A + 2. We compare
-  // from the cycle after A + 1, which catches every free that passes the crossbar register at A + 1
-  // or later and every write that lands at A + 2 or later (a write at A + 2 wins over the clear).
-  // A free that passed earlier is in the bitmap by A + 2, and a write that landed earlier has its
-  // valid bit cleared by the step, so its completion frees nothing and the second step must free.
-  // A completion that reads the bank by A + 1 passes the crossbar by A + 6 and is registered here
-  // at A + 7, hence the settle time before the second step.
+  // A pending flush is cancelled here when its tag is freed or written again after the first step.
+  // With A the edge that takes the first step's last beat, pending_q rises at A + 1 and the valid bit
+  // clears at A + 2. We compare from the cycle after A + 1, which catches every free that passes the
+  // crossbar register at A + 1 or later and every write that lands at A + 2 or later (a write at
+  // A + 2 wins over the clear). A completion that reads the bank by A + 1 passes the crossbar by
+  // A + 6 and is registered here at A + 7, hence the settle time before the second step. A request
+  // that takes the tag at A + 3 or later disarms the owner's allocator instead, since its write can
+  // land after the second step has been accepted, and the owner then answers the second step.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending_q <= 1'b0;

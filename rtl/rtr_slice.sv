@@ -116,11 +116,16 @@ module rtr_slice
   // Control operations act at the edge after they arrive.
   logic quiet_write;
   logic log_clear;
+  logic flush_own;
+  logic flush_mark;
   logic flush_valid;
+  logic flush_dropped;
 
   assign quiet_write = cfg_control && cfg_select_q == CONTROL_QUIET_TIME;
   assign log_clear = cfg_control && cfg_select_q == CONTROL_CLEAR_LOG;
-  assign flush_valid = cfg_control && cfg_select_q == CONTROL_FLUSH_FREE && cfg_data_q[9:8] == slice_id;
+  assign flush_own = cfg_control && cfg_select_q == CONTROL_FLUSH_FREE && cfg_data_q[9:8] == slice_id;
+  assign flush_mark = flush_own && !cfg_data_q[10];
+  assign flush_valid = flush_own && cfg_data_q[10];
 
   // A domain write holds stage 0 until stages 1 to 5 are empty and lands at the end of that cycle.
   logic stage1_valid;
@@ -753,8 +758,10 @@ module rtr_slice
     .stage3_tag_index (stage3_tag_index),
     .release_valid    (release_valid),
     .release_index    (release_index),
+    .flush_mark       (flush_mark),
     .flush_valid      (flush_valid),
     .flush_index      (cfg_data_q[7:0]),
+    .flush_dropped    (flush_dropped),
     .free_in_valid    (free_in_valid_q),
     .free_in_index    (free_in_index_q),
     .np_space         (east_np_space),
@@ -887,7 +894,13 @@ module rtr_slice
       CFG_ADDR_READ: cfg_rd_data <= addr_table_data;
       CFG_ID_READ: cfg_rd_data <= {32'd0, id_table_data};
       CFG_STATUS_READ: cfg_rd_data <= status_word;
-      CFG_CONTROL: cfg_rd_data <= cfg_select_q == CONTROL_DOMAIN_READ ? domain_word : 64'd0;
+      CFG_CONTROL: begin
+        if (cfg_select_q == CONTROL_DOMAIN_READ) begin
+          cfg_rd_data <= domain_word;
+        end else begin
+          cfg_rd_data <= {63'd0, flush_valid && flush_dropped};
+        end
+      end
       default: cfg_rd_data <= 64'd0;
     endcase
   end

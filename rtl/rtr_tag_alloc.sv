@@ -22,8 +22,10 @@ module rtr_tag_alloc
   // frees, applied at the next edge
   input  logic                        release_valid,
   input  logic [TAG_INDEX_WIDTH-1:0]  release_index,
+  input  logic                        flush_mark,
   input  logic                        flush_valid,
   input  logic [TAG_INDEX_WIDTH-1:0]  flush_index,
+  output logic                        flush_dropped,
   input  logic [3:0]                  free_in_valid,
   input  logic [31:0]                 free_in_index,
 
@@ -50,11 +52,13 @@ module rtr_tag_alloc
   logic [TAGS-1:0] busy;
   logic [TAGS-1:0] search_mask;
 
+  logic flush_free;
+
   // Free lanes: crossbar 0 to 3, local release, flush
   logic [LANES-1:0]                      lane_valid;
   logic [LANES-1:0][TAG_INDEX_WIDTH-1:0] lane_index;
 
-  assign lane_valid = {flush_valid, release_valid, free_in_valid};
+  assign lane_valid = {flush_free, release_valid, free_in_valid};
   assign lane_index = {flush_index, release_index, free_in_index};
 
   // Lane decode
@@ -126,6 +130,40 @@ module rtr_tag_alloc
       if (chosen[i]) begin
         chosen_index = chosen_index | TAG_INDEX_WIDTH'(i);
       end
+    end
+  end
+
+  // Flush arming
+  // The first flush step arms the tag and handing the tag out disarms it, so that the second step
+  // frees nothing that a request took in between. The hand-out is taken from the stage-3 register
+  // one edge after the pick, to keep the compare off the search path. A free in the same cycle as
+  // the pick loses to the allocation in the bitmap anyway.
+  logic                       armed_q;
+  logic [TAG_INDEX_WIDTH-1:0] armed_index_q;
+  logic                       allocated_q;
+  logic                       handed_out;
+
+  assign handed_out = allocated_q && stage3_tag_index == armed_index_q;
+  assign flush_dropped = !armed_q || handed_out || flush_index != armed_index_q;
+  assign flush_free = flush_valid && !flush_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_q <= 1'b0;
+      allocated_q <= 1'b0;
+    end else begin
+      allocated_q <= allocate && found;
+      if (flush_mark) begin
+        armed_q <= 1'b1;
+      end else if (flush_valid || handed_out) begin
+        armed_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (flush_mark) begin
+      armed_index_q <= flush_index;
     end
   end
 
