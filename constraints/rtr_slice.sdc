@@ -55,8 +55,14 @@ port_budget input 565 [get_ports {east_ready east_np_space}]
 # tag request and grant, one cycle through the shared arbiter
 port_budget output 719 [get_ports {tag_req_valid tag_req_owner* tag_req_index* tag_req_domain*}]
 port_budget input 540 [get_ports tag_req_grant]
+port_budget output 719 [get_ports tag_req_early]
 # The bank takes the last flag only at the read edge, so it is worked out in cycle 1.
 port_budget output 300 [get_ports tag_req_last]
+
+# early tag request, one cycle through the bank's early pick to the read address
+port_budget output 719 [get_ports {tag_early_owner* tag_early_index* tag_early_domain*}]
+# The valid flag passes the proxy ID compare after the west port register.
+port_budget output 680 [get_ports tag_early_valid]
 
 # tag response and frees into the bitmap
 port_budget input 550 [get_ports {tag_rsp_entry* tag_rsp_hit}]

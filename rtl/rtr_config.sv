@@ -49,7 +49,7 @@ module rtr_config
   localparam logic [15:0] FlushDelayReset = 16'hFFFF;
 
   // Fewest cycles between the two flush steps, whatever the flush delay
-  localparam logic [15:0] FlushSettle = 16'd7;
+  localparam logic [15:0] FlushSettle = 16'd8;
 
   typedef enum logic [2:0] {
     ReceiveCommand,
@@ -235,7 +235,7 @@ module rtr_config
   end
 
   // The first flush step only arms the owner's allocator, which takes one cycle in every slice, so
-  // its answer does not wait for the slices and keeps the earliest second step at seven cycles.
+  // its answer does not wait for the slices.
   assign flush_first = opcode_q == MGMT_TAG_FLUSH && !pending_q;
 
   // States
@@ -375,8 +375,9 @@ module rtr_config
   // With A the edge that takes the first step's last beat, pending_q rises at A + 1 and the valid bit
   // clears at A + 2. We compare from the cycle after A + 1, which catches every free that passes the
   // crossbar register at A + 1 or later and every write that lands at A + 2 or later (a write at
-  // A + 2 wins over the clear). A completion that reads the bank by A + 1 passes the crossbar by
-  // A + 6 and is registered here at A + 7, hence the settle time before the second step. A request
+  // A + 2 wins over the clear). A completion that reads the bank by A + 1, an early read of a header
+  // taken at edge A, passes the crossbar by A + 7 and is registered here at A + 8, hence the settle
+  // time before the second step. A request
   // that takes the tag at A + 3 or later disarms the owner's allocator instead, since its write can
   // land after the second step has been accepted, and the owner then answers the second step.
   always_ff @(posedge clk) begin

@@ -32,9 +32,16 @@ module rtr_slice
   output logic [TAG_INDEX_WIDTH-1:0]  tag_req_index,
   output logic [2:0]                  tag_req_domain,
   output logic                        tag_req_last,
+  output logic                        tag_req_early,
   input  logic                        tag_req_grant,
   input  logic [TAG_ENTRY_WIDTH-1:0]  tag_rsp_entry,
   input  logic                        tag_rsp_hit,
+
+  // early tag bank read
+  output logic                        tag_early_valid,
+  output logic [1:0]                  tag_early_owner,
+  output logic [TAG_INDEX_WIDTH-1:0]  tag_early_index,
+  output logic [2:0]                  tag_early_domain,
 
   // tag bank write
   output logic                        tag_wr_valid,
@@ -277,9 +284,35 @@ module rtr_slice
     skid_header <= west_header;
   end
 
+  // Early bank read
+  // A header that looks like a proxy completion by its raw fields (Fmt and Type, tag bits 9 and 8
+  // clear, a proxy ID of its raw domain) asks for its bank from the west port register, before the
+  // header correction. Only the proxy ID compare lies between the register and the pin.
+  logic [HEADER_WIDTH-1:0] stage0_next;
+  logic                    early_candidate;
+
+  assign stage0_next = skid_valid ? skid_header : west_header;
+
   always_ff @(posedge stage0_clk) begin
-    stage0_header <= skid_valid ? skid_header : west_header;
+    stage0_header <= stage0_next;
+    early_candidate <= (stage0_next[127:125] == 3'b000 || stage0_next[127:125] == 3'b010)
+                       && stage0_next[124:121] == 4'b0101 && !stage0_next[119] && !stage0_next[115];
   end
+
+  // Proxy IDs of every domain against the raw requester, picked by the raw domain
+  logic [DOMAINS-1:0] early_proxy;
+
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++) begin
+      early_proxy[d] = domain_enable[d]
+                       && stage0_header[63:50] == {domain_proxy_bus[d], domain_proxy_dev[d], 1'b0};
+    end
+  end
+
+  assign tag_early_valid = stage0_valid && early_candidate && early_proxy[stage0_header[166:164]];
+  assign tag_early_owner = stage0_header[49:48];
+  assign tag_early_index = stage0_header[47:40];
+  assign tag_early_domain = stage0_header[166:164];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -376,6 +409,14 @@ module rtr_slice
 
   assign slot_free_next = !table_slot_next;
 
+  // The early read made from stage 0 in this cycle serves the header in stage 1 next cycle only if
+  // its raw fields are the corrected ones.
+  logic early_match;
+
+  assign early_match = tag_early_valid && decode_tag_request
+                       && decode_data[49:40] == stage0_header[49:40]
+                       && decode_data[166:164] == stage0_header[166:164];
+
   always_comb begin
     if (stage1_valid) begin
       go_keep = !stage1_tag_request;
@@ -400,11 +441,13 @@ module rtr_slice
       stage1_go <= 1'b0;
       stage1_asks_tag <= 1'b0;
       tag_req_valid <= 1'b0;
+      tag_req_early <= 1'b0;
     end else begin
       credits <= credits_next;
       stage1_go <= advance1 ? go_take : go_keep;
       stage1_asks_tag <= advance1 ? ask_take : ask_keep;
       tag_req_valid <= advance1 ? ask_take : ask_keep;
+      tag_req_early <= advance0 && early_match;
     end
   end
 

@@ -3,7 +3,7 @@
 // or at edge c+2 (slot B). Slot A is gone when the previous cycle handed it out as a slot B, and an
 // edge at which a delayed write lands on the requested word cannot serve that request. A request
 // that shares the reserved slot-B read (same slice, same tag, not after a last completion) needs no
-// slot of its own. Requests refused in the previous cycle go first, the rest in a rotating order; a
+// slot of its own, and nor does one that the early read at edge c has served. Requests refused in the previous cycle go first, the rest in a rotating order; a
 // request without a slot is refused in the same cycle.
 module rtr_tag_arbiter (
   input  logic            clk,
@@ -12,6 +12,7 @@ module rtr_tag_arbiter (
   input  logic [3:0]      request,
   input  logic [3:0][6:0] request_word,
   input  logic [3:0]      share,
+  input  logic [3:0]      served,
 
   input  logic            write1_valid,
   input  logic [6:0]      write1_word,
@@ -56,8 +57,8 @@ module rtr_tag_arbiter (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      can_a[s] = request[s] && !reserved_q && !(write2_valid && write2_word == request_word[s]);
-      can_b[s] = request[s] && !share[s] && !(write1_valid && write1_word == request_word[s]);
+      can_a[s] = request[s] && !served[s] && !reserved_q && !(write2_valid && write2_word == request_word[s]);
+      can_b[s] = request[s] && !served[s] && !share[s] && !(write1_valid && write1_word == request_word[s]);
     end
   end
 
@@ -77,10 +78,10 @@ module rtr_tag_arbiter (
           lose_b[s] = lose_b[s] || (ahead[s][t] && ahead[t][u] && can_b[t] && can_a[u]);
         end
       end
-      grant[s] = (can_a[s] && !lose_a[s]) || (can_b[s] && !lose_b[s]) || share[s];
+      grant[s] = (can_a[s] && !lose_a[s]) || (can_b[s] && !lose_b[s]) || share[s] || served[s];
       grant_a[s] = can_a[s] && !lose_a[s];
     end
-    grant_b = grant & ~grant_a & ~share;
+    grant_b = grant & ~grant_a & ~share & ~served;
   end
 
   assign slot_a_reserved = reserved_q;

@@ -6,6 +6,9 @@
 // finds its entry clears the valid bit at the next edge. The next completion of the same tag from the
 // same slice shares a reserved slot-B read and takes its result on the slot-A path, because split
 // completions of one read arrive back to back and would otherwise each need a read of their own.
+// An edge that no stage-1 request can use takes an early read for a header still in its slice's
+// west port register. It serves that header only if the stage-1 request matches it a cycle later,
+// and only then may its last completion clear the valid bit. Its result waits two registers.
 module rtr_tag_bank
   import rtr_pkg::TAGS;
 (
@@ -17,7 +20,13 @@ module rtr_tag_bank
   input  logic [3:0][7:0]  request_index,
   input  logic [3:0][2:0]  request_domain,
   input  logic [3:0]       request_last,
+  input  logic [3:0]       request_early,
   output logic [3:0]       grant,
+
+  // early read requests of the four slices, stage-0 cycle
+  input  logic [3:0]       early_request,
+  input  logic [3:0][7:0]  early_index,
+  input  logic [3:0][2:0]  early_domain,
 
   // owner's registered write
   input  logic             write_valid,
@@ -40,7 +49,13 @@ module rtr_tag_bank
   output logic             slot_b_valid,
   output logic [1:0]       slot_b_slice,
   output logic             slot_b_hit,
-  output logic [31:0]      slot_b_entry
+  output logic [31:0]      slot_b_entry,
+
+  // early read result, two registers after its read
+  output logic             early_valid,
+  output logic [1:0]       early_slice,
+  output logic             early_hit,
+  output logic [31:0]      early_entry
 );
 
   localparam int IndexWidth = $clog2(TAGS);
@@ -101,12 +116,72 @@ module rtr_tag_bank
     end
   end
 
+  // Early reads
+  // A request that the early read of this edge has served needs no slot. The early read of the next
+  // edge goes only where no other request waits, so that it never books or takes a slot, and no
+  // share can meet it (a share needs slot A booked, which needed a waiting request).
+  logic [3:0] early_granted_q;
+  logic [3:0] repeat_q;
+  logic [1:0] early_pointer_q;
+  logic [3:0] served;
+  logic       early_edge_free;
+  logic [3:0] can_early;
+  logic [3:0] early_grant;
+
+  assign served = request & request_early & (early_granted_q | repeat_q);
+
+  always_comb begin
+    early_edge_free = !slot_a_reserved && !(|(request & ~served));
+    for (int s = 0; s < 4; s++) begin
+      can_early[s] = early_request[s] && early_edge_free
+                     && !(write2_valid_q && write2_index_q[7:1] == early_index[s][7:1]);
+    end
+  end
+
+  // Repeated entries
+  // Split completions of one read arrive back to back on one slice. The next header that asks for the
+  // same entry as a slot-A read of this cycle takes that read as its own early read, unless the read
+  // is for a last completion, whose clear the next header must see.
+  logic [3:0] repeat_next;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      repeat_next[s] = grant_a[s] && !request_last[s] && early_request[s]
+                       && early_index[s] == request_index[s] && early_domain[s] == request_domain[s];
+    end
+  end
+
+  always_comb begin
+    logic taken;
+    taken = 1'b0;
+    early_grant = 4'b0000;
+    for (int k = 0; k < 4; k++) begin
+      if (can_early[2'(early_pointer_q + 2'(k))] && !taken) begin
+        early_grant[2'(early_pointer_q + 2'(k))] = 1'b1;
+        taken = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_granted_q <= 4'b0000;
+      repeat_q <= 4'b0000;
+      early_pointer_q <= 2'd0;
+    end else begin
+      early_granted_q <= early_grant;
+      repeat_q <= repeat_next;
+      early_pointer_q <= early_pointer_q + 2'd1;
+    end
+  end
+
   rtr_tag_arbiter u_arbiter (
     .clk             (clk),
     .rst_n           (rst_n),
     .request         (request),
     .request_word    (request_word),
     .share           (share),
+    .served          (served),
     .write1_valid    (write1_valid_q),
     .write1_word     (write1_index_q[7:1]),
     .write2_valid    (write2_valid_q),
@@ -136,7 +211,7 @@ module rtr_tag_bank
   logic       read_last;
 
   always_comb begin
-    read_valid = slot_a_reserved || (|grant_a);
+    read_valid = slot_a_reserved || (|grant_a) || (|early_grant);
     read_slice = reserved_slice_q;
     read_index = reserved_index_q;
     read_domain = reserved_domain_q;
@@ -152,6 +227,11 @@ module rtr_tag_bank
           read_index = read_index | request_index[s];
           read_domain = read_domain | request_domain[s];
           read_last = read_last | request_last[s];
+        end
+        if (early_grant[s]) begin
+          read_slice = read_slice | 2'(s);
+          read_index = read_index | early_index[s];
+          read_domain = read_domain | early_domain[s];
         end
       end
     end
@@ -179,6 +259,7 @@ module rtr_tag_bank
 
   // Read in flight
   logic       flight_valid_q;
+  logic       flight_early_read_q;
   logic       flight_slot_a_q;
   logic       flight_shared_q;
   logic [1:0] flight_slice_q;
@@ -202,7 +283,12 @@ module rtr_tag_bank
   // and frees nothing, so it cannot release the tag after the owner has handed it out again.
   logic consume_valid;
 
-  assign consume_valid = flight_valid_q && flight_last_q && flight_hit;
+  // An early read is judged in its flight cycle, from the stage-1 request that it served.
+  logic flight_served;
+
+  assign flight_served = |served;
+  assign consume_valid = flight_valid_q
+                         && ((flight_last_q && flight_hit) || ((|(served & request_last)) && flight_late_hit));
 
   // Hit of a slot-B read, looked up in the cycle before its read edge from the reserved request and
   // registered with the read, so that only the lane crossbar lies between it and the slice. The
@@ -228,11 +314,13 @@ module rtr_tag_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flight_valid_q <= 1'b0;
+      flight_early_read_q <= 1'b0;
       flight_slot_a_q <= 1'b0;
       flight_shared_q <= 1'b0;
     end else begin
       flight_valid_q <= read_valid;
-      flight_slot_a_q <= !slot_a_reserved;
+      flight_early_read_q <= |early_grant;
+      flight_slot_a_q <= !slot_a_reserved && !(|early_grant);
       flight_shared_q <= |share;
     end
   end
@@ -296,9 +384,34 @@ module rtr_tag_bank
     slot_a_entry <= flight_entry;
   end
 
-  assign slot_b_valid = flight_valid_q && !flight_slot_a_q;
+  assign slot_b_valid = flight_valid_q && !flight_slot_a_q && !flight_early_read_q;
   assign slot_b_slice = flight_slice_q;
   assign slot_b_hit = flight_early_hit_q;
   assign slot_b_entry = flight_entry;
+
+  // Early result waits two registers
+  logic        early_valid_q;
+  logic [1:0]  early_slice_q;
+  logic        early_hit_q;
+  logic [31:0] early_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      early_valid_q <= 1'b0;
+      early_valid <= 1'b0;
+    end else begin
+      early_valid_q <= flight_valid_q && flight_served;
+      early_valid <= early_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    early_slice_q <= flight_slice_q;
+    early_hit_q <= flight_late_hit;
+    early_entry_q <= flight_entry;
+    early_slice <= early_slice_q;
+    early_hit <= early_hit_q;
+    early_entry <= early_entry_q;
+  end
 
 endmodule

@@ -13,7 +13,14 @@ module rtr_tag_xbar (
   input  logic [3:0][7:0]  tag_req_index,
   input  logic [3:0][2:0]  tag_req_domain,
   input  logic [3:0]       tag_req_last,
+  input  logic [3:0]       tag_req_early,
   output logic [3:0]       tag_req_grant,
+
+  // early bank reads, stage-0 cycle of each slice
+  input  logic [3:0]       tag_early_valid,
+  input  logic [3:0][1:0]  tag_early_owner,
+  input  logic [3:0][7:0]  tag_early_index,
+  input  logic [3:0][2:0]  tag_early_domain,
   output logic [3:0][31:0] tag_rsp_entry,
   output logic [3:0]       tag_rsp_hit,
 
@@ -39,6 +46,7 @@ module rtr_tag_xbar (
 
   // Requests and frees sorted by bank
   logic [3:0][3:0] bank_request;
+  logic [3:0][3:0] bank_early;
   logic [3:0][3:0] bank_free;
   logic [3:0][3:0] bank_grant;
 
@@ -46,6 +54,7 @@ module rtr_tag_xbar (
     for (int b = 0; b < 4; b++) begin
       for (int s = 0; s < 4; s++) begin
         bank_request[b][s] = tag_req_valid[s] && tag_req_owner[s] == 2'(b);
+        bank_early[b][s] = tag_early_valid[s] && tag_early_owner[s] == 2'(b);
         bank_free[b][s] = tag_free_valid[s] && tag_free_owner[s] == 2'(b);
       end
     end
@@ -60,6 +69,10 @@ module rtr_tag_xbar (
   logic [3:0][1:0]  slot_b_slice;
   logic [3:0]       slot_b_hit;
   logic [3:0][31:0] slot_b_entry;
+  logic [3:0]       early_valid;
+  logic [3:0][1:0]  early_slice;
+  logic [3:0]       early_hit;
+  logic [3:0][31:0] early_entry;
   logic [3:0]       flush_written;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -70,7 +83,11 @@ module rtr_tag_xbar (
       .request_index  (tag_req_index),
       .request_domain (tag_req_domain),
       .request_last   (tag_req_last),
+      .request_early  (tag_req_early),
       .grant          (bank_grant[b]),
+      .early_request  (bank_early[b]),
+      .early_index    (tag_early_index),
+      .early_domain   (tag_early_domain),
       .write_valid    (tag_wr_valid[b]),
       .write_index    (tag_wr_index[b]),
       .write_entry    (tag_wr_entry[b]),
@@ -85,7 +102,11 @@ module rtr_tag_xbar (
       .slot_b_valid   (slot_b_valid[b]),
       .slot_b_slice   (slot_b_slice[b]),
       .slot_b_hit     (slot_b_hit[b]),
-      .slot_b_entry   (slot_b_entry[b])
+      .slot_b_entry   (slot_b_entry[b]),
+      .early_valid    (early_valid[b]),
+      .early_slice    (early_slice[b]),
+      .early_hit      (early_hit[b]),
+      .early_entry    (early_entry[b])
     );
   end
 
@@ -113,6 +134,10 @@ module rtr_tag_xbar (
         if (slot_b_valid[b] && slot_b_slice[b] == 2'(j)) begin
           lane_entry[j] = lane_entry[j] | slot_b_entry[b];
           lane_hit[j] = lane_hit[j] | slot_b_hit[b];
+        end
+        if (early_valid[b] && early_slice[b] == 2'(j)) begin
+          lane_entry[j] = lane_entry[j] | early_entry[b];
+          lane_hit[j] = lane_hit[j] | early_hit[b];
         end
       end
     end

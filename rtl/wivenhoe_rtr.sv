@@ -72,7 +72,12 @@ module wivenhoe_rtr (
   logic [3:0][7:0]  tag_req_index;
   logic [3:0][2:0]  tag_req_domain;
   logic [3:0]       tag_req_last;
+  logic [3:0]       tag_req_early;
   logic [3:0]       tag_req_grant;
+  logic [3:0]       tag_early_valid;
+  logic [3:0][1:0]  tag_early_owner;
+  logic [3:0][7:0]  tag_early_index;
+  logic [3:0][2:0]  tag_early_domain;
   logic [3:0][31:0] tag_rsp_entry;
   logic [3:0]       tag_rsp_hit;
   logic [3:0]       tag_wr_valid;
@@ -114,7 +119,12 @@ module wivenhoe_rtr (
     .tag_req_index  (tag_req_index[0]),
     .tag_req_domain (tag_req_domain[0]),
     .tag_req_last   (tag_req_last[0]),
+    .tag_req_early  (tag_req_early[0]),
     .tag_req_grant  (tag_req_grant[0]),
+    .tag_early_valid  (tag_early_valid[0]),
+    .tag_early_owner  (tag_early_owner[0]),
+    .tag_early_index  (tag_early_index[0]),
+    .tag_early_domain (tag_early_domain[0]),
     .tag_rsp_entry  (tag_rsp_entry[0]),
     .tag_rsp_hit    (tag_rsp_hit[0]),
     .tag_wr_valid   (tag_wr_valid[0]),
@@ -156,7 +166,12 @@ module wivenhoe_rtr (
     .tag_req_index  (tag_req_index[1]),
     .tag_req_domain (tag_req_domain[1]),
     .tag_req_last   (tag_req_last[1]),
+    .tag_req_early  (tag_req_early[1]),
     .tag_req_grant  (tag_req_grant[1]),
+    .tag_early_valid  (tag_early_valid[1]),
+    .tag_early_owner  (tag_early_owner[1]),
+    .tag_early_index  (tag_early_index[1]),
+    .tag_early_domain (tag_early_domain[1]),
     .tag_rsp_entry  (tag_rsp_entry[1]),
     .tag_rsp_hit    (tag_rsp_hit[1]),
     .tag_wr_valid   (tag_wr_valid[1]),
@@ -198,7 +213,12 @@ module wivenhoe_rtr (
     .tag_req_index  (tag_req_index[2]),
     .tag_req_domain (tag_req_domain[2]),
     .tag_req_last   (tag_req_last[2]),
+    .tag_req_early  (tag_req_early[2]),
     .tag_req_grant  (tag_req_grant[2]),
+    .tag_early_valid  (tag_early_valid[2]),
+    .tag_early_owner  (tag_early_owner[2]),
+    .tag_early_index  (tag_early_index[2]),
+    .tag_early_domain (tag_early_domain[2]),
     .tag_rsp_entry  (tag_rsp_entry[2]),
     .tag_rsp_hit    (tag_rsp_hit[2]),
     .tag_wr_valid   (tag_wr_valid[2]),
@@ -240,7 +260,12 @@ module wivenhoe_rtr (
     .tag_req_index  (tag_req_index[3]),
     .tag_req_domain (tag_req_domain[3]),
     .tag_req_last   (tag_req_last[3]),
+    .tag_req_early  (tag_req_early[3]),
     .tag_req_grant  (tag_req_grant[3]),
+    .tag_early_valid  (tag_early_valid[3]),
+    .tag_early_owner  (tag_early_owner[3]),
+    .tag_early_index  (tag_early_index[3]),
+    .tag_early_domain (tag_early_domain[3]),
     .tag_rsp_entry  (tag_rsp_entry[3]),
     .tag_rsp_hit    (tag_rsp_hit[3]),
     .tag_wr_valid   (tag_wr_valid[3]),
@@ -277,7 +302,12 @@ module wivenhoe_rtr (
     .tag_req_index  (tag_req_index),
     .tag_req_domain (tag_req_domain),
     .tag_req_last   (tag_req_last),
+    .tag_req_early  (tag_req_early),
     .tag_req_grant  (tag_req_grant),
+    .tag_early_valid  (tag_early_valid),
+    .tag_early_owner  (tag_early_owner),
+    .tag_early_index  (tag_early_index),
+    .tag_early_domain (tag_early_domain),
     .tag_rsp_entry  (tag_rsp_entry),
     .tag_rsp_hit    (tag_rsp_hit),
     .tag_wr_valid   (tag_wr_valid),

@@ -69,7 +69,7 @@ place_row $east east {M4} $middle 0.288
 # north
 # The shared-logic buses, clock, reset and control face the band once the slice is placed at the top.
 set north {}
-foreach pattern {tag_req_* tag_rsp_* tag_wr_* tag_free_* free_in_* clk rst_n slice_id* scan_en cfg_valid cfg_op*
+foreach pattern {tag_req_* tag_early_* tag_rsp_* tag_wr_* tag_free_* free_in_* clk rst_n slice_id* scan_en cfg_valid cfg_op*
                  cfg_index* cfg_select* cfg_data* cfg_done cfg_rd_data*} {
     set north [concat $north [port_bits $pattern]]
 }
