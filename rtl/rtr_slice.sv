@@ -285,31 +285,28 @@ module rtr_slice
   end
 
   // Early bank read
-  // A header that looks like a proxy completion by its raw fields (Fmt and Type, tag bits 9 and 8
-  // clear, a proxy ID of its raw domain) asks for its bank from the west port register, before the
-  // header correction. Only the proxy ID compare lies between the register and the pin.
+  // A header that looks like a completion by its raw Fmt and Type, with tag bits 9 and 8 clear, asks
+  // for its bank from the west port register, before the header correction and the proxy check. Its
+  // valid flag follows the register's load, so the request leaves the slice from flops.
   logic [HEADER_WIDTH-1:0] stage0_next;
-  logic                    early_candidate;
+  logic                    early_next;
 
   assign stage0_next = skid_valid ? skid_header : west_header;
+  assign early_next = (stage0_next[127:125] == 3'b000 || stage0_next[127:125] == 3'b010)
+                      && stage0_next[124:121] == 4'b0101 && !stage0_next[119] && !stage0_next[115];
 
   always_ff @(posedge stage0_clk) begin
     stage0_header <= stage0_next;
-    early_candidate <= (stage0_next[127:125] == 3'b000 || stage0_next[127:125] == 3'b010)
-                       && stage0_next[124:121] == 4'b0101 && !stage0_next[119] && !stage0_next[115];
   end
 
-  // Proxy IDs of every domain against the raw requester, picked by the raw domain
-  logic [DOMAINS-1:0] early_proxy;
-
-  always_comb begin
-    for (int d = 0; d < DOMAINS; d++) begin
-      early_proxy[d] = domain_enable[d]
-                       && stage0_header[63:50] == {domain_proxy_bus[d], domain_proxy_dev[d], 1'b0};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_early_valid <= 1'b0;
+    end else if (stage0_load) begin
+      tag_early_valid <= (skid_valid || west_transfer) && early_next;
     end
   end
 
-  assign tag_early_valid = stage0_valid && early_candidate && early_proxy[stage0_header[166:164]];
   assign tag_early_owner = stage0_header[49:48];
   assign tag_early_index = stage0_header[47:40];
   assign tag_early_domain = stage0_header[166:164];
@@ -409,13 +406,11 @@ module rtr_slice
 
   assign slot_free_next = !table_slot_next;
 
-  // The early read made from stage 0 in this cycle serves the header in stage 1 next cycle only if
-  // its raw fields are the corrected ones.
+  // The early read made from stage 0 in this cycle serves the header in stage 1 next cycle only if it
+  // is a tag request and needed no correction, so that the raw fields were the right ones.
   logic early_match;
 
-  assign early_match = tag_early_valid && decode_tag_request
-                       && decode_data[49:40] == stage0_header[49:40]
-                       && decode_data[166:164] == stage0_header[166:164];
+  assign early_match = tag_early_valid && decode_tag_request && !decode_corrected;
 
   always_comb begin
     if (stage1_valid) begin
