@@ -60,9 +60,7 @@ port_budget output 719 [get_ports tag_req_early]
 port_budget output 300 [get_ports tag_req_last]
 
 # early tag request, one cycle through the bank's early pick to the read address
-port_budget output 719 [get_ports {tag_early_owner* tag_early_index* tag_early_domain*}]
-# The valid flag passes the proxy ID compare after the west port register.
-port_budget output 680 [get_ports tag_early_valid]
+port_budget output 719 [get_ports {tag_early_valid tag_early_owner* tag_early_index* tag_early_domain*}]
 
 # tag response and frees into the bitmap
 port_budget input 550 [get_ports {tag_rsp_entry* tag_rsp_hit}]
