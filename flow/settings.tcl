@@ -8,7 +8,13 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 set build build/$design
 file mkdir $build
-set_thread_count 8
+
+# LAYOUT_THREADS sets a session's threads in place of the usual 8.
+set threads 8
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set threads $::env(LAYOUT_THREADS)
+}
+set_thread_count $threads
 
 # libraries
 # Every stage times at the slow corner, the one that sets the clock. Only the slice's timing
