@@ -3,6 +3,9 @@
 PNR ?= laypnr
 PNR_THREADS ?= 8
 
+# The layout scripts set their thread count from this, so that one make variable sets both.
+export LAYOUT_THREADS = $(PNR_THREADS)
+
 # The router's own commands, which the layout scripts reach through the procedures of this file
 export LAYOUT_HOOKS := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))pnr_hooks.tcl)
 
