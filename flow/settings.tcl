@@ -129,6 +129,7 @@ set channel_width 11.88
 set strip_width 5.4
 set strip_height 5.4
 set band_height 58.32
+set sensor_halo 4.0
 
 # pins
 # Pins are exactly as wide as the wire. M4 and M6 take rectangles only, so a wire that runs end-on

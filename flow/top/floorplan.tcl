@@ -105,22 +105,23 @@ cut_rows_in [list [expr {$west_x + $slice_width}] $south_y $east_x $band_y]
 cut_rows_in [list [expr {$west_x + $slice_width}] $band_top $east_x [expr {$band_top + $slice_height}]]
 
 # sensor
-# It sits at the block centre with a 4 um cell-free halo, and no signal may cross it below M6.
+# It sits at the block centre with a cell-free halo, and no signal may cross it below M6.
 set centre_x [expr {$die_width / 2.0}]
 set centre_y [expr {($band_y + $band_top) / 2.0}]
 set sensor [get_full_name [get_cells -hierarchical -filter "ref_name == thermal_sensor"]]
 set sensor_master [[$block findInst $sensor] getMaster]
 # Its pins are on M4, so it is moved off the M4 grid by as much as its first pin is.
+set m4_pitch [microns $track_pitch]
 set pin_box [lindex [[lindex [[$sensor_master findMTerm clk] getMPins] 0] getGeometry] 0]
-set pin_offset [expr {fmod(0.012 - [microns [$pin_box yCenter]], 0.048) + 0.048}]
+set pin_offset [microns [expr {($track_origin - [$pin_box yCenter]) % $track_pitch}]]
 set sensor_x [snap [expr {$centre_x - [microns [$sensor_master getWidth]] / 2.0}] 0.048]
-set sensor_y [expr {[snap [expr {$centre_y - [microns [$sensor_master getHeight]] / 2.0}] 0.048] + $pin_offset}]
+set sensor_y [expr {[snap [expr {$centre_y - [microns [$sensor_master getHeight]] / 2.0}] $m4_pitch] + $pin_offset}]
 place_macro -macro_name $sensor -location [list $sensor_x $sensor_y] -orientation R0 -exact
 set sensor_box [[$block findInst $sensor] getBBox]
 set sensor_region [list [microns [$sensor_box xMin]] [microns [$sensor_box yMin]] \
     [microns [$sensor_box xMax]] [microns [$sensor_box yMax]]]
 lassign $sensor_region x0 y0 x1 y1
-cut_rows_in [list [expr {$x0 - 4}] [expr {$y0 - 4}] [expr {$x1 + 4}] [expr {$y1 + 4}]]
+cut_rows_in [list [expr {$x0 - $sensor_halo}] [expr {$y0 - $sensor_halo}] [expr {$x1 + $sensor_halo}] [expr {$y1 + $sensor_halo}]]
 foreach layer {M1 M2 M3 M4 M5} {
     create_obstruction -region $sensor_region -layer $layer
 }
@@ -137,9 +138,9 @@ set outer_bank_gap 24.0
 set banks [get_cells -hierarchical -filter "ref_name == fakeregfile_128x64"]
 set bank_width [microns [[[$block findInst [get_full_name [lindex $banks 0]]] getMaster] getWidth]]
 set bank_height [microns [[[$block findInst [get_full_name [lindex $banks 0]]] getMaster] getHeight]]
-set bank_y [snap [expr {$centre_y - $bank_height / 2.0}] 0.048]
-set inner_west [expr {$x0 - 4 - $bank_gap - $bank_width}]
-set inner_east [expr {$x1 + 4 + $bank_gap}]
+set bank_y [snap [expr {$centre_y - $bank_height / 2.0}] $m4_pitch]
+set inner_west [expr {$x0 - $sensor_halo - $bank_gap - $bank_width}]
+set inner_east [expr {$x1 + $sensor_halo + $bank_gap}]
 set bank_places [dict create \
     0 [list $inner_west MY] 2 [list [expr {$inner_west - $outer_bank_gap - $bank_width}] MY] \
     1 [list $inner_east R0] 3 [list [expr {$inner_east + $outer_bank_gap + $bank_width}] R0]]
