@@ -53,6 +53,8 @@ $(SLICE_BUILD)/5_cts.odb: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/cts
 $(SLICE_BUILD)/6_route.odb: $(call stamp,$(SLICE_BUILD)/5_cts.odb flow/slice/route.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/route.tcl,$@)
 
+$(SLICE_BUILD)/final/rtr_slice.def: $(SLICE_BUILD)/6_route.odb ;
+
 $(SLICE_BUILD)/final/rtr_slice.gds: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/stream.py)
 	$(call stream,rtr_slice,$(SLICE_BUILD)/final/rtr_slice.def,$@,$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef)
 
@@ -81,13 +83,14 @@ gds-top: $(TOP_BUILD)/final/wivenhoe_rtr.gds
 $(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_BUILD)/synth/synth.v $(SLICE_BUILD)/abstract/rtr_slice.lef flow/top/floorplan.tcl flow/scan/swap.tcl constraints/wivenhoe_rtr.sdc $(FLOW_COMMON))
 	$(call run_layout,flow/top/floorplan.tcl,$@)
 
-$(TOP_BUILD)/2_pins.odb: $(call stamp,$(TOP_BUILD)/1_floorplan.odb flow/top/pins.tcl)
+$(TOP_BUILD)/2_pins.odb: $(call stamp,$(TOP_BUILD)/1_floorplan.odb flow/top/pins.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/top/pins.tcl,$@)
 
-$(TOP_BUILD)/3_pdn.odb: $(call stamp,$(TOP_BUILD)/2_pins.odb flow/top/pdn.tcl)
+# The stacks over the slices' ID tables are placed from the routed slice's DEF.
+$(TOP_BUILD)/3_pdn.odb: $(call stamp,$(TOP_BUILD)/2_pins.odb flow/top/pdn.tcl $(SLICE_BUILD)/final/rtr_slice.def $(FLOW_COMMON))
 	$(call run_layout,flow/top/pdn.tcl,$@)
 
-$(TOP_BUILD)/4_place.odb: $(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/trunk.tcl flow/scan/stitch.tcl)
+$(TOP_BUILD)/4_place.odb: $(call stamp,$(TOP_BUILD)/3_pdn.odb flow/top/place.tcl flow/top/trunk.tcl flow/scan/stitch.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/top/place.tcl,$@)
 
 # The tree is balanced against the slice's insertion delay, which its timing models give.

@@ -41,14 +41,59 @@ set stack_pitch [expr {round(1000 * $column_step / round($column_step / 10.8)) /
 # Sign-off draws a hardened slice's current from its M6 pins at the slice's centre line, so a VDD
 # and a VSS stack stand either side of that line. Otherwise the current runs several microns
 # along the thin M6 pins, which adds up to 7 mV that the slice's own run already counts.
+set stack_width 0.544
+set stack_spacing 0.480
+set stack_half_pitch [expr {($stack_width + $stack_spacing) / 2}]
 set slice_width [expr {[[[ord::get_db] findMaster rtr_slice] getWidth] / double($dbu)}]
-set stack_offset [expr {fmod([lindex $slice_columns 0] + $slice_width / 2 - 0.512 - [$core xMin] / double($dbu), $stack_pitch)}]
+set stack_offset [expr {fmod([lindex $slice_columns 0] + $slice_width / 2 - $stack_half_pitch - [$core xMin] / double($dbu), $stack_pitch)}]
 
-# The slice's ID table SRAM draws its current at its centre line, 38.956 um into the slice and
-# 3 um from the nearest stack, which left the slice's own run at 0.85% on VDD. One more VDD and VSS
-# stack in the middle of that bay, in every slice column, brings it to 0.35%.
-set id_table_centre 38.956
-set first_stack [expr {fmod($slice_width / 2 - 0.512, $stack_pitch)}]
+# ID table stacks
+# The slice's ID table SRAM draws its current at its centre line, 3 um from the nearest stack, which
+# left the slice's own run at 0.85% on VDD. One more VDD and VSS stack in the middle of that bay, in
+# every slice column, brings it to 0.35%. The SRAM's place is read from the routed slice's DEF and
+# its width from its LEF.
+proc file_text {path} {
+    set channel [open $path]
+    set text [read $channel]
+    close $channel
+    return $text
+}
+set id_table_master fakeram7_256x32
+set slice_def build/rtr_slice/final/rtr_slice.def
+set text [file_text $slice_def]
+set placed [string map [list MASTER $id_table_master] {\n\s*-\s+\S+\s+MASTER\s+\+\s+(?:FIXED|PLACED|FIRM)\s+\(\s*(-?\d+)\s}]
+if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_units] || ![regexp $placed $text -> table_x]} {
+    error "$slice_def places no $id_table_master"
+}
+foreach {lef lib} [macro_views rtr_slice $corner] {
+    if {[regexp "MACRO $id_table_master\\s.*?SIZE\\s+(\\S+)\\s+BY" [file_text $lef] -> table_width]} {
+        break
+    }
+}
+if {![info exists table_width]} {
+    error "no LEF of the slice's macros gives the size of $id_table_master"
+}
+set table_centre [expr {round(($table_x / double($def_units) + $table_width / 2) * $dbu)}]
+
+# The centre is taken into the block through each slice's place and orientation. The extra stacks
+# repeat with the columns, so it must lie at the same x in every column.
+set table_columns [dict create]
+foreach cell [get_cells -filter "ref_name == rtr_slice"] {
+    set inst [$block findInst [get_full_name $cell]]
+    set box [$inst getBBox]
+    if {[$inst getOrient] in {R0 MX}} {
+        set block_x [expr {[$box xMin] + $table_centre}]
+    } else {
+        set block_x [expr {[$box xMax] - $table_centre}]
+    }
+    dict set table_columns [$inst getName] [expr {$block_x - [$box xMin]}]
+}
+if {[llength [lsort -unique [dict values $table_columns]]] != 1} {
+    error "the ID tables lie at different places in their slice columns: $table_columns"
+}
+set id_table_centre [expr {[lindex [dict values $table_columns] 0] / double($dbu)}]
+puts [format "ID table centre %.3f um into each slice column" $id_table_centre]
+set first_stack [expr {fmod($slice_width / 2 - $stack_half_pitch, $stack_pitch)}]
 set table_stack [expr {$first_stack + (floor(($id_table_centre - $first_stack) / $stack_pitch) + 0.5) * $stack_pitch}]
 set table_stack_offset [expr {fmod([lindex $slice_columns 0] + $table_stack - [$core xMin] / double($dbu), $column_step)}]
 
@@ -62,8 +107,8 @@ add_pdn_stripe -grid block -layer M1 -width $rail_width -pitch $rail_pitch -offs
 add_pdn_stripe -grid block -layer M2 -width $rail_width -pitch $rail_pitch -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M5 -width 0.120 -spacing 0.072 -pitch $strap_pitch -offset $m5_strap_offset -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset $m6_strap_offset -nets {VDD VSS}
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.480 -pitch $stack_pitch -offset $stack_offset -nets {VDD VSS}
-add_pdn_stripe -grid block -layer M7 -width 0.544 -spacing 0.480 -pitch $column_step -offset $table_stack_offset -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M7 -width $stack_width -spacing $stack_spacing -pitch $stack_pitch -offset $stack_offset -nets {VDD VSS}
+add_pdn_stripe -grid block -layer M7 -width $stack_width -spacing $stack_spacing -pitch $column_step -offset $table_stack_offset -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M8 -width $m8_width -spacing 1.0 -pitch $m8_pitch -offset $mesh_offset_y -nets {VDD VSS}
 add_pdn_stripe -grid block -layer M9 -width $m9_width -spacing 1.0 -pitch $m9_pitch -offset $mesh_offset_x -nets {VDD VSS}
 add_pdn_connect -grid block -layers {M1 M2}
