@@ -36,13 +36,15 @@ set slice_pins [slice_pins clk]
 move_loads [lmap iterm $loads { if {$iterm in $slice_pins} continue; set iterm }] $band_root
 
 # sensor branch
-# The sensor's clock gate stands beside the sensor's clock pin, so that the gated net is short.
-# Its branch is built with the band's tree, which balances it against the registers.
+# The sensor's clock gate stands level with the sensor's clock pin, on the east edge, just outside
+# the halo, so that the gated net is short. Its branch is built with the band's tree, which
+# balances it against the registers.
 set sensor [$block findInst [get_full_name [get_cells -hierarchical -filter "ref_name == thermal_sensor"]]]
 set sensor_clock [[$sensor findITerm clk] getNet]
 set sensor_gate [[$sensor_clock getFirstOutput] getInst]
 lassign [iterm_place [$sensor findITerm clk]] x y
-$sensor_gate setLocation [expr {round(($x + 4.5) * $dbu)}] [expr {round($y * $dbu)}]
+set halo_edge [expr {[microns [[$sensor getBBox] xMax]] + $sensor_halo}]
+$sensor_gate setLocation [expr {round($halo_edge * $dbu)}] [expr {round($y * $dbu)}]
 detailed_placement
 hold_trunk clock 1
 
