@@ -113,6 +113,10 @@ set band_chains {}
 for {set bit 32} {$bit < 36} {incr bit} {
     lappend band_chains "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
-place_row $band_chains north {M5} [expr {$die_width / 2.0 + 12.0}] 0.192
+set north_end [tcl::mathfunc::max {*}[lmap name $north { [[$block findBTerm $name] getBBox] xMax }]]
+set chain_gap 4.0
+set chain_pitch 0.192
+set chain_centre [expr {$north_end / double($dbu) + $chain_gap + $chain_pitch * ([llength $band_chains] - 1) / 2.0}]
+place_row $band_chains north {M5} $chain_centre $chain_pitch
 
 save_stage 2_pins
