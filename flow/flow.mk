@@ -99,7 +99,7 @@ $(TOP_BUILD)/5_cts.odb: $(call stamp,$(TOP_BUILD)/4_place.odb flow/top/cts.tcl f
 	$(call run_layout,flow/top/cts.tcl,$@)
 
 # The route stage also writes the final DEF and netlist under final/.
-$(TOP_BUILD)/6_route.odb: $(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/trunk.tcl $(FLOW_COMMON))
+$(TOP_BUILD)/6_route.odb: $(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/trunk.tcl flow/top/bank_strips.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/top/route.tcl,$@)
 
 # The block is streamed with the slices as empty cells, and the routed slice's GDS is merged in.

@@ -18,25 +18,8 @@ file mkdir $reports
 keep_nets_on_layers M6-M7 [get_nets {rst_root rst_hub rst_spine*}]
 
 # tag bank pin edges
-# A bank's pins are 24 nm squares on its edge, 24 nm short of its M4 supply bars, and on the
-# upright banks they lie half-way between two M5 tracks. Vias dropped at that edge crowded each
-# other and the bars (cut spacing on V4 and V5, end-of-line spacing on M4). M3 and M5 are kept out
-# of a strip along each bank's pin edge while routing, so that every pin leaves on its own M4
-# track before it turns. The strips are removed before the database is written.
-set tech [ord::get_db_tech]
-set strip [expr {round(0.15 * $dbu)}]
-set bank_strips {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} {
-        continue
-    }
-    set box [$inst getBBox]
-    set edge [expr {[$inst getOrient] eq "R0" ? [$box xMin] : [$box xMax]}]
-    foreach layer {M3 M5} {
-        lappend bank_strips [odb::dbObstruction_create $block [$tech findLayer $layer] \
-            [expr {$edge - $strip}] [$box yMin] [expr {$edge + $strip}] [$box yMax]]
-    }
-}
+source [file join [file dirname [info script]] bank_strips.tcl]
+set bank_strips [add_bank_strips]
 
 # global route
 # Edges over the layer adjustment's share of their tracks are reported. The route goes on to the
@@ -86,9 +69,7 @@ puts [read [open $reports/6_global_summary.rpt]]
 # detailed route
 detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 
-foreach obstruction $bank_strips {
-    odb::dbObstruction_destroy $obstruction
-}
+remove_bank_strips $bank_strips
 
 # fill
 filler_placement $fill_cells
