@@ -6,8 +6,8 @@ SLICE_BUILD := build/rtr_slice
 TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
-.PHONY: floorplan-slice place-slice cts-slice route-slice gds-slice final-slice abstract-slice picture-slice
-.PHONY: check-sources-slice floorplan-top place-top cts-top route-top gds-top picture-top
+.PHONY: floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice final-slice abstract-slice picture-slice
+.PHONY: check-sources-slice floorplan-top place-top cts-top route-top eco-top gds-top picture-top
 .PHONY: check-sources-top check-sources-top-case
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
@@ -30,6 +30,7 @@ floorplan-slice: $(SLICE_BUILD)/3_pdn.odb
 place-slice: $(SLICE_BUILD)/4_place.odb
 cts-slice: $(SLICE_BUILD)/5_cts.odb
 route-slice: $(SLICE_BUILD)/6_route.odb
+eco-slice: $(SLICE_BUILD)/6_1_eco.odb
 gds-slice: $(SLICE_BUILD)/final/rtr_slice.gds
 final-slice: gds-slice abstract-slice check-sources-slice
 abstract-slice: $(SLICE_BUILD)/abstract/rtr_slice.lef
@@ -49,18 +50,21 @@ $(SLICE_BUILD)/4_place.odb: $(call stamp,$(SLICE_BUILD)/3_pdn.odb flow/slice/pla
 $(SLICE_BUILD)/5_cts.odb: $(call stamp,$(SLICE_BUILD)/4_place.odb flow/slice/cts.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/cts.tcl,$@)
 
-# The route stage also writes the final DEF and netlist under final/.
 $(SLICE_BUILD)/6_route.odb: $(call stamp,$(SLICE_BUILD)/5_cts.odb flow/slice/route.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/slice/route.tcl,$@)
 
-$(SLICE_BUILD)/final/rtr_slice.def: $(SLICE_BUILD)/6_route.odb ;
+# The ECO stage writes the final DEF and netlist under final/, and its report as reports/6_1_eco.rpt.
+$(SLICE_BUILD)/6_1_eco.odb: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/slice/eco.tcl $(FLOW_COMMON))
+	$(call run_layout,flow/slice/eco.tcl,$@)
 
-$(SLICE_BUILD)/final/rtr_slice.gds: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/stream.py)
+$(SLICE_BUILD)/final/rtr_slice.def: $(SLICE_BUILD)/6_1_eco.odb ;
+
+$(SLICE_BUILD)/final/rtr_slice.gds: $(call stamp,$(SLICE_BUILD)/6_1_eco.odb flow/stream.py)
 	$(call stream,rtr_slice,$(SLICE_BUILD)/final/rtr_slice.def,$@,$(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef)
 
 # The power feed points are copied into the sign-off configuration by hand, so they are held to
 # the routed grid here.
-check-sources-slice: $(SLICE_BUILD)/6_route.odb
+check-sources-slice: $(SLICE_BUILD)/6_1_eco.odb
 	$(call run_layout,flow/slice/check_sources.tcl,$(SLICE_BUILD)/reports/check_sources)
 
 picture-slice: $(SLICE_BUILD)/final/rtr_slice.gds
@@ -68,7 +72,7 @@ picture-slice: $(SLICE_BUILD)/final/rtr_slice.gds
 	klayout -zz -r flow/picture.py -rd gds=$< -rd out=doc/images/rtr_slice.png -rd width=900
 
 # One session a corner, so that each model gets its own corner's delays.
-$(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_route.odb flow/slice/abstract.tcl)
+$(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_1_eco.odb flow/slice/abstract.tcl)
 	$(call run_layout,flow/slice/abstract.tcl,$@)
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_tt.lib,FLOW_CORNER=TT)
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_ff.lib,FLOW_CORNER=FF)
@@ -78,6 +82,7 @@ floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
 cts-top: $(TOP_BUILD)/5_cts.odb
 route-top: $(TOP_BUILD)/6_route.odb
+eco-top: $(TOP_BUILD)/6_1_eco.odb
 gds-top: $(TOP_BUILD)/final/wivenhoe_rtr.gds
 
 $(TOP_BUILD)/1_floorplan.odb: $(call stamp,$(TOP_BUILD)/synth/synth.v $(SLICE_BUILD)/abstract/rtr_slice.lef flow/top/floorplan.tcl flow/scan/swap.tcl constraints/wivenhoe_rtr.sdc $(FLOW_COMMON))
@@ -98,14 +103,17 @@ SLICE_MODELS := $(SLICE_BUILD)/abstract/rtr_slice_ss.lib $(SLICE_BUILD)/abstract
 $(TOP_BUILD)/5_cts.odb: $(call stamp,$(TOP_BUILD)/4_place.odb flow/top/cts.tcl flow/top/trunk.tcl $(FLOW_COMMON) $(SLICE_MODELS))
 	$(call run_layout,flow/top/cts.tcl,$@)
 
-# The route stage also writes the final DEF and netlist under final/.
 $(TOP_BUILD)/6_route.odb: $(call stamp,$(TOP_BUILD)/5_cts.odb flow/top/route.tcl flow/top/trunk.tcl flow/top/bank_strips.tcl $(FLOW_COMMON))
 	$(call run_layout,flow/top/route.tcl,$@)
+
+# The ECO stage writes the final DEF and netlist under final/, and its report as reports/6_1_eco.rpt.
+$(TOP_BUILD)/6_1_eco.odb: $(call stamp,$(TOP_BUILD)/6_route.odb flow/top/eco.tcl flow/top/bank_strips.tcl $(FLOW_COMMON))
+	$(call run_layout,flow/top/eco.tcl,$@)
 
 # The block is streamed with the slices as empty cells, and the routed slice's GDS is merged in.
 # The tag banks and the sensor have no drawing and stay black boxes.
 TOP_STREAM_LEFS := $(KIT)/lef/fakeregfile_128x64.lef macros/thermal_sensor.lef $(SLICE_BUILD)/abstract/rtr_slice.lef
-$(TOP_BUILD)/final/wivenhoe_rtr.gds: $(call stamp,$(TOP_BUILD)/6_route.odb $(SLICE_BUILD)/final/rtr_slice.gds flow/stream.py flow/merge.py)
+$(TOP_BUILD)/final/wivenhoe_rtr.gds: $(call stamp,$(TOP_BUILD)/6_1_eco.odb $(SLICE_BUILD)/final/rtr_slice.gds flow/stream.py flow/merge.py)
 	$(call stream,wivenhoe_rtr,$(TOP_BUILD)/final/wivenhoe_rtr.def,$(TOP_BUILD)/final/wivenhoe_rtr_streamed.gds,$(TOP_STREAM_LEFS),fakeregfile_128x64|thermal_sensor|rtr_slice)
 	klayout -zz -r flow/merge.py -rd source=$(TOP_BUILD)/final/wivenhoe_rtr_streamed.gds \
 	  -rd blocks=$(SLICE_BUILD)/final/rtr_slice.gds -rd out=$@ \

@@ -56,6 +56,6 @@ signoff-scripts:
 	exit $$status
 
 # The chains are flushed again through the routed netlists of both levels.
-check-scan-final: final-slice route-top
+check-scan-final: final-slice eco-top
 	scripts/scan_flush $(SLICE_BUILD)/final/rtr_slice.v
 	scripts/scan_flush $(TOP_BUILD)/final/wivenhoe_rtr.v $(SLICE_BUILD)/final/rtr_slice.v

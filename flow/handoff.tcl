@@ -9,7 +9,7 @@ source [file join [file dirname [info script]] settings.tcl]
 # database and written back as the plain commands that it gave.
 set ::clock_tree_built 1
 set ::SIGNOFF_MODE $mode
-read_stage 6_route
+read_stage 6_1_eco
 set_propagated_clock [all_clocks]
 
 set handoff $::env(HANDOFF_DIR)

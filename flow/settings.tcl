@@ -247,3 +247,232 @@ foreach vt $vt_flavours {
         lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
+
+# post-route ECO
+# The ECO stage repairs the routed level on its extracted wires, with the routing margins. Only the
+# cells that it adds, sizes or moves are placed again, and only the nets that reach them are
+# routed again.
+
+# The routed level's parasitics, extracted with the kit's rules and read back one SPEF a corner.
+# The rules hold a single model, so the corners' files hold the same extraction. The SDC is read
+# again behind them, because its port delays count from the clock arrivals on these wires. Read
+# before them, it gave the slice 2.4 ps more setup slack and 0.4 ps less hold slack than sign-off.
+proc read_extracted {stage} {
+    global build design platform repair_corners
+    file mkdir $build/parasitics
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    foreach each $repair_corners {
+        set spef $build/parasitics/${stage}_[string tolower $each].spef
+        write_spef $spef
+        read_spef -corner $each $spef
+    }
+    read_sdc constraints/$design.sdc
+}
+
+# Worst slack, summed failing slack and failing endpoints of setup and hold, and the pins that
+# break a slew or load limit, at each corner, as the timer's reports give them. Slew and load are
+# counted with scan_en free, as electrical repair sees them.
+proc report_slacks {text {outcome VIOLATED}} {
+    lmap {line slack} [regexp -all -inline "(-?\[\\d.\]+) \\((?:$outcome)\\)" $text] { set slack }
+}
+proc timing_figures {} {
+    global repair_corners design
+    set figures [dict create]
+    foreach each $repair_corners {
+        foreach {side delay} {setup max hold min} {
+            with_output_to_variable text [list report_checks -path_delay $delay -corner $each -format end]
+            set worst none
+            set slacks [report_slacks $text MET|VIOLATED]
+            if {[llength $slacks]} {
+                set worst [format %.2f [tcl::mathfunc::min {*}$slacks]]
+            }
+            with_output_to_variable text [list report_check_types -${delay}_delay -violators -corner $each]
+            set failing [report_slacks $text]
+            dict set figures "$each $side WNS (ps)" $worst
+            dict set figures "$each $side TNS (ps)" [format %.2f [tcl::mathop::+ 0.0 {*}$failing]]
+            dict set figures "$each $side failing endpoints" [llength $failing]
+        }
+    }
+    unset_case_analysis [get_ports scan_en]
+    foreach each $repair_corners {
+        foreach {check limit} {slew max_slew load max_capacitance} {
+            with_output_to_variable text [list report_check_types -$limit -violators -corner $each]
+            dict set figures "$each $check failing pins" [llength [report_slacks $text]]
+        }
+    }
+    read_sdc constraints/$design.sdc
+    return $figures
+}
+
+# The worst setup or hold slack over the corners, and the pins that break a slew or load limit
+proc worst_figure {figures side} {
+    set slacks {}
+    dict for {figure value} $figures {
+        if {[string match "* $side WNS*" $figure] && $value ne "none"} {
+            lappend slacks $value
+        }
+    }
+    expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : inf}
+}
+proc failing_pins {figures} {
+    tcl::mathop::+ 0 {*}[dict values [dict filter $figures key "* failing pins"]]
+}
+
+# Each instance's master, place and orientation, and each signal net's pins, by name
+proc instance_snapshot {} {
+    set snapshot [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $snapshot
+}
+proc pin_names {net} {
+    lsort [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+}
+proc net_snapshot {} {
+    set snapshot [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {![$net isSpecial]} {
+            dict set snapshot [$net getName] [pin_names $net]
+        }
+    }
+    return $snapshot
+}
+
+# Instances added, resized, moved and removed since a snapshot. A cell that was resized and moved
+# counts as resized.
+proc instance_changes {snapshot} {
+    set changes [dict create added {} resized {} moved {} removed {}]
+    set present [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        dict set present $name 1
+        if {![dict exists $snapshot $name]} {
+            dict lappend changes added $name
+            continue
+        }
+        lassign [dict get $snapshot $name] master x y orientation
+        if {[[$inst getMaster] getName] ne $master} {
+            dict lappend changes resized $name
+        } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [list $x $y $orientation]} {
+            dict lappend changes moved $name
+        }
+    }
+    foreach name [dict keys $snapshot] {
+        if {![dict exists $present $name]} {
+            dict lappend changes removed $name
+        }
+    }
+    return $changes
+}
+proc changed_instances {changes} {
+    set changed [dict create]
+    foreach kind {added resized moved} {
+        foreach name [dict get $changes $kind] {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
+# Legalizes the changed cells alone. Every other placed cell is locked meanwhile, so that the
+# legalizer cannot move it off its wires.
+proc place_changed {changes} {
+    set changed [changed_instances $changes]
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+
+# Signal nets that are new, whose pins changed, or that reach a changed cell. Their wires are
+# destroyed, so that the incremental routes start from their pins.
+proc touched_nets {snapshot changes} {
+    set changed [changed_instances $changes]
+    set touched {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [pin_names $net]
+        set hit [expr {![dict exists $snapshot [$net getName]] || [dict get $snapshot [$net getName]] ne $pins}]
+        foreach pin $pins {
+            if {$hit} {
+                break
+            }
+            set hit [dict exists $changed [file dirname $pin]]
+        }
+        if {$hit} {
+            lappend touched $net
+        }
+    }
+    return $touched
+}
+proc destroy_wires {nets} {
+    foreach net $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+proc nothing_changed {changes} {
+    expr {![llength [concat {*}[dict values $changes]]]}
+}
+
+# The ECO report: the figures before and after, the cells that changed and the nets routed again
+proc write_eco_report {path before after instances changes touched markers} {
+    global design repair_corners
+    set channel [open $path w]
+    puts $channel "ECO of $design after routing, timed on wires extracted at [join $repair_corners { and }]"
+    puts $channel ""
+    puts $channel [format "%-30s %10s %10s" figure before after]
+    dict for {figure value} $before {
+        puts $channel [format "%-30s %10s %10s" $figure $value [dict get $after $figure]]
+    }
+    puts $channel ""
+    if {[nothing_changed $changes]} {
+        puts $channel "Nothing changed. The repair added, resized, moved and removed no cell, so 6_1_eco.odb is a copy"
+        puts $channel "of 6_route.odb."
+        close $channel
+        return
+    }
+    puts $channel [format "cells added %d, resized %d, moved %d, removed %d; nets routed again %d; router markers %d" \
+        [llength [dict get $changes added]] [llength [dict get $changes resized]] [llength [dict get $changes moved]] \
+        [llength [dict get $changes removed]] [llength $touched] $markers]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    foreach kind {added resized moved removed} {
+        puts $channel "\n$kind"
+        foreach name [dict get $changes $kind] {
+            set inst [$block findInst $name]
+            if {$inst ne "NULL"} {
+                lassign [$inst getLocation] x y
+                set now [format "%s at (%.3f, %.3f)" [[$inst getMaster] getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+            if {[dict exists $instances $name]} {
+                lassign [dict get $instances $name] master x y
+                set was [format "%s at (%.3f, %.3f)" $master [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+            }
+            switch $kind {
+                added { puts $channel "  $name $now" }
+                removed { puts $channel "  $name $was" }
+                default { puts $channel "  $name $was, now $now" }
+            }
+        }
+    }
+    puts $channel "\nnets routed again"
+    foreach net $touched {
+        puts $channel "  [$net getName]"
+    }
+    close $channel
+}

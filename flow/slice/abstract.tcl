@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] .. settings.tcl]
 # clock is propagated through the built tree.
 set timing_model 1
 set ::clock_tree_built 1
-read_stage 6_route
+read_stage 6_1_eco
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 set abstract $build/abstract

@@ -3,7 +3,7 @@
 set design rtr_slice
 source [file join [file dirname [info script]] .. settings.tcl]
 read_libraries
-read_db $build/6_route.odb
+read_db $build/6_1_eco.odb
 
 # The feed points are where the block's M7 straps stack onto the slice's M6 pins. They are
 # written into the configuration by hand, so a changed grid or outline must show here.

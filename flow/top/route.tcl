@@ -1,4 +1,4 @@
-# Block routing: global route, repair on its wires, detailed route, fill, final views
+# Block routing: global route, repair on its wires, detailed route, fill
 
 set design wivenhoe_rtr
 source [file join [file dirname [info script]] .. settings.tcl]
@@ -78,10 +78,8 @@ check_placement -verbose
 
 # The database, DEF and netlist are written before any extraction, which drops the router's patches.
 write_db $build/6_route.odb
-set final $build/final
-file mkdir $final
-write_def $final/$design.def
-write_verilog $final/$design.v
+write_def $build/6_route.def
+write_verilog $build/6_route.v
 
 # timing on the extracted wires, one corner after the other
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing

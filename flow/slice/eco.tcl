@@ -1,0 +1,82 @@
+# Slice ECO after routing: repair on the extracted wires, then place and route only what changed
+
+set design rtr_slice
+source [file join [file dirname [info script]] .. settings.tcl]
+set ::clock_tree_built 1
+read_stage 6_route $repair_corners
+
+set_dont_use $repair_dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
+foreach {layer adjustment} $route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+set reports $build/reports
+file mkdir $reports
+set final $build/final
+file mkdir $final
+
+# timing on the routed wires
+read_extracted 6_route
+set before [timing_figures]
+
+# repair
+# Fill comes out first, so that new and larger cells find room. Each repair runs only where the
+# extracted figures miss its limit or margin, because the repairs also buffer long wires and resize
+# cells on nets that meet every limit, and take those nets' wires off.
+remove_fillers
+set instances [instance_snapshot]
+set nets [net_snapshot]
+global_route -start_incremental
+if {[failing_pins $before]} {
+    repair_design_with_scan_free
+}
+if {[worst_figure $before setup] < $route_setup_margin} {
+    repair_timing -setup -setup_margin $route_setup_margin
+}
+if {[worst_figure $before hold] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+set changes [instance_changes $instances]
+
+# A repair that changes nothing leaves the routed stage's files as the final ones.
+if {[nothing_changed $changes]} {
+    foreach {from to} [list 6_route.odb 6_1_eco.odb 6_route.def 6_1_eco.def 6_route.def final/$design.def \
+                           6_route.v final/$design.v] {
+        file copy -force $build/$from $build/$to
+    }
+    write_eco_report $reports/6_1_eco.rpt $before $before $instances $changes {} 0
+    puts [read [open $reports/6_1_eco.rpt]]
+    exit
+}
+
+# placement and routing of what changed
+place_changed $changes
+set changes [instance_changes $instances]
+set touched [touched_nets $nets $changes]
+destroy_wires $touched
+global_route -end_incremental
+detailed_route -output_drc $reports/6_1_eco_drc.rpt -verbose 1
+set markers [regexp -all {violation type} [read [open $reports/6_1_eco_drc.rpt]]]
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# The database, DEF and netlist are written before the extraction, which drops the router's patches.
+write_db $build/6_1_eco.odb
+write_def $build/6_1_eco.def
+file copy -force $build/6_1_eco.def $final/$design.def
+write_verilog $final/$design.v
+
+# timing on the new wires
+read_extracted 6_1_eco
+set after [timing_figures]
+foreach each $repair_corners {
+    report_checks -path_delay max -corner $each -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
+        > $reports/6_1_eco_setup_[string tolower $each].rpt
+    report_checks -path_delay min -corner $each -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
+        > $reports/6_1_eco_hold_[string tolower $each].rpt
+}
+write_eco_report $reports/6_1_eco.rpt $before $after $instances $changes $touched $markers
+puts [read [open $reports/6_1_eco.rpt]]
