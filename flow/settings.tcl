@@ -256,7 +256,8 @@ foreach vt $vt_flavours {
 # The routed level's parasitics, extracted with the kit's rules and read back one SPEF a corner.
 # The rules hold a single model, so the corners' files hold the same extraction. The SDC is read
 # again behind them, because its port delays count from the clock arrivals on these wires. Read
-# before them, it gave the slice 2.4 ps more setup slack and 0.4 ps less hold slack than sign-off.
+# before them, it left the routed slice's setup 2.4 ps better and its hold 0.4 ps worse, while read
+# behind them both come within 0.5 ps of sign-off.
 proc read_extracted {stage} {
     global build design platform repair_corners
     file mkdir $build/parasitics
