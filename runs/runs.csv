@@ -30,3 +30,6 @@ slice-drc-seed3,2026-12-21,rtr_slice,sign-off drc only,,,,,0,,a810ef8,as slice-d
 tb-mutants2,2026-12-21,wivenhoe_rtr,sign-off lock design bench mutants,,,,,,,1a6d73e,testbench with lone-header latency, proxy-ID completions routed by ID, np_space fall and error-log-after-reset cases: mutants 27 of 30 and 19 of 20; survivors 12 14 30 96
 tb-mutants2-slice,2026-12-21,rtr_slice,sign-off lock design bench mutants,,,,,,,1a6d73e,same testbench: mutants 28 of 30 and 18 of 20; survivors 10 20 99 109
 make-signoff-1,2026-12-21,both,sign-off,0.0234,0.0,0.0078,,0,5378.4,ccb988c,make signoff in a clean clone: both levels SIGNOFF PASS, own checks, four-state and scan flush of 44 chains pass; 71.6 min; layouts equal to slice-final-5 and top-final-2
+top-grid-query,2026-12-21,wivenhoe_rtr,power grid,,,,,,,fee2b0a,ID table stacks placed from the routed slice's DEF and the sensor halo and M4 grid from settings and tracks: 3_pdn SPECIALNETS (58523 lines) and both feed point files identical to the typed build; 8 band scan pins 0.192 um west
+eco-slice,2026-12-21,rtr_slice,ECO after routing,0.0100,0.0,0.0114,,0,4852,26184c4,sign-off --only slack and electrical on the ECO output (before: +8.83 and +5.13 ps); 406 hold buffers and 17 resized cells; 849 nets routed again; stage figures +9.15 and +11.84 ps
+eco-top,2026-12-21,wivenhoe_rtr,ECO after routing,0.0103,0.0,0.0140,,0,40171,26184c4,sign-off --only slack and electrical on the ECO output (before: +20.97 and +3.71 ps); 642 hold buffers and 213 resized cells; 1459 nets routed again; setup lost on rst_n to the banks after the port buffer went from SLVT to RVT; stage figures +13.97 and +14.33 ps
