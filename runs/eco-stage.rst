@@ -164,5 +164,6 @@ Not checked
 Only the slack and electrical groups of sign-off ran. The ECO output's routing, drc, lvs, IR,
 power, equivalence and gate-level checks, the own checks across both levels and the scan flush
 were not run. In the slice, 383 of the 406 hold buffers lie on paths into scan inputs (SI), so the
-flush through them matters. The ECO never moved or
+flush through them matters. The hand-off SDC and SPEF of both levels were written from the ECO
+databases without error, and the rest of ``make handoff`` was not run. The ECO never moved or
 removed a cell in these runs, so those parts of the report were not exercised.
