@@ -8,7 +8,6 @@ if {[info exists ::env(LAYOUT_HOOKS)]} {
 }
 set build build/$design
 file mkdir $build
-set_thread_count 8
 
 # libraries
 # Every stage times at the slow corner, the one that sets the clock. Only the slice's timing
