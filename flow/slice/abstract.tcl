@@ -16,3 +16,6 @@ if {$corner eq "SS"} {
     write_abstract_lef -bloat_occupied_layers $abstract/rtr_slice.lef
 }
 write_timing_model -library_name rtr_slice_$view $abstract/rtr_slice_$view.lib
+# The constraints that the model was written under stay beside it, where the hand-off check makes
+# sure that they set no driver.
+write_sdc -no_timestamp $abstract/rtr_slice_$view.sdc
