@@ -6,6 +6,34 @@ SIGNOFF_RUNS := build/signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: handoff handoff-views signoff signoff-slice signoff-top signoff-scripts check-scan-final
+.PHONY: abstract-top spef-slice spef-top
+
+# parasitics of each level, for the hand-off and the block's timing models
+SLICE_SPEF := $(SLICE_BUILD)/final/rtr_slice.spef
+TOP_SPEF := $(TOP_BUILD)/final/wivenhoe_rtr.spef
+spef-slice: $(SLICE_SPEF)
+spef-top: $(TOP_SPEF)
+
+$(SLICE_SPEF): $(call stamp,$(SLICE_BUILD)/6_route.odb flow/spef.tcl)
+	$(call run_layout,flow/spef.tcl,$@,LAYOUT_DESIGN=rtr_slice)
+
+$(TOP_SPEF): $(call stamp,$(TOP_BUILD)/6_route.odb flow/spef.tcl)
+	$(call run_layout,flow/spef.tcl,$@,LAYOUT_DESIGN=wivenhoe_rtr)
+
+# block abstract
+# The LEF comes from the routed database. Each timing model is written in a session of its own
+# from both levels' routed netlists and parasitics, timed flat.
+TOP_ABSTRACT := $(TOP_BUILD)/abstract
+TOP_MODELS := $(foreach view,ss tt ff,$(TOP_ABSTRACT)/wivenhoe_rtr_$(view).lib)
+abstract-top: $(TOP_ABSTRACT)/wivenhoe_rtr.lef $(TOP_MODELS)
+
+$(TOP_ABSTRACT)/wivenhoe_rtr.lef: $(call stamp,$(TOP_BUILD)/6_route.odb flow/top/abstract.tcl)
+	$(call run_layout,flow/top/abstract.tcl,$@)
+	grep '^abstract:' $(@D)/logs/wivenhoe_rtr.log
+
+$(TOP_MODELS): $(TOP_ABSTRACT)/wivenhoe_rtr_%.lib: $(call stamp,$(TOP_BUILD)/6_route.odb $(SLICE_BUILD)/6_route.odb \
+    flow/top/model.tcl constraints/wivenhoe_rtr.sdc) $(SLICE_SPEF) $(TOP_SPEF)
+	$(call run_layout,flow/top/model.tcl,$@,FLOW_CORNER=$(shell echo $* | tr a-z A-Z))
 
 # views
 # The flat netlist puts the slice's cells in place of the four slice instances. Kit cells and
