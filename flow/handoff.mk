@@ -6,7 +6,7 @@ SIGNOFF_RUNS := build/signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: handoff handoff-views signoff signoff-slice signoff-top signoff-scripts check-scan-final
-.PHONY: abstract-top spef-slice spef-top
+.PHONY: abstract-top spef-slice spef-top check-handoff check-handoff-cases
 
 # parasitics of each level, for the hand-off and the block's timing models
 SLICE_SPEF := $(SLICE_BUILD)/final/rtr_slice.spef
@@ -38,18 +38,28 @@ $(TOP_MODELS): $(TOP_ABSTRACT)/wivenhoe_rtr_%.lib: $(call stamp,$(TOP_BUILD)/6_r
 # views
 # The flat netlist puts the slice's cells in place of the four slice instances. Kit cells and
 # macros stay instances of their own names.
-handoff: gds-top final-slice
+HANDOFF_VIEWS := wivenhoe_rtr.gds wivenhoe_rtr.v wivenhoe_rtr_flat.v rtr_slice.v \
+  wivenhoe_rtr.lef $(foreach view,ss tt ff,wivenhoe_rtr_$(view).lib) \
+  rtr_slice.lef $(foreach view,ss tt ff,rtr_slice_$(view).lib) \
+  thermal_sensor.lef $(foreach view,ss tt ff,thermal_sensor_$(view).lib) \
+  wivenhoe_rtr.spef rtr_slice.spef budgets.rst integration.rst
+MODEL_SDCS := $(foreach level,rtr_slice wivenhoe_rtr,$(foreach view,ss tt ff,build/$(level)/abstract/$(level)_$(view).sdc))
+
+handoff: gds-top final-slice abstract-top $(SLICE_SPEF) $(TOP_SPEF)
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
-	cp $(TOP_BUILD)/final/wivenhoe_rtr.gds $(HANDOFF_DIR)/
+	cp $(TOP_BUILD)/final/wivenhoe_rtr.gds $(TOP_BUILD)/final/wivenhoe_rtr.v $(SLICE_BUILD)/final/rtr_slice.v $(HANDOFF_DIR)/
+	cp $(TOP_ABSTRACT)/wivenhoe_rtr.lef $(TOP_MODELS) $(HANDOFF_DIR)/
 	cp $(SLICE_BUILD)/abstract/rtr_slice.lef $(SLICE_BUILD)/abstract/rtr_slice_*.lib $(HANDOFF_DIR)/
 	cp macros/thermal_sensor.lef macros/thermal_sensor_*.lib $(HANDOFF_DIR)/
-	cp doc/budgets.rst $(HANDOFF_DIR)/
+	cp $(SLICE_SPEF) $(TOP_SPEF) $(HANDOFF_DIR)/
+	cp doc/budgets.rst doc/integration.rst $(HANDOFF_DIR)/
 	yosys -q -l $(HANDOFF_DIR)/logs/flatten.log -p "read_verilog $(SLICE_BUILD)/final/rtr_slice.v $(TOP_BUILD)/final/wivenhoe_rtr.v; \
 	  hierarchy -top wivenhoe_rtr; flatten; write_verilog -noattr $(HANDOFF_DIR)/wivenhoe_rtr_flat.v"
 	$(MAKE) handoff-views
+	$(MAKE) check-handoff
 
-# constraints of both modes and the parasitics, one session for each level and mode
+# constraints of both modes, one session for each level and mode
 HANDOFF_SDCS := $(foreach level,rtr_slice wivenhoe_rtr,$(foreach mode,func shift,$(HANDOFF_DIR)/$(level)_$(mode).sdc))
 handoff_mode = $(lastword $(subst _, ,$(1)))
 handoff_level = $(patsubst %_$(call handoff_mode,$(1)),%,$(1))
@@ -59,6 +69,34 @@ handoff-views: $(HANDOFF_SDCS)
 
 $(HANDOFF_SDCS): $(HANDOFF_DIR)/%.sdc:
 	$(call run_layout,flow/handoff.tcl,$@,HANDOFF_LEVEL=$(call handoff_level,$*) HANDOFF_DIR=$(HANDOFF_DIR) SIGNOFF_MODE=$(call handoff_mode,$*))
+
+# The folder must hold every view, SDC that names no file and sources nothing, models of three
+# corners in order and written without a driver, and a GDS with the slices merged.
+check-handoff:
+	scripts/check_handoff --folder $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) $(notdir $(HANDOFF_SDCS)) --model-sdc $(MODEL_SDCS)
+
+# Each bad case is a copy of the folder with one fault, which the check must name.
+HANDOFF_CASES := $(CASE_BUILD)/handoff
+
+define handoff_case
+	rm -rf $(HANDOFF_CASES)/$(1)
+	mkdir -p $(HANDOFF_CASES)/$(1)
+	cp -s $(abspath $(wildcard $(HANDOFF_DIR)/*.*)) $(HANDOFF_CASES)/$(1)/
+endef
+
+check-handoff-cases:
+	$(call handoff_case,sourced)
+	rm $(HANDOFF_CASES)/sourced/wivenhoe_rtr_func.sdc
+	{ echo 'source /opt/signoff/sdc.tcl'; cat $(HANDOFF_DIR)/wivenhoe_rtr_func.sdc; } > $(HANDOFF_CASES)/sourced/wivenhoe_rtr_func.sdc
+	$(call must_fail,handoff_sourced,scripts/check_handoff --folder $(HANDOFF_CASES)/sourced --views $(HANDOFF_VIEWS) \
+	  $(notdir $(HANDOFF_SDCS)) --model-sdc $(MODEL_SDCS),FAIL wivenhoe_rtr_func.sdc line 1: sources a file)
+	$(call handoff_case,slow_fast)
+	rm $(HANDOFF_CASES)/slow_fast/wivenhoe_rtr_ff.lib
+	cp $(HANDOFF_DIR)/wivenhoe_rtr_ss.lib $(HANDOFF_CASES)/slow_fast/wivenhoe_rtr_ff.lib
+	$(call must_fail,handoff_slow_fast,scripts/check_handoff --folder $(HANDOFF_CASES)/slow_fast --views $(HANDOFF_VIEWS) \
+	  $(notdir $(HANDOFF_SDCS)) --model-sdc $(MODEL_SDCS),FAIL wivenhoe_rtr: FF is not faster than SS)
+	$(call must_fail,handoff_driver,scripts/check_handoff --folder $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
+	  $(notdir $(HANDOFF_SDCS)) --model-sdc $(MODEL_SDCS) $(HANDOFF_DIR)/wivenhoe_rtr_func.sdc,FAIL wivenhoe_rtr_func.sdc sets a driving cell)
 
 # whole sign-off
 # Both levels are built to GDS, then each gets its whole sign-off run and the project's own checks
@@ -87,3 +125,4 @@ signoff-scripts:
 check-scan-final: final-slice route-top
 	scripts/scan_flush $(SLICE_BUILD)/final/rtr_slice.v
 	scripts/scan_flush $(TOP_BUILD)/final/wivenhoe_rtr.v $(SLICE_BUILD)/final/rtr_slice.v
+

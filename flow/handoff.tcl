@@ -1,5 +1,4 @@
-# Hand-off views of one routed level in one mode: the constraints as plain SDC, and in the
-# functional mode the parasitics
+# Hand-off constraints of one routed level in one mode, as plain SDC
 
 set design $::env(HANDOFF_LEVEL)
 set mode $::env(SIGNOFF_MODE)
@@ -16,7 +15,12 @@ set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
 write_sdc -no_timestamp $handoff/${design}_$mode.sdc
 
-if {$mode eq "func"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $handoff/$design.spef
-}
+# The header that write_sdc gives lists the library files it was read with, which the chip does not
+# have, so that line is dropped.
+set sdc $handoff/${design}_$mode.sdc
+set channel [open $sdc]
+set lines [lsearch -all -inline -not -glob [split [read -nonewline $channel] \n] "# libraries:*"]
+close $channel
+set channel [open $sdc w]
+puts $channel [join $lines \n]
+close $channel
