@@ -6,7 +6,7 @@ SIGNOFF_RUNS := build/signoff
 SIGNOFF_JOBS ?= 4
 
 .PHONY: handoff handoff-views signoff signoff-slice signoff-top signoff-scripts check-scan-final
-.PHONY: abstract-top spef-slice spef-top check-handoff check-handoff-cases
+.PHONY: abstract-top spef-slice spef-top pin-tables check-handoff check-handoff-cases
 
 # parasitics of each level, for the hand-off and the block's timing models
 SLICE_SPEF := $(SLICE_BUILD)/final/rtr_slice.spef
@@ -42,7 +42,7 @@ HANDOFF_VIEWS := wivenhoe_rtr.gds wivenhoe_rtr.v wivenhoe_rtr_flat.v rtr_slice.v
   wivenhoe_rtr.lef $(foreach view,ss tt ff,wivenhoe_rtr_$(view).lib) \
   rtr_slice.lef $(foreach view,ss tt ff,rtr_slice_$(view).lib) \
   thermal_sensor.lef $(foreach view,ss tt ff,thermal_sensor_$(view).lib) \
-  wivenhoe_rtr.spef rtr_slice.spef budgets.rst integration.rst
+  wivenhoe_rtr.spef rtr_slice.spef budgets.rst integration.rst integration_pins.rst
 MODEL_SDCS := $(foreach level,rtr_slice wivenhoe_rtr,$(foreach view,ss tt ff,build/$(level)/abstract/$(level)_$(view).sdc))
 
 handoff: gds-top final-slice abstract-top $(SLICE_SPEF) $(TOP_SPEF)
@@ -57,7 +57,21 @@ handoff: gds-top final-slice abstract-top $(SLICE_SPEF) $(TOP_SPEF)
 	yosys -q -l $(HANDOFF_DIR)/logs/flatten.log -p "read_verilog $(SLICE_BUILD)/final/rtr_slice.v $(TOP_BUILD)/final/wivenhoe_rtr.v; \
 	  hierarchy -top wivenhoe_rtr; flatten; write_verilog -noattr $(HANDOFF_DIR)/wivenhoe_rtr_flat.v"
 	$(MAKE) handoff-views
+	$(call pin_tables,$(HANDOFF_DIR)/integration_pins.rst)
 	$(MAKE) check-handoff
+
+# pin tables of the integration notes, from the views of both levels
+# $(call pin_tables,file)
+PIN_TABLE_SOURCE ?= views of commit $(shell git describe --always --dirty 2>/dev/null || echo unknown)
+define pin_tables
+	scripts/pin_table --block-lef $(TOP_ABSTRACT)/wivenhoe_rtr.lef --block-sdc $(HANDOFF_DIR)/wivenhoe_rtr_func.sdc \
+	  --slice-lef $(SLICE_BUILD)/abstract/rtr_slice.lef --slice-sdc $(HANDOFF_DIR)/rtr_slice_func.sdc \
+	  --source "$(PIN_TABLE_SOURCE)" > $(1).new
+	mv $(1).new $(1)
+endef
+
+pin-tables: $(HANDOFF_DIR)/wivenhoe_rtr_func.sdc $(HANDOFF_DIR)/rtr_slice_func.sdc $(TOP_ABSTRACT)/wivenhoe_rtr.lef abstract-slice
+	$(call pin_tables,doc/integration_pins.rst)
 
 # constraints of both modes, one session for each level and mode
 HANDOFF_SDCS := $(foreach level,rtr_slice wivenhoe_rtr,$(foreach mode,func shift,$(HANDOFF_DIR)/$(level)_$(mode).sdc))
