@@ -7,6 +7,7 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: handoff handoff-views signoff signoff-slice signoff-top signoff-scripts check-scan-final
 .PHONY: abstract-top spef-slice spef-top pin-tables check-handoff check-handoff-cases
+.PHONY: check-block-model check-block-model-case
 
 # parasitics of each level, for the hand-off and the block's timing models
 SLICE_SPEF := $(SLICE_BUILD)/final/rtr_slice.spef
@@ -111,6 +112,33 @@ check-handoff-cases:
 	  $(notdir $(HANDOFF_SDCS)) --model-sdc $(MODEL_SDCS),FAIL wivenhoe_rtr: FF is not faster than SS)
 	$(call must_fail,handoff_driver,scripts/check_handoff --folder $(HANDOFF_DIR) --views $(HANDOFF_VIEWS) \
 	  $(notdir $(HANDOFF_SDCS)) --model-sdc $(MODEL_SDCS) $(HANDOFF_DIR)/wivenhoe_rtr_func.sdc,FAIL wivenhoe_rtr_func.sdc sets a driving cell)
+
+# block model against flat timing
+# Every port is timed in the flat routed block and through the model of the same corner, under two
+# boundaries: ideal inputs with 10 fF loads, and 25 ps input slews with 4 fF loads, which lie between
+# the model's table points. The typical session only measures the clock's insertion delay.
+MODEL_CHECK_BUILD := build/model_check
+MODEL_CHECK_SESSIONS := $(foreach corner,SS FF,$(foreach side,flat model,$(foreach boundary,ideal driven,$(side)-$(corner)-$(boundary)))) flat-TT-ideal
+MODEL_CHECK_TABLES := $(MODEL_CHECK_SESSIONS:%=$(MODEL_CHECK_BUILD)/%/ports.tsv)
+model_check_boundary = $(if $(filter ideal,$(1)),0 10,25 4)
+
+$(MODEL_CHECK_TABLES): $(MODEL_CHECK_BUILD)/%/ports.tsv: flow/top/model_check.tcl flow/top/model_check.sdc \
+    $(TOP_MODELS) $(TOP_ABSTRACT)/wivenhoe_rtr.lef $(SLICE_SPEF) $(TOP_SPEF)
+	$(call run_layout,flow/top/model_check.tcl,$@,MODEL_CHECK_SIDE=$(word 1,$(subst -, ,$*)) FLOW_CORNER=$(word 2,$(subst -, ,$*)) \
+	  MODEL_CHECK_BOUNDARY="$(call model_check_boundary,$(word 3,$(subst -, ,$*)))" MODEL_CHECK_OUT=$(@D))
+
+check-block-model: $(MODEL_CHECK_TABLES)
+	scripts/model_check $(MODEL_CHECK_BUILD)
+
+# The fast model read in the slow session must fail.
+check-block-model-case: $(MODEL_CHECK_TABLES)
+	rm -rf $(CASE_BUILD)/model_check
+	mkdir -p $(CASE_BUILD)/model_check
+	cp -rs $(abspath $(MODEL_CHECK_BUILD))/* $(CASE_BUILD)/model_check/
+	rm -rf $(CASE_BUILD)/model_check/model-SS-ideal
+	$(call run_layout,flow/top/model_check.tcl,$(CASE_BUILD)/model_check/model-SS-ideal/ports.tsv,MODEL_CHECK_SIDE=model FLOW_CORNER=SS \
+	  MODEL_CHECK_BOUNDARY="0 10" MODEL_CHECK_LIBERTY=$(TOP_ABSTRACT)/wivenhoe_rtr_ff.lib MODEL_CHECK_OUT=$(CASE_BUILD)/model_check/model-SS-ideal)
+	$(call must_fail,model_check,scripts/model_check $(CASE_BUILD)/model_check,FAIL SS setup ideal:)
 
 # whole sign-off
 # Both levels are built to GDS, then each gets its whole sign-off run and the project's own checks
