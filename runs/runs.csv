@@ -30,3 +30,6 @@ slice-drc-seed3,2026-12-21,rtr_slice,sign-off drc only,,,,,0,,a810ef8,as slice-d
 tb-mutants2,2026-12-21,wivenhoe_rtr,sign-off lock design bench mutants,,,,,,,1a6d73e,testbench with lone-header latency, proxy-ID completions routed by ID, np_space fall and error-log-after-reset cases: mutants 27 of 30 and 19 of 20; survivors 12 14 30 96
 tb-mutants2-slice,2026-12-21,rtr_slice,sign-off lock design bench mutants,,,,,,,1a6d73e,same testbench: mutants 28 of 30 and 18 of 20; survivors 10 20 99 109
 make-signoff-1,2026-12-21,both,sign-off,0.0234,0.0,0.0078,,0,5378.4,ccb988c,make signoff in a clean clone: both levels SIGNOFF PASS, own checks, four-state and scan flush of 44 chains pass; 71.6 min; layouts equal to slice-final-5 and top-final-2
+handoff-slice-1,2026-12-21,rtr_slice,abstract,0.0057,0.0,0.0056,0 edges,0,4822,76f9a76,layouts for the hand-off views at 4 threads; flow extraction; route figures equal to slice-route-5; 2 min 7 s from the synthesized netlist to the abstract
+handoff-top-1,2026-12-21,wivenhoe_rtr,detailed route,0.0314,0.0,0.0044,116 edges,0,40138,76f9a76,layouts for the hand-off views at 4 threads on the handoff-slice-1 abstract; flow extraction; figures equal to top-route-3; 2 min 43 s floorplan to merged GDS
+block-views-1,2026-12-21,wivenhoe_rtr,hand-off views,,,,,,,3d5fb48,make handoff and check-handoff pass (bad cases caught); block model minus flat slack over 1644 ports -0.81 to +1.21 ps setup at SS and -0.32 to 0.00 ps hold at FF; insertion at port registers 243.2 / 190.6 / 163.1 ps at SS / TT / FF; record block-views-1
