@@ -62,10 +62,10 @@ was timed with a ``BUFx2_ASAP7_75t_R`` driving every input and 10 fF on every ou
 
 .. include:: integration_pins.rst
 
-The west and east groups of slices 0 and 2 (west) and 1 and 3 (east) lie beside their slices on
-M4. ``west1``, ``west3``, ``east0`` and ``east2`` lie within the band's height, one group of each
-pair on M4 and the other on M6, at a pitch of 0.192 um. The north pins near the centre alternate
-between M5 and M7.
+``west0``, ``west2``, ``east1`` and ``east3`` lie beside their slices on M4, at the slice's pin
+pitch of 0.288 um. ``west1``, ``west3``, ``east0`` and ``east2`` lie within the band's height, one
+group of each pair on M4 and the other on M6, at a pitch of 0.192 um. The north pins near the
+centre alternate between M5 and M7.
 
 Of the inputs, only ``eastN_ready`` acts inside the block in its own cycle (on the east register's
 load, the queue pop and the credit counter), so it should come from a register on the scheduler's
@@ -156,8 +156,7 @@ following while ``rst_n`` is 0.
 ``westN_ready`` and ``mgmt_ready`` rise in the cycle after the first edge at which ``rst_n`` is
 sampled 1 (edge R). ``westN_np_ready`` stays 0 for the quiet time, 512 cycles after R unless
 software writes another, so that late completions of requests from before the reset find no new
-owner. The other effects of a reset are listed in
-the *Wivenhoe-RTR interface*, section "Reset".
+owner. The other effects of a reset are listed in the *Wivenhoe-RTR interface*, section "Reset".
 
 Scan
 ====
