@@ -224,6 +224,12 @@ Views
     wivenhoe_rtr.gds: top wivenhoe_rtr, rtr_slice drawn, 319 drawn cells, fakeregfile_128x64, thermal_sensor left as empty cells
     hand-off check: passed
 
+In a clean clone of ``bce4662``, ``make handoff`` built both levels from the RTL and then the
+views in 7 min 14 s at four threads, and its check passed. The block's DEF, LEF, SS and FF models,
+netlist, SPEF of both levels, the slice's LEF and SS model and the block's func SDC were equal
+byte for byte to those above. Only the header line of the pin tables, which names the commit,
+differed.
+
 Its three bad cases (an SDC that sources a file, the SS model in place of the FF one, a model
 constraint file with a driver) each failed with the expected line. A grep of the four SDC files
 for ``source``, paths and file names found nothing. Every block pin of the LEF lies on its
