@@ -230,7 +230,7 @@ netlist, SPEF of both levels, the slice's LEF and SS model and the block's func 
 byte for byte to those above. Only the header line of the pin tables, which names the commit,
 differed.
 
-Its three bad cases (an SDC that sources a file, the SS model in place of the FF one, a model
+The check's three bad cases (an SDC that sources a file, the SS model in place of the FF one, a model
 constraint file with a driver) each failed with the expected line. A grep of the four SDC files
 for ``source``, paths and file names found nothing. Every block pin of the LEF lies on its
 layer's track in the R0 frame; mirrored about either axis or turned, 221 to 578 of them would not.
