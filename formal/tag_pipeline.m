@@ -19,6 +19,14 @@ const
   -- the RTL's clear: a last completion whose read hits clears the valid bit at the next edge
   CLEAR_AFTER_READ: false;
 
+  -- the RTL's band registers: the slice's write register puts the bank write at edge 8, and the
+  -- free crossbar and owner's input registers put the free at edge 9
+  RTL_EDGES: false;
+
+  -- the RTL's flush: the first step clears the valid bit at A + 2 and arms the owner's allocator at
+  -- A + 3, the second step (B >= A + 7) frees at B + 3 unless a free or write of the tag cancelled it
+  RTL_FLUSH: false;
+
   -- design rules, each cleared by one variant run
   WRITE_DELAY: true;
   WORD_CONFLICT: true;
@@ -28,6 +36,7 @@ const
   CREDIT_AT_FRONT: true;
   TEST_AND_CLEAR: true;
   FLUSH_YIELDS: true;
+  FLUSH_DISARM: true;
   FRONT_IN_ORDER: true;
   SHARE_BOOKED_READ: true;
   SHARE_SAME_SLICE: true;
@@ -103,6 +112,8 @@ type
     entry: Entry;
     early: Entry;
     free: Free;
+    crossbar: Free;
+    pins: Free;
     busy: array[Tag] of boolean;
     counter: Count;
     last: Tag;
@@ -124,10 +135,11 @@ type
     index: Tag;
   end;
 
+  -- write[0] is the slice's write register, used with the RTL's edges only
   BankState: record
     valid: array[Tag] of boolean;
     booked: Read;
-    write: array[1..2] of Write;
+    write: array[0..2] of Write;
     clearing: Write;
   end;
 
@@ -135,6 +147,11 @@ var
   slice: array[Slice] of SliceState;
   bank: array[Slice] of BankState;
   stale: boolean;
+  flush_pending: boolean;
+  flush_since: 0..6;
+  flush_cancelled: boolean;
+  armed: boolean;
+  flush_free_in: 0..3;
   in_flight: 0..SLICES * 7;
 
 function WordOf(t: Tag): Word;
@@ -315,6 +332,14 @@ begin
   return false;
 end;
 
+function Frees(f: Free; o: Slice; t: Tag): boolean;
+begin
+  if f.present then
+    return f.owner = o & f.index = t;
+  endif;
+  return false;
+end;
+
 -- every place that can hold a tag between allocation and its free
 -- (with the RTL's clear, a read that hits in a last completion takes over from the valid bit)
 function Holders(o: Slice; t: Tag): 0..24;
@@ -326,7 +351,7 @@ begin
       if slice[o].stage[g].tag = t then n := n + 1; endif;
     endif;
   endfor;
-  for w: 1..2 do
+  for w: 0..2 do
     if bank[o].write[w].present then
       if bank[o].write[w].index = t then n := n + 1; endif;
     endif;
@@ -347,15 +372,16 @@ begin
   endfor;
   if stale & o = 0 & t = 0 then n := n + 1; endif;
   for s: Slice do
-    if slice[s].free.present then
-      if slice[s].free.owner = o & slice[s].free.index = t then n := n + 1; endif;
-    endif;
+    if Frees(slice[s].free, o, t) then n := n + 1; endif;
+    if Frees(slice[s].crossbar, o, t) then n := n + 1; endif;
+    if Frees(slice[s].pins, o, t) then n := n + 1; endif;
   endfor;
   return n;
 end;
 
 startstate "reset"
 begin
+  assert !RTL_FLUSH | RTL_EDGES & CLEAR_AFTER_READ "the RTL's flush is modelled with the RTL's edges and clear only";
   for s: Slice do
     ClearHeader(slice[s].front);
     ClearHeader(slice[s].park);
@@ -365,6 +391,8 @@ begin
     ClearEntry(slice[s].entry);
     ClearEntry(slice[s].early);
     ClearFree(slice[s].free);
+    ClearFree(slice[s].crossbar);
+    ClearFree(slice[s].pins);
     for t: Tag do slice[s].busy[t] := false; endfor;
     slice[s].counter := TAGS;
     slice[s].last := TAGS - 1;
@@ -373,10 +401,15 @@ begin
     slice[s].exit_seq := false;
     for t: Tag do bank[s].valid[t] := false; endfor;
     ClearRead(bank[s].booked);
-    for w: 1..2 do ClearWrite(bank[s].write[w]); endfor;
+    for w: 0..2 do ClearWrite(bank[s].write[w]); endfor;
     ClearWrite(bank[s].clearing);
   endfor;
   stale := false;
+  flush_pending := false;
+  flush_since := 0;
+  flush_cancelled := false;
+  armed := false;
+  flush_free_in := 0;
   in_flight := 0;
 end;
 
@@ -385,8 +418,12 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
     Offerable(0, in0) & Offerable(1, in1)
     & (!cross0 | slice[0].stage[4].kind = NP)
     & (flush = FLUSH_NONE | FLUSH_COMMANDS)
-    & (flush != FLUSH_FIRST | bank[0].valid[0])
-    & (flush != FLUSH_SECOND | stale)
+    & (flush != FLUSH_FIRST
+       | RTL_FLUSH & !flush_pending & flush_free_in = 0
+       | !RTL_FLUSH & bank[0].valid[0])
+    & (flush != FLUSH_SECOND
+       | RTL_FLUSH & flush_pending & flush_since = 6
+       | !RTL_FLUSH & stale)
     & in_flight + Offered(in0) + Offered(in1) <= IN_FLIGHT
   ==>
   var was: array[Slice] of SliceState;
@@ -419,12 +456,29 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       changed: Count;
       cleared: boolean;
       returns: array[Slice] of 0..SLICES;
+      landing: array[Slice] of Free;
+      flush_clears: boolean;
+      flush_frees: boolean;
+      disarm: boolean;
       writing: boolean;
       written: Word;
       new_header: Header;
   begin
     was := slice;
     was_bank := bank;
+
+    -- flush edges: the clear at A + 2, and the free at B + 3 if the allocator is still armed
+    -- (a pick is seen one edge later from the stage-3 tag register, so a pick at B + 2 stops the free)
+    if RTL_FLUSH then
+      flush_clears := flush_pending & flush_since = 1;
+      disarm := FLUSH_DISARM & armed & was[0].stage[3].kind = NP;
+      if disarm then disarm := was[0].stage[3].tag = 0; endif;
+      flush_frees := flush_free_in = 1 & armed & !disarm;
+    else
+      flush_clears := flush = FLUSH_FIRST;
+      disarm := false;
+      flush_frees := flush = FLUSH_SECOND;
+    endif;
     input[0] := in0;
     input[1] := in1;
     cross[0] := cross0;
@@ -515,7 +569,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       end end;
     cover "first flush step at the edge of a shared read of the tag"
       !SHARE_BOOKED_READ | PART_WORDS = 0 | !FLUSH_COMMANDS
-      | flush = FLUSH_FIRST & was_bank[0].booked.present & was_bank[0].booked.index = 0
+      | flush_clears & was_bank[0].booked.present & was_bank[0].booked.index = 0
         & exists x: Slice do shared[0][x].present end;
 
     -- bank reads at this edge
@@ -628,6 +682,17 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
     endfor;
 
+    -- frees on their way to the owner's bitmap
+    for x: Slice do
+      if RTL_EDGES then
+        landing[x] := was[x].pins;
+        slice[x].pins := was[x].crossbar;
+        slice[x].crossbar := was[x].free;
+      else
+        landing[x] := was[x].free;
+      endif;
+    endfor;
+
     -- last completions in stage 5 clear the valid bit and send a free
     for x: Slice do
       ClearFree(slice[x].free);
@@ -659,8 +724,15 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
 
     -- management flush of tag 0 in slice 0
     cover "first flush step meets a completion clearing the tag"
-      !FLUSH_COMMANDS | flush = FLUSH_FIRST & was_bank[0].valid[0] & !bank[0].valid[0];
-    if flush = FLUSH_FIRST then
+      !FLUSH_COMMANDS | flush_clears & was_bank[0].valid[0] & !bank[0].valid[0];
+    cover "first flush step clears a live entry" !RTL_FLUSH | flush_clears & bank[0].valid[0];
+    if flush_clears & RTL_FLUSH then
+      -- the flush holds the tag of a live entry that it clears
+      if bank[0].valid[0] then
+        bank[0].valid[0] := false;
+        stale := true;
+      endif;
+    elsif flush_clears then
       if FLUSH_YIELDS then
         cleared := bank[0].valid[0];
       else
@@ -703,11 +775,11 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       lands := 0;
       changed := 0;
       for x: Slice do
-        if was[x].free.present then
-          if was[x].free.owner = o then
+        if landing[x].present then
+          if landing[x].owner = o then
             lands := lands + 1;
-            if slice[o].busy[was[x].free.index] then
-              slice[o].busy[was[x].free.index] := false;
+            if slice[o].busy[landing[x].index] then
+              slice[o].busy[landing[x].index] := false;
               changed := changed + 1;
             endif;
           endif;
@@ -723,8 +795,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
       cover "crossbar free and local release in one cycle"
         lands > 0 & was[o].stage[4].kind = NP & !cross[o];
-      if flush = FLUSH_SECOND & o = 0 then
+      if flush_frees & o = 0 then
         stale := false;
+        cover "flush free returns a busy tag" !RTL_FLUSH | slice[0].busy[0];
         if slice[0].busy[0] then
           slice[0].busy[0] := false;
           changed := changed + 1;
@@ -745,6 +818,8 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
           endif;
         endfor;
         assert found "allocator found no free tag";
+        cover "request takes the flushed tag at the edge of the flush free"
+          !RTL_FLUSH | flush_frees & o = 0 & t = 0;
         slice[o].busy[t] := true;
         slice[o].last := t;
         cover "allocator takes the last free tag" FreeTags(o) = 0;
@@ -754,7 +829,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
     endfor;
 
-    -- bank writes two edges after they are issued
+    -- bank writes two edges after they are issued, or three with the slice's write register
     for b: Slice do
       if WRITE_DELAY then
         if was_bank[b].write[2].present then
@@ -767,10 +842,16 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
           bank[b].valid[was_bank[b].write[2].index] := true;
         endif;
         bank[b].write[2] := was_bank[b].write[1];
-        ClearWrite(bank[b].write[1]);
+        bank[b].write[1] := was_bank[b].write[0];
+        ClearWrite(bank[b].write[0]);
         if was[b].stage[4].kind = NP & cross[b] then
-          bank[b].write[1].present := true;
-          bank[b].write[1].index := was[b].stage[4].tag;
+          if RTL_EDGES then
+            bank[b].write[0].present := true;
+            bank[b].write[0].index := was[b].stage[4].tag;
+          else
+            bank[b].write[1].present := true;
+            bank[b].write[1].index := was[b].stage[4].tag;
+          endif;
         endif;
       else
         if was[b].stage[4].kind = NP & cross[b] then
@@ -842,6 +923,48 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
     endfor;
 
     cover "np_ready low with a free tag" exists x: Slice do !slice[x].np_ready & FreeTags(x) > 0 end;
+
+    -- flush commands of the RTL
+    cover "request takes the flushed tag while the allocator is armed" !RTL_FLUSH | disarm;
+    if RTL_FLUSH then
+      if flush_pending then
+        for x: Slice do
+          if Frees(slice[x].crossbar, 0, 0) then flush_cancelled := true; endif;
+        endfor;
+        if flush_since >= 1 & was_bank[0].write[2].present then
+          if was_bank[0].write[2].index = 0 then flush_cancelled := true; endif;
+        endif;
+        if flush_since = 2 then armed := true; endif;
+        if flush_since < 6 then flush_since := flush_since + 1; endif;
+      endif;
+      if disarm then armed := false; endif;
+    endif;
+    cover "second flush step finds the flush cancelled"
+      !RTL_FLUSH | flush = FLUSH_SECOND & flush_cancelled;
+    if RTL_FLUSH then
+      if flush = FLUSH_FIRST then
+        flush_pending := true;
+        flush_since := 0;
+        flush_cancelled := false;
+      elsif flush = FLUSH_SECOND then
+        flush_pending := false;
+        flush_since := 0;
+        if flush_cancelled then
+          armed := false;
+          stale := false;
+        else
+          flush_free_in := 3;
+        endif;
+        flush_cancelled := false;
+      elsif flush_free_in > 0 then
+        if flush_free_in = 1 then
+          armed := false;
+          stale := false;
+        endif;
+        flush_free_in := flush_free_in - 1;
+      endif;
+    endif;
+
     in_flight := InFlight();
   end;
 end;
