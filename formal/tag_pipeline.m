@@ -27,6 +27,11 @@ const
   -- A + 3, the second step (B >= A + 7) frees at B + 3 unless a free or write of the tag cancelled it
   RTL_FLUSH: false;
 
+  -- the early read slot: a completion-like header in the west port register asks for a bank read
+  -- at the edge before slot A, which serves it only if it reaches stage 1 with the same fields
+  EARLY_SLOT: false;
+  MISREAD_HEADERS: 0;
+
   -- design rules, each cleared by one variant run
   WRITE_DELAY: true;
   WORD_CONFLICT: true;
@@ -42,11 +47,14 @@ const
   SHARE_SAME_SLICE: true;
   SHARE_SAME_DOMAIN: true;
   SHARE_SKIPS_LAST: true;
+  EARLY_CLEAR_WAITS: true;
+  EARLY_AVOIDS_BOOKED: true;
 
   -- inputs of one slice: nothing, a non-posted request, then completions
   -- (last for each tag or not last for each word, owner by owner; one kind for a bank never written;
   -- last completions from another domain for the first OTHER_DOMAIN_LASTS tags of slice 0;
-  -- not-last completions only for the first PART_WORDS words)
+  -- not-last completions only for the first PART_WORDS words; with MISREAD_HEADERS, a last
+  -- completion for bank 1 whose raw function number names slice 0)
   IDLE: 0;
   REQUEST: 1;
   COMPLETIONS: REQUESTERS * (TAGS + WORDS) + SLICES - REQUESTERS;
@@ -62,7 +70,7 @@ type
   Wait: 0..MAX_WAIT;
   Delay: 1..3;
   Later: 2..5;
-  Input: 0..REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS;
+  Input: 0..REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS + MISREAD_HEADERS;
   Flush: 0..2;
   Flight: 0..IN_FLIGHT;
   Kind: enum { NONE, NP, CPL };
@@ -74,6 +82,7 @@ type
     index: Tag;
     last: boolean;
     foreign: boolean;
+    misread: boolean;
     seq: boolean;
   end;
 
@@ -104,6 +113,7 @@ type
   end;
 
   SliceState: record
+    west: Header;
     front: Header;
     park: Header;
     wait: Wait;
@@ -135,12 +145,23 @@ type
     index: Tag;
   end;
 
+  -- last is worked out from the raw header and used only by a variant
+  EarlyRead: record
+    present: boolean;
+    slice: Slice;
+    index: Tag;
+    foreign: boolean;
+    last: boolean;
+    hit: boolean;
+  end;
+
   -- write[0] is the slice's write register, used with the RTL's edges only
   BankState: record
     valid: array[Tag] of boolean;
     booked: Read;
     write: array[0..2] of Write;
     clearing: Write;
+    early: EarlyRead;
   end;
 
 var
@@ -186,6 +207,7 @@ begin
   undefine h.index;
   undefine h.last;
   undefine h.foreign;
+  undefine h.misread;
   undefine h.seq;
 end;
 
@@ -214,20 +236,29 @@ begin
 end;
 
 procedure Decode(i: Input; var h: Header);
-var c: 0..COMPLETIONS + OTHER_DOMAIN_LASTS;
+var c: 0..COMPLETIONS + OTHER_DOMAIN_LASTS + MISREAD_HEADERS;
 begin
   ClearHeader(h);
   if i = REQUEST then
     h.kind := NP;
+  elsif i > REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS then
+    h.kind := CPL;
+    h.owner := 1;
+    h.index := 0;
+    h.last := true;
+    h.foreign := false;
+    h.misread := true;
   elsif i > REQUEST + COMPLETIONS then
     h.kind := CPL;
     h.owner := 0;
     h.index := i - REQUEST - COMPLETIONS - 1;
     h.last := true;
     h.foreign := true;
+    h.misread := false;
   elsif i > REQUEST then
     h.kind := CPL;
     h.foreign := false;
+    h.misread := false;
     c := i - REQUEST - 1;
     if c < REQUESTERS * (TAGS + WORDS) then
       h.owner := c / (TAGS + WORDS);
@@ -255,6 +286,23 @@ begin
   undefine r.foreign;
 end;
 
+procedure ClearEarly(var r: EarlyRead);
+begin
+  r.present := false;
+  undefine r.slice;
+  undefine r.index;
+  undefine r.foreign;
+  undefine r.last;
+  undefine r.hit;
+end;
+
+-- the bank that the raw header names
+function EarlyOwner(h: Header): Slice;
+begin
+  if h.misread then return 0; endif;
+  return h.owner;
+end;
+
 procedure ClearWrite(var w: Write);
 begin
   w.present := false;
@@ -273,6 +321,7 @@ var n: 0..SLICES * 7;
 begin
   n := 0;
   for s: Slice do
+    if slice[s].west.kind != NONE then n := n + 1; endif;
     if slice[s].front.kind != NONE then n := n + 1; endif;
     if slice[s].park.kind != NONE then n := n + 1; endif;
     for g: Later do
@@ -292,6 +341,8 @@ function Offerable(s: Slice; i: Input): boolean;
 begin
   if i = REQUEST then
     return s < REQUESTERS & slice[s].np_ready;
+  elsif i > REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS then
+    return true;
   elsif i > REQUEST + COMPLETIONS then
     return s >= REQUESTERS | REQUESTER_READS;
   elsif i > REQUEST + REQUESTERS * (TAGS + WORDS) then
@@ -383,6 +434,7 @@ startstate "reset"
 begin
   assert !RTL_FLUSH | RTL_EDGES & CLEAR_AFTER_READ "the RTL's flush is modelled with the RTL's edges and clear only";
   for s: Slice do
+    ClearHeader(slice[s].west);
     ClearHeader(slice[s].front);
     ClearHeader(slice[s].park);
     slice[s].wait := 0;
@@ -403,6 +455,7 @@ begin
     ClearRead(bank[s].booked);
     for w: 0..2 do ClearWrite(bank[s].write[w]); endfor;
     ClearWrite(bank[s].clearing);
+    ClearEarly(bank[s].early);
   endfor;
   stale := false;
   flush_pending := false;
@@ -413,9 +466,20 @@ begin
   in_flight := 0;
 end;
 
-ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
+-- both west port registers ask one bank for its early read
+function EarlyContest(): boolean;
+begin
+  if !EARLY_SLOT | slice[0].west.kind != CPL | slice[1].west.kind != CPL then
+    return false;
+  endif;
+  return EarlyOwner(slice[0].west) = EarlyOwner(slice[1].west);
+end;
+
+-- early_first stands for the rotating order of early requests, which the model leaves free
+ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: Slice do
   rule "clock edge"
     Offerable(0, in0) & Offerable(1, in1)
+    & (early_first = 0 | EarlyContest())
     & (!cross0 | slice[0].stage[4].kind = NP)
     & (flush = FLUSH_NONE | FLUSH_COMMANDS)
     & (flush != FLUSH_FIRST
@@ -460,6 +524,12 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       flush_clears: boolean;
       flush_frees: boolean;
       disarm: boolean;
+      served: array[Slice] of boolean;
+      asking: array[Slice] of boolean;
+      early_now: array[Slice] of EarlyRead;
+      early_clears: array[Slice] of boolean;
+      early_free: boolean;
+      early_booked: boolean;
       writing: boolean;
       written: Word;
       new_header: Header;
@@ -484,8 +554,22 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
     cross[0] := cross0;
     cross[1] := false;
 
+    -- the early read of the last edge serves the stage-1 completion that has its fields
+    for x: Slice do
+      served[x] := false;
+      if EARLY_SLOT & was[x].front.kind = CPL then
+        k := was[x].front.owner;
+        if was_bank[k].early.present & !was[x].front.misread then
+          served[x] := was_bank[k].early.slice = x
+                     & was_bank[k].early.index = was[x].front.index
+                     & was_bank[k].early.foreign = was[x].front.foreign;
+        endif;
+      endif;
+    endfor;
+
     -- read arbiter, oldest refused request first
     for x: Slice do
+      asking[x] := false;
       refused[x] := false;
       from_park[x] := false;
       ClearRead(grant_now[x]);
@@ -506,8 +590,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         reader := was[s].park;
         from_park[s] := true;
       endif;
-      if reader.kind = CPL then
+      if reader.kind = CPL & !served[s] then
         k := reader.owner;
+        asking[k] := true;
 
         -- the next completion of a booked tag from the booking slice shares its slot-B read
         sharing := false;
@@ -559,6 +644,32 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
     endfor;
 
+    -- early reads take an edge that no stage-1 request, booked read or write of the word uses
+    for x: Slice do ClearEarly(early_now[x]); endfor;
+    early_booked := false;
+    for n: 0..1 do
+      if n = 0 then s := early_first; else s := 1 - early_first; endif;
+      if EARLY_SLOT & was[s].west.kind = CPL then
+        k := EarlyOwner(was[s].west);
+        early_free := !early_now[k].present & !asking[k];
+        if EARLY_AVOIDS_BOOKED & was_bank[k].booked.present then early_free := false; endif;
+        if was_bank[k].write[2].present then
+          if Collides(was_bank[k].write[2].index, was[s].west.index) then early_free := false; endif;
+        endif;
+        if !asking[k] & !early_now[k].present & was_bank[k].booked.present then
+          early_booked := true;
+        endif;
+        if early_free then
+          early_now[k].present := true;
+          early_now[k].slice := s;
+          early_now[k].index := was[s].west.index;
+          early_now[k].foreign := was[s].west.foreign;
+          early_now[k].last := was[s].west.last;
+        endif;
+      endif;
+    endfor;
+
+    cover "early request meets an edge booked by slot B" !EARLY_SLOT | early_booked;
     cover "completion read at edge 3" exists b: Slice do grant_next[b].present end;
     cover "completion refused" exists x: Slice do refused[x] end;
     cover "completion shares a booked read"
@@ -600,6 +711,39 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       ClearEntry(slice[x].lane[3]);
     endfor;
     for x: Slice do returns[x] := 0; endfor;
+
+    -- a served completion takes the slot-A return path, and a served last one that hit clears the
+    -- valid bit now; a read that serves nothing returns and clears nothing
+    for b: Slice do
+      early_clears[b] := false;
+      if was_bank[b].early.present then
+        s := was_bank[b].early.slice;
+        if served[s] & was[s].front.owner = b then
+          if RETURN_ALIGN then d := 3; else d := 2; endif;
+          assert !slice[s].lane[d].present "two entries need one return lane in one cycle";
+          returns[s] := returns[s] + 1;
+          slice[s].lane[d].present := true;
+          slice[s].lane[d].owner := b;
+          slice[s].lane[d].index := was[s].front.index;
+          slice[s].lane[d].last := was[s].front.last;
+          slice[s].lane[d].foreign := was[s].front.foreign;
+          slice[s].lane[d].valid := was_bank[b].early.hit;
+          if !RETURN_ALIGN then slice[s].lane[d].early := true; endif;
+          early_clears[b] := CLEAR_AFTER_READ & was[s].front.last & was_bank[b].early.hit;
+        endif;
+        if !EARLY_CLEAR_WAITS then
+          early_clears[b] := CLEAR_AFTER_READ & was_bank[b].early.last & was_bank[b].early.hit;
+        endif;
+      endif;
+    endfor;
+    cover "completion served by an early read" !EARLY_SLOT | exists x: Slice do served[x] end;
+    cover "last completion served by an early read clears its tag"
+      !EARLY_SLOT | exists b: Slice do early_clears[b] end;
+    cover "early read serves nothing"
+      !EARLY_SLOT | exists b: Slice do
+        was_bank[b].early.present & !served[was_bank[b].early.slice]
+      end;
+
     for b: Slice do
       ClearRead(read);
       d := 2;
@@ -613,6 +757,13 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       reads[b] := read;
       depth[b] := d;
       read_lasts[b] := false;
+      if early_now[b].present then
+        assert !read.present "two reads of one bank at one edge";
+        if was_bank[b].write[2].present then
+          assert WordOf(was_bank[b].write[2].index) != WordOf(early_now[b].index)
+            "bank read and write hit one word at one edge";
+        endif;
+      endif;
       if read.present then
         writing := false;
         if WRITE_DELAY then
@@ -720,6 +871,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       if was_bank[b].clearing.present then
         bank[b].valid[was_bank[b].clearing.index] := false;
       endif;
+      if early_clears[b] then
+        bank[b].valid[was_bank[b].early.index] := false;
+      endif;
     endfor;
 
     -- management flush of tag 0 in slice 0
@@ -770,6 +924,14 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
     cover "last completion reads its tag at the edge that the clear of another lands"
       !CLEAR_AFTER_READ | missed;
 
+    -- an early read takes its hit after the clears of its edge, as slot A does
+    for b: Slice do
+      bank[b].early := early_now[b];
+      if early_now[b].present then
+        bank[b].early.hit := bank[b].valid[early_now[b].index] & !early_now[b].foreign;
+      endif;
+    endfor;
+
     -- bitmaps: crossbar frees, local release, flush free, then allocation
     for o: Slice do
       lands := 0;
@@ -794,10 +956,10 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         endif;
       endif;
       cover "crossbar free and local release in one cycle"
-        lands > 0 & was[o].stage[4].kind = NP & !cross[o];
+        NP_MARGIN >= TAGS | lands > 0 & was[o].stage[4].kind = NP & !cross[o];
+      cover "flush free returns a busy tag" !RTL_FLUSH | flush_frees & o = 0 & slice[0].busy[0];
       if flush_frees & o = 0 then
         stale := false;
-        cover "flush free returns a busy tag" !RTL_FLUSH | slice[0].busy[0];
         if slice[0].busy[0] then
           slice[0].busy[0] := false;
           changed := changed + 1;
@@ -896,7 +1058,13 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
           new_header.seq := slice[x].next_seq;
           slice[x].next_seq := !slice[x].next_seq;
         endif;
-        -- the credit is taken as the request leaves stage 0, here as it enters stage 1
+        if EARLY_SLOT then
+          slice[x].west := new_header;
+          new_header := was[x].west;
+        endif;
+
+        -- the credit is taken as the request leaves stage 0 (without the west port register, as it
+        -- enters stage 1)
         if new_header.kind = NP & CREDIT_AT_FRONT then
           assert was[x].counter > 0 "credit taken with no free tag";
           slice[x].counter := slice[x].counter - 1;
