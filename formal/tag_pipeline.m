@@ -475,8 +475,9 @@ begin
   return EarlyOwner(slice[0].west) = EarlyOwner(slice[1].west);
 end;
 
--- early_first stands for the rotating order of early requests, which the model leaves free
-ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: Slice do
+-- early_first stands for the rotating order of early requests, which the model leaves free; it
+-- takes one value without the early slot, since a second one doubles the guards tried per state
+ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(EARLY_SLOT ? 1 : 0) do
   rule "clock edge"
     Offerable(0, in0) & Offerable(1, in1)
     & (early_first = 0 | EarlyContest())
