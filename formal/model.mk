@@ -17,6 +17,12 @@ PIPELINE_WORDS = TAGS=3 WORDS=2 IN_FLIGHT=4 MAX_WAIT=2 FLUSH_COMMANDS=false IDLE
 	PART_WORDS=0
 PIPELINE_RTL_CLEAR = CLEAR_AFTER_READ=true OTHER_DOMAIN_LASTS=1
 
+# completions on slice 1 only, to stay inside the time limit
+PIPELINE_RTL_FLUSH = CLEAR_AFTER_READ=true RTL_EDGES=true RTL_FLUSH=true IDLE_BANK_READS=false \
+	REQUESTER_READS=false
+PIPELINE_EARLY = CLEAR_AFTER_READ=true EARLY_SLOT=true MISREAD_HEADERS=1 NP_MARGIN=2 IN_FLIGHT=4 \
+	FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false
+
 .PHONY: model model-checks model-variants
 
 # the checked runs must not share the machine with the variants, or they near the time limit
@@ -29,6 +35,8 @@ model-checks:
 	$(MODEL_RUN) pipeline $(PIPELINE_MODEL) pass
 	$(MODEL_RUN) pipeline_two_words $(PIPELINE_MODEL) pass $(PIPELINE_WORDS)
 	$(MODEL_RUN) pipeline_clear_after_read $(PIPELINE_MODEL) pass $(PIPELINE_RTL_CLEAR)
+	$(MODEL_RUN) pipeline_flush $(PIPELINE_MODEL) pass $(PIPELINE_RTL_FLUSH)
+	$(MODEL_RUN) pipeline_early $(PIPELINE_MODEL) pass $(PIPELINE_EARLY)
 
 # each variant drops one design rule (the late duplicate widens what the completer
 # may do) and must stop on the check that guards it
@@ -75,3 +83,11 @@ model-variants:
 	  "completion from another domain found its entry" $(PIPELINE_RTL_CLEAR) SHARE_SAME_DOMAIN=false
 	$(MODEL_RUN_ONE_THREAD) pipeline_share_other_slice $(PIPELINE_MODEL) \
 	  "completion reached stage 5 without its entry" $(PIPELINE_RTL_CLEAR) SHARE_SAME_SLICE=false
+	$(MODEL_RUN) pipeline_flush_no_disarm $(PIPELINE_MODEL) \
+	  "a busy tag has exactly one holder" $(PIPELINE_RTL_FLUSH) FLUSH_DISARM=false
+	$(MODEL_RUN) pipeline_early_clear_at_read $(PIPELINE_MODEL) \
+	  "a busy tag has exactly one holder" $(PIPELINE_EARLY) EARLY_CLEAR_WAITS=false
+	$(MODEL_RUN) pipeline_early_on_booked_edge $(PIPELINE_MODEL) \
+	  "two reads of one bank at one edge" $(PIPELINE_EARLY) EARLY_AVOIDS_BOOKED=false
+	$(MODEL_RUN) pipeline_early_margin_without_stage_0 $(PIPELINE_MODEL) \
+	  "credit taken with no free tag" $(PIPELINE_EARLY) NP_MARGIN=1
