@@ -12,7 +12,7 @@ the smallest size at which requests collide: two slices, two or three tags per s
 ``make model`` runs them outside CI (``formal/model.mk``). For each run, ``formal/run_model.sh``
 generates the verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it with
 ``MODEL_THREADS`` threads (8 unless given) and fails on any error, on a cover that is never hit, or
-after five minutes. After the five checked runs it runs the broken variants, each of which drops one
+after five minutes. After the seven checked runs it runs the broken variants, each of which drops one
 rule of the design and must stop on the check that guards that rule. A variant that no longer stops
 there fails ``make model`` as well. Logs go to ``build/formal``.
 
@@ -20,8 +20,8 @@ Runs
 ====
 
 The figures below were measured on the 15-core development machine with ``MODEL_THREADS=3``, while
-other jobs shared the machine. The whole target, with the compiles and the 21 variants, took 15
-minutes 57 seconds. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
+other jobs shared the machine. The whole target, with the compiles and the 25 variants, took 25
+minutes 4 seconds. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
 its broken rule can fail on more than one check and the search order decides which comes first.
 
 .. list-table::
@@ -42,23 +42,35 @@ its broken rule can fail on more than one check and the search order decides whi
      - as ``protocol``, without faults, flush or reset
      - 1,494
      - 5,478
-     - 1 s
+     - under 1 s
    * - ``pipeline``
      - 2 slices, 2 tags (one bank word), up to 3 headers in flight, flush of one tag
      - 1,213,512
      - 4,755,204
-     - 108 s
+     - 119 s
    * - ``pipeline_two_words``
      - 2 slices, 3 tags (two bank words), up to 4 headers in flight, last completions on slice 1
        only, no flush
      - 937,428
      - 3,012,644
-     - 79 s
+     - 103 s
    * - ``pipeline_clear_after_read``
      - as ``pipeline``, with the RTL's clear and last completions from another domain for tag 0
      - 1,538,436
      - 6,540,584
-     - 163 s
+     - 190 s
+   * - ``pipeline_flush``
+     - as ``pipeline``, with the RTL's edges, clear and flush, and completions on slice 1 only,
+       none for bank 1
+     - 1,431,816
+     - 4,196,684
+     - 106 s
+   * - ``pipeline_early``
+     - 2 slices, 2 tags, up to 4 headers in flight counting the west port register, the RTL's clear,
+       early slot with a misread header, margin 2, completions on slice 1 only, no flush
+     - 1,497,824
+     - 3,928,132
+     - 159 s
 
 Message model
 =============
@@ -123,7 +135,8 @@ completions for slice 0's tags: the last completion of each tag, or a completion
 Management may flush tag 0 of slice 0 in any cycle, and the second step may follow the first after
 any number of cycles, since the flush delay matters only to the message model. Edges are numbered as
 in the specification: a header is in the west port register at edge 0 and in the stage-1 register at
-edge 1. The model has no west port register, so its headers start in stage 1.
+edge 1. Except in the early-slot run, the model has no west port register, so its headers start in
+stage 1.
 
 .. list-table:: Timing in the model
    :header-rows: 1
@@ -154,7 +167,10 @@ edge 1. The model has no west port register, so its headers start in stage 1.
 
 In the RTL the bank write lands at edge 8 and the free at edge 9 (*Wivenhoe-RTR specification*,
 section "Tag path", and *Wivenhoe-RTR interface*, section "Tags"). Both only lengthen the time a tag
-stays busy.
+stays busy. The constant ``RTL_EDGES`` adds the three registers that make up the difference: the
+slice's write register in front of W1, and the free crossbar register and the owner's input register
+behind the free register of stage 5. The flush run needs them, because the flush's cancel window is
+counted from the edges at which a write lands and a free passes the crossbar.
 
 The RTL also clears the valid bit earlier than the table shows. A last completion whose read hits
 clears the bit at the edge after its read (edge 3 or 4), and a read hits when the bit is set after
@@ -175,8 +191,11 @@ default in every run.
 The tables in the model are the free bitmap, the free counter, the round-robin pointer, the
 ``np_ready`` register, the stage-1 to stage-5 registers, the booked slot-B read of each bank, the two
 write registers, the valid bits, the stale mark, the return lane with its three delays, and the
-crossbar free register of each slice. The only hold is the front hold for a refused read. The arbiter
-serves the request refused longest first and otherwise slice 0 first.
+crossbar free register of each slice. The RTL's edges add the slice's write register and the
+free's crossbar and input registers, the RTL's flush adds its pending, cancel, arm and free state,
+and the early slot adds the west port register and each bank's early read. The only hold is the
+front hold for a refused read. The arbiter serves the request refused longest first and otherwise
+slice 0 first.
 
 .. list-table:: Checks of the pipeline model
    :header-rows: 1
@@ -185,7 +204,9 @@ serves the request refused longest first and otherwise slice 0 first.
    * - Check
      - Meaning
    * - bank read and write hit one word at one edge
-     - the arbiter sees every write it must avoid
+     - the arbiter sees every write it must avoid, for early reads too
+   * - two reads of one bank at one edge
+     - an early read takes only an edge that no other read uses
    * - two entries need one return lane in one cycle, entry reached the slice without (or with
        another) completion, completion reached stage 5 without its entry
      - every entry reaches its own completion at edge 5 and no two entries need one lane (R2)
@@ -218,7 +239,123 @@ completion of the tag is still in flight, and a read of one word at the edge tha
 Three covers ask for a shared read, for a shared read whose sharer is a last completion, and for a
 first flush step at the edge of a shared read of the flushed tag. With the RTL's clear, a fourth
 asks for a last completion that reads its tag at the edge at which another completion's clear of
-that tag lands.
+that tag lands. With the RTL's flush, covers ask for a first step that clears a live entry, a pick of
+the tag while the allocator is armed, a second step that finds the flush cancelled, a flush free of a
+busy tag, and a pick of the tag at the edge of the flush free. With the early slot, they ask for a
+served completion, a served last completion that clears its tag, an early read that serves nothing,
+and an early request that meets an edge booked by slot B.
+
+Flush of the RTL
+================
+
+With ``RTL_FLUSH`` the pipeline model follows the RTL's flush of tag 0 of slice 0 (*Wivenhoe-RTR
+interface*, section "Tag flush"), which the ``pipeline_flush`` run checks together with the RTL's
+clear and edges. Let A be the edge that takes the first command's last beat and B the edge that takes
+the second one's. The first command may come at any edge once the last flush has ended, whatever
+the valid bit shows, because the exposed case needs a tag that is free at the first step. The second may
+come at any edge from A + 7 on, which covers every flush delay.
+
+.. list-table:: Flush edges in the model
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Edge
+     - Action
+   * - A
+     - first command taken, the flush is pending
+   * - A + 1 to B
+     - a free of the tag loaded into the free crossbar register cancels the flush
+   * - A + 2 to B
+     - a bank write of the tag that lands cancels the flush
+   * - A + 2
+     - valid bit cleared (a write landing at the same edge wins)
+   * - A + 3
+     - owner's allocator armed
+   * - p + 1
+     - a pick of the tag at edge p is seen in stage 3 and disarms the allocator
+   * - B (at least A + 7)
+     - second command taken, a cancelled flush ends here and frees nothing
+   * - B + 3
+     - flush free lands in the owner's bitmap if the allocator is still armed after the disarm of
+       this edge (an allocation at the same edge wins)
+
+A request that picks the tag at edge p has its entry written at edge p + 5. The holder check has to
+know who holds a tag whose live entry the flush clears. When the clear at A + 2 finds the valid bit
+set, the flush takes the tag over (the stale mark) and gives it back at B + 3. A flush that ends
+without a free while it holds the tag would leave the tag busy with no holder, so the same check
+catches a lost tag as well as a tag held twice.
+
+The constant ``FLUSH_DISARM`` selects the disarm, including the case of a pick at B + 2, which is
+seen only at B + 3. Without it (``pipeline_flush_no_disarm``) the search stops on "a busy tag has
+exactly one holder":
+
+.. code-block:: text
+
+   edge  1  first command taken (A), tag 0 of slice 0 is free
+   edge  8  second command taken (B = A + 7), a cross-domain read enters stage 1 of slice 0
+   edge 10  the read picks tag 0 (B + 2), its entry would be written at edge 15
+   edge 11  the flush free lands (B + 3) while stage 4 holds the read's tag
+
+The read's write lands after B, so the band's cancel cannot see it. With the disarm the pick is seen
+at edge 11, the free is dropped and the second command answers CANCELLED. Without it the next pick
+of tag 0 would give the tag to a second read while the first is outstanding.
+
+Early read slot
+===============
+
+With ``EARLY_SLOT`` the model gets the west port register. A header is loaded into it at edge 0 and
+moves to stage 1 at edge 1, a front hold keeps both registers, and a non-posted header takes its
+credit as it leaves stage 0. A completion in the west port register asks its bank for an early read at
+edge 1, the edge before slot A. The bank grants one early read per edge, and only when, in cycle 0,
+no stage-1 completion that was not served early asks that bank, slot A is not booked by the previous
+cycle's slot B, and no write lands on the word at edge 1. The RTL takes early requests in a rotating
+order. The model leaves the order free (the rule parameter ``early_first``), which covers every
+order.
+
+The read is speculative. In cycle 1 it serves the slice's stage-1 completion only if that completion
+has the same owner, index and domain and its raw fields matched the corrected ones. A served
+completion needs no slot, is never refused and never shares a booked read. Its entry takes the slot-A
+return path and reaches the return lane at edge 4, and a served last completion whose read hit clears
+the valid bit at edge 2. The hit is taken after the clears of edge 1. A read that serves nothing
+returns nothing and clears nothing.
+
+Early reads that serve nothing come from the front holding a refused completion for the other bank,
+and from one misread header (``MISREAD_HEADERS``). This is a last completion for bank 1 whose raw
+function number names slice 0, as after a single-bit error that stage 0 corrects. It reads tag 0 of
+bank 0 early and then reads bank 1 in its own slot.
+
+Stage 0 holds one more header that can take a credit after ``np_ready`` falls, so the early-slot run
+uses a margin of 2. With two tags, a request then enters only when the pool is full, so in that run
+no crossbar free can meet a local release, and the cover for it is waived.
+
+Two variants drop a rule of the early slot. In ``pipeline_early_clear_at_read`` the early read
+clears on the raw header's last flag whether or not it serves, and the search stops on "a busy tag
+has exactly one holder":
+
+.. code-block:: text
+
+   edge  1  cross-domain read in slice 0's west port register
+   edge  4  the read picks tag 0, its entry is written at edge 8
+   edge  8  misread header in slice 1's west port register, asking for tag 0 of bank 0
+   edge  9  early read of tag 0 hits the read's entry, the header enters stage 1 for bank 1
+   edge 10  the read served nothing, yet the valid bit is cleared under the live entry
+
+In ``pipeline_early_on_booked_edge`` an early request may take an edge booked by the previous
+cycle's slot B, and the search stops on "two reads of one bank at one edge":
+
+.. code-block:: text
+
+   edge  6  slice 0 takes a misread header, slice 1 a last completion C1 for tag 0, and the
+            write of tag 0 is issued (it lands at edge 8)
+   edge  7  the misread header's early read takes edge 7, C1 enters stage 1
+   cycle 7  slot A (edge 8) meets the write, so C1 books slot B (edge 9)
+   edge  8  a duplicate last completion C2 for tag 0 enters slice 1's west port register
+   cycle 8  no stage-1 request asks bank 0, and C2 is granted edge 9, which C1 already has
+
+A third variant, ``pipeline_early_margin_without_stage_0``, keeps a margin of 1. Three reads back to
+back on slice 0 with two free tags leave stage 0 at edges 2, 3 and 4, and the third finds no credit.
+This is the stage-0 row of the NP_MARGIN table (*Wivenhoe-RTR specification*, section "Non-posted
+admission").
 
 What the models found
 =====================
@@ -242,6 +379,14 @@ variants, they showed these facts, which the specification can rely on.
   same reasoning, which the two-slice model cannot show, the fourth of four requests to one bank in
   one cycle also waits two cycles, because slot A of the next cycle already holds the previous slot-B
   read. A refused completion that goes first in the next cycle is therefore not always served in it.
+* The one-cycle bound with one bank word holds only at the main run's size. With the RTL's edges the
+  same run stops on "refused completion waited too long" (162,438 states on one thread). Reads of
+  slice 0 enter stage 1 at edges 1 and 3 and write tags 0 and 1 at edges 8 and 10. Completions for
+  word 0 enter stage 1 of both slices at edge 7. Slot A (edge 8) meets the first write, so slice 0
+  books slot B and slice 1 is refused. In cycle 8 slot A is booked and slot B (edge 10) meets the
+  second write, so slice 1 is refused again. With writes at edge 7 the same pattern needs four
+  headers in flight, one more than the main run allows. The flush run keeps the one-cycle bound
+  because its completions all enter slice 1.
 * An earlier version of the pipeline model offered front holds for output credit and configuration
   as an input. At two headers in flight it reached exactly the same 684,848 states with and without
   them, so the model leaves them out. They only delay a header, provided a held header makes no read
@@ -330,6 +475,18 @@ counterexample shows what happens without it.
    * - Only a completion of the booked read's domain shares, because the shared hit is the one of
        the booked read's domain.
      - ``pipeline_share_other_domain``
+   * - The first flush step arms the owner's allocator at A + 3, and a pick of the tag disarms it.
+       The second step frees at B + 3 only while the allocator is armed and the tag was not picked
+       at B + 2.
+     - ``pipeline_flush_no_disarm``
+   * - An early read takes only an edge that no stage-1 request, booked slot-B read or write of its
+       word uses.
+     - ``pipeline_early_on_booked_edge``
+   * - An early read serves only the stage-1 completion with its owner, index and domain, and the
+       clear of a served last completion waits for that check.
+     - ``pipeline_early_clear_at_read``
+   * - NP_MARGIN counts the header in stage 0.
+     - ``pipeline_early_margin_without_stage_0``
 
 The RTL removes the same case in another way (*Wivenhoe-RTR interface*, section "Tag flush"). It
 clears the valid bit at the edge after the bank read, before the parity check, so a completion that
@@ -338,7 +495,8 @@ whatever it shows, and the configuration unit then cancels the pending flush whe
 passes the free crossbar or a bank write of the tag lands. The second step of a cancelled flush
 answers CANCELLED and frees nothing. A completion that fails parity sends no free, so a flush still
 returns its tag. The model's stale rule is not what the RTL does. ``CLEAR_AFTER_READ`` selects the
-RTL's clear but keeps the model's stale rule for the flush.
+RTL's clear but keeps the model's stale rule for the flush, and ``RTL_FLUSH`` (section "Flush of the
+RTL") selects the RTL's flush.
 
 Counterexamples and testbench cases
 ===================================
@@ -489,6 +647,31 @@ short the trace is.
        the booked read's domain, clears the bit and would free the tag.
      - The completion from the other domain takes a slot of its own and is unexpected and poisoned.
        The tag stays busy, and the real last completion is restored and frees it.
+   * - ``pipeline_flush_no_disarm``
+     - 179,430
+     - The first flush step finds tag 0 free. A cross-domain read enters stage 1 at B and picks the
+       tag at B + 2. The second step's free lands at B + 3 under it.
+     - First step on a free tag, then cross-domain reads accepted from A to B − 1 that get the tag.
+       The second step answers CANCELLED and frees nothing, and every read keeps its tag and has
+       its completion restored.
+   * - ``pipeline_early_clear_at_read``
+     - 390,641
+     - A misread header reads a live entry of tag 0 early. It serves nothing, but the clear lands
+       and the tag is left busy with no holder.
+     - A completion with a single-bit error in the function number, sent while the named tag is
+       live. It is routed for its own bank, and the live entry's own completion is restored and
+       frees the tag.
+   * - ``pipeline_early_on_booked_edge``
+     - 217,966
+     - A last completion books slot B behind a write. A duplicate in stage 0 in the next cycle sees
+       no stage-1 request and is granted the booked edge.
+     - The duplicate's early request is not granted. It reads in a slot of its own, finds the bit
+       clear and is unexpected.
+   * - ``pipeline_early_margin_without_stage_0``
+     - 5,487
+     - With a margin of 1, three reads back to back with two free tags, and the third leaves stage 0
+       with no credit.
+     - As for ``pipeline_np_ready_from_old_count``.
    * - ``pipeline`` (cover)
      - n/a
      - A cross-domain read is written into a tag while a second last completion of the tag's
@@ -510,23 +693,37 @@ it lets a duplicate arrive only before its tag is reused, except in ``protocol_l
 forged completion for a tag that a read into the same domain holds is not modelled, since nothing
 distinguishes it from the real one.
 
-The pipeline model has no west skid buffer or stage-0 register, so a header enters stage 1 directly
-and its ``np_ready`` margin is 1, where the specification's NP_MARGIN of 4 also counts the skid
-buffer and stage 0. It has no output queue, east backpressure or configuration writes, which only
-delay the front, and no stages 6 and 7, in which nothing touches a tag. Order is checked as headers
-leave stage 5. Completions with an index at or above TAGS make no bank read and are left to the
-message model. Only slice 0 writes its bank, since bank 1 would behave the same, and only tag 0 of
-slice 0 is flushed. The main run has one bank word, so every write conflicts with every read. The
-two-word run needs four headers in flight to show the double refusal, and to stay inside five
-minutes on three threads it drops the flush, completions on slice 0, reads of bank 1 and completions
-that are not last. With them it reached 4,021,996 states in 384 s, over the limit on a loaded
-machine. So the two-word run never shares a read, and sharing is checked with one bank word only,
-where the booked read and its sharer read one index and so meet the same writes. The arbiter's
-rotating order among equally old requests was not modelled, and the model has two slices, so the
-refusal bounds above are those of two slices.
+The pipeline model has no west skid buffer, and only the early-slot run has the stage-0 register.
+Elsewhere a header enters stage 1 directly and its ``np_ready`` margin is 1, where the
+specification's NP_MARGIN of 4 also counts the skid buffer and stage 0. It has no output queue, east
+backpressure or configuration writes, which only delay the front, and no stages 6 and 7, in which
+nothing touches a tag. Order is checked as headers leave stage 5. Completions with an index at or
+above TAGS make no bank read and are left to the message model. Only slice 0 writes its bank, since
+bank 1 would behave the same, and only tag 0 of slice 0 is flushed. The main run has one bank word,
+so every write conflicts with every read. The two-word run needs four headers in flight to show the
+double refusal, and to stay inside five minutes on three threads it drops the flush, completions on
+slice 0, reads of bank 1 and completions that are not last. With them it reached 4,021,996 states in
+384 s, over the limit on a loaded machine. So the two-word run never shares a read, and sharing is
+checked with one bank word only, where the booked read and its sharer read one index and so meet the
+same writes. The arbiter's rotating order among equally old requests was not modelled, and the model
+has two slices, so the refusal bounds above are those of two slices.
 
 The RTL's clear is checked in ``pipeline_clear_after_read`` with the model's stale rule for the
-flush, not the RTL's cancel. A completion that fails parity is still modelled as one that is not
-last, which clears nothing, whereas the RTL clears the bit for a last completion that fails parity
-and leaves the tag to the flush. Completions from another domain are offered only in that run, only
-as last completions and only for tag 0.
+flush, and in ``pipeline_flush`` with the RTL's cancel and disarm. A completion that fails parity is
+still modelled as one that is not last, which clears nothing, whereas the RTL clears the bit for a
+last completion that fails parity and leaves the tag to the flush. Completions from another domain
+are offered only in ``pipeline_clear_after_read``, only as last completions and only for tag 0.
+
+The flush run and the early-slot run take completions on slice 1 only and read bank 1 only for the
+misread header, to stay inside five minutes on three threads. The flush run with completions on both
+slices (and no completions that are not last) passed at 4,836,456 states in 362 s with a refusal
+bound of two cycles, and the early-slot run with completions on both slices was stopped after 900 s at
+7.6 million states. Neither run has the other's rule. A run with both, three headers in flight and no
+completions that are not last, finished its search at 3,404,436 states in 389 s without a failed
+check. It is over the limit and never refuses a completion, so it is not part of ``make model``.
+
+The flush run flushes tag 0 of slice 0 only and models whether the second step frees, not the status
+it answers. The early-slot run has one kind of misread header. A header that only looks like a
+completion in its raw form, such as a corrupted posted write, is not modelled, since its early read
+serves nothing, as the misread header's does. The RTL's rotating order of early requests is left
+free, and with a margin equal to the pool a request enters only when every tag is free.
