@@ -727,3 +727,10 @@ it answers. The early-slot run has one kind of misread header. A header that onl
 completion in its raw form, such as a corrupted posted write, is not modelled, since its early read
 serves nothing, as the misread header's does. The RTL's rotating order of early requests is left
 free, and with a margin equal to the pool a request enters only when every tag is free.
+
+The model has no front hold for an output credit or a configuration cycle, and a header held for
+one makes no read request, so it does not stop an early grant to its bank. Under such a hold the
+stage-1 header in cycle 1 is an older one than the header that the early read was made for, and its
+``tag_req_early`` flag compares that older header's own raw and corrected fields. The serve must
+therefore compare the early read's owner, index and domain with the stage-1 request, or require that
+stage 1 was loaded at edge 1. The flag alone is not enough, and the models do not check this.
