@@ -24,13 +24,19 @@ const
   RTL_EDGES: false;
 
   -- the RTL's flush: the first step clears the valid bit at A + 2 and arms the owner's allocator at
-  -- A + 3, the second step (B >= A + 7) frees at B + 3 unless a free or write of the tag cancelled it
+  -- A + 3, the second step (B >= A + FLUSH_SETTLE) frees at B + 3 unless a free or write of the tag
+  -- cancelled it
   RTL_FLUSH: false;
+  FLUSH_SETTLE: 8;
 
   -- the early read slot: a completion-like header in the west port register asks for a bank read
   -- at the edge before slot A, which serves it only if it reaches stage 1 with the same fields
   EARLY_SLOT: false;
   MISREAD_HEADERS: 0;
+
+  -- a slot-A read of a completion that is not last also serves the slice's next header for the same
+  -- entry, as that header's early read
+  EARLY_REPEAT: false;
 
   -- design rules, each cleared by one variant run
   WRITE_DELAY: true;
@@ -49,6 +55,10 @@ const
   SHARE_SKIPS_LAST: true;
   EARLY_CLEAR_WAITS: true;
   EARLY_AVOIDS_BOOKED: true;
+  REPEAT_SKIPS_LAST: true;
+
+  -- cleared only for a size at which a finished search found no refusal
+  REFUSALS: true;
 
   -- inputs of one slice: nothing, a non-posted request, then completions
   -- (last for each tag or not last for each word, owner by owner; one kind for a bank never written;
@@ -169,7 +179,7 @@ var
   bank: array[Slice] of BankState;
   stale: boolean;
   flush_pending: boolean;
-  flush_since: 0..6;
+  flush_since: 0..FLUSH_SETTLE - 1;
   flush_cancelled: boolean;
   armed: boolean;
   flush_free_in: 0..3;
@@ -391,6 +401,21 @@ begin
   return false;
 end;
 
+-- a last completion's hit or free between its read and the owner's bitmap
+function Freeing(o: Slice; t: Tag): boolean;
+begin
+  for s: Slice do
+    for d: Delay do
+      if Carries(slice[s].lane[d], o, t) then return true; endif;
+    endfor;
+    if Carries(slice[s].entry, o, t) | Carries(slice[s].early, o, t) then return true; endif;
+    if Frees(slice[s].free, o, t) | Frees(slice[s].crossbar, o, t) | Frees(slice[s].pins, o, t) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- every place that can hold a tag between allocation and its free
 -- (with the RTL's clear, a read that hits in a last completion takes over from the valid bit)
 function Holders(o: Slice; t: Tag): 0..24;
@@ -487,7 +512,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
        | RTL_FLUSH & !flush_pending & flush_free_in = 0
        | !RTL_FLUSH & bank[0].valid[0])
     & (flush != FLUSH_SECOND
-       | RTL_FLUSH & flush_pending & flush_since = 6
+       | RTL_FLUSH & flush_pending & flush_since = FLUSH_SETTLE - 1
        | !RTL_FLUSH & stale)
     & in_flight + Offered(in0) + Offered(in1) <= IN_FLIGHT
   ==>
@@ -528,6 +553,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
       served: array[Slice] of boolean;
       asking: array[Slice] of boolean;
       early_now: array[Slice] of EarlyRead;
+      repeat_now: array[Slice] of EarlyRead;
       early_clears: array[Slice] of boolean;
       early_free: boolean;
       early_booked: boolean;
@@ -671,8 +697,27 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
     endfor;
 
     cover "early request meets an edge booked by slot B" !EARLY_SLOT | early_booked;
+
+    -- the slice's next header for the entry of a slot-A read takes that read as its early read
+    -- (after a last completion it must see the clear, so it reads again)
+    for b: Slice do
+      ClearEarly(repeat_now[b]);
+      if EARLY_REPEAT & grant_now[b].present then
+        s := grant_now[b].slice;
+        if was[s].west.kind = CPL & (!grant_now[b].last | !REPEAT_SKIPS_LAST) then
+          if EarlyOwner(was[s].west) = b & was[s].west.index = grant_now[b].index
+             & was[s].west.foreign = grant_now[b].foreign then
+            repeat_now[b].present := true;
+            repeat_now[b].slice := s;
+            repeat_now[b].index := was[s].west.index;
+            repeat_now[b].foreign := was[s].west.foreign;
+            repeat_now[b].last := was[s].west.last;
+          endif;
+        endif;
+      endif;
+    endfor;
     cover "completion read at edge 3" exists b: Slice do grant_next[b].present end;
-    cover "completion refused" exists x: Slice do refused[x] end;
+    cover "completion refused" !REFUSALS | exists x: Slice do refused[x] end;
     cover "completion shares a booked read"
       !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do shared[b][x].present end end;
     cover "last completion shares a booked read"
@@ -741,7 +786,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
     cover "last completion served by an early read clears its tag"
       !EARLY_SLOT | exists b: Slice do early_clears[b] end;
     cover "early read serves nothing"
-      !EARLY_SLOT | exists b: Slice do
+      !EARLY_SLOT | MISREAD_HEADERS = 0 & !IDLE_BANK_READS | exists b: Slice do
         was_bank[b].early.present & !served[was_bank[b].early.slice]
       end;
 
@@ -928,10 +973,16 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
     -- an early read takes its hit after the clears of its edge, as slot A does
     for b: Slice do
       bank[b].early := early_now[b];
-      if early_now[b].present then
-        bank[b].early.hit := bank[b].valid[early_now[b].index] & !early_now[b].foreign;
+      if repeat_now[b].present then bank[b].early := repeat_now[b]; endif;
+      if bank[b].early.present then
+        bank[b].early.hit := bank[b].valid[bank[b].early.index] & !bank[b].early.foreign;
       endif;
     endfor;
+    cover "slot-A read repeated for a last completion that finds its entry"
+      !EARLY_REPEAT | PART_WORDS = 0 | exists b: Slice do
+        repeat_now[b].present & repeat_now[b].last & bank[b].early.hit
+        & !was[repeat_now[b].slice].west.misread
+      end;
 
     -- bitmaps: crossbar frees, local release, flush free, then allocation
     for o: Slice do
@@ -1073,9 +1124,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
         slice[x].front := new_header;
       endif;
 
+      cover "refused completion waits the longest" !REFUSALS | refused[x] & was[x].wait = MAX_WAIT - 1;
       if refused[x] then
         assert was[x].wait < MAX_WAIT "refused completion waited too long";
-        cover "refused completion waits the longest" was[x].wait = MAX_WAIT - 1;
         slice[x].wait := was[x].wait + 1;
       else
         slice[x].wait := 0;
@@ -1096,15 +1147,19 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
     -- flush commands of the RTL
     cover "request takes the flushed tag while the allocator is armed" !RTL_FLUSH | disarm;
     if RTL_FLUSH then
-      if flush_pending then
+      -- the cancel register sees a free one edge after it passes the crossbar register, so a free
+      -- there at B - 1 is the last that the second step can see
+      if flush_pending & flush_since >= 1 then
         for x: Slice do
-          if Frees(slice[x].crossbar, 0, 0) then flush_cancelled := true; endif;
+          if Frees(was[x].crossbar, 0, 0) then flush_cancelled := true; endif;
         endfor;
-        if flush_since >= 1 & was_bank[0].write[2].present then
+        if was_bank[0].write[2].present then
           if was_bank[0].write[2].index = 0 then flush_cancelled := true; endif;
         endif;
+      endif;
+      if flush_pending then
         if flush_since = 2 then armed := true; endif;
-        if flush_since < 6 then flush_since := flush_since + 1; endif;
+        if flush_since < FLUSH_SETTLE - 1 then flush_since := flush_since + 1; endif;
       endif;
       if disarm then armed := false; endif;
     endif;
@@ -1116,6 +1171,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
         flush_since := 0;
         flush_cancelled := false;
       elsif flush = FLUSH_SECOND then
+        assert flush_cancelled | !Freeing(0, 0) "free of the flushed tag reaches the flush logic after the second step";
         flush_pending := false;
         flush_since := 0;
         if flush_cancelled then
