@@ -20,8 +20,13 @@ PIPELINE_RTL_CLEAR = CLEAR_AFTER_READ=true OTHER_DOMAIN_LASTS=1
 # completions on slice 1 only, to stay inside the time limit
 PIPELINE_RTL_FLUSH = CLEAR_AFTER_READ=true RTL_EDGES=true RTL_FLUSH=true IDLE_BANK_READS=false \
 	REQUESTER_READS=false
-PIPELINE_EARLY = CLEAR_AFTER_READ=true EARLY_SLOT=true MISREAD_HEADERS=1 NP_MARGIN=2 IN_FLIGHT=4 \
-	FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false
+PIPELINE_EARLY = CLEAR_AFTER_READ=true EARLY_SLOT=true EARLY_REPEAT=true MISREAD_HEADERS=1 NP_MARGIN=2 \
+	IN_FLIGHT=4 FLUSH_COMMANDS=false IDLE_BANK_READS=false REQUESTER_READS=false
+
+# the flush with early reads, three headers in flight, last completions only and no misread header,
+# to stay inside the time limit (no completion is ever refused at this size)
+PIPELINE_FLUSH_EARLY = $(PIPELINE_RTL_FLUSH) EARLY_SLOT=true EARLY_REPEAT=true NP_MARGIN=2 IN_FLIGHT=3 \
+	PART_WORDS=0 REFUSALS=false
 
 .PHONY: model model-checks model-variants
 
@@ -37,6 +42,7 @@ model-checks:
 	$(MODEL_RUN) pipeline_clear_after_read $(PIPELINE_MODEL) pass $(PIPELINE_RTL_CLEAR)
 	$(MODEL_RUN) pipeline_flush $(PIPELINE_MODEL) pass $(PIPELINE_RTL_FLUSH)
 	$(MODEL_RUN) pipeline_early $(PIPELINE_MODEL) pass $(PIPELINE_EARLY)
+	$(MODEL_RUN) pipeline_flush_early $(PIPELINE_MODEL) pass $(PIPELINE_FLUSH_EARLY)
 
 # each variant drops one design rule (the late duplicate widens what the completer
 # may do) and must stop on the check that guards it
@@ -91,3 +97,7 @@ model-variants:
 	  "two reads of one bank at one edge" $(PIPELINE_EARLY) EARLY_AVOIDS_BOOKED=false
 	$(MODEL_RUN) pipeline_early_margin_without_stage_0 $(PIPELINE_MODEL) \
 	  "credit taken with no free tag" $(PIPELINE_EARLY) NP_MARGIN=1
+	$(MODEL_RUN) pipeline_early_repeat_last $(PIPELINE_MODEL) \
+	  "a busy tag has exactly one holder" $(PIPELINE_EARLY) REPEAT_SKIPS_LAST=false
+	$(MODEL_RUN) pipeline_flush_early_settle_7 $(PIPELINE_MODEL) \
+	  "free of the flushed tag reaches the flush logic after the second step" $(PIPELINE_FLUSH_EARLY) FLUSH_SETTLE=7
