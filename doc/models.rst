@@ -12,7 +12,7 @@ the smallest size at which requests collide: two slices, two or three tags per s
 ``make model`` runs them outside CI (``formal/model.mk``). For each run, ``formal/run_model.sh``
 generates the verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it with
 ``MODEL_THREADS`` threads (8 unless given) and fails on any error, on a cover that is never hit, or
-after five minutes. After the seven checked runs it runs the broken variants, each of which drops one
+after five minutes. After the eight checked runs it runs the broken variants, each of which drops one
 rule of the design and must stop on the check that guards that rule. A variant that no longer stops
 there fails ``make model`` as well. Logs go to ``build/formal``.
 
@@ -20,8 +20,9 @@ Runs
 ====
 
 The figures below were measured on the 15-core development machine with ``MODEL_THREADS=3``, while
-other jobs shared the machine. The whole target, with the compiles and the 25 variants, took 25
-minutes 4 seconds. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
+other jobs shared the machine. The whole target was last timed with 25 variants, before the repeated reads and the flush run with
+early reads went in, at 25 minutes 4 seconds. The figures of ``pipeline_early``, ``pipeline_flush``
+and ``pipeline_flush_early`` are from single runs of ``formal/run_model.sh`` on the current model. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
 its broken rule can fail on more than one check and the search order decides which comes first.
 
 .. list-table::
@@ -62,15 +63,22 @@ its broken rule can fail on more than one check and the search order decides whi
    * - ``pipeline_flush``
      - as ``pipeline``, with the RTL's edges, clear and flush, and completions on slice 1 only,
        none for bank 1
-     - 1,431,816
-     - 4,196,684
-     - 106 s
+     - 1,575,872
+     - 4,510,740
+     - 118 s
    * - ``pipeline_early``
      - 2 slices, 2 tags, up to 4 headers in flight counting the west port register, the RTL's clear,
-       early slot with a misread header, margin 2, completions on slice 1 only, no flush
-     - 1,497,824
-     - 3,928,132
-     - 159 s
+       early slot and repeated reads with a misread header, margin 2, completions on slice 1 only,
+       no flush
+     - 1,480,924
+     - 3,902,308
+     - 165 s
+   * - ``pipeline_flush_early``
+     - as ``pipeline_flush``, with the early slot and repeated reads, margin 2, up to 3 headers in
+       flight, last completions only, no misread header
+     - 296,760
+     - 703,320
+     - 25 s
 
 Message model
 =============
@@ -243,7 +251,8 @@ that tag lands. With the RTL's flush, covers ask for a first step that clears a 
 the tag while the allocator is armed, a second step that finds the flush cancelled, a flush free of a
 busy tag, and a pick of the tag at the edge of the flush free. With the early slot, they ask for a
 served completion, a served last completion that clears its tag, an early read that serves nothing,
-and an early request that meets an edge booked by slot B.
+an early request that meets an edge booked by slot B, and a repeated slot-A read that serves a last
+completion which finds its entry.
 
 Flush of the RTL
 ================
@@ -253,7 +262,7 @@ interface*, section "Tag flush"), which the ``pipeline_flush`` run checks togeth
 clear and edges. Let A be the edge that takes the first command's last beat and B the edge that takes
 the second one's. The first command may come at any edge once the last flush has ended, whatever
 the valid bit shows, because the exposed case needs a tag that is free at the first step. The second may
-come at any edge from A + 7 on, which covers every flush delay.
+come at any edge from A + 8 on (``FLUSH_SETTLE``), which covers every flush delay.
 
 .. list-table:: Flush edges in the model
    :header-rows: 1
@@ -263,8 +272,8 @@ come at any edge from A + 7 on, which covers every flush delay.
      - Action
    * - A
      - first command taken, the flush is pending
-   * - A + 1 to B
-     - a free of the tag loaded into the free crossbar register cancels the flush
+   * - A + 2 to B
+     - a free of the tag that passed the free crossbar register at the edge before cancels the flush
    * - A + 2 to B
      - a bank write of the tag that lands cancels the flush
    * - A + 2
@@ -273,7 +282,7 @@ come at any edge from A + 7 on, which covers every flush delay.
      - owner's allocator armed
    * - p + 1
      - a pick of the tag at edge p is seen in stage 3 and disarms the allocator
-   * - B (at least A + 7)
+   * - B (at least A + 8)
      - second command taken, a cancelled flush ends here and frees nothing
    * - B + 3
      - flush free lands in the owner's bitmap if the allocator is still armed after the disarm of
@@ -296,9 +305,29 @@ exactly one holder":
    edge 10  the read picks tag 0 (B + 2), its entry would be written at edge 15
    edge 11  the flush free lands (B + 3) while stage 4 holds the read's tag
 
-The read's write lands after B, so the band's cancel cannot see it. With the disarm the pick is seen
+The trace was taken with the earlier settle of seven cycles. At eight the one-thread search stops on
+the same check after 264,456 states. The read's write lands after B, so the band's cancel cannot see
+it. With the disarm the pick is seen
 at edge 11, the free is dropped and the second command answers CANCELLED. Without it the next pick
 of tag 0 would give the tag to a second read while the first is outstanding.
+
+The cancel register sees a free one edge after it passes the crossbar register, so the second step
+at B sees only frees that passed it by B − 1. A completion that reads the tag by A + 1 still hits and
+frees it. By slot A that is a header in stage 1 at A, whose free passes the crossbar at A + 6. By an
+early read, or a repeated one, it is a header in stage 0 in cycle A, whose free passes at A + 7, so
+the settle had to rise to eight. The check "free of the flushed tag reaches the flush logic after the
+second step" fails when a second step is accepted while such a free is still between the read and
+the owner's bitmap. With a settle of seven (``pipeline_flush_early_settle_7``) it fails:
+
+.. code-block:: text
+
+   edge 12  first command taken (A), a last completion for tag 0 enters slice 1's west port register
+   edge 13  its early read hits the live entry, the completion enters stage 1
+   edge 14  its clear and the flush's clear land together
+   edge 18  its free leaves stage 5
+   edge 19  second command taken (B = A + 7) as the free passes the crossbar register
+
+Without early reads (``pipeline_flush``) the check passes at seven as well as at eight.
 
 Early read slot
 ===============
@@ -327,6 +356,22 @@ bank 0 early and then reads bank 1 in its own slot.
 Stage 0 holds one more header that can take a credit after ``np_ready`` falls, so the early-slot run
 uses a margin of 2. With two tags, a request then enters only when the pool is full, so in that run
 no crossbar free can meet a local release, and the cover for it is waived.
+
+With ``EARLY_REPEAT`` a slot-A read also serves the slice's next header. When a stage-1 completion
+that is not last is granted slot A in cycle c, and the west port register holds a header whose raw
+owner, index and domain are the same, that header moves to stage 1 at edge c + 1 and takes the read
+as its own early read. Its hit is the slot-A lookup after edge c + 1, its entry takes the early
+return path, and if it is a last completion that hit, its clear lands at edge c + 2. After a last
+completion the next header must see the clear, so it reads again. Without that rule
+(``pipeline_early_repeat_last``) the search stops on "a busy tag has exactly one holder":
+
+.. code-block:: text
+
+   edge  7  last completion C1 for tag 0 enters slice 1's west port register, the read's write
+            lands at edge 8, so C1 gets no early read
+   edge  8  C1 enters stage 1 and is granted slot A, a duplicate C2 enters the west port register
+   edge  9  C1 reads and hits, C2 enters stage 1 and takes the same read, which also hits
+   edge 10  both clears land, and both completions carry the tag to a free
 
 Two variants drop a rule of the early slot. In ``pipeline_early_clear_at_read`` the early read
 clears on the raw header's last flag whether or not it serves, and the search stops on "a busy tag
@@ -487,6 +532,12 @@ counterexample shows what happens without it.
      - ``pipeline_early_clear_at_read``
    * - NP_MARGIN counts the header in stage 0.
      - ``pipeline_early_margin_without_stage_0``
+   * - A slot-A read serves the slice's next header for the same entry only when the read is not a
+       last completion's.
+     - ``pipeline_early_repeat_last``
+   * - The second flush step comes at least eight cycles after the first, because a free that passes
+       the crossbar register at A + 7 is seen by the cancel at A + 8.
+     - ``pipeline_flush_early_settle_7``
 
 The RTL removes the same case in another way (*Wivenhoe-RTR interface*, section "Tag flush"). It
 clears the valid bit at the edge after the bank read, before the parity check, so a completion that
@@ -672,6 +723,19 @@ short the trace is.
      - With a margin of 1, three reads back to back with two free tags, and the third leaves stage 0
        with no credit.
      - As for ``pipeline_np_ready_from_old_count``.
+   * - ``pipeline_early_repeat_last``
+     - 389,705
+     - A last completion reads its tag in slot A, and a duplicate behind it takes the same read as its
+       early read. Both hit and both free the tag.
+     - The duplicate reads at a later edge, finds the bit clear and is unexpected. The first is
+       restored and frees the tag once.
+   * - ``pipeline_flush_early_settle_7``
+     - 148,096
+     - The first flush step is taken as a last completion for the tag enters the west port register.
+       Its early read hits at A + 1, and its free passes the crossbar at A + 7, the edge of the second
+       step.
+     - With the second step at A + 8 the free cancels the flush, which answers CANCELLED and frees
+       nothing.
    * - ``pipeline`` (cover)
      - n/a
      - A cross-domain read is written into a tag while a second last completion of the tag's
@@ -714,13 +778,16 @@ still modelled as one that is not last, which clears nothing, whereas the RTL cl
 last completion that fails parity and leaves the tag to the flush. Completions from another domain
 are offered only in ``pipeline_clear_after_read``, only as last completions and only for tag 0.
 
-The flush run and the early-slot run take completions on slice 1 only and read bank 1 only for the
+The flush runs and the early-slot run take completions on slice 1 only and read bank 1 only for the
 misread header, to stay inside five minutes on three threads. The flush run with completions on both
 slices (and no completions that are not last) passed at 4,836,456 states in 362 s with a refusal
 bound of two cycles, and the early-slot run with completions on both slices was stopped after 900 s at
-7.6 million states. Neither run has the other's rule. A run with both, three headers in flight and no
-completions that are not last, finished its search at 3,404,436 states in 389 s without a failed
-check. It is over the limit and never refuses a completion, so it is not part of ``make model``.
+7.6 million states. The run with both rules, ``pipeline_flush_early``, fits only with three headers in
+flight, no completions that are not last and no misread header. At that size no completion is ever
+refused, so its refusal covers are waived (``REFUSALS``), and neither an early read that serves
+nothing nor a repeated read of a last completion can occur. With completions that are not last and
+the misread header it was still running after 300 s. Repeated reads are therefore checked fully only
+in ``pipeline_early``, without the flush.
 
 The flush run flushes tag 0 of slice 0 only and models whether the second step frees, not the status
 it answers. The early-slot run has one kind of misread header. A header that only looks like a
@@ -730,7 +797,8 @@ free, and with a margin equal to the pool a request enters only when every tag i
 
 The model has no front hold for an output credit or a configuration cycle, and a header held for
 one makes no read request, so it does not stop an early grant to its bank. Under such a hold the
-stage-1 header in cycle 1 is an older one than the header that the early read was made for, and its
-``tag_req_early`` flag compares that older header's own raw and corrected fields. The serve must
-therefore compare the early read's owner, index and domain with the stage-1 request, or require that
-stage 1 was loaded at edge 1. The flag alone is not enough, and the models do not check this.
+stage-1 header in cycle 1 would be an older one than the header that the early read was made for.
+The RTL removes this case by registering ``tag_req_early`` only when stage 0 moves to stage 1 at that
+edge, so a held front has the flag low and the early read serves nothing. The model serves by
+comparing the early read's slice, index and domain with the stage-1 completion, which agrees with the
+RTL wherever the front moves, and the RTL's rule under a hold is not checked here.
