@@ -6,7 +6,8 @@ The top-level testbench (``tb/wivenhoe_rtr_tb.sv``, top ``wivenhoe_rtr_tb``) dri
 ``wivenhoe_rtr`` (``dut``) only through its ports and checks every decision against a reference model
 (``tb/rtr_ref_model.sv``). Both were written from the *Wivenhoe-RTR interface* and not from the RTL.
 A run is chosen with ``+test=NAME`` and takes its clock period from ``+period_ns``. It ends with
-``BENCH PASS`` as its last line, or stops at the first mismatch with ``BENCH FAIL`` and the reason.
+``BENCH PASS`` as its last line and exit status 0, or stops at the first mismatch with ``BENCH FAIL``,
+the reason and ``$fatal``, which gives a non-zero exit status.
 
 How the testbench works
 =======================
@@ -423,3 +424,14 @@ a latch model outside the repository::
 
 ``+seed=N`` changes the random traffic and the table plan. The testbench uses its own random number
 generator, so a seed gives the same run in every simulator.
+
+A failing run used to print ``BENCH FAIL`` and still exit with 0, so a script that looked only at
+the exit status saw it pass. We checked the exit status on a copy of the RTL outside the repository
+whose flush settle time was cut from 7 to 6 cycles, and on the RTL itself, with the testbench built
+as above::
+
+    simv +verilator+seed+1 +test=completions +period_ns=0.909    # copy: BENCH FAIL, exit status 1
+    simv +verilator+seed+1 +test=completions +period_ns=0.909    # RTL: BENCH PASS, exit status 0
+
+The copy failed at cycle 6759, where a second flush step 6 cycles after the first answered OK
+instead of NOT_READY.

@@ -66,7 +66,7 @@ package rtr_ref_model_pkg;
     if (model_failed) return;
     model_failed = 1'b1;
     $display("BENCH FAIL model: %s", message);
-    $finish;
+    $fatal(1, "reference model failed");
   endfunction
 
   typedef struct packed {

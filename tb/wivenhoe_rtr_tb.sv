@@ -288,13 +288,13 @@ module wivenhoe_rtr_tb;
 
   bit failed = 1'b0;
 
-  // $finish lets the current time step run on, so only the first failure is reported.
+  // A failing run ends with $fatal, because $finish would leave the exit status at 0.
   function automatic void fail(string message);
     if (failed) return;
     failed = 1'b1;
     $display("cycle %0d: %s", cycle, message);
     $display("BENCH FAIL: %s", message);
-    $finish;
+    $fatal(1, "bench failed at cycle %0d", cycle);
   endfunction
 
   // ------------------------------------------------------------------
