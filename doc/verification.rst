@@ -285,26 +285,23 @@ Figures
      - Measured
    * - ``slice_mheaders_per_s`` (lowest slice)
      - 1100 or more
-     - 1100 (1099.6)
+     - 1099.9
    * - ``latency_cycles``
      - 8
      - 8
 
 The throughput is the number of decisions that leave the slice in a window of 6000 cycles of
 sustained traffic, divided by the window's simulated time, in millions per second. At 0.909 ns one
-decision per cycle is 1100.1. The lowest slice (slice 1) gave 5997 decisions in the window, which is
-1099.6 M headers/s. The testbench reports the figure as a whole number and rounds this to 1100, so
-the target is met only after rounding. That slice lost three cycles, and the four slices lost seven
-together.
+decision per cycle is 1100.1, and every lost cycle takes 0.18 off, so a slice meets the target only
+if it loses no cycle in the window. The testbench prints the lowest slice's rate cut to one decimal,
+never rounded up. It used to print a whole number, which turned 1099.9 into 1100 and hid a lost
+cycle. The sign-off reads the figure as a decimal number.
 
-Each of the seven lost cycles followed completions for three different tags that asked for one bank
-within two edges. Four followed three such completions in one cycle, and three
-followed two in one cycle and a third tag in the next. Two read slots cannot serve three reads, so
-one is refused and its front holds for a cycle.
-Split completions of one read, which arrive back to back on one slice, no longer cost a cycle when
-they meet another completion for their bank, because each shares the slot-B read of the one before
-it. So the design stays just below its target whenever three reads for different tags aim at one
-bank within two edges.
+On the RTL before the early read slot, slices 0 and 2 each gave 5999 decisions in the window
+(1099.9) and slices 1 and 3 gave 6000 (1100.1), so the figure is 1099.9 and misses the target by
+one cycle. Each lost cycle is a front that held for a refused bank read, when three completions for
+different tags of one bank came within two edges, or one found its slot A booked. The early read
+slot is meant to serve the third of them.
 
 The latency is counted from the edge that takes a header on the west port to the edge that loads its
 decision into the east port register. The figure is the longest such latency among headers that met

@@ -1368,7 +1368,7 @@ module wivenhoe_rtr_tb;
   endtask
 
   task automatic run_workload();
-    int lowest;
+    real lowest;
     int latency_max;
     int traffic_start;
     real rate;
@@ -1386,19 +1386,18 @@ module wivenhoe_rtr_tb;
     check_pool_full("end of workload");
     check_logs();
 
-    lowest = 1 << 30;
+    lowest = 1.0e9;
     for (int s = 0; s < 4; s++) begin
-      int rounded;
       rate = real'(window_count[s]) * 1000.0 / (real'(window_end - window_start) * real'(period_ps) / 1000.0);
-      rounded = $rtoi(rate + 0.5);
       $display("slice %0d: %0d decisions in %0d cycles, %0.1f M headers/s", s, window_count[s],
                window_end - window_start, rate);
-      if (rounded < lowest) lowest = rounded;
+      if (rate < lowest) lowest = rate;
     end
     latency_max = worst_latency();
     $display("proxied %0d, restored %0d, unexpected %0d, decisions %0d, traffic from cycle %0d", model.proxied,
              model.restored, model.unexpected, decisions_checked, traffic_start);
-    $display("FIGURE slice_mheaders_per_s %0d", lowest);
+    // Cut, not rounded, to one decimal, so that the figure never overstates the rate.
+    $display("FIGURE slice_mheaders_per_s %0.1f", $floor(lowest * 10.0) / 10.0);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
