@@ -299,9 +299,11 @@ cycle. The sign-off reads the figure as a decimal number.
 
 On the RTL before the early read slot, slices 0 and 2 each gave 5999 decisions in the window
 (1099.9) and slices 1 and 3 gave 6000 (1100.1), so the figure is 1099.9 and misses the target by
-one cycle. Each lost cycle is a front that held for a refused bank read, when three completions for
-different tags of one bank came within two edges, or one found its slot A booked. The early read
-slot is meant to serve the third of them.
+one cycle. Both lost cycles are fronts that held for a refused bank read. Slice 0 held after
+completions of slices 0, 1 and 3 for three tags of bank 0 were taken at edge 7286, and slice 2 held
+after two completions for bank 2 were taken at edge 7948 and two more, one of them slice 2's, at edge
+7949, whose slot A the first pair's slot-B read had booked. The early read slot is meant to serve
+the third read in both.
 
 The latency is counted from the edge that takes a header on the west port to the edge that loads its
 decision into the east port register. The figure is the longest such latency among headers that met
