@@ -126,6 +126,7 @@ package rtr_ref_model_pkg;
     int            accept_edge;
     tag_snapshot_t snap;
     logic          last;
+    logic          non_posted;
   } inflight_t;
 
   typedef struct {
@@ -146,6 +147,18 @@ package rtr_ref_model_pkg;
     int          old_seen;
     int          new_seen;
   } change_t;
+
+  // A second flush step answered before every header of the owner slice that could still take
+  // the tag had left. The answer is judged when the last of them has.
+  typedef struct {
+    logic [1:0]  slice;
+    logic [7:0]  index;
+    int          first_edge;
+    int          second_edge;
+    logic [7:0]  status;
+    bit          taken;
+    bit          maybe;
+  } flush_verdict_t;
 
   typedef struct {
     logic [7:0]  opcode;
@@ -283,6 +296,9 @@ package rtr_ref_model_pkg;
     logic [1:0]  flush_slice;
     logic [7:0]  flush_index;
     int          flush_edge;
+    // allocation edges of the pending flush slice's non-posted headers that hold no proxy tag
+    int          local_picks [$];
+    flush_verdict_t verdicts [$];
 
     // pipelines, changes, management
     inflight_t     inflight [4][$];
@@ -367,6 +383,8 @@ package rtr_ref_model_pkg;
       flush_slice = '0;
       flush_index = '0;
       flush_edge = 0;
+      local_picks.delete();
+      verdicts.delete();
       flush_delay = 65535;
       quiet_time = 512;
       sensor_interval = 1024;
@@ -685,6 +703,7 @@ package rtr_ref_model_pkg;
       item.accept_edge = edge_number;
       item.snap = pr.snap;
       item.last = pr.last;
+      item.non_posted = pr.non_posted;
       inflight[s].push_back(item);
       return pr;
     endfunction
@@ -922,6 +941,21 @@ package rtr_ref_model_pkg;
       if (matched.frees) restored++;
       if (matched.error == ERR_UNEXPECTED) unexpected++;
 
+      // allocations that a pending flush or an open verdict must know of
+      if (matched.non_posted) begin
+        int pick_edge;
+        pick_edge = load_edge - 5;
+        if (!matched.proxy_request && flush_pending && s == int'(flush_slice)) local_picks.push_back(pick_edge);
+        foreach (verdicts[v]) begin
+          if (int'(verdicts[v].slice) != s || item.accept_edge >= verdicts[v].second_edge) continue;
+          if (pick_edge > verdicts[v].second_edge + 2) continue;
+          if (!matched.proxy_request && pick_edge >= verdicts[v].first_edge + 3) verdicts[v].maybe = 1'b1;
+          if (matched.proxy_request && got[79:72] == verdicts[v].index && pick_edge >= verdicts[v].first_edge - 3)
+            verdicts[v].taken = 1'b1;
+        end
+      end
+      if (!close_verdicts(s, message)) return 1'b0;
+
       // error log
       if (matched.corrected && correctable[s] < 65535) correctable[s]++;
       if (matched.error != 0) begin
@@ -1001,6 +1035,7 @@ package rtr_ref_model_pkg;
         flush_slice = cmd.slice;
         flush_index = cmd.index;
         flush_edge = cmd.cmd_edge;
+        local_picks.delete();
         clear_valid(int'(cmd.slice), int'(cmd.index), cmd.cmd_edge + 2);
         return FLUSH_FIRST;
       end
@@ -1010,14 +1045,64 @@ package rtr_ref_model_pkg;
       return FLUSH_SECOND;
     endfunction
 
+    // A write that lands by the second step cancels in the band. One that lands up to seven edges
+    // later belongs to a request whose allocation (edge 3) came after the first step had armed the
+    // tag, up to the edge before the flush free, and that allocation disarms it.
     function bit flush_cancelled(mgmt_command_t cmd);
       int s;
       int i;
       s = int'(cmd.slice);
       i = int'(cmd.index);
       if (free_edge[s][i] >= flush_edge + 1 && free_edge[s][i] <= cmd.cmd_edge) return 1'b1;
-      if (set_edge[s][i] != NEVER && set_edge[s][i] >= flush_edge + 2 && set_edge[s][i] <= cmd.cmd_edge) return 1'b1;
+      if (set_edge[s][i] != NEVER && set_edge[s][i] >= flush_edge + 2 && set_edge[s][i] <= cmd.cmd_edge + 7) return 1'b1;
       return 1'b0;
+    endfunction
+
+    // A non-posted header of the owner slice taken before the second step may still take the tag,
+    // and one that holds no proxy tag may have taken and released it unseen.
+    function bit flush_local_pick(mgmt_command_t cmd);
+      foreach (local_picks[k]) begin
+        if (local_picks[k] >= flush_edge + 3 && local_picks[k] <= cmd.cmd_edge + 2) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function bit flush_undecided(mgmt_command_t cmd);
+      int s;
+      s = int'(cmd.slice);
+      if (flush_local_pick(cmd)) return 1'b1;
+      foreach (inflight[s][k]) begin
+        if (inflight[s][k].non_posted && inflight[s][k].accept_edge < cmd.cmd_edge) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    // Judges the open verdicts of slice s once no header taken before their second step is left.
+    function bit close_verdicts(int s, output string message);
+      message = "";
+      for (int v = verdicts.size() - 1; v >= 0; v--) begin
+        bit open;
+        flush_verdict_t r;
+        r = verdicts[v];
+        if (int'(r.slice) != s) continue;
+        open = 1'b0;
+        foreach (inflight[s][k]) begin
+          if (inflight[s][k].non_posted && inflight[s][k].accept_edge < r.second_edge) open = 1'b1;
+        end
+        if (open) continue;
+        verdicts.delete(v);
+        if (r.taken && r.status != ST_CANCELLED) begin
+          message = $sformatf("slice %0d: tag %0d taken after the first flush step (edge %0d), and the second step (edge %0d) answered %0d, not CANCELLED",
+                              s, r.index, r.first_edge, r.second_edge, r.status);
+          return 1'b0;
+        end
+        if (!r.taken && !r.maybe && r.status != ST_OK) begin
+          message = $sformatf("slice %0d: second flush step of tag %0d (edge %0d) answered %0d with no free, write or allocation of the tag since the first",
+                              s, r.index, r.second_edge, r.status);
+          return 1'b0;
+        end
+      end
+      return 1'b1;
     endfunction
 
     function int add_change(change_t change);
@@ -1204,7 +1289,14 @@ package rtr_ref_model_pkg;
             FLUSH_BAD_ARG: status = ST_BAD_ARG;
             FLUSH_BUSY: status = ST_BUSY;
             FLUSH_NOT_READY: status = ST_NOT_READY;
-            FLUSH_SECOND: status = flush_cancelled(cmd) ? ST_CANCELLED : ST_OK;
+            FLUSH_SECOND: begin
+              if (flush_cancelled(cmd)) begin
+                status = ST_CANCELLED;
+              end else if (flush_undecided(cmd)) begin
+                status_alt = ST_CANCELLED;
+                alt_set = 1'b1;
+              end
+            end
             default: status = ST_OK;
           endcase
         end
@@ -1218,14 +1310,31 @@ package rtr_ref_model_pkg;
     endfunction
 
     // Ends a second flush step at its response. Its free lands at the third edge after the
-    // command edge, before the response.
+    // command edge, before the response. An allocation at that edge or later keeps the tag.
     function void flush_done(mgmt_command_t cmd, logic [7:0] status);
+      int s;
+      int i;
       if (cmd.flush_action != FLUSH_SECOND) return;
+      s = int'(cmd.slice);
+      i = int'(cmd.index);
+      if (!flush_cancelled(cmd) && flush_undecided(cmd)) begin
+        flush_verdict_t v;
+        v.slice = cmd.slice;
+        v.index = cmd.index;
+        v.first_edge = flush_edge;
+        v.second_edge = cmd.cmd_edge;
+        v.status = status;
+        v.taken = 1'b0;
+        v.maybe = flush_local_pick(cmd);
+        verdicts.push_back(v);
+      end
       flush_pending = 1'b0;
+      local_picks.delete();
       if (status != ST_OK) return;
-      flush_free_edge[cmd.slice][cmd.index] = cmd.cmd_edge + 3;
-      if (busy[cmd.slice][cmd.index]) busy_count[cmd.slice]--;
-      busy[cmd.slice][cmd.index] = 1'b0;
+      flush_free_edge[s][i] = cmd.cmd_edge + 3;
+      if (set_edge[s][i] != NEVER && set_edge[s][i] >= cmd.cmd_edge + 8) return;
+      if (busy[s][i]) busy_count[s]--;
+      busy[s][i] = 1'b0;
     endfunction
 
     function void mgmt_retire();

@@ -2479,6 +2479,8 @@ module wivenhoe_rtr_tb;
     begin
       int delays [2];
       int gaps [8];
+      int earliest;
+      earliest = 1 << 30;
       delays = '{40, 3};
       gaps = '{38, 39, 40, 41, 5, 6, 7, 8};
       for (int trial = 0; trial < 8; trial++) begin
@@ -2495,6 +2497,7 @@ module wivenhoe_rtr_tb;
         mgmt(command(OP_FLUSH, trial % 4, 0, tag, 0), '0, 1, status, data);
         offset = rx_first_edge - first_edge;
         seen[offset] = 1'b1;
+        if (delay < FLUSH_MIN_GAP && offset < earliest) earliest = offset;
         if (status != ((offset < floor_gap) ? ST_NOT_READY : ST_OK))
           fail($sformatf("second flush step %0d edges after the first, delay %0d: status %0d", offset, delay, status));
         if (status == ST_NOT_READY) begin
@@ -2506,8 +2509,10 @@ module wivenhoe_rtr_tb;
         await_decision(header, got);
         if (got.pred.error != ERR_UNEXPECTED) fail("completion of a flushed tag not unexpected");
       end
-      $display("second flush steps seen at gaps of %p edges", seen);
-      if (!seen.exists(39) || !seen.exists(40) || !seen.exists(6) || !seen.exists(7))
+      // A first step that answers only when the slices are done can leave the port no earlier
+      // second step than the floor, and then the floor has nothing to refuse.
+      $display("second flush steps seen at gaps of %p edges, %0d at the earliest", seen, earliest);
+      if (!seen.exists(39) || !seen.exists(40) || (earliest <= 6 && !seen.exists(6)) || (earliest <= 7 && !seen.exists(7)))
         fail("second flush steps did not reach the edges around the delay");
       seen.delete();
     end
@@ -2642,7 +2647,7 @@ module wivenhoe_rtr_tb;
         reached++;
         landing = request.load_edge;
         seen[landing - first_edge] = 1'b1;
-        if (status != ((landing >= first_edge + 2 && landing <= second_edge) ? ST_CANCELLED : ST_OK))
+        if (status != ((landing >= first_edge + 2 && landing <= second_edge + 7) ? ST_CANCELLED : ST_OK))
           fail($sformatf("write landing %0d edges after the first flush step, %0d after the second: status %0d",
                          landing - first_edge, landing - second_edge, status));
         if (got.pred.frees != (landing >= first_edge + 2))
@@ -2655,84 +2660,172 @@ module wivenhoe_rtr_tb;
     $display("requests on a flushed free tag: %0d of 22 took it, landing offsets %p", reached, seen);
     if (reached < 20) fail($sformatf("only %0d requests took the flushed tag", reached));
     seen.delete();
+  endtask
 
-    // A second flush step that frees the tag of a request already holding it leaves the request's
-    // entry alone. Every tag of every slice is exposed that way, one after the other, by reads that
-    // all go to one domain. Local reads of other domains then take and release every tag once, and
-    // each exposed read's completion must still find its entry and domain.
-    for (int owner = 0; owner < 4; owner++) begin
+  // ------------------------------------------------------------------
+  // flush window
+
+  function automatic bit take_decision(logic [175:0] header, output capture_t found);
+    foreach (captured[i]) begin
+      if (captured[i].header == header) begin
+        found = captured[i];
+        captured.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A completion that restores must carry the requester ID, tag and source port of its own request.
+  function automatic void check_restored(capture_t completion, logic [175:0] request, string what);
+    logic [173:0] d;
+    d = completion.decision;
+    if (!completion.pred.frees || d[63:48] != request[95:80] || d[47:40] != request[79:72] || d[119] != request[119]
+        || d[115] != request[115] || d[163:160] != request[163:160])
+      fail($sformatf("%s: completion restored to requester %h tag %b%b%h port %0d, its request came from %h tag %b%b%h port %0d",
+                     what, d[63:48], d[119], d[115], d[47:40], d[163:160], request[95:80], request[119], request[115],
+                     request[79:72], request[163:160]));
+  endfunction
+
+  // Edges between a first flush step and the earliest second step that the port takes, both
+  // posted at once on a free tag of slice 0.
+  task automatic earliest_second_step(output int gap);
+    int first_id;
+    int second_id;
+    int first_edge;
+    logic [7:0] status;
+    logic [63:0] data;
+    first_id = mgmt_post(command(OP_FLUSH, 0, 0, TAGS - 1, 0), '0, 1);
+    second_id = mgmt_post(command(OP_FLUSH, 0, 0, TAGS - 1, 0), '0, 1);
+    while (mgmt_completed <= first_id) tick();
+    first_edge = rx_first_edge;
+    while (mgmt_completed <= second_id) tick();
+    gap = rx_first_edge - first_edge;
+    if (mgmt_status_log[second_id] == ST_NOT_READY) begin
+      while (cycle < first_edge + FLUSH_MIN_GAP) tick();
+      mgmt(command(OP_FLUSH, 0, 0, TAGS - 1, 0), '0, 1, status, data);
+    end
+  endtask
+
+  // A tag that is free at the first flush step (edge A) is taken by a cross-domain read whose
+  // allocation (its edge 3) lands first_offset to last_offset edges from the edge B that takes the
+  // second step, gap edges after A. The read takes the tag after the step had armed it, so the second
+  // step must answer CANCELLED and leave the tag with the read, unless the allocation lands at the
+  // flush free's edge (B + 3) or later, where the allocation wins and the step answers OK. Local
+  // reads then walk the allocator once round, so that the next cross-domain read would get the
+  // tag if the flush had freed it, and each read's completion must restore its own requester.
+  task automatic flush_window(int gap, int first_offset, int last_offset);
+    bit seen [int];
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
       capture_t previous;
-      capture_t exposed [$];
+      capture_t taker;
+      capture_t next;
+      capture_t got;
       item_t item;
-      logic [2:0] target;
-      cross_read(owner, 3'(owner + 2), previous);
+      item_t next_item;
+      logic [175:0] header;
+      logic [7:0] status;
+      logic [7:0] expected;
+      int owner;
+      int tag;
+      int start;
+      int first_plan;
+      int second_plan;
+      int accept_plan;
+      int first_id;
+      int second_id;
+      int first_edge;
+      int second_edge;
+      int pick;
+      bit have;
+      int counts [4];
+      owner = (offset - first_offset + gap) % 4;
+      cross_read(owner, 3'(offset - first_offset), previous);
       inject((owner + 1) % 4, last_answer(previous), 1'b0);
       drain();
-      tag = int'(previous.decision[79:72]);
-      target = previous.pred.target_domain;
-      for (int n = 0; n < TAGS; n++) begin
-        tag = (tag + 1) % TAGS;
-        for (int tries = 0; tries < 256; tries++) begin
-          item = cross_item(owner);
-          if (model.predict(item.header, owner, '0, 1'b1).target_domain == target) break;
-        end
-        mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
-        first_edge = rx_first_edge;
-        while (cycle < first_edge + 12) tick();
-        inject(owner, item.header, 1'b1);
-        tick(3);
-        id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
-        await_decision(item.header, request);
-        while (mgmt_completed <= id) tick();
-        second_edge = rx_first_edge;
-        if (int'(request.decision[79:72]) != tag || request.pred.target_domain != target
-            || mgmt_status_log[id] != ST_OK || request.load_edge <= second_edge)
-          fail($sformatf("slice %0d: request on a flushed tag not exposed (tag %0d of %0d, status %0d, write %0d edges after the second step)",
-                         owner, int'(request.decision[79:72]), tag, mgmt_status_log[id], request.load_edge - second_edge));
-        exposed.push_back(request);
-      end
+      tag = (int'(previous.decision[79:72]) + 1) % TAGS;
+      item = cross_item(owner);
 
-      // The first exposed reads complete through the owner's own slice while a local read takes
-      // their tag again, placed so that its release and the completion's free land at one edge.
-      for (int n = 0; n < 4; n++) begin
-        capture_t taker;
-        logic [175:0] read;
-        header = last_answer(exposed[0]);
-        read = local_read(owner);
-        while (model.predict(read, owner, '0, 1'b1).target_domain == target) read = local_read(owner);
-        inject(owner, header, 1'b0);
-        for (int f = 0; f < 3; f++) inject(owner, memory_header(3'(f), 4'(4 * owner + f), KIND_MWR, 0), 1'b0);
-        inject(owner, read, 1'b1);
-        await_decision(header, got);
-        await_decision(read, taker);
-        if (!got.pred.frees) fail($sformatf("slice %0d: exposed read's completion not restored", owner));
-        if (taker.accept_edge - got.accept_edge != 4)
-          fail($sformatf("slice %0d: local read taken %0d edges after the completion, not 4", owner,
-                         taker.accept_edge - got.accept_edge));
-        void'(exposed.pop_front());
+      // first step, the read and the second step at planned edges
+      start = cycle;
+      first_plan = start + 4;
+      second_plan = first_plan + gap;
+      accept_plan = second_plan + offset - 3;
+      first_id = 1 << 30;
+      second_id = 1 << 30;
+      first_edge = -1;
+      second_edge = -1;
+      have = 1'b0;
+      while (first_edge < 0 || second_edge < 0 || !have) begin
+        if (cycle == first_plan - 1) first_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+        if (cycle == accept_plan - 1) inject(owner, item.header, 1'b1);
+        if (cycle == second_plan - 1) second_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+        tick();
+        if (first_edge < 0 && mgmt_completed > first_id) first_edge = rx_first_edge;
+        if (second_edge < 0 && mgmt_completed > second_id) second_edge = rx_first_edge;
+        if (!have) have = take_decision(item.header, taker);
+        if (cycle - start > 1000) fail("flush window: steps or read did not complete");
       end
-      drain();
+      if (mgmt_status_log[first_id] != ST_OK) fail($sformatf("flush window: first step answered %0d", mgmt_status_log[first_id]));
+      status = mgmt_status_log[second_id];
+      pick = taker.load_edge - 5;
+      if (int'(taker.decision[79:72]) != tag)
+        fail($sformatf("flush window: slice %0d gave tag %0d after tag %0d, not the next free tag %0d", owner,
+                       int'(taker.decision[79:72]), int'(previous.decision[79:72]), tag));
+      if (pick <= first_edge) fail($sformatf("flush window: tag %0d taken at edge %0d, before the first step at %0d", tag, pick, first_edge));
+      seen[pick - second_edge] = 1'b1;
+      expected = (pick <= second_edge + 2) ? ST_CANCELLED : ST_OK;
+      if (status != expected)
+        fail($sformatf("flush window: tag %0d of slice %0d taken %0d edges after the first step and %0d from the second: second step answered %0d, not %0d",
+                       tag, owner, pick - first_edge, pick - second_edge, status, expected));
       read_free_counts(counts);
-      if (counts[owner] != TAGS)
-        fail($sformatf("slice %0d: free count %0d after frees of one tag by a completion and a local release at one edge",
-                       owner, counts[owner]));
+      if (counts[owner] != TAGS - 1)
+        fail($sformatf("flush window: slice %0d free count %0d while one read holds the flushed tag", owner, counts[owner]));
 
-      for (int n = 0; n < TAGS + 8; n++) begin
-        header = local_read(owner);
-        while (model.predict(header, owner, '0, 1'b1).target_domain == target) header = local_read(owner);
-        inject(owner, header, 1'b1);
-      end
+      // once round the allocator, then a read that finds the next free tag
+      for (int n = 0; n < TAGS - 1; n++) inject(owner, local_read(owner), 1'b1);
+      next_item = cross_item(owner);
+      inject(owner, next_item.header, 1'b1);
+      await_decision(next_item.header, next);
+      if (next.decision[79:72] == taker.decision[79:72])
+        fail($sformatf("flush window: tag %0d of slice %0d handed out again while the read that took it %0d edges from the second step holds it",
+                       tag, owner, pick - second_edge));
+
+      header = last_answer(taker);
+      inject((owner + 1) % 4, header, 1'b0);
+      await_decision(header, got);
+      check_restored(got, item.header, $sformatf("flush window, tag %0d taken %0d edges from the second step", tag, pick - second_edge));
+      header = last_answer(next);
+      inject((owner + 2) % 4, header, 1'b0);
+      await_decision(header, got);
+      check_restored(got, next_item.header, "flush window, the read after the walk");
       drain();
-      foreach (exposed[n]) begin
-        header = last_answer(exposed[n]);
-        inject((owner + 1 + n) % 4, header, 1'b0);
-        await_decision(header, got);
-        if (!got.pred.frees) fail($sformatf("slice %0d: request whose tag %0d the flush freed lost its entry", owner,
-                                            int'(exposed[n].decision[79:72])));
-      end
-      drain();
-      check_pool_full("after the exposed flushes");
+      check_pool_full("after a flush window case");
     end
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("flush window: no allocation %0d edges from the second step, %0d after the first", offset, gap));
+    end
+    $display("flush window: allocations %0d to %0d edges from the second step, %0d edges after the first", first_offset,
+             last_offset, gap);
+  endtask
+
+  task automatic run_flush();
+    int gap;
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'(FLUSH_MIN_GAP));
+    earliest_second_step(gap);
+    $display("earliest second flush step %0d edges after the first", gap);
+    flush_window(12, -9, 4);
+    if (gap < FLUSH_MIN_GAP) gap = FLUSH_MIN_GAP;
+    flush_window(gap, 1 - gap, 4);
+    capture_on = 1'b0;
+    device_auto = 1'b1;
+    drain();
+    check_pool_full("end of the flush run");
   endtask
 
   task automatic run_translate();
@@ -3243,6 +3336,7 @@ module wivenhoe_rtr_tb;
       "tag_pressure": begin cycle_limit = 50000; run_tag_pressure(); end
       "banks":        begin cycle_limit = 60000; run_banks(); end
       "completions":  begin cycle_limit = 80000; run_completions(); end
+      "flush":        begin cycle_limit = 40000; run_flush(); end
       "translate":    begin cycle_limit = 30000; run_translate(); end
       "sensor":       begin cycle_limit = 12000; run_sensor(); end
       default: fail($sformatf("unknown test %s", test_name));
