@@ -30,6 +30,18 @@ completion frees its tag in the model when the completion is taken, which is ear
 router. A router that frees a tag too early, or twice, is therefore caught when it hands the tag out
 again.
 
+A second tag flush step is judged by the edges A and B that take the last beats of the two steps.
+It must answer CANCELLED when a free of the tag passed the free crossbar from A + 1 to B, or when a
+request's bank write landed from A + 2 to B + 7. The second range holds every request whose
+allocation (its edge 3) came from A − 3 to B + 2, which the band's write cancel or the armed tag in
+the owner's allocator must catch. Otherwise the step must answer OK and free the tag, unless a
+request's allocation lands at the free's edge B + 3, which keeps the tag. A request allocated up to
+B + 2 can still be inside its slice when the response comes, so while the owner slice holds a
+non-posted header taken before B, the model accepts either answer and judges it once the last such
+header has left. A header that holds no proxy tag (a local read) can take and release the armed tag
+without a trace at the ports, so once one of them was allocated from A + 3 to B + 2 the model
+accepts CANCELLED as well.
+
 TAGS is set once, as a localparam of the testbench. After every reset the free count read over the
 management port must equal it, so a router built with another value fails at once.
 
@@ -180,16 +192,18 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        without data. Late completions after a first flush step, after a full flush and after a double
        flush. NOT_READY and BUSY answers, and the free count at each step. Second flush steps around
        the delay and the seven-cycle floor, two last completions of one tag 0 to 4 cycles apart, and a
-       flush against the tag's own last completion and against the next request on a free tag. Every
-       tag of every slice is then freed by a second step while a read to one domain holds it, local
-       reads of other domains take and release every tag once, and each of those reads must still
-       restore. Before that walk, four exposed reads of each slice complete through their owner's
-       slice while a local read takes their tag again, so that its release and the completion's free
-       land at one edge, and the free count must stay at TAGS. Completions without data (SC, UR, CA)
-       pass through every slice while the ID entry of the domain's proxy bus is invalid or leads
-       into another domain, and must restore.
+       flush against the tag's own last completion and against the next request on a free tag.
+       Completions without data (SC, UR, CA) pass through every slice while the ID entry of the
+       domain's proxy bus is invalid or leads into another domain, and must restore.
      - 13501
      - 2.7 s
+   * - ``flush``
+     - A tag that is free at the first flush step is taken by a cross-domain read whose allocation
+       lands 9 edges before to 4 edges after the edge B that takes the second step. The second step
+       comes 12 edges after the first, and again as early as the port takes it, with allocations from
+       the edge after the first step on. Described below.
+     - 6786
+     - 2.0 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
        64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
@@ -253,6 +267,44 @@ Each of these checks was seen to fail on a copy of the bank built outside the re
 sharing, the split-completion and last-sharer cases report a held front, and with sharing behind a
 last completion, across slices or across domains, the scoreboard reports a wrongly restored or
 unexpected completion.
+
+Flush window
+------------
+
+A first flush step (last beat at edge A) clears the tag's valid bit at A + 2 and arms the tag in
+the owner's allocator at A + 3. A second step (last beat at B) frees the tag at B + 3 only if no free
+or write of the tag reached the band after the first step and the allocator has not handed the tag
+out since it was armed. Before this rule the band's write cancel alone guarded the second step, and a
+request allocated from B − 4 to B + 2 had its write land after B. The second step then freed the tag
+that the request held, the next request of the slice could get it too, and the first request's
+completion was restored to the second requester.
+
+The ``flush`` run aims a cross-domain read at that window. It first sends a read on the owner slice
+and completes it, so that the allocator, which searches round-robin from the tag after the last one
+it handed out, gives the next tag to the next non-posted header. That tag is flushed while free, and
+the read that takes it is placed so that its allocation lands at every edge from B − 9 to B + 4, the
+edge being read back from its decision (five edges before the decision reaches the east register).
+For each case:
+
+* The read must get the flushed tag.
+* The second step must answer CANCELLED for an allocation up to B + 2 and OK from B + 3 on.
+* The owner's free count must read TAGS − 1 while the read holds the tag.
+* 255 local reads then walk the allocator once round, so that the next cross-domain read of the
+  slice would get the flushed tag if the second step had freed it. It must get another one.
+* Both reads' last completions must restore their own requester ID, tag (T9, T8 and Tag[7:0]) and
+  source port, and the pool must be full afterwards.
+
+The cases run twice, with the second step 12 edges after the first (allocations from A + 3) and
+with the second step at the earliest edge that the port takes after the first step's response
+(allocations from A + 1). The run fails unless every offset was reached.
+
+On the RTL before the change (``26be294``) the run fails at the first case in the window, an
+allocation at B − 4, where the model expected CANCELLED and the second step answered OK. Each of the
+run's own checks was also seen to fail there on its own, with the checks before it switched off in a
+copy of the testbench outside the repository: the answer, the free count (256 instead of 255), the
+next read getting the same tag, and the completion restored to another requester. With all of them
+reporting instead of stopping, the cases from B − 4 to B + 2 failed in both series and those at
+B − 9 to B − 5, B + 3 and B + 4 passed.
 
 Checks in every run
 -------------------
@@ -403,11 +455,12 @@ models. All but one change nothing that can be seen at the ports.
        log gate that stays shut during reset.
    * - block 30
      - duplicate test against crossbar lane 0 dropped in the count of slice 0's frees
-     - Not caught. The completions run meets lane 0 with the local release of the same busy tag,
-       which fails a copy built with the test dropped against lane 0 for every lane, but the drawn
-       mutant removes it for one lane only. Lanes 1 to 3 cannot free a busy tag in the same cycle as
-       lane 0 (the second last completion misses), and a flush free cannot meet a free of its own
-       tag, because such a free cancels the flush.
+     - Not caught. Two frees of one busy tag at one edge cannot be caused from the ports. Lanes 1
+       to 3 cannot free a busy tag in the same cycle as lane 0 (the second last completion misses),
+       a flush free cannot meet a free of its own tag, because such a free cancels the flush, and
+       since the flush arms its tag, a second step no longer frees a tag that a request holds, so
+       no local release can meet a completion's free of the same tag either. The completions run
+       used to reach the last case through such a flush.
 
 Running it
 ==========
