@@ -200,9 +200,9 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
    * - ``flush``
      - A tag that is free at the first flush step is taken by a cross-domain read whose allocation
        lands 9 edges before to 4 edges after the edge B that takes the second step. The second step
-       comes 12 edges after the first, and again as early as the port takes it, with allocations from
-       the edge after the first step on. Described below.
-     - 6786
+       comes 12 edges after the first, and again 7 edges after it, with allocations from the edge
+       after the first step on. Then a local read takes the tag. Described below.
+     - 6573
      - 2.0 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
@@ -295,8 +295,12 @@ For each case:
   source port, and the pool must be full afterwards.
 
 The cases run twice, with the second step 12 edges after the first (allocations from A + 3) and
-with the second step at the earliest edge that the port takes after the first step's response
-(allocations from A + 1). The run fails unless every offset was reached.
+with the second step at the earliest edge that the port takes and the flush accepts, which is
+A + 7 (allocations from A + 1). A third series takes the flushed tag with a local read, which
+releases it two edges later, with allocations from A + 1 to B + 4 and the second step at A + 12.
+The allocator's hand-out disarms the tag all the same, so the second step must answer CANCELLED for
+an allocation from A + 3 to B + 2 and OK otherwise, and the pool must be full afterwards. The run
+fails unless every offset of every series was reached.
 
 On the RTL before the change (``26be294``) the run fails at the first case in the window, an
 allocation at B − 4, where the model expected CANCELLED and the second step answered OK. Each of the
@@ -304,7 +308,9 @@ run's own checks was also seen to fail there on its own, with the checks before 
 copy of the testbench outside the repository: the answer, the free count (256 instead of 255), the
 next read getting the same tag, and the completion restored to another requester. With all of them
 reporting instead of stopping, the cases from B − 4 to B + 2 failed in both series and those at
-B − 9 to B − 5, B + 3 and B + 4 passed.
+B − 9 to B − 5, B + 3 and B + 4 passed. The local-read series, run first in another copy of the
+testbench, failed on that RTL at its first case in the window, an allocation at A + 3 that was
+answered OK.
 
 Checks in every run
 -------------------
@@ -401,6 +407,13 @@ Some outcomes are left open by the interface, or are only bounded:
   again after each of the 21 timings.
 * The latency figure depends on the rule above for bank conflicts, which is read from the ports and
   can miss a conflict of another kind.
+* The seven-cycle floor between the flush steps can be probed only while the port takes a second
+  step earlier than that. The completions run requires NOT_READY at 6 edges and OK at 7 only if it
+  reached them, and prints the earliest gap it reached (5 edges).
+* A local read that takes and releases a flushed tag leaves no trace at the ports, so in random
+  traffic the model accepts CANCELLED as well as OK once a header without a proxy tag was allocated
+  in the owner slice between A + 3 and B + 2. The ``flush`` run places such a read itself and
+  checks the answer exactly.
 
 The testbench never drives ``scan_en`` and does not look at ``scan_out``. Scan is checked by its own
 shift simulation. Clock gating cannot be seen at the ports beyond its effect on reset, which the reset

@@ -2707,6 +2707,42 @@ module wivenhoe_rtr_tb;
     end
   endtask
 
+  // Both flush steps of the tag, the first at the fourth edge from now and the second gap edges later,
+  // with the non-posted header taken so that its allocation lands offset edges from the second step.
+  task automatic flush_around(int owner, int tag, int gap, int offset, logic [175:0] header, output int first_edge,
+                              output int second_edge, output logic [7:0] status, output capture_t taker);
+    int start;
+    int first_plan;
+    int second_plan;
+    int accept_plan;
+    int first_id;
+    int second_id;
+    bit have;
+    start = cycle;
+    first_plan = start + 4;
+    second_plan = first_plan + gap;
+    accept_plan = second_plan + offset - 3;
+    first_id = 1 << 30;
+    second_id = 1 << 30;
+    first_edge = -1;
+    second_edge = -1;
+    have = 1'b0;
+    while (first_edge < 0 || second_edge < 0 || !have) begin
+      if (cycle == first_plan - 1) first_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+      if (cycle == accept_plan - 1) inject(owner, header, 1'b1);
+      if (cycle == second_plan - 1) second_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+      tick();
+      if (first_edge < 0 && mgmt_completed > first_id) first_edge = rx_first_edge;
+      if (second_edge < 0 && mgmt_completed > second_id) second_edge = rx_first_edge;
+      if (!have) have = take_decision(header, taker);
+      if (cycle - start > 1000) fail("flush window: steps or header did not complete");
+    end
+    if (mgmt_status_log[first_id] != ST_OK) fail($sformatf("flush window: first step answered %0d", mgmt_status_log[first_id]));
+    status = mgmt_status_log[second_id];
+    if (taker.load_edge - 5 <= first_edge)
+      fail($sformatf("flush window: tag %0d taken at edge %0d, before the first step at %0d", tag, taker.load_edge - 5, first_edge));
+  endtask
+
   // A tag that is free at the first flush step (edge A) is taken by a cross-domain read whose
   // allocation (its edge 3) lands first_offset to last_offset edges from the edge B that takes the
   // second step, gap edges after A. The read takes the tag after the step had armed it, so the second
@@ -2728,16 +2764,9 @@ module wivenhoe_rtr_tb;
       logic [7:0] expected;
       int owner;
       int tag;
-      int start;
-      int first_plan;
-      int second_plan;
-      int accept_plan;
-      int first_id;
-      int second_id;
       int first_edge;
       int second_edge;
       int pick;
-      bit have;
       int counts [4];
       owner = (offset - first_offset + gap) % 4;
       cross_read(owner, 3'(offset - first_offset), previous);
@@ -2745,34 +2774,11 @@ module wivenhoe_rtr_tb;
       drain();
       tag = (int'(previous.decision[79:72]) + 1) % TAGS;
       item = cross_item(owner);
-
-      // first step, the read and the second step at planned edges
-      start = cycle;
-      first_plan = start + 4;
-      second_plan = first_plan + gap;
-      accept_plan = second_plan + offset - 3;
-      first_id = 1 << 30;
-      second_id = 1 << 30;
-      first_edge = -1;
-      second_edge = -1;
-      have = 1'b0;
-      while (first_edge < 0 || second_edge < 0 || !have) begin
-        if (cycle == first_plan - 1) first_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
-        if (cycle == accept_plan - 1) inject(owner, item.header, 1'b1);
-        if (cycle == second_plan - 1) second_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
-        tick();
-        if (first_edge < 0 && mgmt_completed > first_id) first_edge = rx_first_edge;
-        if (second_edge < 0 && mgmt_completed > second_id) second_edge = rx_first_edge;
-        if (!have) have = take_decision(item.header, taker);
-        if (cycle - start > 1000) fail("flush window: steps or read did not complete");
-      end
-      if (mgmt_status_log[first_id] != ST_OK) fail($sformatf("flush window: first step answered %0d", mgmt_status_log[first_id]));
-      status = mgmt_status_log[second_id];
+      flush_around(owner, tag, gap, offset, item.header, first_edge, second_edge, status, taker);
       pick = taker.load_edge - 5;
       if (int'(taker.decision[79:72]) != tag)
         fail($sformatf("flush window: slice %0d gave tag %0d after tag %0d, not the next free tag %0d", owner,
                        int'(taker.decision[79:72]), int'(previous.decision[79:72]), tag));
-      if (pick <= first_edge) fail($sformatf("flush window: tag %0d taken at edge %0d, before the first step at %0d", tag, pick, first_edge));
       seen[pick - second_edge] = 1'b1;
       expected = (pick <= second_edge + 2) ? ST_CANCELLED : ST_OK;
       if (status != expected)
@@ -2810,6 +2816,44 @@ module wivenhoe_rtr_tb;
              last_offset, gap);
   endtask
 
+  // The same with a local read as the taker, which takes the tag at its edge 3 and releases it at its
+  // edge 5. A hand-out from A + 3 on disarms the tag, and the second step must answer CANCELLED, also
+  // though the tag is free again by then. Earlier, or at the free's edge or later, it answers OK.
+  task automatic flush_local_window(int gap, int first_offset, int last_offset);
+    bit seen [int];
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      capture_t previous;
+      capture_t taker;
+      logic [7:0] status;
+      logic [7:0] expected;
+      int owner;
+      int tag;
+      int first_edge;
+      int second_edge;
+      int pick;
+      owner = (offset - first_offset) % 4;
+      cross_read(owner, 3'(offset - first_offset), previous);
+      inject((owner + 1) % 4, last_answer(previous), 1'b0);
+      drain();
+      tag = (int'(previous.decision[79:72]) + 1) % TAGS;
+      flush_around(owner, tag, gap, offset, local_read(owner), first_edge, second_edge, status, taker);
+      pick = taker.load_edge - 5;
+      seen[pick - second_edge] = 1'b1;
+      expected = (pick >= first_edge + 3 && pick <= second_edge + 2) ? ST_CANCELLED : ST_OK;
+      if (status != expected)
+        fail($sformatf("flush window: local read allocated %0d edges after the first step and %0d from the second on slice %0d: second step answered %0d, not %0d",
+                       pick - first_edge, pick - second_edge, owner, status, expected));
+      drain();
+      check_pool_full("after a flush window case with a local read");
+    end
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("flush window: no local allocation %0d edges from the second step, %0d after the first", offset, gap));
+    end
+    $display("flush window: local allocations %0d to %0d edges from the second step, %0d edges after the first",
+             first_offset, last_offset, gap);
+  endtask
+
   task automatic run_flush();
     int gap;
     bring_up();
@@ -2822,6 +2866,7 @@ module wivenhoe_rtr_tb;
     flush_window(12, -9, 4);
     if (gap < FLUSH_MIN_GAP) gap = FLUSH_MIN_GAP;
     flush_window(gap, 1 - gap, 4);
+    flush_local_window(12, -11, 4);
     capture_on = 1'b0;
     device_auto = 1'b1;
     drain();
