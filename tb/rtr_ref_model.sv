@@ -868,6 +868,22 @@ package rtr_ref_model_pkg;
         end
       end
 
+      // The bank's early read serves a completion at its edge 1, and slot B at its edge 3.
+      if (match_count == 0 && tag_read) begin
+        for (int e = load_edge - 7; e <= load_edge - 5; e += 2) begin
+          tag_snapshot_t other;
+          other = item.snap;
+          other.valid = valid_at(tag_owner, tag_index, e);
+          if (match_count != 0 || e == tag_edge || other.valid == item.snap.valid) continue;
+          pr = predict(item.header, s, other, 1'b0);
+          if (pr.decision == got) begin
+            matched = pr;
+            match_count = 1;
+            tag_edge = e;
+          end
+        end
+      end
+
       if (match_count == 0) begin
         message = $sformatf("slice %0d: decision mismatch for header %h accepted at edge %0d (error %0d expected):%s",
                             s, item.header, item.accept_edge, first_pr.error,
