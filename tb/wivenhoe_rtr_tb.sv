@@ -2278,14 +2278,17 @@ module wivenhoe_rtr_tb;
           plan_round(y, last_answer(second), OUT_UNEXPECTED);
           play_rounds($sformatf("last sharer of bank %0d on slices %0d and %0d", bank, x, y), 4, 0);
         end
-        // a booked last completion is not shared, so its duplicate needs a slot of its own
+        // A booked last completion is not shared, so its duplicate needs a slot of its own. The first
+        // pair keeps the early slot from the last completions, so that one of them is booked.
         2: begin
+          plan_round(x, part_answer(first), OUT_PART);
+          plan_round(y, part_answer(second), OUT_PART);
           plan_round(x, last_answer(first), OUT_LAST);
           plan_round(y, last_answer(second), OUT_LAST);
           plan_round(x, answer_for(first, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
           plan_round(y, last_answer(second), OUT_UNEXPECTED);
           play_rounds($sformatf("duplicates behind booked last completions of bank %0d on slices %0d and %0d", bank, x, y),
-                      1, 1);
+                      2, 1);
         end
         // the next completion of each tag comes through the other slice
         3: begin
@@ -2557,6 +2560,8 @@ module wivenhoe_rtr_tb;
     end
 
     // flush against the tag's own last completion, taken 9 edges before to 2 edges after the first step
+    // A lone completion is read in its bank's early slot, at its edge 1, so it is still expected when
+    // the edge that takes the first step also takes the completion.
     mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd7);
     for (int delta = -9; delta <= 2; delta++) begin
       int owner;
@@ -2581,9 +2586,9 @@ module wivenhoe_rtr_tb;
       seen[offset] = 1'b1;
       while (cycle < first_edge + 8) tick();
       mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
-      if (got.pred.frees != (offset <= -1))
+      if (got.pred.frees != (offset <= 0))
         fail($sformatf("completion taken %0d edges from the first flush step: restored %b", offset, got.pred.frees));
-      if (status != ((offset >= -6 && offset <= -1) ? ST_CANCELLED : ST_OK))
+      if (status != ((offset >= -6 && offset <= 0) ? ST_CANCELLED : ST_OK))
         fail($sformatf("completion taken %0d edges from the first flush step: second step status %0d", offset, status));
       read_free_counts(counts);
     end
