@@ -2155,6 +2155,7 @@ module wivenhoe_rtr_tb;
     end
     drain();
     check_pool_full("after the bank bursts");
+    early_reads();
     device_auto = 1'b1;
     capture_on = 1'b0;
     generate_on = 1'b1;
@@ -2316,6 +2317,234 @@ module wivenhoe_rtr_tb;
       read_free_counts(counts);
       if (counts[bank] != TAGS) fail($sformatf("shared-read case %0d: bank %0d free count %0d", variant, bank, counts[bank]));
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // early bank reads
+
+  // a cross-domain read of slice s into domain target; returns its decision
+  task automatic cross_read_to(int s, logic [2:0] target, output capture_t found);
+    item_t item;
+    for (int tries = 0; tries < 256; tries++) begin
+      item = cross_item(s);
+      if (model.predict(item.header, s, '0, 1'b1).target_domain == target) break;
+    end
+    if (model.predict(item.header, s, '0, 1'b1).target_domain != target)
+      fail($sformatf("no cross-domain read of slice %0d into domain %0d", s, target));
+    inject(s, item.header, 1'b1);
+    await_decision(item.header, found);
+  endtask
+
+  // Two held reads of bank b into one domain whose tags share a bank word, the even tag first.
+  task automatic hold_word(int b, output capture_t even, output capture_t odd);
+    capture_t first;
+    capture_t second;
+    logic [2:0] target;
+    cross_read(b, 3'(b + 1), first);
+    target = first.pred.target_domain;
+    cross_read_to(b, target, second);
+    if (first.decision[72]) begin
+      inject((b + 1) % 4, last_answer(first), 1'b0);
+      first = second;
+      cross_read_to(b, target, second);
+    end
+    if (second.decision[79:72] != (first.decision[79:72] | 8'd1))
+      fail($sformatf("bank %0d: reads took tags %0d and %0d, not one word", b, first.decision[79:72], second.decision[79:72]));
+    even = first;
+    odd = second;
+  endtask
+
+  // a header sealed again after one data bit was changed
+  function automatic logic [175:0] resealed(logic [175:0] header, int position);
+    logic [166:0] data;
+    data = header[166:0];
+    data[position] = ~data[position];
+    return seal_header(data);
+  endfunction
+
+  function automatic logic [175:0] filler(int s);
+    return memory_header(3'(s), 4'(4 * s + 1), KIND_MWR, 0);
+  endfunction
+
+  // Completions that the early read can serve: a bank reads one stage-0 request at an edge that
+  // nothing else uses, and the read serves the header that enters stage 1 at that edge with the same
+  // owner, index and domain. Each case is played from one edge, and where one early read and the two
+  // slots cover every request, no front may hold and every header must take exactly eight edges.
+  task automatic early_reads();
+    capture_t c [4];
+    capture_t even;
+    capture_t odd;
+    logic [175:0] header;
+    int counts [4];
+    int restored;
+    int unexpected;
+
+    // three completions for three tags of one bank in one cycle, then four
+    $display("early reads, three and four in one cycle: cycle %0d", cycle);
+    for (int trial = 0; trial < 8; trial++) begin
+      int bank;
+      int skip;
+      int k;
+      bank = trial % 4;
+      skip = (bank + 1 + trial / 4) % 4;
+      for (int i = 0; i < 4; i++) cross_read(bank, 3'(trial + 2 * i), c[i]);
+      drain();
+      k = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (trial < 4 && s == skip) continue;
+        plan_round(s, (trial % 2 == 0) ? last_answer(c[k]) : part_answer(c[k]), (trial % 2 == 0) ? OUT_LAST : OUT_PART);
+        k++;
+      end
+      if (trial < 4) play_rounds($sformatf("three completions for bank %0d in one cycle", bank), 1, 0);
+      else play_rounds($sformatf("four completions for bank %0d in one cycle", bank), 0, 1);
+      for (int i = 0; i < 4; i++) if (trial % 2 == 1 || i >= k) inject(i, last_answer(c[i]), 1'b0);
+      drain();
+    end
+
+    // two completions for one bank in one cycle and two more in the next
+    $display("early reads, two and two: cycle %0d", cycle);
+    for (int trial = 0; trial < 8; trial++) begin
+      int bank;
+      int x;
+      bank = (trial + 2) % 4;
+      x = trial % 4;
+      for (int i = 0; i < 4; i++) cross_read(bank, 3'(3 * trial + i), c[i]);
+      drain();
+      for (int i = 0; i < 4; i++) begin
+        if (i >= 2) plan_round((x + i) % 4, filler((x + i) % 4), OUT_ANY);
+        plan_round((x + i) % 4, (trial < 4) ? last_answer(c[i]) : part_answer(c[i]), (trial < 4) ? OUT_LAST : OUT_PART);
+      end
+      play_rounds($sformatf("two and two completions for bank %0d", bank), 2, 0);
+      if (trial >= 4) for (int i = 0; i < 4; i++) inject(i, last_answer(c[i]), 1'b0);
+      drain();
+    end
+
+    // early reads that serve nothing: headers that look like completions by their raw bits but
+    // are not proxy completions, and proxy completions whose tag, domain or owner field was
+    // corrected; a live tag that the raw bits name must keep its valid bit
+    $display("early reads, reads that serve nothing: cycle %0d", cycle);
+    for (int trial = 0; trial < 20; trial++) begin
+      int bank;
+      int x;
+      int y;
+      logic [31:0] dw2;
+      bank = trial % 4;
+      x = (bank + 1 + trial / 4) % 4;
+      y = (x + 1 + trial % 3) % 4;
+      hold_word(bank, even, odd);
+      drain();
+      case (trial / 4)
+        0, 1: begin
+          header = last_answer(even);
+          dw2 = header[63:32];
+          if (trial / 4 == 0) dw2[18] = 1'b1;
+          else dw2[23:19] = dw2[23:19] + 5'd1;
+          header = seal_header({header[166:64], dw2, header[31:0]});
+          if (model.predict(header, x, '0, 1'b1).snap.proxy) fail("early read case: the header is a proxy completion");
+          plan_round(x, header, OUT_ANY);
+          plan_round(y, filler(y), OUT_ANY);
+          plan_round(y, last_answer(even), OUT_LAST);
+        end
+        default: begin
+          // raw tag of the odd neighbour, raw domain one off, raw owner one off
+          header = last_answer(even);
+          header[(trial / 4 == 2) ? 40 : ((trial / 4 == 3) ? 164 : 48)] ^= 1'b1;
+          plan_round(x, header, OUT_LAST);
+          plan_round(y, filler(y), OUT_ANY);
+          plan_round(y, last_answer(odd), OUT_LAST);
+        end
+      endcase
+      play_rounds($sformatf("early read of bank %0d that serves nothing, case %0d", bank, trial / 4), 2, 0);
+      if (trial / 4 <= 1) inject(y, last_answer(odd), 1'b0);
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("early read case %0d: bank %0d free count %0d", trial / 4, bank, counts[bank]));
+    end
+
+    // a last completion read early, and a duplicate through another slice 0 to 3 cycles later
+    $display("early reads, duplicates: cycle %0d", cycle);
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int gap;
+      int x;
+      int y;
+      bank = trial % 4;
+      gap = trial / 4;
+      x = (bank + gap) % 4;
+      y = (x + 1 + trial % 3) % 4;
+      cross_read(bank, 3'(trial), c[0]);
+      drain();
+      restored = model.restored;
+      unexpected = model.unexpected;
+      plan_round(x, last_answer(c[0]), (gap == 0) ? OUT_ANY : OUT_LAST);
+      for (int k = 0; k < gap; k++) plan_round(y, filler(y), OUT_ANY);
+      plan_round(y, answer_for(c[0], 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), (gap == 0) ? OUT_ANY : OUT_UNEXPECTED);
+      play_rounds($sformatf("early last completion of bank %0d and a duplicate %0d cycles later", bank, gap), gap + 1, 0);
+      if (model.restored - restored != 1 || model.unexpected - unexpected != 1)
+        fail($sformatf("early last completion of bank %0d and a duplicate %0d cycles later: %0d restored, %0d unexpected",
+                       bank, gap, model.restored - restored, model.unexpected - unexpected));
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("early duplicate case: bank %0d free count %0d", bank, counts[bank]));
+    end
+
+    // A completion of the even tag of a word while the owner writes the odd tag: the early read may
+    // not take the edge at which the write lands, which would read the word as it changes.
+    $display("early reads, writes: cycle %0d", cycle);
+    for (int trial = 0; trial < 14; trial++) begin
+      capture_t request;
+      capture_t got;
+      item_t item;
+      int bank;
+      int shift;
+      int start;
+      bank = trial % 2;
+      shift = trial / 2 - 3;
+      cross_read(bank, 3'(trial), even);
+      if (even.decision[72]) begin
+        inject((bank + 1) % 4, last_answer(even), 1'b0);
+        cross_read(bank, 3'(trial + 1), even);
+      end
+      drain();
+      item = cross_item(bank);
+      header = last_answer(even);
+      // the read is taken at edge r and its write lands at r + 8; the completion asks early one
+      // edge after it is taken
+      start = cycle;
+      while (cycle <= start + 8 + shift) begin
+        if (cycle == start + 1) inject(bank, item.header, 1'b1);
+        if (cycle == start + 8 + shift) inject(2 + bank, header, 1'b0);
+        tick();
+      end
+      await_decision(item.header, request);
+      await_decision(header, got);
+      if (request.decision[79:73] != even.decision[79:73])
+        fail($sformatf("bank %0d: read after tag %0d took tag %0d, not the odd half of its word", bank, even.decision[79:72],
+                       request.decision[79:72]));
+      if (got.accept_edge + 1 - request.load_edge != shift)
+        fail($sformatf("early read next to a write: completion asked %0d edges from the write, not %0d",
+                       got.accept_edge + 1 - request.load_edge, shift));
+      if (!got.pred.frees || got.load_edge - got.accept_edge != LATENCY)
+        fail($sformatf("early read %0d edges from a write of its word: restored %b in %0d edges", shift, got.pred.frees,
+                       got.load_edge - got.accept_edge));
+      inject(3 - bank, last_answer(request), 1'b0);
+      drain();
+    end
+
+    // split completions of one read through one slice, each read early, then a duplicate of the last
+    $display("early reads, split completions: cycle %0d", cycle);
+    for (int bank = 0; bank < 4; bank++) begin
+      int x;
+      x = (bank + 2) % 4;
+      cross_read(bank, 3'(bank + 4), c[0]);
+      drain();
+      for (int r = 0; r < 3; r++) plan_round(x, part_answer(c[0]), OUT_PART);
+      plan_round(x, last_answer(c[0]), OUT_LAST);
+      plan_round(x, answer_for(c[0], 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
+      play_rounds($sformatf("split completions of bank %0d through slice %0d", bank, x), 5, 0);
+      drain();
+    end
+    check_pool_full("after the early read cases");
   endtask
 
   task automatic run_completions();
