@@ -30,6 +30,11 @@ completion frees its tag in the model when the completion is taken, which is ear
 router. A router that frees a tag too early, or twice, is therefore caught when it hands the tag out
 again.
 
+The model judges a completion by the bank as it stands after its read edge, which is edge 2 (slot A)
+unless the bank's state differs at the other two edges at which it can be read, edge 1 (the early
+read) and edge 3 (slot B). It then accepts any of the three, and clears the valid bit of a last
+completion at the edge after the one that matched.
+
 A second tag flush step is judged by the edges A and B that take the last beats of the two steps.
 It must answer CANCELLED when a free of the tag passed the free crossbar from A + 1 to B, or when a
 request's bank write landed from A + 2 to B + 7. The second range holds every request whose
@@ -183,9 +188,10 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        word that the owner writes at the same edge, swept over 14 offsets, in which both halves must
        restore (14 of 14 reached the same word). Bursts at one bank from every slice that mix split
        completions of held tags, stray completions, completions with another domain's proxy ID and
-       local reads, then random traffic with 80% of the memory requests crossing domains.
-     - 10104
-     - 0.9 s
+       local reads. The early read cases, described below. Then random traffic with 80% of the
+       memory requests crossing domains.
+     - 10612
+     - 1.5 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
@@ -195,8 +201,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        flush against the tag's own last completion and against the next request on a free tag.
        Completions without data (SC, UR, CA) pass through every slice while the ID entry of the
        domain's proxy bus is invalid or leads into another domain, and must restore.
-     - 13501
-     - 2.7 s
+     - 10379
+     - 1.0 s
    * - ``flush``
      - A tag that is free at the first flush step is taken by a cross-domain read whose allocation
        lands 9 edges before to 4 edges after the edge B that takes the second step. The second step
@@ -219,7 +225,9 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.2 s
 
-The wall times above add up to 11.1 s.
+The wall times above add up to 12.1 s. Those of ``banks`` and ``completions`` were measured on the
+stand-in of the early read described below, because the RTL of ``7c3c496`` has no early read and
+fails both runs.
 
 Shared bank reads
 -----------------
@@ -252,9 +260,11 @@ and port of every completion, and the owner's free count must be TAGS afterwards
      - Every header takes exactly 8 edges. The duplicates are unexpected and poisoned to the error
        port of their domain.
    * - Booked last
-     - Last completions, then a duplicate last of each tag through the same slice
-     - The first pair takes 8 edges. The duplicates lose exactly one cycle between them, because
-       neither may share and both need slot B, and both are unexpected.
+     - Split completions, last completions, then a duplicate last of each tag through the same slice
+     - The first two pairs take 8 edges. The split pair keeps the bank busy in the cycle in which the
+       last pair waits in the west port register, so neither of the last pair is read early and one
+       of them takes slot B. The duplicates lose exactly one cycle between them, because neither may
+       share and both need slot B, and both are unexpected.
    * - Other slice
      - Split completions, then the next ones swapped between X and Y
      - The first pair takes 8 edges. All restore and keep their tags.
@@ -313,6 +323,100 @@ testbench, failed on that RTL at its first case in the window, an allocation at 
 answered OK. On the RTL with flush arming (``7c3c496``) every case passes. Its first step answers
 without waiting for the slices, so the port still takes a second step 4 edges after the first,
 which answers NOT_READY.
+
+Early bank reads
+----------------
+
+A bank also reads early, for the header in a slice's west port register (stage 0) whose raw bits
+look like a completion with T9 and T8 clear, at the bank that its raw function number names and at
+its raw tag index. The read comes at the edge that takes the header into stage 1 (its edge 1), one
+edge ahead of slot A. A bank grants one early read per edge, and only at an edge that nothing else
+uses. The read serves the header only if the slice's stage-1 register then asks for exactly the same
+owner, index and domain, and a read that serves nothing changes nothing. A served request needs no
+slot, sees the bank as it stands after its edge 1, clears the valid bit of a last completion at
+edge 2 and still reaches its slice at edge 5. So a lone completion is read at its edge 1, and three
+completions for different tags of one bank in one cycle are all served without a hold.
+
+The ``banks`` run plays these cases from one edge, with the held reads' tags chosen by the run and the
+scoreboard checking every restored ID, tag and port. Every header must be taken at its planned edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Sent
+     - Must hold
+   * - Three in one cycle
+     - Completions (last ones, or not) of three tags of one bank through three slices at one edge,
+       for every bank
+     - Every header takes 8 edges.
+   * - Four in one cycle
+     - The same through all four slices
+     - Exactly one cycle is lost.
+   * - Two and two
+     - Completions of two tags through two slices, and of two more tags through the other two slices
+       one edge later
+     - Every header takes 8 edges. Without the early read the second pair found slot A booked.
+   * - Serves nothing
+     - A completion that is not a proxy completion (function bit 2 set, or another device) naming a
+       live tag, or a proxy completion with a single-bit error in its tag, domain or function field,
+       so that the raw bits name another tag (the other half of the word), domain or bank. The live
+       tag's own last completion follows one edge later through another slice.
+     - Every header takes 8 edges. The corrected completion restores its own tag, and the live tag
+       named by the raw bits is still valid and restores.
+   * - Duplicate
+     - A last completion, and a duplicate without data through another slice 0 to 3 cycles later
+     - Every header takes 8 edges. Exactly one restores and the other is unexpected, the later one
+       when they are apart, and the pool is full afterwards.
+   * - Write of the word
+     - A completion of the even tag of a word, taken so that its early read falls 3 edges before to 3
+       edges after the edge at which the owner's new request writes the odd tag of the word
+     - The read takes 8 edges and restores, also when the write keeps it from the early slot.
+       A read at the write's edge gets a corrupted word from the SRAM model.
+   * - Split completions
+     - Three split completions and the last one of one read through one slice, then a duplicate
+     - Every header takes 8 edges, the split ones keep the tag, the last frees it and the duplicate
+       is unexpected.
+
+The RTL with the early read was not available when these cases were written. On the RTL of
+``7c3c496``, which has none, the ``banks`` run fails at the first case (a front held for the third
+completion), and with every latency and lost-cycle requirement of these cases removed in a copy of
+the testbench, all of them pass there, so their entries, outcomes and free counts hold without the
+early read. We also built a stand-in of the early read outside the repository, to the rules above,
+and copies of it with one fault each. Every case passed on the stand-in, and each failed on at least
+one copy when run alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Fault in the copy
+     - Cases that failed
+   * - a served request still competes for slot A and B
+     - three and four in one cycle, two and two
+   * - an early grant while a stage-1 request of the bank waits
+     - two and two, serves nothing
+   * - the early read serves its slice's stage-1 request without comparing index and domain
+     - serves nothing (tag, domain)
+   * - the early read serves a stage-1 request for another bank
+     - serves nothing (function bit)
+   * - an early read that hits clears the valid bit of any last completion in its slice's stage 1
+     - serves nothing (not a proxy completion, tag)
+   * - the early clear one edge late
+     - duplicate 0 and 1 cycles later, split completions
+   * - no early clear at all
+     - duplicate 0 to 3 cycles later, split completions
+   * - the early hit taken as the bits stood before the read edge
+     - duplicate 1 cycle later, split completions
+   * - an early read at the edge at which a write lands on its word
+     - write of the word, at that edge
+
+Two older cases changed with the early read. In the ``completions`` run a lone last completion
+taken at the edge of the first flush step is now read before the clear, so it restores and cancels
+the flush. The shared-read case with booked last completions now sends a split pair first, as
+described above. In random traffic the model accepts a completion read at its edge 1, 2 or 3,
+because which request a bank serves early depends on the order in which it picks one of several.
 
 Checks in every run
 -------------------
@@ -412,6 +516,10 @@ Some outcomes are left open by the interface, or are only bounded:
 * The seven-cycle floor between the flush steps can be probed only while the port takes a second
   step earlier than that. The completions run requires NOT_READY at 6 edges and OK at 7 only if it
   reached them, and prints the earliest gap it reached (5 edges).
+* When several headers ask one bank for an early read at one edge, the bank may serve any of them.
+  The early read cases hold for every choice, and where two completions of one tag meet in one
+  cycle they only require that exactly one restores. A raw function field that names another bank
+  is sent at a bank whose tag of that index is not held, so a wrong clear there cannot be seen.
 * A local read that takes and releases a flushed tag leaves no trace at the ports, so in random
   traffic the model accepts CANCELLED as well as OK once a header without a proxy tag was allocated
   in the owner slice between A + 3 and B + 2. The ``flush`` run places such a read itself and
