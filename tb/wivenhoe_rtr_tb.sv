@@ -2354,14 +2354,6 @@ module wivenhoe_rtr_tb;
     odd = second;
   endtask
 
-  // a header sealed again after one data bit was changed
-  function automatic logic [175:0] resealed(logic [175:0] header, int position);
-    logic [166:0] data;
-    data = header[166:0];
-    data[position] = ~data[position];
-    return seal_header(data);
-  endfunction
-
   function automatic logic [175:0] filler(int s);
     return memory_header(3'(s), 4'(4 * s + 1), KIND_MWR, 0);
   endfunction
