@@ -55,7 +55,9 @@ package rtr_ref_model_pkg;
   localparam int FLUSH_BUSY      = 3;
   localparam int FLUSH_NOT_READY = 4;
   localparam int FLUSH_BAD_ARG   = 5;
-  localparam int FLUSH_MIN_GAP   = 7;
+  // A completion taken at the first step's edge is read early, one edge later, and is expected. Its
+  // free passes the crossbar seven edges after that edge and cancels the flush from the eighth.
+  localparam int FLUSH_MIN_GAP   = 8;
 
   localparam int NEVER = 32'h7fff_ffff;
 

@@ -2279,11 +2279,12 @@ module wivenhoe_rtr_tb;
           plan_round(y, last_answer(second), OUT_UNEXPECTED);
           play_rounds($sformatf("last sharer of bank %0d on slices %0d and %0d", bank, x, y), 4, 0);
         end
-        // A booked last completion is not shared, so its duplicate needs a slot of its own. The first
-        // pair keeps the early slot from the last completions, so that one of them is booked.
+        // A booked last completion is not shared, so its duplicate needs a slot of its own. A first
+        // pair of the other tags keeps the early read from the last completions, and no slot-A read
+        // of the same entry is left to repeat, so that one of them is booked.
         2: begin
-          plan_round(x, part_answer(first), OUT_PART);
-          plan_round(y, part_answer(second), OUT_PART);
+          plan_round(x, part_answer(second), OUT_PART);
+          plan_round(y, part_answer(first), OUT_PART);
           plan_round(x, last_answer(first), OUT_LAST);
           plan_round(y, last_answer(second), OUT_LAST);
           plan_round(x, answer_for(first, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
@@ -2699,19 +2700,19 @@ module wivenhoe_rtr_tb;
     int reached;
     bit seen [int];
 
-    // second flush step just before and at the delay, and at the seven-cycle floor
+    // second flush step just before and at the delay, and at the eight-cycle floor
     begin
       int delays [2];
       int gaps [8];
       int earliest;
       earliest = 1 << 30;
       delays = '{40, 3};
-      gaps = '{38, 39, 40, 41, 5, 6, 7, 8};
+      gaps = '{38, 39, 40, 41, 6, 7, 8, 9};
       for (int trial = 0; trial < 8; trial++) begin
         int delay;
         int floor_gap;
         delay = delays[trial / 4];
-        floor_gap = (delay > 7) ? delay : 7;
+        floor_gap = (delay > FLUSH_MIN_GAP) ? delay : FLUSH_MIN_GAP;
         mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'(delay));
         cross_read(trial % 4, 3'(trial), request);
         tag = int'(request.decision[79:72]);
@@ -2736,7 +2737,8 @@ module wivenhoe_rtr_tb;
       // A first step that answers only when the slices are done can leave the port no earlier
       // second step than the floor, and then the floor has nothing to refuse.
       $display("second flush steps seen at gaps of %p edges, %0d at the earliest", seen, earliest);
-      if (!seen.exists(39) || !seen.exists(40) || (earliest <= 6 && !seen.exists(6)) || (earliest <= 7 && !seen.exists(7)))
+      if (!seen.exists(39) || !seen.exists(40) || (earliest < FLUSH_MIN_GAP && !seen.exists(FLUSH_MIN_GAP - 1))
+          || (earliest <= FLUSH_MIN_GAP && !seen.exists(FLUSH_MIN_GAP)))
         fail("second flush steps did not reach the edges around the delay");
       seen.delete();
     end
