@@ -36,6 +36,10 @@ read) and edge 3 (slot B). It then accepts any of the three, and clears the vali
 completion at the edge after the one that matched.
 
 A second tag flush step is judged by the edges A and B that take the last beats of the two steps.
+It answers NOT_READY unless B is at least A + 8 and at least A + flush_delay. The interface gives 7,
+which predates the early bank read. A completion taken at edge A is now read early at A + 1, before
+the first step's clear, so it restores, and its free passes the free crossbar at A + 7 and cancels
+the flush only from A + 8. The RTL of ``ab81c63`` takes 8 for that reason.
 It must answer CANCELLED when a free of the tag passed the free crossbar from A + 1 to B, or when a
 request's bank write landed from A + 2 to B + 7. The second range holds every request whose
 allocation (its edge 3) came from A − 3 to B + 2, which the band's write cancel or the armed tag in
@@ -190,25 +194,25 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        completions of held tags, stray completions, completions with another domain's proxy ID and
        local reads. The early read cases, described below. Then random traffic with 80% of the
        memory requests crossing domains.
-     - 10612
-     - 1.5 s
+     - 10586
+     - 1.6 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
        without data. Late completions after a first flush step, after a full flush and after a double
        flush. NOT_READY and BUSY answers, and the free count at each step. Second flush steps around
-       the delay and the seven-cycle floor, two last completions of one tag 0 to 4 cycles apart, and a
+       the delay and the eight-cycle floor, two last completions of one tag 0 to 4 cycles apart, and a
        flush against the tag's own last completion and against the next request on a free tag.
        Completions without data (SC, UR, CA) pass through every slice while the ID entry of the
        domain's proxy bus is invalid or leads into another domain, and must restore.
-     - 10379
+     - 10370
      - 1.0 s
    * - ``flush``
      - A tag that is free at the first flush step is taken by a cross-domain read whose allocation
        lands 9 edges before to 4 edges after the edge B that takes the second step. The second step
-       comes 12 edges after the first, and again 7 edges after it, with allocations from the edge
+       comes 12 edges after the first, and again 8 edges after it, with allocations from the edge
        after the first step on. Then a local read takes the tag. Described below.
-     - 6573
+     - 6834
      - 2.0 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
@@ -225,9 +229,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.2 s
 
-The wall times above add up to 12.1 s. Those of ``banks`` and ``completions`` were measured on the
-stand-in of the early read described below, because the RTL of ``7c3c496`` has no early read and
-fails both runs.
+The wall times above add up to 12.2 s.
 
 Shared bank reads
 -----------------
@@ -260,11 +262,12 @@ and port of every completion, and the owner's free count must be TAGS afterwards
      - Every header takes exactly 8 edges. The duplicates are unexpected and poisoned to the error
        port of their domain.
    * - Booked last
-     - Split completions, last completions, then a duplicate last of each tag through the same slice
+     - Split completions of U through X and of T through Y, last completions of T through X and of U
+       through Y, then a duplicate last of each tag through the same slice
      - The first two pairs take 8 edges. The split pair keeps the bank busy in the cycle in which the
-       last pair waits in the west port register, so neither of the last pair is read early and one
-       of them takes slot B. The duplicates lose exactly one cycle between them, because neither may
-       share and both need slot B, and both are unexpected.
+       last pair waits in the west port register, and asks for other entries, so neither of the last
+       pair is read early and one of them takes slot B. The duplicates lose exactly one cycle
+       between them, because neither may share and both need slot B, and both are unexpected.
    * - Other slice
      - Split completions, then the next ones swapped between X and Y
      - The first pair takes 8 edges. All restore and keep their tags.
@@ -306,7 +309,7 @@ For each case:
 
 The cases run twice, with the second step 12 edges after the first (allocations from A + 3) and
 with the second step at the earliest edge that the port takes and the flush accepts, which is
-A + 7 (allocations from A + 1). A third series takes the flushed tag with a local read, which
+A + 8 (allocations from A + 1). A third series takes the flushed tag with a local read, which
 releases it two edges later, with allocations from A + 1 to B + 4 and the second step at A + 12.
 The allocator's hand-out disarms the tag all the same, so the second step must answer CANCELLED for
 an allocation from A + 3 to B + 2 and OK otherwise, and the pool must be full afterwards. The run
@@ -336,6 +339,11 @@ owner, index and domain, and a read that serves nothing changes nothing. A serve
 slot, sees the bank as it stands after its edge 1, clears the valid bit of a last completion at
 edge 2 and still reaches its slice at edge 5. So a lone completion is read at its edge 1, and three
 completions for different tags of one bank in one cycle are all served without a hold.
+
+The RTL of ``ab81c63`` asks early only for a header whose raw requester ID is a proxy ID of its
+raw domain, and it also serves the next header of a slice with the same slot-A read when both ask
+for the same entry and the first is not a last completion. Neither can be told apart at the ports
+from an early read of that header at the same edge.
 
 The ``banks`` run plays these cases from one edge, with the held reads' tags chosen by the run and the
 scoreboard checking every restored ID, tag and port. Every header must be taken at its planned edge.
@@ -379,43 +387,53 @@ scoreboard checking every restored ID, tag and port. Every header must be taken 
      - Every header takes 8 edges, the split ones keep the tag, the last frees it and the duplicate
        is unexpected.
 
-The RTL with the early read was not available when these cases were written. On the RTL of
-``7c3c496``, which has none, the ``banks`` run fails at the first case (a front held for the third
-completion), and with every latency and lost-cycle requirement of these cases removed in a copy of
-the testbench, all of them pass there, so their entries, outcomes and free counts hold without the
-early read. We also built a stand-in of the early read outside the repository, to the rules above,
-and copies of it with one fault each. Every case passed on the stand-in, and each failed on at least
-one copy when run alone:
+The cases were written before the RTL with the early read existed. On the RTL of ``7c3c496``,
+which has none, the ``banks`` run fails at the first case (a front held for the third completion).
+With every latency and lost-cycle requirement of these cases removed in a copy of the testbench,
+all of them pass there, so their entries, outcomes and free counts hold without the early read.
+On the RTL with the early read (``ab81c63``) every case passes. Each case was also run alone against
+copies of that RTL with a fault, and each failed on at least one copy:
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 55
+   :widths: 50 50
 
    * - Fault in the copy
      - Cases that failed
-   * - a served request still competes for slot A and B
+   * - the arbiter does not know which requests the early read served, so they still compete for
+       slot A and B
      - three and four in one cycle, two and two
    * - an early grant while a stage-1 request of the bank waits
      - two and two, serves nothing
-   * - the early read serves its slice's stage-1 request without comparing index and domain
+   * - the slice marks its request as served early without comparing the raw tag, owner and domain
+       with the corrected ones
+     - serves nothing (tag)
+   * - the same, with early requests for every header that looks like a completion (no proxy ID
+       test)
      - serves nothing (tag, domain)
-   * - the early read serves a stage-1 request for another bank
+   * - a compare of the tag alone, and a bank that serves a stage-1 request for another bank
      - serves nothing (function bit)
-   * - an early read that hits clears the valid bit of any last completion in its slice's stage 1
-     - serves nothing (not a proxy completion, tag)
-   * - the early clear one edge late
+   * - no proxy ID test, and an early read that hits clears the valid bit whenever its slice's
+       stage-1 header is a last completion
+     - serves nothing (both not a proxy completion, tag)
+   * - the clear of an early-served last completion one edge late
      - duplicate 0 and 1 cycles later, split completions
-   * - no early clear at all
+   * - no clear for an early-served last completion
      - duplicate 0 to 3 cycles later, split completions
-   * - the early hit taken as the bits stood before the read edge
-     - duplicate 1 cycle later, split completions
    * - an early read at the edge at which a write lands on its word
      - write of the word, at that edge
+   * - the next header of a slice takes a slot-A read of a last completion of the same entry
+     - none of these, but the shared-read case with a last sharer in the full run
+
+The domain, function-bit and not-a-proxy cases need two faults on this RTL, because it asks early
+only for a raw proxy ID of the raw domain and serves a request only in the bank that granted the
+early read. Before the RTL existed the cases were checked in the same way on a stand-in of the early
+read built outside the repository.
 
 Two older cases changed with the early read. In the ``completions`` run a lone last completion
 taken at the edge of the first flush step is now read before the clear, so it restores and cancels
-the flush. The shared-read case with booked last completions now sends a split pair first, as
-described above. In random traffic the model accepts a completion read at its edge 1, 2 or 3,
+the flush. The shared-read case with booked last completions now sends a split pair of the other
+tags first, as described above. In random traffic the model accepts a completion read at its edge 1, 2 or 3,
 because which request a bank serves early depends on the order in which it picks one of several.
 
 Checks in every run
@@ -449,7 +467,7 @@ Figures
      - Measured
    * - ``slice_mheaders_per_s`` (lowest slice)
      - 1100 or more
-     - 1099.9
+     - 1099.7
    * - ``latency_cycles``
      - 8
      - 8
@@ -468,6 +486,13 @@ completions of slices 0, 1 and 3 for three tags of bank 0 were taken at edge 728
 after two completions for bank 2 were taken at edge 7948 and two more, one of them slice 2's, at edge
 7949, whose slot A the first pair's slot-B read had booked. The early read slot is meant to serve
 the third read in both.
+
+With the early read slot (``ab81c63``) neither of those fronts holds, but the traffic after them
+shifts, and the window now ends with 5999, 5999, 5998 and 6000 decisions (1099.7). All four lost
+cycles follow one burst on bank 2: completions for bank 2 were taken at edge 9377 (slice 0), 9378
+(slices 0, 2 and 3), 9379 (slices 0 and 3) and 9380 (slices 1 and 2), eight reads in four edges,
+which one early read and two slots per edge cannot serve. Slices 0 and 1 lost one cycle each and
+slice 2 two.
 
 The latency is counted from the edge that takes a header on the west port to the edge that loads its
 decision into the east port register. The figure is the longest such latency among headers that met
@@ -513,9 +538,9 @@ Some outcomes are left open by the interface, or are only bounded:
   again after each of the 21 timings.
 * The latency figure depends on the rule above for bank conflicts, which is read from the ports and
   can miss a conflict of another kind.
-* The seven-cycle floor between the flush steps can be probed only while the port takes a second
-  step earlier than that. The completions run requires NOT_READY at 6 edges and OK at 7 only if it
-  reached them, and prints the earliest gap it reached (5 edges).
+* The eight-cycle floor between the flush steps can be probed only while the port takes a second
+  step earlier than that. The completions run requires NOT_READY at 7 edges and OK at 8 only if it
+  reached them, and prints the earliest gap it reached (6 edges).
 * When several headers ask one bank for an early read at one edge, the bank may serve any of them.
   The early read cases hold for every choice, and where two completions of one tag meet in one
   cycle they only require that exactly one restores. A raw function field that names another bank
