@@ -127,8 +127,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        header that met no bank conflict. The error logs are compared at the end. Before the traffic,
        ten lone headers per slice (writes, local and cross-domain reads, configuration requests and
        messages) find an empty pipeline and must take exactly eight edges.
-     - 30203
-     - 1.5 s
+     - 30214
+     - 1.6 s
    * - ``backpressure``
      - ``east_ready`` toggling at a different duty cycle per slice, ``np_space`` and
        ``mgmt_rsp_ready`` toggling, order and no loss. With ``east_ready`` low for 200 cycles
@@ -141,8 +141,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        fail (27 per slice) on a copy of the RTL whose output queue was deepened to 24 entries. It
        cannot see ``np_ready`` ignoring ``np_space``, because no read is offered after the fall, and
        such a copy stops the run earlier at the per-cycle ``np_ready`` check.
-     - 11829
-     - 0.9 s
+     - 11826
+     - 1.0 s
    * - ``mgmt_live``
      - An address entry, an ID entry and two domain control registers rewritten 60 times while 60% of
        the traffic uses them, with table reads in between. At least 20 changes must be seen both old
@@ -152,7 +152,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        read, segment shifts 11 and 41) followed by read-backs that prove that nothing changed, and a
        change of segment shift and window base of a live domain.
      - 12974
-     - 0.9 s
+     - 0.8 s
    * - ``reset``
      - A reset in mid-traffic with a table write on its way. During reset every port is idle. A
        header on each slice and a management beat, offered from the last reset cycle, must be taken at
@@ -161,7 +161,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        completion of a tag that was outstanding before the reset must come out unexpected. Every
        slice's error log is read after the reset in mid-traffic, and again after a quiet reset that
        follows a window miss in every slice, when it must read clear.
-     - 7404
+     - 7415
      - 0.8 s
    * - ``errors``
      - Single-bit (2%) and double-bit (1%) header errors, EP set, unsupported types, window misses,
@@ -183,7 +183,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        answered. Cross-domain reads offered back to back with no completion must stop after exactly
        TAGS − 2 in slice 0.
      - 14720
-     - 1.3 s
+     - 1.7 s
    * - ``banks``
      - Completions of slices 1 and 2 on bank 0 in one cycle with slice 1's next completion on bank 3
        one to four cycles later, and four completions for one bank in one cycle, then one per bank.
@@ -195,7 +195,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        local reads. The early read cases, described below. Then random traffic with 80% of the
        memory requests crossing domains.
      - 10586
-     - 1.6 s
+     - 1.3 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
@@ -213,14 +213,14 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        comes 12 edges after the first, and again 8 edges after it, with allocations from the edge
        after the first step on. Then a local read takes the tag. Described below.
      - 6834
-     - 2.0 s
+     - 1.6 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
        64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
        Type 0, cross allowed and refused. Messages of every routing code. A completion for every
        slice's proxy ID.
-     - 14206
-     - 1.1 s
+     - 14184
+     - 0.8 s
    * - ``sensor``
      - The first conversion after reset, codes and alarm against the threshold (below, equal, above),
        conversions exactly one interval apart, trim as the sensor receives it, no conversion while
@@ -229,7 +229,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.2 s
 
-The wall times above add up to 12.2 s.
+The wall times above add up to 11.7 s, measured in the sign-off's own build of the testbench
+on the RTL of ``ab81c63``.
 
 Shared bank reads
 -----------------
@@ -557,10 +558,11 @@ checks cover.
 Mutants
 =======
 
-The sign-off draws mutants of the RTL at both levels and runs the ten runs against each. With the
-testbench of this document the block level caught 27 of 30 over all modules (one more set aside by
-rule) and 19 of 20 in control logic, and the slice level 28 of 30 and 18 of 20 (runs ``tb-mutants2``
-and ``tb-mutants2-slice``). The survivors below were judged against the specification and the SRAM
+The sign-off draws mutants of the RTL at both levels and runs every run of the testbench against
+each. With the testbench as it was before the ``flush`` run and the early read cases, and on the RTL
+before both changes, the block level caught 27 of 30 over all modules (one more set aside by rule)
+and 19 of 20 in control logic, and the slice level 28 of 30 and 18 of 20 (runs ``tb-mutants2`` and
+``tb-mutants2-slice``). The mutants have not been drawn again since. The survivors below were judged against the specification and the SRAM
 models. All but one change nothing that can be seen at the ports.
 
 .. list-table::
