@@ -288,13 +288,13 @@ module wivenhoe_rtr_tb;
 
   bit failed = 1'b0;
 
-  // $finish lets the current time step run on, so only the first failure is reported.
+  // A failing run ends with $fatal, because $finish would leave the exit status at 0.
   function automatic void fail(string message);
     if (failed) return;
     failed = 1'b1;
     $display("cycle %0d: %s", cycle, message);
     $display("BENCH FAIL: %s", message);
-    $finish;
+    $fatal(1, "bench failed at cycle %0d", cycle);
   endfunction
 
   // ------------------------------------------------------------------
@@ -1368,7 +1368,7 @@ module wivenhoe_rtr_tb;
   endtask
 
   task automatic run_workload();
-    int lowest;
+    real lowest;
     int latency_max;
     int traffic_start;
     real rate;
@@ -1386,19 +1386,18 @@ module wivenhoe_rtr_tb;
     check_pool_full("end of workload");
     check_logs();
 
-    lowest = 1 << 30;
+    lowest = 1.0e9;
     for (int s = 0; s < 4; s++) begin
-      int rounded;
       rate = real'(window_count[s]) * 1000.0 / (real'(window_end - window_start) * real'(period_ps) / 1000.0);
-      rounded = $rtoi(rate + 0.5);
       $display("slice %0d: %0d decisions in %0d cycles, %0.1f M headers/s", s, window_count[s],
                window_end - window_start, rate);
-      if (rounded < lowest) lowest = rounded;
+      if (rate < lowest) lowest = rate;
     end
     latency_max = worst_latency();
     $display("proxied %0d, restored %0d, unexpected %0d, decisions %0d, traffic from cycle %0d", model.proxied,
              model.restored, model.unexpected, decisions_checked, traffic_start);
-    $display("FIGURE slice_mheaders_per_s %0d", lowest);
+    // Cut, not rounded, to one decimal, so that the figure never overstates the rate.
+    $display("FIGURE slice_mheaders_per_s %0.1f", $floor(lowest * 10.0) / 10.0);
     $display("FIGURE latency_cycles %0d", latency_max);
   endtask
 
@@ -2156,6 +2155,7 @@ module wivenhoe_rtr_tb;
     end
     drain();
     check_pool_full("after the bank bursts");
+    early_reads();
     device_auto = 1'b1;
     capture_on = 1'b0;
     generate_on = 1'b1;
@@ -2279,14 +2279,18 @@ module wivenhoe_rtr_tb;
           plan_round(y, last_answer(second), OUT_UNEXPECTED);
           play_rounds($sformatf("last sharer of bank %0d on slices %0d and %0d", bank, x, y), 4, 0);
         end
-        // a booked last completion is not shared, so its duplicate needs a slot of its own
+        // A booked last completion is not shared, so its duplicate needs a slot of its own. A first
+        // pair of the other tags keeps the early read from the last completions, and no slot-A read
+        // of the same entry is left to repeat, so that one of them is booked.
         2: begin
+          plan_round(x, part_answer(second), OUT_PART);
+          plan_round(y, part_answer(first), OUT_PART);
           plan_round(x, last_answer(first), OUT_LAST);
           plan_round(y, last_answer(second), OUT_LAST);
           plan_round(x, answer_for(first, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
           plan_round(y, last_answer(second), OUT_UNEXPECTED);
           play_rounds($sformatf("duplicates behind booked last completions of bank %0d on slices %0d and %0d", bank, x, y),
-                      1, 1);
+                      2, 1);
         end
         // the next completion of each tag comes through the other slice
         3: begin
@@ -2314,6 +2318,226 @@ module wivenhoe_rtr_tb;
       read_free_counts(counts);
       if (counts[bank] != TAGS) fail($sformatf("shared-read case %0d: bank %0d free count %0d", variant, bank, counts[bank]));
     end
+  endtask
+
+  // ------------------------------------------------------------------
+  // early bank reads
+
+  // a cross-domain read of slice s into domain target; returns its decision
+  task automatic cross_read_to(int s, logic [2:0] target, output capture_t found);
+    item_t item;
+    for (int tries = 0; tries < 256; tries++) begin
+      item = cross_item(s);
+      if (model.predict(item.header, s, '0, 1'b1).target_domain == target) break;
+    end
+    if (model.predict(item.header, s, '0, 1'b1).target_domain != target)
+      fail($sformatf("no cross-domain read of slice %0d into domain %0d", s, target));
+    inject(s, item.header, 1'b1);
+    await_decision(item.header, found);
+  endtask
+
+  // Two held reads of bank b into one domain whose tags share a bank word, the even tag first.
+  task automatic hold_word(int b, output capture_t even, output capture_t odd);
+    capture_t first;
+    capture_t second;
+    logic [2:0] target;
+    cross_read(b, 3'(b + 1), first);
+    target = first.pred.target_domain;
+    cross_read_to(b, target, second);
+    if (first.decision[72]) begin
+      inject((b + 1) % 4, last_answer(first), 1'b0);
+      first = second;
+      cross_read_to(b, target, second);
+    end
+    if (second.decision[79:72] != (first.decision[79:72] | 8'd1))
+      fail($sformatf("bank %0d: reads took tags %0d and %0d, not one word", b, first.decision[79:72], second.decision[79:72]));
+    even = first;
+    odd = second;
+  endtask
+
+  function automatic logic [175:0] filler(int s);
+    return memory_header(3'(s), 4'(4 * s + 1), KIND_MWR, 0);
+  endfunction
+
+  // Completions that the early read can serve: a bank reads one stage-0 request at an edge that
+  // nothing else uses, and the read serves the header that enters stage 1 at that edge with the same
+  // owner, index and domain. Each case is played from one edge, and where one early read and the two
+  // slots cover every request, no front may hold and every header must take exactly eight edges.
+  task automatic early_reads();
+    capture_t c [4];
+    capture_t even;
+    capture_t odd;
+    logic [175:0] header;
+    int counts [4];
+    int restored;
+    int unexpected;
+
+    // three completions for three tags of one bank in one cycle, then four
+    $display("early reads, three and four in one cycle: cycle %0d", cycle);
+    for (int trial = 0; trial < 8; trial++) begin
+      int bank;
+      int skip;
+      int k;
+      bank = trial % 4;
+      skip = (bank + 1 + trial / 4) % 4;
+      for (int i = 0; i < 4; i++) cross_read(bank, 3'(trial + 2 * i), c[i]);
+      drain();
+      k = 0;
+      for (int s = 0; s < 4; s++) begin
+        if (trial < 4 && s == skip) continue;
+        plan_round(s, (trial % 2 == 0) ? last_answer(c[k]) : part_answer(c[k]), (trial % 2 == 0) ? OUT_LAST : OUT_PART);
+        k++;
+      end
+      if (trial < 4) play_rounds($sformatf("three completions for bank %0d in one cycle", bank), 1, 0);
+      else play_rounds($sformatf("four completions for bank %0d in one cycle", bank), 0, 1);
+      for (int i = 0; i < 4; i++) if (trial % 2 == 1 || i >= k) inject(i, last_answer(c[i]), 1'b0);
+      drain();
+    end
+
+    // two completions for one bank in one cycle and two more in the next
+    $display("early reads, two and two: cycle %0d", cycle);
+    for (int trial = 0; trial < 8; trial++) begin
+      int bank;
+      int x;
+      bank = (trial + 2) % 4;
+      x = trial % 4;
+      for (int i = 0; i < 4; i++) cross_read(bank, 3'(3 * trial + i), c[i]);
+      drain();
+      for (int i = 0; i < 4; i++) begin
+        if (i >= 2) plan_round((x + i) % 4, filler((x + i) % 4), OUT_ANY);
+        plan_round((x + i) % 4, (trial < 4) ? last_answer(c[i]) : part_answer(c[i]), (trial < 4) ? OUT_LAST : OUT_PART);
+      end
+      play_rounds($sformatf("two and two completions for bank %0d", bank), 2, 0);
+      if (trial >= 4) for (int i = 0; i < 4; i++) inject(i, last_answer(c[i]), 1'b0);
+      drain();
+    end
+
+    // early reads that serve nothing: headers that look like completions by their raw bits but
+    // are not proxy completions, and proxy completions whose tag, domain or owner field was
+    // corrected; a live tag that the raw bits name must keep its valid bit
+    $display("early reads, reads that serve nothing: cycle %0d", cycle);
+    for (int trial = 0; trial < 20; trial++) begin
+      int bank;
+      int x;
+      int y;
+      logic [31:0] dw2;
+      bank = trial % 4;
+      x = (bank + 1 + trial / 4) % 4;
+      y = (x + 1 + trial % 3) % 4;
+      hold_word(bank, even, odd);
+      drain();
+      case (trial / 4)
+        0, 1: begin
+          header = last_answer(even);
+          dw2 = header[63:32];
+          if (trial / 4 == 0) dw2[18] = 1'b1;
+          else dw2[23:19] = dw2[23:19] + 5'd1;
+          header = seal_header({header[166:64], dw2, header[31:0]});
+          if (model.predict(header, x, '0, 1'b1).snap.proxy) fail("early read case: the header is a proxy completion");
+          plan_round(x, header, OUT_ANY);
+          plan_round(y, filler(y), OUT_ANY);
+          plan_round(y, last_answer(even), OUT_LAST);
+        end
+        default: begin
+          // raw tag of the odd neighbour, raw domain one off, raw owner one off
+          header = last_answer(even);
+          header[(trial / 4 == 2) ? 40 : ((trial / 4 == 3) ? 164 : 48)] ^= 1'b1;
+          plan_round(x, header, OUT_LAST);
+          plan_round(y, filler(y), OUT_ANY);
+          plan_round(y, last_answer(odd), OUT_LAST);
+        end
+      endcase
+      play_rounds($sformatf("early read of bank %0d that serves nothing, case %0d", bank, trial / 4), 2, 0);
+      if (trial / 4 <= 1) inject(y, last_answer(odd), 1'b0);
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("early read case %0d: bank %0d free count %0d", trial / 4, bank, counts[bank]));
+    end
+
+    // a last completion read early, and a duplicate through another slice 0 to 3 cycles later
+    $display("early reads, duplicates: cycle %0d", cycle);
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int gap;
+      int x;
+      int y;
+      bank = trial % 4;
+      gap = trial / 4;
+      x = (bank + gap) % 4;
+      y = (x + 1 + trial % 3) % 4;
+      cross_read(bank, 3'(trial), c[0]);
+      drain();
+      restored = model.restored;
+      unexpected = model.unexpected;
+      plan_round(x, last_answer(c[0]), (gap == 0) ? OUT_ANY : OUT_LAST);
+      for (int k = 0; k < gap; k++) plan_round(y, filler(y), OUT_ANY);
+      plan_round(y, answer_for(c[0], 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), (gap == 0) ? OUT_ANY : OUT_UNEXPECTED);
+      play_rounds($sformatf("early last completion of bank %0d and a duplicate %0d cycles later", bank, gap), gap + 1, 0);
+      if (model.restored - restored != 1 || model.unexpected - unexpected != 1)
+        fail($sformatf("early last completion of bank %0d and a duplicate %0d cycles later: %0d restored, %0d unexpected",
+                       bank, gap, model.restored - restored, model.unexpected - unexpected));
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("early duplicate case: bank %0d free count %0d", bank, counts[bank]));
+    end
+
+    // A completion of the even tag of a word while the owner writes the odd tag: the early read may
+    // not take the edge at which the write lands, which would read the word as it changes.
+    $display("early reads, writes: cycle %0d", cycle);
+    for (int trial = 0; trial < 14; trial++) begin
+      capture_t request;
+      capture_t got;
+      item_t item;
+      int bank;
+      int shift;
+      int start;
+      bank = trial % 2;
+      shift = trial / 2 - 3;
+      cross_read(bank, 3'(trial), even);
+      if (even.decision[72]) begin
+        inject((bank + 1) % 4, last_answer(even), 1'b0);
+        cross_read(bank, 3'(trial + 1), even);
+      end
+      drain();
+      item = cross_item(bank);
+      header = last_answer(even);
+      // the read is taken at edge r and its write lands at r + 8; the completion asks early one
+      // edge after it is taken
+      start = cycle;
+      while (cycle <= start + 8 + shift) begin
+        if (cycle == start + 1) inject(bank, item.header, 1'b1);
+        if (cycle == start + 8 + shift) inject(2 + bank, header, 1'b0);
+        tick();
+      end
+      await_decision(item.header, request);
+      await_decision(header, got);
+      if (request.decision[79:73] != even.decision[79:73])
+        fail($sformatf("bank %0d: read after tag %0d took tag %0d, not the odd half of its word", bank, even.decision[79:72],
+                       request.decision[79:72]));
+      if (got.accept_edge + 1 - request.load_edge != shift)
+        fail($sformatf("early read next to a write: completion asked %0d edges from the write, not %0d",
+                       got.accept_edge + 1 - request.load_edge, shift));
+      if (!got.pred.frees || got.load_edge - got.accept_edge != LATENCY)
+        fail($sformatf("early read %0d edges from a write of its word: restored %b in %0d edges", shift, got.pred.frees,
+                       got.load_edge - got.accept_edge));
+      inject(3 - bank, last_answer(request), 1'b0);
+      drain();
+    end
+
+    // split completions of one read through one slice, each read early, then a duplicate of the last
+    $display("early reads, split completions: cycle %0d", cycle);
+    for (int bank = 0; bank < 4; bank++) begin
+      int x;
+      x = (bank + 2) % 4;
+      cross_read(bank, 3'(bank + 4), c[0]);
+      drain();
+      for (int r = 0; r < 3; r++) plan_round(x, part_answer(c[0]), OUT_PART);
+      plan_round(x, last_answer(c[0]), OUT_LAST);
+      plan_round(x, answer_for(c[0], 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
+      play_rounds($sformatf("split completions of bank %0d through slice %0d", bank, x), 5, 0);
+      drain();
+    end
+    check_pool_full("after the early read cases");
   endtask
 
   task automatic run_completions();
@@ -2476,17 +2700,19 @@ module wivenhoe_rtr_tb;
     int reached;
     bit seen [int];
 
-    // second flush step just before and at the delay, and at the seven-cycle floor
+    // second flush step just before and at the delay, and at the eight-cycle floor
     begin
       int delays [2];
       int gaps [8];
+      int earliest;
+      earliest = 1 << 30;
       delays = '{40, 3};
-      gaps = '{38, 39, 40, 41, 5, 6, 7, 8};
+      gaps = '{38, 39, 40, 41, 6, 7, 8, 9};
       for (int trial = 0; trial < 8; trial++) begin
         int delay;
         int floor_gap;
         delay = delays[trial / 4];
-        floor_gap = (delay > 7) ? delay : 7;
+        floor_gap = (delay > FLUSH_MIN_GAP) ? delay : FLUSH_MIN_GAP;
         mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'(delay));
         cross_read(trial % 4, 3'(trial), request);
         tag = int'(request.decision[79:72]);
@@ -2496,6 +2722,7 @@ module wivenhoe_rtr_tb;
         mgmt(command(OP_FLUSH, trial % 4, 0, tag, 0), '0, 1, status, data);
         offset = rx_first_edge - first_edge;
         seen[offset] = 1'b1;
+        if (delay < FLUSH_MIN_GAP && offset < earliest) earliest = offset;
         if (status != ((offset < floor_gap) ? ST_NOT_READY : ST_OK))
           fail($sformatf("second flush step %0d edges after the first, delay %0d: status %0d", offset, delay, status));
         if (status == ST_NOT_READY) begin
@@ -2507,8 +2734,11 @@ module wivenhoe_rtr_tb;
         await_decision(header, got);
         if (got.pred.error != ERR_UNEXPECTED) fail("completion of a flushed tag not unexpected");
       end
-      $display("second flush steps seen at gaps of %p edges", seen);
-      if (!seen.exists(39) || !seen.exists(40) || !seen.exists(6) || !seen.exists(7))
+      // A first step that answers only when the slices are done can leave the port no earlier
+      // second step than the floor, and then the floor has nothing to refuse.
+      $display("second flush steps seen at gaps of %p edges, %0d at the earliest", seen, earliest);
+      if (!seen.exists(39) || !seen.exists(40) || (earliest < FLUSH_MIN_GAP && !seen.exists(FLUSH_MIN_GAP - 1))
+          || (earliest <= FLUSH_MIN_GAP && !seen.exists(FLUSH_MIN_GAP)))
         fail("second flush steps did not reach the edges around the delay");
       seen.delete();
     end
@@ -2553,6 +2783,8 @@ module wivenhoe_rtr_tb;
     end
 
     // flush against the tag's own last completion, taken 9 edges before to 2 edges after the first step
+    // A lone completion is read in its bank's early slot, at its edge 1, so it is still expected when
+    // the edge that takes the first step also takes the completion.
     mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd7);
     for (int delta = -9; delta <= 2; delta++) begin
       int owner;
@@ -2577,9 +2809,9 @@ module wivenhoe_rtr_tb;
       seen[offset] = 1'b1;
       while (cycle < first_edge + 8) tick();
       mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
-      if (got.pred.frees != (offset <= -1))
+      if (got.pred.frees != (offset <= 0))
         fail($sformatf("completion taken %0d edges from the first flush step: restored %b", offset, got.pred.frees));
-      if (status != ((offset >= -6 && offset <= -1) ? ST_CANCELLED : ST_OK))
+      if (status != ((offset >= -6 && offset <= 0) ? ST_CANCELLED : ST_OK))
         fail($sformatf("completion taken %0d edges from the first flush step: second step status %0d", offset, status));
       read_free_counts(counts);
     end
@@ -2643,7 +2875,7 @@ module wivenhoe_rtr_tb;
         reached++;
         landing = request.load_edge;
         seen[landing - first_edge] = 1'b1;
-        if (status != ((landing >= first_edge + 2 && landing <= second_edge) ? ST_CANCELLED : ST_OK))
+        if (status != ((landing >= first_edge + 2 && landing <= second_edge + 7) ? ST_CANCELLED : ST_OK))
           fail($sformatf("write landing %0d edges after the first flush step, %0d after the second: status %0d",
                          landing - first_edge, landing - second_edge, status));
         if (got.pred.frees != (landing >= first_edge + 2))
@@ -2656,84 +2888,217 @@ module wivenhoe_rtr_tb;
     $display("requests on a flushed free tag: %0d of 22 took it, landing offsets %p", reached, seen);
     if (reached < 20) fail($sformatf("only %0d requests took the flushed tag", reached));
     seen.delete();
+  endtask
 
-    // A second flush step that frees the tag of a request already holding it leaves the request's
-    // entry alone. Every tag of every slice is exposed that way, one after the other, by reads that
-    // all go to one domain. Local reads of other domains then take and release every tag once, and
-    // each exposed read's completion must still find its entry and domain.
-    for (int owner = 0; owner < 4; owner++) begin
+  // ------------------------------------------------------------------
+  // flush window
+
+  function automatic bit take_decision(logic [175:0] header, output capture_t found);
+    foreach (captured[i]) begin
+      if (captured[i].header == header) begin
+        found = captured[i];
+        captured.delete(i);
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // A completion that restores must carry the requester ID, tag and source port of its own request.
+  function automatic void check_restored(capture_t completion, logic [175:0] request, string what);
+    logic [173:0] d;
+    d = completion.decision;
+    if (!completion.pred.frees || d[63:48] != request[95:80] || d[47:40] != request[79:72] || d[119] != request[119]
+        || d[115] != request[115] || d[163:160] != request[163:160])
+      fail($sformatf("%s: completion restored to requester %h tag %b%b%h port %0d, its request came from %h tag %b%b%h port %0d",
+                     what, d[63:48], d[119], d[115], d[47:40], d[163:160], request[95:80], request[119], request[115],
+                     request[79:72], request[163:160]));
+  endfunction
+
+  // Edges between a first flush step and the earliest second step that the port takes, both
+  // posted at once on a free tag of slice 0.
+  task automatic earliest_second_step(output int gap);
+    int first_id;
+    int second_id;
+    int first_edge;
+    logic [7:0] status;
+    logic [63:0] data;
+    first_id = mgmt_post(command(OP_FLUSH, 0, 0, TAGS - 1, 0), '0, 1);
+    second_id = mgmt_post(command(OP_FLUSH, 0, 0, TAGS - 1, 0), '0, 1);
+    while (mgmt_completed <= first_id) tick();
+    first_edge = rx_first_edge;
+    while (mgmt_completed <= second_id) tick();
+    gap = rx_first_edge - first_edge;
+    if (mgmt_status_log[second_id] == ST_NOT_READY) begin
+      while (cycle < first_edge + FLUSH_MIN_GAP) tick();
+      mgmt(command(OP_FLUSH, 0, 0, TAGS - 1, 0), '0, 1, status, data);
+    end
+  endtask
+
+  // Both flush steps of the tag, the first at the fourth edge from now and the second gap edges later,
+  // with the non-posted header taken so that its allocation lands offset edges from the second step.
+  task automatic flush_around(int owner, int tag, int gap, int offset, logic [175:0] header, output int first_edge,
+                              output int second_edge, output logic [7:0] status, output capture_t taker);
+    int start;
+    int first_plan;
+    int second_plan;
+    int accept_plan;
+    int first_id;
+    int second_id;
+    bit have;
+    start = cycle;
+    first_plan = start + 4;
+    second_plan = first_plan + gap;
+    accept_plan = second_plan + offset - 3;
+    first_id = 1 << 30;
+    second_id = 1 << 30;
+    first_edge = -1;
+    second_edge = -1;
+    have = 1'b0;
+    while (first_edge < 0 || second_edge < 0 || !have) begin
+      if (cycle == first_plan - 1) first_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+      if (cycle == accept_plan - 1) inject(owner, header, 1'b1);
+      if (cycle == second_plan - 1) second_id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
+      tick();
+      if (first_edge < 0 && mgmt_completed > first_id) first_edge = rx_first_edge;
+      if (second_edge < 0 && mgmt_completed > second_id) second_edge = rx_first_edge;
+      if (!have) have = take_decision(header, taker);
+      if (cycle - start > 1000) fail("flush window: steps or header did not complete");
+    end
+    if (mgmt_status_log[first_id] != ST_OK) fail($sformatf("flush window: first step answered %0d", mgmt_status_log[first_id]));
+    status = mgmt_status_log[second_id];
+    if (taker.load_edge - 5 <= first_edge)
+      fail($sformatf("flush window: tag %0d taken at edge %0d, before the first step at %0d", tag, taker.load_edge - 5, first_edge));
+  endtask
+
+  // A tag that is free at the first flush step (edge A) is taken by a cross-domain read whose
+  // allocation (its edge 3) lands first_offset to last_offset edges from the edge B that takes the
+  // second step, gap edges after A. The read takes the tag after the step had armed it, so the second
+  // step must answer CANCELLED and leave the tag with the read, unless the allocation lands at the
+  // flush free's edge (B + 3) or later, where the allocation wins and the step answers OK. Local
+  // reads then walk the allocator once round, so that the next cross-domain read would get the
+  // tag if the flush had freed it, and each read's completion must restore its own requester.
+  task automatic flush_window(int gap, int first_offset, int last_offset);
+    bit seen [int];
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
       capture_t previous;
-      capture_t exposed [$];
+      capture_t taker;
+      capture_t next;
+      capture_t got;
       item_t item;
-      logic [2:0] target;
-      cross_read(owner, 3'(owner + 2), previous);
+      item_t next_item;
+      logic [175:0] header;
+      logic [7:0] status;
+      logic [7:0] expected;
+      int owner;
+      int tag;
+      int first_edge;
+      int second_edge;
+      int pick;
+      int counts [4];
+      owner = (offset - first_offset + gap) % 4;
+      cross_read(owner, 3'(offset - first_offset), previous);
       inject((owner + 1) % 4, last_answer(previous), 1'b0);
       drain();
-      tag = int'(previous.decision[79:72]);
-      target = previous.pred.target_domain;
-      for (int n = 0; n < TAGS; n++) begin
-        tag = (tag + 1) % TAGS;
-        for (int tries = 0; tries < 256; tries++) begin
-          item = cross_item(owner);
-          if (model.predict(item.header, owner, '0, 1'b1).target_domain == target) break;
-        end
-        mgmt(command(OP_FLUSH, owner, 0, tag, 0), '0, 1, status, data);
-        first_edge = rx_first_edge;
-        while (cycle < first_edge + 12) tick();
-        inject(owner, item.header, 1'b1);
-        tick(3);
-        id = mgmt_post(command(OP_FLUSH, owner, 0, tag, 0), '0, 1);
-        await_decision(item.header, request);
-        while (mgmt_completed <= id) tick();
-        second_edge = rx_first_edge;
-        if (int'(request.decision[79:72]) != tag || request.pred.target_domain != target
-            || mgmt_status_log[id] != ST_OK || request.load_edge <= second_edge)
-          fail($sformatf("slice %0d: request on a flushed tag not exposed (tag %0d of %0d, status %0d, write %0d edges after the second step)",
-                         owner, int'(request.decision[79:72]), tag, mgmt_status_log[id], request.load_edge - second_edge));
-        exposed.push_back(request);
-      end
-
-      // The first exposed reads complete through the owner's own slice while a local read takes
-      // their tag again, placed so that its release and the completion's free land at one edge.
-      for (int n = 0; n < 4; n++) begin
-        capture_t taker;
-        logic [175:0] read;
-        header = last_answer(exposed[0]);
-        read = local_read(owner);
-        while (model.predict(read, owner, '0, 1'b1).target_domain == target) read = local_read(owner);
-        inject(owner, header, 1'b0);
-        for (int f = 0; f < 3; f++) inject(owner, memory_header(3'(f), 4'(4 * owner + f), KIND_MWR, 0), 1'b0);
-        inject(owner, read, 1'b1);
-        await_decision(header, got);
-        await_decision(read, taker);
-        if (!got.pred.frees) fail($sformatf("slice %0d: exposed read's completion not restored", owner));
-        if (taker.accept_edge - got.accept_edge != 4)
-          fail($sformatf("slice %0d: local read taken %0d edges after the completion, not 4", owner,
-                         taker.accept_edge - got.accept_edge));
-        void'(exposed.pop_front());
-      end
-      drain();
+      tag = (int'(previous.decision[79:72]) + 1) % TAGS;
+      item = cross_item(owner);
+      flush_around(owner, tag, gap, offset, item.header, first_edge, second_edge, status, taker);
+      pick = taker.load_edge - 5;
+      if (int'(taker.decision[79:72]) != tag)
+        fail($sformatf("flush window: slice %0d gave tag %0d after tag %0d, not the next free tag %0d", owner,
+                       int'(taker.decision[79:72]), int'(previous.decision[79:72]), tag));
+      seen[pick - second_edge] = 1'b1;
+      expected = (pick <= second_edge + 2) ? ST_CANCELLED : ST_OK;
+      if (status != expected)
+        fail($sformatf("flush window: tag %0d of slice %0d taken %0d edges after the first step and %0d from the second: second step answered %0d, not %0d",
+                       tag, owner, pick - first_edge, pick - second_edge, status, expected));
       read_free_counts(counts);
-      if (counts[owner] != TAGS)
-        fail($sformatf("slice %0d: free count %0d after frees of one tag by a completion and a local release at one edge",
-                       owner, counts[owner]));
+      if (counts[owner] != TAGS - 1)
+        fail($sformatf("flush window: slice %0d free count %0d while one read holds the flushed tag", owner, counts[owner]));
 
-      for (int n = 0; n < TAGS + 8; n++) begin
-        header = local_read(owner);
-        while (model.predict(header, owner, '0, 1'b1).target_domain == target) header = local_read(owner);
-        inject(owner, header, 1'b1);
-      end
+      // once round the allocator, then a read that finds the next free tag
+      for (int n = 0; n < TAGS - 1; n++) inject(owner, local_read(owner), 1'b1);
+      next_item = cross_item(owner);
+      inject(owner, next_item.header, 1'b1);
+      await_decision(next_item.header, next);
+      if (next.decision[79:72] == taker.decision[79:72])
+        fail($sformatf("flush window: tag %0d of slice %0d handed out again while the read that took it %0d edges from the second step holds it",
+                       tag, owner, pick - second_edge));
+
+      header = last_answer(taker);
+      inject((owner + 1) % 4, header, 1'b0);
+      await_decision(header, got);
+      check_restored(got, item.header, $sformatf("flush window, tag %0d taken %0d edges from the second step", tag, pick - second_edge));
+      header = last_answer(next);
+      inject((owner + 2) % 4, header, 1'b0);
+      await_decision(header, got);
+      check_restored(got, next_item.header, "flush window, the read after the walk");
       drain();
-      foreach (exposed[n]) begin
-        header = last_answer(exposed[n]);
-        inject((owner + 1 + n) % 4, header, 1'b0);
-        await_decision(header, got);
-        if (!got.pred.frees) fail($sformatf("slice %0d: request whose tag %0d the flush freed lost its entry", owner,
-                                            int'(exposed[n].decision[79:72])));
-      end
-      drain();
-      check_pool_full("after the exposed flushes");
+      check_pool_full("after a flush window case");
     end
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("flush window: no allocation %0d edges from the second step, %0d after the first", offset, gap));
+    end
+    $display("flush window: allocations %0d to %0d edges from the second step, %0d edges after the first", first_offset,
+             last_offset, gap);
+  endtask
+
+  // The same with a local read as the taker, which takes the tag at its edge 3 and releases it at its
+  // edge 5. A hand-out from A + 3 on disarms the tag, and the second step must answer CANCELLED, also
+  // though the tag is free again by then. Earlier, or at the free's edge or later, it answers OK.
+  task automatic flush_local_window(int gap, int first_offset, int last_offset);
+    bit seen [int];
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      capture_t previous;
+      capture_t taker;
+      logic [7:0] status;
+      logic [7:0] expected;
+      int owner;
+      int tag;
+      int first_edge;
+      int second_edge;
+      int pick;
+      owner = (offset - first_offset) % 4;
+      cross_read(owner, 3'(offset - first_offset), previous);
+      inject((owner + 1) % 4, last_answer(previous), 1'b0);
+      drain();
+      tag = (int'(previous.decision[79:72]) + 1) % TAGS;
+      flush_around(owner, tag, gap, offset, local_read(owner), first_edge, second_edge, status, taker);
+      pick = taker.load_edge - 5;
+      seen[pick - second_edge] = 1'b1;
+      expected = (pick >= first_edge + 3 && pick <= second_edge + 2) ? ST_CANCELLED : ST_OK;
+      if (status != expected)
+        fail($sformatf("flush window: local read allocated %0d edges after the first step and %0d from the second on slice %0d: second step answered %0d, not %0d",
+                       pick - first_edge, pick - second_edge, owner, status, expected));
+      drain();
+      check_pool_full("after a flush window case with a local read");
+    end
+    for (int offset = first_offset; offset <= last_offset; offset++) begin
+      if (!seen.exists(offset))
+        fail($sformatf("flush window: no local allocation %0d edges from the second step, %0d after the first", offset, gap));
+    end
+    $display("flush window: local allocations %0d to %0d edges from the second step, %0d edges after the first",
+             first_offset, last_offset, gap);
+  endtask
+
+  task automatic run_flush();
+    int gap;
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'(FLUSH_MIN_GAP));
+    earliest_second_step(gap);
+    $display("earliest second flush step %0d edges after the first", gap);
+    flush_window(12, -9, 4);
+    if (gap < FLUSH_MIN_GAP) gap = FLUSH_MIN_GAP;
+    flush_window(gap, 1 - gap, 4);
+    flush_local_window(12, -11, 4);
+    capture_on = 1'b0;
+    device_auto = 1'b1;
+    drain();
+    check_pool_full("end of the flush run");
   endtask
 
   task automatic run_translate();
@@ -3244,6 +3609,7 @@ module wivenhoe_rtr_tb;
       "tag_pressure": begin cycle_limit = 50000; run_tag_pressure(); end
       "banks":        begin cycle_limit = 60000; run_banks(); end
       "completions":  begin cycle_limit = 80000; run_completions(); end
+      "flush":        begin cycle_limit = 40000; run_flush(); end
       "translate":    begin cycle_limit = 30000; run_translate(); end
       "sensor":       begin cycle_limit = 12000; run_sensor(); end
       default: fail($sformatf("unknown test %s", test_name));
