@@ -1326,6 +1326,31 @@ module wivenhoe_rtr_tb;
   end
 
   // ------------------------------------------------------------------
+  // output timing: every output is a register of clk, so it may change only at a rising edge
+
+  localparam int OUTPUT_BITS = 3 * 4 + 4 * 174 + 3 + 64 + 1 + 12 + 36;
+
+  realtime rise_time = 0.0;
+  logic [OUTPUT_BITS-1:0] router_outputs;
+  logic [OUTPUT_BITS-1:0] outputs_before;
+
+  assign router_outputs = {west_ready[0], west_ready[1], west_ready[2], west_ready[3],
+                           west_np_ready[0], west_np_ready[1], west_np_ready[2], west_np_ready[3],
+                           east_valid[0], east_valid[1], east_valid[2], east_valid[3],
+                           east_decision[0], east_decision[1], east_decision[2], east_decision[3],
+                           east_thermal_trip, mgmt_ready, mgmt_rsp_valid, mgmt_rsp_data, mgmt_rsp_last,
+                           sensor_code, sensor_valid, sensor_alarm, scan_out};
+
+  always @(posedge clk) rise_time = $realtime;
+
+  always @(router_outputs) begin
+    if ($realtime > 0.0 && $realtime - rise_time > period_ns / 10.0)
+      fail($sformatf("outputs changed at %t, %t after the rising edge (bits %h)", $realtime, $realtime - rise_time,
+                     router_outputs ^ outputs_before));
+    outputs_before = router_outputs;
+  end
+
+  // ------------------------------------------------------------------
   // runs
 
   // Headers that find their slice's pipeline empty, with east_ready high, no management command and
