@@ -1787,6 +1787,26 @@ module wivenhoe_rtr_tb;
     apply_reset(3);
     check_logs();
     check_pool_full("after a quiet reset");
+    short_reset();
+  endtask
+
+  // A reset that covers a single rising edge and is let go just after it, as a register would let
+  // it go. Every domain is enabled with nonzero ports beforehand, so a domain register that misses
+  // the edge still routes a write after the reset instead of sending it to error port 0.
+  task automatic short_reset();
+    for (int d = 0; d < 8; d++) mgmt_write(OP_DOMAIN_WRITE, d, 0, 0, 64'({4'(9 + d % 4), 4'(d + 1), 3'b0, 1'b1}));
+    want_reset = 1'b1;
+    tick();
+    if (!in_reset) fail("short reset not applied at the rising edge");
+    #(period_ns / 10.0);
+    want_reset = 1'b0;
+    rst_n = 1'b1;
+    tick();
+    if (in_reset) fail("short reset still applied one edge after its release");
+    for (int s = 0; s < 4; s++) begin
+      for (int d = 0; d < 8; d++) inject(s, memory_header(3'(d), 4'(4 * s + rand_below(4)), KIND_MWR, 0), 1'b0);
+    end
+    drain();
   endtask
 
   task automatic run_errors();
