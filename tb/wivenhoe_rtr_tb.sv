@@ -1326,6 +1326,31 @@ module wivenhoe_rtr_tb;
   end
 
   // ------------------------------------------------------------------
+  // output timing: every output is a register of clk, so it may change only at a rising edge
+
+  localparam int OUTPUT_BITS = 3 * 4 + 4 * 174 + 3 + 64 + 1 + 12 + 36;
+
+  realtime rise_time = 0.0;
+  logic [OUTPUT_BITS-1:0] router_outputs;
+  logic [OUTPUT_BITS-1:0] outputs_before;
+
+  assign router_outputs = {west_ready[0], west_ready[1], west_ready[2], west_ready[3],
+                           west_np_ready[0], west_np_ready[1], west_np_ready[2], west_np_ready[3],
+                           east_valid[0], east_valid[1], east_valid[2], east_valid[3],
+                           east_decision[0], east_decision[1], east_decision[2], east_decision[3],
+                           east_thermal_trip, mgmt_ready, mgmt_rsp_valid, mgmt_rsp_data, mgmt_rsp_last,
+                           sensor_code, sensor_valid, sensor_alarm, scan_out};
+
+  always @(posedge clk) rise_time = $realtime;
+
+  always @(router_outputs) begin
+    if ($realtime > 0.0 && $realtime - rise_time > period_ns / 10.0)
+      fail($sformatf("outputs changed at %t, %t after the rising edge (bits %h)", $realtime, $realtime - rise_time,
+                     router_outputs ^ outputs_before));
+    outputs_before = router_outputs;
+  end
+
+  // ------------------------------------------------------------------
   // runs
 
   // Headers that find their slice's pipeline empty, with east_ready high, no management command and
@@ -1761,6 +1786,26 @@ module wivenhoe_rtr_tb;
     apply_reset(3);
     check_logs();
     check_pool_full("after a quiet reset");
+    short_reset();
+  endtask
+
+  // A reset that covers a single rising edge and is let go just after it, as a register would let
+  // it go. Every domain is enabled with nonzero ports beforehand, so a domain register that misses
+  // the edge still routes a write after the reset instead of sending it to error port 0.
+  task automatic short_reset();
+    for (int d = 0; d < 8; d++) mgmt_write(OP_DOMAIN_WRITE, d, 0, 0, 64'({4'(9 + d % 4), 4'(d + 1), 3'b0, 1'b1}));
+    want_reset = 1'b1;
+    tick();
+    if (!in_reset) fail("short reset not applied at the rising edge");
+    #(period_ns / 10.0);
+    want_reset = 1'b0;
+    rst_n = 1'b1;
+    tick();
+    if (in_reset) fail("short reset still applied one edge after its release");
+    for (int s = 0; s < 4; s++) begin
+      for (int d = 0; d < 8; d++) inject(s, memory_header(3'(d), 4'(4 * s + rand_below(4)), KIND_MWR, 0), 1'b0);
+    end
+    drain();
   endtask
 
   task automatic run_errors();
