@@ -324,9 +324,9 @@ next read getting the same tag, and the completion restored to another requester
 reporting instead of stopping, the cases from B − 4 to B + 2 failed in both series and those at
 B − 9 to B − 5, B + 3 and B + 4 passed. The local-read series, run first in another copy of the
 testbench, failed on that RTL at its first case in the window, an allocation at A + 3 that was
-answered OK. On the RTL with flush arming (``7c3c496``) every case passes. Its first step answers
-without waiting for the slices, so the port still takes a second step 4 edges after the first,
-which answers NOT_READY.
+answered OK. On the RTL with flush arming (``7c3c496``) and on the RTL with the early read as well
+(``ab81c63``) every case passes. The first step answers without waiting for the slices, so the port
+still takes a second step 4 edges after the first, which answers NOT_READY.
 
 Early bank reads
 ----------------
