@@ -629,8 +629,8 @@ generator, so a seed gives the same run in every simulator.
 
 A failing run used to print ``BENCH FAIL`` and still exit with 0, so a script that looked only at
 the exit status saw it pass. We checked the exit status on a copy of the RTL outside the repository
-whose flush settle time was cut from 7 to 6 cycles, and on the RTL itself, with the testbench built
-as above::
+of ``26be294`` whose flush settle time was cut from 7 to 6 cycles, and on that RTL itself, with the
+testbench built as above::
 
     simv +verilator+seed+1 +test=completions +period_ns=0.909    # copy: BENCH FAIL, exit status 1
     simv +verilator+seed+1 +test=completions +period_ns=0.909    # RTL: BENCH PASS, exit status 0
