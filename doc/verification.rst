@@ -324,9 +324,9 @@ next read getting the same tag, and the completion restored to another requester
 reporting instead of stopping, the cases from B − 4 to B + 2 failed in both series and those at
 B − 9 to B − 5, B + 3 and B + 4 passed. The local-read series, run first in another copy of the
 testbench, failed on that RTL at its first case in the window, an allocation at A + 3 that was
-answered OK. On the RTL with flush arming (``7c3c496``) every case passes. Its first step answers
-without waiting for the slices, so the port still takes a second step 4 edges after the first,
-which answers NOT_READY.
+answered OK. On the RTL with flush arming (``7c3c496``) and on the RTL with the early read as well
+(``ab81c63``) every case passes. The first step answers without waiting for the slices, so the port
+still takes a second step 4 edges after the first, which answers NOT_READY.
 
 Early bank reads
 ----------------
@@ -629,8 +629,8 @@ generator, so a seed gives the same run in every simulator.
 
 A failing run used to print ``BENCH FAIL`` and still exit with 0, so a script that looked only at
 the exit status saw it pass. We checked the exit status on a copy of the RTL outside the repository
-whose flush settle time was cut from 7 to 6 cycles, and on the RTL itself, with the testbench built
-as above::
+of ``26be294`` whose flush settle time was cut from 7 to 6 cycles, and on that RTL itself, with the
+testbench built as above::
 
     simv +verilator+seed+1 +test=completions +period_ns=0.909    # copy: BENCH FAIL, exit status 1
     simv +verilator+seed+1 +test=completions +period_ns=0.909    # RTL: BENCH PASS, exit status 0
