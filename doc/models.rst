@@ -327,7 +327,7 @@ the owner's bitmap. With a settle of seven (``pipeline_flush_early_settle_7``) i
    edge 18  its free leaves stage 5
    edge 19  second command taken (B = A + 7) as the free passes the crossbar register
 
-Without early reads (``pipeline_flush``) the check passes at seven as well as at eight.
+Without early reads, ``pipeline_flush`` passes at seven (1,441,224 states) as well as at eight.
 
 Early read slot
 ===============

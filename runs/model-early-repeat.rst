@@ -31,8 +31,11 @@ run again.
    pipeline_flush_no_disarm        fails     197,125    363,724      10 s    264,456 states
    ==============================  ========  =========  ===========  ======  ================
 
-The ``pipeline_early`` figure is from the run before the ``REFUSALS`` waiver was added, which does
-not change that run. The other figures are from the final model. From the logs::
+The three-thread figures of ``pipeline_early``, ``pipeline_flush`` and the three variants were taken
+before the last cover edit (the ``REFUSALS`` waiver), which changes no run that leaves ``REFUSALS`` on.
+``pipeline_flush_early`` and the one-thread figures are from the final model. ``pipeline_flush`` with
+``FLUSH_SETTLE=7`` also passes (1,441,224 states in 105 s), so without early reads the old settle is
+enough. From the logs::
 
     pipeline_flush_early: PASS, 296760 states, 703320 rules fired in 25s. (25 s)
     pipeline_flush_early_settle_7: fails as it should, on "free of the flushed tag reaches the flush logic after the second step", 133264 states, 258999 rules fired in 10s. (10 s)
