@@ -53,6 +53,7 @@
    "+test=tag_pressure",
    "+test=banks",
    "+test=completions",
+   "+test=flush",
    "+test=translate",
    "+test=sensor"
   ],
