@@ -6,9 +6,11 @@ Reviewers who had no part in the design worked concrete cases through the archit
 work began, and again through the changes that their findings caused. Every finding below was shown
 with a failing case. R1 to R10 come from the first review and S1 to S6 from the second, and all of
 them have been fixed in the design. I1 and I2 were found later, while the interface was reviewed
-against the RTL. I1 has been fixed in the RTL. I2 has no fix, and its outcome is documented in the
-interface instead. C1 records a review of a later change, the shared slot-B read of a tag bank, in
-which no case failed, so it lists the cases tried instead of a failing one. A finding is high when
+against the RTL. I1 has been fixed in the RTL. I2 was first documented in the interface as an
+exposed window and is now fixed by the flush arming that C2 reviews. C1 to C3 record reviews of later changes (the shared slot-B read of a tag bank, the flush arming of
+the owner's allocator, and the early read slot with the repeated slot-A read), in which no case
+failed, so they list the cases tried instead of a failing one. I3 was found in the review of the
+last two. A finding is high when
 its failing case loses, corrupts or misroutes data or stops traffic, and medium when it costs
 throughput, a reset or a physical target.
 
@@ -245,3 +247,70 @@ tested. So no run offered a random read, configuration request or message, and n
        completions, a last sharer, duplicates behind a shared and a booked last completion, and
        completions swapped between the slices or from another domain. not yet covered: a flush step
        or a bank write at the edge of a shared read in a bench run
+   * - C2
+     - Flush arming (commit 7c3c496, settle of 8 from ab81c63), with A and B the edges that take the
+       two commands' last beats. Tried edge by edge: a tag held by a request whose completion never
+       comes (armed at A + 3, freed at B + 3, OK); its last completion reading at A + 1, by the early
+       slot or slot B, whose free passes the crossbar by A + 7 and sets the cancel at A + 8, which the
+       second step's Execute cycle at B = A + 8 sees; a read at A + 2 or later, which misses and frees
+       nothing; a free tag picked at A − 4 or earlier (write by A + 1, cleared at A + 2, the second step
+       frees it as documented) and at A − 3 to A + 2 (write lands at A + 2 to A + 7 and is caught from
+       the second write register); a pick at A + 2 whose hand-out meets the arming cycle, where the
+       arm wins over the disarm and the band's write cancel covers it, also when the request stays in
+       its domain or gets an error and is released at its edge 5 (the tag is free again by A + 4 and
+       the second step frees a free tag without a count); a pick at A + 3 to B + 2, which disarms, and
+       the owner's bit 0 turns the answer into CANCELLED at the edge that leaves WaitSlices; a pick at
+       B + 3, which keeps the tag against the flush free and answers OK; the first step's done, which
+       is in the done register by A + 4 and cleared by the earliest next Execute at A + 5; second
+       steps answered NOT_READY, BUSY or CANCELLED by the band, which reach no slice and leave a
+       stale arm that the next first step overwrites; and front holds, which cannot delay the pick
+       because stage 2 never holds and its valid bit opens the stage-3 gate. No tag was freed while
+       held, and none leaked.
+     - none
+     - None needed for the RTL. The interface has since followed the change (I3).
+     - bench run ``flush``: a read takes the flushed free tag at every edge from B - 9 to B + 4, with
+       the answer, the pool and both requesters' restores checked, and a local read does the same;
+       model variant ``pipeline_flush_no_disarm``. not covered: the first step followed at once by
+       another command
+   * - C3
+     - Early read slot and repeated entries (commit ab81c63), with c the edge that loads the header
+       into stage 1. Tried edge by edge: an early grant with a stage-1 request waiting or slot A
+       booked (none is made, so no bank reads twice at an edge and no slot is booked behind it); a
+       delayed write on the early word at c (refused) and a repeat, which reuses a slot-A read that
+       the write check already kept clear; an early read that serves nothing because stage 1 had no
+       output credit, lost the table slot, was held by a domain write or did not move (no result, no
+       clear, the header asks again through slots A and B); a corrected header whose raw owner, index
+       or domain differs (the wrong word is read and ignored), and one whose raw requester ID fails
+       the proxy compare (no early request); a served last completion clearing at c + 1 with a
+       duplicate behind it early at c + 1 on the same slice, in slot A at c + 1 on another slice and in
+       slot B, whose hit applies the served clear; a repeat behind a last slot-A read (refused, the
+       duplicate reads at c + 2 or later) and a last repeat behind a part (clear at c + 2); a repeat
+       against a share or an early grant of the same cycle, which cannot occur; the lanes, where every
+       result reaches the lane register three edges after its grant cycle, so a repeat's result comes
+       one cycle after its slot-A read's on the same lane; and a first flush step, where a read at
+       A + 1 hits and cancels by A + 8 and a read at A + 2 misses. None failed.
+     - none
+     - None needed for the RTL. The specification (section "Tag path") and the interface (sections
+       "Tags" and "Two or more completions for one bank") have since been brought up to the change.
+       After this review the slice's check that an early read serves its header was simplified from
+       comparing the raw and corrected fields to requiring a header that needed no correction (commit
+       2702d90), which serves a subset of the cases worked here.
+     - bench run ``banks``: three completions for one bank in one cycle and two and two in
+       consecutive cycles without a front hold, early reads that serve nothing, an early last
+       completion with a duplicate through another slice 0 to 3 cycles later, an early read 3 edges
+       either side of a write of its word, and split completions through one slice; model runs
+       ``pipeline_early`` and ``pipeline_flush_early``, variants ``pipeline_early_clear_at_read``,
+       ``pipeline_early_on_booked_edge``, ``pipeline_early_repeat_last`` and
+       ``pipeline_flush_early_settle_7``
+   * - I3
+     - The settle between the flush steps rose to 8 cycles in the RTL, but the interface (section "Tag
+       flush") still allows the second step 7 cycles after A, still documents the seven-edge window
+       as open and does not list the owner's CANCELLED. A second step whose last beat is taken at
+       A + 7 answers NOT_READY. The testbench follows the interface and stops in run ``completions``
+       at cycle 6806 (opcode 0x10, status 4, expected 0), before its later flush and duplicate cases.
+     - medium
+     - Give 8 cycles in the interface, describe the arming and the owner's CANCELLED, replace the
+       exposed-window paragraph, add the early read at A + 1 to the cancel argument, and change the
+       floor in the testbench and in the *Wivenhoe-RTR verification* entry for ``completions``.
+     - bench run ``completions``: second flush steps at 7 and 8 cycles after A, which answer
+       NOT_READY and OK. Fixed in the interface and the testbench.

@@ -182,6 +182,16 @@ that its slice's front holds it adds one to its later edges.
        completion is the last of its request. The band does not arbitrate on ``tag_req_last``. It
        registers the flag with the read at edge 2, for either slot, so the slice works it out in
        cycle 1.
+   * - ``tag_req_early``
+     - out
+     - 1
+     - the stage-1 request was loaded at this edge, its header needed no correction, and its early
+       request was sent in the cycle before, so an early read of that request serves it
+   * - ``tag_early_valid``, ``tag_early_owner``, ``tag_early_index``, ``tag_early_domain``
+     - out
+     - 1, 2, 8, 3
+     - early request from the west port register (cycle 0): the raw header is a completion with tag
+       bits 9 and 8 clear, and the fields are its raw function number, tag and domain
    * - ``tag_req_grant``
      - in
      - 1
@@ -191,7 +201,8 @@ that its slice's front holds it adds one to its later edges.
      - 32, 1
      - driven from a band register from edge 4 and captured at edge 5 of a granted request.
        hit = index below TAGS, valid bit set and stored domain equal to ``tag_req_domain``, as they
-       stand after the bank read (edge 2 with slot A, edge 3 with slot B). Parity is checked in the
+       stand after the bank read (edge 1 with an early read, edge 2 with slot A, edge 3 with slot B).
+       Parity is checked in the
        slice. A hit of a request with ``tag_req_last`` = 1 clears the valid bit at the edge after
        the bank read.
    * - ``tag_wr_valid``, ``tag_wr_index``, ``tag_wr_entry``, ``tag_wr_domain``
@@ -816,7 +827,7 @@ the free bitmap, searching round-robin from the tag after the last one it alloca
 at edge 5 of its header if the header does not leave as a cross-domain proxy request.
 
 A last completion that finds its entry clears the valid bit at the edge after its bank read, which is
-edge 3 of the completion with slot A and edge 4 with slot B. An expected last completion also frees its
+edge 2 of the completion with an early read, edge 3 with slot A and edge 4 with slot B. An expected last completion also frees its
 tag. The free leaves the valid bit alone. It passes the free crossbar's register and the owner's input
 register and lands in the owner's bitmap at edge 9. A flush free lands at the third edge after the
 edge that takes the second flush command's last beat. A tag is searchable in the cycle after its free
@@ -1021,41 +1032,41 @@ Tag flush
 ---------
 
 A tag whose completion never comes is returned to the pool in two steps with opcode 0x10. Let A be
-the edge that takes the first command's last beat.
+the edge that takes the first command's last beat and B the edge that takes the second's.
 
 1. With no flush pending, the command marks the tag stale. Its valid bit clears at edge A + 2, so a
    completion that reads the bank at or after that edge is unexpected until the tag is written
-   again. The flush is now pending.
-2. The same command again ends the pending flush and, unless the flush was cancelled, frees the tag
-   into the owner's bitmap. It must come late enough. A second command whose last beat is taken
-   fewer than flush_delay cycles, or fewer than 7 cycles, after edge A answers NOT_READY and changes
-   nothing, and the flush stays pending. A cancelled flush answers CANCELLED and frees nothing.
-   Otherwise the free lands in the owner's bitmap at the third edge after the edge that takes the
-   second command's last beat, before the response.
+   again. The owner's allocator arms the tag at edge A + 3. The command answers without waiting for
+   the slices, and the flush is now pending.
+2. The same command again ends the pending flush. It must come late enough. A second command whose
+   last beat is taken fewer than flush_delay cycles, or fewer than 8 cycles, after edge A answers
+   NOT_READY and changes nothing, and the flush stays pending. Otherwise the owner frees the tag into
+   its bitmap at edge B + 3, before the response, unless the flush was cancelled. A cancelled flush
+   answers CANCELLED and frees nothing.
 
 While a flush is pending, a flush command for any other tag answers BUSY, also after a cancel.
 
-The first step clears the valid bit whichever request holds the tag. The pending flush is then
-cancelled by either of these:
+The first step clears the valid bit whichever request holds the tag. Any of these cancels the
+pending flush:
 
 * a free of the tag that passes the free crossbar register at edge A + 1 or later (edge 7 of the
   completion, section Tags),
-* a bank write of the tag that lands at edge A + 2 or later (edge 8 of the new request).
+* a bank write of the tag that lands at edge A + 2 or later (edge 8 of the new request),
+* the owner's allocator handing the tag out at edge A + 3 or later, up to the edge before the
+  free of the second step (edge 3 of the new request, section Tags).
 
-A completion that reads the bank at A + 1 or earlier is expected and frees the tag. Its free passes
-the crossbar by A + 6 and has cancelled the flush by A + 7, hence the 7 cycles. A free that passed the
-crossbar by A has landed by A + 2, so the tag is free when the first step clears it, and a new request
-that takes it afterwards cancels the flush with its write. A write that lands by A + 1 has its valid
-bit cleared by the first step, so its completion frees nothing and the second step returns the tag.
+A completion that reads the bank at A + 1 or earlier is expected and frees the tag. The latest such
+read is an early read of a header taken at edge A, whose free passes the crossbar at A + 7 and
+reaches the flush logic at A + 8, hence the 8 cycles. A request that takes the tag at A + 2 or
+earlier has its write land by A + 7, so the band sees it before the second step is accepted. One
+that takes it later disarms the allocator, and the owner's reply turns the answer into CANCELLED.
+A write that lands by A + 1 has its valid bit cleared by the first step, so that request's completion
+frees nothing and the second step returns the tag. A request whose tag is handed out at the edge of
+the second step's free keeps it, because the allocation wins in the bitmap, and the answer is then
+OK.
 
-The cancel sees a write only once it has landed. A new request that takes a free tag at its edge 3
-within the seven edges before the second step's free lands, so that its write lands after the edge
-that takes the second command's last beat, is missed, and the second step frees the tag while the
-request holds it. For example, with the second command's last beat taken at edge B, a cross-domain
-request accepted at edge B − 7 to B − 1 that gets the tag is exposed, one accepted at B − 8 or
-earlier cancels the flush, and one accepted at B or later takes the tag at or after the free's edge,
-where the allocation wins. This needs the tag to be free at the first step, so only a flush whose
-completion had already returned can meet it.
+So the second step never frees a tag that a request took after the first step, and that request's
+completion is restored to its own requester.
 
 Sensor
 ======
@@ -1120,13 +1131,16 @@ Domain register write and headers
    The port-level bounds are those of a table write.
 
 Two or more completions for one bank
-   A bank has two read slots per request cycle. The oldest request (one refused in the previous cycle)
-   is served first, then a rotating order. A request that gets no slot is refused in the same cycle,
+   A bank reads once per edge. A completion can be read early, at edge 1, while it waits in the west
+   port register, when no other request needs that edge, and otherwise has two read slots in its
+   stage-1 cycle. The oldest request (one refused in the previous cycle) is served first, then a
+   rotating order. A request that gets no slot is refused in the same cycle,
    holds its slice's front for that cycle and asks again. No entry is lost or swapped, and each slice
    keeps its order. A request whose slot A is booked by the previous cycle's slot-B read of the same
    slice, index and domain shares that read, unless the booked request is a last completion, and is
    not refused. Both get the entry as it stands at that read's edge, so a last sharer's clear comes
-   after both hits.
+   after both hits. Likewise, the next header of a slice that asks for the entry of a slot-A read
+   that is not a last completion's takes that read as its own early read.
 
 Bank read and write of one word
    The arbiter treats a slot whose edge writes the requested word (either half) as taken. A read never

@@ -175,10 +175,29 @@ request's slot A went to the previous cycle's slot B, and that booked read is fo
 and domain and is not a last completion, the request shares the booked read instead of taking a slot
 of its own. The booked request gets its entry through slot B and the sharer gets the same entry one
 cycle later through the slot-A return register, so each keeps its fixed latency. A booked last
-completion is never shared, so that a duplicate behind it reads the valid bit after the clear. In the
-workload run this took the slowest slice from four lost cycles in 6000 to three. The cycles still
-lost follow three completions for different tags of one bank within two edges, which two read slots
-cannot serve.
+completion is never shared, so that a duplicate behind it reads the valid bit after the clear.
+
+A bank also reads early for headers still in a slice's west port register. A header whose raw Fmt
+and Type say completion, with tag bits 9 and 8 clear, sends {owner, index, domain} from its raw
+fields (``tag_early_*``), registered with the header. The bank grants one such request at edge 1 of
+the header, in a rotating order, but only on an edge that nothing else uses: no stage-1 request of
+that bank waits in cycle 0 (other than one already served early), slot A is not booked by a slot-B
+read, and no delayed write lands on the word. The read is speculative. It serves the header only if
+the header moves to stage 1 at that edge as a tag request that needed no correction, which the slice
+flags on ``tag_req_early``. A served request takes no slot and is granted at once. Its hit is looked
+up after the read edge like a slot-A hit, a served last completion clears the valid bit at edge 2,
+and its entry waits two registers beside the bank, so it reaches the return lane register at edge 4
+like the others. A read that serves nothing returns and clears nothing. In the same way, the next
+header of a slice that asks for the entry of a slot-A read takes that read as its early read, unless
+the read is for a last completion. There is still exactly one read per bank and edge, and every read
+sees the bits as they stand after its own edge, so a duplicate last completion still finds the bit
+clear.
+
+Over 16 seeds of the workload run the early read took the lost cycles from 58 to 14, and the
+repeated slot-A read to 10. Seed 1, the sign-off workload, still loses two cycles on one slice: bank 2
+gets eight reads from headers whose read windows span five edges, which one read port per bank cannot
+serve (*Wivenhoe-RTR design review*, row C3, and the run record *Throughput with the early read
+slot*).
 
 A read hits when its index is below TAGS, the valid bit is set and the stored domain equals the
 completion's domain, all taken as they stand after the read edge. A slot-B read has its hit looked up
