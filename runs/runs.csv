@@ -36,3 +36,5 @@ eco-top,2026-12-21,wivenhoe_rtr,ECO after routing,0.0103,0.0,0.0140,,0,40171,261
 handoff-slice-1,2026-12-21,rtr_slice,abstract,0.0057,0.0,0.0056,0 edges,0,4822,76f9a76,layouts for the hand-off views at 4 threads; flow extraction; route figures equal to slice-route-5; 2 min 7 s from the synthesized netlist to the abstract
 handoff-top-1,2026-12-21,wivenhoe_rtr,detailed route,0.0314,0.0,0.0044,116 edges,0,40138,76f9a76,layouts for the hand-off views at 4 threads on the handoff-slice-1 abstract; flow extraction; figures equal to top-route-3; 2 min 43 s floorplan to merged GDS
 block-views-1,2026-12-21,wivenhoe_rtr,hand-off views,,,,,,,3d5fb48,make handoff and check-handoff pass (bad cases caught); block model minus flat slack over 1644 ports -0.81 to +1.21 ps setup at SS and -0.32 to 0.00 ps hold at FF; insertion at port registers 243.2 / 190.6 / 163.1 ps at SS / TT / FF; record block-views-1
+route-early-1-slice,2026-12-21,rtr_slice,ECO after routing,0.0185,0.0,0.0100,,0,4825,ad5c744,RTL 2702d90 with the early read slot; sign-off --only slack and electrical pass; ECO added 405 hold buffers; record route-early-1
+route-early-1-top,2026-12-21,wivenhoe_rtr,ECO after routing,0.0099,0.0,0.0098,,0,,ad5c744,RTL 2702d90; route -4.6 ps at SS mended by the ECO stage (957 resized, 74 added); sign-off --only slack and electrical pass; record route-early-1
