@@ -30,6 +30,6 @@ design area after routing              4,825 um2 (62%)  not read
 
 Sign-off's figures come from ``signoff run ... --only slack,electrical`` with its own extraction,
 and paths that touch the SRAMs and tag banks are estimates, because their views are typical only.
-The block's setup is now 13 ps lower than in top-final-2 (+23.4 ps), on the rst_n paths to the
-banks, whose port buffer the ECO's hold repair had also moved to RVT in the earlier trial of the
-stage.
+The block's setup is now 13.5 ps lower than in top-final-2 (+23.4 ps). Its worst paths are the west
+header input of slice 1 (+9.9 ps), a slice's tag request into a bank's valid bit (+12.8 ps) and
+rst_n into slice 0 (+13.0 ps), from ``timing/func/SS/setup.rpt`` of that run.
