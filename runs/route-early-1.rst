@@ -33,3 +33,7 @@ and paths that touch the SRAMs and tag banks are estimates, because their views 
 The block's setup is now 13.5 ps lower than in top-final-2 (+23.4 ps). Its worst paths are the west
 header input of slice 1 (+9.9 ps), a slice's tag request into a bank's valid bit (+12.8 ps) and
 rst_n into slice 0 (+13.0 ps), from ``timing/func/SS/setup.rpt`` of that run.
+
+Sign-off's configuration of the slice did not yet list the output budgets of ``tag_early_*`` and
+``tag_req_early`` in these runs (added in ``01bf1fe`` after the early sdc check failed on them), so
+sign-off's port checks did not judge those outputs here. The SDC that timed them held the budgets.
