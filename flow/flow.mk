@@ -77,6 +77,9 @@ $(SLICE_BUILD)/abstract/rtr_slice.lef: $(call stamp,$(SLICE_BUILD)/6_1_eco.odb f
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_tt.lib,FLOW_CORNER=TT)
 	$(call run_layout,flow/slice/abstract.tcl,$(SLICE_BUILD)/abstract/rtr_slice_ff.lib,FLOW_CORNER=FF)
 
+# The SS model comes with the LEF; the TT and FF models are written in the same recipe.
+$(foreach view,ss tt ff,$(SLICE_BUILD)/abstract/rtr_slice_$(view).lib): $(SLICE_BUILD)/abstract/rtr_slice.lef ;
+
 # top
 floorplan-top: $(TOP_BUILD)/3_pdn.odb
 place-top: $(TOP_BUILD)/4_place.odb
