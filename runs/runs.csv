@@ -38,3 +38,4 @@ handoff-top-1,2026-12-21,wivenhoe_rtr,detailed route,0.0314,0.0,0.0044,116 edges
 block-views-1,2026-12-21,wivenhoe_rtr,hand-off views,,,,,,,3d5fb48,make handoff and check-handoff pass (bad cases caught); block model minus flat slack over 1644 ports -0.81 to +1.21 ps setup at SS and -0.32 to 0.00 ps hold at FF; insertion at port registers 243.2 / 190.6 / 163.1 ps at SS / TT / FF; record block-views-1
 route-early-1-slice,2026-12-21,rtr_slice,ECO after routing,0.0185,0.0,0.0100,,0,4825,ad5c744,RTL 2702d90 with the early read slot; sign-off --only slack and electrical pass; ECO added 405 hold buffers; record route-early-1
 route-early-1-top,2026-12-21,wivenhoe_rtr,ECO after routing,0.0099,0.0,0.0098,,0,,ad5c744,RTL 2702d90; route -4.6 ps at SS mended by the ECO stage (957 resized, 74 added); sign-off --only slack and electrical pass; record route-early-1
+model-all-1,2026-12-21,both,protocol and pipeline models,,,,,,,29d8252,make model as a whole at 8 threads: 8 checked runs pass and 27 variants stop on their checks in 21 min; record model-all-1
