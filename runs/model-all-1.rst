@@ -31,4 +31,4 @@ The three runs of the two RTL changes, from the log::
 The state counts of the passing runs equal those of the earlier runs at three threads
 (``runs/model-early-repeat.rst``). The variants stop at other states than at three threads, since
 with several threads the first counterexample depends on the search order. No run came near the
-time limit. What the models leave out is listed in *Wivenhoe-RTR models*.
+time limit. What the models leave out is listed in *Model checking of the tag path*.
