@@ -258,11 +258,14 @@ foreach vt $vt_flavours {
 # again behind them, because its port delays count from the clock arrivals on these wires. Read
 # before them, it left the routed slice's setup 2.4 ps better and its hold 0.4 ps worse, while read
 # behind them both come within 0.5 ps of sign-off.
-proc read_extracted {stage} {
+proc read_extracted {stage {corners {}}} {
     global build design platform repair_corners
+    if {![llength $corners]} {
+        set corners $repair_corners
+    }
     file mkdir $build/parasitics
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    foreach each $repair_corners {
+    foreach each $corners {
         set spef $build/parasitics/${stage}_[string tolower $each].spef
         write_spef $spef
         read_spef -corner $each $spef
@@ -424,6 +427,117 @@ proc destroy_wires {nets} {
             odb::dbWire_destroy $wire
         }
     }
+}
+
+# Clock pin slew
+# Sign-off holds the slew at every register clock pin to 60 ps at TT. The tree builder sizes its
+# leaves on estimated wires, and a dense leaf can come out a few ps over once routed. Such a leaf
+# gets a second driver of the same size, fed from the same net, which takes the half of its pins
+# that lies farther from the first along the wider side of their spread.
+set clock_slew_corner TT
+set clock_slew_target 55
+
+proc clock_pin_slew {iterm corner} {
+    set name [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]
+    with_output_to_variable text [list report_slews -corner $corner -digits 2 [get_pins $name]]
+    if {![regexp {\^ [-\d.]+:([-\d.]+) v [-\d.]+:([-\d.]+)} $text -> rise fall]} {
+        error "no slew read at $name: $text"
+    }
+    expr {max($rise, $fall)}
+}
+
+# Nets that the tree's buffers drive and that reach no further tree buffer
+proc clock_leaf_nets {} {
+    set leaves {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        set leaf 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                set leaf 0
+                break
+            }
+        }
+        if {$leaf} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+
+proc worst_clock_pin_slew {corner} {
+    set worst 0.0
+    foreach net [clock_leaf_nets] {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set worst [expr {max($worst, [clock_pin_slew $iterm $corner])}]
+            }
+        }
+    }
+    format %.2f $worst
+}
+
+proc split_clock_leaves {corner target} {
+    set block [ord::get_db_block]
+    set split {}
+    foreach net [clock_leaf_nets] {
+        set loads {}
+        set worst 0.0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                set worst [expr {max($worst, [clock_pin_slew $iterm $corner])}]
+            }
+        }
+        if {$worst <= $target || [llength $loads] < 2 || [$net isDoNotTouch]} {
+            continue
+        }
+        if {[lsearch -exact [lmap iterm $loads { [[$iterm getInst] getMaster] getType }] BLOCK] >= 0} {
+            continue
+        }
+        set driver [[$net getFirstOutput] getInst]
+        set source [[$driver findITerm A] getNet]
+
+        # the pins beyond the median along the wider side
+        set places [lmap iterm $loads { list {*}[[$iterm getInst] getLocation] $iterm }]
+        set xs [lmap place $places { lindex $place 0 }]
+        set ys [lmap place $places { lindex $place 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set places [lsort -integer -index $axis $places]
+        set half [expr {[llength $places] / 2}]
+        lassign [$driver getLocation] driver_x driver_y
+        set near [lrange $places 0 [expr {$half - 1}]]
+        set far [lrange $places $half end]
+        if {[lindex [list $driver_x $driver_y] $axis] > [lindex [lindex $places $half] $axis]} {
+            lassign [list $far $near] near far
+        }
+
+        # second driver at the middle of its pins
+        set name [$driver getName]_split
+        set clone [odb::dbInst_create $block [$driver getMaster] $name]
+        set leaf [odb::dbNet_create $block [$net getName]_split]
+        $leaf setSigType CLOCK
+        [$clone findITerm A] connect $source
+        [$clone findITerm Y] connect $leaf
+        foreach place $far {
+            set iterm [lindex $place 2]
+            $iterm disconnect
+            $iterm connect $leaf
+        }
+        set x [expr {round([tcl::mathop::+ {*}[lmap place $far { lindex $place 0 }]] / double([llength $far]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap place $far { lindex $place 1 }]] / double([llength $far]))}]
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+        lappend split [format "%s %.1f ps, %d of %d pins moved" [$net getName] $worst [llength $far] [llength $loads]]
+    }
+    return $split
 }
 
 proc nothing_changed {changes} {

@@ -3,7 +3,7 @@
 set design wivenhoe_rtr
 source [file join [file dirname [info script]] .. settings.tcl]
 set ::clock_tree_built 1
-read_stage 6_route $repair_corners
+read_stage 6_route [concat $repair_corners $clock_slew_corner]
 
 set_dont_use $repair_dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -21,8 +21,9 @@ keep_nets_on_layers M6-M7 [get_nets {rst_root rst_hub rst_spine*}]
 set bank_strips [add_bank_strips]
 
 # timing on the routed wires
-read_extracted 6_route
+read_extracted 6_route [concat $repair_corners $clock_slew_corner]
 set before [timing_figures]
+dict set before "$clock_slew_corner clock pin slew (ps)" [worst_clock_pin_slew $clock_slew_corner]
 
 # repair
 # Fill comes out first, so that new and larger cells find room. Each repair runs only where the
@@ -32,13 +33,19 @@ remove_fillers
 set instances [instance_snapshot]
 set nets [net_snapshot]
 global_route -start_incremental
+set split_leaves [split_clock_leaves $clock_slew_corner $clock_slew_target]
+foreach line $split_leaves {
+    puts "clock leaf split: $line"
+}
 if {[failing_pins $before]} {
     repair_design_with_scan_free
 }
 if {[worst_figure $before setup] < $route_setup_margin} {
     repair_timing -setup -setup_margin $route_setup_margin
 }
-if {[worst_figure $before hold] < $hold_margin} {
+# A split leaf clocks its moved pins earlier, which takes hold from paths out of them, so hold is
+# repaired after any split too.
+if {[worst_figure $before hold] < $hold_margin || [llength $split_leaves]} {
     repair_timing -hold -hold_margin $hold_margin
 }
 set changes [instance_changes $instances]
@@ -76,8 +83,9 @@ file copy -force $build/6_1_eco.def $final/$design.def
 write_verilog $final/$design.v
 
 # timing on the new wires
-read_extracted 6_1_eco
+read_extracted 6_1_eco [concat $repair_corners $clock_slew_corner]
 set after [timing_figures]
+dict set after "$clock_slew_corner clock pin slew (ps)" [worst_clock_pin_slew $clock_slew_corner]
 foreach each $repair_corners {
     report_checks -path_delay max -corner $each -group_path_count 10 -fields {slew cap input_pins fanout} -digits 1 \
         > $reports/6_1_eco_setup_[string tolower $each].rpt
