@@ -6,7 +6,8 @@ The top-level testbench (``tb/wivenhoe_rtr_tb.sv``, top ``wivenhoe_rtr_tb``) dri
 ``wivenhoe_rtr`` (``dut``) only through its ports and checks every decision against a reference model
 (``tb/rtr_ref_model.sv``). Both were written from the *Wivenhoe-RTR interface* and not from the RTL.
 A run is chosen with ``+test=NAME`` and takes its clock period from ``+period_ns``. It ends with
-``BENCH PASS`` as its last line, or stops at the first mismatch with ``BENCH FAIL`` and the reason.
+``BENCH PASS`` as its last line and exit status 0, or stops at the first mismatch with ``BENCH FAIL``,
+the reason and ``$fatal``, which gives a non-zero exit status.
 
 How the testbench works
 =======================
@@ -28,6 +29,27 @@ restore. A completion is judged against the bank state at the edge of its bank r
 completion frees its tag in the model when the completion is taken, which is earlier than in the
 router. A router that frees a tag too early, or twice, is therefore caught when it hands the tag out
 again.
+
+The model judges a completion by the bank as it stands after its read edge, which is edge 2 (slot A)
+unless the bank's state differs at the other two edges at which it can be read, edge 1 (the early
+read) and edge 3 (slot B). It then accepts any of the three, and clears the valid bit of a last
+completion at the edge after the one that matched.
+
+A second tag flush step is judged by the edges A and B that take the last beats of the two steps.
+It answers NOT_READY unless B is at least A + 8 and at least A + flush_delay. The interface gives 7,
+which predates the early bank read. A completion taken at edge A is now read early at A + 1, before
+the first step's clear, so it restores, and its free passes the free crossbar at A + 7 and cancels
+the flush only from A + 8. The RTL of ``ab81c63`` takes 8 for that reason.
+It must answer CANCELLED when a free of the tag passed the free crossbar from A + 1 to B, or when a
+request's bank write landed from A + 2 to B + 7. The second range holds every request whose
+allocation (its edge 3) came from A − 3 to B + 2, which the band's write cancel or the armed tag in
+the owner's allocator must catch. Otherwise the step must answer OK and free the tag, unless a
+request's allocation lands at the free's edge B + 3, which keeps the tag. A request allocated up to
+B + 2 can still be inside its slice when the response comes, so while the owner slice holds a
+non-posted header taken before B, the model accepts either answer and judges it once the last such
+header has left. A header that holds no proxy tag (a local read) can take and release the armed tag
+without a trace at the ports, so once one of them was allocated from A + 3 to B + 2 the model
+accepts CANCELLED as well.
 
 TAGS is set once, as a localparam of the testbench. After every reset the free count read over the
 management port must equal it, so a router built with another value fails at once.
@@ -105,8 +127,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        header that met no bank conflict. The error logs are compared at the end. Before the traffic,
        ten lone headers per slice (writes, local and cross-domain reads, configuration requests and
        messages) find an empty pipeline and must take exactly eight edges.
-     - 30203
-     - 1.5 s
+     - 30214
+     - 1.6 s
    * - ``backpressure``
      - ``east_ready`` toggling at a different duty cycle per slice, ``np_space`` and
        ``mgmt_rsp_ready`` toggling, order and no loss. With ``east_ready`` low for 200 cycles
@@ -119,8 +141,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        fail (27 per slice) on a copy of the RTL whose output queue was deepened to 24 entries. It
        cannot see ``np_ready`` ignoring ``np_space``, because no read is offered after the fall, and
        such a copy stops the run earlier at the per-cycle ``np_ready`` check.
-     - 11829
-     - 0.9 s
+     - 11826
+     - 1.0 s
    * - ``mgmt_live``
      - An address entry, an ID entry and two domain control registers rewritten 60 times while 60% of
        the traffic uses them, with table reads in between. At least 20 changes must be seen both old
@@ -130,7 +152,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        read, segment shifts 11 and 41) followed by read-backs that prove that nothing changed, and a
        change of segment shift and window base of a live domain.
      - 12974
-     - 0.9 s
+     - 0.8 s
    * - ``reset``
      - A reset in mid-traffic with a table write on its way. During reset every port is idle. A
        header on each slice and a management beat, offered from the last reset cycle, must be taken at
@@ -139,7 +161,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        completion of a tag that was outstanding before the reset must come out unexpected. Every
        slice's error log is read after the reset in mid-traffic, and again after a quiet reset that
        follows a window miss in every slice, when it must read clear.
-     - 7404
+     - 7415
      - 0.8 s
    * - ``errors``
      - Single-bit (2%) and double-bit (1%) header errors, EP set, unsupported types, window misses,
@@ -161,7 +183,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        answered. Cross-domain reads offered back to back with no completion must stop after exactly
        TAGS − 2 in slice 0.
      - 14720
-     - 1.3 s
+     - 1.7 s
    * - ``banks``
      - Completions of slices 1 and 2 on bank 0 in one cycle with slice 1's next completion on bank 3
        one to four cycles later, and four completions for one bank in one cycle, then one per bank.
@@ -170,32 +192,35 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        word that the owner writes at the same edge, swept over 14 offsets, in which both halves must
        restore (14 of 14 reached the same word). Bursts at one bank from every slice that mix split
        completions of held tags, stray completions, completions with another domain's proxy ID and
-       local reads, then random traffic with 80% of the memory requests crossing domains.
-     - 10104
-     - 0.9 s
+       local reads. The early read cases, described below. Then random traffic with 80% of the
+       memory requests crossing domains.
+     - 10586
+     - 1.3 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
        without data. Late completions after a first flush step, after a full flush and after a double
        flush. NOT_READY and BUSY answers, and the free count at each step. Second flush steps around
-       the delay and the seven-cycle floor, two last completions of one tag 0 to 4 cycles apart, and a
-       flush against the tag's own last completion and against the next request on a free tag. Every
-       tag of every slice is then freed by a second step while a read to one domain holds it, local
-       reads of other domains take and release every tag once, and each of those reads must still
-       restore. Before that walk, four exposed reads of each slice complete through their owner's
-       slice while a local read takes their tag again, so that its release and the completion's free
-       land at one edge, and the free count must stay at TAGS. Completions without data (SC, UR, CA)
-       pass through every slice while the ID entry of the domain's proxy bus is invalid or leads
-       into another domain, and must restore.
-     - 13501
-     - 2.7 s
+       the delay and the eight-cycle floor, two last completions of one tag 0 to 4 cycles apart, and a
+       flush against the tag's own last completion and against the next request on a free tag.
+       Completions without data (SC, UR, CA) pass through every slice while the ID entry of the
+       domain's proxy bus is invalid or leads into another domain, and must restore.
+     - 10370
+     - 1.0 s
+   * - ``flush``
+     - A tag that is free at the first flush step is taken by a cross-domain read whose allocation
+       lands 9 edges before to 4 edges after the edge B that takes the second step. The second step
+       comes 12 edges after the first, and again 8 edges after it, with allocations from the edge
+       after the first step on. Then a local read takes the tag. Described below.
+     - 6834
+     - 1.6 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
        64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
        Type 0, cross allowed and refused. Messages of every routing code. A completion for every
        slice's proxy ID.
-     - 14206
-     - 1.1 s
+     - 14184
+     - 0.8 s
    * - ``sensor``
      - The first conversion after reset, codes and alarm against the threshold (below, equal, above),
        conversions exactly one interval apart, trim as the sensor receives it, no conversion while
@@ -204,7 +229,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.2 s
 
-The wall times above add up to 11.1 s.
+The wall times above add up to 11.7 s, measured in the sign-off's own build of the testbench
+on the RTL of ``ab81c63``.
 
 Shared bank reads
 -----------------
@@ -237,9 +263,12 @@ and port of every completion, and the owner's free count must be TAGS afterwards
      - Every header takes exactly 8 edges. The duplicates are unexpected and poisoned to the error
        port of their domain.
    * - Booked last
-     - Last completions, then a duplicate last of each tag through the same slice
-     - The first pair takes 8 edges. The duplicates lose exactly one cycle between them, because
-       neither may share and both need slot B, and both are unexpected.
+     - Split completions of U through X and of T through Y, last completions of T through X and of U
+       through Y, then a duplicate last of each tag through the same slice
+     - The first two pairs take 8 edges. The split pair keeps the bank busy in the cycle in which the
+       last pair waits in the west port register, and asks for other entries, so neither of the last
+       pair is read early and one of them takes slot B. The duplicates lose exactly one cycle
+       between them, because neither may share and both need slot B, and both are unexpected.
    * - Other slice
      - Split completions, then the next ones swapped between X and Y
      - The first pair takes 8 edges. All restore and keep their tags.
@@ -252,6 +281,161 @@ Each of these checks was seen to fail on a copy of the bank built outside the re
 sharing, the split-completion and last-sharer cases report a held front, and with sharing behind a
 last completion, across slices or across domains, the scoreboard reports a wrongly restored or
 unexpected completion.
+
+Flush window
+------------
+
+A first flush step (last beat at edge A) clears the tag's valid bit at A + 2 and arms the tag in
+the owner's allocator at A + 3. A second step (last beat at B) frees the tag at B + 3 only if no free
+or write of the tag reached the band after the first step and the allocator has not handed the tag
+out since it was armed. Before this rule the band's write cancel alone guarded the second step, and a
+request allocated from B − 4 to B + 2 had its write land after B. The second step then freed the tag
+that the request held, the next request of the slice could get it too, and the first request's
+completion was restored to the second requester.
+
+The ``flush`` run aims a cross-domain read at that window. It first sends a read on the owner slice
+and completes it, so that the allocator, which searches round-robin from the tag after the last one
+it handed out, gives the next tag to the next non-posted header. That tag is flushed while free, and
+the read that takes it is placed so that its allocation lands at every edge from B − 9 to B + 4, the
+edge being read back from its decision (five edges before the decision reaches the east register).
+For each case:
+
+* The read must get the flushed tag.
+* The second step must answer CANCELLED for an allocation up to B + 2 and OK from B + 3 on.
+* The owner's free count must read TAGS − 1 while the read holds the tag.
+* 255 local reads then walk the allocator once round, so that the next cross-domain read of the
+  slice would get the flushed tag if the second step had freed it. It must get another one.
+* Both reads' last completions must restore their own requester ID, tag (T9, T8 and Tag[7:0]) and
+  source port, and the pool must be full afterwards.
+
+The cases run twice, with the second step 12 edges after the first (allocations from A + 3) and
+with the second step at the earliest edge that the port takes and the flush accepts, which is
+A + 8 (allocations from A + 1). A third series takes the flushed tag with a local read, which
+releases it two edges later, with allocations from A + 1 to B + 4 and the second step at A + 12.
+The allocator's hand-out disarms the tag all the same, so the second step must answer CANCELLED for
+an allocation from A + 3 to B + 2 and OK otherwise, and the pool must be full afterwards. The run
+fails unless every offset of every series was reached.
+
+On the RTL before the change (``26be294``) the run fails at the first case in the window, an
+allocation at B − 4, where the model expected CANCELLED and the second step answered OK. Each of the
+run's own checks was also seen to fail there on its own, with the checks before it switched off in a
+copy of the testbench outside the repository: the answer, the free count (256 instead of 255), the
+next read getting the same tag, and the completion restored to another requester. With all of them
+reporting instead of stopping, the cases from B − 4 to B + 2 failed in both series and those at
+B − 9 to B − 5, B + 3 and B + 4 passed. The local-read series, run first in another copy of the
+testbench, failed on that RTL at its first case in the window, an allocation at A + 3 that was
+answered OK. On the RTL with flush arming (``7c3c496``) and on the RTL with the early read as well
+(``ab81c63``) every case passes. The first step answers without waiting for the slices, so the port
+still takes a second step 4 edges after the first, which answers NOT_READY.
+
+Early bank reads
+----------------
+
+A bank also reads early, for the header in a slice's west port register (stage 0) whose raw bits
+look like a completion with T9 and T8 clear, at the bank that its raw function number names and at
+its raw tag index. The read comes at the edge that takes the header into stage 1 (its edge 1), one
+edge ahead of slot A. A bank grants one early read per edge, and only at an edge that nothing else
+uses. The read serves the header only if the slice's stage-1 register then asks for exactly the same
+owner, index and domain, and a read that serves nothing changes nothing. A served request needs no
+slot, sees the bank as it stands after its edge 1, clears the valid bit of a last completion at
+edge 2 and still reaches its slice at edge 5. So a lone completion is read at its edge 1, and three
+completions for different tags of one bank in one cycle are all served without a hold.
+
+The RTL of ``ab81c63`` asks early only for a header whose raw requester ID is a proxy ID of its
+raw domain, and it also serves the next header of a slice with the same slot-A read when both ask
+for the same entry and the first is not a last completion. Neither can be told apart at the ports
+from an early read of that header at the same edge.
+
+The ``banks`` run plays these cases from one edge, with the held reads' tags chosen by the run and the
+scoreboard checking every restored ID, tag and port. Every header must be taken at its planned edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Case
+     - Sent
+     - Must hold
+   * - Three in one cycle
+     - Completions (last ones, or not) of three tags of one bank through three slices at one edge,
+       for every bank
+     - Every header takes 8 edges.
+   * - Four in one cycle
+     - The same through all four slices
+     - Exactly one cycle is lost.
+   * - Two and two
+     - Completions of two tags through two slices, and of two more tags through the other two slices
+       one edge later
+     - Every header takes 8 edges. Without the early read the second pair found slot A booked.
+   * - Serves nothing
+     - A completion that is not a proxy completion (function bit 2 set, or another device) naming a
+       live tag, or a proxy completion with a single-bit error in its tag, domain or function field,
+       so that the raw bits name another tag (the other half of the word), domain or bank. The live
+       tag's own last completion follows one edge later through another slice.
+     - Every header takes 8 edges. The corrected completion restores its own tag, and the live tag
+       named by the raw bits is still valid and restores.
+   * - Duplicate
+     - A last completion, and a duplicate without data through another slice 0 to 3 cycles later
+     - Every header takes 8 edges. Exactly one restores and the other is unexpected, the later one
+       when they are apart, and the pool is full afterwards.
+   * - Write of the word
+     - A completion of the even tag of a word, taken so that its early read falls 3 edges before to 3
+       edges after the edge at which the owner's new request writes the odd tag of the word
+     - The read takes 8 edges and restores, also when the write keeps it from the early slot.
+       A read at the write's edge gets a corrupted word from the SRAM model.
+   * - Split completions
+     - Three split completions and the last one of one read through one slice, then a duplicate
+     - Every header takes 8 edges, the split ones keep the tag, the last frees it and the duplicate
+       is unexpected.
+
+The cases were written before the RTL with the early read existed. On the RTL of ``7c3c496``,
+which has none, the ``banks`` run fails at the first case (a front held for the third completion).
+With every latency and lost-cycle requirement of these cases removed in a copy of the testbench,
+all of them pass there, so their entries, outcomes and free counts hold without the early read.
+On the RTL with the early read (``ab81c63``) every case passes. Each case was also run alone against
+copies of that RTL with a fault, and each failed on at least one copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Fault in the copy
+     - Cases that failed
+   * - the arbiter does not know which requests the early read served, so they still compete for
+       slot A and B
+     - three and four in one cycle, two and two
+   * - an early grant while a stage-1 request of the bank waits
+     - two and two, serves nothing
+   * - the slice marks its request as served early without comparing the raw tag, owner and domain
+       with the corrected ones
+     - serves nothing (tag)
+   * - the same, with early requests for every header that looks like a completion (no proxy ID
+       test)
+     - serves nothing (tag, domain)
+   * - a compare of the tag alone, and a bank that serves a stage-1 request for another bank
+     - serves nothing (function bit)
+   * - no proxy ID test, and an early read that hits clears the valid bit whenever its slice's
+       stage-1 header is a last completion
+     - serves nothing (both not a proxy completion, tag)
+   * - the clear of an early-served last completion one edge late
+     - duplicate 0 and 1 cycles later, split completions
+   * - no clear for an early-served last completion
+     - duplicate 0 to 3 cycles later, split completions
+   * - an early read at the edge at which a write lands on its word
+     - write of the word, at that edge
+   * - the next header of a slice takes a slot-A read of a last completion of the same entry
+     - none of these, but the shared-read case with a last sharer in the full run
+
+The domain, function-bit and not-a-proxy cases need two faults on this RTL, because it asks early
+only for a raw proxy ID of the raw domain and serves a request only in the bank that granted the
+early read. Before the RTL existed the cases were checked in the same way on a stand-in of the early
+read built outside the repository.
+
+Two older cases changed with the early read. In the ``completions`` run a lone last completion
+taken at the edge of the first flush step is now read before the clear, so it restores and cancels
+the flush. The shared-read case with booked last completions now sends a split pair of the other
+tags first, as described above. In random traffic the model accepts a completion read at its edge 1, 2 or 3,
+because which request a bank serves early depends on the order in which it picks one of several.
 
 Checks in every run
 -------------------
@@ -284,26 +468,32 @@ Figures
      - Measured
    * - ``slice_mheaders_per_s`` (lowest slice)
      - 1100 or more
-     - 1100 (1099.6)
+     - 1099.7
    * - ``latency_cycles``
      - 8
      - 8
 
 The throughput is the number of decisions that leave the slice in a window of 6000 cycles of
 sustained traffic, divided by the window's simulated time, in millions per second. At 0.909 ns one
-decision per cycle is 1100.1. The lowest slice (slice 1) gave 5997 decisions in the window, which is
-1099.6 M headers/s. The testbench reports the figure as a whole number and rounds this to 1100, so
-the target is met only after rounding. That slice lost three cycles, and the four slices lost seven
-together.
+decision per cycle is 1100.1, and every lost cycle takes 0.18 off, so a slice meets the target only
+if it loses no cycle in the window. The testbench prints the lowest slice's rate cut to one decimal,
+never rounded up. It used to print a whole number, which turned 1099.9 into 1100 and hid a lost
+cycle. The sign-off reads the figure as a decimal number.
 
-Each of the seven lost cycles followed completions for three different tags that asked for one bank
-within two edges. Four followed three such completions in one cycle, and three
-followed two in one cycle and a third tag in the next. Two read slots cannot serve three reads, so
-one is refused and its front holds for a cycle.
-Split completions of one read, which arrive back to back on one slice, no longer cost a cycle when
-they meet another completion for their bank, because each shares the slot-B read of the one before
-it. So the design stays just below its target whenever three reads for different tags aim at one
-bank within two edges.
+On the RTL before the early read slot, slices 0 and 2 each gave 5999 decisions in the window
+(1099.9) and slices 1 and 3 gave 6000 (1100.1), so the figure is 1099.9 and misses the target by
+one cycle. Both lost cycles are fronts that held for a refused bank read. Slice 0 held after
+completions of slices 0, 1 and 3 for three tags of bank 0 were taken at edge 7286, and slice 2 held
+after two completions for bank 2 were taken at edge 7948 and two more, one of them slice 2's, at edge
+7949, whose slot A the first pair's slot-B read had booked. The early read slot is meant to serve
+the third read in both.
+
+With the early read slot (``ab81c63``) neither of those fronts holds, but the traffic after them
+shifts, and the window now ends with 5999, 5999, 5998 and 6000 decisions (1099.7). All four lost
+cycles follow one burst on bank 2: completions for bank 2 were taken at edge 9377 (slice 0), 9378
+(slices 0, 2 and 3), 9379 (slices 0 and 3) and 9380 (slices 1 and 2), eight reads in four edges,
+which one early read and two slots per edge cannot serve. Slices 0 and 1 lost one cycle each and
+slice 2 two.
 
 The latency is counted from the edge that takes a header on the west port to the edge that loads its
 decision into the east port register. The figure is the longest such latency among headers that met
@@ -349,6 +539,17 @@ Some outcomes are left open by the interface, or are only bounded:
   again after each of the 21 timings.
 * The latency figure depends on the rule above for bank conflicts, which is read from the ports and
   can miss a conflict of another kind.
+* The eight-cycle floor between the flush steps can be probed only while the port takes a second
+  step earlier than that. The completions run requires NOT_READY at 7 edges and OK at 8 only if it
+  reached them, and prints the earliest gap it reached (6 edges).
+* When several headers ask one bank for an early read at one edge, the bank may serve any of them.
+  The early read cases hold for every choice, and where two completions of one tag meet in one
+  cycle they only require that exactly one restores. A raw function field that names another bank
+  is sent at a bank whose tag of that index is not held, so a wrong clear there cannot be seen.
+* A local read that takes and releases a flushed tag leaves no trace at the ports, so in random
+  traffic the model accepts CANCELLED as well as OK once a header without a proxy tag was allocated
+  in the owner slice between A + 3 and B + 2. The ``flush`` run places such a read itself and
+  checks the answer exactly.
 
 The testbench never drives ``scan_en`` and does not look at ``scan_out``. Scan is checked by its own
 shift simulation. Clock gating cannot be seen at the ports beyond its effect on reset, which the reset
@@ -357,10 +558,11 @@ checks cover.
 Mutants
 =======
 
-The sign-off draws mutants of the RTL at both levels and runs the ten runs against each. With the
-testbench of this document the block level caught 27 of 30 over all modules (one more set aside by
-rule) and 19 of 20 in control logic, and the slice level 28 of 30 and 18 of 20 (runs ``tb-mutants2``
-and ``tb-mutants2-slice``). The survivors below were judged against the specification and the SRAM
+The sign-off draws mutants of the RTL at both levels and runs every run of the testbench against
+each. With the testbench as it was before the ``flush`` run and the early read cases, and on the RTL
+before both changes, the block level caught 27 of 30 over all modules (one more set aside by rule)
+and 19 of 20 in control logic, and the slice level 28 of 30 and 18 of 20 (runs ``tb-mutants2`` and
+``tb-mutants2-slice``). The mutants have not been drawn again since. The survivors below were judged against the specification and the SRAM
 models. All but one change nothing that can be seen at the ports.
 
 .. list-table::
@@ -403,11 +605,12 @@ models. All but one change nothing that can be seen at the ports.
        log gate that stays shut during reset.
    * - block 30
      - duplicate test against crossbar lane 0 dropped in the count of slice 0's frees
-     - Not caught. The completions run meets lane 0 with the local release of the same busy tag,
-       which fails a copy built with the test dropped against lane 0 for every lane, but the drawn
-       mutant removes it for one lane only. Lanes 1 to 3 cannot free a busy tag in the same cycle as
-       lane 0 (the second last completion misses), and a flush free cannot meet a free of its own
-       tag, because such a free cancels the flush.
+     - Not caught. Two frees of one busy tag at one edge cannot be caused from the ports. Lanes 1
+       to 3 cannot free a busy tag in the same cycle as lane 0 (the second last completion misses),
+       a flush free cannot meet a free of its own tag, because such a free cancels the flush, and
+       since the flush arms its tag, a second step no longer frees a tag that a request holds, so
+       no local release can meet a completion's free of the same tag either. The completions run
+       used to reach the last case through such a flush.
 
 Running it
 ==========
@@ -423,3 +626,14 @@ a latch model outside the repository::
 
 ``+seed=N`` changes the random traffic and the table plan. The testbench uses its own random number
 generator, so a seed gives the same run in every simulator.
+
+A failing run used to print ``BENCH FAIL`` and still exit with 0, so a script that looked only at
+the exit status saw it pass. We checked the exit status on a copy of the RTL outside the repository
+of ``26be294`` whose flush settle time was cut from 7 to 6 cycles, and on that RTL itself, with the
+testbench built as above::
+
+    simv +verilator+seed+1 +test=completions +period_ns=0.909    # copy: BENCH FAIL, exit status 1
+    simv +verilator+seed+1 +test=completions +period_ns=0.909    # RTL: BENCH PASS, exit status 0
+
+The copy failed at cycle 6759, where a second flush step 6 cycles after the first answered OK
+instead of NOT_READY.

@@ -19,6 +19,25 @@ const
   -- the RTL's clear: a last completion whose read hits clears the valid bit at the next edge
   CLEAR_AFTER_READ: false;
 
+  -- the RTL's band registers: the slice's write register puts the bank write at edge 8, and the
+  -- free crossbar and owner's input registers put the free at edge 9
+  RTL_EDGES: false;
+
+  -- the RTL's flush: the first step clears the valid bit at A + 2 and arms the owner's allocator at
+  -- A + 3, the second step (B >= A + FLUSH_SETTLE) frees at B + 3 unless a free or write of the tag
+  -- cancelled it
+  RTL_FLUSH: false;
+  FLUSH_SETTLE: 8;
+
+  -- the early read slot: a completion-like header in the west port register asks for a bank read
+  -- at the edge before slot A, which serves it only if it reaches stage 1 with the same fields
+  EARLY_SLOT: false;
+  MISREAD_HEADERS: 0;
+
+  -- a slot-A read of a completion that is not last also serves the slice's next header for the same
+  -- entry, as that header's early read
+  EARLY_REPEAT: false;
+
   -- design rules, each cleared by one variant run
   WRITE_DELAY: true;
   WORD_CONFLICT: true;
@@ -28,16 +47,24 @@ const
   CREDIT_AT_FRONT: true;
   TEST_AND_CLEAR: true;
   FLUSH_YIELDS: true;
+  FLUSH_DISARM: true;
   FRONT_IN_ORDER: true;
   SHARE_BOOKED_READ: true;
   SHARE_SAME_SLICE: true;
   SHARE_SAME_DOMAIN: true;
   SHARE_SKIPS_LAST: true;
+  EARLY_CLEAR_WAITS: true;
+  EARLY_AVOIDS_BOOKED: true;
+  REPEAT_SKIPS_LAST: true;
+
+  -- cleared only for a size at which a finished search found no refusal
+  REFUSALS: true;
 
   -- inputs of one slice: nothing, a non-posted request, then completions
   -- (last for each tag or not last for each word, owner by owner; one kind for a bank never written;
   -- last completions from another domain for the first OTHER_DOMAIN_LASTS tags of slice 0;
-  -- not-last completions only for the first PART_WORDS words)
+  -- not-last completions only for the first PART_WORDS words; with MISREAD_HEADERS, a last
+  -- completion for bank 1 whose raw function number names slice 0)
   IDLE: 0;
   REQUEST: 1;
   COMPLETIONS: REQUESTERS * (TAGS + WORDS) + SLICES - REQUESTERS;
@@ -53,7 +80,7 @@ type
   Wait: 0..MAX_WAIT;
   Delay: 1..3;
   Later: 2..5;
-  Input: 0..REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS;
+  Input: 0..REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS + MISREAD_HEADERS;
   Flush: 0..2;
   Flight: 0..IN_FLIGHT;
   Kind: enum { NONE, NP, CPL };
@@ -65,6 +92,7 @@ type
     index: Tag;
     last: boolean;
     foreign: boolean;
+    misread: boolean;
     seq: boolean;
   end;
 
@@ -95,6 +123,7 @@ type
   end;
 
   SliceState: record
+    west: Header;
     front: Header;
     park: Header;
     wait: Wait;
@@ -103,6 +132,8 @@ type
     entry: Entry;
     early: Entry;
     free: Free;
+    crossbar: Free;
+    pins: Free;
     busy: array[Tag] of boolean;
     counter: Count;
     last: Tag;
@@ -124,17 +155,34 @@ type
     index: Tag;
   end;
 
+  -- last is worked out from the raw header and used only by a variant
+  EarlyRead: record
+    present: boolean;
+    slice: Slice;
+    index: Tag;
+    foreign: boolean;
+    last: boolean;
+    hit: boolean;
+  end;
+
+  -- write[0] is the slice's write register, used with the RTL's edges only
   BankState: record
     valid: array[Tag] of boolean;
     booked: Read;
-    write: array[1..2] of Write;
+    write: array[0..2] of Write;
     clearing: Write;
+    early: EarlyRead;
   end;
 
 var
   slice: array[Slice] of SliceState;
   bank: array[Slice] of BankState;
   stale: boolean;
+  flush_pending: boolean;
+  flush_since: 0..FLUSH_SETTLE - 1;
+  flush_cancelled: boolean;
+  armed: boolean;
+  flush_free_in: 0..3;
   in_flight: 0..SLICES * 7;
 
 function WordOf(t: Tag): Word;
@@ -169,6 +217,7 @@ begin
   undefine h.index;
   undefine h.last;
   undefine h.foreign;
+  undefine h.misread;
   undefine h.seq;
 end;
 
@@ -197,20 +246,29 @@ begin
 end;
 
 procedure Decode(i: Input; var h: Header);
-var c: 0..COMPLETIONS + OTHER_DOMAIN_LASTS;
+var c: 0..COMPLETIONS + OTHER_DOMAIN_LASTS + MISREAD_HEADERS;
 begin
   ClearHeader(h);
   if i = REQUEST then
     h.kind := NP;
+  elsif i > REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS then
+    h.kind := CPL;
+    h.owner := 1;
+    h.index := 0;
+    h.last := true;
+    h.foreign := false;
+    h.misread := true;
   elsif i > REQUEST + COMPLETIONS then
     h.kind := CPL;
     h.owner := 0;
     h.index := i - REQUEST - COMPLETIONS - 1;
     h.last := true;
     h.foreign := true;
+    h.misread := false;
   elsif i > REQUEST then
     h.kind := CPL;
     h.foreign := false;
+    h.misread := false;
     c := i - REQUEST - 1;
     if c < REQUESTERS * (TAGS + WORDS) then
       h.owner := c / (TAGS + WORDS);
@@ -238,6 +296,23 @@ begin
   undefine r.foreign;
 end;
 
+procedure ClearEarly(var r: EarlyRead);
+begin
+  r.present := false;
+  undefine r.slice;
+  undefine r.index;
+  undefine r.foreign;
+  undefine r.last;
+  undefine r.hit;
+end;
+
+-- the bank that the raw header names
+function EarlyOwner(h: Header): Slice;
+begin
+  if h.misread then return 0; endif;
+  return h.owner;
+end;
+
 procedure ClearWrite(var w: Write);
 begin
   w.present := false;
@@ -256,6 +331,7 @@ var n: 0..SLICES * 7;
 begin
   n := 0;
   for s: Slice do
+    if slice[s].west.kind != NONE then n := n + 1; endif;
     if slice[s].front.kind != NONE then n := n + 1; endif;
     if slice[s].park.kind != NONE then n := n + 1; endif;
     for g: Later do
@@ -275,6 +351,8 @@ function Offerable(s: Slice; i: Input): boolean;
 begin
   if i = REQUEST then
     return s < REQUESTERS & slice[s].np_ready;
+  elsif i > REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS then
+    return true;
   elsif i > REQUEST + COMPLETIONS then
     return s >= REQUESTERS | REQUESTER_READS;
   elsif i > REQUEST + REQUESTERS * (TAGS + WORDS) then
@@ -315,6 +393,29 @@ begin
   return false;
 end;
 
+function Frees(f: Free; o: Slice; t: Tag): boolean;
+begin
+  if f.present then
+    return f.owner = o & f.index = t;
+  endif;
+  return false;
+end;
+
+-- a last completion's hit or free between its read and the owner's bitmap
+function Freeing(o: Slice; t: Tag): boolean;
+begin
+  for s: Slice do
+    for d: Delay do
+      if Carries(slice[s].lane[d], o, t) then return true; endif;
+    endfor;
+    if Carries(slice[s].entry, o, t) | Carries(slice[s].early, o, t) then return true; endif;
+    if Frees(slice[s].free, o, t) | Frees(slice[s].crossbar, o, t) | Frees(slice[s].pins, o, t) then
+      return true;
+    endif;
+  endfor;
+  return false;
+end;
+
 -- every place that can hold a tag between allocation and its free
 -- (with the RTL's clear, a read that hits in a last completion takes over from the valid bit)
 function Holders(o: Slice; t: Tag): 0..24;
@@ -326,7 +427,7 @@ begin
       if slice[o].stage[g].tag = t then n := n + 1; endif;
     endif;
   endfor;
-  for w: 1..2 do
+  for w: 0..2 do
     if bank[o].write[w].present then
       if bank[o].write[w].index = t then n := n + 1; endif;
     endif;
@@ -347,16 +448,18 @@ begin
   endfor;
   if stale & o = 0 & t = 0 then n := n + 1; endif;
   for s: Slice do
-    if slice[s].free.present then
-      if slice[s].free.owner = o & slice[s].free.index = t then n := n + 1; endif;
-    endif;
+    if Frees(slice[s].free, o, t) then n := n + 1; endif;
+    if Frees(slice[s].crossbar, o, t) then n := n + 1; endif;
+    if Frees(slice[s].pins, o, t) then n := n + 1; endif;
   endfor;
   return n;
 end;
 
 startstate "reset"
 begin
+  assert !RTL_FLUSH | RTL_EDGES & CLEAR_AFTER_READ "the RTL's flush is modelled with the RTL's edges and clear only";
   for s: Slice do
+    ClearHeader(slice[s].west);
     ClearHeader(slice[s].front);
     ClearHeader(slice[s].park);
     slice[s].wait := 0;
@@ -365,6 +468,8 @@ begin
     ClearEntry(slice[s].entry);
     ClearEntry(slice[s].early);
     ClearFree(slice[s].free);
+    ClearFree(slice[s].crossbar);
+    ClearFree(slice[s].pins);
     for t: Tag do slice[s].busy[t] := false; endfor;
     slice[s].counter := TAGS;
     slice[s].last := TAGS - 1;
@@ -373,20 +478,42 @@ begin
     slice[s].exit_seq := false;
     for t: Tag do bank[s].valid[t] := false; endfor;
     ClearRead(bank[s].booked);
-    for w: 1..2 do ClearWrite(bank[s].write[w]); endfor;
+    for w: 0..2 do ClearWrite(bank[s].write[w]); endfor;
     ClearWrite(bank[s].clearing);
+    ClearEarly(bank[s].early);
   endfor;
   stale := false;
+  flush_pending := false;
+  flush_since := 0;
+  flush_cancelled := false;
+  armed := false;
+  flush_free_in := 0;
   in_flight := 0;
 end;
 
-ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
+-- both west port registers ask one bank for its early read
+function EarlyContest(): boolean;
+begin
+  if !EARLY_SLOT | slice[0].west.kind != CPL | slice[1].west.kind != CPL then
+    return false;
+  endif;
+  return EarlyOwner(slice[0].west) = EarlyOwner(slice[1].west);
+end;
+
+-- early_first stands for the rotating order of early requests, which the model leaves free; it
+-- takes one value without the early slot, since a second one doubles the guards tried per state
+ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(EARLY_SLOT ? 1 : 0) do
   rule "clock edge"
     Offerable(0, in0) & Offerable(1, in1)
+    & (early_first = 0 | EarlyContest())
     & (!cross0 | slice[0].stage[4].kind = NP)
     & (flush = FLUSH_NONE | FLUSH_COMMANDS)
-    & (flush != FLUSH_FIRST | bank[0].valid[0])
-    & (flush != FLUSH_SECOND | stale)
+    & (flush != FLUSH_FIRST
+       | RTL_FLUSH & !flush_pending & flush_free_in = 0
+       | !RTL_FLUSH & bank[0].valid[0])
+    & (flush != FLUSH_SECOND
+       | RTL_FLUSH & flush_pending & flush_since = FLUSH_SETTLE - 1
+       | !RTL_FLUSH & stale)
     & in_flight + Offered(in0) + Offered(in1) <= IN_FLIGHT
   ==>
   var was: array[Slice] of SliceState;
@@ -419,19 +546,57 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       changed: Count;
       cleared: boolean;
       returns: array[Slice] of 0..SLICES;
+      landing: array[Slice] of Free;
+      flush_clears: boolean;
+      flush_frees: boolean;
+      disarm: boolean;
+      served: array[Slice] of boolean;
+      asking: array[Slice] of boolean;
+      early_now: array[Slice] of EarlyRead;
+      repeat_now: array[Slice] of EarlyRead;
+      early_clears: array[Slice] of boolean;
+      early_free: boolean;
+      early_booked: boolean;
       writing: boolean;
       written: Word;
       new_header: Header;
   begin
     was := slice;
     was_bank := bank;
+
+    -- flush edges: the clear at A + 2, and the free at B + 3 if the allocator is still armed
+    -- (a pick is seen one edge later from the stage-3 tag register, so a pick at B + 2 stops the free)
+    if RTL_FLUSH then
+      flush_clears := flush_pending & flush_since = 1;
+      disarm := FLUSH_DISARM & armed & was[0].stage[3].kind = NP;
+      if disarm then disarm := was[0].stage[3].tag = 0; endif;
+      flush_frees := flush_free_in = 1 & armed & !disarm;
+    else
+      flush_clears := flush = FLUSH_FIRST;
+      disarm := false;
+      flush_frees := flush = FLUSH_SECOND;
+    endif;
     input[0] := in0;
     input[1] := in1;
     cross[0] := cross0;
     cross[1] := false;
 
+    -- the early read of the last edge serves the stage-1 completion that has its fields
+    for x: Slice do
+      served[x] := false;
+      if EARLY_SLOT & was[x].front.kind = CPL then
+        k := was[x].front.owner;
+        if was_bank[k].early.present & !was[x].front.misread then
+          served[x] := was_bank[k].early.slice = x
+                     & was_bank[k].early.index = was[x].front.index
+                     & was_bank[k].early.foreign = was[x].front.foreign;
+        endif;
+      endif;
+    endfor;
+
     -- read arbiter, oldest refused request first
     for x: Slice do
+      asking[x] := false;
       refused[x] := false;
       from_park[x] := false;
       ClearRead(grant_now[x]);
@@ -452,8 +617,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         reader := was[s].park;
         from_park[s] := true;
       endif;
-      if reader.kind = CPL then
+      if reader.kind = CPL & !served[s] then
         k := reader.owner;
+        asking[k] := true;
 
         -- the next completion of a booked tag from the booking slice shares its slot-B read
         sharing := false;
@@ -505,8 +671,53 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
     endfor;
 
+    -- early reads take an edge that no stage-1 request, booked read or write of the word uses
+    for x: Slice do ClearEarly(early_now[x]); endfor;
+    early_booked := false;
+    for n: 0..1 do
+      if n = 0 then s := early_first; else s := 1 - early_first; endif;
+      if EARLY_SLOT & was[s].west.kind = CPL then
+        k := EarlyOwner(was[s].west);
+        early_free := !early_now[k].present & !asking[k];
+        if EARLY_AVOIDS_BOOKED & was_bank[k].booked.present then early_free := false; endif;
+        if was_bank[k].write[2].present then
+          if Collides(was_bank[k].write[2].index, was[s].west.index) then early_free := false; endif;
+        endif;
+        if !asking[k] & !early_now[k].present & was_bank[k].booked.present then
+          early_booked := true;
+        endif;
+        if early_free then
+          early_now[k].present := true;
+          early_now[k].slice := s;
+          early_now[k].index := was[s].west.index;
+          early_now[k].foreign := was[s].west.foreign;
+          early_now[k].last := was[s].west.last;
+        endif;
+      endif;
+    endfor;
+
+    cover "early request meets an edge booked by slot B" !EARLY_SLOT | early_booked;
+
+    -- the slice's next header for the entry of a slot-A read takes that read as its early read
+    -- (after a last completion it must see the clear, so it reads again)
+    for b: Slice do
+      ClearEarly(repeat_now[b]);
+      if EARLY_REPEAT & grant_now[b].present then
+        s := grant_now[b].slice;
+        if was[s].west.kind = CPL & (!grant_now[b].last | !REPEAT_SKIPS_LAST) then
+          if EarlyOwner(was[s].west) = b & was[s].west.index = grant_now[b].index
+             & was[s].west.foreign = grant_now[b].foreign then
+            repeat_now[b].present := true;
+            repeat_now[b].slice := s;
+            repeat_now[b].index := was[s].west.index;
+            repeat_now[b].foreign := was[s].west.foreign;
+            repeat_now[b].last := was[s].west.last;
+          endif;
+        endif;
+      endif;
+    endfor;
     cover "completion read at edge 3" exists b: Slice do grant_next[b].present end;
-    cover "completion refused" exists x: Slice do refused[x] end;
+    cover "completion refused" !REFUSALS | exists x: Slice do refused[x] end;
     cover "completion shares a booked read"
       !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do shared[b][x].present end end;
     cover "last completion shares a booked read"
@@ -515,7 +726,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       end end;
     cover "first flush step at the edge of a shared read of the tag"
       !SHARE_BOOKED_READ | PART_WORDS = 0 | !FLUSH_COMMANDS
-      | flush = FLUSH_FIRST & was_bank[0].booked.present & was_bank[0].booked.index = 0
+      | flush_clears & was_bank[0].booked.present & was_bank[0].booked.index = 0
         & exists x: Slice do shared[0][x].present end;
 
     -- bank reads at this edge
@@ -546,6 +757,39 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       ClearEntry(slice[x].lane[3]);
     endfor;
     for x: Slice do returns[x] := 0; endfor;
+
+    -- a served completion takes the slot-A return path, and a served last one that hit clears the
+    -- valid bit now; a read that serves nothing returns and clears nothing
+    for b: Slice do
+      early_clears[b] := false;
+      if was_bank[b].early.present then
+        s := was_bank[b].early.slice;
+        if served[s] & was[s].front.owner = b then
+          if RETURN_ALIGN then d := 3; else d := 2; endif;
+          assert !slice[s].lane[d].present "two entries need one return lane in one cycle";
+          returns[s] := returns[s] + 1;
+          slice[s].lane[d].present := true;
+          slice[s].lane[d].owner := b;
+          slice[s].lane[d].index := was[s].front.index;
+          slice[s].lane[d].last := was[s].front.last;
+          slice[s].lane[d].foreign := was[s].front.foreign;
+          slice[s].lane[d].valid := was_bank[b].early.hit;
+          if !RETURN_ALIGN then slice[s].lane[d].early := true; endif;
+          early_clears[b] := CLEAR_AFTER_READ & was[s].front.last & was_bank[b].early.hit;
+        endif;
+        if !EARLY_CLEAR_WAITS then
+          early_clears[b] := CLEAR_AFTER_READ & was_bank[b].early.last & was_bank[b].early.hit;
+        endif;
+      endif;
+    endfor;
+    cover "completion served by an early read" !EARLY_SLOT | exists x: Slice do served[x] end;
+    cover "last completion served by an early read clears its tag"
+      !EARLY_SLOT | exists b: Slice do early_clears[b] end;
+    cover "early read serves nothing"
+      !EARLY_SLOT | MISREAD_HEADERS = 0 & !IDLE_BANK_READS | exists b: Slice do
+        was_bank[b].early.present & !served[was_bank[b].early.slice]
+      end;
+
     for b: Slice do
       ClearRead(read);
       d := 2;
@@ -559,6 +803,13 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       reads[b] := read;
       depth[b] := d;
       read_lasts[b] := false;
+      if early_now[b].present then
+        assert !read.present "two reads of one bank at one edge";
+        if was_bank[b].write[2].present then
+          assert WordOf(was_bank[b].write[2].index) != WordOf(early_now[b].index)
+            "bank read and write hit one word at one edge";
+        endif;
+      endif;
       if read.present then
         writing := false;
         if WRITE_DELAY then
@@ -628,6 +879,17 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
     endfor;
 
+    -- frees on their way to the owner's bitmap
+    for x: Slice do
+      if RTL_EDGES then
+        landing[x] := was[x].pins;
+        slice[x].pins := was[x].crossbar;
+        slice[x].crossbar := was[x].free;
+      else
+        landing[x] := was[x].free;
+      endif;
+    endfor;
+
     -- last completions in stage 5 clear the valid bit and send a free
     for x: Slice do
       ClearFree(slice[x].free);
@@ -655,12 +917,22 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       if was_bank[b].clearing.present then
         bank[b].valid[was_bank[b].clearing.index] := false;
       endif;
+      if early_clears[b] then
+        bank[b].valid[was_bank[b].early.index] := false;
+      endif;
     endfor;
 
     -- management flush of tag 0 in slice 0
     cover "first flush step meets a completion clearing the tag"
-      !FLUSH_COMMANDS | flush = FLUSH_FIRST & was_bank[0].valid[0] & !bank[0].valid[0];
-    if flush = FLUSH_FIRST then
+      !FLUSH_COMMANDS | flush_clears & was_bank[0].valid[0] & !bank[0].valid[0];
+    cover "first flush step clears a live entry" !RTL_FLUSH | flush_clears & bank[0].valid[0];
+    if flush_clears & RTL_FLUSH then
+      -- the flush holds the tag of a live entry that it clears
+      if bank[0].valid[0] then
+        bank[0].valid[0] := false;
+        stale := true;
+      endif;
+    elsif flush_clears then
       if FLUSH_YIELDS then
         cleared := bank[0].valid[0];
       else
@@ -698,16 +970,30 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
     cover "last completion reads its tag at the edge that the clear of another lands"
       !CLEAR_AFTER_READ | missed;
 
+    -- an early read takes its hit after the clears of its edge, as slot A does
+    for b: Slice do
+      bank[b].early := early_now[b];
+      if repeat_now[b].present then bank[b].early := repeat_now[b]; endif;
+      if bank[b].early.present then
+        bank[b].early.hit := bank[b].valid[bank[b].early.index] & !bank[b].early.foreign;
+      endif;
+    endfor;
+    cover "slot-A read repeated for a last completion that finds its entry"
+      !EARLY_REPEAT | PART_WORDS = 0 | exists b: Slice do
+        repeat_now[b].present & repeat_now[b].last & bank[b].early.hit
+        & !was[repeat_now[b].slice].west.misread
+      end;
+
     -- bitmaps: crossbar frees, local release, flush free, then allocation
     for o: Slice do
       lands := 0;
       changed := 0;
       for x: Slice do
-        if was[x].free.present then
-          if was[x].free.owner = o then
+        if landing[x].present then
+          if landing[x].owner = o then
             lands := lands + 1;
-            if slice[o].busy[was[x].free.index] then
-              slice[o].busy[was[x].free.index] := false;
+            if slice[o].busy[landing[x].index] then
+              slice[o].busy[landing[x].index] := false;
               changed := changed + 1;
             endif;
           endif;
@@ -722,8 +1008,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         endif;
       endif;
       cover "crossbar free and local release in one cycle"
-        lands > 0 & was[o].stage[4].kind = NP & !cross[o];
-      if flush = FLUSH_SECOND & o = 0 then
+        NP_MARGIN >= TAGS | lands > 0 & was[o].stage[4].kind = NP & !cross[o];
+      cover "flush free returns a busy tag" !RTL_FLUSH | flush_frees & o = 0 & slice[0].busy[0];
+      if flush_frees & o = 0 then
         stale := false;
         if slice[0].busy[0] then
           slice[0].busy[0] := false;
@@ -745,6 +1032,8 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
           endif;
         endfor;
         assert found "allocator found no free tag";
+        cover "request takes the flushed tag at the edge of the flush free"
+          !RTL_FLUSH | flush_frees & o = 0 & t = 0;
         slice[o].busy[t] := true;
         slice[o].last := t;
         cover "allocator takes the last free tag" FreeTags(o) = 0;
@@ -754,7 +1043,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
       endif;
     endfor;
 
-    -- bank writes two edges after they are issued
+    -- bank writes two edges after they are issued, or three with the slice's write register
     for b: Slice do
       if WRITE_DELAY then
         if was_bank[b].write[2].present then
@@ -767,10 +1056,16 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
           bank[b].valid[was_bank[b].write[2].index] := true;
         endif;
         bank[b].write[2] := was_bank[b].write[1];
-        ClearWrite(bank[b].write[1]);
+        bank[b].write[1] := was_bank[b].write[0];
+        ClearWrite(bank[b].write[0]);
         if was[b].stage[4].kind = NP & cross[b] then
-          bank[b].write[1].present := true;
-          bank[b].write[1].index := was[b].stage[4].tag;
+          if RTL_EDGES then
+            bank[b].write[0].present := true;
+            bank[b].write[0].index := was[b].stage[4].tag;
+          else
+            bank[b].write[1].present := true;
+            bank[b].write[1].index := was[b].stage[4].tag;
+          endif;
         endif;
       else
         if was[b].stage[4].kind = NP & cross[b] then
@@ -815,7 +1110,13 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
           new_header.seq := slice[x].next_seq;
           slice[x].next_seq := !slice[x].next_seq;
         endif;
-        -- the credit is taken as the request leaves stage 0, here as it enters stage 1
+        if EARLY_SLOT then
+          slice[x].west := new_header;
+          new_header := was[x].west;
+        endif;
+
+        -- the credit is taken as the request leaves stage 0 (without the west port register, as it
+        -- enters stage 1)
         if new_header.kind = NP & CREDIT_AT_FRONT then
           assert was[x].counter > 0 "credit taken with no free tag";
           slice[x].counter := slice[x].counter - 1;
@@ -823,9 +1124,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
         slice[x].front := new_header;
       endif;
 
+      cover "refused completion waits the longest" !REFUSALS | refused[x] & was[x].wait = MAX_WAIT - 1;
       if refused[x] then
         assert was[x].wait < MAX_WAIT "refused completion waited too long";
-        cover "refused completion waits the longest" was[x].wait = MAX_WAIT - 1;
         slice[x].wait := was[x].wait + 1;
       else
         slice[x].wait := 0;
@@ -842,6 +1143,53 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush do
     endfor;
 
     cover "np_ready low with a free tag" exists x: Slice do !slice[x].np_ready & FreeTags(x) > 0 end;
+
+    -- flush commands of the RTL
+    cover "request takes the flushed tag while the allocator is armed" !RTL_FLUSH | disarm;
+    if RTL_FLUSH then
+      -- the cancel register sees a free one edge after it passes the crossbar register, so a free
+      -- there at B - 1 is the last that the second step can see
+      if flush_pending & flush_since >= 1 then
+        for x: Slice do
+          if Frees(was[x].crossbar, 0, 0) then flush_cancelled := true; endif;
+        endfor;
+        if was_bank[0].write[2].present then
+          if was_bank[0].write[2].index = 0 then flush_cancelled := true; endif;
+        endif;
+      endif;
+      if flush_pending then
+        if flush_since = 2 then armed := true; endif;
+        if flush_since < FLUSH_SETTLE - 1 then flush_since := flush_since + 1; endif;
+      endif;
+      if disarm then armed := false; endif;
+    endif;
+    cover "second flush step finds the flush cancelled"
+      !RTL_FLUSH | flush = FLUSH_SECOND & flush_cancelled;
+    if RTL_FLUSH then
+      if flush = FLUSH_FIRST then
+        flush_pending := true;
+        flush_since := 0;
+        flush_cancelled := false;
+      elsif flush = FLUSH_SECOND then
+        assert flush_cancelled | !Freeing(0, 0) "free of the flushed tag reaches the flush logic after the second step";
+        flush_pending := false;
+        flush_since := 0;
+        if flush_cancelled then
+          armed := false;
+          stale := false;
+        else
+          flush_free_in := 3;
+        endif;
+        flush_cancelled := false;
+      elsif flush_free_in > 0 then
+        if flush_free_in = 1 then
+          armed := false;
+          stale := false;
+        endif;
+        flush_free_in := flush_free_in - 1;
+      endif;
+    endif;
+
     in_flight := InFlight();
   end;
 end;

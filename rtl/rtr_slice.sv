@@ -32,9 +32,16 @@ module rtr_slice
   output logic [TAG_INDEX_WIDTH-1:0]  tag_req_index,
   output logic [2:0]                  tag_req_domain,
   output logic                        tag_req_last,
+  output logic                        tag_req_early,
   input  logic                        tag_req_grant,
   input  logic [TAG_ENTRY_WIDTH-1:0]  tag_rsp_entry,
   input  logic                        tag_rsp_hit,
+
+  // early tag bank read
+  output logic                        tag_early_valid,
+  output logic [1:0]                  tag_early_owner,
+  output logic [TAG_INDEX_WIDTH-1:0]  tag_early_index,
+  output logic [2:0]                  tag_early_domain,
 
   // tag bank write
   output logic                        tag_wr_valid,
@@ -116,11 +123,16 @@ module rtr_slice
   // Control operations act at the edge after they arrive.
   logic quiet_write;
   logic log_clear;
+  logic flush_own;
+  logic flush_mark;
   logic flush_valid;
+  logic flush_dropped;
 
   assign quiet_write = cfg_control && cfg_select_q == CONTROL_QUIET_TIME;
   assign log_clear = cfg_control && cfg_select_q == CONTROL_CLEAR_LOG;
-  assign flush_valid = cfg_control && cfg_select_q == CONTROL_FLUSH_FREE && cfg_data_q[9:8] == slice_id;
+  assign flush_own = cfg_control && cfg_select_q == CONTROL_FLUSH_FREE && cfg_data_q[9:8] == slice_id;
+  assign flush_mark = flush_own && !cfg_data_q[10];
+  assign flush_valid = flush_own && cfg_data_q[10];
 
   // A domain write holds stage 0 until stages 1 to 5 are empty and lands at the end of that cycle.
   logic stage1_valid;
@@ -272,9 +284,32 @@ module rtr_slice
     skid_header <= west_header;
   end
 
+  // Early bank read
+  // A header that looks like a completion by its raw Fmt and Type, with tag bits 9 and 8 clear, asks
+  // for its bank from the west port register, before the header correction and the proxy check. Its
+  // valid flag follows the register's load, so the request leaves the slice from flops.
+  logic [HEADER_WIDTH-1:0] stage0_next;
+  logic                    early_next;
+
+  assign stage0_next = skid_valid ? skid_header : west_header;
+  assign early_next = (stage0_next[127:125] == 3'b000 || stage0_next[127:125] == 3'b010)
+                      && stage0_next[124:121] == 4'b0101 && !stage0_next[119] && !stage0_next[115];
+
   always_ff @(posedge stage0_clk) begin
-    stage0_header <= skid_valid ? skid_header : west_header;
+    stage0_header <= stage0_next;
   end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_early_valid <= 1'b0;
+    end else if (stage0_load) begin
+      tag_early_valid <= (skid_valid || west_transfer) && early_next;
+    end
+  end
+
+  assign tag_early_owner = stage0_header[49:48];
+  assign tag_early_index = stage0_header[47:40];
+  assign tag_early_domain = stage0_header[166:164];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -371,6 +406,12 @@ module rtr_slice
 
   assign slot_free_next = !table_slot_next;
 
+  // The early read made from stage 0 in this cycle serves the header in stage 1 next cycle only if it
+  // is a tag request and needed no correction, so that the raw fields were the right ones.
+  logic early_match;
+
+  assign early_match = tag_early_valid && decode_tag_request && !decode_corrected;
+
   always_comb begin
     if (stage1_valid) begin
       go_keep = !stage1_tag_request;
@@ -395,11 +436,13 @@ module rtr_slice
       stage1_go <= 1'b0;
       stage1_asks_tag <= 1'b0;
       tag_req_valid <= 1'b0;
+      tag_req_early <= 1'b0;
     end else begin
       credits <= credits_next;
       stage1_go <= advance1 ? go_take : go_keep;
       stage1_asks_tag <= advance1 ? ask_take : ask_keep;
       tag_req_valid <= advance1 ? ask_take : ask_keep;
+      tag_req_early <= advance0 && early_match;
     end
   end
 
@@ -753,8 +796,10 @@ module rtr_slice
     .stage3_tag_index (stage3_tag_index),
     .release_valid    (release_valid),
     .release_index    (release_index),
+    .flush_mark       (flush_mark),
     .flush_valid      (flush_valid),
     .flush_index      (cfg_data_q[7:0]),
+    .flush_dropped    (flush_dropped),
     .free_in_valid    (free_in_valid_q),
     .free_in_index    (free_in_index_q),
     .np_space         (east_np_space),
@@ -887,7 +932,13 @@ module rtr_slice
       CFG_ADDR_READ: cfg_rd_data <= addr_table_data;
       CFG_ID_READ: cfg_rd_data <= {32'd0, id_table_data};
       CFG_STATUS_READ: cfg_rd_data <= status_word;
-      CFG_CONTROL: cfg_rd_data <= cfg_select_q == CONTROL_DOMAIN_READ ? domain_word : 64'd0;
+      CFG_CONTROL: begin
+        if (cfg_select_q == CONTROL_DOMAIN_READ) begin
+          cfg_rd_data <= domain_word;
+        end else begin
+          cfg_rd_data <= {63'd0, flush_valid && flush_dropped};
+        end
+      end
       default: cfg_rd_data <= 64'd0;
     endcase
   end
