@@ -3140,10 +3140,39 @@ module wivenhoe_rtr_tb;
     if (gap < FLUSH_MIN_GAP) gap = FLUSH_MIN_GAP;
     flush_window(gap, 1 - gap, 4);
     flush_local_window(12, -11, 4);
+    foreign_flush();
     capture_on = 1'b0;
     device_auto = 1'b1;
     drain();
     check_pool_full("end of the flush run");
+  endtask
+
+  // A flush names its owner slice. Each slice in turn holds a read on a tag while both steps flush
+  // that tag in every other slice, and the free counts read afterwards must show the read still
+  // holding it.
+  task automatic foreign_flush();
+    capture_t held;
+    capture_t got;
+    logic [175:0] header;
+    logic [7:0] status;
+    logic [63:0] data;
+    int counts [4];
+    int tag;
+    int first_edge;
+    for (int holder = 0; holder < 4; holder++) begin
+      cross_read(holder, 3'(holder + 2), held);
+      tag = int'(held.decision[79:72]);
+      for (int step = 1; step < 4; step++) begin
+        mgmt(command(OP_FLUSH, (holder + step) % 4, 0, tag, 0), '0, 1, status, data);
+        first_edge = rx_first_edge;
+        while (cycle < first_edge + FLUSH_MIN_GAP + 2) tick();
+        mgmt(command(OP_FLUSH, (holder + step) % 4, 0, tag, 0), '0, 1, status, data);
+      end
+      read_free_counts(counts);
+      header = last_answer(held);
+      inject((holder + 1) % 4, header, 1'b0);
+      await_decision(header, got);
+    end
   endtask
 
   task automatic run_translate();
