@@ -559,58 +559,148 @@ Mutants
 =======
 
 The sign-off draws mutants of the RTL at both levels and runs every run of the testbench against
-each. With the testbench as it was before the ``flush`` run and the early read cases, and on the RTL
-before both changes, the block level caught 27 of 30 over all modules (one more set aside by rule)
-and 19 of 20 in control logic, and the slice level 28 of 30 and 18 of 20 (runs ``tb-mutants2`` and
-``tb-mutants2-slice``). The mutants have not been drawn again since. The survivors below were judged against the specification and the SRAM
-models. All but one change nothing that can be seen at the ports.
+each: 30 drawn over all modules and 20 more in control logic. A mutant that no run catches is
+answered in one of two ways. Either a run gets a check that catches it, or a proof shows that it
+changes no output under any input after reset. The figures are sign-off's own count.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 58
+   :widths: 34 16 16 16 16
 
-   * - Level, mutant
+   * - RTL, testbench (runs)
+     - slice, all
+     - slice, control
+     - block, all
+     - block, control
+   * - before the flush arming and the early read, before the checks below (``tb-mutants2-slice``,
+       ``tb-mutants2``)
+     - 28 of 30
+     - 18 of 20
+     - 27 of 30, one set aside by rule
+     - 19 of 20
+   * - the same RTL with the output timing and single-edge reset checks (``mut-slice-1``,
+       ``mut-block-1``)
+     - 28 of 30
+     - 18 of 20
+     - 28 of 30, one set aside by rule
+     - 19 of 20
+   * - the current RTL and the ``flush`` run (``mut-slice-3``, ``mut-block-3``)
+     - 28 of 30
+     - 18 of 20
+     - 27 of 30
+     - 17 of 20
+   * - the same with the foreign flush check (``mut-slice-final``, ``mut-block-final``)
+     - 28 of 30
+     - 18 of 20
+     - 27 of 30
+     - 18 of 20
+
+The two RTL changes moved the block's draw. Block mutants 12 and 30 of the earlier draw are not
+drawn any more, while 26, 27, 103 and 106 are new. The slice's survivors stay the same four, with
+the unreset free register now number 21 instead of 20. In the last runs the slice's survivors are
+10, 21, 99 and 109, and the block's 14, 26, 27, 96 and 106.
+
+Checks added for survivors
+--------------------------
+
+Every run fails when an output of the router changes anywhere but at a rising edge of ``clk``, since
+every output is a register of that clock. A copy of the RTL with the east register's clock gate on
+the inverted clock fails at its first load. The two drawn mutants with an inverted clock pin (block
+12 and 14) still pass it, because neither of their registers reaches an output within its cycle.
+
+The reset run ends with a reset that covers a single rising edge and is released 0.09 ns after it,
+as a register upstream would release it. Before it every domain is enabled with nonzero ports. After
+it a posted write in every domain goes through every slice and must leave poisoned on error port 0,
+because every domain register must have been cleared at that one edge. Block mutant 12 of the
+earlier draw runs the clock gate of slice 1's domain-4 registers on the inverted clock. The gate's
+latch is then open while ``clk`` is high, so it sees ``rst_n`` already high, the registers keep their
+values and the write leaves slice 1 enabled, which the model rejects.
+
+The ``flush`` run ends with flushes of foreign tags. Each slice in turn holds a read on a tag while
+both steps flush that tag in each of the other three slices, and the free counts read afterwards
+must still count the held tag. Block mutant 103 lets slice 0 take every flush as its own, so it frees
+its held tag and its free count is one too high.
+
+Proofs
+------
+
+A proof compares the RTL with a copy changed by the mutant, kept as a patch in ``formal/mutants/``.
+It starts from a reset at the first edge, holds ``scan_en`` low and keeps the SRAMs as boxes compared
+at their pins. Equivalence is checked first (``tools/prove_mutant``). Where it gave no answer, two
+checks with Yosys and ABC stand in:
+
+* ``formal/mutant_reach`` adds a flag to the RTL that is high in exactly the states in which the
+  mutant would act, and ABC's ``pdr`` shows that no run raises it. A mutant that never acts changes
+  nothing. The SRAMs are cut out and their outputs left free, which can only add runs.
+* ``formal/mutant_miter`` builds a miter of the RTL and the copy. ABC's ``scorr`` pairs the registers
+  of both sides by induction over the given number of frames, and where every register is paired
+  the outputs are checked combinationally.
+
+Both take a clock gate as the enable of its flops, which is what it is at the cycle level. Each
+method was seen to find a changed copy: equivalence and ``mutant_reach`` a credit count that loses
+bit 2 when a header leaves stage 1 (exit 1 after 8 s, and the flag raised in frame 5), and
+``mutant_miter`` ``cfg_done`` held low (the outputs part in frame 3). ``scripts/prove_mutants`` runs
+every proof below with these cases and ends with ``N passed, N failed``. On the current RTL it gave
+7 passed, 0 failed, in 18 minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 24 36 30
+
+   * - Mutant
      - Change
-     - Why it survives
-   * - slice 10
-     - ID table enable held at 1
-     - The table then reads in every cycle. Each reader samples the output in the cycle right after
-       its own read (stage 3, and the management read in the cycle after its slot), and a read never
-       writes, so no sampled value changes.
-   * - slice 20
-     - ``free_in_valid_q`` not reset
-     - A free that was in the crossbar register at the reset edge lands one edge after reset. The
-       bitmap was reset to all free at the same edge, so it frees a free tag, which neither the
-       bitmap nor the count takes, and no tag can be allocated before the quiet time ends.
-   * - slice 99
-     - bit 3 of the credit count after a header leaves stage 1 held at 0
-     - The value is used only when a header leaves stage 1, which needs a credit, and a pop needs a
-       decision that holds one, so the value is at most 7 and bit 3 is always 0.
-   * - slice 109
-     - ID table accessed in every table slot
-     - In an address table slot the ID table is only read. No header leaves stage 1 in the slot, and
-       the management read takes the address table, so the read is never sampled.
-   * - block 12
-     - clock of domain 4's register bank in slice 1 inverted
-     - The write lands at the falling edge inside its cycle instead of at its end. The front holds
-       and stages 1 to 5 are empty in that cycle, so no header reads the registers in between.
-   * - block 14
-     - write clock of tag bank 1 inverted
-     - The write lands half a cycle early. The arbiter never places a read at the edge that writes
-       its word, so no read falls between the two edges.
+     - Command
+     - Result
    * - block 96
      - the reset term of slice 2's error log clock enable held at 1
-     - The log's clock is then always on. Without an event or a clear every log register keeps its
-       value, so only power changes. The reset run's new log reads catch the opposite mutant, a
-       log gate that stays shut during reset.
-   * - block 30
-     - duplicate test against crossbar lane 0 dropped in the count of slice 0's frees
-     - Not caught. Two frees of one busy tag at one edge cannot be caused from the ports. Lanes 1
-       to 3 cannot free a busy tag in the same cycle as lane 0 (the second last completion misses),
-       a flush free cannot meet a free of its own tag, because such a free cancels the flush, and
-       since the flush arms its tag, a second step no longer frees a tag that a request holds, so
-       no local release can meet a completion's free of the same tag either. The completions run
-       used to reach the last case through such a flush.
+     - ``tools/prove_mutant log_gate_always_on rtr_slice`` with the slice's files
+     - equivalent (exit 0)
+   * - slice 99
+     - bit 3 of the credit count after a header leaves stage 1 held at 0
+     - ``formal/mutant_reach credit_take_bit3 rtr_slice``, the flag comparing ``credits_next`` with
+       the mutated expression
+     - never acts. Equivalence on the earlier RTL found no relation between the registers in 549 s
+       (exit 2), since its relation allowed a credit count of 14, which no run reaches.
+   * - block 14
+     - write clock of tag bank 1 inverted
+     - ``formal/mutant_reach bank_write_clock_inverted rtr_tag_bank``, the flag being a read of the
+       word that the bank writes at the same edge
+     - never acts. Equivalence on the earlier RTL, with the SRAM model in both sides, gave no answer
+       (exit 2 after 479 s, and after 648 s from a reset).
+   * - slice 21
+     - ``free_in_valid_q`` not reset
+     - ``formal/mutant_miter free_valid_unreset rtr_slice`` over 2 frames
+     - equivalent, every register paired. Equivalence on the earlier RTL gave no answer after 840 s,
+       because the register has no partner in the cycle after reset.
+
+The flag of block 14 needs one step of reasoning. The write port's enable, address, mask and data are
+registers of the rising edge, so a write on the falling edge lands the same word half a cycle early
+and nothing else. Only a read of that word at the rising edge that ends the cycle can see the
+difference, and that read is the flag. Proofs at the slice and bank level hold for every instance,
+so they cover the one instance that the block's draw changed.
+
+Open survivors
+--------------
+
+Slice mutants 10 and 109 change the ID table's read pins while the table is idle, so its output
+holds another word. With the table's model in both sides, equivalence finds them different at
+``tag_wr_domain`` (exit 1), which the slice loads from the stale ID entry for a header that writes no
+tag. The bank's write registers take that port in every cycle but store it only with a valid write,
+so the block's ports cannot see it, and a proof has to be made at the block level. For mutant 10 on
+the earlier RTL, the miter of the slice with the table's model did not finish within 3000 s over 4
+frames.
+
+Block mutants 26, 27 and 106 are new with the early read and have no check or proof yet. Mutant 26
+compares the booked slot-B read of bank 1 with bit 2 of its tag held at 1, which can refuse a share
+or grant one to a tag that differs in bit 2 only. Mutant 27 counts slice 2's request as waiting at
+bank 2 even when the early read served it, which can only hold back an early read. Mutant 106 lets
+bank 1 write the domain of the tag in its second write register in every cycle, also without a
+write. That changes nothing as long as the register never holds, between writes, the index of a
+valid tag that has another domain, which is not shown.
+
+Block mutant 30 of the earlier draw counted two equal frees of crossbar lanes 0 and 3 twice. It
+needs two last completions of one tag to find its entry in one cycle, which the bank never allows,
+but ``formal/mutant_reach lane3_against_lane0 wivenhoe_rtr`` did not decide this within 3000 s.
 
 Running it
 ==========

@@ -2640,6 +2640,15 @@ module wivenhoe_rtr_tb;
       await_decision(header, got);
       if (!got.pred.frees) fail("completion without data kept its tag");
     end
+    // and it ends its request whatever its length and byte count say
+    for (int s = 0; s < 4; s++) begin
+      cross_read(s, 3'(s + 1), reads[0]);
+      header = answer_for(reads[0], 3'b000, 1'b0, 10'd1, 12'd8, 7'd0);
+      inject((s + 1) % 4, header, 1'b0);
+      await_decision(header, got);
+      if (!got.pred.frees) fail("completion without data and a byte count past its length kept its tag");
+    end
+    read_free_counts(counts);
 
     // a completion without data is routed by its tag entry alone, also while the ID entry of the
     // domain's proxy bus is invalid or leads into another domain
