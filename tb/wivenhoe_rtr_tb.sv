@@ -2102,6 +2102,7 @@ module wivenhoe_rtr_tb;
     end
 
     shared_reads();
+    neighbour_reads();
 
     // R6: last completions of slice-0 tags with a local release and a flush free in slice 0
     mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd8);
@@ -2218,6 +2219,7 @@ module wivenhoe_rtr_tb;
   localparam int OUT_ANY = 3;
   logic [175:0] round_header [4][$];
   int           round_outcome [4][$];
+  capture_t     round_got [4][$];
 
   function automatic logic [175:0] part_answer(capture_t request);
     return answer_for(request, 3'b000, 1'b1, 10'd1, 12'd8, 7'd0);
@@ -2275,6 +2277,7 @@ module wivenhoe_rtr_tb;
     if (lost_cycles >= 0 && lost != lost_cycles)
       fail($sformatf("%s: %0d cycles lost, not %0d", name, lost, lost_cycles));
     for (int s = 0; s < 4; s++) begin
+      round_got[s] = got[s];
       round_header[s].delete();
       round_outcome[s].delete();
     end
@@ -2365,6 +2368,91 @@ module wivenhoe_rtr_tb;
     end
   endtask
 
+  // Two tags of one bank that differ in bit 2 alone, read back to back through one slice while the
+  // first one's read is booked for slot B. The second must take a read of its own and restore its own
+  // request, since sharing the booked read would hand it the other tag's entry. A first round on
+  // other tags keeps the early read off both, and the other slice plays the same pair, so whichever
+  // slice is booked meets the case. Only one of the last two reads finds a slot, so one cycle is lost.
+  task automatic neighbour_reads();
+    capture_t reads [16];
+    capture_t first;
+    int counts [4];
+    $display("reads of bit-2 neighbours: cycle %0d", cycle);
+    for (int trial = 0; trial < 8; trial++) begin
+      int bank;
+      int x;
+      int y;
+      int low;
+      int pairs [$];
+      int others [$];
+      int lead [4];
+      int follow [4];
+      logic [2:0] target;
+      bank = trial % 4;
+      x = (bank + 1 + trial / 4) % 4;
+      y = (x + 1 + trial % 2) % 4;
+
+      // sixteen reads into one domain take sixteen tags in a row
+      cross_read(bank, 3'(bank + 1), first);
+      target = first.pred.target_domain;
+      reads[0] = first;
+      for (int i = 1; i < 16; i++) cross_read_to(bank, target, reads[i]);
+      drain();
+      low = int'(reads[0].decision[79:72]);
+      for (int i = 1; i < 16; i++)
+        if (int'(reads[i].decision[79:72]) != (low + i) % TAGS)
+          fail($sformatf("bank %0d: read %0d took tag %0d after %0d", bank, i, reads[i].decision[79:72], low));
+
+      // pairs led by the tag with bit 2 clear in the first four trials and set in the last four
+      for (int i = 0; i < 16; i++) begin
+        int partner;
+        partner = -1;
+        for (int j = 0; j < 16; j++)
+          if ((reads[i].decision[79:72] ^ 8'd4) == reads[j].decision[79:72]) partner = j;
+        if (partner >= 0 && reads[i].decision[74] == 1'(trial / 4) && pairs.size() < 4) begin
+          pairs.push_back(i);
+          pairs.push_back(partner);
+        end
+      end
+      if (pairs.size() < 4) fail($sformatf("bank %0d: %0d tags differing in bit 2 alone", bank, pairs.size()));
+      for (int i = 0; i < 16; i++) begin
+        bit paired;
+        paired = 1'b0;
+        foreach (pairs[k]) if (pairs[k] == i) paired = 1'b1;
+        if (!paired) others.push_back(i);
+      end
+      lead[x] = pairs[0];
+      follow[x] = pairs[1];
+      lead[y] = pairs[2];
+      follow[y] = pairs[3];
+
+      plan_round(x, part_answer(reads[others[0]]), OUT_PART);
+      plan_round(y, part_answer(reads[others[1]]), OUT_PART);
+      plan_round(x, part_answer(reads[lead[x]]), OUT_PART);
+      plan_round(y, part_answer(reads[lead[y]]), OUT_PART);
+      plan_round(x, part_answer(reads[follow[x]]), OUT_PART);
+      plan_round(y, part_answer(reads[follow[y]]), OUT_PART);
+      play_rounds($sformatf("tags %0d and %0d of bank %0d on slice %0d, %0d and %0d on slice %0d", reads[lead[x]].decision[79:72],
+                            reads[follow[x]].decision[79:72], bank, x, reads[lead[y]].decision[79:72],
+                            reads[follow[y]].decision[79:72], y), 2, 1);
+      for (int s = 0; s < 4; s++) begin
+        if (s != x && s != y) continue;
+        for (int r = 0; r < 3; r++) begin
+          int i;
+          i = (r == 0) ? others[s == x ? 0 : 1] : ((r == 1) ? lead[s] : follow[s]);
+          check_restored(round_got[s][r], reads[i].header,
+                         $sformatf("part completion of tag %0d of bank %0d through slice %0d", reads[i].decision[79:72], bank, s),
+                         1'b0);
+        end
+      end
+
+      for (int i = 0; i < 16; i++) inject((bank + i) % 4, last_answer(reads[i]), 1'b0);
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("bit-2 neighbours of bank %0d: free count %0d", bank, counts[bank]));
+    end
+  endtask
+
   // ------------------------------------------------------------------
   // early bank reads
 
@@ -2436,6 +2524,34 @@ module wivenhoe_rtr_tb;
       if (trial < 4) play_rounds($sformatf("three completions for bank %0d in one cycle", bank), 1, 0);
       else play_rounds($sformatf("four completions for bank %0d in one cycle", bank), 0, 1);
       for (int i = 0; i < 4; i++) if (trial % 2 == 1 || i >= k) inject(i, last_answer(c[i]), 1'b0);
+      drain();
+    end
+
+    // A completion read early sits in stage 1 while three completions for the same bank wait in the
+    // west port registers. A stage-1 request that was served early does not hold the next edge, so one
+    // of the three is read early and the other two take both slots, and no front holds.
+    $display("early reads, three behind a served one: cycle %0d", cycle);
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int served;
+      int k;
+      bank = trial % 4;
+      served = (bank + trial / 4) % 4;
+      for (int i = 0; i < 4; i++) cross_read(bank, 3'(trial + 3 * i), c[i]);
+      drain();
+      k = 1;
+      for (int s = 0; s < 4; s++) begin
+        if (s == served) begin
+          plan_round(s, part_answer(c[0]), OUT_PART);
+          plan_round(s, filler(s), OUT_ANY);
+        end else begin
+          plan_round(s, filler(s), OUT_ANY);
+          plan_round(s, part_answer(c[k]), OUT_PART);
+          k++;
+        end
+      end
+      play_rounds($sformatf("three completions for bank %0d behind one of slice %0d read early", bank, served), 2, 0);
+      for (int i = 0; i < 4; i++) inject(i, last_answer(c[i]), 1'b0);
       drain();
     end
 
@@ -2648,7 +2764,8 @@ module wivenhoe_rtr_tb;
       await_decision(header, got);
       if (!got.pred.frees) fail("completion without data and a byte count past its length kept its tag");
     end
-    read_free_counts(counts);
+    drain();
+    check_pool_full("after completions without data");
 
     // a completion without data is routed by its tag entry alone, also while the ID entry of the
     // domain's proxy bus is invalid or leads into another domain
@@ -2959,10 +3076,10 @@ module wivenhoe_rtr_tb;
   endfunction
 
   // A completion that restores must carry the requester ID, tag and source port of its own request.
-  function automatic void check_restored(capture_t completion, logic [175:0] request, string what);
+  function automatic void check_restored(capture_t completion, logic [175:0] request, string what, bit last = 1'b1);
     logic [173:0] d;
     d = completion.decision;
-    if (!completion.pred.frees || d[63:48] != request[95:80] || d[47:40] != request[79:72] || d[119] != request[119]
+    if (completion.pred.frees != last || d[63:48] != request[95:80] || d[47:40] != request[79:72] || d[119] != request[119]
         || d[115] != request[115] || d[163:160] != request[163:160])
       fail($sformatf("%s: completion restored to requester %h tag %b%b%h port %0d, its request came from %h tag %b%b%h port %0d",
                      what, d[63:48], d[119], d[115], d[47:40], d[163:160], request[95:80], request[119], request[115],
