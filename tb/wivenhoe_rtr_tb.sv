@@ -2371,26 +2371,20 @@ module wivenhoe_rtr_tb;
   // Two tags of one bank that differ in bit 2 alone, read back to back through one slice while the
   // first one's read is booked for slot B. The second must take a read of its own and restore its own
   // request, since sharing the booked read would hand it the other tag's entry. A first round on
-  // other tags keeps the early read off both, and the other slice plays the same pair, so whichever
-  // slice is booked meets the case. Only one of the last two reads finds a slot, so one cycle is lost.
+  // other tags keeps the early read off both. Two slices play such a pair at once, and of the two
+  // reads of the second round the one that comes later in the arbiter's rotating order is booked, so
+  // the four start phases let each slice be booked with the pair led by either value of bit 2. Only
+  // one of the last two reads finds a slot, so exactly one cycle is lost.
   task automatic neighbour_reads();
     capture_t reads [16];
     capture_t first;
     int counts [4];
     $display("reads of bit-2 neighbours: cycle %0d", cycle);
-    for (int trial = 0; trial < 8; trial++) begin
-      int bank;
-      int x;
-      int y;
+    for (int bank = 0; bank < 4; bank++) begin
       int low;
-      int pairs [$];
-      int others [$];
-      int lead [4];
-      int follow [4];
+      int partner [16];
+      int lead [2][$];
       logic [2:0] target;
-      bank = trial % 4;
-      x = (bank + 1 + trial / 4) % 4;
-      y = (x + 1 + trial % 2) % 4;
 
       // sixteen reads into one domain take sixteen tags in a row
       cross_read(bank, 3'(bank + 1), first);
@@ -2403,47 +2397,52 @@ module wivenhoe_rtr_tb;
         if (int'(reads[i].decision[79:72]) != (low + i) % TAGS)
           fail($sformatf("bank %0d: read %0d took tag %0d after %0d", bank, i, reads[i].decision[79:72], low));
 
-      // pairs led by the tag with bit 2 clear in the first four trials and set in the last four
+      // pairs led by the tag with bit 2 clear, and by the tag with bit 2 set
       for (int i = 0; i < 16; i++) begin
-        int partner;
-        partner = -1;
+        partner[i] = -1;
         for (int j = 0; j < 16; j++)
-          if ((reads[i].decision[79:72] ^ 8'd4) == reads[j].decision[79:72]) partner = j;
-        if (partner >= 0 && reads[i].decision[74] == 1'(trial / 4) && pairs.size() < 4) begin
-          pairs.push_back(i);
-          pairs.push_back(partner);
-        end
+          if ((reads[i].decision[79:72] ^ 8'd4) == reads[j].decision[79:72]) partner[i] = j;
+        if (partner[i] >= 0) lead[int'(reads[i].decision[74])].push_back(i);
       end
-      if (pairs.size() < 4) fail($sformatf("bank %0d: %0d tags differing in bit 2 alone", bank, pairs.size()));
-      for (int i = 0; i < 16; i++) begin
-        bit paired;
-        paired = 1'b0;
-        foreach (pairs[k]) if (pairs[k] == i) paired = 1'b1;
-        if (!paired) others.push_back(i);
-      end
-      lead[x] = pairs[0];
-      follow[x] = pairs[1];
-      lead[y] = pairs[2];
-      follow[y] = pairs[3];
+      if (lead[0].size() < 2 || lead[1].size() < 2)
+        fail($sformatf("bank %0d: %0d and %0d pairs of tags differing in bit 2 alone", bank, lead[0].size(), lead[1].size()));
 
-      plan_round(x, part_answer(reads[others[0]]), OUT_PART);
-      plan_round(y, part_answer(reads[others[1]]), OUT_PART);
-      plan_round(x, part_answer(reads[lead[x]]), OUT_PART);
-      plan_round(y, part_answer(reads[lead[y]]), OUT_PART);
-      plan_round(x, part_answer(reads[follow[x]]), OUT_PART);
-      plan_round(y, part_answer(reads[follow[y]]), OUT_PART);
-      play_rounds($sformatf("tags %0d and %0d of bank %0d on slice %0d, %0d and %0d on slice %0d", reads[lead[x]].decision[79:72],
-                            reads[follow[x]].decision[79:72], bank, x, reads[lead[y]].decision[79:72],
-                            reads[follow[y]].decision[79:72], y), 2, 1);
-      for (int s = 0; s < 4; s++) begin
-        if (s != x && s != y) continue;
-        for (int r = 0; r < 3; r++) begin
-          int i;
-          i = (r == 0) ? others[s == x ? 0 : 1] : ((r == 1) ? lead[s] : follow[s]);
-          check_restored(round_got[s][r], reads[i].header,
-                         $sformatf("part completion of tag %0d of bank %0d through slice %0d", reads[i].decision[79:72], bank, s),
-                         1'b0);
+      for (int play = 0; play < 32; play++) begin
+        int x;
+        int y;
+        int upper;
+        int used [4];
+        int order [4][3];
+        int others [$];
+        upper = play / 16;
+        x = (play / 4) % 4;
+        y = (x + 1) % 4;
+        used = '{lead[upper][0], partner[lead[upper][0]], lead[upper][1], partner[lead[upper][1]]};
+        for (int i = 0; i < 16; i++) begin
+          bit taken;
+          taken = 1'b0;
+          foreach (used[k]) if (used[k] == i) taken = 1'b1;
+          if (!taken) others.push_back(i);
         end
+        order[x] = '{others[0], used[0], used[1]};
+        order[y] = '{others[1], used[2], used[3]};
+        for (int r = 0; r < 3; r++) begin
+          plan_round(x, part_answer(reads[order[x][r]]), OUT_PART);
+          plan_round(y, part_answer(reads[order[y][r]]), OUT_PART);
+        end
+        tick(play % 4);
+        play_rounds($sformatf("tags %0d and %0d of bank %0d on slice %0d, %0d and %0d on slice %0d",
+                              reads[used[0]].decision[79:72], reads[used[1]].decision[79:72], bank, x,
+                              reads[used[2]].decision[79:72], reads[used[3]].decision[79:72], y), 2, 1);
+        for (int r = 0; r < 3; r++) begin
+          check_restored(round_got[x][r], reads[order[x][r]].header,
+                         $sformatf("part completion of tag %0d of bank %0d through slice %0d",
+                                   reads[order[x][r]].decision[79:72], bank, x), 1'b0);
+          check_restored(round_got[y][r], reads[order[y][r]].header,
+                         $sformatf("part completion of tag %0d of bank %0d through slice %0d",
+                                   reads[order[y][r]].decision[79:72], bank, y), 1'b0);
+        end
+        drain();
       end
 
       for (int i = 0; i < 16; i++) inject((bank + i) % 4, last_answer(reads[i]), 1'b0);
