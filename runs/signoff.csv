@@ -14,17 +14,17 @@ rtr_slice,synth_cells,19447
 rtr_slice,timed_endpoints,21850
 rtr_slice,wire_length_um,173770
 wivenhoe_rtr,bench_latency_cycles,8
-wivenhoe_rtr,bench_slice_mheaders_per_s,1100
-wivenhoe_rtr,cell_area_um2,5378.42
+wivenhoe_rtr,bench_slice_mheaders_per_s,1099.7
+wivenhoe_rtr,cell_area_um2,5682.77
 wivenhoe_rtr,core_area_um2,54558.1
 wivenhoe_rtr,die_area_um2,55586
 wivenhoe_rtr,excepted_endpoints,4
 wivenhoe_rtr,exceptions,3
-wivenhoe_rtr,hold_slack_ns,0.007814
+wivenhoe_rtr,hold_slack_ns,0.009816
 wivenhoe_rtr,max_delays_ns,0.909
 wivenhoe_rtr,period_ns,0.909
-wivenhoe_rtr,power_mw,145.629
-wivenhoe_rtr,setup_slack_ns,0.023412
-wivenhoe_rtr,synth_cells,24363
-wivenhoe_rtr,timed_endpoints,26702
-wivenhoe_rtr,wire_length_um,551403
+wivenhoe_rtr,power_mw,146.461
+wivenhoe_rtr,setup_slack_ns,0.009889
+wivenhoe_rtr,synth_cells,25765
+wivenhoe_rtr,timed_endpoints,28030
+wivenhoe_rtr,wire_length_um,624937
