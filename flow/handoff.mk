@@ -15,10 +15,10 @@ TOP_SPEF := $(TOP_BUILD)/final/wivenhoe_rtr.spef
 spef-slice: $(SLICE_SPEF)
 spef-top: $(TOP_SPEF)
 
-$(SLICE_SPEF): $(call stamp,$(SLICE_BUILD)/6_route.odb flow/spef.tcl)
+$(SLICE_SPEF): $(call stamp,$(SLICE_BUILD)/6_1_eco.odb flow/spef.tcl)
 	$(call run_layout,flow/spef.tcl,$@,LAYOUT_DESIGN=rtr_slice)
 
-$(TOP_SPEF): $(call stamp,$(TOP_BUILD)/6_route.odb flow/spef.tcl)
+$(TOP_SPEF): $(call stamp,$(TOP_BUILD)/6_1_eco.odb flow/spef.tcl)
 	$(call run_layout,flow/spef.tcl,$@,LAYOUT_DESIGN=wivenhoe_rtr)
 
 # block abstract
@@ -28,11 +28,11 @@ TOP_ABSTRACT := $(TOP_BUILD)/abstract
 TOP_MODELS := $(foreach view,ss tt ff,$(TOP_ABSTRACT)/wivenhoe_rtr_$(view).lib)
 abstract-top: $(TOP_ABSTRACT)/wivenhoe_rtr.lef $(TOP_MODELS)
 
-$(TOP_ABSTRACT)/wivenhoe_rtr.lef: $(call stamp,$(TOP_BUILD)/6_route.odb flow/top/abstract.tcl)
+$(TOP_ABSTRACT)/wivenhoe_rtr.lef: $(call stamp,$(TOP_BUILD)/6_1_eco.odb flow/top/abstract.tcl)
 	$(call run_layout,flow/top/abstract.tcl,$@)
 	grep '^abstract:' $(@D)/logs/wivenhoe_rtr.log
 
-$(TOP_MODELS): $(TOP_ABSTRACT)/wivenhoe_rtr_%.lib: $(call stamp,$(TOP_BUILD)/6_route.odb $(SLICE_BUILD)/6_route.odb \
+$(TOP_MODELS): $(TOP_ABSTRACT)/wivenhoe_rtr_%.lib: $(call stamp,$(TOP_BUILD)/6_1_eco.odb $(SLICE_BUILD)/6_1_eco.odb \
     flow/top/model.tcl constraints/wivenhoe_rtr.sdc) $(SLICE_SPEF) $(TOP_SPEF)
 	$(call run_layout,flow/top/model.tcl,$@,FLOW_CORNER=$(shell echo $* | tr a-z A-Z))
 

@@ -3,7 +3,7 @@
 set design wivenhoe_rtr
 source [file join [file dirname [info script]] .. settings.tcl]
 read_libraries
-read_db $build/6_route.odb
+read_db $build/6_1_eco.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
