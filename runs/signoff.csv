@@ -15,16 +15,16 @@ rtr_slice,timed_endpoints,21850
 rtr_slice,wire_length_um,173770
 wivenhoe_rtr,bench_latency_cycles,8
 wivenhoe_rtr,bench_slice_mheaders_per_s,1099.7
-wivenhoe_rtr,cell_area_um2,5682.77
+wivenhoe_rtr,cell_area_um2,5700.44
 wivenhoe_rtr,core_area_um2,54558.1
 wivenhoe_rtr,die_area_um2,55586
 wivenhoe_rtr,excepted_endpoints,4
 wivenhoe_rtr,exceptions,3
-wivenhoe_rtr,hold_slack_ns,0.009816
+wivenhoe_rtr,hold_slack_ns,0.009491
 wivenhoe_rtr,max_delays_ns,0.909
 wivenhoe_rtr,period_ns,0.909
-wivenhoe_rtr,power_mw,146.461
-wivenhoe_rtr,setup_slack_ns,0.009889
+wivenhoe_rtr,power_mw,146.562
+wivenhoe_rtr,setup_slack_ns,0.01113
 wivenhoe_rtr,synth_cells,25765
 wivenhoe_rtr,timed_endpoints,28030
-wivenhoe_rtr,wire_length_um,624937
+wivenhoe_rtr,wire_length_um,625529
