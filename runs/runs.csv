@@ -42,3 +42,4 @@ model-all-1,2026-12-21,both,protocol and pipeline models,,,,,,,29d8252,make mode
 slice-final-6,2026-12-21,rtr_slice,sign-off,0.0185,0.0,0.0100,,0,3766,079a4b0,whole sign-off with --record: SIGNOFF PASS 28 checks; IR 0.31% VDD 0.36% VSS; clock pin slew 36.4 ps; mutants 28/30 and 18/20; testbench of 0a599b0; record slice-final-6
 top-final-3a,2026-12-21,wivenhoe_rtr,sign-off,0.0099,0.0,0.0098,,0,5683,079a4b0,whole sign-off with --record: SIGNOFF FAIL on clock pin slew 61.8 ps at TT (21 pins of one leaf in tag bank 3) and the open throughput goal 1099.7; record top-final-3
 top-final-3,2026-12-21,wivenhoe_rtr,sign-off,0.0111,0.0,0.0095,,0,5700,bd66d4f,whole sign-off with --record after the ECO stage split the leaf: SIGNOFF OPEN (throughput 1099.7 open); clock pin slew 49.6 ps; IR 1.40% VDD 1.11% VSS 0.47% VDDA; mutants 29/30 and 18/20; testbench of bd8dd7d; record top-final-3
+own-checks-3,2026-12-21,both,own checks,0.0072,0.0,0.0095,,,,e211675,all pass: flat timing, port skew 8.2 ps, IR sum 1.404% VDD 1.108% VSS, SLVT 14.8%, sensor checks, four-state, scan flush of 36 chains (26523 flops); record own-checks-3
