@@ -9,9 +9,9 @@ across the middle and the thermal sensor with its VDDA bump at the centre. Its b
 is given in the *Wivenhoe-RTR interface*. These notes cover what the chip around it must provide and
 what the chip team gets from ``make handoff``.
 
-Unless a row says otherwise, the figures below come from run ``block-views-1`` (layouts of
-``handoff-slice-1`` and ``handoff-top-1``, built from commit ``76f9a76``, whose RTL is that of the
-freeze at ``b3f1a69``). The records of every run are in ``runs/``.
+Unless a row says otherwise, the figures below come from run ``block-views-2``, on the final
+layouts of the RTL of ``2702d90`` built by the flow of ``bd66d4f``, which sign-off judged in runs
+``slice-final-6`` and ``top-final-3``. The records of every run are in ``runs/``.
 
 Placement
 =========
@@ -19,7 +19,8 @@ Placement
 The block must be placed in R0. Its pins lie on the kit's routing tracks as the flow lays them
 out (M4 and M5 every 48 nm from 12 nm, M6 and M7 every 64 nm from 16 nm), and they stay on the
 chip's tracks when the block's origin lies on a multiple of 0.192 um in x and y from the chip's
-track origin. In any other orientation 221 to 578 of the 1,646 pins leave their tracks.
+track origin. In any other orientation 221 to 578 of the 1,646 pins leave their tracks (run
+``block-views-1``, whose pin places the final layouts keep).
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +86,7 @@ registers, and each slice has its own tree. The clock reaches the registers behi
 (``west*``, ``east*``, ``mgmt_*``, ``sensor_*``) after the insertion delays below, from the ``clk``
 pin to each register, midway between the early and the late arrival.
 
-.. list-table:: Insertion delay to the port registers (run ``block-views-1``)
+.. list-table:: Insertion delay to the port registers (run ``block-views-2``)
    :header-rows: 1
    :widths: 16 16 16 16 18 18
 
@@ -96,37 +97,38 @@ pin to each register, midway between the early and the late arrival.
      - Slices, mean (ps)
      - Band, mean (ps)
    * - SS
-     - 243.2
-     - 222.8
-     - 248.5
-     - 244.2
-     - 226.5
+     - 240.9
+     - 232.0
+     - 245.3
+     - 240.8
+     - 242.4
    * - TT
-     - 190.6
-     - 170.7
-     - 195.4
-     - 191.6
-     - 173.8
+     - 188.8
+     - 180.8
+     - 193.0
+     - 188.9
+     - 187.6
    * - FF
-     - 163.1
-     - 142.8
-     - 167.6
-     - 164.0
-     - 146.0
+     - 161.7
+     - 152.8
+     - 165.7
+     - 161.8
+     - 159.9
 
 The port budgets count from the mean arrival at the block's registers, so the chip's registers
 that launch into the block or capture from it should be clocked at about the same time. The chip's
 tree must therefore reach the block's ``clk`` pin about one insertion delay ahead of those
-registers, which the timing models' clock tree paths tell a tree builder (216.9 to 361.6 ps at SS,
-139.7 to 228.3 ps at FF, every register of the block included). For example, a header bit of
+registers, which the timing models' clock tree paths tell a tree builder (214.9 to 358.7 ps at SS and
+134.6 to 229.0 ps at FF for a rising clock at the smallest input slew, every register of the block
+included). For example, a header bit of
 ``west0`` may take 410 ps outside at SS when the chip's launching register sees its clock at the
 block's mean arrival. If that register is clocked 20 ps later, 390 ps are left.
 
 The budgets assume that every port register lies within 45.5 ps of the mean arrival (5% of the
-period), which the project checks on the flat layout. The signed-off layouts measured 17.4 ps at
-SS and 16.5 ps at FF (run ``own-checks-2``). The plain SDC names the register nearest the mean at
-every corner as the reference pin of each port delay (``u_config.cfg_op[0]$_DFFE_PP_/CLK`` in
-these layouts).
+period), which the project checks on the flat layout. The final layouts measured 8.2 ps at SS and
+8.3 ps at FF (run ``own-checks-3``). The plain SDC names the register nearest the mean at every
+corner as the reference pin of each port delay
+(``u_tag_xbar.g_bank[1].u_bank.domain_q[102]$_DFFE_PP_/CLK`` in these layouts).
 
 Reset
 =====
@@ -169,7 +171,7 @@ operation. Shift runs at 100 MHz (10 ns), with 3,000 ps outside for every port.
 
 The SDFH flip-flop has only an inverting output, so a chain of odd length delivers its input
 inverted. The lengths below are those that the scan flush traced through the routed netlists of
-run ``block-views-1``. They change with every netlist, so a pattern generator should take them
+run ``own-checks-3``. They change with every netlist, so a pattern generator should take them
 from the hand-off netlists.
 
 .. list-table::
@@ -179,20 +181,20 @@ from the hand-off netlists.
    * - Chains
      - Flip-flops
      - Output
-   * - bits 8N to 8N+2 of each slice
+   * - bits 8N to 8N+6 of each slice
+     - 653
+     - inverted
+   * - bit 8N+7 of each slice
      - 652
      - as shifted in
-   * - bits 8N+3 to 8N+7 of each slice
-     - 651
-     - inverted
    * - bits 32 to 34 (band)
-     - 1,325
-     - inverted
-   * - bit 35 (band)
-     - 1,324
+     - 1,408
      - as shifted in
+   * - bit 35 (band)
+     - 1,407
+     - inverted
 
-The flush of all 36 chains (26,143 flip-flops) passed in that run.
+The flush of all 36 chains (26,523 flip-flops) passed in that run.
 
 Power
 =====
@@ -230,9 +232,9 @@ past the sensor, and a VDDA stub on M8 and M9 takes their place between the VDDA
 sensor's M7 straps. The sensor draws 1.2 mW from VDDA at core voltage and shares VSS with the block.
 
 The block's static IR budget of 2% of VDD counts from the pads to the cells, 0.5% in a slice and
-1.5% at the top level. The signed-off layouts used 1.25% on VDD and 1.17% on VSS with both levels
-added, and 0.47% on VDDA (runs ``own-checks-2`` and ``top-final-2``), with the block drawing about
-146 mW at sign-off. The block's analysis holds the pads at the full supply, so any drop ahead of
+1.5% at the top level. The final layouts used 1.40% on VDD and 1.11% on VSS with both levels
+added, and 0.47% on VDDA (runs ``own-checks-3`` and ``top-final-3``), with the block drawing about
+147 mW at sign-off. The block's analysis holds the pads at the full supply, so any drop ahead of
 the pads (package, bumps and the chip's own grid) is the chip's and adds to these figures.
 
 Sensor
@@ -309,12 +311,12 @@ a driver, and on a GDS without the slices drawn in it.
      - written by hand for the project, as the *Wivenhoe-RTR specification* gives them
    * - ``wivenhoe_rtr.v``, ``rtr_slice.v``
      - each level's own routed netlist, fill, tap and decap cells included
-     - the router, at the end of each level's route stage
+     - the router, at the end of each level's ECO stage after routing
    * - ``wivenhoe_rtr_flat.v``
      - both levels in one module, kit cells and macros as instances
      - Yosys, flattening the two routed netlists
    * - ``wivenhoe_rtr.spef``, ``rtr_slice.spef``
-     - each level's routed parasitics
+     - each level's parasitics after its ECO stage
      - the router's extraction with the kit's rules, one file for all corners
    * - ``wivenhoe_rtr_func.sdc``, ``_shift.sdc``, ``rtr_slice_func.sdc``, ``_shift.sdc``
      - each level's constraints of both modes as plain SDC, in ps and fF
@@ -343,9 +345,10 @@ SPEF on these instance paths. In a chip, put the block's own instance path in fr
 ``flow/top/model.tcl`` reads them this way, and every loaded net was annotated (run
 ``block-views-1``). The block's models were written from that flat reading rather than through
 the slice models, because the slice models' errors then stack on the block model's. Against flat
-timing of every port, the flat-written models read between 0.81 ps worse and 1.21 ps better at SS
-setup and between 0.32 ps worse and exactly equal at FF hold. Written through the slice models,
-they read up to 0.65 ps better on FF hold.
+timing of every port on the final layouts, the flat-written models read between 0.83 ps worse and
+1.35 ps better at SS setup and between 0.32 ps worse and 0.01 ps better at FF hold (run
+``block-views-2``). Written through the slice models, they read up to 0.65 ps better on FF hold in
+run ``block-views-1``.
 
 The models reproduce flat timing when the chip applies the block's own OCV derates (0.95 early and
 1.05 late on cell and net delays) to cell delays, as the comparison did. Their setup and hold
@@ -354,12 +357,10 @@ checks already carry those derates, so the chip should not derate the model's ch
 Known limits and open items
 ===========================
 
-- The RTL will change before the final layouts. A new early tag-read path adds about 15 slice
-  outputs (``tag_early_valid``, ``tag_early_owner[1:0]``, ``tag_early_index[7:0]``,
-  ``tag_early_domain[2:0]``, ``tag_req_early``), and the flush changes inside. Every figure here
-  then has to be made again: the views with ``make handoff``, the pin tables with
-  ``make pin-tables``, the model comparison and insertion delays with ``make check-block-model``,
-  and the chain lengths with the scan flush.
+- The block is not signed off. Its throughput in the sustained workload is 1,099.7 M headers/s on
+  the lowest slice against 1,100, which stays open after three changes of the tag bank's read path
+  (*Wivenhoe-RTR specification* and the README give the cause). Every other check of both levels
+  passed (runs ``slice-final-6`` and ``top-final-3``).
 - The GDS holds the tag banks (``fakeregfile_128x64``) and the sensor (``thermal_sensor``) as empty
   cells, because no drawing of either exists in the kit or the project. Their owners' drawings must
   be put in at chip level, and the chip's DRC and LVS cannot judge those areas before that.
@@ -368,10 +369,8 @@ Known limits and open items
   extraction only, and the TT model, hold at SS, setup at FF and mode ``shift`` were not compared.
 - The tag bank and SRAM views are typical only. The SDC covers them with a derate of ±10%, and the
   block's SS and FF models rest on those views rather than on views of their own corners.
-- Sign-off's drc check judged between 112 and 448 of the block's 560 windows and 36 of the slice's
-  91 in each of three draws (runs ``top-final-2``, ``top-drc-seed2`` to ``top-drc-seed4``,
-  ``slice-drc-seed2`` and ``slice-drc-seed3``). The other windows were not judged.
+- Sign-off's drc check judged 112 of the block's 560 windows and 36 of the slice's 91 on the final
+  layouts (runs ``top-final-3`` and ``slice-final-6``). The other windows were not judged there.
+  Further draws (``top-drc-seed2`` to ``top-drc-seed4``, ``slice-drc-seed2`` and
+  ``slice-drc-seed3``) passed on earlier layouts only.
 - The 20 um bump pad is an assumption, and the IR figures depend on it.
-- A cross-domain request that takes a tag under a pending flush within the seven edges before the
-  flush's second step lands is not seen by the flush's cancel (*Wivenhoe-RTR interface*, section
-  "Tag flush").

@@ -43,3 +43,4 @@ slice-final-6,2026-12-21,rtr_slice,sign-off,0.0185,0.0,0.0100,,0,3766,079a4b0,wh
 top-final-3a,2026-12-21,wivenhoe_rtr,sign-off,0.0099,0.0,0.0098,,0,5683,079a4b0,whole sign-off with --record: SIGNOFF FAIL on clock pin slew 61.8 ps at TT (21 pins of one leaf in tag bank 3) and the open throughput goal 1099.7; record top-final-3
 top-final-3,2026-12-21,wivenhoe_rtr,sign-off,0.0111,0.0,0.0095,,0,5700,bd66d4f,whole sign-off with --record after the ECO stage split the leaf: SIGNOFF OPEN (throughput 1099.7 open); clock pin slew 49.6 ps; IR 1.40% VDD 1.11% VSS 0.47% VDDA; mutants 29/30 and 18/20; testbench of bd8dd7d; record top-final-3
 own-checks-3,2026-12-21,both,own checks,0.0072,0.0,0.0095,,,,e211675,all pass: flat timing, port skew 8.2 ps, IR sum 1.404% VDD 1.108% VSS, SLVT 14.8%, sensor checks, four-state, scan flush of 36 chains (26523 flops); record own-checks-3
+block-views-2,2026-12-21,wivenhoe_rtr,hand-off views,,,,,,,a6b4dfa,make handoff and check-block-model pass on the final layouts; views now from the ECO database; block model minus flat slack over 1644 ports -0.83 to +1.35 ps setup at SS and -0.32 to +0.01 ps hold at FF; insertion 240.9 / 188.8 / 161.7 ps at SS / TT / FF; record block-views-2
