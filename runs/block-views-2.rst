@@ -5,7 +5,7 @@ Hand-off views of the final layouts (block-views-2)
 layouts of ``bd66d4f`` (RTL of ``2702d90``), the ones judged by ``slice-final-6`` and the second
 run of ``top-final-3``. All three passed.
 
-The first try, on ``e211675``'s parent, showed that the SPEF of both levels and the block's LEF and
+The first run of ``make handoff`` on these layouts showed that the SPEF of both levels and the block's LEF and
 timing models were still written from the routed database (``6_route.odb``) rather than from the
 ECO stage's output, which the final netlists and DEF come from. The models and SPEF then no longer
 matched the netlists that the hand-off carries. They are now written from ``6_1_eco.odb``
@@ -34,8 +34,7 @@ From the logs::
    ======  =========  =====  =====  =====  ======  =====
 
 Against ``block-views-1`` the mean insertion fell by 1 to 2 ps, and the band's registers now sit
-within 2 ps of the slices' mean instead of 17 ps below it, because the early read registers of the
-banks are port registers now and the band's tree was built anew. The model's differences from
+within 2 ps of the slices' mean instead of 17 ps below it, which was not traced further. The model's differences from
 flat timing are the same as before within 0.15 ps, and the hold side is optimistic by at most
 0.01 ps on one port.
 
