@@ -12,22 +12,22 @@ configuration, and the goal is judged at the block.
 
 .. table:: Sign-off figures
 
-   ======================  ==================  ==================
-   figure                  slice-final-5       slice-final-6
-   ======================  ==================  ==================
-   setup slack (SS)        +8.8 ps             +18.5 ps
-   hold slack (FF)         +5.1 ps             +10.0 ps
-   IR drop, VDD / VSS      0.45% / 0.41%       0.31% / 0.36%
-   clock slew at TT        not recorded        36.4 ps
-   port skew (SS)          13.6 ps             7.2 ps
-   coverage, lines         94.9%               95.1%
-   coverage, branches      96.0%               96.2%
-   mutants, all / control  27 of 30 / 18 of 20 28 of 30 / 18 of 20
-   cell area               3733.0 um2          3765.8 um2
-   utilization             61.8%               62.2%
-   power                   21.45 mW            21.35 mW
-   cells at synthesis      19,533              19,447
-   ======================  ==================  ==================
+   ========================  =====================  =====================
+   figure                    slice-final-5          slice-final-6
+   ========================  =====================  =====================
+   setup slack (SS)          +8.8 ps                +18.5 ps
+   hold slack (FF)           +5.1 ps                +10.0 ps
+   IR drop, VDD / VSS        0.45% / 0.41%          0.31% / 0.36%
+   clock slew at TT          not recorded           36.4 ps
+   port skew (SS)            13.6 ps                7.2 ps
+   coverage, lines           94.9%                  95.1%
+   coverage, branches        96.0%                  96.2%
+   mutants, all / control    27 of 30 / 18 of 20    28 of 30 / 18 of 20
+   cell area                 3733.0 um2             3765.8 um2
+   utilization               61.8%                  62.2%
+   power                     21.45 mW               21.35 mW
+   cells at synthesis        19,533                 19,447
+   ========================  =====================  =====================
 
 The slack rose by 10 ps and 5 ps because of the ECO stage after routing, which reads the extracted
 wires and repairs toward 10 ps of setup and hold (``build/rtr_slice/reports/6_1_eco.rpt``: 405 hold
