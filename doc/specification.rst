@@ -781,6 +781,12 @@ the four pins so that the port registers of all slices see the same insertion de
 ``clk`` pin is a sink of the band's tree behind its own ``rtr_clock_gate``, balanced with the
 sequencer's registers that launch ``start`` and capture ``code``.
 
+The slew at every register clock pin must stay at or below 60 ps at TT. The tree builder sizes its
+leaves on estimated wires, so the block's ECO stage after routing measures each leaf on the
+extracted wires and gives any leaf over 55 ps a second buffer of the same size on the same input,
+which takes the farther half of its pins. On the final layouts one leaf of tag bank 3 was split
+(62.3 ps before, 49.6 ps at sign-off, run record ``top-final-3``).
+
 Each pipeline stage, each output queue entry and each register bank has its own clock gate. Every gate
 has its test enable tied to ``scan_en``, so all gates are open in shift mode, and every gate opens
 while ``rst_n`` is low. The trip synchronizer runs on the ungated clock. There is no divided or
