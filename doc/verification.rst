@@ -247,6 +247,14 @@ Each case runs eight times, twice for every bank, with the owner's own slice as 
 and the next slice in the other, 40 cases in all. Each header must be taken at its planned edge, the scoreboard checks the restored ID, tag
 and port of every completion, and the owner's free count must be TAGS afterwards.
 
+The bit-2 neighbours take 16 reads of one bank into one domain, which hold 16 tags in a row and so
+at least four such pairs with bit 2 clear in the first tag and four with it set. The case runs 32
+times for every bank: with every slice as X and the next one as Y, from each of the four phases of
+the arbiter's rotating order, and with T and U having bit 2 clear or set. The later of the two
+second-round reads in that order is booked, so every slice is booked in every bank with both
+values of bit 2. The testbench also checks each restored requester, tag and port against the
+request itself.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 42 40
@@ -276,6 +284,11 @@ and port of every completion, and the owner's free count must be TAGS afterwards
      - Split completions, then completions with another domain's proxy ID and the same tag
      - The first pair takes 8 edges. The second pair is unexpected and poisoned, and the real last
        completions restore afterwards.
+   * - Bit-2 neighbours
+     - Split completions of two other tags, then of T through X and U through Y, then of T' and U',
+       which differ from T and U in bit 2 alone
+     - The first two pairs take 8 edges and exactly one cycle is lost, because T' and U' may not
+       share and both need slot B. Every completion restores its own request.
 
 Each of these checks was seen to fail on a copy of the bank built outside the repository: with no
 sharing, the split-completion and last-sharer cases report a held front, and with sharing behind a
@@ -363,6 +376,11 @@ scoreboard checking every restored ID, tag and port. Every header must be taken 
    * - Four in one cycle
      - The same through all four slices
      - Exactly one cycle is lost.
+   * - Three behind a served one
+     - A completion through one slice, read early, and one edge later completions of three other tags
+       of the same bank through the other three slices, for every bank and every first slice
+     - Every header takes 8 edges. The first one's stage-1 request was served, so it leaves the next
+       edge free and one of the three is read early.
    * - Two and two
      - Completions of two tags through two slices, and of two more tags through the other two slices
        one edge later
@@ -594,11 +612,54 @@ changes no output under any input after reset. The figures are sign-off's own co
      - 18 of 20
      - 27 of 30
      - 18 of 20
+   * - the same with the bit-2 neighbour and served-read bank cases (``mut-slice-5``,
+       ``mut-block-5``)
+     - 28 of 30
+     - 18 of 20
+     - 29 of 30
+     - 18 of 20
 
 The two RTL changes moved the block's draw. Block mutants 12 and 30 of the earlier draw are not
 drawn any more, while 26, 27, 103 and 106 are new. The slice's survivors stay the same four, with
-the unreset free register now number 21 instead of 20. In the last runs the slice's survivors are
-10, 21, 99 and 109, and the block's 14, 26, 27, 96 and 106.
+the unreset free register now number 21 instead of 20. In ``mut-slice-final`` and
+``mut-block-final`` the slice's survivors were 10, 21, 99 and 109, and the block's 14, 26, 27, 96
+and 106. In ``mut-slice-5`` and ``mut-block-5`` they are still 10, 21, 99 and 109 at the slice, and
+14, 96 and 106 at the block. Each has the answer below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Mutant
+     - Answer
+     - Status
+   * - block 26
+     - the bit-2 neighbour case of the ``banks`` run
+     - caught in ``mut-block-5``
+   * - block 27
+     - the case of three completions behind a served one, ``banks`` run
+     - caught in ``mut-block-5``
+   * - block 14
+     - ``formal/mutant_reach bank_write_clock_inverted``
+     - never acts
+   * - block 96
+     - ``tools/prove_mutant log_gate_always_on``
+     - equivalent
+   * - slice 21
+     - ``formal/mutant_miter free_valid_unreset``
+     - equivalent
+   * - slice 99
+     - ``formal/mutant_reach credit_take_bit3``
+     - never acts
+   * - block 30 of the earlier draw
+     - ``formal/mutant_reach lane3_against_lane0``, at the bank
+     - never acts
+   * - block 106
+     - ``formal/mutant_reach domain_write_always``
+     - open, no answer in 1800 s
+   * - slice 10 and 109
+     - ``formal/mutant_miter`` with the view ``domain_with_write``
+     - open, no answer in 1800 s
 
 Checks added for survivors
 --------------------------
@@ -621,6 +682,31 @@ both steps flush that tag in each of the other three slices, and the free counts
 must still count the held tag. Block mutant 103 lets slice 0 take every flush as its own, so it frees
 its held tag and its free count is one too high.
 
+Block mutant 26 makes one slice share bank 1's booked slot-B read with a request whose tag differs
+from the booked one only in bit 2, when the booked tag has bit 2 clear. That slice then restores a
+completion with the other tag's entry, which is a data-integrity fault. The bit-2 neighbour case of
+the ``banks`` run (section Shared slot-B read) books each slice in every bank with such a pair. Its
+first version booked bank 1 only from slices 0 and 2, while the mutant sits in slice 3's compare,
+and missed it (``mut-block-4``). The sign-off's mutated build fails the run on the mutant and passes
+it without one::
+
+    test=banks.sh ... +test=banks +signoff_mutant=26   # exit 1
+    BENCH FAIL: slice 3: decision mismatch for header c793e8678eb64b658401ff0e00083f891d00c2d8e370
+    accepted at edge 11058 (error 0 expected): check 046/180 port 5/7 DW2 ace26800/c4e4d700
+
+Block mutant 27 counts slice 2's stage-1 request as waiting at bank 2 also when the early read has
+served it, so bank 2 grants no early read at the next edge. The specification's early-read rule
+leaves that edge to the early read, since a request already served early does not count as waiting,
+and a header that meets no hold takes eight edges. The case of three completions behind a served one
+checks exactly that, and the mutant makes one of the three wait for a slot::
+
+    test=banks.sh ... +test=banks +signoff_mutant=27   # exit 1
+    BENCH FAIL: three completions for bank 2 behind one of slice 2 read early: header 1 of slice 1
+    took 9 edges, its front held
+
+Both also fail in the simulator, on the same build and on copies of the RTL with the change, and the
+``banks`` run passes on the RTL (exit 0, 1.7 s in Verilator).
+
 Proofs
 ------
 
@@ -634,14 +720,17 @@ checks with Yosys and ABC stand in:
   nothing. The SRAMs are cut out and their outputs left free, which can only add runs.
 * ``formal/mutant_miter`` builds a miter of the RTL and the copy. ABC's ``scorr`` pairs the registers
   of both sides by induction over the given number of frames, and where every register is paired
-  the outputs are checked combinationally.
+  the outputs are checked combinationally. A view patch, applied to both sides, can show an output
+  as the next level takes it.
 
 Both take a clock gate as the enable of its flops, which is what it is at the cycle level. Each
 method was seen to find a changed copy: equivalence and ``mutant_reach`` a credit count that loses
-bit 2 when a header leaves stage 1 (exit 1 after 8 s, and the flag raised in frame 5), and
-``mutant_miter`` ``cfg_done`` held low (the outputs part in frame 3). ``scripts/prove_mutants`` runs
-every proof below with these cases and ends with ``N passed, N failed``. On the current RTL it gave
-7 passed, 0 failed, in 18 minutes.
+bit 2 when a header leaves stage 1 (exit 1 after 8 s, and the flag raised in frame 5),
+``mutant_miter`` ``cfg_done`` held low (the outputs part in frame 3), and the bank flag of block
+mutant 30 a bank that loses the clear of a last completion (raised in frame 11, 41 s).
+``scripts/prove_mutants`` runs every proof below with these cases and ends with
+``N passed, N failed``. On ``c511409``, run on 2026-12-21, it gave ``9 passed, 0 failed`` in 32
+minutes.
 
 .. list-table::
    :header-rows: 1
@@ -672,6 +761,12 @@ every proof below with these cases and ends with ``N passed, N failed``. On the 
      - ``formal/mutant_miter free_valid_unreset rtr_slice`` over 2 frames
      - equivalent, every register paired. Equivalence on the earlier RTL gave no answer after 840 s,
        because the register has no partner in the cycle after reset.
+   * - block 30 of the earlier draw
+     - duplicate test against crossbar lane 0 dropped in the count of slice 0's frees
+     - ``formal/mutant_reach lane3_against_lane0 rtr_tag_bank``, the flag being two slices' hits of
+       one tag's last completion among requests granted in one cycle
+     - never acts (303 s). The flag in the slice's allocator at the block level gave no answer in
+       3000 s.
 
 The flag of block 14 needs one step of reasoning. The write port's enable, address, mask and data are
 registers of the rising edge, so a write on the falling edge lands the same word half a cycle early
@@ -679,28 +774,43 @@ and nothing else. Only a read of that word at the rising edge that ends the cycl
 difference, and that read is the flag. Proofs at the slice and bank level hold for every instance,
 so they cover the one instance that the block's draw changed.
 
+The flag of block 30 needs two. Lanes 0 and 3 carry frees of slices 0 and 3, and a slice frees a tag
+only for an expected last completion, registered at edge 6 of its header. Since every stage from
+stage 1 on moves once per cycle, two frees at one edge come from two headers that were granted their
+reads in one cycle, and their results leave the owner's bank together two cycles later. The flag is
+two such results that hit for the same tag, both of last completions. The bank alone is proved, with
+its inputs free except for two rules that the slices keep. A stage-1 request flagged as served
+early is the header of that slice's early request of the cycle before, and the owner writes no tag
+within three edges of its clear (the specification gives eleven). A run that breaks either rule
+lowers the flag for good.
+
 Open survivors
 --------------
 
 Slice mutants 10 and 109 change the ID table's read pins while the table is idle, so its output
 holds another word. With the table's model in both sides, equivalence finds them different at
 ``tag_wr_domain`` (exit 1), which the slice loads from the stale ID entry for a header that writes no
-tag. The bank's write registers take that port in every cycle but store it only with a valid write,
-so the block's ports cannot see it, and a proof has to be made at the block level. For mutant 10 on
-the earlier RTL, the miter of the slice with the table's model did not finish within 3000 s over 4
-frames.
+tag. The slice's interface defines ``tag_wr_domain`` only together with ``tag_wr_valid`` (the
+registered write of a cross-domain non-posted request), and the bank's write registers take the port
+in every cycle but store it only with a valid write. So the block's ports cannot show the
+difference, but no proof of that has finished. The miter of the slice with the table's model and
+the view ``domain_with_write``, which gives ``tag_wr_domain`` as 0 while ``tag_wr_valid`` is low,
+gave no answer within 1800 s over 2 frames, for mutant 10 (``formal/mutant_miter
+id_table_always_on``) and for mutant 109 (``formal/mutant_miter id_table_every_slot``), both with
+exit 2. On the earlier RTL, the miter of mutant 10 without the view did not finish within 3000 s
+over 4 frames.
 
-Block mutants 26, 27 and 106 are new with the early read and have no check or proof yet. Mutant 26
-compares the booked slot-B read of bank 1 with bit 2 of its tag held at 1, which can refuse a share
-or grant one to a tag that differs in bit 2 only. Mutant 27 counts slice 2's request as waiting at
-bank 2 even when the early read served it, which can only hold back an early read. Mutant 106 lets
-bank 1 write the domain of the tag in its second write register in every cycle, also without a
-write. That changes nothing as long as the register never holds, between writes, the index of a
-valid tag that has another domain, which is not shown.
-
-Block mutant 30 of the earlier draw counted two equal frees of crossbar lanes 0 and 3 twice. It
-needs two last completions of one tag to find its entry in one cycle, which the bank never allows,
-but ``formal/mutant_reach lane3_against_lane0 wivenhoe_rtr`` did not decide this within 3000 s.
+Block mutant 106 lets bank 1 write the domain of the tag in its second write register in every
+cycle, also without a write. It acts only while that register names, between writes, a valid tag of
+another domain. For a header that writes nothing, the slice puts there the tag that its allocator
+picked in the header's stage 2. That tag was free, and a free tag's valid bit is clear, because a
+completion or the first flush step clears it before the free. It stays clear until a later header
+writes the tag, and that write passes the same register. Only with no free tag at all is the pick
+tag 0, which is then held. No run has emptied a pool. A stream of reads that never waits takes all
+but two tags (the ``tag_pressure`` run), and a trial that held slice 0's front on output credits at
+four free tags while eight more reads waited admitted two of them, leaving two free tags. The flag
+of the state at the block level (``formal/mutant_reach domain_write_always wivenhoe_rtr``) gave no
+answer in 1800 s (exit 2, pdr at frame 15), so the mutant stays open.
 
 Running it
 ==========
