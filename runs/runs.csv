@@ -38,3 +38,7 @@ handoff-top-1,2026-12-21,wivenhoe_rtr,detailed route,0.0314,0.0,0.0044,116 edges
 block-views-1,2026-12-21,wivenhoe_rtr,hand-off views,,,,,,,3d5fb48,make handoff and check-handoff pass (bad cases caught); block model minus flat slack over 1644 ports -0.81 to +1.21 ps setup at SS and -0.32 to 0.00 ps hold at FF; insertion at port registers 243.2 / 190.6 / 163.1 ps at SS / TT / FF; record block-views-1
 route-early-1-slice,2026-12-21,rtr_slice,ECO after routing,0.0185,0.0,0.0100,,0,4825,ad5c744,RTL 2702d90 with the early read slot; sign-off --only slack and electrical pass; ECO added 405 hold buffers; record route-early-1
 route-early-1-top,2026-12-21,wivenhoe_rtr,ECO after routing,0.0099,0.0,0.0098,,0,,ad5c744,RTL 2702d90; route -4.6 ps at SS mended by the ECO stage (957 resized, 74 added); sign-off --only slack and electrical pass; record route-early-1
+mut-block-base,2026-12-21,wivenhoe_rtr,sign-off mutants,,,,,,,2776ac9,bench built from the testbench of 2776ac9 (the report's digest was taken after later edits): mutants 27 of 30 and 18 of 20; survivors 14 26 27 96 106; record mutants-final
+mut-block-4,2026-12-21,wivenhoe_rtr,sign-off bench mutants,,,,,,,781c6dc,bit-2 neighbour and served-read bank cases: mutants 28 of 30 and 18 of 20; survivors 14 26 96 106 (the bit-2 case booked bank 1 only from slices 0 and 2); record mutants-final
+mut-block-5,2026-12-21,wivenhoe_rtr,sign-off bench mutants,,,,,,,de056cd,bit-2 case from every slice pair and start phase: mutants 29 of 30 and 18 of 20; survivors 14 96 106; record mutants-final
+mut-slice-5,2026-12-21,rtr_slice,sign-off bench mutants,,,,,,,de056cd,same testbench: mutants 28 of 30 and 18 of 20; survivors 10 21 99 109; record mutants-final
