@@ -187,15 +187,15 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
    * - ``banks``
      - Completions of slices 1 and 2 on bank 0 in one cycle with slice 1's next completion on bank 3
        one to four cycles later, and four completions for one bank in one cycle, then one per bank.
-       Shared reads in 40 cases, described below. A flush free, a local release and four last
-       completions aimed at one bitmap in 21 timings, each followed by a full pool. A bank read of the
-       word that the owner writes at the same edge, swept over 14 offsets, in which both halves must
-       restore (14 of 14 reached the same word). Bursts at one bank from every slice that mix split
-       completions of held tags, stray completions, completions with another domain's proxy ID and
-       local reads. The early read cases, described below. Then random traffic with 80% of the
-       memory requests crossing domains.
-     - 10586
-     - 1.3 s
+       Shared reads in 40 cases and bit-2 neighbours in 128, described below. A flush free, a local
+       release and four last completions aimed at one bitmap in 21 timings, each followed by a full
+       pool. A bank read of the word that the owner writes at the same edge, swept over 14
+       offsets, in which both halves must restore (14 of 14 reached the same word). Bursts at one
+       bank from every slice that mix split completions of held tags, stray completions, completions
+       with another domain's proxy ID and local reads. The early read cases, described below. Then
+       random traffic with 80% of the memory requests crossing domains.
+     - 11751
+     - 1.7 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
@@ -230,7 +230,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0.2 s
 
 The wall times above add up to 11.7 s, measured in the sign-off's own build of the testbench
-on the RTL of ``ab81c63``.
+on the RTL of ``ab81c63``. The ``banks`` row is from the build of ``mut-block-5`` (testbench of
+``de056cd``), after the bit-2 neighbour and served-read cases went in.
 
 Shared bank reads
 -----------------
