@@ -731,7 +731,8 @@ bit 2 when a header leaves stage 1 (exit 1 after 8 s, and the flag raised in fra
 mutant 30 a bank that loses the clear of a last completion (raised in frame 11, 41 s).
 ``scripts/prove_mutants`` runs every proof below with these cases and ends with
 ``N passed, N failed``. On ``c511409``, run on 2026-12-21, it gave ``9 passed, 0 failed`` in 32
-minutes.
+minutes, and on ``ec30be3``, with the two proofs of slice mutants 10 and 109 and their bad cases
+added, ``13 passed, 0 failed`` in 32 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -768,6 +769,17 @@ minutes.
        one tag's last completion among requests granted in one cycle
      - never acts (303 s). The flag in the slice's allocator at the block level gave no answer in
        3000 s.
+   * - slice 10
+     - the ID table's enable held at 1, so it reads at every edge
+     - ``formal/mutant_reach id_table_always_on rtr_slice``, the flag being an ID table word that is
+       used where the mutant's last read was not the RTL's
+     - never acts where its word is used (exit 0, 8 to 10 s). The bad case, config requests that skip
+       the ID lookup, raises the flag in frame 9 (exit 1).
+   * - slice 109
+     - the ID table's configuration read selected in every table slot
+     - ``formal/mutant_reach id_table_every_slot rtr_slice``, the same flag with the mutant's table pins
+     - never acts where its word is used (exit 0, 8 to 10 s). The bad case, a copy whose stage 1 ignores
+       the table slot, raises the flag in frame 9 (exit 1).
 
 The flag of block 14 needs one step of reasoning. The write port's enable, address, mask and data are
 registers of the rising edge, so a write on the falling edge lands the same word half a cycle early
@@ -785,21 +797,27 @@ early is the header of that slice's early request of the cycle before, and the o
 within three edges of its clear (the specification gives eleven). A run that breaks either rule
 lowers the flag for good.
 
+The flag of slice mutants 10 and 109 needs more reasoning. The ID table model reads at an edge with
+``ce_in`` high and ``we_in`` low and holds its output otherwise. Neither mutant changes a write, and
+the flag checks that too, so both sides always hold the same words, and their outputs are equal
+whenever both sides' last reads were the same read of the same address. That condition is tracked
+at every edge and carried through stages 3 and 4 on the same gated clocks as the word. The word
+leaves the slice only through stage 3 to the stage-4 checks, and into ``cfg_rd_data`` when an ID
+read finishes. At stage 4 it reaches a stored or output value only for a header routed by ID, an ID
+parity error, a configuration request, or a header that is not routed by address and is
+non-posted or neither upstream nor a proxy completion. The other stage-5 copies are not consumed,
+except ``tag_wr_domain``, which the banks store only with ``tag_wr_valid``. Mutant 109 cannot act
+on a used lookup, because no header leaves stage 1 in a table slot. The flag does not depend on the
+table's data, so cutting the SRAMs out is sound. Two facts outside the slice stand on reading the
+RTL, not on a proof. The bank stores ``tag_wr_domain`` only with a valid write
+(``write2_domain_q`` is used only with ``write2_valid_q``), and ``cfg_rd_data``, which the slice
+also loads at every reset edge with an undefined table output in the RTL too, is taken by the
+configuration unit only one cycle after every slice's ``cfg_done``, when the slice has loaded it
+again. With the reset load in the flag, it rises in frame 1. The miters that were tried first, with
+the table's model in both sides and the view ``domain_with_write``, gave no answer within 1800 s.
+
 Open survivors
 --------------
-
-Slice mutants 10 and 109 change the ID table's read pins while the table is idle, so its output
-holds another word. With the table's model in both sides, equivalence finds them different at
-``tag_wr_domain`` (exit 1), which the slice loads from the stale ID entry for a header that writes no
-tag. The slice's interface defines ``tag_wr_domain`` only together with ``tag_wr_valid`` (the
-registered write of a cross-domain non-posted request), and the bank's write registers take the port
-in every cycle but store it only with a valid write. So the block's ports cannot show the
-difference, but no proof of that has finished. The miter of the slice with the table's model and
-the view ``domain_with_write``, which gives ``tag_wr_domain`` as 0 while ``tag_wr_valid`` is low,
-gave no answer within 1800 s over 2 frames, for mutant 10 (``formal/mutant_miter
-id_table_always_on``) and for mutant 109 (``formal/mutant_miter id_table_every_slot``), both with
-exit 2. On the earlier RTL, the miter of mutant 10 without the view did not finish within 3000 s
-over 4 frames.
 
 Block mutant 106 lets bank 1 write the domain of the tag in its second write register in every
 cycle, also without a write. It acts only while that register names, between writes, a valid tag of
