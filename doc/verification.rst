@@ -657,10 +657,10 @@ and 106. In ``mut-slice-5`` and ``mut-block-5`` they are still 10, 21, 99 and 10
      - never acts
    * - block 106
      - ``formal/mutant_reach domain_write_always``
-     - open, no answer in 1800 s
+     - open, no answer in 1800 s nor in 5400 s
    * - slice 10 and 109
      - ``formal/mutant_miter`` with the view ``domain_with_write``
-     - open, no answer in 1800 s
+     - open. No answer in 1800 s. With 5400 s, 10 differs at the slice under free inputs
 
 Checks added for survivors
 --------------------------
@@ -793,12 +793,16 @@ holds another word. With the table's model in both sides, equivalence finds them
 ``tag_wr_domain`` (exit 1), which the slice loads from the stale ID entry for a header that writes no
 tag. The slice's interface defines ``tag_wr_domain`` only together with ``tag_wr_valid`` (the
 registered write of a cross-domain non-posted request), and the bank's write registers take the port
-in every cycle but store it only with a valid write. So the block's ports cannot show the
-difference, but no proof of that has finished. The miter of the slice with the table's model and
+in every cycle but store it only with a valid write. So the block's ports would not show a
+difference at that port alone. The miter of the slice with the table's model and
 the view ``domain_with_write``, which gives ``tag_wr_domain`` as 0 while ``tag_wr_valid`` is low,
 gave no answer within 1800 s over 2 frames, for mutant 10 (``formal/mutant_miter
 id_table_always_on``) and for mutant 109 (``formal/mutant_miter id_table_every_slot``), both with
-exit 2. On the earlier RTL, the miter of mutant 10 without the view did not finish within 3000 s
+exit 2. Given 5400 s, the miter of mutant 10 found the two sides different in frame 127, after
+2658 s. Its inputs are free, so the management commands need not follow the configuration unit's
+order and the bank's answers need not be the bank's, and the trace was not examined. So it is not
+known whether the block can show mutant 10, and it stays open with a test still to be found or
+ruled out. On the earlier RTL, the miter of mutant 10 without the view did not finish within 3000 s
 over 4 frames.
 
 Block mutant 106 lets bank 1 write the domain of the tag in its second write register in every
@@ -811,7 +815,8 @@ tag 0, which is then held. No run has emptied a pool. A stream of reads that nev
 but two tags (the ``tag_pressure`` run), and a trial that held slice 0's front on output credits at
 four free tags while eight more reads waited admitted two of them, leaving two free tags. The flag
 of the state at the block level (``formal/mutant_reach domain_write_always wivenhoe_rtr``) gave no
-answer in 1800 s (exit 2, pdr at frame 15), so the mutant stays open.
+answer in 1800 s, nor in a second run of 5400 s (exit 2, pdr still at frame 15), so the mutant
+stays open.
 
 Running it
 ==========

@@ -16,7 +16,9 @@ has served it, which takes the next edge away from the early read. We added a ca
 case now runs from every slice pair and start phase.
 
 Block mutant 30 now has a proof at the bank, where pdr decides in 303 s. Block mutant 106 and slice
-mutants 10 and 109 stay open. Their proof attempts gave no answer within 1800 s.
+mutants 10 and 109 stay open. Their proof attempts gave no answer within 1800 s. Given 5400 s, the
+attempt for 106 still gave none, while the miter of slice mutant 10 found its two sides different,
+with inputs that the block may never give.
 
 Runs
 ----
@@ -73,10 +75,11 @@ check passed in both draws, so all eleven runs pass on the RTL in Verilator.
    block 14                     proved           proved, never acts (``mutant_reach``)
    block 96                     proved           proved equivalent (``tools/prove_mutant``)
    block 30, earlier draw       open, 3000 s     proved at the bank, never acts (303 s)
-   block 106                    open             open, no answer in 1800 s
+   block 106                    open             open, no answer in 1800 s nor 5400 s
    slice 21                     proved           proved equivalent (``mutant_miter``, 2 frames)
    slice 99                     proved           proved, never acts (``mutant_reach``)
-   slice 10                     open             open, no answer in 1800 s
+   slice 10                     open             open, differs at the slice in frame 127
+                                                 with free inputs (5400 s allowed)
    slice 109                    open             open, no answer in 1800 s
    ===========================  ===============  ==================================================
 
@@ -115,10 +118,26 @@ Attempts that gave no answer (exit 2), each with its time limit:
                      view ``domain_with_write``
    slice 109         ``formal/mutant_miter id_table_every_slot rtr_slice``, 2 frames,    1800 s    no verdict, still in ``scorr``
                      view ``domain_with_write``
+   block 106         the same as above                                                  5400 s    no verdict, pdr at frame 15
+   slice 10          the same as above                                                  5400 s    different in frame 127 (2658 s)
    ================  =================================================================  ========  ================================
 
 The miters of 10 and 109 keep the ID table's model in both sides (26,857 registers in all) and show
-``tag_wr_domain`` as 0 while ``tag_wr_valid`` is low, as the band stores it. Mutant 106 acts only
+``tag_wr_domain`` as 0 while ``tag_wr_valid`` is low, as the band stores it. In the run of 5400 s,
+``scorr`` left 14,613 registers and ``dprove`` then found the output raised in frame 127::
+
+    Networks are NOT EQUIVALENT after simulation.   Time =  2657.81 sec
+    Output 0 of miter "build/mutants-long/id_table_always_on/miter" was asserted in frame 127.
+
+``formal/mutant_miter`` took that line for no answer (exit 2) and now takes it for a difference
+(exit 1). The slice's inputs are free in the miter, so management commands can come in any order
+and the bank's answers can be anything. The trace was not examined, so it is not known whether the
+block can give that input. A random simulation of the slice and its mutated copy side by side, with
+free inputs and outside the repository, found no difference in 15 of 16 runs of 20,000 cycles and in
+5 runs of 3,000 once ``tag_wr_domain`` was masked. In the 16th, the decision of a completion with
+data took unknown bits at cycle 3626, after the mutated table had read an address that was still
+undefined. So under those inputs a decision depends on the table's output in a cycle in which the
+RTL does not read it. Which path that is, and whether the block can reach it, was not worked out. Mutant 106 acts only
 where bank 1's second write register names, between writes, a valid tag of another domain. The
 slice puts there the tag that its allocator would pick next, which is free and so has its valid bit
 clear, or tag 0 when no tag is free. A trial in the ``tag_pressure`` run, not kept, held slice 0's
@@ -132,4 +151,6 @@ Not checked
   ``mut-slice-final``.
 * Whether the tag pool can be emptied at all is argued from the admission logic and the trial
   above, and is not proved.
+* The difference that the miter found for slice mutant 10 was not traced back to an input at the
+  block's ports, and no test for it was written.
 * Neither the README's mutant figures nor the design review were brought up to date here.
