@@ -135,9 +135,10 @@ and the bank's answers can be anything. The trace was not examined, so it is not
 block can give that input. A random simulation of the slice and its mutated copy side by side, with
 free inputs and outside the repository, found no difference in 15 of 16 runs of 20,000 cycles and in
 5 runs of 3,000 once ``tag_wr_domain`` was masked. In the 16th, the decision of a completion with
-data took unknown bits at cycle 3626, after the mutated table had read an address that was still
-undefined. So under those inputs a decision depends on the table's output in a cycle in which the
-RTL does not read it. Which path that is, and whether the block can reach it, was not worked out. Mutant 106 acts only
+data took unknown bits at cycle 3626. Its stage-1 route flag and table enable were unknown in both
+copies, so the RTL's table model did not read and the mutated one read an unknown address. That is
+an effect of unknown values, which neither a two-state run nor the miter has, and not a difference
+between the two designs. Mutant 106 acts only
 where bank 1's second write register names, between writes, a valid tag of another domain. The
 slice puts there the tag that its allocator would pick next, which is free and so has its valid bit
 clear, or tag 0 when no tag is free. A trial in the ``tag_pressure`` run, not kept, held slice 0's
