@@ -660,7 +660,7 @@ and 106. In ``mut-slice-5`` and ``mut-block-5`` they are still 10, 21, 99 and 10
      - open, no answer in 1800 s nor in 5400 s
    * - slice 10 and 109
      - ``formal/mutant_miter`` with the view ``domain_with_write``
-     - open. No answer in 1800 s. With 5400 s, 10 differs at the slice under free inputs
+     - open. No answer in 1800 s. Both differ at the slice after a reset
 
 Checks added for survivors
 --------------------------
@@ -799,10 +799,13 @@ the view ``domain_with_write``, which gives ``tag_wr_domain`` as 0 while ``tag_w
 gave no answer within 1800 s over 2 frames, for mutant 10 (``formal/mutant_miter
 id_table_always_on``) and for mutant 109 (``formal/mutant_miter id_table_every_slot``), both with
 exit 2. Given 5400 s, the miter of mutant 10 found the two sides different in frame 127, after
-2658 s. Its inputs are free, so the management commands need not follow the configuration unit's
-order and the bank's answers need not be the bank's, and the trace was not examined. So it is not
-known whether the block can show mutant 10, and it stays open with a test still to be found or
-ruled out. On the earlier RTL, the miter of mutant 10 without the view did not finish within 3000 s
+2658 s. Its trace was not examined. A side-by-side simulation of the slice and each mutated copy,
+with free inputs and resets in mid-run, shows a second difference for both mutants. The read data
+register ``cfg_rd_data`` is clocked while ``rst_n`` is low and can take the table's output then, and
+the mutated table reads during reset, so the port differs from the cycle after a reset until the next management operation
+reloads it. The configuration unit takes ``cfg_rd_data`` only in the cycle after a slice's done for
+a new operation, so the block's ports would not show this either. Both mutants stay open, since no
+proof covers the two views together. On the earlier RTL, the miter of mutant 10 without the view did not finish within 3000 s
 over 4 frames.
 
 Block mutant 106 lets bank 1 write the domain of the tag in its second write register in every

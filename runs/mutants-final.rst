@@ -134,11 +134,20 @@ The miters of 10 and 109 keep the ID table's model in both sides (26,857 registe
 and the bank's answers can be anything. The trace was not examined, so it is not known whether the
 block can give that input. A random simulation of the slice and its mutated copy side by side, with
 free inputs and outside the repository, found no difference in 15 of 16 runs of 20,000 cycles and in
-5 runs of 3,000 once ``tag_wr_domain`` was masked. In the 16th, the decision of a completion with
+5 runs of 3,000 once ``tag_wr_domain`` was masked, with a single reset at the start. In the 16th, the decision of a completion with
 data took unknown bits at cycle 3626. Its stage-1 route flag and table enable were unknown in both
 copies, so the RTL's table model did not read and the mutated one read an unknown address. That is
 an effect of unknown values, which neither a two-state run nor the miter has, and not a difference
-between the two designs. Mutant 106 acts only
+between the two designs. The miter resets at random, though. With registers starting at 0 and a
+reset in about one cycle of 200, every one of 16 runs of mutant 10 and 5 of 12 runs of mutant 109
+found ``cfg_rd_data`` different in the cycle after a reset::
+
+    last reset 3368 last done 3358 DIFF cycle 3369 cfg_rd_data 0000000000000000 00000000ee0dac04
+
+The slice clocks that register while ``rst_n`` is low, when it can take the table's output, and the
+mutated tables read during reset. The next management operation reloads it, and the configuration unit takes it
+only in the cycle after a slice's done, so the block's ports do not see it. Whether the miter's
+trace is this case was not checked. Mutant 106 acts only
 where bank 1's second write register names, between writes, a valid tag of another domain. The
 slice puts there the tag that its allocator would pick next, which is free and so has its valid bit
 clear, or tag 0 when no tag is free. A trial in the ``tag_pressure`` run, not kept, held slice 0's
@@ -152,6 +161,7 @@ Not checked
   ``mut-slice-final``.
 * Whether the tag pool can be emptied at all is argued from the admission logic and the trial
   above, and is not proved.
-* The difference that the miter found for slice mutant 10 was not traced back to an input at the
-  block's ports, and no test for it was written.
+* The miter's trace for slice mutant 10 was not examined. No proof covers ``tag_wr_domain`` and
+  ``cfg_rd_data`` after a reset together, so slice mutants 10 and 109 have neither a test nor a
+  proof.
 * Neither the README's mutant figures nor the design review were brought up to date here.
