@@ -657,10 +657,10 @@ and 106. In ``mut-slice-5`` and ``mut-block-5`` they are still 10, 21, 99 and 10
      - never acts
    * - block 106
      - ``formal/mutant_reach domain_write_always``
-     - open, no answer in 1800 s
+     - open, no answer in 1800 s nor in 5400 s
    * - slice 10 and 109
      - ``formal/mutant_miter`` with the view ``domain_with_write``
-     - open, no answer in 1800 s
+     - open. No answer in 1800 s. Both differ at the slice after a reset
 
 Checks added for survivors
 --------------------------
@@ -813,8 +813,12 @@ RTL, not on a proof. The bank stores ``tag_wr_domain`` only with a valid write
 (``write2_domain_q`` is used only with ``write2_valid_q``), and ``cfg_rd_data``, which the slice
 also loads at every reset edge with an undefined table output in the RTL too, is taken by the
 configuration unit only one cycle after every slice's ``cfg_done``, when the slice has loaded it
-again. With the reset load in the flag, it rises in frame 1. The miters that were tried first, with
-the table's model in both sides and the view ``domain_with_write``, gave no answer within 1800 s.
+again. With the reset load in the flag, it rises in frame 1. A side-by-side simulation of the slice
+and each mutated copy, with free inputs and resets in mid-run, shows the same difference at
+``cfg_rd_data`` until the next management operation reloads it. The miters that were tried first,
+with the table's model in both sides and the view ``domain_with_write``, gave no answer within
+1800 s, and given 5400 s the miter of mutant 10 found the two sides different in frame 127. Its
+trace was not examined, and the miter also allows resets in mid-run.
 
 Open survivors
 --------------
@@ -829,7 +833,8 @@ tag 0, which is then held. No run has emptied a pool. A stream of reads that nev
 but two tags (the ``tag_pressure`` run), and a trial that held slice 0's front on output credits at
 four free tags while eight more reads waited admitted two of them, leaving two free tags. The flag
 of the state at the block level (``formal/mutant_reach domain_write_always wivenhoe_rtr``) gave no
-answer in 1800 s (exit 2, pdr at frame 15), so the mutant stays open.
+answer in 1800 s, nor in a second run of 5400 s (exit 2, pdr still at frame 15), so the mutant
+stays open.
 
 Running it
 ==========
