@@ -659,8 +659,9 @@ and 106. In ``mut-slice-5`` and ``mut-block-5`` they are still 10, 21, 99 and 10
      - ``formal/mutant_reach domain_write_always``
      - open, no answer in 1800 s nor in 5400 s
    * - slice 10 and 109
-     - ``formal/mutant_miter`` with the view ``domain_with_write``
-     - open. No answer in 1800 s. Both differ at the slice after a reset
+     - ``formal/mutant_reach id_table_always_on`` and ``id_table_every_slot``
+     - never act where the ID table's word is used, with two facts outside the slice read from the
+       RTL (Proofs)
 
 Checks added for survivors
 --------------------------

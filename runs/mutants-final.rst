@@ -16,7 +16,7 @@ has served it, which takes the next edge away from the early read. We added a ca
 case now runs from every slice pair and start phase.
 
 Block mutant 30 now has a proof at the bank, where pdr decides in 303 s. Block mutant 106 and slice
-mutants 10 and 109 stay open. Their proof attempts gave no answer within 1800 s. Given 5400 s, the
+mutants 10 and 109 stayed open in these runs (see the last section). Their proof attempts gave no answer within 1800 s. Given 5400 s, the
 attempt for 106 still gave none, while the miter of slice mutant 10 found its two sides different,
 with inputs that the block may never give.
 
@@ -78,9 +78,10 @@ check passed in both draws, so all eleven runs pass on the RTL in Verilator.
    block 106                    open             open, no answer in 1800 s nor 5400 s
    slice 21                     proved           proved equivalent (``mutant_miter``, 2 frames)
    slice 99                     proved           proved, never acts (``mutant_reach``)
-   slice 10                     open             open, differs at the slice in frame 127
-                                                 with free inputs (5400 s allowed)
-   slice 109                    open             open, no answer in 1800 s
+   slice 10                     open             proved, never acts where its word is used
+                                                 (``mutant_reach``, below)
+   slice 109                    open             proved, never acts where its word is used
+                                                 (``mutant_reach``, below)
    ===========================  ===============  ==================================================
 
 Proofs
@@ -165,3 +166,16 @@ Not checked
   ``cfg_rd_data`` after a reset together, so slice mutants 10 and 109 have neither a test nor a
   proof.
 * Neither the README's mutant figures nor the design review were brought up to date here.
+
+Slice mutants 10 and 109, proved afterwards
+-------------------------------------------
+
+After these runs, ``formal/mutant_reach`` decided both slice survivors (``0016153``, ``ec30be3``).
+The flag is an ID table word that is used where the mutant's last read of the table was not the
+RTL's (*Wivenhoe-RTR verification*, Proofs, gives the reasoning). Both proofs ended with exit 0 in
+8 to 10 s, and each bad case raised its flag in frame 9 (exit 1). ``scripts/prove_mutants`` on
+``ec30be3`` gave ``13 passed, 0 failed`` in 1,911 s. Two facts outside the slice rest on reading the
+RTL rather than on a proof: the bank stores ``tag_wr_domain`` only with a valid write, and the
+configuration unit never takes ``cfg_rd_data`` in the cycles after a reset, which is where the
+side-by-side simulation found the slice-level difference. The miter's trace in frame 127 was not
+examined. Block mutant 106 stays open.
