@@ -48,3 +48,5 @@ mut-block-base,2026-12-21,wivenhoe_rtr,sign-off mutants,,,,,,,2776ac9,bench buil
 mut-block-4,2026-12-21,wivenhoe_rtr,sign-off bench mutants,,,,,,,781c6dc,bit-2 neighbour and served-read bank cases: mutants 28 of 30 and 18 of 20; survivors 14 26 96 106 (the bit-2 case booked bank 1 only from slices 0 and 2); record mutants-final
 mut-block-5,2026-12-21,wivenhoe_rtr,sign-off bench mutants,,,,,,,de056cd,bit-2 case from every slice pair and start phase: mutants 29 of 30 and 18 of 20; survivors 14 96 106; record mutants-final
 mut-slice-5,2026-12-21,rtr_slice,sign-off bench mutants,,,,,,,de056cd,same testbench: mutants 28 of 30 and 18 of 20; survivors 10 21 99 109; record mutants-final
+make-signoff-2,2026-12-21,both,sign-off,0.0111,0.0,0.0095,,0,,cc19793,clean clone: make signoff exit 0 in 7715 s on a shared machine; slice PASS and block OPEN (throughput 1099.7) with every figure equal to slice-final-6 and top-final-3; own checks, four-state and scan flush pass; make handoff in the clone passed; record make-signoff-2
+release-1,2026-12-21,both,release,0.0111,0.0,0.0095,,0,,e211675,signoff run --release: slice SIGNOFF PASS; block SIGNOFF FAIL on the open throughput goal alone (29 checks passed); release 1.0 not signed off; record release-1
