@@ -117,6 +117,13 @@ stage-1 header in cycle 1 instead of behind the header correction in cycle 0. It
 the byte count, length and status compare. An output delay of 400 ps made the synthesis estimate of
 the slice miss by 60 ps on this port.
 
+The early read request (``tag_early_valid``, ``tag_early_owner``, ``tag_early_index``,
+``tag_early_domain`` and ``tag_req_early``) takes the same 719 ps as the stage-1 request, since the
+bank's early pick sits beside its slot arbiter and finishes in the same cycle. Every one of these
+outputs leaves the slice from a register. In ``slice-final-6`` the worst output path of the slice
+ran to ``tag_early_owner[1]`` with 51.7 ps of setup to spare, and no output had less than 35.7 ps
+of hold at FF.
+
 Shared-logic buses
 ------------------
 

@@ -20,8 +20,10 @@ Runs
 ====
 
 The figures below were measured on the 15-core development machine with ``MODEL_THREADS=3``, while
-other jobs shared the machine. The whole target was last timed with 25 variants, before the repeated reads and the flush run with
-early reads went in, at 25 minutes 4 seconds. The figures of ``pipeline_early``, ``pipeline_flush``
+other jobs shared the machine. The whole target ran on the final models (``29d8252``) with
+``MODEL_THREADS=8`` in 21 minutes, with all eight checked runs passing and all 27 variants stopping
+on their checks (run record ``model-all-1``). Before the repeated reads and the flush run with early
+reads went in, it took 25 minutes 4 seconds with 25 variants at three threads. The figures of ``pipeline_early``, ``pipeline_flush``
 and ``pipeline_flush_early`` are from single runs of ``formal/run_model.sh`` on the current model. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
 its broken rule can fail on more than one check and the search order decides which comes first.
 

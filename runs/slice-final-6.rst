@@ -33,8 +33,9 @@ The slack rose by 10 ps and 5 ps because of the ECO stage after routing, which r
 wires and repairs toward 10 ps of setup and hold (``build/rtr_slice/reports/6_1_eco.rpt``: 405 hold
 buffers, setup +18.05 ps before and after, FF hold +8.76 ps before and +10.34 ps after). The worst
 setup path runs from ``west_valid`` to the enable of the stage-0 clock gate, and the worst hold
-path is a scan shift between two header registers. The new early outputs meet their budgets with
-51.7 ps (setup) and 35.7 ps (hold) to spare.
+path is a scan shift between two header registers. The slice's worst output path at SS is
+the new ``tag_early_owner[1]``, with 51.7 ps to spare, and the worst output hold at FF is 35.7 ps
+(``tag_req_domain[2]``).
 
 The mutants that survived this draw are 10 (the ID table's enable stuck at 1), 21 (the reset of
 ``free_in_valid_q`` cut), 99 (bit 3 of ``credits_take`` stuck at 0) and 109 (the ID table read
