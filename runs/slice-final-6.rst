@@ -29,9 +29,10 @@ configuration, and the goal is judged at the block.
    cells at synthesis        19,533                 19,447
    ========================  =====================  =====================
 
-The slack rose by 10 ps and 5 ps because of the ECO stage after routing, which reads the extracted
-wires and repairs toward 10 ps of setup and hold (``build/rtr_slice/reports/6_1_eco.rpt``: 405 hold
-buffers, setup +18.05 ps before and after, FF hold +8.76 ps before and +10.34 ps after). The worst
+The setup slack rose by 10 ps with the new layout, whose route stage already read +18.05 ps and
+which the ECO stage left as it was. The hold slack rose by 5 ps with the ECO stage, which reads the
+extracted wires and repairs toward 10 ps of hold (``build/rtr_slice/reports/6_1_eco.rpt``: 405 hold
+buffers, FF hold +8.76 ps before and +10.34 ps after). The worst
 setup path runs from ``west_valid`` to the enable of the stage-0 clock gate, and the worst hold
 path is a scan shift between two header registers. The slice's worst output path at SS is
 the new ``tag_early_owner[1]``, with 51.7 ps to spare, and the worst output hold at FF is 35.7 ps
