@@ -161,7 +161,8 @@ Not checked
   ``mut-slice-final``.
 * Whether the tag pool can be emptied at all is argued from the admission logic and the trial
   above, and is not proved.
-* The miter's trace for slice mutant 10 was not examined. No proof covers ``tag_wr_domain`` and
+* The miter's trace for slice mutant 10 was not examined. A second run of the same miter to write
+  the trace was stopped after 53 minutes, still in ``dprove``. No proof covers ``tag_wr_domain`` and
   ``cfg_rd_data`` after a reset together, so slice mutants 10 and 109 have neither a test nor a
   proof.
 * Neither the README's mutant figures nor the design review were brought up to date here.
