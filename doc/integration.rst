@@ -374,3 +374,8 @@ Known limits and open items
   Further draws (``top-drc-seed2`` to ``top-drc-seed4``, ``slice-drc-seed2`` and
   ``slice-drc-seed3``) passed on earlier layouts only.
 - The 20 um bump pad is an assumption, and the IR figures depend on it.
+- The ingress cluster must keep the ``westN_np_ready`` rule. In a trial that broke it, slice 1 took
+  300 reads with no completion, handed tag 0 out again while a read still held it, and its free count
+  wrapped from 256 to 468, after which ``westN_np_ready`` rose again (run ``mutant-106``). Under the
+  rule, a header always finds a free tag, which is proved at the slice (*Wivenhoe-RTR verification*,
+  Tag pool).

@@ -656,8 +656,8 @@ and 106. In ``mut-slice-5`` and ``mut-block-5`` they are still 10, 21, 99 and 10
      - ``formal/mutant_reach lane3_against_lane0``, at the bank
      - never acts
    * - block 106
-     - ``formal/mutant_reach domain_write_always``
-     - open, no answer in 1800 s nor in 5400 s
+     - ``formal/prove_invariants tag_pool`` for the slice's half, nothing for the block's half
+     - open (Open survivors)
    * - slice 10 and 109
      - ``formal/mutant_reach id_table_always_on`` and ``id_table_every_slot``
      - never act where the ID table's word is used, with two facts outside the slice read from the
@@ -733,7 +733,9 @@ mutant 30 a bank that loses the clear of a last completion (raised in frame 11, 
 ``scripts/prove_mutants`` runs every proof below with these cases and ends with
 ``N passed, N failed``. On ``c511409``, run on 2026-12-21, it gave ``9 passed, 0 failed`` in 32
 minutes, and on ``ec30be3``, with the two proofs of slice mutants 10 and 109 and their bad cases
-added, ``13 passed, 0 failed`` in 32 minutes.
+added, ``13 passed, 0 failed`` in 32 minutes. On ``c47096e``, with the tag pool proof, its case
+without the ingress rule and a flag under a rule that always holds, it gave ``16 passed, 0 failed``
+in about 40 minutes.
 
 .. list-table::
    :header-rows: 1
@@ -827,15 +829,53 @@ Open survivors
 Block mutant 106 lets bank 1 write the domain of the tag in its second write register in every
 cycle, also without a write. It acts only while that register names, between writes, a valid tag of
 another domain. For a header that writes nothing, the slice puts there the tag that its allocator
-picked in the header's stage 2. That tag was free, and a free tag's valid bit is clear, because a
-completion or the first flush step clears it before the free. It stays clear until a later header
-writes the tag, and that write passes the same register. Only with no free tag at all is the pick
-tag 0, which is then held. No run has emptied a pool. A stream of reads that never waits takes all
-but two tags (the ``tag_pressure`` run), and a trial that held slice 0's front on output credits at
-four free tags while eight more reads waited admitted two of them, leaving two free tags. The flag
-of the state at the block level (``formal/mutant_reach domain_write_always wivenhoe_rtr``) gave no
-answer in 1800 s, nor in a second run of 5400 s (exit 2, pdr still at frame 15), so the mutant
-stays open.
+picked in the header's stage 2. Only with no free tag at all is that pick tag 0, which is then held.
+
+A slice whose ingress breaks the rule on ``westN_np_ready`` empties its pool, and the mutant then
+changes an output. In a trial outside the repository (record ``mutant-106``) slice 1 took 300 reads
+without a completion, tag 0 went to 45 of them, and a posted write of another domain then rewrote
+tag 0's domain in the mutated copy. The completion for tag 0 left poisoned as unexpected in the copy
+and was restored in the RTL. The flag that ``formal/mutant_reach domain_write_always`` checked at the
+block level is therefore reachable, about 300 edges deep, which is why pdr gave no answer.
+
+Under the rule, the argument has two halves:
+
+* At the slice, a header in stage 2 always finds a free tag. ``formal/prove_invariants tag_pool``
+  proves it (below).
+* At the block, a tag that slice 1's allocator holds free has its valid bit in bank 1 clear, and no
+  write of it is on its way. Frees reach the bitmap from completions in all four slices through the
+  crossbar, from local releases and from the second flush step, so this half depends on the
+  completion paths of every slice and on the flush timing. ``formal/mutant_reach
+  domain_write_always_pool`` checks the flag with the first half assumed (``u_slice1.pick_ok``),
+  and gave no answer (record ``mutant-106``).
+
+The mutant stays open. No testbench case was added: the only runs known to reach it break the
+ingress rule, and the interface leaves their outcome undefined, so a case could only pin down one
+undefined behaviour.
+
+Tag pool
+--------
+
+``formal/prove_invariants NAME TOP FILES BOXES`` proves the invariants that
+``formal/properties/NAME.patch`` adds to a copy of the RTL. Each invariant is one bit of a vector,
+1 before the first reset. ABC's ``ind`` proves each bit by one-step induction on its own, from an
+edge at which every bit held and the assumptions held at that edge and the next. Since all bits
+hold at the start, they hold together at every edge. Clock gates are taken as enables and the
+SRAMs are cut out, as in the other proofs.
+
+The tag pool patch assumes the ingress rule as the slice classes the header: a header that stage 0
+decodes as non-posted was offered while ``west_np_ready`` was 1. It then proves that a header in
+stage 2 finds a free tag. The count behind it is that every free tag is in the free count, in the
+lane counts that have not reached it yet, or belongs to a non-posted header in stage 1 or 2 that
+took its credit and has no tag yet. The count is at least two more than the non-posted headers in
+the front that were offered with ``np_ready``, and ``np_ready`` is 1 only with a count of at least
+NP_MARGIN. A sum over 256 busy bits is too hard for the SAT solver in one step, so registers of the
+proof also count the free tags of every aligned block of 4, 16, 64 and 256 tags and follow the
+frees and the pick. Each step then adds at most four numbers.
+
+All 90 invariants were proved on ``609c55d`` in about 4 minutes at 6 jobs. Without the ingress rule
+(``PROOF_WITHOUT_INGRESS_RULE``) the front's count is not inductive and the script exits 1, and the
+trial above shows that the pool does empty then.
 
 Running it
 ==========

@@ -50,3 +50,7 @@ mut-block-5,2026-12-21,wivenhoe_rtr,sign-off bench mutants,,,,,,,de056cd,bit-2 c
 mut-slice-5,2026-12-21,rtr_slice,sign-off bench mutants,,,,,,,de056cd,same testbench: mutants 28 of 30 and 18 of 20; survivors 10 21 99 109; record mutants-final
 make-signoff-2,2026-12-21,both,sign-off,0.0111,0.0,0.0095,,0,,cc19793,clean clone: make signoff exit 0 in 7715 s on a shared machine; slice PASS and block OPEN (throughput 1099.7) with every figure equal to slice-final-6 and top-final-3; own checks, four-state and scan flush pass; make handoff in the clone passed; record make-signoff-2
 release-1,2026-12-21,both,release,0.0111,0.0,0.0095,,0,,e211675,signoff run --release: slice SIGNOFF PASS; block SIGNOFF FAIL on the open throughput goal alone (29 checks passed); release 1.0 not signed off; record release-1
+mutant-106-trial,2026-12-21,wivenhoe_rtr,trial outside the repository,,,,,,,7d74d4a,copies of RTL and testbench with bank 1's domain write mutated in one; slice 1 offered 300 reads ignoring np_ready: pool empty and tag 0 handed out again; the completion for tag 0 left poisoned as unexpected (error 5) in the mutated copy at cycle 5503 and restored in the RTL; free count wrapped 256 to 468; record mutant-106
+tag-pool-proof,2026-12-21,rtr_slice,proof,,,,,,,609c55d,formal/prove_invariants tag_pool: 90 of 90 invariants proved (a stage-2 header always finds a free tag under the ingress rule); without the rule bit 2 not inductive (exit 1); record mutant-106
+mutant-106-block,2026-12-21,wivenhoe_rtr,proof attempts,,,,,,,c47096e,flag of mutant 106 with slice 1's pick assumed: pdr no answer in 10800 s (frame 15); gla abstraction 543 registers with a flag in frame 51 not confirmed; bmc3 no flag up to frame 58 in 5400 s; scorr then pdr no answer in 7200 s; record mutant-106
+prove-mutants-3,2026-12-21,both,proofs,,,,,,,c47096e,scripts/prove_mutants: 16 passed 0 failed in about 40 minutes (adds the tag pool proof with its case without the ingress rule and a flag under a rule that always holds)
