@@ -369,10 +369,11 @@ Known limits and open items
   extraction only, and the TT model, hold at SS, setup at FF and mode ``shift`` were not compared.
 - The tag bank and SRAM views are typical only. The SDC covers them with a derate of ±10%, and the
   block's SS and FF models rest on those views rather than on views of their own corners.
-- Sign-off's drc check judged 112 of the block's 560 windows and 36 of the slice's 91 on the final
-  layouts (runs ``top-final-3`` and ``slice-final-6``). The other windows were not judged there.
-  Further draws (``top-drc-seed2`` to ``top-drc-seed4``, ``slice-drc-seed2`` and
-  ``slice-drc-seed3``) passed on earlier layouts only.
+- Sign-off's drc check judges 112 of the block's 560 windows and 36 of the slice's 91 in one draw.
+  On the final layouts three draws of each level passed (runs ``top-final-3``, ``slice-final-6``
+  and the drc check alone with seeds 2 and 3, ``top-drc-final-seed2`` and ``-seed3``,
+  ``slice-drc-final-seed2`` and ``-seed3``). The draws may overlap, so between 112 and 336 of the
+  block's windows and between 36 and 91 of the slice's were judged. The other windows were not.
 - The 20 um bump pad is an assumption, and the IR figures depend on it.
 - The ingress cluster must keep the ``westN_np_ready`` rule. In a trial that broke it, slice 1 took
   300 reads with no completion, handed tag 0 out again while a read still held it, and its free count

@@ -54,3 +54,7 @@ mutant-106-trial,2026-12-21,wivenhoe_rtr,trial outside the repository,,,,,,,7d74
 tag-pool-proof,2026-12-21,rtr_slice,proof,,,,,,,609c55d,formal/prove_invariants tag_pool: 90 of 90 invariants proved (a stage-2 header always finds a free tag under the ingress rule); without the rule bit 2 not inductive (exit 1); record mutant-106
 mutant-106-block,2026-12-21,wivenhoe_rtr,proof attempts,,,,,,,c47096e,flag of mutant 106 with slice 1's pick assumed: pdr no answer in 10800 s (frame 15); gla abstraction 543 registers with a flag in frame 51 not confirmed; bmc3 no flag up to frame 58 in 5400 s; scorr then pdr no answer in 7200 s; record mutant-106
 prove-mutants-3,2026-12-21,both,proofs,,,,,,,c47096e,scripts/prove_mutants: 16 passed 0 failed in about 40 minutes (adds the tag pool proof with its case without the ingress rule and a flag under a rule that always holds)
+slice-drc-final-seed2,2026-12-21,rtr_slice,drc,,,,,0,,7d74d4a,signoff run --only drc --seed 2 -j 3 on the final slice layout (flow bd66d4f): PASS on 36 of 91 windows in 994 s
+slice-drc-final-seed3,2026-12-21,rtr_slice,drc,,,,,0,,7d74d4a,signoff run --only drc --seed 3 -j 3 on the final slice layout: PASS on 36 of 91 windows in 858 s
+top-drc-final-seed2,2026-12-21,wivenhoe_rtr,drc,,,,,0,,7d74d4a,signoff run --only drc --seed 2 -j 4 on the final block layout (flow bd66d4f): PASS on 112 of 560 windows in 2056 s
+top-drc-final-seed3,2026-12-21,wivenhoe_rtr,drc,,,,,0,,7d74d4a,signoff run --only drc --seed 3 -j 4 on the final block layout: PASS on 112 of 560 windows in 1845 s
