@@ -202,8 +202,9 @@ module tag_owner_proof
   assign w2_valid = rtr.u_tag_xbar.g_bank[1].u_bank.write2_valid_q;
 
   // Holders of the watched tag
-  // Exactly one of these stands for a request that holds the tag: an allocation in stages 3 and 4,
-  // the entry write on its way, the valid entry, or the free of a last completion that found it.
+  // A request holds the tag as an allocation in stages 3 and 4, as the entry write on its way, as
+  // the valid entry, or as the free of a last completion that found it. At most one of these is
+  // set, and any of them means the busy bit is set.
 
   logic t_s3, t_s4, t_w0, t_w1, t_w2, t_v;
   logic [3:0] hdr2_w, hdr3_w, hdr4_w, hdr5_w;
