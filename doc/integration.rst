@@ -379,4 +379,5 @@ Known limits and open items
   300 reads with no completion, handed tag 0 out again while a read still held it, and its free count
   wrapped from 256 to 468, after which ``westN_np_ready`` rose again (run ``mutant-106``). Under the
   rule, a header always finds a free tag, which is proved at the slice (*Wivenhoe-RTR verification*,
-  Tag pool).
+  Tag pool), and a tag that slice 1 holds free has no entry or write in bank 1 and no free on its
+  way, which is proved at the block for slice 1 (Tag owner).

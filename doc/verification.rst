@@ -656,12 +656,12 @@ and 106. In ``mut-slice-5`` and ``mut-block-5`` they are still 10, 21, 99 and 10
      - ``formal/mutant_reach lane3_against_lane0``, at the bank
      - never acts
    * - block 106
-     - ``formal/prove_invariants tag_pool`` for the slice's half, nothing for the block's half
-     - open (Open survivors)
+     - ``formal/prove_invariants tag_pool`` for the slice's half and ``tag_owner`` for the block's
+     - never acts under the ingress rule (Block mutant 106)
    * - slice 10 and 109
      - ``formal/mutant_reach id_table_always_on`` and ``id_table_every_slot``
-     - never act where the ID table's word is used, with two facts outside the slice read from the
-       RTL (Proofs)
+     - never act where the ID table's word is used, with the two facts outside the slice proved on
+       their own (Proofs)
 
 Checks added for survivors
 --------------------------
@@ -735,7 +735,8 @@ mutant 30 a bank that loses the clear of a last completion (raised in frame 11, 
 minutes, and on ``ec30be3``, with the two proofs of slice mutants 10 and 109 and their bad cases
 added, ``13 passed, 0 failed`` in 32 minutes. On ``c47096e``, with the tag pool proof, its case
 without the ingress rule and a flag under a rule that always holds, it gave ``16 passed, 0 failed``
-in about 40 minutes.
+in about 40 minutes. On ``241e6bd``, with the tag owner proof, the proofs of the two facts behind
+slice mutants 10 and 109 and the bad case of each, it gave ``22 passed, 0 failed`` in 2,529 s.
 
 .. list-table::
    :header-rows: 1
@@ -783,6 +784,12 @@ in about 40 minutes.
      - ``formal/mutant_reach id_table_every_slot rtr_slice``, the same flag with the mutant's table pins
      - never acts where its word is used (exit 0, 8 to 10 s). The bad case, a copy whose stage 1 ignores
        the table slot, raises the flag in frame 9 (exit 1).
+   * - block 106
+     - bank 1's domain write without ``write2_valid_q``
+     - ``formal/prove_invariants tag_pool rtr_slice`` and ``formal/prove_invariants tag_owner
+       tag_owner_proof``, the last bit of the second being the mutant's flag
+     - never acts under the ingress rule (90 and 198 invariants). The bad cases, each without its
+       rule, are not inductive (exit 1).
 
 The flag of block 14 needs one step of reasoning. The write port's enable, address, mask and data are
 registers of the rising edge, so a write on the falling edge lands the same word half a cycle early
@@ -803,28 +810,36 @@ lowers the flag for good.
 The flag of slice mutants 10 and 109 needs more reasoning. The ID table model reads at an edge with
 ``ce_in`` high and ``we_in`` low and holds its output otherwise. Neither mutant changes a write, and
 the flag checks that too, so both sides always hold the same words, and their outputs are equal
-whenever both sides' last reads were the same read of the same address. That condition is tracked
-at every edge and carried through stages 3 and 4 on the same gated clocks as the word. The word
-leaves the slice only through stage 3 to the stage-4 checks, and into ``cfg_rd_data`` when an ID
-read finishes. At stage 4 it reaches a stored or output value only for a header routed by ID, an ID
-parity error, a configuration request, or a header that is not routed by address and is
-non-posted or neither upstream nor a proxy completion. The other stage-5 copies are not consumed,
-except ``tag_wr_domain``, which the banks store only with ``tag_wr_valid``. Mutant 109 cannot act
-on a used lookup, because no header leaves stage 1 in a table slot. The flag does not depend on the
-table's data, so cutting the SRAMs out is sound. Two facts outside the slice stand on reading the
-RTL, not on a proof. The bank stores ``tag_wr_domain`` only with a valid write
-(``write2_domain_q`` is used only with ``write2_valid_q``), and ``cfg_rd_data``, which the slice
-also loads at every reset edge with an undefined table output in the RTL too, is taken by the
-configuration unit only one cycle after every slice's ``cfg_done``, when the slice has loaded it
-again. With the reset load in the flag, it rises in frame 1. A side-by-side simulation of the slice
-and each mutated copy, with free inputs and resets in mid-run, shows the same difference at
-``cfg_rd_data`` until the next management operation reloads it. The miters that were tried first,
-with the table's model in both sides and the view ``domain_with_write``, gave no answer within
-1800 s, and given 5400 s the miter of mutant 10 found the two sides different in frame 127. Its
-trace was not examined, and the miter also allows resets in mid-run.
+whenever both sides' last reads were the same read of the same address. That condition is tracked at
+every edge and carried through stages 3 and 4 on the same gated clocks as the word. The word leaves
+the slice only through stage 3 to the stage-4 checks, and into ``cfg_rd_data`` when an ID read
+finishes. At stage 4 it reaches a stored or output value only for a header routed by ID, an ID
+parity error, a configuration request, or a header that is not routed by address and is non-posted
+or neither upstream nor a proxy completion. The other stage-5 copies are not consumed, except
+``tag_wr_domain``, which the banks store only with ``tag_wr_valid``. Mutant 109 cannot act on a used
+lookup, because no header leaves stage 1 in a table slot. The flag does not depend on the table's
+data, so cutting the SRAMs out is sound. Two facts outside the slice are proved on their own with
+``formal/prove_invariants``. In ``bank_domain`` two tag banks see the same inputs, except that the
+second takes another write domain at every edge without ``write_valid``, and 30 invariants show that
+their valid bits, the domains of valid tags, every register that decides a grant, read or hit, the
+SRAM pins and every result with its valid bit stay equal (the entry data is not compared, since
+equal SRAM pins give equal data). A bank that takes the other domain also with ``write_valid``
+(``PROOF_DOMAIN_UNGATED``) fails it. So a bank ignores ``tag_wr_domain`` without ``tag_wr_valid``.
+In ``read_data_fresh``, at the block, 9 invariants show that whenever the configuration unit is in
+WaitSlices with every slice done, which is where it reads ``cfg_rd_data`` (the response data and the
+flush answer), every slice has loaded ``cfg_rd_data`` at an edge outside reset since the last reset.
+The undefined table output that the slice also loads at every reset edge, in the RTL too, therefore
+never reaches a response. A configuration unit that read it already in Execute
+(``PROOF_TAKEN_AT_EXECUTE``) fails it. With the reset load in the flag, it rises in frame 1. A
+side-by-side simulation of the slice and each mutated copy, with free inputs and resets in mid-run,
+shows the same difference at ``cfg_rd_data`` until the next management operation reloads it. The
+miters that were tried first, with the table's model in both sides and the view
+``domain_with_write``, gave no answer within 1800 s, and given 5400 s the miter of mutant 10 found
+the two sides different in frame 127. Its trace was not examined, and the miter also allows resets
+in mid-run.
 
-Open survivors
---------------
+Block mutant 106
+----------------
 
 Block mutant 106 lets bank 1 write the domain of the tag in its second write register in every
 cycle, also without a write. It acts only while that register names, between writes, a valid tag of
@@ -838,26 +853,26 @@ tag 0's domain in the mutated copy. The completion for tag 0 left poisoned as un
 and was restored in the RTL. The flag that ``formal/mutant_reach domain_write_always`` checked at the
 block level is therefore reachable, about 300 edges deep, which is why pdr gave no answer.
 
-Under the rule, the argument has two halves:
+Under the rule, the argument has two halves, and both are proved:
 
-* At the slice, a header in stage 2 always finds a free tag. ``formal/prove_invariants tag_pool``
-  proves it (below).
-* At the block, a tag that slice 1's allocator holds free has its valid bit in bank 1 clear, and no
-  write of it is on its way. Frees reach the bitmap from completions in all four slices through the
-  crossbar, from local releases and from the second flush step, so this half depends on the
-  completion paths of every slice and on the flush timing. ``formal/mutant_reach
-  domain_write_always_pool`` checks the flag with the first half assumed (``u_slice1.pick_ok``),
-  and gave no answer (record ``mutant-106``).
+* At the slice, a header in stage 2 always finds a free tag (``formal/prove_invariants tag_pool``,
+  section Tag pool).
+* At the block, with slice 1's pick finding a free tag, a tag that slice 1's allocator holds free has
+  no entry in bank 1 and no write or free of it on the way, and the second write register never
+  names a valid tag of another domain between writes (``formal/prove_invariants tag_owner``, section
+  Tag owner).
 
-The mutant stays open. No testbench case was added: the only runs known to reach it break the
-ingress rule, and the interface leaves their outcome undefined, so a case could only pin down one
-undefined behaviour.
+So under the ingress rule the mutant never acts and changes no output. No testbench case was added:
+the only runs known to reach it break the ingress rule, and the interface leaves their outcome
+undefined, so a case could only pin down one undefined behaviour.
 
 Tag pool
 --------
 
 ``formal/prove_invariants NAME TOP FILES BOXES`` proves the invariants that
-``formal/properties/NAME.patch`` adds to a copy of the RTL. Each invariant is one bit of a vector,
+``formal/properties/NAME.patch`` adds to a copy of the RTL, or that the module ``TOP`` in
+``formal/properties/NAME.sv`` states over the unchanged RTL by hierarchical names. Each invariant is
+one bit of a vector,
 1 before the first reset. ABC's ``ind`` proves each bit by one-step induction on its own, from an
 edge at which every bit held and the assumptions held at that edge and the next. Since all bits
 hold at the start, they hold together at every edge. Clock gates are taken as enables and the
@@ -876,6 +891,58 @@ frees and the pick. Each step then adds at most four numbers.
 All 90 invariants were proved on ``609c55d`` in about 4 minutes at 6 jobs. Without the ingress rule
 (``PROOF_WITHOUT_INGRESS_RULE``) the front's count is not inductive and the script exits 1, and the
 trial above shows that the pool does empty then.
+
+Tag owner
+---------
+
+``formal/properties/tag_owner.sv`` instantiates the block with every input free and states its
+invariants by hierarchical names, so the RTL is read unchanged. It watches one tag of slice 1, a
+constant that the proof picks freely before the first reset, so the result holds for every tag. The
+only assumption besides ``scan_en`` low is the tag pool result for slice 1: a header in stage 2
+finds a free tag (``pick_ok``).
+
+The core is a count of the holders of the watched tag. A request holds it from its pick in stage 2
+until its free reaches the bitmap, and at each edge that request is in exactly one of these places:
+
+* slice 1's stages 3 and 4 as a non-posted header, the decision's write register, bank 1's two
+  write registers, or the valid bit itself,
+* for a last completion whose bank read found the entry, and in each of the four slices: bank 1's
+  slot-A result register or its two early result registers (header in stage 2 or 3), the lane's hit
+  register (stage 4), ``stage5_tag_hit`` (stage 5), the slice's free register, the crossbar's free
+  register, and slice 1's pin register.
+
+The proof shows that at most one of these holds the tag, and that any holder means the busy bit is
+set. A free that reaches the bitmap therefore never meets another holder, and a free tag has no
+entry and nothing on its way. The bank's consume of a last completion moves the holder from the
+valid bit to the result registers, and a local release or a completion with an error ends it.
+
+To follow a result to its header, the proof ties every bank's booked read, read in flight, early
+read, repeated entry and result registers to the header of the slice that asked, by stage, with
+the same owner, tag, domain and last flag. A slot-B read's hit, looked up a cycle early, equals the
+hit at its read edge, because no delayed write lands on a booked word. That makes a result on a
+lane the answer to the header in stage 3 of that slice and to no other bank's.
+
+The second flush step frees the tag without a holder of its own. From the first step (age 1 of
+``pending_age_q``) the proof bounds the age at which each holder can still exist while the flush is
+pending and not cancelled. The valid bit is gone from age 2, and each free path holder from an age
+between 2 and 8 that depends on its place, since a free that passes the crossbar cancels the flush.
+While the allocator is armed, a write that was allocated before the arming has landed by age 7 and
+cancelled the flush, and handing the tag out after the arming disarms it. The second step is taken
+only from age 8 without a cancel, and the owner frees the tag only while armed and not handing it
+out, so no holder is left then.
+
+The last part follows the tag in bank 1's second write register between writes. Stages 3 and 4 and
+the write registers keep their last header when no new one arrives, so proof registers mark which
+neighbouring positions hold one header and which hold the header whose write last set the valid bit.
+A valid tag can then sit in a position only as that writer's copy, with its own domain, and the final
+bit states the mutant's flag: the second write register never names, without a write, a valid tag of
+another domain.
+
+All 198 invariants were proved in 1 min 48 s at 12 jobs (the working tree that became ``8eab6b6``),
+and in 188 s at the script's 4 jobs on ``241e6bd``. Without the pick rule
+(``PROOF_WITHOUT_PICK_RULE``) 10 of them are not inductive, among them the holder count, and the
+script exits 1. The proof is about bank 1 and slice 1, where the mutant sits. The same statement for
+the other banks was not run.
 
 Running it
 ==========

@@ -1,5 +1,5 @@
-Block mutant 106: the ingress rule, the tag pool proof and the open block half
-==============================================================================
+Block mutant 106: the ingress rule and the two halves of its proof
+==================================================================
 
 Block mutant 106 holds ``write2_valid_q`` at 1 in the domain write of tag bank 1, so the bank writes
 the domain of the tag in its second write register in every cycle. The flag of
@@ -60,12 +60,64 @@ That flag has 13,807 registers and 204,053 AND nodes in its cone. ABC's engines 
    ==========================================  =================  ==========================================
 
 The abstraction's counterexample was not confirmed by the bounded check of the whole model, so it
-comes from the registers that the abstraction left free. The second half stays unproved, and the
-mutant stays open. What it needs is an invariant over every way a tag reaches slice 1's bitmap as
-free: completions of all four slices whose bank reads found their entry and cleared it, local
-releases of headers that write nothing, and the second flush step with its settle time and cancel.
-That spans the bank's three read paths and the completion stages of every slice, and was not written
-here.
+comes from the registers that the abstraction left free.
+
+The block half
+--------------
+
+A flag restricted to one tag (tag 77, a copy of the reach patch outside the repository) did not help
+pdr either: it was still at frame 9 after 1,459 s, with its clause sets growing, and we stopped it.
+What the flag needs is an invariant over every way a tag reaches slice 1's bitmap as free, so we
+wrote it out as ``formal/properties/tag_owner.sv`` and prove it bit by bit with
+``formal/prove_invariants``, as the tag pool. It counts the holders of one watched tag (an
+allocation in stages 3 and 4, the write on its way, the valid bit, and the result and free registers
+of a last completion that found the entry in any slice), ties every bank read and result to the
+header that asked for it, bounds the age at which each holder can exist during a pending flush, and
+follows the writer of a valid tag through the positions that keep their last header (*Wivenhoe-RTR
+verification*, Tag owner).
+
+.. table:: Tag owner runs (12 jobs, 600 s a bit)
+
+   =====================================  ========  =============================================
+   run                                    commit    result
+   =====================================  ========  =============================================
+   first set, inputs undriven             none      the block's reset differed per use, as each
+                                                    undriven input became a free value of its own;
+                                                    inputs made ports of the proof module
+   192 invariants                         none      188 proved; the writer-copy bits not
+                                                    inductive, since a new header in stage 3 or 4
+                                                    was not yet tied to a different header
+   198 invariants, six of them added      none      all proved, 1 min 48 s
+   the same without the pick rule         8eab6b6   188 proved, 10 not inductive, exit 1,
+                                                    1 min 52 s
+   ``scripts/prove_mutants``, 4 jobs      241e6bd   proved in 188 s; without the pick rule
+                                                    exit 1 in 191 s; all 22 proofs passed
+   =====================================  ========  =============================================
+
+The first three rows were runs of the working tree before ``8eab6b6``, the third with the same
+invariants as that commit. The six invariants added say that a header that has just entered stage 3
+or 4 is not yet in the next position, and that the writer's copies run back from the second write
+register without a gap.
+
+To see that the assumptions leave the proof something to say, a bounded run of the same model
+(``bmc3``, outside the script and not kept) looked for an edge after the first reset at which every
+assumption had held and slice 1's decision register held a write of the watched tag. It found one
+12 edges in (36 s).
+
+With both halves proved, the mutant never acts under the ingress rule and changes no output.
+
+The two facts behind slice mutants 10 and 109
+---------------------------------------------
+
+The same script now also proves the two facts outside the slice that the flags of slice mutants 10
+and 109 rested on (*Wivenhoe-RTR verification*, Proofs). ``bank_domain`` runs two tag banks side by
+side, the second taking another write domain at every edge without a write, and all 30 invariants
+were proved in 15 s, after one was added (an early read is never a last completion's, without which
+the valid bits and the slot-B hit were not inductive). With the other domain taken at every edge
+(``PROOF_DOMAIN_UNGATED``) the write register's domain is not inductive, exit 1. ``read_data_fresh``
+proves at the block, with 9 invariants, that the configuration unit reads ``cfg_rd_data`` only after
+every slice has loaded it outside reset. Read already in Execute (``PROOF_TAKEN_AT_EXECUTE``), the
+last bit is not inductive, exit 1.
 
 No testbench case was added. The runs known to reach the mutant break the ingress rule, whose
 outcome the interface leaves undefined, so a case could only pin down one undefined behaviour.

@@ -180,3 +180,6 @@ RTL rather than on a proof: the bank stores ``tag_wr_domain`` only with a valid 
 configuration unit never takes ``cfg_rd_data`` in the cycles after a reset, which is where the
 side-by-side simulation found the slice-level difference. The miter's trace in frame 127 was not
 examined. Block mutant 106 stays open.
+
+Later runs proved block mutant 106 and the two facts outside the slice (record ``mutant-106`` and
+*Wivenhoe-RTR verification*, Proofs).

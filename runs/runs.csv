@@ -58,3 +58,8 @@ slice-drc-final-seed2,2026-12-21,rtr_slice,drc,,,,,0,,7d74d4a,signoff run --only
 slice-drc-final-seed3,2026-12-21,rtr_slice,drc,,,,,0,,7d74d4a,signoff run --only drc --seed 3 -j 3 on the final slice layout: PASS on 36 of 91 windows in 858 s
 top-drc-final-seed2,2026-12-21,wivenhoe_rtr,drc,,,,,0,,7d74d4a,signoff run --only drc --seed 2 -j 4 on the final block layout (flow bd66d4f): PASS on 112 of 560 windows in 2056 s
 top-drc-final-seed3,2026-12-21,wivenhoe_rtr,drc,,,,,0,,7d74d4a,signoff run --only drc --seed 3 -j 4 on the final block layout: PASS on 112 of 560 windows in 1845 s
+mutant-106-tag77,2026-12-21,wivenhoe_rtr,proof attempt,,,,,,,76e9b7d,flag of mutant 106 restricted to tag 77 with slice 1's pick assumed (reach patch outside the repository): pdr still at frame 9 after 1459 s and stopped; record mutant-106
+tag-owner-proof,2026-12-21,wivenhoe_rtr,proof,,,,,,,8eab6b6,formal/prove_invariants tag_owner: 198 of 198 invariants proved in 1 min 48 s at 12 jobs (a tag that slice 1 holds free has no entry write or free on its way; bank 1's delayed write never lands on a valid tag of another domain); without the pick rule 10 not inductive (exit 1); record mutant-106
+bank-domain-proof,2026-12-21,rtr_tag_bank,proof,,,,,,,241e6bd,formal/prove_invariants bank_domain: 30 of 30 invariants proved in 15 s (two banks stay equal when the second takes another write domain at edges without a write); ungated 29 of 30 (exit 1); record mutant-106
+read-data-proof,2026-12-21,wivenhoe_rtr,proof,,,,,,,241e6bd,formal/prove_invariants read_data_fresh: 9 of 9 invariants proved (the configuration unit reads cfg_rd_data only after every slice loaded it outside reset); taken at Execute 8 of 9 (exit 1); record mutant-106
+prove-mutants-4,2026-12-21,both,proofs,,,,,,,241e6bd,scripts/prove_mutants: 22 passed 0 failed in 2529 s (adds the tag owner proof and the bank_domain and read_data_fresh proofs with a bad case each); record mutant-106
