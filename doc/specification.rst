@@ -46,14 +46,14 @@ Units
      - eight-entry output queue ending in the east port register, output credits
    * - ``rtr_tag_xbar``
      - top
-     - the four tag banks, the return lanes to the slices and the free crossbar
+     - the four tag banks, the delay lines and return lanes to the slices, the free crossbar
    * - ``rtr_tag_bank``
      - top
      - one bank: the 128x64 SRAM, the write registers W1 and W2, the valid bits and target domains,
        the hit of each read
    * - ``rtr_tag_arbiter``
      - top
-     - the two read slots of one bank, oldest request first
+     - the read order of one bank: grants, booked edges, earliest deadline first
    * - ``rtr_config``
      - top
      - management packets, broadcast of table and register writes, tag flush
@@ -98,23 +98,26 @@ cycle without a stall signal.
      - window compare and segment select, or bus offset. Table addresses set up. Tag bank read request
        sent to the band and arbitrated in the same cycle, with the completion's last flag worked out
        beside it. Front hold decided. A non-posted header takes a credit from the free-tag counter as
-       it leaves stage 0.
+       it leaves stage 0. The bank may read the entry at any edge from 1 to 5.
    * - 2
      - table SRAM reads (address at edge 2), tag allocation (round-robin find-first-free and bitmap
        update)
    * - 3
-     - SEC-DED correction of the table entries
+     - SEC-DED correction of the table entries. The allocated index leaves for the band
+       (``tag_alloc_*``).
    * - 4
      - 64-bit translation add, limit and source-port mask checks, cross-domain decision. Tag bank
-       write issued (registered at edge 5). A tag that will not be sent out is released. The bank
-       entry reaches the slice register at edge 5.
+       write issued (registered at edge 5). A tag that will not be sent out is released.
    * - 5
-     - header rewrite (translated address, proxy or restored ID and tag, local bus), poison, free of
-       the tag of an expected last completion (registered at edge 6)
+     - header rewrite (translated address, proxy ID and tag, local bus), poison. A proxy completion's
+       restored fields are left zero, and the decision of its error case is prepared beside it.
    * - 6
-     - output SEC-DED encode
+     - output SEC-DED encode of both. The band forms the free of an expected last completion from
+       its return-lane register.
    * - 7
-     - write into the output queue, or bypass into the east port register at edge 8
+     - the bank entry arrives at edge 7: parity check, restore of requester ID, tag and port, check
+       bits updated for the restored fields, or the error decision chosen. Error log. Write into the
+       output queue, or bypass into the east port register at edge 8
 
 The west port is a two-entry skid buffer, so ``westN_ready`` comes from a register and never depends
 on ``westN_valid``. The front holds for exactly three reasons: the output queue has no free credit, a
@@ -160,71 +163,99 @@ flip-flops are all set at edge 8.
 
 A completion whose requester ID is one of its domain's proxy IDs names the owner slice in its function
 number and the index in its tag. Its slice sends {owner, index, domain} from the stage-1 register,
-with a flag that tells whether the completion is the last of its request. The flag is worked out from
-the stage-1 header in cycle 1, because the band needs it only at edge 2, where it is registered with
-the read. The bank's arbiter offers two read slots, edge 2 of the request (slot A) and edge 3
-(slot B). Data read in slot A waits one extra register beside the bank, so every entry reaches the
-band's return-lane register at edge 4 and its slice at edge 5, and one return lane per slice is
-enough. Two completions for the same bank in one cycle normally cost no cycle. A request that finds no
-free slot (a third or fourth request, or one whose slot A went to the previous cycle's slot B or meets
-a write) is refused in the same cycle, holds its slice's front and asks again, ahead of newer
-requests.
+with a flag that tells whether the completion is the last of its request, and the owner's bank answers
+with a grant in the same cycle. A refused request holds its slice's front and asks again in the next
+cycle, ahead of newer requests.
 
-Split completions of one read arrive back to back on one slice and all read the same entry. When a
-request's slot A went to the previous cycle's slot B, and that booked read is for the same slice, tag
-and domain and is not a last completion, the request shares the booked read instead of taking a slot
-of its own. The booked request gets its entry through slot B and the sharer gets the same entry one
-cycle later through the slot-A return register, so each keeps its fixed latency. A booked last
-completion is never shared, so that a duplicate behind it reads the valid bit after the clear.
+The entry is used only in the header's last cycle. Let edge g be the edge at which the header leaves
+stage 1 (edge 2 when the front did not hold). The bank reads the entry at one edge from g − 1 to
+g + 3, which is edges 1 to 5 of a header that was not held. The result waits in the band and reaches
+the slice's return-lane register at edge g + 4 and the slice's pins at edge g + 5 (edges 6 and 7),
+where cycle 7 checks the parity, restores the requester ID, tag and port, and updates the check bits.
+A completion's read window is therefore five edges wide, and the 8-cycle latency does not change.
 
-A bank also reads early for headers still in a slice's west port register. A header whose raw Fmt
-and Type say completion, with tag bits 9 and 8 clear, sends {owner, index, domain} from its raw
-fields (``tag_early_*``), registered with the header. The bank grants one such request at edge 1 of
-the header, in a rotating order, but only on an edge that nothing else uses: no stage-1 request of
-that bank waits in cycle 0 (other than one already served early), slot A is not booked by a slot-B
-read, and no delayed write lands on the word. The read is speculative. It serves the header only if
-the header moves to stage 1 at that edge as a tag request that needed no correction, which the slice
-flags on ``tag_req_early``. A served request takes no slot and is granted at once. Its hit is looked
-up after the read edge like a slot-A hit, a served last completion clears the valid bit at edge 2,
-and its entry waits two registers beside the bank, so it reaches the return lane register at edge 4
-like the others. A read that serves nothing returns and clears nothing. In the same way, the next
-header of a slice that asks for the entry of a slot-A read takes that read as its early read, unless
-the read is for a last completion. There is still exactly one read per bank and edge, and every read
-sees the bits as they stand after its own edge, so a duplicate last completion still finds the bit
-clear.
+Read order of one bank
+   Each bank serves one read per edge. In a cycle c the bank knows four kinds of read that are still
+   due: reads booked at edges c + 1 and c + 2, reads granted in cycle c − 1 that have no edge yet
+   (due by c + 3), requests of this cycle (due by c + 4), and early reads (below). The edge c + 1 goes
+   to the first of these that can use it, in that order, which is earliest deadline first. The reads
+   of cycle c − 1 that did not get edge c + 1 are booked at the earliest usable edges of c + 2 and
+   c + 3 in cycle c. Placing only the next edge's read in the request cycle keeps the request and
+   grant loop short.
 
-Over 16 seeds of the workload run the early read took the lost cycles from 58 to 14, and the
-repeated slot-A read to 10. Seed 1, the sign-off workload, still loses two cycles on one slice: bank 2
-gets eight reads from headers whose read windows span five edges, which one read port per bank cannot
-serve (*Wivenhoe-RTR design review*, row C3, and the run record *Throughput with the early read
-slot*).
+Grant
+   A request of cycle c counts the usable edges of c + 1 to c + 4: an edge is usable when no read is
+   booked there and no bank write lands on the requested word at that edge. The request is granted
+   when that count exceeds the number of reads granted in cycle c − 1 that still wait plus its rank
+   among this cycle's requests of the same bank. Rank follows the order of the arbiter: requests
+   refused in the previous cycle first, the rest in an order that rotates every cycle. Every read
+   that is granted this way is served by its deadline (Hall's condition, since each read's usable
+   edges exceed the reads placed ahead of it).
+
+Writes seen ahead
+   The owner sends the index that its allocator handed out from the stage-3 register
+   (``tag_alloc_*``), five edges before the bank write of that header can land at edge 8. The band
+   keeps these indices in registers that advance with the header, and replaces them with the real
+   writes in W1 and W2. Every write that can land in a request's window is therefore known, and a read
+   is never booked at an edge at which a write lands on its word. A write that never comes (a
+   same-domain request releases its tag) only costs that edge for that word.
+
+Sharing a read
+   Split completions of one read arrive back to back on one slice and all read the same entry. A
+   request shares a read that is already due (the read in flight at edge c, a booked read, or a read
+   granted in cycle c − 1) when it comes from the same slice with the same index and domain, and no
+   last completion has joined that read. The sharer needs no edge of its own and is granted at once.
+   A last completion may join, and then no later header shares that read, so that a duplicate last
+   completion behind it reads the bank at a later edge and finds the valid bit clear.
+
+Order of reads of one tag
+   A request whose index equals that of a read still due that it cannot share (another slice,
+   another domain, or a last completion already joined) is refused until that read has been made. So
+   is a request behind a same-index request of the same cycle. Reads of one tag therefore reach the
+   bank in the order in which their headers were granted, and every read sees the valid bit as it
+   stands after its own edge.
+
+Early read
+   A bank also reads early for headers still in a slice's west port register. A header whose raw Fmt
+   and Type say completion, whose tag bits 9 and 8 are clear and whose raw requester bus equals the
+   proxy bus of any domain sends {owner, index, domain} from its raw fields (``tag_early_*``),
+   registered with the header. The bank grants one such request, in a rotating order, at edge c + 1
+   when no read that is due can use that edge, no read of the same index is due and no write lands on
+   the word. The read is speculative. It serves the header only if the header enters stage 1 at that
+   edge as a tag request that needed no correction, which the slice flags on ``tag_req_early``. A
+   served request needs no edge and is granted at once. A read that serves nothing returns nothing
+   and clears nothing. The bus test keeps an ID-routed completion from taking the edge that a proxy
+   completion behind it needs.
 
 A read hits when its index is below TAGS, the valid bit is set and the stored domain equals the
-completion's domain, all taken as they stand after the read edge. A slot-B read has its hit looked up
-a cycle early, from the request waiting for its slot, with any clear that lands at the read edge
-applied on the way. Only the return-lane multiplexer then lies between the bank and the lane register,
-which is what the far slices need. A slot-A read looks up its hit after the read edge, in the cycle
-in which its data waits anyway.
+completion's domain, all taken as they stand after the read edge. A booked read has its hit looked up
+in the cycle before its edge, with the clears that land at that edge applied, so that a read at the
+last edge of a window has only the return multiplexer between the bank and the lane register. Any
+other read looks its hit up after the read edge, since its result waits at least two registers.
 
-Because the band delays each write by two registers, the arbiter knows two edges ahead which word a
-bank writes. It treats a slot whose edge writes the requested word as taken, so a read never meets a
-write of its own word.
+The band keeps one delay line per slice: registers loaded at edges g to g + 4 of each header, which
+advance with it, the last of which is the return-lane register. A read loads the register of every
+header it serves at the edge after the read, so each entry reaches its slice at its header's fixed
+edge, and one return lane per slice is enough, whatever edge the read used.
 
 A completion is the last of its request when its status is not Successful Completion, when it carries
 no data, or when its byte count plus lower address bits [1:0] is at most four times its length. When
-the read of a last completion hits, the bank clears the valid bit at the next edge (edge 3 with
-slot A, edge 4 with slot B), before the slice has checked the entry's parity. A second last
-completion for the same tag, which only a faulty completer sends, therefore finds the bit clear
-however close behind it comes, and it is unexpected and frees nothing.
+the read of a last completion hits, the bank clears the valid bit at the next edge (edge 2 to 6 of
+the header, after a read at edge 1 to 5), long before the slice checks the entry's parity. A second
+last completion for the same tag, which only a faulty completer sends, reads the bank after the first
+(section Order of reads of one tag above) and therefore finds the bit clear however close behind it
+comes. It is unexpected and frees nothing.
 
-An expected last completion (a hit with good parity) frees the tag. The free is registered at edge 6,
-passes the free crossbar's register in the band and a register at the owner's pins, and lands in the
-owner's bitmap at edge 9. It leaves the valid bit alone, since the bank read has already cleared it.
-The bitmap takes up to four crossbar frees, the local release and one flush free in one cycle, and the
-free counter adds only bits that actually change from busy to free, one edge after they land, so a
-double free cannot inflate it. The allocator searches round-robin from the tag after the last one it
-allocated, so a freed tag is reused as late as possible. A tag freed by a completion is written again
-no earlier than eleven edges after that completion cleared its valid bit.
+An expected last completion (a hit with good parity) frees the tag. The band forms the free from the
+return-lane register at edge 6 (hit, last flag and the entry's parity), registers it in the free
+crossbar at edge 7, and a register at the owner's pins passes it to the owner's bitmap at edge 9, the
+same edges as in release 1.0 (*Wivenhoe-RTR design review*, row S4). The free leaves the valid bit
+alone, since the bank read has already cleared it. The bitmap takes up to four crossbar frees, the
+local release and one flush free in one cycle, and the free counter adds only bits that actually
+change from busy to free, one edge after they land, so a double free cannot inflate it. The allocator
+searches round-robin from the tag after the last one it allocated, so a freed tag is reused as late
+as possible. A tag freed by a completion is written again no earlier than nine edges after that
+completion cleared its valid bit.
 
 Output credits
 ==============
