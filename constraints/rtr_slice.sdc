@@ -68,7 +68,7 @@ port_budget input 600 [get_ports {free_in_valid* free_in_index*}]
 
 # bank writes and frees, registered in the slice
 port_budget output 600 [get_ports {tag_wr_valid tag_wr_index* tag_wr_entry* tag_wr_domain*}]
-port_budget output 600 [get_ports {tag_free_valid tag_free_owner* tag_free_index*}]
+port_budget output 600 [get_ports {tag_alloc_valid tag_alloc_index*}]
 
 # configuration broadcast
 port_budget input 520 [get_ports {cfg_valid cfg_op* cfg_index* cfg_select* cfg_data*}]

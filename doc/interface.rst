@@ -180,8 +180,8 @@ that its slice's front holds it adds one to its later edges.
      - 2, 8, 3, 1
      - owner slice (function number), tag index, the completion's domain, and 1 when the
        completion is the last of its request. The band does not arbitrate on ``tag_req_last``. It
-       registers the flag with the read at edge 2, for either slot, so the slice works it out in
-       cycle 1.
+       uses the flag only to close a shared read and to clear the valid bit after a hit, so the
+       slice works it out in cycle 1.
    * - ``tag_req_early``
      - out
      - 1
@@ -191,35 +191,37 @@ that its slice's front holds it adds one to its later edges.
      - out
      - 1, 2, 8, 3
      - early request from the west port register (cycle 0): the raw header is a completion with tag
-       bits 9 and 8 clear, and the fields are its raw function number, tag and domain
+       bits 9 and 8 clear whose raw requester bus equals the proxy bus of any domain, and the fields
+       are its raw function number, tag and domain
    * - ``tag_req_grant``
      - in
      - 1
-     - same cycle: 1 gives a slot, 0 refuses (the front holds and asks again)
+     - same cycle: 1 grants a read by edge 5 of the header (or a shared or early read), 0 refuses
+       (the front holds and asks again)
    * - ``tag_rsp_entry``, ``tag_rsp_hit``
      - in
      - 32, 1
-     - driven from a band register from edge 4 and captured at edge 5 of a granted request.
-       hit = index below TAGS, valid bit set and stored domain equal to ``tag_req_domain``, as they
-       stand after the bank read (edge 1 with an early read, edge 2 with slot A, edge 3 with slot B).
-       Parity is checked in the
-       slice. A hit of a request with ``tag_req_last`` = 1 clears the valid bit at the edge after
-       the bank read.
+     - driven from the band's return-lane register from edge 6 and captured at edge 7 of a granted
+       request. hit = index below TAGS, valid bit set and stored domain equal to
+       ``tag_req_domain``, as they stand after the bank read, which comes at one edge from 1 to 5.
+       Parity is checked in the slice in cycle 7, and by the band for the free. A hit of a request
+       with ``tag_req_last`` = 1 clears the valid bit at the edge after the bank read.
    * - ``tag_wr_valid``, ``tag_wr_index``, ``tag_wr_entry``, ``tag_wr_domain``
      - out
      - 1, 8, 32, 3
      - registered at edge 5 of a cross-domain non-posted request: its own bank entry and target
        domain. The bank word, the valid bit and the domain are set at edge 8.
-   * - ``tag_free_valid``, ``tag_free_owner``, ``tag_free_index``
+   * - ``tag_alloc_valid``, ``tag_alloc_index``
      - out
-     - 1, 2, 8
-     - registered at edge 6 of an expected last completion: the tag to free. The free leaves the
-       valid bit alone.
+     - 1, 8
+     - registered at edge 3 of a non-posted header: the tag that the allocator handed it at cycle 2.
+       The band takes it as a write that may land on that word at edge 8 of the header.
    * - ``free_in_valid``, ``free_in_index``
      - in
      - 4, 32
      - frees for this slice's bitmap, lane j (slice j's free) at ``free_in_index[8j+7:8j]``. They
-       come from the band's free crossbar register from edge 7 of the completion, and the slice
+       come from the band's free crossbar register from edge 7 of the completion (the band forms
+       the free of an expected last completion from its return-lane register), and the slice
        registers them at edge 8 and applies them to the bitmap at edge 9.
    * - ``cfg_valid``, ``cfg_op``, ``cfg_index``, ``cfg_select``, ``cfg_data``
      - in
@@ -234,7 +236,7 @@ that its slice's front holds it adds one to its later edges.
 
 ``tag_req_valid`` rises only in a cycle in which the front would otherwise advance (an output credit
 is free and no configuration slot is due), so a grant always means that stage 1 advances and the
-response is used at edge 5.
+response is used at edge 7.
 
 .. list-table:: Configuration operations at the slice
    :header-rows: 1
@@ -827,8 +829,8 @@ the free bitmap, searching round-robin from the tag after the last one it alloca
 at edge 5 of its header if the header does not leave as a cross-domain proxy request.
 
 A last completion that finds its entry clears the valid bit at the edge after its bank read, which is
-edge 2 of the completion with an early read, edge 3 with slot A and edge 4 with slot B. An expected last completion also frees its
-tag. The free leaves the valid bit alone. It passes the free crossbar's register and the owner's input
+one of edges 2 to 6 of the completion. An expected last completion also frees its tag. The band forms
+the free from the return-lane register at edge 6, and it leaves the valid bit alone. It passes the free crossbar's register and the owner's input
 register and lands in the owner's bitmap at edge 9. A flush free lands at the third edge after the
 edge that takes the second flush command's last beat. A tag is searchable in the cycle after its free
 lands, and a new request's entry and valid bit are set at its edge 8. The free-tag count adds only bits
@@ -1131,21 +1133,26 @@ Domain register write and headers
    The port-level bounds are those of a table write.
 
 Two or more completions for one bank
-   A bank reads once per edge. A completion can be read early, at edge 1, while it waits in the west
-   port register, when no other request needs that edge, and otherwise has two read slots in its
-   stage-1 cycle. The oldest request (one refused in the previous cycle) is served first, then a
-   rotating order. A request that gets no slot is refused in the same cycle,
-   holds its slice's front for that cycle and asks again. No entry is lost or swapped, and each slice
-   keeps its order. A request whose slot A is booked by the previous cycle's slot-B read of the same
-   slice, index and domain shares that read, unless the booked request is a last completion, and is
-   not refused. Both get the entry as it stands at that read's edge, so a last sharer's clear comes
-   after both hits. Likewise, the next header of a slice that asks for the entry of a slot-A read
-   that is not a last completion's takes that read as its own early read.
+   A bank reads once per edge. A completion can be read at any edge from 1 to 5 of its header: at
+   edge 1 by an early read while it waits in the west port register, when no read that is due needs
+   that edge, and otherwise at an edge from 2 to 5 that the bank books for it, earliest deadline
+   first (*Wivenhoe-RTR specification*, section Tag path). A request is granted when its usable
+   edges exceed the grants of the previous cycle that still wait plus its rank among this cycle's
+   requests of the bank: requests refused in the previous cycle first, then a rotating order. A
+   request that is not granted holds its slice's front for that cycle and asks again. No entry is
+   lost or swapped, and each slice keeps its order. A request shares a read that is due for the same
+   slice, index and domain unless a last completion has joined that read, and is not refused. All
+   sharers get the entry as it stands at that read's edge, so a last sharer's clear comes after every
+   hit of that read. A request whose index equals that of a due read that it cannot share is refused
+   until that read has been made, so the reads of one tag come in the order in which their headers
+   were granted.
 
 Bank read and write of one word
-   The arbiter treats a slot whose edge writes the requested word (either half) as taken. A read never
-   shares an edge with a write of its word, and a read after the write's edge sees the new entry,
-   valid bit and domain.
+   The band learns every bank write five edges before it can land, from the owner's
+   ``tag_alloc_*``, and treats an edge at which a write may land on the requested word (either half)
+   as unusable for that request. A read never shares an edge with a write of its word, and a read
+   after the write's edge sees the new entry, valid bit and domain. An allocation whose header then
+   stays in its domain writes nothing and only costs that edge.
 
 Allocation and free of one tag
    The allocator picks only tags that are free at the start of the cycle, and a freed tag is

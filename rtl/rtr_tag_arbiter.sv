@@ -1,100 +1,364 @@
-// Read slot arbiter of one tag bank.
-// A request that sits in a slice's stage-1 register in cycle c can read the bank at edge c+1 (slot A)
-// or at edge c+2 (slot B). Slot A is gone when the previous cycle handed it out as a slot B, and an
-// edge at which a delayed write lands on the requested word cannot serve that request. A request
-// that shares the reserved slot-B read (same slice, same tag, not after a last completion) needs no
-// slot of its own, and nor does one that the early read at edge c has served. Requests refused in the previous cycle go first, the rest in a rotating order; a
-// request without a slot is refused in the same cycle.
+// Read order of one tag bank.
+// A read is due from the cycle in which it is granted until its deadline, the fifth edge of its
+// header's window. The next edge goes to the due read with the earliest deadline: a read booked for
+// it, then last cycle's grants, then this cycle's, and only then an early read for a header still in
+// its slice's west port register. Last cycle's grants that did not get the next edge are booked at
+// the two edges after it. A request is granted when its usable edges exceed the grants still
+// waiting plus its rank, it shares a due read of the same slice and entry that no last completion
+// has joined, and it is refused while a read of the same index that it cannot share is due.
 module rtr_tag_arbiter (
   input  logic            clk,
   input  logic            rst_n,
 
+  // stage-1 requests of the four slices
   input  logic [3:0]      request,
-  input  logic [3:0][6:0] request_word,
-  input  logic [3:0]      share,
-  input  logic [3:0]      served,
-
-  input  logic            write1_valid,
-  input  logic [6:0]      write1_word,
-  input  logic            write2_valid,
-  input  logic [6:0]      write2_word,
-
+  input  logic [3:0][7:0] request_index,
+  input  logic [3:0][2:0] request_domain,
+  input  logic [3:0]      request_last,
+  input  logic [3:0]      request_early,
   output logic [3:0]      grant,
-  output logic [3:0]      grant_a,
-  output logic [3:0]      grant_b,
-  output logic            slot_a_reserved
+
+  // stage-0 early requests
+  input  logic [3:0]      early_request,
+  input  logic [3:0][7:0] early_index,
+  input  logic [3:0][2:0] early_domain,
+
+  // words that writes may land on at edges c+1 to c+4
+  input  logic [3:0]      write_valid,
+  input  logic [3:0][6:0] write_word,
+
+  // read at the next edge
+  output logic            read_valid,
+  output logic [7:0]      read_index,
+
+  // read booked for the next edge, whose hit is looked up in this cycle
+  output logic            booked_valid,
+  output logic [7:0]      booked_index,
+  output logic [2:0]      booked_domain,
+
+  // read made at the last edge, with the headers it serves by age (bit 0: the header in stage 1)
+  output logic            flight_valid,
+  output logic            flight_booked,
+  output logic [1:0]      flight_slice,
+  output logic [7:0]      flight_index,
+  output logic [2:0]      flight_domain,
+  output logic            flight_last,
+  output logic [4:0]      flight_targets
 );
 
+  // Order of this cycle's requests
   // Pairs of slices in the order (0,1) (0,2) (0,3) (1,2) (1,3) (2,3)
   function automatic int pair_index(input int low, input int high);
     return (low == 0) ? (high - 1) : (low + high);
   endfunction
 
-  logic [1:0] pointer_q;
-  logic [5:0] low_first_q;
-  logic       reserved_q;
-
-  // t is served before s
-  logic [3:0][3:0] ahead;
-
-  always_comb begin
+  function automatic logic [3:0][3:0] ahead_matrix(input logic [5:0] low_first);
+    logic [3:0][3:0] ahead;
     for (int s = 0; s < 4; s++) begin
       for (int t = 0; t < 4; t++) begin
         if (t == s) begin
           ahead[s][t] = 1'b0;
         end else if (t < s) begin
-          ahead[s][t] = low_first_q[pair_index(t, s)];
+          ahead[s][t] = low_first[pair_index(t, s)];
         end else begin
-          ahead[s][t] = !low_first_q[pair_index(s, t)];
+          ahead[s][t] = !low_first[pair_index(s, t)];
         end
       end
     end
-  end
+    return ahead;
+  endfunction
 
-  // Slots each request could use
-  logic [3:0] can_a;
-  logic [3:0] can_b;
+  logic [1:0]      pointer_q;
+  logic [5:0]      low_first_q;
+  logic [3:0][3:0] ahead;
+
+  assign ahead = ahead_matrix(low_first_q);
+
+  // Booked reads: entry 0 for edge c+1, entry 1 for edge c+2
+  logic [1:0]      booked_valid_q;
+  logic [1:0][1:0] booked_slice_q;
+  logic [1:0][7:0] booked_index_q;
+  logic [1:0][2:0] booked_domain_q;
+  logic [1:0]      booked_last_q;
+  logic [1:0][4:0] booked_targets_q;
+
+  // Grants of the last cycle without an edge, one per slice, in the order of that cycle
+  logic [3:0]      waiting_q;
+  logic [3:0][7:0] waiting_index_q;
+  logic [3:0][2:0] waiting_domain_q;
+  logic [3:0]      waiting_last_q;
+  logic [3:0][4:0] waiting_targets_q;
+  logic [5:0]      waiting_low_first_q;
+  logic [2:0]      waiting_count_q;
+  logic [3:0][3:0] waiting_ahead;
+
+  assign waiting_ahead = ahead_matrix(waiting_low_first_q);
+
+  // Read made at the last edge
+  logic       flight_read_q;
+  logic       flight_booked_q;
+  logic [1:0] flight_slice_q;
+  logic [7:0] flight_index_q;
+  logic [2:0] flight_domain_q;
+  logic       flight_last_q;
+  logic [4:0] flight_targets_q;
+  logic       flight_early_q;
+
+  // Usable edges c+1 to c+4 of a word
+  function automatic logic [3:0] usable_edges(input logic [6:0] word,
+                                              input logic [1:0] booked,
+                                              input logic [3:0] written,
+                                              input logic [3:0][6:0] written_word);
+    logic [3:0] usable;
+    for (int k = 0; k < 4; k++) begin
+      usable[k] = !(written[k] && written_word[k] == word);
+    end
+    usable[0] = usable[0] && !booked[0];
+    usable[1] = usable[1] && !booked[1];
+    return usable;
+  endfunction
+
+  function automatic logic [2:0] count_ones(input logic [3:0] bits);
+    return 3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]);
+  endfunction
+
+  // Early read at the last edge, served by its header now in stage 1
+  logic [3:0] served;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      can_a[s] = request[s] && !served[s] && !reserved_q && !(write2_valid && write2_word == request_word[s]);
-      can_b[s] = request[s] && !served[s] && !share[s] && !(write1_valid && write1_word == request_word[s]);
+      served[s] = request[s] && request_early[s] && flight_early_q && flight_slice_q == 2'(s);
     end
   end
 
-  // A request loses slot A to any earlier request that can use it, and slot B to any earlier
-  // request that can use B and does not win A. The second rule is written out over pairs of
-  // earlier requests, so that the grant is two gate levels of products behind can_a and can_b.
-  logic [3:0] lose_a;
-  logic [3:0] lose_b;
+  // Sharing a due read of the same slice, index and domain that no last completion has joined. At
+  // most one due read can match, since a second one would have shared the first or been refused.
+  logic [3:0] share_flight;
+  logic [3:0] share_booked0;
+  logic [3:0] share_booked1;
+  logic [3:0] share_waiting;
+  logic [3:0] share;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      lose_a[s] = |(can_a & ahead[s]);
-      lose_b[s] = 1'b0;
+      share_flight[s] = flight_read_q && !flight_last_q && flight_slice_q == 2'(s)
+                        && flight_index_q == request_index[s] && flight_domain_q == request_domain[s];
+      share_booked0[s] = booked_valid_q[0] && !booked_last_q[0] && booked_slice_q[0] == 2'(s)
+                         && booked_index_q[0] == request_index[s] && booked_domain_q[0] == request_domain[s];
+      share_booked1[s] = booked_valid_q[1] && !booked_last_q[1] && booked_slice_q[1] == 2'(s)
+                         && booked_index_q[1] == request_index[s] && booked_domain_q[1] == request_domain[s];
+      share_waiting[s] = waiting_q[s] && !waiting_last_q[s]
+                         && waiting_index_q[s] == request_index[s] && waiting_domain_q[s] == request_domain[s];
+      share[s] = request[s] && !served[s]
+                 && (share_flight[s] || share_booked0[s] || share_booked1[s] || share_waiting[s]);
+    end
+  end
+
+  // Reads of one index stay in grant order
+  logic [3:0] index_due;
+  logic [3:0] conflict;
+
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      index_due[s] = (booked_valid_q[0] && booked_index_q[0] == request_index[s])
+                     || (booked_valid_q[1] && booked_index_q[1] == request_index[s]);
       for (int t = 0; t < 4; t++) begin
-        lose_b[s] = lose_b[s] || (ahead[s][t] && can_b[t] && !can_a[t]);
-        for (int u = 0; u < 4; u++) begin
-          lose_b[s] = lose_b[s] || (ahead[s][t] && ahead[t][u] && can_b[t] && can_a[u]);
+        if (waiting_q[t] && waiting_index_q[t] == request_index[s]) begin
+          index_due[s] = 1'b1;
+        end
+        if (ahead[s][t] && request[t] && !served[t] && request_index[t] == request_index[s]) begin
+          index_due[s] = 1'b1;
         end
       end
-      grant[s] = (can_a[s] && !lose_a[s]) || (can_b[s] && !lose_b[s]) || share[s] || served[s];
-      grant_a[s] = can_a[s] && !lose_a[s];
+      conflict[s] = index_due[s] && !share[s];
     end
-    grant_b = grant & ~grant_a & ~share & ~served;
   end
 
-  assign slot_a_reserved = reserved_q;
+  // Grant by count
+  logic [3:0]      candidate;
+  logic [3:0][3:0] request_usable;
+  logic [3:0][2:0] rank;
+  logic [3:0]      fits;
+  logic [3:0]      granted;
 
-  // Next order
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      candidate[s] = request[s] && !served[s] && !share[s] && !conflict[s];
+    end
+    for (int s = 0; s < 4; s++) begin
+      request_usable[s] = usable_edges(request_index[s][7:1], booked_valid_q, write_valid, write_word);
+      rank[s] = count_ones(ahead[s] & candidate);
+      fits[s] = count_ones(request_usable[s]) > waiting_count_q + rank[s];
+      granted[s] = candidate[s] && fits[s];
+      grant[s] = served[s] || share[s] || granted[s];
+    end
+  end
+
+  // Next edge
+  logic [3:0] waiting_can;
+  logic [3:0] waiting_pick;
+  logic [3:0] granted_can;
+  logic [3:0] granted_pick;
+  logic [3:0] early_can;
+  logic [3:0] early_pick;
+  logic [1:0] early_pointer_q;
+
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      waiting_can[t] = waiting_q[t] && !booked_valid_q[0]
+                       && usable_edges(waiting_index_q[t][7:1], booked_valid_q, write_valid, write_word)[0];
+      granted_can[t] = granted[t] && request_usable[t][0];
+    end
+    for (int t = 0; t < 4; t++) begin
+      waiting_pick[t] = waiting_can[t] && !(|(waiting_can & waiting_ahead[t]));
+      granted_pick[t] = granted_can[t] && !(|(granted_can & ahead[t])) && !(|waiting_can);
+    end
+  end
+
+  // An early read takes only an edge that no due read can use, and never overtakes a due read of
+  // its index.
+  logic next_edge_taken;
+
+  assign next_edge_taken = booked_valid_q[0] || (|waiting_can) || (|granted_can);
+
+  always_comb begin
+    logic taken;
+    for (int e = 0; e < 4; e++) begin
+      early_can[e] = early_request[e] && !next_edge_taken
+                     && usable_edges(early_index[e][7:1], booked_valid_q, write_valid, write_word)[0]
+                     && !(booked_valid_q[1] && booked_index_q[1] == early_index[e]);
+      for (int t = 0; t < 4; t++) begin
+        if (waiting_q[t] && waiting_index_q[t] == early_index[e]) begin
+          early_can[e] = 1'b0;
+        end
+        if (request[t] && !served[t] && request_index[t] == early_index[e]) begin
+          early_can[e] = 1'b0;
+        end
+      end
+    end
+    taken = 1'b0;
+    early_pick = 4'b0000;
+    for (int k = 0; k < 4; k++) begin
+      if (early_can[2'(early_pointer_q + 2'(k))] && !taken) begin
+        early_pick[2'(early_pointer_q + 2'(k))] = 1'b1;
+        taken = 1'b1;
+      end
+    end
+  end
+
+  // Due reads after this cycle's joins
+  logic [1:0][4:0] booked_targets;
+  logic [1:0]      booked_last;
+  logic [3:0][4:0] waiting_targets;
+  logic [3:0]      waiting_last;
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      booked_targets[k] = booked_targets_q[k];
+      booked_last[k] = booked_last_q[k];
+    end
+    for (int s = 0; s < 4; s++) begin
+      waiting_targets[s] = waiting_targets_q[s];
+      waiting_last[s] = waiting_last_q[s];
+    end
+    for (int s = 0; s < 4; s++) begin
+      if (share[s] && !share_flight[s] && share_booked0[s]) begin
+        booked_targets[0][0] = 1'b1;
+        booked_last[0] = booked_last[0] || request_last[s];
+      end
+      if (share[s] && !share_flight[s] && !share_booked0[s] && share_booked1[s]) begin
+        booked_targets[1][0] = 1'b1;
+        booked_last[1] = booked_last[1] || request_last[s];
+      end
+      if (share[s] && !share_flight[s] && !share_booked0[s] && !share_booked1[s]) begin
+        waiting_targets[s][0] = 1'b1;
+        waiting_last[s] = waiting_last[s] || request_last[s];
+      end
+    end
+  end
+
+  // Read in flight as it serves this cycle
+  always_comb begin
+    flight_valid = flight_read_q;
+    flight_booked = flight_booked_q;
+    flight_slice = flight_slice_q;
+    flight_index = flight_index_q;
+    flight_domain = flight_domain_q;
+    flight_last = flight_last_q;
+    flight_targets = flight_targets_q;
+    for (int s = 0; s < 4; s++) begin
+      if (share[s] && share_flight[s]) begin
+        flight_targets[0] = 1'b1;
+        flight_last = flight_last || request_last[s];
+      end
+      if (served[s]) begin
+        flight_valid = 1'b1;
+        flight_last = request_last[s];
+        flight_targets = 5'b00001;
+      end
+    end
+  end
+
+  // Read at the next edge
+  always_comb begin
+    read_valid = booked_valid_q[0] || (|waiting_pick) || (|granted_pick) || (|early_pick);
+    read_index = 8'd0;
+    if (booked_valid_q[0]) begin
+      read_index = booked_index_q[0];
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (waiting_pick[t]) begin
+          read_index = read_index | waiting_index_q[t];
+        end
+        if (granted_pick[t]) begin
+          read_index = read_index | request_index[t];
+        end
+        if (early_pick[t]) begin
+          read_index = read_index | early_index[t];
+        end
+      end
+    end
+  end
+
+  assign booked_valid = booked_valid_q[0];
+  assign booked_index = booked_index_q[0];
+  assign booked_domain = booked_domain_q[0];
+
+  // Booking of last cycle's grants that did not get the next edge, in their order: each takes the
+  // earlier of c+2 and c+3 that it can use and the one ahead of it left. The grant rule leaves at
+  // most two of them.
+  logic [3:0] remaining;
+  logic [3:0] remaining_first;
+  logic [3:0] can_second;
+  logic [3:0] can_third;
+  logic       first_takes_second;
+  logic [3:0] book_second;
+  logic [3:0] book_third;
+
+  always_comb begin
+    remaining = waiting_q & ~waiting_pick;
+    for (int t = 0; t < 4; t++) begin
+      remaining_first[t] = remaining[t] && !(|(remaining & waiting_ahead[t]));
+      can_second[t] = usable_edges(waiting_index_q[t][7:1], booked_valid_q, write_valid, write_word)[1];
+      can_third[t] = usable_edges(waiting_index_q[t][7:1], booked_valid_q, write_valid, write_word)[2];
+    end
+    first_takes_second = |(remaining_first & can_second);
+    for (int t = 0; t < 4; t++) begin
+      if (remaining_first[t]) begin
+        book_second[t] = can_second[t];
+      end else begin
+        book_second[t] = remaining[t] && !first_takes_second && can_second[t];
+      end
+      book_third[t] = remaining[t] && !book_second[t];
+    end
+  end
+
+  // Next order of requests
   logic [3:0] refused_next;
   logic [1:0] pointer_next;
   logic [5:0] low_first_next;
 
   assign refused_next = request & ~grant;
-
-  // The rotating part of the order turns every cycle instead of following the last slice served,
-  // which would add the grant encoding to the end of an already long path.
   assign pointer_next = pointer_q + 2'd1;
 
   always_comb begin
@@ -109,15 +373,107 @@ module rtr_tag_arbiter (
     end
   end
 
+  // Registers
+  logic [3:0] waiting_next;
+
+  assign waiting_next = granted & ~granted_pick;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer_q <= 2'd0;
       low_first_q <= 6'b111111;
-      reserved_q <= 1'b0;
+      early_pointer_q <= 2'd0;
+      booked_valid_q <= 2'b00;
+      waiting_q <= 4'b0000;
+      waiting_count_q <= 3'd0;
+      flight_read_q <= 1'b0;
+      flight_early_q <= 1'b0;
     end else begin
       pointer_q <= pointer_next;
       low_first_q <= low_first_next;
-      reserved_q <= |grant_b;
+      early_pointer_q <= early_pointer_q + 2'd1;
+      booked_valid_q[0] <= booked_valid_q[1] || (|book_second);
+      booked_valid_q[1] <= |book_third;
+      waiting_q <= waiting_next;
+      waiting_count_q <= count_ones(waiting_next);
+      flight_read_q <= booked_valid_q[0] || (|waiting_pick) || (|granted_pick);
+      flight_early_q <= |early_pick;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    waiting_low_first_q <= low_first_q;
+    for (int s = 0; s < 4; s++) begin
+      waiting_index_q[s] <= request_index[s];
+      waiting_domain_q[s] <= request_domain[s];
+      waiting_last_q[s] <= request_last[s];
+      waiting_targets_q[s] <= 5'b00010;
+    end
+  end
+
+  // Booked entries move one edge closer, and targets age by one
+  always_ff @(posedge clk) begin
+    if (booked_valid_q[1]) begin
+      booked_slice_q[0] <= booked_slice_q[1];
+      booked_index_q[0] <= booked_index_q[1];
+      booked_domain_q[0] <= booked_domain_q[1];
+      booked_last_q[0] <= booked_last[1];
+      booked_targets_q[0] <= {booked_targets[1][3:0], 1'b0};
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (book_second[t]) begin
+          booked_slice_q[0] <= 2'(t);
+          booked_index_q[0] <= waiting_index_q[t];
+          booked_domain_q[0] <= waiting_domain_q[t];
+          booked_last_q[0] <= waiting_last[t];
+          booked_targets_q[0] <= {waiting_targets[t][3:0], 1'b0};
+        end
+      end
+    end
+    for (int t = 0; t < 4; t++) begin
+      if (book_third[t]) begin
+        booked_slice_q[1] <= 2'(t);
+        booked_index_q[1] <= waiting_index_q[t];
+        booked_domain_q[1] <= waiting_domain_q[t];
+        booked_last_q[1] <= waiting_last[t];
+        booked_targets_q[1] <= {waiting_targets[t][3:0], 1'b0};
+      end
+    end
+  end
+
+  // Record of the read made at the next edge
+  always_ff @(posedge clk) begin
+    flight_booked_q <= booked_valid_q[0];
+    if (booked_valid_q[0]) begin
+      flight_slice_q <= booked_slice_q[0];
+      flight_index_q <= booked_index_q[0];
+      flight_domain_q <= booked_domain_q[0];
+      flight_last_q <= booked_last[0];
+      flight_targets_q <= {booked_targets[0][3:0], 1'b0};
+    end else begin
+      for (int t = 0; t < 4; t++) begin
+        if (waiting_pick[t]) begin
+          flight_slice_q <= 2'(t);
+          flight_index_q <= waiting_index_q[t];
+          flight_domain_q <= waiting_domain_q[t];
+          flight_last_q <= waiting_last[t];
+          flight_targets_q <= {waiting_targets[t][3:0], 1'b0};
+        end
+        if (granted_pick[t]) begin
+          flight_slice_q <= 2'(t);
+          flight_index_q <= request_index[t];
+          flight_domain_q <= request_domain[t];
+          flight_last_q <= request_last[t];
+          flight_targets_q <= 5'b00010;
+        end
+        if (early_pick[t]) begin
+          flight_slice_q <= 2'(t);
+          flight_index_q <= early_index[t];
+          flight_domain_q <= early_domain[t];
+          flight_last_q <= 1'b0;
+          flight_targets_q <= 5'b00000;
+        end
+      end
     end
   end
 

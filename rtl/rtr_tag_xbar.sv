@@ -1,8 +1,8 @@
-// Tag banks of the four slices with their read and free crossbars.
-// A proxy completion in any slice reads the bank of the slice that owns its tag, and the entry comes
-// back on the reading slice's own return lane at edge 5 of its header. A last completion that finds
-// its entry clears the valid bit at the edge after its read, and its free later reaches the owner's
-// bitmap through one register.
+// Tag banks of the four slices with their delay lines, return lanes and free crossbar.
+// A proxy completion in any slice reads the bank of the slice that owns its tag, at any edge of its
+// window, and the entry waits in its slice's delay line until the return-lane register at edge 6 of
+// its header. The free of an expected last completion is formed from that register and reaches the
+// owner's bitmap through the crossbar register.
 module rtr_tag_xbar (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,16 +24,15 @@ module rtr_tag_xbar (
   output logic [3:0][31:0] tag_rsp_entry,
   output logic [3:0]       tag_rsp_hit,
 
-  // bank writes, slice k into bank k
+  // allocations and bank writes, slice k into bank k
+  input  logic [3:0]       tag_alloc_valid,
+  input  logic [3:0][7:0]  tag_alloc_index,
   input  logic [3:0]       tag_wr_valid,
   input  logic [3:0][7:0]  tag_wr_index,
   input  logic [3:0][31:0] tag_wr_entry,
   input  logic [3:0][2:0]  tag_wr_domain,
 
-  // frees
-  input  logic [3:0]       tag_free_valid,
-  input  logic [3:0][1:0]  tag_free_owner,
-  input  logic [3:0][7:0]  tag_free_index,
+  // frees to the owners' bitmaps
   output logic [3:0][3:0]  free_in_valid,
   output logic [3:0][31:0] free_in_index,
 
@@ -44,10 +43,9 @@ module rtr_tag_xbar (
   output logic             flush_cancel
 );
 
-  // Requests and frees sorted by bank
+  // Requests sorted by bank
   logic [3:0][3:0] bank_request;
   logic [3:0][3:0] bank_early;
-  logic [3:0][3:0] bank_free;
   logic [3:0][3:0] bank_grant;
 
   always_comb begin
@@ -55,24 +53,16 @@ module rtr_tag_xbar (
       for (int s = 0; s < 4; s++) begin
         bank_request[b][s] = tag_req_valid[s] && tag_req_owner[s] == 2'(b);
         bank_early[b][s] = tag_early_valid[s] && tag_early_owner[s] == 2'(b);
-        bank_free[b][s] = tag_free_valid[s] && tag_free_owner[s] == 2'(b);
       end
     end
   end
 
   // Banks
-  logic [3:0]       slot_a_valid;
-  logic [3:0][1:0]  slot_a_slice;
-  logic [3:0]       slot_a_hit;
-  logic [3:0][31:0] slot_a_entry;
-  logic [3:0]       slot_b_valid;
-  logic [3:0][1:0]  slot_b_slice;
-  logic [3:0]       slot_b_hit;
-  logic [3:0][31:0] slot_b_entry;
-  logic [3:0]       early_valid;
-  logic [3:0][1:0]  early_slice;
-  logic [3:0]       early_hit;
-  logic [3:0][31:0] early_entry;
+  logic [3:0]       result_valid;
+  logic [3:0][1:0]  result_slice;
+  logic [3:0][4:0]  result_targets;
+  logic [3:0]       result_hit;
+  logic [3:0][31:0] result_entry;
   logic [3:0]       flush_written;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
@@ -88,6 +78,8 @@ module rtr_tag_xbar (
       .early_request  (bank_early[b]),
       .early_index    (tag_early_index),
       .early_domain   (tag_early_domain),
+      .alloc_valid    (tag_alloc_valid[b]),
+      .alloc_index    (tag_alloc_index[b]),
       .write_valid    (tag_wr_valid[b]),
       .write_index    (tag_wr_index[b]),
       .write_entry    (tag_wr_entry[b]),
@@ -95,18 +87,11 @@ module rtr_tag_xbar (
       .flush_valid    (flush_valid && flush_slice == 2'(b)),
       .flush_index    (flush_index),
       .flush_written  (flush_written[b]),
-      .slot_a_valid   (slot_a_valid[b]),
-      .slot_a_slice   (slot_a_slice[b]),
-      .slot_a_hit     (slot_a_hit[b]),
-      .slot_a_entry   (slot_a_entry[b]),
-      .slot_b_valid   (slot_b_valid[b]),
-      .slot_b_slice   (slot_b_slice[b]),
-      .slot_b_hit     (slot_b_hit[b]),
-      .slot_b_entry   (slot_b_entry[b]),
-      .early_valid    (early_valid[b]),
-      .early_slice    (early_slice[b]),
-      .early_hit      (early_hit[b]),
-      .early_entry    (early_entry[b])
+      .result_valid   (result_valid[b]),
+      .result_slice   (result_slice[b]),
+      .result_targets (result_targets[b]),
+      .result_hit     (result_hit[b]),
+      .result_entry   (result_entry[b])
     );
   end
 
@@ -117,27 +102,34 @@ module rtr_tag_xbar (
     end
   end
 
-  // Return lanes. At most one bank result is due on a lane in any cycle, because every result
-  // leaves here at the same point of its header and a slice sends one request per cycle.
-  logic [3:0][31:0] lane_entry;
-  logic [3:0]       lane_hit;
+  // Delay lines
+  // Position p of slice j's line holds the header in stage p + 2, loaded at that header's edge
+  // p + 2. A read loads the position of every header that it serves at the edge after the read, and
+  // the other positions follow their headers. Position 4 is the return-lane register. Each header
+  // has one read, so at most one bank loads a position at any edge.
+  logic [3:0][4:0]       line_request_q;
+  logic [3:0][4:0]       line_last_q;
+  logic [3:0][4:0][1:0]  line_owner_q;
+  logic [3:0][4:0][7:0]  line_index_q;
+  logic [3:0][4:0]       line_hit_q;
+  logic [3:0][4:0][31:0] line_entry_q;
+
+  logic [3:0][4:0]       line_load;
+  logic [3:0][4:0]       load_hit;
+  logic [3:0][4:0][31:0] load_entry;
 
   always_comb begin
     for (int j = 0; j < 4; j++) begin
-      lane_entry[j] = 32'd0;
-      lane_hit[j] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        if (slot_a_valid[b] && slot_a_slice[b] == 2'(j)) begin
-          lane_entry[j] = lane_entry[j] | slot_a_entry[b];
-          lane_hit[j] = lane_hit[j] | slot_a_hit[b];
-        end
-        if (slot_b_valid[b] && slot_b_slice[b] == 2'(j)) begin
-          lane_entry[j] = lane_entry[j] | slot_b_entry[b];
-          lane_hit[j] = lane_hit[j] | slot_b_hit[b];
-        end
-        if (early_valid[b] && early_slice[b] == 2'(j)) begin
-          lane_entry[j] = lane_entry[j] | early_entry[b];
-          lane_hit[j] = lane_hit[j] | early_hit[b];
+      for (int p = 0; p < 5; p++) begin
+        line_load[j][p] = 1'b0;
+        load_hit[j][p] = 1'b0;
+        load_entry[j][p] = 32'd0;
+        for (int b = 0; b < 4; b++) begin
+          if (result_valid[b] && result_slice[b] == 2'(j) && result_targets[b][p]) begin
+            line_load[j][p] = 1'b1;
+            load_hit[j][p] = load_hit[j][p] | result_hit[b];
+            load_entry[j][p] = load_entry[j][p] | result_entry[b];
+          end
         end
       end
     end
@@ -145,31 +137,77 @@ module rtr_tag_xbar (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_rsp_hit <= 4'b0000;
+      line_request_q <= '0;
+      line_hit_q <= '0;
     end else begin
-      tag_rsp_hit <= lane_hit;
+      for (int j = 0; j < 4; j++) begin
+        line_request_q[j] <= {line_request_q[j][3:0], tag_req_valid[j] && tag_req_grant[j]};
+        for (int p = 0; p < 5; p++) begin
+          if (line_load[j][p]) begin
+            line_hit_q[j][p] <= load_hit[j][p];
+          end else if (p == 0) begin
+            line_hit_q[j][p] <= 1'b0;
+          end else begin
+            line_hit_q[j][p] <= line_hit_q[j][p - 1];
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_rsp_entry <= lane_entry;
+    for (int j = 0; j < 4; j++) begin
+      line_last_q[j] <= {line_last_q[j][3:0], tag_req_last[j]};
+      line_owner_q[j] <= {line_owner_q[j][3:0], tag_req_owner[j]};
+      line_index_q[j] <= {line_index_q[j][3:0], tag_req_index[j]};
+      for (int p = 0; p < 5; p++) begin
+        if (line_load[j][p]) begin
+          line_entry_q[j][p] <= load_entry[j][p];
+        end else if (p == 0) begin
+          line_entry_q[j][p] <= 32'd0;
+        end else begin
+          line_entry_q[j][p] <= line_entry_q[j][p - 1];
+        end
+      end
+    end
   end
 
-  // Free crossbar, lane s of every owner carries slice s's free
+  // Return lanes
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      tag_rsp_entry[j] = line_entry_q[j][4];
+      tag_rsp_hit[j] = line_hit_q[j][4];
+    end
+  end
+
+  // Free of an expected last completion, from the return-lane register, so that it passes the
+  // crossbar register at edge 7 of its header as in release 1.0. Lane j of every owner carries
+  // slice j's free.
+  logic [3:0]      lane_free;
   logic [3:0][7:0] free_index_q;
+
+  always_comb begin
+    for (int j = 0; j < 4; j++) begin
+      lane_free[j] = line_request_q[j][4] && line_last_q[j][4] && line_hit_q[j][4] && !(^line_entry_q[j][4]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_in_valid <= '0;
     end else begin
       for (int o = 0; o < 4; o++) begin
-        free_in_valid[o] <= bank_free[o];
+        for (int j = 0; j < 4; j++) begin
+          free_in_valid[o][j] <= lane_free[j] && line_owner_q[j][4] == 2'(o);
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    free_index_q <= tag_free_index;
+    for (int j = 0; j < 4; j++) begin
+      free_index_q[j] <= line_index_q[j][4];
+    end
   end
 
   always_comb begin

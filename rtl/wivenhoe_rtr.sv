@@ -84,9 +84,8 @@ module wivenhoe_rtr (
   logic [3:0][7:0]  tag_wr_index;
   logic [3:0][31:0] tag_wr_entry;
   logic [3:0][2:0]  tag_wr_domain;
-  logic [3:0]       tag_free_valid;
-  logic [3:0][1:0]  tag_free_owner;
-  logic [3:0][7:0]  tag_free_index;
+  logic [3:0]       tag_alloc_valid;
+  logic [3:0][7:0]  tag_alloc_index;
   logic [3:0][3:0]  free_in_valid;
   logic [3:0][31:0] free_in_index;
 
@@ -131,9 +130,8 @@ module wivenhoe_rtr (
     .tag_wr_index   (tag_wr_index[0]),
     .tag_wr_entry   (tag_wr_entry[0]),
     .tag_wr_domain  (tag_wr_domain[0]),
-    .tag_free_valid (tag_free_valid[0]),
-    .tag_free_owner (tag_free_owner[0]),
-    .tag_free_index (tag_free_index[0]),
+    .tag_alloc_valid (tag_alloc_valid[0]),
+    .tag_alloc_index (tag_alloc_index[0]),
     .free_in_valid  (free_in_valid[0]),
     .free_in_index  (free_in_index[0]),
     .cfg_valid      (cfg_valid),
@@ -178,9 +176,8 @@ module wivenhoe_rtr (
     .tag_wr_index   (tag_wr_index[1]),
     .tag_wr_entry   (tag_wr_entry[1]),
     .tag_wr_domain  (tag_wr_domain[1]),
-    .tag_free_valid (tag_free_valid[1]),
-    .tag_free_owner (tag_free_owner[1]),
-    .tag_free_index (tag_free_index[1]),
+    .tag_alloc_valid (tag_alloc_valid[1]),
+    .tag_alloc_index (tag_alloc_index[1]),
     .free_in_valid  (free_in_valid[1]),
     .free_in_index  (free_in_index[1]),
     .cfg_valid      (cfg_valid),
@@ -225,9 +222,8 @@ module wivenhoe_rtr (
     .tag_wr_index   (tag_wr_index[2]),
     .tag_wr_entry   (tag_wr_entry[2]),
     .tag_wr_domain  (tag_wr_domain[2]),
-    .tag_free_valid (tag_free_valid[2]),
-    .tag_free_owner (tag_free_owner[2]),
-    .tag_free_index (tag_free_index[2]),
+    .tag_alloc_valid (tag_alloc_valid[2]),
+    .tag_alloc_index (tag_alloc_index[2]),
     .free_in_valid  (free_in_valid[2]),
     .free_in_index  (free_in_index[2]),
     .cfg_valid      (cfg_valid),
@@ -272,9 +268,8 @@ module wivenhoe_rtr (
     .tag_wr_index   (tag_wr_index[3]),
     .tag_wr_entry   (tag_wr_entry[3]),
     .tag_wr_domain  (tag_wr_domain[3]),
-    .tag_free_valid (tag_free_valid[3]),
-    .tag_free_owner (tag_free_owner[3]),
-    .tag_free_index (tag_free_index[3]),
+    .tag_alloc_valid (tag_alloc_valid[3]),
+    .tag_alloc_index (tag_alloc_index[3]),
     .free_in_valid  (free_in_valid[3]),
     .free_in_index  (free_in_index[3]),
     .cfg_valid      (cfg_valid),
@@ -314,9 +309,8 @@ module wivenhoe_rtr (
     .tag_wr_index   (tag_wr_index),
     .tag_wr_entry   (tag_wr_entry),
     .tag_wr_domain  (tag_wr_domain),
-    .tag_free_valid (tag_free_valid),
-    .tag_free_owner (tag_free_owner),
-    .tag_free_index (tag_free_index),
+    .tag_alloc_valid (tag_alloc_valid),
+    .tag_alloc_index (tag_alloc_index),
     .free_in_valid  (free_in_valid),
     .free_in_index  (free_in_index),
     .flush_valid    (flush_valid),

@@ -80,7 +80,7 @@ modes = ["func"]
 input_ns = [0.0, 0.600]
 
 [[timing.port]]
-name = ["tag_wr_*", "tag_free_*", "cfg_done", "cfg_rd_data*"]
+name = ["tag_wr_*", "tag_alloc_*", "cfg_done", "cfg_rd_data*"]
 modes = ["func"]
 output_ns = [0.0, 0.600]
 
