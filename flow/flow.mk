@@ -7,7 +7,7 @@ TOP_BUILD := build/wivenhoe_rtr
 FLOW_COMMON := flow/settings.tcl
 
 .PHONY: floorplan-slice place-slice cts-slice route-slice eco-slice gds-slice final-slice abstract-slice picture-slice
-.PHONY: check-sources-slice floorplan-top place-top cts-top route-top eco-top gds-top picture-top
+.PHONY: check-sources-slice floorplan-top place-top cts-top route-top eco-top gds-top picture-top picture-floorplan-top
 .PHONY: check-sources-top check-sources-top-case
 .PHONY: check-floorplan check-floorplan-slice check-floorplan-top check-floorplan-case
 
@@ -136,6 +136,14 @@ check-sources-top-case: $(TOP_BUILD)/3_pdn.odb
 picture-top: $(TOP_BUILD)/final/wivenhoe_rtr.gds
 	mkdir -p doc/images
 	klayout -zz -r flow/picture.py -rd gds=$< -rd out=doc/images/wivenhoe_rtr.png -rd width=900
+
+# The floorplan is drawn from the DEF that the ECO stage writes, with the slices' SRAMs placed from
+# the routed slice's own DEF.
+picture-floorplan-top: $(TOP_BUILD)/6_1_eco.odb $(SLICE_BUILD)/final/rtr_slice.def
+	mkdir -p doc/images
+	klayout -zz -r flow/picture_floorplan.py -rd source=$(TOP_BUILD)/final/wivenhoe_rtr.def -rd blocks=$(word 2,$^) \
+	  -rd lefs="$(STREAM_LEFS) $(TOP_STREAM_LEFS) $(KIT)/lef/fakeram_256x64.lef $(KIT)/lef/fakeram7_256x32.lef" \
+	  -rd out=doc/images/wivenhoe_rtr_floorplan.png -rd width=900
 
 # floorplan and scan targets of the placed levels
 check-floorplan: check-floorplan-slice check-floorplan-top
