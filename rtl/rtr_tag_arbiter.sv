@@ -175,6 +175,9 @@ module rtr_tag_arbiter (
   end
 
   // Grant by count
+  // A refused request ahead still counts in the rank, which keeps the index compares of the order
+  // rule out of the other requests' grants. It can only refuse a request that would have fitted.
+  logic [3:0]      needs_edge;
   logic [3:0]      candidate;
   logic [3:0][3:0] request_usable;
   logic [3:0][2:0] rank;
@@ -183,11 +186,12 @@ module rtr_tag_arbiter (
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      candidate[s] = request[s] && !served[s] && !share[s] && !conflict[s];
+      needs_edge[s] = request[s] && !served[s] && !share[s];
+      candidate[s] = needs_edge[s] && !conflict[s];
     end
     for (int s = 0; s < 4; s++) begin
       request_usable[s] = usable_edges(request_index[s][7:1], booked_valid_q, write_valid, write_word);
-      rank[s] = count_ones(ahead[s] & candidate);
+      rank[s] = count_ones(ahead[s] & needs_edge);
       fits[s] = count_ones(request_usable[s]) > waiting_count_q + rank[s];
       granted[s] = candidate[s] && fits[s];
       grant[s] = served[s] || share[s] || granted[s];
