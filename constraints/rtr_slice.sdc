@@ -59,8 +59,10 @@ port_budget output 719 [get_ports tag_req_early]
 # The bank takes the last flag only at the read edge, so it is worked out in cycle 1.
 port_budget output 300 [get_ports tag_req_last]
 
-# early tag request, one cycle through the bank's early pick to the read address
-port_budget output 719 [get_ports {tag_early_valid tag_early_owner* tag_early_index* tag_early_domain*}]
+# early tag request, one cycle through the bank's early pick to the read address; the valid flag
+# leaves after the proxy bus compare of cycle 0
+port_budget output 719 [get_ports {tag_early_owner* tag_early_index* tag_early_domain*}]
+port_budget output 600 [get_ports tag_early_valid]
 
 # tag response and frees into the bitmap
 port_budget input 550 [get_ports {tag_rsp_entry* tag_rsp_hit}]

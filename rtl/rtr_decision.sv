@@ -1,9 +1,10 @@
-// Decision logic, cycles 4 to 6 of a slice.
+// Decision logic, cycles 4 to 7 of a slice.
 // Cycle 4 picks the first failed check, decides whether a non-posted request leaves as a
-// cross-domain proxy request, writes its tag entry and releases every other non-posted tag. Cycle 5
-// takes the bank entry of a proxy completion, rewrites the header, sets the destination and poison,
-// frees the tag of an expected last completion and updates the error log. Cycle 6 adds the check
-// bits of the decision.
+// cross-domain proxy request, writes its tag entry and releases every other non-posted tag. Cycles 5
+// and 6 rewrite the header, set destination and poison and add the check bits, and a proxy
+// completion that asked for its bank entry is built there as its error decision. In cycle 7 a good
+// entry swaps in the restored fields with their share of the check bits, and the error log records
+// every code.
 module rtr_decision
   import rtr_pkg::*;
 (
@@ -30,7 +31,6 @@ module rtr_decision
   input  logic                         stage4_non_posted,
   input  logic                         stage4_proxy,
   input  logic                         stage4_tag_request,
-  input  logic                         stage4_last,
   input  logic [TAG_INDEX_WIDTH-1:0]   stage4_tag_index,
 
   // routers, cycle 4
@@ -55,7 +55,7 @@ module rtr_decision
   input  logic [DOMAINS-1:0][4:0]      domain_proxy_dev,
 
   // stage valid bits of the slice
-  input  logic                         stage5_valid,
+  input  logic                         stage7_valid,
 
   // tag bank
   input  logic [TAG_ENTRY_WIDTH-1:0]   tag_rsp_entry,
@@ -64,9 +64,6 @@ module rtr_decision
   output logic [TAG_INDEX_WIDTH-1:0]   tag_wr_index,
   output logic [TAG_ENTRY_WIDTH-1:0]   tag_wr_entry,
   output logic [2:0]                   tag_wr_domain,
-  output logic                         tag_free_valid,
-  output logic [1:0]                   tag_free_owner,
-  output logic [TAG_INDEX_WIDTH-1:0]   tag_free_index,
 
   // local release, cycle 4
   output logic                         release_valid,
@@ -168,7 +165,6 @@ module rtr_decision
   logic                         stage5_cross_request;
   logic                         stage5_proxy;
   logic                         stage5_tag_request;
-  logic                         stage5_last;
   logic [63:2]                  stage5_translated;
   logic [7:0]                   stage5_local_bus;
   logic                         stage5_type0;
@@ -176,8 +172,6 @@ module rtr_decision
   logic [8:0]                   stage5_log_syndrome;
   logic                         stage5_header_corrected;
   logic                         stage5_table_corrected;
-  logic [TAG_ENTRY_WIDTH-1:0]   stage5_tag_entry;
-  logic                         stage5_tag_hit;
 
   always_ff @(posedge stage5_clk) begin
     stage5_data <= stage4_data;
@@ -190,7 +184,6 @@ module rtr_decision
     stage5_cross_request <= cross_request;
     stage5_proxy <= stage4_proxy;
     stage5_tag_request <= stage4_tag_request;
-    stage5_last <= stage4_last;
     stage5_translated <= addr_translated;
     stage5_local_bus <= id_local_bus;
     stage5_type0 <= id_type0;
@@ -198,29 +191,27 @@ module rtr_decision
     stage5_log_syndrome <= log_syndrome;
     stage5_header_corrected <= stage4_corrected;
     stage5_table_corrected <= table_corrected;
-    stage5_tag_entry <= tag_rsp_entry;
-    stage5_tag_hit <= tag_rsp_hit;
   end
 
-  // Proxy completion result
-  logic parity_good;
-  logic tag_found;
-  logic expected;
+  // Errors known before the bank entry
+  // A proxy completion with T9 or T8 set never asks for its entry and is unexpected at once. One
+  // that asked is built here as its error decision, and cycle 7 restores it if the entry is good.
   logic [3:0] error;
-
-  assign parity_good = !(^stage5_tag_entry);
-  assign tag_found = stage5_tag_request && stage5_tag_hit;
-  assign expected = tag_found && parity_good && stage5_error == ERROR_NONE;
+  logic       restore;
+  logic       error_decision;
 
   always_comb begin
     if (stage5_error != ERROR_NONE) begin
       error = stage5_error;
-    end else if (stage5_proxy && !expected) begin
-      error = tag_found ? ERROR_TAG_PARITY : ERROR_UNEXPECTED;
+    end else if (stage5_proxy && !stage5_tag_request) begin
+      error = ERROR_UNEXPECTED;
     end else begin
       error = ERROR_NONE;
     end
   end
+
+  assign restore = stage5_tag_request && error == ERROR_NONE;
+  assign error_decision = error != ERROR_NONE || restore;
 
   // Header rewrite
   logic [2:0]  stage5_domain;
@@ -277,29 +268,17 @@ module rtr_decision
       new_dw0[23] = 1'b0;
       new_dw0[19] = 1'b0;
     end
-
-    // original requester ID and tag of an expected completion
-    if (expected) begin
-      new_dw2[31:16] = stage5_tag_entry[31:16];
-      new_dw0[23] = stage5_tag_entry[15];
-      new_dw0[19] = stage5_tag_entry[14];
-      new_dw2[15:8] = stage5_tag_entry[13:6];
-    end
   end
 
   // Destination and poison
-  logic       has_error;
   logic [3:0] destination;
   logic       poison;
 
-  assign has_error = error != ERROR_NONE;
-  assign poison = has_error || dw0[14];
+  assign poison = error_decision || dw0[14];
 
   always_comb begin
-    if (has_error) begin
+    if (error_decision) begin
       destination = domain_error_port[stage5_domain];
-    end else if (expected) begin
-      destination = stage5_tag_entry[5:2];
     end else if (stage5_route_upstream) begin
       destination = domain_upstream_port[stage5_domain];
     end else begin
@@ -309,30 +288,105 @@ module rtr_decision
 
   // Stage 6
   logic [DECISION_DATA_WIDTH-1:0] stage6_data;
+  logic                           stage6_restore;
+  logic [3:0]                     stage6_error;
+  logic [8:0]                     stage6_log_syndrome;
+  logic [2:0]                     stage6_domain;
+  logic [3:0]                     stage6_source_port;
+  logic                           stage6_header_corrected;
+  logic                           stage6_table_corrected;
 
   always_ff @(posedge stage6_clk) begin
-    if (has_error) begin
+    if (error_decision) begin
       stage6_data <= {poison, destination, stage5_data[159:0]};
     end else begin
       stage6_data <= {poison, destination, stage5_data[159:128], new_dw0, new_dw1, new_dw2, new_dw3};
     end
+    stage6_restore <= restore;
+    stage6_error <= error;
+    stage6_log_syndrome <= stage5_log_syndrome;
+    stage6_domain <= stage5_domain;
+    stage6_source_port <= stage5_data[163:160];
+    stage6_header_corrected <= stage5_header_corrected;
+    stage6_table_corrected <= stage5_table_corrected;
   end
 
-  // Tag free of an expected last completion
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      tag_free_valid <= 1'b0;
+  // Check bits of both candidates
+  // The check is linear, so the fields that an entry may replace add their share apart. A restored
+  // decision takes the header's EP (bit 14 of DW0, never rewritten) as poison, and cycle 7 adds the
+  // share of the entry's own fields.
+  localparam logic [DECISION_DATA_WIDTH-1:0] RESTORED_MASK = restored_decision('1, 1'b1);
+  localparam logic [8:0] POISON_CHECK = decision_check(restored_decision('0, 1'b1));
+
+  logic       stage6_ep;
+  logic [8:0] base_check;
+  logic [8:0] kept_check;
+  logic [8:0] restored_base_check;
+
+  assign stage6_ep = stage6_data[110];
+  assign base_check = decision_check(stage6_data & ~RESTORED_MASK);
+  assign kept_check = base_check ^ decision_check(stage6_data & RESTORED_MASK);
+  assign restored_base_check = stage6_ep ? base_check ^ POISON_CHECK : base_check;
+
+  // Stage 7
+  // The bank entry and hit are registered at the pins at edge 7 and used in this cycle only.
+  logic [DECISION_DATA_WIDTH-1:0] stage7_data;
+  logic [8:0]                     stage7_kept_check;
+  logic [8:0]                     stage7_restored_check;
+  logic                           stage7_restore;
+  logic [3:0]                     stage7_error;
+  logic [8:0]                     stage7_log_syndrome;
+  logic [2:0]                     stage7_domain;
+  logic [3:0]                     stage7_source_port;
+  logic                           stage7_header_corrected;
+  logic                           stage7_table_corrected;
+  logic [TAG_ENTRY_WIDTH-1:0]     stage7_tag_entry;
+  logic                           stage7_tag_hit;
+
+  always_ff @(posedge stage7_clk) begin
+    stage7_data <= stage6_data;
+    stage7_kept_check <= kept_check;
+    stage7_restored_check <= restored_base_check;
+    stage7_restore <= stage6_restore;
+    stage7_error <= stage6_error;
+    stage7_log_syndrome <= stage6_log_syndrome;
+    stage7_domain <= stage6_domain;
+    stage7_source_port <= stage6_source_port;
+    stage7_header_corrected <= stage6_header_corrected;
+    stage7_table_corrected <= stage6_table_corrected;
+    stage7_tag_entry <= tag_rsp_entry;
+    stage7_tag_hit <= tag_rsp_hit;
+  end
+
+  // Proxy completion result
+  // The entry's share of the check bits is formed beside its parity, and the result only selects.
+  logic                           stage7_ep;
+  logic                           parity_good;
+  logic                           expected;
+  logic [DECISION_DATA_WIDTH-1:0] restored_data;
+  logic [8:0]                     restored_check;
+  logic [3:0]                     final_error;
+
+  assign stage7_ep = stage7_data[110];
+  assign parity_good = !(^stage7_tag_entry);
+  assign expected = stage7_restore && stage7_tag_hit && parity_good;
+  assign restored_data = (stage7_data & ~RESTORED_MASK) | restored_decision(stage7_tag_entry[31:2], stage7_ep);
+  assign restored_check = stage7_restored_check ^ decision_check(restored_decision(stage7_tag_entry[31:2], 1'b0));
+  assign stage7_decision = expected ? {restored_check, restored_data} : {stage7_kept_check, stage7_data};
+
+  always_comb begin
+    if (stage7_restore && !expected) begin
+      final_error = stage7_tag_hit ? ERROR_TAG_PARITY : ERROR_UNEXPECTED;
     end else begin
-      tag_free_valid <= stage5_valid && expected && stage5_last;
+      final_error = stage7_error;
     end
   end
 
-  always_ff @(posedge stage6_clk) begin
-    tag_free_owner <= dw2[17:16];
-    tag_free_index <= dw2[15:8];
-  end
-
   // Error log
+  // The gate and the record's load open for every header that may log, so that their wide enables do
+  // not wait for the entry's parity. Only a logged error sets first_valid, and the record is read
+  // only beside it.
+  logic        log_wake;
   logic        log_event;
   logic [1:0]  correctable_add;
   logic        log_enable;
@@ -345,10 +399,11 @@ module rtr_decision
   logic [31:0] first_dw0;
   logic [16:0] correctable_sum;
 
-  assign log_event = stage5_valid && has_error;
-  assign correctable_add = stage5_valid ? 2'(stage5_header_corrected) + 2'(stage5_table_corrected) : 2'd0;
+  assign log_wake = stage7_valid && (stage7_error != ERROR_NONE || stage7_restore);
+  assign log_event = stage7_valid && final_error != ERROR_NONE;
+  assign correctable_add = stage7_valid ? 2'(stage7_header_corrected) + 2'(stage7_table_corrected) : 2'd0;
   assign correctable_sum = {1'b0, log_correctable} + {15'd0, correctable_add};
-  assign log_enable = log_event || log_clear || correctable_add != 2'd0 || !rst_n;
+  assign log_enable = log_wake || log_clear || correctable_add != 2'd0 || !rst_n;
 
   rtr_clock_gate u_log_gate (
     .clk       (clk),
@@ -369,7 +424,7 @@ module rtr_decision
     end else begin
       if (log_event) begin
         if (first_valid) begin
-          log_next_mask[error] <= 1'b1;
+          log_next_mask[final_error] <= 1'b1;
         end else begin
           first_valid <= 1'b1;
         end
@@ -378,24 +433,18 @@ module rtr_decision
     end
   end
 
-  // The record itself has no reset; it is read only beside a set valid bit.
   always_ff @(posedge log_clk) begin
-    if (log_event && !first_valid) begin
-      first_code <= error;
-      first_syndrome <= stage5_log_syndrome;
-      first_domain <= stage5_domain;
-      first_port <= stage5_data[163:160];
-      first_dw0 <= dw0;
+    if (log_wake && !first_valid) begin
+      first_code <= final_error;
+      first_syndrome <= stage7_log_syndrome;
+      first_domain <= stage7_domain;
+      first_port <= stage7_source_port;
+      first_dw0 <= stage7_data[127:96];
     end
   end
 
   assign log_first_error = first_valid
                            ? {1'b1, 3'd0, first_code, 7'd0, first_syndrome, 1'b0, first_domain, first_port, first_dw0}
                            : 64'd0;
-
-  // Stage 7, check bits over the final decision data
-  always_ff @(posedge stage7_clk) begin
-    stage7_decision <= {decision_check(stage6_data), stage6_data};
-  end
 
 endmodule

@@ -173,6 +173,21 @@ package rtr_pkg;
     return syndrome[8] ? (syndrome[7:0] > 8'd173) : (syndrome[7:0] != 8'd0);
   endfunction
 
+  // Decision bits that an expected proxy completion takes from its tag entry (spare and parity
+  // left out), every other bit 0
+  function automatic logic [DECISION_DATA_WIDTH-1:0] restored_decision(input logic [TAG_ENTRY_WIDTH-1:2] entry,
+                                                                      input logic poison);
+    logic [DECISION_DATA_WIDTH-1:0] data;
+    data = '0;
+    data[164] = poison;
+    data[163:160] = entry[5:2];
+    data[119] = entry[15];
+    data[115] = entry[14];
+    data[63:48] = entry[31:16];
+    data[47:40] = entry[13:6];
+    return data;
+  endfunction
+
   // Address table entry: 57 data bits, check [6:0] = {p, c[5:0]}
   function automatic logic [6:0] address_check(input logic [56:0] data);
     logic [5:0] hamming;

@@ -49,10 +49,11 @@ module rtr_slice
   output logic [TAG_ENTRY_WIDTH-1:0]  tag_wr_entry,
   output logic [2:0]                  tag_wr_domain,
 
+  // tag allocations
+  output logic                        tag_alloc_valid,
+  output logic [TAG_INDEX_WIDTH-1:0]  tag_alloc_index,
+
   // tag frees
-  output logic                        tag_free_valid,
-  output logic [1:0]                  tag_free_owner,
-  output logic [TAG_INDEX_WIDTH-1:0]  tag_free_index,
   input  logic [3:0]                  free_in_valid,
   input  logic [31:0]                 free_in_index,
 
@@ -286,14 +287,26 @@ module rtr_slice
 
   // Early bank read
   // A header that looks like a completion by its raw Fmt and Type, with tag bits 9 and 8 clear, asks
-  // for its bank from the west port register, before the header correction and the proxy check. Its
-  // valid flag follows the register's load, so the request leaves the slice from flops.
+  // for its bank from the west port register, before the header correction and the proxy check. The
+  // raw requester bus must also equal any domain's proxy bus, so that an ID-routed completion does not
+  // take the early edge from a proxy completion. That compare runs from the west port register in
+  // cycle 0, because the west input has no time left for it.
   logic [HEADER_WIDTH-1:0] stage0_next;
   logic                    early_next;
+  logic                    early_type_q;
+  logic [DOMAINS-1:0]      early_bus_match;
 
   assign stage0_next = skid_valid ? skid_header : west_header;
   assign early_next = (stage0_next[127:125] == 3'b000 || stage0_next[127:125] == 3'b010)
                       && stage0_next[124:121] == 4'b0101 && !stage0_next[119] && !stage0_next[115];
+
+  always_comb begin
+    for (int d = 0; d < DOMAINS; d++) begin
+      early_bus_match[d] = stage0_header[63:56] == domain_proxy_bus[d];
+    end
+  end
+
+  assign tag_early_valid = early_type_q && (|early_bus_match);
 
   always_ff @(posedge stage0_clk) begin
     stage0_header <= stage0_next;
@@ -301,9 +314,9 @@ module rtr_slice
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tag_early_valid <= 1'b0;
+      early_type_q <= 1'b0;
     end else if (stage0_load) begin
-      tag_early_valid <= (skid_valid || west_transfer) && early_next;
+      early_type_q <= (skid_valid || west_transfer) && early_next;
     end
   end
 
@@ -598,7 +611,6 @@ module rtr_slice
   logic       stage2_non_posted;
   logic       stage2_proxy;
   logic       stage2_tag_request;
-  logic       stage2_last;
   logic       stage2_enabled;
 
   always_ff @(posedge stage2_clk) begin
@@ -614,7 +626,6 @@ module rtr_slice
     stage2_non_posted <= stage1_non_posted;
     stage2_proxy <= stage1_proxy;
     stage2_tag_request <= stage1_tag_request;
-    stage2_last <= stage1_last;
     stage2_enabled <= stage1_enabled;
   end
 
@@ -630,7 +641,6 @@ module rtr_slice
   logic       stage3_non_posted;
   logic       stage3_proxy;
   logic       stage3_tag_request;
-  logic       stage3_last;
   logic       stage3_enabled;
 
   always_ff @(posedge stage3_clk) begin
@@ -646,7 +656,6 @@ module rtr_slice
     stage3_non_posted <= stage2_non_posted;
     stage3_proxy <= stage2_proxy;
     stage3_tag_request <= stage2_tag_request;
-    stage3_last <= stage2_last;
     stage3_enabled <= stage2_enabled;
   end
 
@@ -662,7 +671,6 @@ module rtr_slice
   logic       stage4_non_posted;
   logic       stage4_proxy;
   logic       stage4_tag_request;
-  logic       stage4_last;
   logic       stage4_enabled;
   logic [TAG_INDEX_WIDTH-1:0] stage3_tag_index;
   logic [TAG_INDEX_WIDTH-1:0] stage4_tag_index;
@@ -680,7 +688,6 @@ module rtr_slice
     stage4_non_posted <= stage3_non_posted;
     stage4_proxy <= stage3_proxy;
     stage4_tag_request <= stage3_tag_request;
-    stage4_last <= stage3_last;
     stage4_enabled <= stage3_enabled;
     stage4_tag_index <= stage3_tag_index;
   end
@@ -809,7 +816,20 @@ module rtr_slice
     .free_count       (free_count)
   );
 
-  // Cycles 4 to 6: decision
+  // Allocations for the band
+  // Every header in stage 3 that took a tag in cycle 2 shows it here, five edges before its bank
+  // write can land. The index is the allocator's stage-3 register itself.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tag_alloc_valid <= 1'b0;
+    end else begin
+      tag_alloc_valid <= stage2_valid && stage2_non_posted;
+    end
+  end
+
+  assign tag_alloc_index = stage3_tag_index;
+
+  // Cycles 4 to 7: decision
 
   logic [DECISION_WIDTH-1:0] stage7_decision;
   logic [63:0] log_first_error;
@@ -838,7 +858,6 @@ module rtr_slice
     .stage4_non_posted     (stage4_non_posted),
     .stage4_proxy          (stage4_proxy),
     .stage4_tag_request    (stage4_tag_request),
-    .stage4_last           (stage4_last),
     .stage4_tag_index      (stage4_tag_index),
     .addr_error            (addr_error),
     .addr_translated       (addr_translated),
@@ -857,16 +876,13 @@ module rtr_slice
     .domain_error_port     (domain_error_port),
     .domain_proxy_bus      (domain_proxy_bus),
     .domain_proxy_dev      (domain_proxy_dev),
-    .stage5_valid          (stage5_valid),
+    .stage7_valid          (stage7_valid),
     .tag_rsp_entry         (tag_rsp_entry),
     .tag_rsp_hit           (tag_rsp_hit),
     .tag_wr_valid          (tag_wr_valid),
     .tag_wr_index          (tag_wr_index),
     .tag_wr_entry          (tag_wr_entry),
     .tag_wr_domain         (tag_wr_domain),
-    .tag_free_valid        (tag_free_valid),
-    .tag_free_owner        (tag_free_owner),
-    .tag_free_index        (tag_free_index),
     .release_valid         (release_valid),
     .release_index         (release_index),
     .stage7_decision       (stage7_decision),
@@ -876,7 +892,7 @@ module rtr_slice
     .log_correctable       (log_correctable)
   );
 
-  // Cycle 7: output queue
+  // Output queue, loaded at edge 8
 
   rtr_out_queue u_out_queue (
     .clk           (clk),

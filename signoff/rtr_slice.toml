@@ -55,9 +55,14 @@ input_ns = [0.0, 0.565]
 
 [[timing.port]]
 name = ["tag_req_valid", "tag_req_owner*", "tag_req_index*", "tag_req_domain*", "tag_req_early",
-        "tag_early_valid", "tag_early_owner*", "tag_early_index*", "tag_early_domain*"]
+        "tag_early_owner*", "tag_early_index*", "tag_early_domain*"]
 modes = ["func"]
 output_ns = [0.0, 0.719]
+
+[[timing.port]]
+name = ["tag_early_valid"]
+modes = ["func"]
+output_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = ["tag_req_last"]
