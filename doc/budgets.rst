@@ -110,17 +110,22 @@ The slice therefore has an output delay of 380 + 339 = 719 ps on ``tag_req_*`` a
 of 160 + 380 = 540 ps on ``tag_req_grant``. The band's share came out 31 ps over its figure, which the
 two slice shares made up: the whole loop had 53 ps of slack in the placed block.
 
-``tag_req_last`` is the exception among the request outputs. The band does not arbitrate on it and
-only registers it with the read at the end of cycle 1, so the slice works the flag out from the
-stage-1 header in cycle 1 instead of behind the header correction in cycle 0. Its output delay of
+``tag_req_last`` is the exception among the request outputs. The band does not arbitrate on it. It
+only closes a shared read and, for a read made at the last edge, decides the valid bit's clear at the
+end of cycle 1, so the slice works the flag out from the stage-1 header in cycle 1 instead of behind
+the header correction in cycle 0. Its output delay of
 300 ps covers the crossing and the read slot's select in the band, and leaves the slice 579 ps for
 the byte count, length and status compare. An output delay of 400 ps made the synthesis estimate of
 the slice miss by 60 ps on this port.
 
-The early read request (``tag_early_valid``, ``tag_early_owner``, ``tag_early_index``,
-``tag_early_domain`` and ``tag_req_early``) takes the same 719 ps as the stage-1 request, since the
-bank's early pick sits beside its slot arbiter and finishes in the same cycle. Every one of these
-outputs leaves the slice from a register. In ``slice-final-6`` the worst output path of the slice
+The early read request (``tag_early_owner``, ``tag_early_index``, ``tag_early_domain`` and
+``tag_req_early``) takes the same 719 ps as the stage-1 request, since the bank's early pick sits
+beside its read order and finishes in the same cycle. These outputs leave the slice from a register.
+``tag_early_valid`` comes out of the compare of the west port register's raw requester bus with the
+eight proxy bus registers in cycle 0, because the west input had no time left for it (the compare
+before the register missed by 175 ps in synthesis), and it gets an output delay of 600 ps. The band
+needs it only for the early pick, which waits for this cycle's grants anyway. The figures below for
+the early outputs are from release 1.0. In ``slice-final-6`` the worst output path of the slice
 ran to ``tag_early_owner[1]`` with 51.7 ps of setup to spare, and no output had less than 35.7 ps
 of hold at FF.
 
@@ -158,7 +163,7 @@ only in the next cycle.
      - 520
      - 359
      - 237 to 501
-   * - ``tag_wr_*``, ``tag_free_*``
+   * - ``tag_wr_*``, ``tag_alloc_*``
      - out
      - 600
      - 279
@@ -174,9 +179,12 @@ only in the next cycle.
      - 279
      - 163
 
-The placed figures were read before the frees were registered at the slice's pins, and before the
-``tag_req_last`` flag existed. The free's arrival at the slice pin comes from the band's crossbar
-register and did not change.
+The placed figures were read before the frees were registered at the slice's pins, before the
+``tag_req_last`` flag existed, and for ``tag_rsp_*`` and ``tag_wr_*`` in release 1.0. The free's
+arrival at the slice pin comes from the band's crossbar register and did not change. In release 1.1
+``tag_rsp_*`` comes from the band's return-lane register at edge 6 and is registered at the slice's
+pins at edge 7, which only moves it four edges later. ``tag_alloc_*`` replaces the slice's frees
+(the band forms them from the return lane) and leaves from registers like ``tag_wr_*``.
 
 Frees once also cleared the valid bit of their tag in the owner's bank. A free from one side of the
 block decoded into the 256 valid bits of a bank on the other side in one cycle and missed on the

@@ -249,7 +249,7 @@ comes. It is unexpected and frees nothing.
 An expected last completion (a hit with good parity) frees the tag. The band forms the free from the
 return-lane register at edge 6 (hit, last flag and the entry's parity), registers it in the free
 crossbar at edge 7, and a register at the owner's pins passes it to the owner's bitmap at edge 9, the
-same edges as in release 1.0 (*Wivenhoe-RTR design review*, row S4). The free leaves the valid bit
+same edges as in release 1.0 (*Wivenhoe-RTR design review*, row W4). The free leaves the valid bit
 alone, since the bank read has already cleared it. The bitmap takes up to four crossbar frees, the
 local release and one flush free in one cycle, and the free counter adds only bits that actually
 change from busy to free, one edge after they land, so a double free cannot inflate it. The allocator

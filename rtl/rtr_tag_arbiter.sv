@@ -199,9 +199,14 @@ module rtr_tag_arbiter (
   end
 
   // Next edge
+  // This cycle's requests take the next edge in their order before their grant is known, so that the
+  // count stays off the read address. A request picked that way but refused leaves its edge unused,
+  // which the grant of every request behind it has already allowed for, since the refused one counts
+  // in their rank.
   logic [3:0] waiting_can;
   logic [3:0] waiting_pick;
-  logic [3:0] granted_can;
+  logic [3:0] request_can;
+  logic [3:0] request_pick;
   logic [3:0] granted_pick;
   logic [3:0] early_can;
   logic [3:0] early_pick;
@@ -211,11 +216,12 @@ module rtr_tag_arbiter (
     for (int t = 0; t < 4; t++) begin
       waiting_can[t] = waiting_q[t] && !booked_valid_q[0]
                        && usable_edges(waiting_index_q[t][7:1], booked_valid_q, write_valid, write_word)[0];
-      granted_can[t] = granted[t] && request_usable[t][0];
+      request_can[t] = needs_edge[t] && request_usable[t][0];
     end
     for (int t = 0; t < 4; t++) begin
       waiting_pick[t] = waiting_can[t] && !(|(waiting_can & waiting_ahead[t]));
-      granted_pick[t] = granted_can[t] && !(|(granted_can & ahead[t])) && !(|waiting_can);
+      request_pick[t] = request_can[t] && !(|(request_can & ahead[t])) && !(|waiting_can);
+      granted_pick[t] = request_pick[t] && granted[t];
     end
   end
 
@@ -223,7 +229,7 @@ module rtr_tag_arbiter (
   // its index.
   logic next_edge_taken;
 
-  assign next_edge_taken = booked_valid_q[0] || (|waiting_can) || (|granted_can);
+  assign next_edge_taken = booked_valid_q[0] || (|waiting_can) || (|request_can);
 
   always_comb begin
     logic taken;
@@ -305,7 +311,7 @@ module rtr_tag_arbiter (
 
   // Read at the next edge
   always_comb begin
-    read_valid = booked_valid_q[0] || (|waiting_pick) || (|granted_pick) || (|early_pick);
+    read_valid = booked_valid_q[0] || (|waiting_pick) || (|request_pick) || (|early_pick);
     read_index = 8'd0;
     if (booked_valid_q[0]) begin
       read_index = booked_index_q[0];
@@ -314,7 +320,7 @@ module rtr_tag_arbiter (
         if (waiting_pick[t]) begin
           read_index = read_index | waiting_index_q[t];
         end
-        if (granted_pick[t]) begin
+        if (request_pick[t]) begin
           read_index = read_index | request_index[t];
         end
         if (early_pick[t]) begin
@@ -463,7 +469,7 @@ module rtr_tag_arbiter (
           flight_last_q <= waiting_last[t];
           flight_targets_q <= {waiting_targets[t][3:0], 1'b0};
         end
-        if (granted_pick[t]) begin
+        if (request_pick[t]) begin
           flight_slice_q <= 2'(t);
           flight_index_q <= request_index[t];
           flight_domain_q <= request_domain[t];
