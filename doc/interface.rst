@@ -191,7 +191,7 @@ that its slice's front holds it adds one to its later edges.
      - out
      - 1, 2, 8, 3
      - early request from the west port register (cycle 0): the raw header is a completion with tag
-       bits 9 and 8 clear whose raw requester bus equals the proxy bus of any domain, and the fields
+       bits 9 and 8 clear whose raw requester bus equals the proxy bus of any enabled domain, and the fields
        are its raw function number, tag and domain
    * - ``tag_req_grant``
      - in
@@ -1057,9 +1057,11 @@ pending flush:
 * the owner's allocator handing the tag out at edge A + 3 or later, up to the edge before the
   free of the second step (edge 3 of the new request, section Tags).
 
-A completion that reads the bank at A + 1 or earlier is expected and frees the tag. The latest such
-read is an early read of a header taken at edge A, whose free passes the crossbar at A + 7 and
-reaches the flush logic at A + 8, hence the 8 cycles. A request that takes the tag at A + 2 or
+A completion that reads the bank at A + 1 or earlier is expected and frees the tag. A read at A + 1
+serves at the latest a header that leaves stage 1 at A + 2 (an early read of a header taken at edge
+A + 1, or a share of the read made at A + 1), and that header's free passes the crossbar at A + 7 and
+reaches the flush logic at A + 8, hence the 8 cycles. A read booked later in a header's window serves
+an older header, whose free comes earlier. A request that takes the tag at A + 2 or
 earlier has its write land by A + 7, so the band sees it before the second step is accepted. One
 that takes it later disarms the allocator, and the owner's reply turns the answer into CANCELLED.
 A write that lands by A + 1 has its valid bit cleared by the first step, so that request's completion
@@ -1169,7 +1171,7 @@ Valid bit set and clear at one edge
    A bank write that sets a valid bit wins over a clear at the same edge by a last completion or a
    flush. A write never meets the clear of a completion of the tag's previous request, because
    the owner allocates the tag again only after that completion's free has reached the bitmap, and
-   the write lands at least eleven edges after the completion's clear.
+   the write lands at least nine edges after the completion's clear.
 
 Flush and a late completion
    A completion whose bank read comes at or after the edge at which the first flush step clears the

@@ -186,11 +186,16 @@ Read order of one bank
 Grant
    A request of cycle c counts the usable edges of c + 1 to c + 4: an edge is usable when no read is
    booked there and no bank write lands on the requested word at that edge. The request is granted
-   when that count exceeds the number of reads granted in cycle c − 1 that still wait plus its rank
-   among this cycle's requests of the same bank. Rank follows the order of the arbiter: requests
-   refused in the previous cycle first, the rest in an order that rotates every cycle. Every read
-   that is granted this way is served by its deadline (Hall's condition, since each read's usable
-   edges exceed the reads placed ahead of it).
+   when that count exceeds the number of reads granted in cycle c − 1 that have no booked edge
+   (including the one that takes edge c + 1 in this cycle) plus its rank among this cycle's requests
+   of the same bank that need an edge. Rank follows the order of the arbiter: requests refused in the
+   previous cycle first, the rest in an order that rotates every cycle. The reads granted in cycle
+   c − 1 keep the rank that they were granted with, and take edge c + 1 and then the earliest usable
+   edges of c + 2 and c + 3 in that rank. Every read that is granted this way is served by its
+   deadline (Hall's condition, since each read's usable edges exceed the reads placed ahead of it).
+   This cycle's requests take edge c + 1 in their order before their grant is known, which keeps the
+   count off the read address. A request that takes it and is then refused leaves the edge unused,
+   which the requests behind it have allowed for, since it counts in their rank.
 
 Writes seen ahead
    The owner sends the index that its allocator handed out from the stage-3 register
@@ -202,15 +207,17 @@ Writes seen ahead
 
 Sharing a read
    Split completions of one read arrive back to back on one slice and all read the same entry. A
-   request shares a read that is already due (the read in flight at edge c, a booked read, or a read
-   granted in cycle c − 1) when it comes from the same slice with the same index and domain, and no
-   last completion has joined that read. The sharer needs no edge of its own and is granted at once.
-   A last completion may join, and then no later header shares that read, so that a duplicate last
-   completion behind it reads the bank at a later edge and finds the valid bit clear.
+   request shares a read that is already due (the read made at edge c for a granted request, a booked
+   read, or a read granted in cycle c − 1) when it comes from the same slice with the same index and
+   domain, and no last completion made or joined that read. An early read is never shared, because it
+   may serve nothing. The sharer needs no edge of its own and is granted at once. A last completion
+   may join, and then no later header shares that read, so that a duplicate last completion behind it
+   reads the bank at a later edge and finds the valid bit clear.
 
 Order of reads of one tag
    A request whose index equals that of a read still due that it cannot share (another slice,
-   another domain, or a last completion already joined) is refused until that read has been made. So
+   another domain, or a last completion that made or joined it) is refused until that read has been
+   made. So
    is a request behind a same-index request of the same cycle. Reads of one tag therefore reach the
    bank in the order in which their headers were granted, and every read sees the valid bit as it
    stands after its own edge.
@@ -218,7 +225,7 @@ Order of reads of one tag
 Early read
    A bank also reads early for headers still in a slice's west port register. A header whose raw Fmt
    and Type say completion, whose tag bits 9 and 8 are clear and whose raw requester bus equals the
-   proxy bus of any domain sends {owner, index, domain} from its raw fields (``tag_early_*``),
+   proxy bus of any enabled domain sends {owner, index, domain} from its raw fields (``tag_early_*``),
    registered with the header. The bank grants one such request, in a rotating order, at edge c + 1
    when no read that is due can use that edge, no read of the same index is due and no write lands on
    the word. The read is speculative. It serves the header only if the header enters stage 1 at that

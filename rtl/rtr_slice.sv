@@ -288,9 +288,10 @@ module rtr_slice
   // Early bank read
   // A header that looks like a completion by its raw Fmt and Type, with tag bits 9 and 8 clear, asks
   // for its bank from the west port register, before the header correction and the proxy check. The
-  // raw requester bus must also equal any domain's proxy bus, so that an ID-routed completion does not
-  // take the early edge from a proxy completion. That compare runs from the west port register in
-  // cycle 0, because the west input has no time left for it.
+  // raw requester bus must also equal the proxy bus of any enabled domain, so that an ID-routed
+  // completion does not take the early edge from a proxy completion. That compare runs from the west
+  // port register in cycle 0, because the west input has no time left for it. The enable keeps the
+  // proxy bus registers, which have no reset, out of the request until software has written them.
   logic [HEADER_WIDTH-1:0] stage0_next;
   logic                    early_next;
   logic                    early_type_q;
@@ -302,7 +303,7 @@ module rtr_slice
 
   always_comb begin
     for (int d = 0; d < DOMAINS; d++) begin
-      early_bus_match[d] = stage0_header[63:56] == domain_proxy_bus[d];
+      early_bus_match[d] = domain_enable[d] && stage0_header[63:56] == domain_proxy_bus[d];
     end
   end
 
