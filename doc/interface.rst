@@ -1145,9 +1145,10 @@ Two or more completions for one bank
    lost or swapped, and each slice keeps its order. A request shares a read that is due for the same
    slice, index and domain unless a last completion has joined that read, and is not refused. All
    sharers get the entry as it stands at that read's edge, so a last sharer's clear comes after every
-   hit of that read. A request whose index equals that of a due read that it cannot share is refused
-   until that read has been made, so the reads of one tag come in the order in which their headers
-   were granted.
+   hit of that read. A request whose index equals that of a due read of its own slice that it cannot
+   share is refused until that read has been made, so the reads of one tag from one slice come in
+   the order in which their headers were granted. Reads of one tag from two slices are not ordered
+   against each other.
 
 Bank read and write of one word
    The band learns every bank write five edges before it can land, from the owner's

@@ -215,20 +215,20 @@ Sharing a read
    reads the bank at a later edge and finds the valid bit clear.
 
 Order of reads of one tag
-   A request whose index equals that of a read still due that it cannot share (another slice,
-   another domain, or a last completion that made or joined it) is refused until that read has been
-   made. So
-   is a request behind a same-index request of the same cycle. Reads of one tag therefore reach the
-   bank in the order in which their headers were granted, and every read sees the valid bit as it
-   stands after its own edge.
+   A request whose index equals that of a read still due from its own slice that it cannot share
+   (another domain, or a last completion made or joined it) is refused until that read has been
+   made. Reads of one tag from one slice therefore reach the bank in the order in which their
+   headers were granted, and every read sees the valid bit as it stands after its own edge. Reads of
+   one tag from two slices, which only a faulty completer causes, are not ordered against each other:
+   whichever reads first finds the entry. Comparing only within a slice keeps the grant loop short.
 
 Early read
    A bank also reads early for headers still in a slice's west port register. A header whose raw Fmt
    and Type say completion, whose tag bits 9 and 8 are clear and whose raw requester bus equals the
    proxy bus of any enabled domain sends {owner, index, domain} from its raw fields (``tag_early_*``),
    registered with the header. The bank grants one such request, in a rotating order, at edge c + 1
-   when no read that is due can use that edge, no read of the same index is due and no write lands on
-   the word. The read is speculative. It serves the header only if the header enters stage 1 at that
+   when no read that is due can use that edge, no read of the same index is due from the same slice
+   and no write lands on the word. The read is speculative. It serves the header only if the header enters stage 1 at that
    edge as a tag request that needed no correction, which the slice flags on ``tag_req_early``. A
    served request needs no edge and is granted at once. A read that serves nothing returns nothing
    and clears nothing. The bus test keeps an ID-routed completion from taking the edge that a proxy

@@ -131,69 +131,74 @@ module rtr_tag_arbiter (
     end
   end
 
-  // Sharing a due read of the same slice, index and domain that no last completion has joined. At
-  // most one due read can match, since a second one would have shared the first or been refused.
-  logic [3:0] share_flight;
-  logic [3:0] share_booked0;
-  logic [3:0] share_booked1;
-  logic [3:0] share_waiting;
+  // Due reads of the requesting slice with the same index
+  // A request shares such a read when the domain is the same and no last completion made or joined
+  // it. At most one due read can match, since a second one would have shared the first or been
+  // refused. Otherwise it is refused until that read has been made, so the reads of one tag from one
+  // slice stay in grant order. The read in flight has been made and is only shared.
+  logic [3:0] match_flight;
+  logic [3:0] match_booked0;
+  logic [3:0] match_booked1;
+  logic [3:0] match_waiting;
+  logic [3:0] open_flight;
+  logic [3:0] open_booked0;
+  logic [3:0] open_booked1;
+  logic [3:0] open_waiting;
   logic [3:0] share;
-
-  always_comb begin
-    for (int s = 0; s < 4; s++) begin
-      share_flight[s] = flight_read_q && !flight_last_q && flight_slice_q == 2'(s)
-                        && flight_index_q == request_index[s] && flight_domain_q == request_domain[s];
-      share_booked0[s] = booked_valid_q[0] && !booked_last_q[0] && booked_slice_q[0] == 2'(s)
-                         && booked_index_q[0] == request_index[s] && booked_domain_q[0] == request_domain[s];
-      share_booked1[s] = booked_valid_q[1] && !booked_last_q[1] && booked_slice_q[1] == 2'(s)
-                         && booked_index_q[1] == request_index[s] && booked_domain_q[1] == request_domain[s];
-      share_waiting[s] = waiting_q[s] && !waiting_last_q[s]
-                         && waiting_index_q[s] == request_index[s] && waiting_domain_q[s] == request_domain[s];
-      share[s] = request[s] && !served[s]
-                 && (share_flight[s] || share_booked0[s] || share_booked1[s] || share_waiting[s]);
-    end
-  end
-
-  // Reads of one index stay in grant order
-  logic [3:0] index_due;
   logic [3:0] conflict;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      index_due[s] = (booked_valid_q[0] && booked_index_q[0] == request_index[s])
-                     || (booked_valid_q[1] && booked_index_q[1] == request_index[s]);
-      for (int t = 0; t < 4; t++) begin
-        if (waiting_q[t] && waiting_index_q[t] == request_index[s]) begin
-          index_due[s] = 1'b1;
-        end
-        if (ahead[s][t] && request[t] && !served[t] && request_index[t] == request_index[s]) begin
-          index_due[s] = 1'b1;
-        end
-      end
-      conflict[s] = index_due[s] && !share[s];
+      match_flight[s] = flight_read_q && flight_slice_q == 2'(s) && flight_index_q == request_index[s];
+      match_booked0[s] = booked_valid_q[0] && booked_slice_q[0] == 2'(s) && booked_index_q[0] == request_index[s];
+      match_booked1[s] = booked_valid_q[1] && booked_slice_q[1] == 2'(s) && booked_index_q[1] == request_index[s];
+      match_waiting[s] = waiting_q[s] && waiting_index_q[s] == request_index[s];
+      open_flight[s] = !flight_last_q && flight_domain_q == request_domain[s];
+      open_booked0[s] = !booked_last_q[0] && booked_domain_q[0] == request_domain[s];
+      open_booked1[s] = !booked_last_q[1] && booked_domain_q[1] == request_domain[s];
+      open_waiting[s] = !waiting_last_q[s] && waiting_domain_q[s] == request_domain[s];
+      share[s] = request[s] && !served[s]
+                 && ((match_flight[s] && open_flight[s]) || (match_booked0[s] && open_booked0[s])
+                     || (match_booked1[s] && open_booked1[s]) || (match_waiting[s] && open_waiting[s]));
+      conflict[s] = (match_booked0[s] && !open_booked0[s]) || (match_booked1[s] && !open_booked1[s])
+                    || (match_waiting[s] && !open_waiting[s]);
     end
   end
 
   // Grant by count
-  // A refused request ahead still counts in the rank, which keeps the index compares of the order
-  // rule out of the other requests' grants. It can only refuse a request that would have fitted.
+  // Every request ahead counts in the rank, sharers and refused ones too, which keeps the compares of
+  // the sharing and order rules out of the other requests' grants. It can only refuse a request that
+  // would have fitted. The count is compared by its threshold, one of at most four usable edges.
+  logic [3:0]      asks;
   logic [3:0]      needs_edge;
-  logic [3:0]      candidate;
   logic [3:0][3:0] request_usable;
-  logic [3:0][2:0] rank;
+  logic [3:0][3:0] at_least;
+  logic [3:0][3:0] rank_is;
+  logic [4:0]      waiting_is;
   logic [3:0]      fits;
   logic [3:0]      granted;
 
   always_comb begin
+    for (int k = 0; k < 5; k++) begin
+      waiting_is[k] = waiting_count_q == 3'(k);
+    end
     for (int s = 0; s < 4; s++) begin
-      needs_edge[s] = request[s] && !served[s] && !share[s];
-      candidate[s] = needs_edge[s] && !conflict[s];
+      asks[s] = request[s] && !served[s];
+      needs_edge[s] = asks[s] && !share[s];
     end
     for (int s = 0; s < 4; s++) begin
       request_usable[s] = usable_edges(request_index[s][7:1], booked_valid_q, write_valid, write_word);
-      rank[s] = count_ones(ahead[s] & needs_edge);
-      fits[s] = count_ones(request_usable[s]) > waiting_count_q + rank[s];
-      granted[s] = candidate[s] && fits[s];
+      for (int k = 0; k < 4; k++) begin
+        at_least[s][k] = count_ones(request_usable[s]) > 3'(k);
+        rank_is[s][k] = count_ones(ahead[s] & asks) == 3'(k);
+      end
+      fits[s] = 1'b0;
+      for (int w = 0; w < 4; w++) begin
+        for (int r = 0; r < 4 - w; r++) begin
+          fits[s] = fits[s] || (waiting_is[w] && rank_is[s][r] && at_least[s][w + r]);
+        end
+      end
+      granted[s] = needs_edge[s] && !conflict[s] && fits[s];
       grant[s] = served[s] || share[s] || granted[s];
     end
   end
@@ -226,7 +231,7 @@ module rtr_tag_arbiter (
   end
 
   // An early read takes only an edge that no due read can use, and never overtakes a due read of
-  // its index.
+  // its index from its own slice.
   logic next_edge_taken;
 
   assign next_edge_taken = booked_valid_q[0] || (|waiting_can) || (|request_can);
@@ -236,15 +241,9 @@ module rtr_tag_arbiter (
     for (int e = 0; e < 4; e++) begin
       early_can[e] = early_request[e] && !next_edge_taken
                      && usable_edges(early_index[e][7:1], booked_valid_q, write_valid, write_word)[0]
-                     && !(booked_valid_q[1] && booked_index_q[1] == early_index[e]);
-      for (int t = 0; t < 4; t++) begin
-        if (waiting_q[t] && waiting_index_q[t] == early_index[e]) begin
-          early_can[e] = 1'b0;
-        end
-        if (request[t] && !served[t] && request_index[t] == early_index[e]) begin
-          early_can[e] = 1'b0;
-        end
-      end
+                     && !(request[e] && !served[e] && request_index[e] == early_index[e])
+                     && !(waiting_q[e] && waiting_index_q[e] == early_index[e])
+                     && !(booked_valid_q[1] && booked_slice_q[1] == 2'(e) && booked_index_q[1] == early_index[e]);
     end
     taken = 1'b0;
     early_pick = 4'b0000;
@@ -257,6 +256,10 @@ module rtr_tag_arbiter (
   end
 
   // Due reads after this cycle's joins
+  logic [3:0]      join_flight;
+  logic [3:0]      join_booked0;
+  logic [3:0]      join_booked1;
+  logic [3:0]      join_waiting;
   logic [1:0][4:0] booked_targets;
   logic [1:0]      booked_last;
   logic [3:0][4:0] waiting_targets;
@@ -272,15 +275,19 @@ module rtr_tag_arbiter (
       waiting_last[s] = waiting_last_q[s];
     end
     for (int s = 0; s < 4; s++) begin
-      if (share[s] && !share_flight[s] && share_booked0[s]) begin
+      join_flight[s] = share[s] && match_flight[s] && open_flight[s];
+      join_booked0[s] = share[s] && !join_flight[s] && match_booked0[s] && open_booked0[s];
+      join_booked1[s] = share[s] && !join_flight[s] && !join_booked0[s] && match_booked1[s] && open_booked1[s];
+      join_waiting[s] = share[s] && !join_flight[s] && !join_booked0[s] && !join_booked1[s];
+      if (join_booked0[s]) begin
         booked_targets[0][0] = 1'b1;
         booked_last[0] = booked_last[0] || request_last[s];
       end
-      if (share[s] && !share_flight[s] && !share_booked0[s] && share_booked1[s]) begin
+      if (join_booked1[s]) begin
         booked_targets[1][0] = 1'b1;
         booked_last[1] = booked_last[1] || request_last[s];
       end
-      if (share[s] && !share_flight[s] && !share_booked0[s] && !share_booked1[s]) begin
+      if (join_waiting[s]) begin
         waiting_targets[s][0] = 1'b1;
         waiting_last[s] = waiting_last[s] || request_last[s];
       end
@@ -297,7 +304,7 @@ module rtr_tag_arbiter (
     flight_last = flight_last_q;
     flight_targets = flight_targets_q;
     for (int s = 0; s < 4; s++) begin
-      if (share[s] && share_flight[s]) begin
+      if (join_flight[s]) begin
         flight_targets[0] = 1'b1;
         flight_last = flight_last || request_last[s];
       end
