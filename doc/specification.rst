@@ -187,9 +187,11 @@ Grant
    A request of cycle c counts the usable edges of c + 1 to c + 4: an edge is usable when no read is
    booked there and no bank write lands on the requested word at that edge. The request is granted
    when that count exceeds the number of reads granted in cycle c − 1 that have no booked edge
-   (including the one that takes edge c + 1 in this cycle) plus its rank among this cycle's requests
-   of the same bank that need an edge. Rank follows the order of the arbiter: requests refused in the
-   previous cycle first, the rest in an order that rotates every cycle. The reads granted in cycle
+   (including the one that takes edge c + 1 in this cycle) plus its rank, the number of this cycle's
+   requests of the same bank ahead of it in the arbiter's order. A request ahead counts even when it
+   shares a read or is refused, which keeps the compares of those rules out of the grant loop. The
+   order puts requests refused in the previous cycle first, the rest in an order that rotates every
+   cycle. A request served by its early read is not a request here. The reads granted in cycle
    c − 1 keep the rank that they were granted with, and take edge c + 1 and then the earliest usable
    edges of c + 2 and c + 3 in that rank. Every read that is granted this way is served by its
    deadline (Hall's condition, since each read's usable edges exceed the reads placed ahead of it).

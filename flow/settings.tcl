@@ -158,8 +158,10 @@ proc clear_of_straps {x core_x} {
 # placement
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # The band's logic is spread thinner than the slice's, because the crossing groups and the tag
-# buses take much of the band's horizontal wiring.
-set place_density [dict get {rtr_slice 0.62 wivenhoe_rtr 0.45} $design]
+# buses take much of the band's horizontal wiring. Release 1.1's read order and delay lines need
+# more than 0.45 to stay inside the band: at 0.45 a third of them went into the edge strips, and at
+# 0.56 the band's horizontal layers overflowed.
+set place_density [dict get {rtr_slice 0.62 wivenhoe_rtr 0.52} $design]
 set cell_padding 1
 set setup_margin 20
 set signal_layers [dict get {rtr_slice M2-M6 wivenhoe_rtr M2-M7} $design]

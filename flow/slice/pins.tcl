@@ -68,11 +68,13 @@ place_row $east east {M4} $middle 0.288
 
 # north
 # The shared-logic buses, clock, reset and control face the band once the slice is placed at the top.
-# The return lane comes last, at the east end, because the entry is used in the last cycle beside the
-# east port registers.
+# The return lane sits in the middle of the edge. The entry is used in the last cycle, next to the
+# east port registers, and at the block the return lanes of the west and the east slices then lie
+# as close to the four banks as the one slice layout allows (at the east end, the east slices'
+# lanes lay 135 um from the banks on average and the band overflowed).
 set north {}
-foreach pattern {tag_req_* tag_early_* tag_wr_* tag_alloc_* free_in_* clk rst_n slice_id* scan_en cfg_valid cfg_op*
-                 cfg_index* cfg_select* cfg_data* cfg_done cfg_rd_data* tag_rsp_*} {
+foreach pattern {tag_req_* tag_early_* tag_wr_* tag_alloc_* free_in_* clk rst_n slice_id* scan_en tag_rsp_* cfg_valid
+                 cfg_op* cfg_index* cfg_select* cfg_data* cfg_done cfg_rd_data*} {
     set north [concat $north [port_bits $pattern]]
 }
 place_row $north north {M5} [expr {$die_width / 2.0}] 0.384
