@@ -43,6 +43,7 @@ module rtr_tag_arbiter (
   output logic [7:0]      flight_index,
   output logic [2:0]      flight_domain,
   output logic            flight_last,
+  output logic            flight_late_last,
   output logic [4:0]      flight_targets
 );
 
@@ -231,10 +232,18 @@ module rtr_tag_arbiter (
   end
 
   // An early read takes only an edge that no due read can use, and never overtakes a due read of
-  // its index from its own slice.
-  logic next_edge_taken;
+  // its index from its own slice. A request of this cycle that shares a read also keeps the edge
+  // from it, which leaves the sharing compares out of the early pick.
+  logic [3:0] asks_next_edge;
+  logic       next_edge_taken;
 
-  assign next_edge_taken = booked_valid_q[0] || (|waiting_can) || (|request_can);
+  always_comb begin
+    for (int t = 0; t < 4; t++) begin
+      asks_next_edge[t] = asks[t] && request_usable[t][0];
+    end
+  end
+
+  assign next_edge_taken = booked_valid_q[0] || (|waiting_can) || (|asks_next_edge);
 
   always_comb begin
     logic taken;
@@ -295,22 +304,26 @@ module rtr_tag_arbiter (
   end
 
   // Read in flight as it serves this cycle
+  // A last completion that joins the read in flight, or that its early read serves, is known only
+  // late in this cycle, so its flag leaves apart from the booked one and the bank clears for it one
+  // edge later.
   always_comb begin
     flight_valid = flight_read_q;
     flight_booked = flight_booked_q;
     flight_slice = flight_slice_q;
     flight_index = flight_index_q;
     flight_domain = flight_domain_q;
-    flight_last = flight_last_q;
+    flight_last = flight_read_q && flight_last_q;
+    flight_late_last = 1'b0;
     flight_targets = flight_targets_q;
     for (int s = 0; s < 4; s++) begin
       if (join_flight[s]) begin
         flight_targets[0] = 1'b1;
-        flight_last = flight_last || request_last[s];
+        flight_late_last = flight_late_last || request_last[s];
       end
       if (served[s]) begin
         flight_valid = 1'b1;
-        flight_last = request_last[s];
+        flight_late_last = flight_late_last || request_last[s];
         flight_targets = 5'b00001;
       end
     end

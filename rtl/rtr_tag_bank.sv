@@ -110,6 +110,7 @@ module rtr_tag_bank
   logic [7:0] flight_index;
   logic [2:0] flight_domain;
   logic       flight_last;
+  logic       flight_late_last;
   logic [4:0] flight_targets;
 
   rtr_tag_arbiter u_arbiter (
@@ -137,6 +138,7 @@ module rtr_tag_bank
     .flight_index   (flight_index),
     .flight_domain  (flight_domain),
     .flight_last    (flight_last),
+    .flight_late_last (flight_late_last),
     .flight_targets (flight_targets)
   );
 
@@ -162,20 +164,40 @@ module rtr_tag_bank
 
   // Hit of the read in flight. A booked read's hit was looked up before its edge; any other read's
   // result waits at least two registers in the band, so its lookup after the edge is off the
-  // return path.
-  logic late_hit;
-  logic booked_hit_q;
+  // return path. A clear still pending from the last edge's read applies to both.
+  logic       raw_hit;
+  logic       booked_hit_q;
+  logic       pending_q;
+  logic [7:0] pending_index_q;
 
-  assign late_hit = {1'b0, flight_index} < 9'(TAGS)
-                    && valid_q[flight_index[IndexWidth-1:0]]
-                    && domain_q[flight_index[IndexWidth-1:0]] == flight_domain;
-  assign result_hit = flight_booked ? booked_hit_q : late_hit;
+  assign raw_hit = flight_booked ? booked_hit_q
+                                 : {1'b0, flight_index} < 9'(TAGS)
+                                   && valid_q[flight_index[IndexWidth-1:0]]
+                                   && domain_q[flight_index[IndexWidth-1:0]] == flight_domain;
+  assign result_hit = raw_hit && !(pending_q && pending_index_q == flight_index);
 
   // A last completion that finds its entry clears the valid bit at the edge after its read. A
-  // duplicate reads at a later edge, finds the bit clear and frees nothing.
+  // duplicate reads at a later edge, finds the bit clear and frees nothing. The last flag of a
+  // header that joined the read only in this cycle comes from the slice late in the cycle, so that
+  // clear is held one edge as pending and lands an edge later, and every read in between applies it
+  // by an index compare.
   logic consume_valid;
+  logic pending_next;
 
   assign consume_valid = flight_valid && flight_last && result_hit;
+  assign pending_next = flight_valid && flight_late_last && result_hit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_q <= 1'b0;
+    end else begin
+      pending_q <= pending_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_index_q <= flight_index;
+  end
 
   // Hit of the read booked for the next edge, with the clears that land at that edge applied. No set
   // needs the same, because no read is booked where a write lands on its word.
@@ -185,6 +207,9 @@ module rtr_tag_bank
   always_comb begin
     booked_valid_bit = valid_q[booked_index[IndexWidth-1:0]];
     if (consume_valid && flight_index == booked_index) begin
+      booked_valid_bit = 1'b0;
+    end
+    if (pending_q && pending_index_q == booked_index) begin
       booked_valid_bit = 1'b0;
     end
     if (flush_valid && flush_index == booked_index) begin
@@ -210,6 +235,9 @@ module rtr_tag_bank
         valid_q[i] <= 1'b1;
       end else begin
         if (consume_valid && flight_index == 8'(i)) begin
+          valid_q[i] <= 1'b0;
+        end
+        if (pending_q && pending_index_q == 8'(i)) begin
           valid_q[i] <= 1'b0;
         end
         if (flush_valid && flush_index == 8'(i)) begin
