@@ -250,7 +250,11 @@ edge, and one return lane per slice is enough, whatever edge the read used.
 A completion is the last of its request when its status is not Successful Completion, when it carries
 no data, or when its byte count plus lower address bits [1:0] is at most four times its length. When
 the read of a last completion hits, the bank clears the valid bit at the next edge (edge 2 to 6 of
-the header, after a read at edge 1 to 5), long before the slice checks the entry's parity. A second
+the header, after a read at edge 1 to 5), long before the slice checks the entry's parity. A last
+completion that joins the read in flight, or that its early read serves, is known only late in its
+stage-1 cycle. The bank then holds the clear for one edge in a pending register, lets it land an edge
+later, and applies it to every read made in between by an index compare, so those reads also find
+the bit clear. A second
 last completion for the same tag, which only a faulty completer sends, reads the bank after the first
 (section Order of reads of one tag above) and therefore finds the bit clear however close behind it
 comes. It is unexpected and frees nothing.
