@@ -267,7 +267,12 @@ package rtr_ref_model_pkg;
     int          clear_edge [4][256];
     int          free_edge [4][256];
     int          flush_free_edge [4][256];
-    int          claim_load [4][256];
+    // the last completion judged for each tag: its slice and load edge, the earliest edge its read
+    // can have had, and whether it was a last completion that hit
+    int          read_slice [4][256];
+    int          read_load [4][256];
+    int          read_at [4][256];
+    logic        read_cleared [4][256];
     int          live_read_edge;
     // load edge of the decision that each slice hands over at the current edge, else -1
     int          edge_load [4];
@@ -363,7 +368,10 @@ package rtr_ref_model_pkg;
           clear_edge[s][i] = -NEVER;
           free_edge[s][i] = -NEVER;
           flush_free_edge[s][i] = -NEVER;
-          claim_load[s][i] = -NEVER;
+          read_slice[s][i] = -1;
+          read_load[s][i] = -NEVER;
+          read_at[s][i] = -NEVER;
+          read_cleared[s][i] = 1'b0;
           tag_domain[s][i] = '0;
           tag_entry[s][i] = '0;
         end
@@ -711,8 +719,8 @@ package rtr_ref_model_pkg;
     endfunction
 
     // A proxy completion of the same tag that another slice, later in the monitor's order, hands
-    // over with the same load edge. The two read the bank in slots A and B of one cycle, in an
-    // order that the arbiter chooses.
+    // over with the same load edge. The two were granted in one cycle, in an order that the
+    // arbiter chooses.
     function bit same_cycle_partner(int s, inflight_t item, int load_edge);
       inflight_t other;
       for (int t = s + 1; t < 4; t++) begin
@@ -777,6 +785,9 @@ package rtr_ref_model_pkg;
       int tag_owner;
       int tag_index;
       int tag_edge;
+      int window_first;
+      int window_last;
+      bit window_mixed;
 
       message = "";
       matched = '0;
@@ -793,14 +804,28 @@ package rtr_ref_model_pkg;
         return 1'b0;
       end
 
-      // A proxy completion reads its bank at edge 2, or at edge 3 after a completion of the same
-      // tag that was read in slot A of the same cycle. Edge 8 is the load edge.
+      // A proxy completion reads its bank at one edge from its edge 1 to the fifth edge before its
+      // load edge, which the arbiter picks. Reads of one tag from one slice come in grant order, so a
+      // completion loaded later reads after the one before it. Reads of one tag from two slices are
+      // not ordered, but of two last completions loaded together exactly one can hit. A decision
+      // that may have waited in the output queue gives no order.
       tag_read = item.snap.proxy && int'(item.snap.index) < tags;
+      window_mixed = 1'b0;
       if (tag_read) begin
         tag_owner = int'(item.snap.owner);
         tag_index = int'(item.snap.index);
-        tag_edge = (claim_load[tag_owner][tag_index] == load_edge) ? load_edge - 5 : load_edge - 6;
-        item.snap.valid = valid_at(tag_owner, tag_index, tag_edge);
+        window_first = item.accept_edge + 1;
+        window_last = load_edge - 3;
+        if (read_edge >= 0 && ((read_load[tag_owner][tag_index] < load_edge && read_slice[tag_owner][tag_index] == s)
+                               || (read_load[tag_owner][tag_index] == load_edge && read_cleared[tag_owner][tag_index]
+                                   && item.last))
+            && read_at[tag_owner][tag_index] + 1 > window_first)
+          window_first = read_at[tag_owner][tag_index] + 1;
+        if (window_first > window_last) window_first = window_last;
+        tag_edge = window_first;
+        item.snap.valid = valid_at(tag_owner, tag_index, window_first);
+        for (int e = window_first + 1; e <= window_last; e++)
+          if (valid_at(tag_owner, tag_index, e) != item.snap.valid) window_mixed = 1'b1;
         item.snap.domain = tag_domain[tag_owner][tag_index];
         item.snap.entry = tag_entry[tag_owner][tag_index];
       end
@@ -845,44 +870,19 @@ package rtr_ref_model_pkg;
       end
       for (int i = 0; i < revert.size(); i++) revert[i] = 1'b0;
 
-      // Of two completions of one tag read in one cycle, the arbiter may serve either first. The
-      // first in the monitor's order may have read after a last partner's clear, and a second
-      // one that is not last may have read ahead of the first.
-      if (match_count == 0 && tag_read) begin
-        tag_snapshot_t swapped;
-        bit alternative;
-        swapped = item.snap;
-        alternative = 1'b0;
-        if (item.snap.valid && same_cycle_partner(s, item, load_edge)) begin
-          swapped.valid = 1'b0;
-          alternative = 1'b1;
-        end else if (!item.snap.valid && !item.last && claim_load[tag_owner][tag_index] == load_edge
-                     && valid_at(tag_owner, tag_index, load_edge - 6)) begin
-          swapped.valid = 1'b1;
-          alternative = 1'b1;
-        end
-        if (alternative) begin
-          pr = predict(item.header, s, swapped, 1'b0);
-          if (pr.decision == got) begin
-            matched = pr;
-            match_count = 1;
-          end
-        end
-      end
-
-      // The bank's early read serves a completion at its edge 1, and slot B at its edge 3.
-      if (match_count == 0 && tag_read) begin
-        for (int e = load_edge - 7; e <= load_edge - 5; e += 2) begin
-          tag_snapshot_t other;
-          other = item.snap;
-          other.valid = valid_at(tag_owner, tag_index, e);
-          if (match_count != 0 || e == tag_edge || other.valid == item.snap.valid) continue;
-          pr = predict(item.header, s, other, 1'b0);
-          if (pr.decision == got) begin
-            matched = pr;
-            match_count = 1;
-            tag_edge = e;
-          end
+      // The valid bit changed inside the read window, or a last completion of the same tag loaded
+      // at the same edge on a later slice may have been granted first.
+      if (match_count == 0 && tag_read && (window_mixed || (item.snap.valid && same_cycle_partner(s, item, load_edge)))) begin
+        tag_snapshot_t other;
+        other = item.snap;
+        other.valid = !item.snap.valid;
+        pr = predict(item.header, s, other, 1'b0);
+        if (pr.decision == got) begin
+          matched = pr;
+          match_count = 1;
+          tag_edge = window_last;
+          for (int e = window_last; e >= window_first; e--)
+            if (valid_at(tag_owner, tag_index, e) == other.valid) tag_edge = e;
         end
       end
 
@@ -924,9 +924,12 @@ package rtr_ref_model_pkg;
 
       // A last completion that hits clears the valid bit at the edge after its read, and an
       // expected one sends its free through the free crossbar at edge 7.
-      if (tag_read && (matched.error == ERR_NONE || matched.error == ERR_TAG_PARITY) && matched.last) begin
-        clear_valid(tag_owner, tag_index, tag_edge + 1);
-        claim_load[tag_owner][tag_index] = load_edge;
+      if (tag_read) begin
+        read_slice[tag_owner][tag_index] = s;
+        read_load[tag_owner][tag_index] = load_edge;
+        read_at[tag_owner][tag_index] = tag_edge;
+        read_cleared[tag_owner][tag_index] = (matched.error == ERR_NONE || matched.error == ERR_TAG_PARITY) && matched.last;
+        if (read_cleared[tag_owner][tag_index]) clear_valid(tag_owner, tag_index, tag_edge + 1);
       end
       if (matched.frees) begin
         if (busy[tag_owner][tag_index]) busy_count[tag_owner]--;

@@ -1787,6 +1787,7 @@ module wivenhoe_rtr_tb;
     check_logs();
     check_pool_full("after a quiet reset");
     short_reset();
+    reset_burst();
   endtask
 
   // A reset that covers a single rising edge and is let go just after it, as a register would let
@@ -2202,6 +2203,7 @@ module wivenhoe_rtr_tb;
     drain();
     check_pool_full("after the bank bursts");
     early_reads();
+    read_window_cases();
     device_auto = 1'b1;
     capture_on = 1'b0;
     generate_on = 1'b1;
@@ -2210,6 +2212,11 @@ module wivenhoe_rtr_tb;
     tick(2000);
     drain();
     check_pool_full("end of bank cases");
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+    sharer_rank();
+    capture_on = 1'b0;
+    device_auto = 1'b1;
   endtask
 
   // headers of the shared-read cases, by slice, and the outcome each must have
@@ -2283,10 +2290,9 @@ module wivenhoe_rtr_tb;
     end
   endtask
 
-  // Two slices send completions of two tags of one bank in the same cycles. Whichever read took
-  // slot B in a cycle books slot A of the next, and the next completion of that tag from the same
-  // slice shares the booked read, while the other slice's completion takes slot B. With no sharing
-  // one of the two would find no slot and hold its front.
+  // Two slices send completions of two tags of one bank in the same cycles. The next completion of
+  // a tag from the same slice shares that tag's read while it is still due, and the other slice's
+  // completion takes an edge of its own.
   task automatic shared_reads();
     capture_t first;
     capture_t second;
@@ -2327,9 +2333,9 @@ module wivenhoe_rtr_tb;
           plan_round(y, last_answer(second), OUT_UNEXPECTED);
           play_rounds($sformatf("last sharer of bank %0d on slices %0d and %0d", bank, x, y), 4, 0);
         end
-        // A booked last completion is not shared, so its duplicate needs a slot of its own. A first
-        // pair of the other tags keeps the early read from the last completions, and no slot-A read
-        // of the same entry is left to repeat, so that one of them is booked.
+        // A first pair of the other tags keeps the early read from the last completions, so one of
+        // them is granted and waits a cycle for its edge. Its duplicate cannot share a read that a
+        // last completion has joined and is refused once, until that read has been made.
         2: begin
           plan_round(x, part_answer(second), OUT_PART);
           plan_round(y, part_answer(first), OUT_PART);
@@ -2369,12 +2375,11 @@ module wivenhoe_rtr_tb;
   endtask
 
   // Two tags of one bank that differ in bit 2 alone, read back to back through one slice while the
-  // first one's read is booked for slot B. The second must take a read of its own and restore its own
-  // request, since sharing the booked read would hand it the other tag's entry. A first round on
-  // other tags keeps the early read off both. Two slices play such a pair at once, and of the two
-  // reads of the second round the one that comes later in the arbiter's rotating order is booked, so
-  // the four start phases let each slice be booked with the pair led by either value of bit 2. Only
-  // one of the last two reads finds a slot, so exactly one cycle is lost.
+  // first one's read is still due. The second must take a read of its own and restore its own
+  // request, since sharing that read would hand it the other tag's entry. A first round on other tags
+  // keeps the early read off both. Two slices play such a pair at once, and the four start phases
+  // move the arbiter's rotating order against the pairs. The six reads fit edges 1 to 6 of the
+  // first round (one early read, then one a cycle), so no cycle is lost.
   task automatic neighbour_reads();
     capture_t reads [16];
     capture_t first;
@@ -2433,7 +2438,7 @@ module wivenhoe_rtr_tb;
         tick(play % 4);
         play_rounds($sformatf("tags %0d and %0d of bank %0d on slice %0d, %0d and %0d on slice %0d",
                               reads[used[0]].decision[79:72], reads[used[1]].decision[79:72], bank, x,
-                              reads[used[2]].decision[79:72], reads[used[3]].decision[79:72], y), 2, 1);
+                              reads[used[2]].decision[79:72], reads[used[3]].decision[79:72], y), 2, 0);
         for (int r = 0; r < 3; r++) begin
           check_restored(round_got[x][r], reads[order[x][r]].header,
                          $sformatf("part completion of tag %0d of bank %0d through slice %0d",
@@ -2493,8 +2498,9 @@ module wivenhoe_rtr_tb;
 
   // Completions that the early read can serve: a bank reads one stage-0 request at an edge that
   // nothing else uses, and the read serves the header that enters stage 1 at that edge with the same
-  // owner, index and domain. Each case is played from one edge, and where one early read and the two
-  // slots cover every request, no front may hold and every header must take exactly eight edges.
+  // owner, index and domain. Each case is played from one edge, and where the early read and the
+  // read window cover every request, no front may hold and every header must take exactly eight
+  // edges.
   task automatic early_reads();
     capture_t c [4];
     capture_t even;
@@ -2521,14 +2527,14 @@ module wivenhoe_rtr_tb;
         k++;
       end
       if (trial < 4) play_rounds($sformatf("three completions for bank %0d in one cycle", bank), 1, 0);
-      else play_rounds($sformatf("four completions for bank %0d in one cycle", bank), 0, 1);
+      else play_rounds($sformatf("four completions for bank %0d in one cycle", bank), 0, 0);
       for (int i = 0; i < 4; i++) if (trial % 2 == 1 || i >= k) inject(i, last_answer(c[i]), 1'b0);
       drain();
     end
 
     // A completion read early sits in stage 1 while three completions for the same bank wait in the
     // west port registers. A stage-1 request that was served early does not hold the next edge, so one
-    // of the three is read early and the other two take both slots, and no front holds.
+    // of the three is read early and the other two take edges of their window, and no front holds.
     $display("early reads, three behind a served one: cycle %0d", cycle);
     for (int trial = 0; trial < 16; trial++) begin
       int bank;
@@ -2698,6 +2704,517 @@ module wivenhoe_rtr_tb;
       drain();
     end
     check_pool_full("after the early read cases");
+  endtask
+
+  // ------------------------------------------------------------------
+  // read window
+
+  capture_t     fill_reads [6];
+  int           fill_bank = -1;
+
+  // six held reads of bank b whose completions fill the bank's edges ahead of a case
+  task automatic hold_fills(int b);
+    if (fill_bank == b) return;
+    if (fill_bank >= 0) release_fills();
+    for (int i = 0; i < 6; i++) cross_read(b, 3'(b + 1 + i), fill_reads[i]);
+    drain();
+    fill_bank = b;
+  endtask
+
+  task automatic release_fills();
+    if (fill_bank < 0) return;
+    for (int i = 0; i < 6; i++) inject(i % 4, last_answer(fill_reads[i]), 1'b0);
+    drain();
+    fill_bank = -1;
+  endtask
+
+  function automatic void pad_rounds(int s, int rounds);
+    while (round_header[s].size() < rounds) plan_round(s, filler(s), OUT_ANY);
+  endfunction
+
+  // Part completions of the held fills that take the bank's edges ahead of a completion that slice
+  // x sends next, so that the bank reads it at its edge depth (1 to 5) with no front held. The bank
+  // is idle before the first round, whose first completion is read early. Depth 1 to 4 puts that
+  // many fills in one round, and depth 5 puts two in one round and four in the next. Returns the
+  // round of the completion, with the fills from round base on.
+  function automatic int plan_fill(int x, int depth, int base);
+    int rounds;
+    int used;
+    used = 0;
+    rounds = base + ((depth == 5) ? 2 : 1);
+    for (int r = base; r < rounds; r++) begin
+      int count;
+      count = (depth == 5) ? ((r == base) ? 2 : 4) : depth;
+      for (int k = 0; k < count; k++) begin
+        int s;
+        s = (count == 4) ? (x + k) % 4 : (x + 1 + k) % 4;
+        pad_rounds(s, r);
+        plan_round(s, part_answer(fill_reads[used]), OUT_PART);
+        used++;
+      end
+    end
+    for (int s = 0; s < 4; s++) pad_rounds(s, rounds);
+    return rounds;
+  endfunction
+
+  // Headers taken at the edges of the plan's rounds, and whether exactly one of two last
+  // completions of one tag restored and freed while the other came out unexpected and poisoned.
+  function automatic bit one_restored(capture_t first, capture_t second);
+    logic [3:0] error_port;
+    capture_t restored;
+    capture_t other;
+    error_port = model.domain[first.header[166:164]].error_port;
+    if (first.pred.frees == second.pred.frees) return 1'b0;
+    restored = first.pred.frees ? first : second;
+    other = first.pred.frees ? second : first;
+    return restored.pred.error == ERR_NONE && other.pred.error == ERR_UNEXPECTED && other.decision[164]
+           && other.decision[163:160] == error_port;
+  endfunction
+
+  // As many reads for one bank as the rounds leave edges for lose nothing, and each read beyond
+  // them holds a front. The first round's completions ask early while the bank is idle, so one of
+  // them is read at edge 1. Two rounds then have edges 1 to 6 of the first one: three and three fit,
+  // four and three or three and four lose a cycle, and four and four lose three (the last two
+  // requests of the second round are refused, and one of them again in the next cycle). Three and
+  // three whose first round carries a corrected bit lose one, since an early read serves only a
+  // header that needed no correction.
+  task automatic window_fill();
+    int counts [4];
+    $display("read window, rounds that fill it: cycle %0d", cycle);
+    for (int trial = 0; trial < 20; trial++) begin
+      int bank;
+      int variant;
+      int first_count;
+      int second_count;
+      int lost;
+      int used;
+      capture_t c [8];
+      bank = trial % 4;
+      variant = trial / 4;
+      first_count = (variant == 1 || variant == 4) ? 4 : 3;
+      second_count = (variant == 2 || variant == 4) ? 4 : 3;
+      case (variant)
+        0: lost = 0;
+        4: lost = 3;
+        default: lost = 1;
+      endcase
+      for (int i = 0; i < first_count + second_count; i++) cross_read(bank, 3'(trial + i), c[i]);
+      drain();
+      used = 0;
+      for (int k = 0; k < first_count; k++) begin
+        logic [175:0] header;
+        header = part_answer(c[used]);
+        if (variant == 3) header[5] = ~header[5];
+        plan_round((bank + 1 + k) % 4, header, OUT_PART);
+        used++;
+      end
+      for (int s = 0; s < 4; s++) pad_rounds(s, 1);
+      for (int k = 0; k < second_count; k++) begin
+        plan_round((bank + 2 + k) % 4, part_answer(c[used]), OUT_PART);
+        used++;
+      end
+      tick(trial % 3);
+      play_rounds($sformatf("%0d and %0d completions for bank %0d%s", first_count, second_count, bank,
+                            (variant == 3) ? ", first round corrected" : ""), (lost == 0) ? 2 : 1, lost);
+      for (int i = 0; i < first_count + second_count; i++) inject(i % 4, last_answer(c[i]), 1'b0);
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("read window fill: bank %0d free count %0d", bank, counts[bank]));
+    end
+  endtask
+
+  // A last completion L and a duplicate D of the same tag, 0 to 5 cycles apart, through one slice or
+  // two. The first read of the tag restores and frees, the other is unexpected. Alone, L is read
+  // early and D finds the bit clear without a hold. Behind four fills, L is booked at its edge 4
+  // (five edges after the fills' round). On L's slice D is refused while L's read is due, which
+  // costs two cycles for D taken one cycle after L, one for two cycles and none from three. On
+  // another slice D is not ordered against L and is granted an edge of its own at once, after L's
+  // edge for D taken one cycle or more after L, and in the arbiter's order when both come in one
+  // cycle, so that either of the two may restore.
+  task automatic duplicate_distances();
+    capture_t request;
+    int counts [4];
+    $display("read window, duplicate last completions: cycle %0d", cycle);
+    for (int busy = 0; busy < 2; busy++) begin
+      for (int gap = 0; gap <= 5; gap++) begin
+        for (int two = 0; two < 2; two++) begin
+          int bank;
+          int x;
+          int y;
+          int start;
+          int lost;
+          int restored;
+          int unexpected;
+          if (gap == 0 && two == 0) continue;
+          bank = (gap + 2 * two + busy) % 4;
+          x = (bank + 1 + gap) % 4;
+          y = two ? (x + 1 + gap % 3) % 4 : x;
+          if (busy) hold_fills(bank);
+          cross_read(bank, 3'(gap + 3 * two), request);
+          drain();
+          restored = model.restored;
+          unexpected = model.unexpected;
+          start = busy ? plan_fill(x, 4, 0) : 0;
+          pad_rounds(x, start);
+          plan_round(x, last_answer(request), (gap == 0) ? OUT_ANY : OUT_LAST);
+          pad_rounds(y, start + gap);
+          plan_round(y, answer_for(request, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), (gap == 0) ? OUT_ANY : OUT_UNEXPECTED);
+          lost = (busy && !two && gap <= 2) ? 3 - gap : 0;
+          play_rounds($sformatf("last completion of bank %0d and a duplicate %0d cycles later, %s, %s", bank, gap,
+                                two ? "two slices" : "one slice", busy ? "booked behind four fills" : "alone"),
+                      start + 1, lost);
+          if (!one_restored(round_got[x][start], round_got[y][start + gap]))
+            fail($sformatf("last completion of bank %0d and a duplicate %0d cycles later: not exactly one restored and the other unexpected",
+                           bank, gap));
+          if (model.restored - restored != 1 || model.unexpected - unexpected != 1)
+            fail($sformatf("last completion of bank %0d and a duplicate %0d cycles later: %0d restored, %0d unexpected",
+                           bank, gap, model.restored - restored, model.unexpected - unexpected));
+          drain();
+          read_free_counts(counts);
+          if (counts[bank] != TAGS - (busy ? 6 : 0))
+            fail($sformatf("duplicate %0d cycles behind a last completion: bank %0d free count %0d", gap, bank, counts[bank]));
+        end
+      end
+    end
+    release_fills();
+  endtask
+
+  // Split completions N, P2 to P5 of one read through slice x, with N read at its edge 1 to 5.
+  // While N's read is due (granted last cycle, booked two or one edges ahead, or at the edge of the
+  // cycle) each later part shares it, so no front holds. Then the last completion and a duplicate.
+  //
+  // Then S5 cases: N, j parts, the last completion L and a duplicate D. L joins N's read in each
+  // state that N's read passes through, and D may not share it: D is refused until N's read has
+  // been made, which costs one cycle with N at edge 4 and D right behind L, and two or one with N at
+  // edge 5 and no part or one part before L.
+  task automatic shared_slots();
+    capture_t request;
+    int counts [4];
+    int unexpected;
+    int s5_depth [10];
+    int s5_parts [10];
+    int s5_lost [10];
+    s5_depth = '{1, 2, 3, 4, 4, 4, 5, 5, 5, 5};
+    s5_parts = '{0, 0, 0, 0, 1, 2, 0, 1, 2, 3};
+    s5_lost = '{0, 0, 0, 1, 0, 0, 2, 1, 0, 0};
+    $display("read window, shared reads at every edge: cycle %0d", cycle);
+    for (int trial = 0; trial < 20; trial++) begin
+      int bank;
+      int x;
+      int depth;
+      int parts;
+      int lost;
+      int start;
+      int restored;
+      bank = trial % 4;
+      x = (bank + 1 + trial / 4) % 4;
+      if (trial < 10) begin
+        depth = 1 + trial % 5;
+        parts = 4;
+        lost = 0;
+      end else begin
+        depth = s5_depth[trial - 10];
+        parts = s5_parts[trial - 10];
+        lost = s5_lost[trial - 10];
+      end
+      hold_fills(bank);
+      cross_read(bank, 3'(trial), request);
+      drain();
+      restored = model.restored;
+      unexpected = model.unexpected;
+      start = plan_fill(x, depth, 0);
+      plan_round(x, part_answer(request), OUT_PART);
+      for (int k = 0; k < parts; k++) plan_round(x, part_answer(request), OUT_PART);
+      plan_round(x, last_answer(request), OUT_LAST);
+      plan_round(x, answer_for(request, 3'b000, 1'b0, 10'd0, 12'd4, 7'd0), OUT_UNEXPECTED);
+      play_rounds($sformatf("split completions of bank %0d on slice %0d read at edge %0d, %0d parts before the last",
+                            bank, x, depth, parts), (lost == 0) ? start + parts + 3 : start + parts + 2, lost);
+      for (int r = start; r <= start + parts + 1; r++)
+        check_restored(round_got[x][r], request.header,
+                       $sformatf("completion %0d of tag %0d read at edge %0d", r - start, request.decision[79:72], depth),
+                       r == start + parts + 1);
+      if (model.restored - restored != 1 || model.unexpected - unexpected != 1)
+        fail($sformatf("shared read at edge %0d: %0d last completions restored and %0d unexpected", depth,
+                       model.restored - restored, model.unexpected - unexpected));
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS - 6) fail($sformatf("shared read at edge %0d: bank %0d free count %0d", depth, bank, counts[bank]));
+    end
+    release_fills();
+  endtask
+
+  // A part completion that shares a read granted in the cycle before needs no edge and takes no
+  // rank. Slice x's N is read at its edge 3, so N waits for its edge in the cycle in which x's next
+  // part P shares it and the three other slices ask for the bank. Each of the three counts four
+  // usable edges against one waiting read plus a rank of 0 to 2, so none is refused, wherever P
+  // stands in the arbiter's rotating order.
+  task automatic sharer_rank();
+    capture_t request;
+    int counts [4];
+    $display("read window, a sharer beside three requests: cycle %0d", cycle);
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int x;
+      int start;
+      bank = trial % 4;
+      x = (bank + trial / 4) % 4;
+      hold_fills(bank);
+      cross_read(bank, 3'(trial), request);
+      drain();
+      start = plan_fill(x, 3, 0);
+      plan_round(x, part_answer(request), OUT_PART);
+      plan_round(x, part_answer(request), OUT_PART);
+      for (int k = 1; k < 4; k++) begin
+        pad_rounds((x + k) % 4, start + 1);
+        plan_round((x + k) % 4, part_answer(fill_reads[2 + k]), OUT_PART);
+      end
+      tick(trial % 4);
+      play_rounds($sformatf("sharer on slice %0d beside three requests for bank %0d", x, bank), start + 2, 0);
+      inject(x, last_answer(request), 1'b0);
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS - 6) fail($sformatf("sharer beside three requests: bank %0d free count %0d", bank, counts[bank]));
+    end
+    release_fills();
+  endtask
+
+  // S1: slice 0 takes a completion C for the even tag of a word of bank 2 at edge t, and slice 2
+  // allocates the odd tag of the word in cycle t - 1, so its write lands at t + 5, the last edge of
+  // C's window. Two completions for bank 2 at t - 2 and four at t - 1 take edges t - 1 to t + 4. C
+  // counts three usable edges against three reads still waiting, is refused once, and its read is
+  // booked at t + 6, after the write. C must restore its own requester exactly.
+  task automatic write_at_window_end();
+    capture_t even;
+    capture_t odd;
+    capture_t got;
+    item_t item;
+    logic [175:0] header;
+    int counts [4];
+    $display("read window, a write at the last edge: cycle %0d", cycle);
+    for (int trial = 0; trial < 4; trial++) begin
+      hold_fills(2);
+      cross_read(2, 3'(trial + 1), even);
+      if (even.decision[72]) begin
+        inject(1, last_answer(even), 1'b0);
+        cross_read(2, 3'(trial + 1), even);
+      end
+      drain();
+      item = cross_item(2);
+      plan_round(2, item.header, OUT_ANY);
+      for (int s = 0; s < 4; s++) pad_rounds(s, 1);
+      plan_round(1, part_answer(fill_reads[0]), OUT_PART);
+      plan_round(3, part_answer(fill_reads[1]), OUT_PART);
+      for (int s = 0; s < 4; s++) pad_rounds(s, 2);
+      for (int s = 0; s < 4; s++) plan_round(s, part_answer(fill_reads[2 + s]), OUT_PART);
+      plan_round(0, last_answer(even), OUT_LAST);
+      tick(trial);
+      play_rounds($sformatf("tag %0d of bank 2 read next to the write of tag %0d", even.decision[79:72],
+                            even.decision[79:72] + 1), 3, 1);
+      odd = round_got[2][0];
+      if (odd.decision[79:72] != (even.decision[79:72] | 8'd1))
+        fail($sformatf("write at the window's end: slice 2 allocated tag %0d after tag %0d, not the odd half of its word",
+                       odd.decision[79:72], even.decision[79:72]));
+      check_restored(round_got[0][3], even.header, $sformatf("tag %0d read next to a write of its word", even.decision[79:72]));
+      header = last_answer(odd);
+      inject(3, header, 1'b0);
+      await_decision(header, got);
+      check_restored(got, item.header, $sformatf("tag %0d written next to a read of its word", odd.decision[79:72]));
+      drain();
+      read_free_counts(counts);
+      if (counts[2] != TAGS - 6) fail($sformatf("write at the window's end: bank 2 free count %0d", counts[2]));
+    end
+    release_fills();
+  endtask
+
+  // S3: an ID-routed completion whose function number names the bank waits in a west port register
+  // beside three proxy completions for that bank, and three more follow. The ID-routed one has a
+  // requester bus that is no domain's proxy bus, so it may not ask early, and the early edge goes
+  // to a proxy completion: three and three then fit with no front held. The trials move the
+  // ID-routed header over the slices and the start against the early read's rotating order.
+  task automatic id_routed_early();
+    capture_t c [6];
+    int counts [4];
+    $display("read window, an ID-routed completion beside proxy completions: cycle %0d", cycle);
+    for (int trial = 0; trial < 16; trial++) begin
+      int bank;
+      int lone;
+      int used;
+      logic [2:0] d;
+      logic [31:0] dw2;
+      bank = trial % 4;
+      lone = (trial / 4 + trial) % 4;
+      for (int i = 0; i < 6; i++) cross_read(bank, 3'(trial + i), c[i]);
+      drain();
+      d = 3'(lone + 4 * (trial % 2));
+      if (!plan_domain[d].enable) d = 3'(lone);
+      dw2 = {8'(plan_domain[d].bus_base + 8'(rand_below(24))), 5'(rand_below(32)), 1'b0, 2'(bank),
+             c[trial % 6].decision[79:72], 1'b0, 7'd0};
+      plan_round(lone, make_header(d, 4'(4 * lone), make_dw0(3'b010, 5'b01010, 1'b0, 1'b0, 1'b0, 10'd1),
+                                   {16'(rand64()), 3'b000, 1'b0, 12'd4}, dw2, rand32()), OUT_ANY);
+      used = 0;
+      for (int k = 1; k < 4; k++) begin
+        plan_round((lone + k) % 4, part_answer(c[used]), OUT_PART);
+        used++;
+      end
+      for (int k = 1; k < 4; k++) begin
+        plan_round((lone + k) % 4, part_answer(c[used]), OUT_PART);
+        used++;
+      end
+      tick(trial % 4);
+      play_rounds($sformatf("ID-routed completion on slice %0d beside three and three for bank %0d", lone, bank), 2, 0);
+      for (int i = 0; i < 6; i++) inject(i % 4, last_answer(c[i]), 1'b0);
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("ID-routed early case: bank %0d free count %0d", bank, counts[bank]));
+    end
+  endtask
+
+  task automatic read_window_cases();
+    window_fill();
+    duplicate_distances();
+    shared_slots();
+    write_at_window_end();
+    id_routed_early();
+  endtask
+
+  // S4: the last completion of a tag read at its edge 1 to 5 (behind fills), with the first flush
+  // step of that tag taken at edge A so that the read lands one edge before A to three after it. A
+  // read at A + 1 or earlier hits, restores and frees the tag, and its free cancels the flush (the
+  // second step at A + 8 answers CANCELLED). A read at A + 2 or later finds the bit cleared by the
+  // first step, is unexpected, and the second step frees the tag.
+  int window_flush_id = -1;
+
+  task automatic flush_read_window();
+    bit seen [int];
+    $display("flush against reads at every edge of the window: cycle %0d", cycle);
+    mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd7);
+    for (int trial = 0; trial < 25; trial++) begin
+      capture_t request;
+      capture_t got;
+      logic [7:0] status;
+      logic [63:0] data;
+      int counts [4];
+      int bank;
+      int x;
+      int depth;
+      int distance;
+      int start;
+      int tag;
+      int flush_plan;
+      int flush_edge;
+      int read_edge;
+      depth = 1 + trial / 5;
+      distance = trial % 5 - 1;
+      bank = trial % 4;
+      x = (bank + 1 + trial / 4) % 4;
+      hold_fills(bank);
+      cross_read(bank, 3'(trial), request);
+      drain();
+      tag = int'(request.decision[79:72]);
+      // two rounds of writes ahead, so that the first step can come before the completion
+      for (int s = 0; s < 4; s++) pad_rounds(s, 2);
+      start = plan_fill(x, depth, 2);
+      plan_round(x, last_answer(request), OUT_ANY);
+      // the first round is taken at the next edge
+      flush_plan = cycle + 1 + start + depth - distance;
+      window_flush_id = -1;
+      fork
+        begin
+          while (cycle < flush_plan - 1) tick();
+          window_flush_id = mgmt_post(command(OP_FLUSH, bank, 0, tag, 0), '0, 1);
+        end
+      join_none
+      play_rounds($sformatf("last completion of tag %0d of bank %0d read at its edge %0d against a flush", tag, bank, depth),
+                  start + 1, 0);
+      while (window_flush_id < 0 || mgmt_completed <= window_flush_id) tick();
+      if (mgmt_status_log[window_flush_id] != ST_OK) fail("flush against a booked read: first step refused");
+      flush_edge = rx_first_edge;
+      got = round_got[x][start];
+      read_edge = got.accept_edge + depth;
+      seen[10 * depth + read_edge - flush_edge] = 1'b1;
+      while (cycle < flush_edge + 8) tick();
+      mgmt(command(OP_FLUSH, bank, 0, tag, 0), '0, 1, status, data);
+      if (got.pred.frees != (read_edge <= flush_edge + 1))
+        fail($sformatf("tag %0d read at edge %0d of its completion, %0d edges from the first flush step: restored %b",
+                       tag, depth, read_edge - flush_edge, got.pred.frees));
+      if (status != ((read_edge <= flush_edge + 1) ? ST_CANCELLED : ST_OK))
+        fail($sformatf("tag %0d read at edge %0d of its completion, %0d edges from the first flush step: second step answered %0d",
+                       tag, depth, read_edge - flush_edge, status));
+      if (got.pred.frees) check_restored(got, request.header, "last completion read before a flush step");
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS - 6) fail($sformatf("flush against a booked read: bank %0d free count %0d", bank, counts[bank]));
+    end
+    release_fills();
+    for (int depth = 1; depth <= 5; depth++) begin
+      for (int distance = -1; distance <= 3; distance++)
+        if (!seen.exists(10 * depth + distance))
+          fail($sformatf("flush against a booked read: no read at edge %0d of its completion %0d edges from the first step",
+                         depth, distance));
+    end
+    $display("flush against reads at every edge of the window: %0d placements", seen.size());
+  endtask
+
+  // A reset while every bank has reads booked and refused requests waiting (first point), or about
+  // when the bank writes of cross-domain reads pass the band's write registers (second point). Headers
+  // offered in the first cycle after the reset are taken then, nothing from before the reset comes
+  // out, every tag is free after the quiet time, and a completion for any index of any owner in the
+  // domains of those reads is unexpected.
+  task automatic reset_burst();
+    $display("reset among booked reads: cycle %0d", cycle);
+    for (int point = 0; point < 2; point++) begin
+      logic [175:0] late [$];
+      logic [2:0] targets [4];
+      int restored;
+      program_tables();
+      while (cycle < quiet_max_edge + 2) tick();
+      capture_on = 1'b1;
+      device_auto = 1'b0;
+      for (int s = 0; s < 4; s++) issue_reads(s, 8);
+      for (int s = 0; s < 4; s++) collect_reads(s);
+      for (int s = 0; s < 4; s++) begin
+        for (int r = 0; r < 6; r++) begin
+          if (r == 4) begin
+            item_t item;
+            item = cross_item(s);
+            targets[s] = model.predict(item.header, s, '0, 1'b1).target_domain;
+            inject(s, item.header, 1'b1);
+          end else begin
+            int b;
+            b = (r / 2 + 1) % 4;
+            inject(s, part_answer(held[b][(r % 2) * 4 + s]), 1'b0);
+          end
+        end
+      end
+      for (int b = 0; b < 4; b++) foreach (held[b][i]) late.push_back(last_answer(held[b][i]));
+      tick((point == 0) ? 3 : 12);
+      want_reset = 1'b1;
+      tick(4);
+      want_reset = 1'b0;
+      for (int s = 0; s < 4; s++) inject(s, memory_header(3'(s), 4'(4 * s), KIND_MWR, 0), 1'b0);
+      while (in_reset) tick();
+      tick(1);
+      for (int s = 0; s < 4; s++) begin
+        if (model.inflight[s].size() == 0 || model.inflight[s][0].accept_edge != release_edge + 1)
+          fail($sformatf("slice %0d: header offered in the first cycle after a reset among booked reads not taken then", s));
+        held[s].delete();
+        for (int i = 0; i < TAGS; i++) has_tag[s][i] = 1'b0;
+      end
+      drain();
+      check_pool_full("right after a reset among booked reads");
+      program_tables();
+      while (cycle < quiet_max_edge + 2) tick();
+      restored = model.restored;
+      foreach (late[i]) inject(i % 4, late[i], 1'b0);
+      for (int o = 0; o < 4; o++) begin
+        for (int i = 0; i < TAGS; i++) inject((o + i) % 4, stray_answer(o, i, targets[o]), 1'b0);
+      end
+      drain();
+      if (model.restored != restored) fail($sformatf("%0d completions restored after a reset among booked reads", model.restored - restored));
+      check_pool_full("after a reset among booked reads");
+      capture_on = 1'b0;
+      device_auto = 1'b1;
+    end
   endtask
 
   task automatic run_completions();
@@ -2953,7 +3470,7 @@ module wivenhoe_rtr_tb;
     end
 
     // flush against the tag's own last completion, taken 9 edges before to 2 edges after the first step
-    // A lone completion is read in its bank's early slot, at its edge 1, so it is still expected when
+    // A lone completion is read early, at its edge 1, so it is still expected when
     // the edge that takes the first step also takes the completion.
     mgmt_write(OP_CTRL_WRITE, 0, 0, 1, 64'd7);
     for (int delta = -9; delta <= 2; delta++) begin
@@ -3266,6 +3783,7 @@ module wivenhoe_rtr_tb;
     flush_window(gap, 1 - gap, 4);
     flush_local_window(12, -11, 4);
     foreign_flush();
+    flush_read_window();
     capture_on = 1'b0;
     device_auto = 1'b1;
     drain();
@@ -3803,7 +4321,7 @@ module wivenhoe_rtr_tb;
       "workload":     begin cycle_limit = 30000; run_workload(); end
       "backpressure": begin cycle_limit = 30000; run_backpressure(); end
       "mgmt_live":    begin cycle_limit = 40000; run_mgmt_live(); end
-      "reset":        begin cycle_limit = 40000; run_reset(); end
+      "reset":        begin cycle_limit = 50000; run_reset(); end
       "errors":       begin cycle_limit = 30000; run_errors(); end
       "tag_pressure": begin cycle_limit = 50000; run_tag_pressure(); end
       "banks":        begin cycle_limit = 60000; run_banks(); end
