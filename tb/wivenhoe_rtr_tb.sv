@@ -2212,11 +2212,6 @@ module wivenhoe_rtr_tb;
     tick(2000);
     drain();
     check_pool_full("end of bank cases");
-    capture_on = 1'b1;
-    device_auto = 1'b0;
-    sharer_rank();
-    capture_on = 1'b0;
-    device_auto = 1'b1;
   endtask
 
   // headers of the shared-read cases, by slice, and the outcome each must have
@@ -2943,38 +2938,58 @@ module wivenhoe_rtr_tb;
     release_fills();
   endtask
 
-  // A part completion that shares a read granted in the cycle before needs no edge and takes no
-  // rank. Slice x's N is read at its edge 3, so N waits for its edge in the cycle in which x's next
-  // part P shares it and the three other slices ask for the bank. Each of the three counts four
-  // usable edges against one waiting read plus a rank of 0 to 2, so none is refused, wherever P
-  // stands in the arbiter's rotating order.
+  // A part completion P that shares a read granted in the cycle before needs no edge, but counts in
+  // the rank of the requests behind it. Slice x's N is read at its edge 3, so N waits for its edge
+  // in the cycle in which x's next part P shares it and two or three other slices ask for the bank.
+  // Each of them counts four usable edges against one waiting read plus its rank. Two fit wherever P
+  // stands in the arbiter's rotating order. Of three, the last in the order has rank 3 when P is
+  // ahead of it and is refused once, so the round loses one cycle, or none when P is last; P itself
+  // is never held.
   task automatic sharer_rank();
     capture_t request;
     int counts [4];
-    $display("read window, a sharer beside three requests: cycle %0d", cycle);
+    int held_rounds;
+    $display("read window, a sharer beside other requests: cycle %0d", cycle);
+    held_rounds = 0;
     for (int trial = 0; trial < 16; trial++) begin
       int bank;
       int x;
       int start;
+      int others;
+      int lost;
       bank = trial % 4;
       x = (bank + trial / 4) % 4;
+      others = (trial < 8) ? 2 : 3;
       hold_fills(bank);
       cross_read(bank, 3'(trial), request);
       drain();
       start = plan_fill(x, 3, 0);
       plan_round(x, part_answer(request), OUT_PART);
       plan_round(x, part_answer(request), OUT_PART);
-      for (int k = 1; k < 4; k++) begin
+      for (int k = 1; k <= others; k++) begin
         pad_rounds((x + k) % 4, start + 1);
         plan_round((x + k) % 4, part_answer(fill_reads[2 + k]), OUT_PART);
       end
       tick(trial % 4);
-      play_rounds($sformatf("sharer on slice %0d beside three requests for bank %0d", x, bank), start + 2, 0);
+      play_rounds($sformatf("sharer on slice %0d beside %0d requests for bank %0d", x, others, bank),
+                  (others == 2) ? start + 2 : start + 1, (others == 2) ? 0 : -1);
+      lost = 0;
+      for (int s = 0; s < 4; s++) begin
+        capture_t last;
+        last = round_got[s][round_got[s].size() - 1];
+        lost += last.load_edge - last.accept_edge - LATENCY;
+      end
+      if (round_got[x][start + 1].load_edge - round_got[x][start + 1].accept_edge != LATENCY)
+        fail($sformatf("sharer on slice %0d beside %0d requests for bank %0d: the sharer was held", x, others, bank));
+      if (lost > 1) fail($sformatf("sharer on slice %0d beside %0d requests for bank %0d: %0d cycles lost, not 0 or 1", x, others,
+                                   bank, lost));
+      held_rounds += lost;
       inject(x, last_answer(request), 1'b0);
       drain();
       read_free_counts(counts);
-      if (counts[bank] != TAGS - 6) fail($sformatf("sharer beside three requests: bank %0d free count %0d", bank, counts[bank]));
+      if (counts[bank] != TAGS - 6) fail($sformatf("sharer beside other requests: bank %0d free count %0d", bank, counts[bank]));
     end
+    $display("sharer beside three requests: %0d of 8 rounds lost a cycle", held_rounds);
     release_fills();
   endtask
 
@@ -3073,6 +3088,7 @@ module wivenhoe_rtr_tb;
     window_fill();
     duplicate_distances();
     shared_slots();
+    sharer_rank();
     write_at_window_end();
     id_routed_early();
   endtask
