@@ -12,20 +12,20 @@ the smallest size at which requests collide: two slices, two or three tags per s
 ``make model`` runs them outside CI (``formal/model.mk``). For each run, ``formal/run_model.sh``
 generates the verifier with rumur, compiles it with ``cc -O2 -mcx16``, runs it with
 ``MODEL_THREADS`` threads (8 unless given) and fails on any error, on a cover that is never hit, or
-after five minutes. After the eight checked runs it runs the broken variants, each of which drops one
+after five minutes. After the ten checked runs it runs the broken variants, each of which drops one
 rule of the design and must stop on the check that guards that rule. A variant that no longer stops
 there fails ``make model`` as well. Logs go to ``build/formal``.
 
 Runs
 ====
 
-The figures below were measured on the 15-core development machine with ``MODEL_THREADS=3``, while
-other jobs shared the machine. The whole target ran on the final models (``29d8252``) with
-``MODEL_THREADS=8`` in 21 minutes, with all eight checked runs passing and all 27 variants stopping
-on their checks (run record ``model-all-1``). Before the repeated reads and the flush run with early
-reads went in, it took 25 minutes 4 seconds with 25 variants at three threads. The figures of ``pipeline_early``, ``pipeline_flush``
-and ``pipeline_flush_early`` are from single runs of ``formal/run_model.sh`` on the current model. One variant, ``pipeline_share_other_slice``, always runs on one thread, because
-its broken rule can fail on more than one check and the search order decides which comes first.
+The figures below are from one run of ``make model`` with ``MODEL_THREADS=8`` on the 15-core
+development machine, while other jobs shared it. The whole target took 30 minutes 49 seconds, about
+12 minutes of it in the searches and the rest in generating and compiling the verifiers, with all
+ten checked runs passing and all 31 variants stopping on their checks. The eight runs that were there before the read window reached the same
+states and rules fired as in earlier runs at three threads, where the longest took 190 s. One
+variant, ``pipeline_share_other_slice``, always runs on one thread, because its broken rule can fail
+on more than one check and the search order decides which comes first.
 
 .. list-table::
    :header-rows: 1
@@ -40,7 +40,7 @@ its broken rule can fail on more than one check and the search order decides whi
      - 2 slices, 2 tags, 2 domains, 3 reads from 2 hosts, faults and management
      - 104,620
      - 2,972,162
-     - 17 s
+     - 11 s
    * - ``protocol_progress``
      - as ``protocol``, without faults, flush or reset
      - 1,494
@@ -50,37 +50,48 @@ its broken rule can fail on more than one check and the search order decides whi
      - 2 slices, 2 tags (one bank word), up to 3 headers in flight, flush of one tag
      - 1,213,512
      - 4,755,204
-     - 119 s
+     - 78 s
    * - ``pipeline_two_words``
      - 2 slices, 3 tags (two bank words), up to 4 headers in flight, last completions on slice 1
        only, no flush
      - 937,428
      - 3,012,644
-     - 103 s
+     - 44 s
    * - ``pipeline_clear_after_read``
      - as ``pipeline``, with the RTL's clear and last completions from another domain for tag 0
      - 1,538,436
      - 6,540,584
-     - 190 s
+     - 112 s
    * - ``pipeline_flush``
      - as ``pipeline``, with the RTL's edges, clear and flush, and completions on slice 1 only,
        none for bank 1
      - 1,575,872
      - 4,510,740
-     - 118 s
+     - 63 s
    * - ``pipeline_early``
      - 2 slices, 2 tags, up to 4 headers in flight counting the west port register, the RTL's clear,
        early slot and repeated reads with a misread header, margin 2, completions on slice 1 only,
        no flush
      - 1,480,924
      - 3,902,308
-     - 165 s
+     - 60 s
    * - ``pipeline_flush_early``
      - as ``pipeline_flush``, with the early slot and repeated reads, margin 2, up to 3 headers in
        flight, last completions only, no misread header
      - 296,760
      - 703,320
-     - 25 s
+     - 15 s
+   * - ``pipeline_window``
+     - 2 slices, 2 tags (one bank word), up to 3 headers in flight, the release 1.1 read window with
+       the RTL's edges and clear, completions on both slices for bank 0, no flush
+     - 1,153,744
+     - 3,129,896
+     - 49 s
+   * - ``pipeline_window_flush``
+     - as ``pipeline_flush``, with the read window and a refusal bound of two cycles
+     - 1,704,100
+     - 4,841,356
+     - 107 s
 
 Message model
 =============
@@ -214,7 +225,9 @@ slice 0 first.
    * - Check
      - Meaning
    * - bank read and write hit one word at one edge
-     - the arbiter sees every write it must avoid, for early reads too
+     - the arbiter sees every write it must avoid, for early reads and window reads too
+   * - bank read after its deadline
+     - with the window, every granted read is made by edge g + 3 of every header it serves
    * - two reads of one bank at one edge
      - an early read takes only an edge that no other read uses
    * - two entries need one return lane in one cycle, entry reached the slice without (or with
@@ -404,6 +417,146 @@ back on slice 0 with two free tags leave stage 0 at edges 2, 3 and 4, and the th
 This is the stage-0 row of the NP_MARGIN table (*Wivenhoe-RTR specification*, section "Non-posted
 admission").
 
+Read window of release 1.1
+==========================
+
+With ``WINDOW`` the pipeline model follows the tag path of release 1.1 (*Wivenhoe-RTR
+specification*, section "Tag path"). Let g be the edge at which a completion leaves stage 1. The bank
+reads its entry at one edge from g − 1 to g + 3, and the entry travels with the header to the
+return-lane register at g + 4. Slots A and B, the return lane and the slice register are not used.
+The window needs the RTL's edges and clear, so the write lands at edge 8 of its request, and the
+free is formed from the return-lane register at edge 6, passes the crossbar register at 7 and lands
+in the owner's bitmap at 9. The early slot is left out of the window runs. Edge g − 1 is reached
+only by joining the read made at the edge before.
+
+In a cycle c each bank holds the reads booked at edges c + 1 and c + 2, the reads granted in cycle
+c − 1 that have no edge yet (in rank order), and the read made at edge c. The arbiter takes the
+stage-1 completions in its order, so a completion refused longer goes first. Each completion is
+handled as follows.
+
+#. If a read of its index is still due (booked or granted in cycle c − 1), the completion joins it
+   when it comes from the same slice with the same domain and no last completion has joined yet.
+   Otherwise it is refused. It is also refused when a request for the same index is ahead of it in
+   this cycle.
+#. If no read of its index is due, it may join the read made at edge c under the same conditions and
+   take that read's result at once. A last completion that joins a read that hit clears the valid
+   bit at edge c + 1.
+#. Otherwise it counts the usable edges of c + 1 to c + 4 and is granted when the count exceeds the
+   reads granted in cycle c − 1 that still wait plus its rank. An edge is usable when no read is
+   booked there and no write lands on the word of the requested index.
+
+Edge c + 1 then goes to the read booked there, or else to the first read granted in cycle c − 1 that
+can use it, or else to the first read granted in this cycle. The other reads of cycle c − 1 are
+booked at the earliest usable edges of c + 2 and c + 3. A read serves every header still waiting for
+its bank and index, and all of them take the hit that the read finds after the clears of its edge.
+The band sees these writes in cycle c:
+
+.. list-table:: Writes seen by the window's arbiter in cycle c
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Edge
+     - Write
+   * - c + 1
+     - W2
+   * - c + 2
+     - W1
+   * - c + 3
+     - the slice's write register
+   * - c + 4
+     - the tag of the request in stage 4 (``tag_alloc_*``), also when that request stays in its domain
+       and its write never comes
+
+Two checks are added. "bank read after its deadline" fails when a read granted in cycle c − 1
+finds no usable edge by c + 3, or when a completion leaves stage 5 (edge g + 4) without its entry.
+"entry reached the slice with another completion" now fails when a read serves a header of another
+slice or domain. The check on the read's edge against the write landing there is kept unchanged.
+The lane check has no work to do, because each header has its own delay register.
+
+Two runs check the window. ``pipeline_window`` has completions on both slices for bank 0, not-last
+ones included, up to three headers in flight and no flush. ``pipeline_window_flush`` is
+``pipeline_flush`` with the window. Its covers ask for a read booked at the last edge of its window,
+a completion that joins a due read, a last completion that joins one, a completion that joins the
+read of the edge before, a refusal behind a due read of the same tag, two reads granted to one bank
+in one cycle, and a last completion that misses while its tag is still busy. The flush covers of
+``pipeline_flush`` are all hit with the window as well. The covers for two grants in one cycle and
+for a read booked at the last edge of its window are waived in ``pipeline_window_flush``, whose
+completions all enter slice 1. The cover for a refusal by the count is waived at two tags, for the
+reason given in section "What the models found".
+
+We had to settle these points, which the specification leaves open.
+
+* Rank counts the requests for the same bank ahead in the arbiter's order that do not join a read,
+  whether or not they are granted. This is the cheaper reading of "its rank among this cycle's
+  requests of the same bank", and it never grants more than the stricter one.
+* Among several requests refused in the previous cycle, the one refused longest goes first. Ties
+  and the remaining order are left free (the rule parameter ``rotate``), which covers any rotation.
+* The read made at edge c is no longer due, so it refuses nobody. A request of another slice for
+  that index is granted and reads at a later edge, after any clear of the read at c.
+* A request behind a same-index request of the same cycle is refused even when it could join the
+  read made at edge c.
+* A read of cycle c − 1 that finds neither c + 2 nor c + 3 usable is not booked later. It fails the
+  deadline check.
+* Every read takes its hit after its edge. The RTL looks up a booked read's hit in the cycle before,
+  with the clears of the edge applied, which gives the same result because no write may land on the
+  word at that edge.
+
+Each of four variants drops one rule of the window, and each stops on the check that guards that
+rule. ``pipeline_window_late_read`` leaves edge c + 1 to this cycle's requests and only books the
+reads granted in cycle c − 1, and the search stops on "bank read after its deadline":
+
+.. code-block:: text
+
+   edge  1  a cross-domain read enters stage 1 of slice 0 and gets tag 0 (write at edge 8)
+   edge  4  a second one gets tag 1 (write at edge 11)
+   edge  7  last completions for tags 0 and 1 enter stage 1 of slices 0 and 1
+   cycle 7  edges 9 and 10 are usable, so both are granted, and neither can take edge 8
+   cycle 8  edge 9 is left unused, the first read is booked at edge 10, and edge 11 has tag 1's
+            write, so the second read has no edge left in its window
+
+With the rule in place the two reads are made at edges 9 and 10.
+
+``pipeline_window_share_after_last`` lets a completion join a read that a last completion has
+already joined, and the search stops on "a busy tag has exactly one holder":
+
+.. code-block:: text
+
+   edge  1  a cross-domain read enters stage 1 of slice 0 and gets tag 0 (write at edge 8)
+   edge  7  last completion L for tag 0 enters stage 1 of slice 1
+   cycle 7  L is granted, edge 8 meets the write
+   edge  8  a duplicate last completion D for tag 0 enters stage 1 of slice 1 and joins L's read
+   edge  9  the read hits, and L and D both carry tag 0 towards a free
+
+``pipeline_window_writes_at_grant`` places each read with the writes that W1 and W2 held at its
+grant, as a band without the allocated index would, and the search stops on "bank read and write
+hit one word at one edge":
+
+.. code-block:: text
+
+   edge  1  a cross-domain read enters stage 1 of slice 0 and gets tag 0 (write at edge 8)
+   edge  3  a second one gets tag 1 (write at edge 10)
+   edge  7  last completions for tags 0 and 1 enter stage 1 of slices 0 and 1
+   cycle 7  both granted, neither can take edge 8
+   cycle 8  slice 0's read takes edge 9, and slice 1's is booked at edge 10, because the band
+            saw only W1 and W2 in cycle 7, when tag 1's write was still in the slice
+
+With the rule in place slice 1's read is booked at edge 11, the last edge of its window.
+
+``pipeline_window_flush_late_free`` forms the free after the parity check in cycle 7, two edges
+later, so that it passes the crossbar register at g + 7. The search stops on "free of the flushed
+tag reaches the flush logic after the second step":
+
+.. code-block:: text
+
+   edge  1  a cross-domain read enters stage 1 of slice 0 and gets tag 0 (write at edge 8)
+   edge  8  first command taken (A), a last completion for tag 0 enters stage 1 of slice 1
+   edge  9  its read hits (A + 1), its clear and the flush's clear land together at edge 10
+   edge 13  its free is formed from the return-lane register
+   edge 16  second command taken (B = A + 8) as the free passes the crossbar register
+
+With the free formed at edge 6 of the header it passes the crossbar at edge 14 and cancels the
+flush.
+
 What the models found
 =====================
 
@@ -453,6 +606,21 @@ variants, they showed these facts, which the specification can rely on.
 * A sharer takes no slot, so in its own cycle it never pushes another completion out of slot B. The
   one-cycle refusal bound of the main run holds with sharing, and that run reaches slightly fewer
   states with it (1,213,512) than without it (1,219,952).
+* With the window and two tags, the count never refuses a request. The read order lets at most one
+  read per index be due, so a request has at most one other read of its bank beside it, booked,
+  waiting or ahead of it. Writes land on at most two of its four edges, so it always finds more
+  usable edges than reads placed ahead of it. With ``GRANT_COUNTS`` cleared,
+  ``pipeline_window`` reaches exactly the same 1,153,744 states. Deadlines can be missed there only
+  by placing reads in the wrong order, which ``pipeline_window_late_read`` shows.
+* With the window a completion is refused at most three cycles in a row in ``pipeline_window`` and
+  at most twice in ``pipeline_window_flush``. Every refusal there comes from the read order of one
+  tag. With four headers in flight, slice 1 was refused four cycles in a row (1,345,182 states at
+  eight threads). A cross-domain read of slice 0 holds tag 0 and another holds tag 1. Last
+  completions for both enter slices 0 and 1 at edge 7, and duplicates of tag 0's completion enter
+  both slices at edge 8. Both duplicates wait for slice 0's read of tag 0 in cycles 8 and 9. In
+  cycle 10 both have waited equally long, the free order takes slice 0's first, and slice 1's
+  duplicate waits behind it for two more cycles. After that it has waited longest and goes first.
+  The specification does not say how requests refused in the same cycle are ordered.
 
 Rules for the specification
 ===========================
@@ -540,6 +708,17 @@ counterexample shows what happens without it.
    * - The second flush step comes at least eight cycles after the first, because a free that passes
        the crossbar register at A + 7 is seen by the cancel at A + 8.
      - ``pipeline_flush_early_settle_7``
+   * - With the window, edge c + 1 goes to a booked read first, then to the reads granted in cycle
+       c − 1, then to this cycle's, and the rest of cycle c − 1 are booked at c + 2 or c + 3.
+     - ``pipeline_window_late_read``
+   * - Once a last completion joins a read, no later header joins it.
+     - ``pipeline_window_share_after_last``
+   * - The band sees every write that can land in a read's window, from the allocated index in
+       stage 3 on, when it counts and when it books.
+     - ``pipeline_window_writes_at_grant``
+   * - With the window, the free is formed from the return-lane register at edge 6 of the header and
+       passes the crossbar register at edge 7.
+     - ``pipeline_window_flush_late_free``
 
 The RTL removes the same case in another way (*Wivenhoe-RTR interface*, section "Tag flush"). It
 clears the valid bit at the edge after the bank read, before the parity check, so a completion that
@@ -738,6 +917,31 @@ short the trace is.
        step.
      - With the second step at A + 8 the free cancels the flush, which answers CANCELLED and frees
        nothing.
+   * - ``pipeline_window_late_read``
+     - 70,965
+     - Cross-domain reads of slice 0 get tags 0 and 1 of one word, with writes at edges 8 and 11.
+       Last completions for tags 0 and 1 enter slices 0 and 1 at edge 7. Both are granted, and the
+       second needs edge 9 or 10 to be made before tag 1's write.
+     - Reads at edges 9 and 10, never at 8 or 11. Tag 0's completion is restored and frees the tag.
+       Tag 1's, which arrives before its entry is written, is unexpected and frees nothing.
+   * - ``pipeline_window_share_after_last``
+     - 64,650
+     - A last completion for tag 0 enters slice 1 at edge 7, one edge before tag 0's write lands, and a
+       duplicate follows at edge 8 on the same slice, while the first one's read still waits.
+     - The duplicate is refused until the first read is made at edge 9, reads later, finds the bit
+       clear and is unexpected. The first is restored and frees the tag once.
+   * - ``pipeline_window_writes_at_grant``
+     - 137,114
+     - As in ``pipeline_window_late_read``, with tag 1's write at edge 10. The second read must not be
+       booked at edge 10.
+     - Reads at edges 9 and 11, no read of the word at 8 or 10, and the bank's read-during-write
+       assertion stays quiet. Both completions are restored and free their tags.
+   * - ``pipeline_window_flush_late_free``
+     - 971,590
+     - The first flush step is taken at A as a last completion for the tag enters stage 1. Its read
+       hits at A + 1 and its free passes the crossbar at A + 6. Second step at A + 8.
+     - The free cancels the flush, which answers CANCELLED and frees nothing. Repeat with the read
+       at every edge of the window around A.
    * - ``pipeline`` (cover)
      - n/a
      - A cross-domain read is written into a tag while a second last completion of the tag's
@@ -804,3 +1008,13 @@ The RTL removes this case by registering ``tag_req_early`` only when stage 0 mov
 edge, so a held front has the flag low and the early read serves nothing. The model serves by
 comparing the early read's slice, index and domain with the stage-1 completion, which agrees with the
 RTL wherever the front moves, and the RTL's rule under a hold is not checked here.
+
+The window runs have no early read, so the early grant of release 1.1 (an edge that no due read can
+use) is not checked. Edge g − 1 is reached only by joining the read of the edge before. They have
+one bank word and two tags, where the count never refuses (section "What the models found"), so the
+grant rule's claim that every granted read meets its deadline is checked only at a size where it
+holds without the count. Variant searches with three tags and two words, at three and four headers
+in flight, were still running after 200 to 280 s, so no checked run was tried at that size. The
+window's parity check is not modelled, and a
+completion that fails it is modelled as one that is not last, as before. The entry's arrival at the
+pins at edge g + 5 and the restore in cycle 7 are not modelled, because nothing there touches a tag.

@@ -28,6 +28,12 @@ PIPELINE_EARLY = CLEAR_AFTER_READ=true EARLY_SLOT=true EARLY_REPEAT=true MISREAD
 PIPELINE_FLUSH_EARLY = $(PIPELINE_RTL_FLUSH) EARLY_SLOT=true EARLY_REPEAT=true NP_MARGIN=2 IN_FLIGHT=3 \
 	PART_WORDS=0 REFUSALS=false
 
+# the release 1.1 read window, with completions on both slices for bank 0 and no flush, and with the
+# RTL's flush and completions on slice 1 only, where a refused completion waits at most two cycles
+PIPELINE_WINDOW = WINDOW=true CLEAR_AFTER_READ=true RTL_EDGES=true FLUSH_COMMANDS=false \
+	IDLE_BANK_READS=false MAX_WAIT=3
+PIPELINE_WINDOW_FLUSH = $(PIPELINE_RTL_FLUSH) WINDOW=true MAX_WAIT=2
+
 .PHONY: model model-checks model-variants
 
 # the checked runs must not share the machine with the variants, or they near the time limit
@@ -43,6 +49,8 @@ model-checks:
 	$(MODEL_RUN) pipeline_flush $(PIPELINE_MODEL) pass $(PIPELINE_RTL_FLUSH)
 	$(MODEL_RUN) pipeline_early $(PIPELINE_MODEL) pass $(PIPELINE_EARLY)
 	$(MODEL_RUN) pipeline_flush_early $(PIPELINE_MODEL) pass $(PIPELINE_FLUSH_EARLY)
+	$(MODEL_RUN) pipeline_window $(PIPELINE_MODEL) pass $(PIPELINE_WINDOW)
+	$(MODEL_RUN) pipeline_window_flush $(PIPELINE_MODEL) pass $(PIPELINE_WINDOW_FLUSH)
 
 # each variant drops one design rule (the late duplicate widens what the completer
 # may do) and must stop on the check that guards it
@@ -101,3 +109,11 @@ model-variants:
 	  "a busy tag has exactly one holder" $(PIPELINE_EARLY) REPEAT_SKIPS_LAST=false
 	$(MODEL_RUN) pipeline_flush_early_settle_7 $(PIPELINE_MODEL) \
 	  "free of the flushed tag reaches the flush logic after the second step" $(PIPELINE_FLUSH_EARLY) FLUSH_SETTLE=7
+	$(MODEL_RUN) pipeline_window_late_read $(PIPELINE_MODEL) \
+	  "bank read after its deadline" $(PIPELINE_WINDOW) DEADLINE_FIRST=false
+	$(MODEL_RUN) pipeline_window_share_after_last $(PIPELINE_MODEL) \
+	  "a busy tag has exactly one holder" $(PIPELINE_WINDOW) SHARE_SKIPS_LAST=false
+	$(MODEL_RUN) pipeline_window_writes_at_grant $(PIPELINE_MODEL) \
+	  "bank read and write hit one word at one edge" $(PIPELINE_WINDOW) ALLOC_AHEAD=false
+	$(MODEL_RUN) pipeline_window_flush_late_free $(PIPELINE_MODEL) \
+	  "free of the flushed tag reaches the flush logic after the second step" $(PIPELINE_WINDOW_FLUSH) FREE_FROM_LANE=false

@@ -38,6 +38,11 @@ const
   -- entry, as that header's early read
   EARLY_REPEAT: false;
 
+  -- release 1.1: a bank reads a completion's entry at one edge from g - 1 to g + 3 (g the edge that
+  -- takes its header out of stage 1), earliest deadline first, and the entry rides with its header
+  -- to the return-lane register at g + 4, from which the free is formed
+  WINDOW: false;
+
   -- design rules, each cleared by one variant run
   WRITE_DELAY: true;
   WORD_CONFLICT: true;
@@ -56,6 +61,10 @@ const
   EARLY_CLEAR_WAITS: true;
   EARLY_AVOIDS_BOOKED: true;
   REPEAT_SKIPS_LAST: true;
+  GRANT_COUNTS: true;
+  DEADLINE_FIRST: true;
+  ALLOC_AHEAD: true;
+  FREE_FROM_LANE: true;
 
   -- cleared only for a size at which a finished search found no refusal
   REFUSALS: true;
@@ -81,7 +90,6 @@ type
   Delay: 1..3;
   Later: 2..5;
   Input: 0..REQUEST + COMPLETIONS + OTHER_DOMAIN_LASTS + MISREAD_HEADERS;
-  Flush: 0..2;
   Flight: 0..IN_FLIGHT;
   Kind: enum { NONE, NP, CPL };
 
@@ -104,6 +112,8 @@ type
     last: boolean;
     foreign: boolean;
     seq: boolean;
+    fetched: boolean;
+    hit: boolean;
   end;
 
   Entry: record
@@ -132,6 +142,7 @@ type
     entry: Entry;
     early: Entry;
     free: Free;
+    late: array[1..2] of Free;
     crossbar: Free;
     pins: Free;
     busy: array[Tag] of boolean;
@@ -148,6 +159,7 @@ type
     index: Tag;
     last: boolean;
     foreign: boolean;
+    hit: boolean;
   end;
 
   Write: record
@@ -165,10 +177,15 @@ type
     hit: boolean;
   end;
 
-  -- write[0] is the slice's write register, used with the RTL's edges only
+  -- write[0] is the slice's write register, used with the RTL's edges only. With the window, slot[d]
+  -- is the read booked at edge c + d, granted holds the reads of the last cycle that have no edge
+  -- yet, and made is the read of edge c.
   BankState: record
     valid: array[Tag] of boolean;
     booked: Read;
+    slot: array[1..2] of Read;
+    granted: array[0..1] of Read;
+    made: Read;
     write: array[0..2] of Write;
     clearing: Write;
     early: EarlyRead;
@@ -230,6 +247,8 @@ begin
   undefine g.last;
   undefine g.foreign;
   undefine g.seq;
+  undefine g.fetched;
+  undefine g.hit;
 end;
 
 procedure Enter(var g: Stage; h: Header);
@@ -242,6 +261,7 @@ begin
     g.index := h.index;
     g.last := h.last;
     g.foreign := h.foreign;
+    if WINDOW then g.fetched := false; endif;
   endif;
 end;
 
@@ -294,6 +314,7 @@ begin
   undefine r.index;
   undefine r.last;
   undefine r.foreign;
+  undefine r.hit;
 end;
 
 procedure ClearEarly(var r: EarlyRead);
@@ -393,6 +414,17 @@ begin
   return false;
 end;
 
+-- with the window, a last completion whose read hit rides with its header until the free
+function Rides(g: Stage; o: Slice; t: Tag): boolean;
+begin
+  if WINDOW & g.kind = CPL then
+    if g.fetched then
+      return g.last & g.hit & g.owner = o & g.index = t;
+    endif;
+  endif;
+  return false;
+end;
+
 function Frees(f: Free; o: Slice; t: Tag): boolean;
 begin
   if f.present then
@@ -409,9 +441,13 @@ begin
       if Carries(slice[s].lane[d], o, t) then return true; endif;
     endfor;
     if Carries(slice[s].entry, o, t) | Carries(slice[s].early, o, t) then return true; endif;
+    for g: Later do
+      if Rides(slice[s].stage[g], o, t) then return true; endif;
+    endfor;
     if Frees(slice[s].free, o, t) | Frees(slice[s].crossbar, o, t) | Frees(slice[s].pins, o, t) then
       return true;
     endif;
+    if Frees(slice[s].late[1], o, t) | Frees(slice[s].late[2], o, t) then return true; endif;
   endfor;
   return false;
 end;
@@ -445,19 +481,84 @@ begin
     endfor;
     if Carries(slice[s].entry, o, t) then n := n + 1; endif;
     if Carries(slice[s].early, o, t) then n := n + 1; endif;
+    for g: Later do
+      if Rides(slice[s].stage[g], o, t) then n := n + 1; endif;
+    endfor;
   endfor;
   if stale & o = 0 & t = 0 then n := n + 1; endif;
   for s: Slice do
     if Frees(slice[s].free, o, t) then n := n + 1; endif;
     if Frees(slice[s].crossbar, o, t) then n := n + 1; endif;
     if Frees(slice[s].pins, o, t) then n := n + 1; endif;
+    for l: 1..2 do
+      if Frees(slice[s].late[l], o, t) then n := n + 1; endif;
+    endfor;
   endfor;
   return n;
+end;
+
+-- a write lands on the word of t at edge c + d, as the band sees it in cycle c from W2, W1, the
+-- slice's write register and the stage-4 request's tag, whether or not that request goes out.
+-- Without the allocated index sent ahead, the band places a read with what W1 and W2 held at its
+-- grant, which misses the writes that land at the last two edges of its window.
+function Lands(b: BankState; np: Stage; d: 1..4; t: Tag; booking: boolean): boolean;
+begin
+  if !ALLOC_AHEAD & (d > 2 | booking & d = 2) then
+    return false;
+  endif;
+  if d = 1 then
+    if b.write[2].present then return Collides(b.write[2].index, t); endif;
+  elsif d = 2 then
+    if b.write[1].present then return Collides(b.write[1].index, t); endif;
+  elsif d = 3 then
+    if b.write[0].present then return Collides(b.write[0].index, t); endif;
+  elsif np.kind = NP then
+    return Collides(np.tag, t);
+  endif;
+  return false;
+end;
+
+-- a due read that the header may join: same slice, index and domain, and no last completion in it
+function Joins(r: Read; s: Slice; h: Header): boolean;
+begin
+  if !r.present then return false; endif;
+  if r.last & SHARE_SKIPS_LAST then return false; endif;
+  return r.slice = s & r.index = h.index & r.foreign = h.foreign;
+end;
+
+function SameIndex(r: Read; t: Tag): boolean;
+begin
+  if !r.present then return false; endif;
+  return r.index = t;
+end;
+
+-- an entry read from bank b for index t is on its way to a slice
+function EntryInFlight(b: Slice; t: Tag): boolean;
+begin
+  for x: Slice do
+    for d: Delay do
+      if slice[x].lane[d].present then
+        if slice[x].lane[d].owner = b & slice[x].lane[d].index = t then return true; endif;
+      endif;
+    endfor;
+    if WINDOW then
+      for g: Later do
+        if slice[x].stage[g].kind = CPL then
+          if slice[x].stage[g].fetched & slice[x].stage[g].owner = b & slice[x].stage[g].index = t then
+            return true;
+          endif;
+        endif;
+      endfor;
+    endif;
+  endfor;
+  return false;
 end;
 
 startstate "reset"
 begin
   assert !RTL_FLUSH | RTL_EDGES & CLEAR_AFTER_READ "the RTL's flush is modelled with the RTL's edges and clear only";
+  assert !WINDOW | RTL_EDGES & CLEAR_AFTER_READ & !EARLY_SLOT & FRONT_IN_ORDER
+    "the read window is modelled with the RTL's edges and clear, and without the early slot";
   for s: Slice do
     ClearHeader(slice[s].west);
     ClearHeader(slice[s].front);
@@ -468,6 +569,7 @@ begin
     ClearEntry(slice[s].entry);
     ClearEntry(slice[s].early);
     ClearFree(slice[s].free);
+    for l: 1..2 do ClearFree(slice[s].late[l]); endfor;
     ClearFree(slice[s].crossbar);
     ClearFree(slice[s].pins);
     for t: Tag do slice[s].busy[t] := false; endfor;
@@ -478,6 +580,9 @@ begin
     slice[s].exit_seq := false;
     for t: Tag do bank[s].valid[t] := false; endfor;
     ClearRead(bank[s].booked);
+    for d: 1..2 do ClearRead(bank[s].slot[d]); endfor;
+    for r: 0..1 do ClearRead(bank[s].granted[r]); endfor;
+    ClearRead(bank[s].made);
     for w: 0..2 do ClearWrite(bank[s].write[w]); endfor;
     ClearWrite(bank[s].clearing);
     ClearEarly(bank[s].early);
@@ -500,12 +605,25 @@ begin
   return EarlyOwner(slice[0].west) = EarlyOwner(slice[1].west);
 end;
 
--- early_first stands for the rotating order of early requests, which the model leaves free; it
--- takes one value without the early slot, since a second one doubles the guards tried per state
-ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(EARLY_SLOT ? 1 : 0) do
+-- both stage-1 completions ask one bank and neither was refused longer
+function ReadContest(): boolean;
+begin
+  if slice[0].front.kind != CPL | slice[1].front.kind != CPL then
+    return false;
+  endif;
+  return slice[0].front.owner = slice[1].front.owner & (slice[0].wait = slice[1].wait | !OLDEST_FIRST);
+end;
+
+-- early_first stands for the rotating order of early requests, and rotate for that of the window's
+-- read requests, which the model leaves free. Each takes one value without its rule, as flush does
+-- without flush commands, since every further value multiplies the guards tried per state.
+ruleset in0: Input; in1: Input; cross0: boolean; flush: 0..(FLUSH_COMMANDS ? 2 : 0);
+        early_first: 0..(EARLY_SLOT ? 1 : 0);
+        rotate: 0..(WINDOW ? 1 : 0) do
   rule "clock edge"
     Offerable(0, in0) & Offerable(1, in1)
     & (early_first = 0 | EarlyContest())
+    & (rotate = 0 | ReadContest())
     & (!cross0 | slice[0].stage[4].kind = NP)
     & (flush = FLUSH_NONE | FLUSH_COMMANDS)
     & (flush != FLUSH_FIRST
@@ -560,6 +678,28 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
       writing: boolean;
       written: Word;
       new_header: Header;
+      fresh: array[Slice] of array[0..1] of Read;
+      rank: array[Slice] of 0..SLICES;
+      waiting: 0..2;
+      usable: 0..4;
+      blocked: boolean;
+      joined: boolean;
+      early_fetch: array[Slice] of boolean;
+      early_hit: array[Slice] of boolean;
+      join_clears: array[Slice] of boolean;
+      edge_read: array[Slice] of Read;
+      next_slot: array[1..2] of Read;
+      next_granted: array[0..1] of Read;
+      placed: 0..2;
+      pending: Read;
+      window_shares: boolean;
+      window_last_joins: boolean;
+      window_early_share: boolean;
+      window_order_refusal: boolean;
+      window_count_refusal: boolean;
+      window_last_edge: boolean;
+      repeat_found: boolean;
+      window_miss: boolean;
   begin
     was := slice;
     was_bank := bank;
@@ -602,8 +742,20 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
       ClearRead(grant_now[x]);
       ClearRead(grant_next[x]);
       for y: Slice do ClearRead(shared[x][y]); endfor;
+      for r2: 0..1 do ClearRead(fresh[x][r2]); endfor;
+      rank[x] := 0;
+      early_fetch[x] := false;
+      early_hit[x] := false;
+      join_clears[x] := false;
+      ClearRead(edge_read[x]);
     endfor;
-    if OLDEST_FIRST & was[1].wait > was[0].wait then
+    window_shares := false;
+    window_last_joins := false;
+    window_early_share := false;
+    window_order_refusal := false;
+    window_count_refusal := false;
+    window_last_edge := false;
+    if OLDEST_FIRST & was[1].wait > was[0].wait | rotate = 1 then
       order[0] := 1;
       order[1] := 0;
     else
@@ -617,7 +769,95 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
         reader := was[s].park;
         from_park[s] := true;
       endif;
-      if reader.kind = CPL & !served[s] then
+      if WINDOW & reader.kind = CPL then
+        k := reader.owner;
+        asking[k] := true;
+
+        -- a read of this index that is still due is joined or waited for, as is a request of this
+        -- index ahead in this cycle
+        blocked := false;
+        joined := false;
+        for d2: 1..2 do
+          if SameIndex(bank[k].slot[d2], reader.index) & !joined & !blocked then
+            if Joins(bank[k].slot[d2], s, reader) then
+              joined := true;
+              bank[k].slot[d2].last := bank[k].slot[d2].last | reader.last;
+            else
+              blocked := true;
+            endif;
+          endif;
+        endfor;
+        for r2: 0..1 do
+          if SameIndex(bank[k].granted[r2], reader.index) & !joined & !blocked then
+            if Joins(bank[k].granted[r2], s, reader) then
+              joined := true;
+              bank[k].granted[r2].last := bank[k].granted[r2].last | reader.last;
+            else
+              blocked := true;
+            endif;
+          endif;
+        endfor;
+        for r2: 0..1 do
+          if SameIndex(fresh[k][r2], reader.index) then blocked := true; endif;
+        endfor;
+        if n = 1 & !blocked & !joined then
+          if was[order[0]].front.kind = CPL then
+            if was[order[0]].front.owner = k & was[order[0]].front.index = reader.index then
+              blocked := true;
+            endif;
+          endif;
+        endif;
+        window_order_refusal := window_order_refusal | blocked;
+
+        -- otherwise the read of the edge before (g - 1) is joined, and its result is taken at once
+        if !blocked & !joined & Joins(bank[k].made, s, reader) then
+          joined := true;
+          window_early_share := true;
+          early_fetch[s] := true;
+          early_hit[s] := bank[k].made.hit;
+          if reader.last then
+            bank[k].made.last := true;
+            join_clears[k] := bank[k].made.hit;
+          endif;
+        endif;
+        window_shares := window_shares | joined;
+        window_last_joins := window_last_joins | joined & reader.last;
+
+        -- a new read is granted while the usable edges of c + 1 to c + 4 exceed the reads granted
+        -- last cycle that still wait plus its rank
+        if blocked then
+          refused[s] := true;
+          rank[k] := rank[k] + 1;
+        elsif !joined then
+          usable := 0;
+          for d2: 1..4 do
+            if !Lands(was_bank[k], was[k].stage[4], d2, reader.index, false) then
+              if d2 > 2 then
+                usable := usable + 1;
+              elsif !was_bank[k].slot[d2].present then
+                usable := usable + 1;
+              endif;
+            endif;
+          endfor;
+          waiting := 0;
+          for r2: 0..1 do
+            if bank[k].granted[r2].present then waiting := waiting + 1; endif;
+          endfor;
+          if usable > waiting + rank[k] | !GRANT_COUNTS then
+            placed := 0;
+            if fresh[k][0].present then placed := 1; endif;
+            fresh[k][placed].present := true;
+            fresh[k][placed].slice := s;
+            fresh[k][placed].index := reader.index;
+            fresh[k][placed].last := reader.last;
+            fresh[k][placed].foreign := reader.foreign;
+          else
+            refused[s] := true;
+            window_count_refusal := true;
+          endif;
+          rank[k] := rank[k] + 1;
+        endif;
+      elsif reader.kind = CPL & !served[s] then
         k := reader.owner;
         asking[k] := true;
 
@@ -716,18 +956,71 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
         endif;
       endif;
     endfor;
-    cover "completion read at edge 3" exists b: Slice do grant_next[b].present end;
+    cover "completion read at edge 3" WINDOW | exists b: Slice do grant_next[b].present end;
     cover "completion refused" !REFUSALS | exists x: Slice do refused[x] end;
     cover "completion shares a booked read"
-      !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do shared[b][x].present end end;
+      WINDOW | !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do shared[b][x].present end end;
     cover "last completion shares a booked read"
-      !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do
+      WINDOW | !SHARE_BOOKED_READ | PART_WORDS = 0 | exists b: Slice do exists x: Slice do
         shared[b][x].present & shared[b][x].last
       end end;
     cover "first flush step at the edge of a shared read of the tag"
-      !SHARE_BOOKED_READ | PART_WORDS = 0 | !FLUSH_COMMANDS
+      WINDOW | !SHARE_BOOKED_READ | PART_WORDS = 0 | !FLUSH_COMMANDS
       | flush_clears & was_bank[0].booked.present & was_bank[0].booked.index = 0
         & exists x: Slice do shared[0][x].present end;
+
+    -- Window placement gives edge c + 1 to the booked read, else to the reads granted last cycle,
+    -- else to this cycle's, each in rank order. Last cycle's other reads are booked at the earliest
+    -- usable edges of c + 2 and c + 3, and this cycle's others wait a cycle.
+    if WINDOW then
+      for b: Slice do
+        next_slot[1] := bank[b].slot[2];
+        ClearRead(next_slot[2]);
+        if bank[b].slot[1].present then edge_read[b] := bank[b].slot[1]; endif;
+        for r2: 0..1 do
+          pending := bank[b].granted[r2];
+          if pending.present then
+            -- a variant leaves edge c + 1 to this cycle's requests and only books last cycle's reads
+            if !edge_read[b].present & DEADLINE_FIRST & !Lands(was_bank[b], was[b].stage[4], 1, pending.index, true) then
+              edge_read[b] := pending;
+            elsif !next_slot[1].present & !Lands(was_bank[b], was[b].stage[4], 2, pending.index, true) then
+              next_slot[1] := pending;
+            else
+              assert !next_slot[2].present & !Lands(was_bank[b], was[b].stage[4], 3, pending.index, true)
+                "bank read after its deadline";
+              next_slot[2] := pending;
+              window_last_edge := true;
+            endif;
+          endif;
+        endfor;
+        placed := 0;
+        for r2: 0..1 do ClearRead(next_granted[r2]); endfor;
+        for r2: 0..1 do
+          pending := fresh[b][r2];
+          if pending.present then
+            if !edge_read[b].present & !Lands(was_bank[b], was[b].stage[4], 1, pending.index, true) then
+              edge_read[b] := pending;
+            else
+              next_granted[placed] := pending;
+              placed := placed + 1;
+            endif;
+          endif;
+        endfor;
+        bank[b].slot[1] := next_slot[1];
+        bank[b].slot[2] := next_slot[2];
+        bank[b].granted := next_granted;
+      endfor;
+    endif;
+    -- with completions on one slice only, no two reads of a bank are granted in one cycle
+    cover "read booked at the last edge of its window" !WINDOW | !REQUESTER_READS | window_last_edge;
+    cover "completion joins a due read" !WINDOW | PART_WORDS = 0 | window_shares;
+    cover "last completion joins a due read" !WINDOW | PART_WORDS = 0 | window_last_joins;
+    cover "completion joins the read of the edge before" !WINDOW | PART_WORDS = 0 | window_early_share;
+    cover "completion refused behind a due read of its tag" !WINDOW | window_order_refusal;
+    -- at two tags the read order leaves a request at most one other due read of its bank, and at
+    -- most two writes land in its four edges, so the count never refuses
+    cover "completion refused by the count" !WINDOW | !REFUSALS | TAGS = 2 | window_count_refusal;
+    cover "two reads granted for one bank in one cycle" !WINDOW | !REQUESTER_READS | exists b: Slice do fresh[b][1].present end;
 
     -- bank reads at this edge
     for x: Slice do
@@ -793,7 +1086,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
     for b: Slice do
       ClearRead(read);
       d := 2;
-      if was_bank[b].booked.present then
+      if WINDOW then
+        read := edge_read[b];
+      elsif was_bank[b].booked.present then
         read := was_bank[b].booked;
         d := 2;
       elsif grant_now[b].present then
@@ -802,7 +1097,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
       endif;
       reads[b] := read;
       depth[b] := d;
-      read_lasts[b] := false;
+      read_lasts[b] := WINDOW & read.present & read.last;
       if early_now[b].present then
         assert !read.present "two reads of one bank at one edge";
         if was_bank[b].write[2].present then
@@ -825,6 +1120,8 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
           assert written != WordOf(read.index) "bank read and write hit one word at one edge";
         endif;
         cover "bank reads one word at the edge that writes the other" WORDS = 1 | writing;
+      endif;
+      if read.present & !WINDOW then
         assert !slice[read.slice].lane[d].present "two entries need one return lane in one cycle";
         returns[read.slice] := returns[read.slice] + 1;
         slice[read.slice].lane[d].present := true;
@@ -863,11 +1160,16 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
       bank[b].booked := grant_next[b];
     endfor;
     cover "entries read at edges 2 and 3 return to one slice"
-      !IDLE_BANK_READS | exists x: Slice do returns[x] = 2 end;
+      WINDOW | !IDLE_BANK_READS | exists x: Slice do returns[x] = 2 end;
 
-    -- the entry lands with its completion at edge 5
+    -- the entry lands with its completion at edge 5 (with the window it rides with the header)
     for x: Slice do
-      if slice[x].entry.present then
+      if WINDOW then
+        if was[x].stage[5].kind = CPL then
+          assert was[x].stage[5].fetched "bank read after its deadline";
+          assert !(was[x].stage[5].foreign & was[x].stage[5].hit) "completion from another domain found its entry";
+        endif;
+      elsif slice[x].entry.present then
         assert was[x].stage[4].kind = CPL "entry reached the slice without its completion";
         assert slice[x].entry.owner = was[x].stage[4].owner
              & slice[x].entry.index = was[x].stage[4].index
@@ -879,25 +1181,46 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
       endif;
     endfor;
 
-    -- frees on their way to the owner's bitmap
+    -- frees on their way to the owner's bitmap (a free formed after the parity check passes two
+    -- more registers first)
     for x: Slice do
       if RTL_EDGES then
         landing[x] := was[x].pins;
         slice[x].pins := was[x].crossbar;
-        slice[x].crossbar := was[x].free;
+        if FREE_FROM_LANE then
+          slice[x].crossbar := was[x].free;
+        else
+          slice[x].crossbar := was[x].late[2];
+          slice[x].late[2] := was[x].late[1];
+          slice[x].late[1] := was[x].free;
+        endif;
       else
         landing[x] := was[x].free;
       endif;
     endfor;
 
-    -- last completions in stage 5 clear the valid bit and send a free
+    -- last completions in stage 5 clear the valid bit and send a free. With the window the free is
+    -- formed from the return-lane register that the header's entry enters as it leaves stage 5.
+    repeat_found := false;
+    window_miss := false;
     for x: Slice do
       ClearFree(slice[x].free);
-      if was[x].entry.present then
+      if WINDOW then
+        if was[x].stage[5].kind = CPL then
+          if was[x].stage[5].last & !was[x].stage[5].hit & !was[x].stage[5].foreign then
+            window_miss := window_miss | was[was[x].stage[5].owner].busy[was[x].stage[5].index];
+          endif;
+          if was[x].stage[5].last & was[x].stage[5].hit then
+            slice[x].free.present := true;
+            slice[x].free.owner := was[x].stage[5].owner;
+            slice[x].free.index := was[x].stage[5].index;
+          endif;
+        endif;
+      elsif was[x].entry.present then
         if was[x].entry.last & was[x].entry.valid then
           k := was[x].entry.owner;
           t := was[x].entry.index;
-          cover "repeated last completion finds the valid bit clear" CLEAR_AFTER_READ | !bank[k].valid[t];
+          repeat_found := repeat_found | CLEAR_AFTER_READ | !bank[k].valid[t];
           if CLEAR_AFTER_READ then
             slice[x].free.present := true;
             slice[x].free.owner := k;
@@ -911,6 +1234,8 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
         endif;
       endif;
     endfor;
+    cover "repeated last completion finds the valid bit clear" WINDOW | repeat_found;
+    cover "last completion misses while its tag is busy" !WINDOW | window_miss;
 
     -- with the RTL's clear, the clear of the last edge's read lands first
     for b: Slice do
@@ -919,6 +1244,9 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
       endif;
       if early_clears[b] then
         bank[b].valid[was_bank[b].early.index] := false;
+      endif;
+      if join_clears[b] then
+        bank[b].valid[was_bank[b].made.index] := false;
       endif;
     endfor;
 
@@ -949,18 +1277,24 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
     missed := false;
     for b: Slice do
       ClearWrite(bank[b].clearing);
+      ClearRead(bank[b].made);
       if CLEAR_AFTER_READ & reads[b].present then
         hit := bank[b].valid[reads[b].index] & !reads[b].foreign;
         if read_lasts[b] & !hit & was_bank[b].clearing.present then
           if was_bank[b].clearing.index = reads[b].index then missed := true; endif;
         endif;
-        slice[reads[b].slice].lane[depth[b]].valid := hit;
-        if RETURN_ALIGN then d := 3; else d := 2; endif;
-        for y: Slice do
-          if shared[b][y].present then
-            slice[reads[b].slice].lane[d].valid := hit;
-          endif;
-        endfor;
+        if WINDOW then
+          bank[b].made := reads[b];
+          bank[b].made.hit := hit;
+        else
+          slice[reads[b].slice].lane[depth[b]].valid := hit;
+          if RETURN_ALIGN then d := 3; else d := 2; endif;
+          for y: Slice do
+            if shared[b][y].present then
+              slice[reads[b].slice].lane[d].valid := hit;
+            endif;
+          endfor;
+        endif;
         if read_lasts[b] & hit then
           bank[b].clearing.present := true;
           bank[b].clearing.index := reads[b].index;
@@ -1049,10 +1383,7 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
         if was_bank[b].write[2].present then
           assert !bank[b].valid[was_bank[b].write[2].index] "bank write over a live entry";
           cover "tag written while an old completion of it is in flight"
-            exists x: Slice do exists d2: Delay do
-              slice[x].lane[d2].present & slice[x].lane[d2].owner = b
-              & slice[x].lane[d2].index = was_bank[b].write[2].index
-            end end;
+            EntryInFlight(b, was_bank[b].write[2].index);
           bank[b].valid[was_bank[b].write[2].index] := true;
         endif;
         bank[b].write[2] := was_bank[b].write[1];
@@ -1132,6 +1463,35 @@ ruleset in0: Input; in1: Input; cross0: boolean; flush: Flush; early_first: 0..(
         slice[x].wait := 0;
       endif;
     endfor;
+
+    -- with the window, a read loads the delay register of every header that it serves: a header
+    -- that joined the read of the last edge takes it as it enters stage 2, and a read of this edge
+    -- serves every header still waiting for its index, which the read order makes one slice's
+    if WINDOW then
+      for x: Slice do
+        if early_fetch[x] then
+          slice[x].stage[2].fetched := true;
+          slice[x].stage[2].hit := early_hit[x];
+        endif;
+      endfor;
+      for b: Slice do
+        if bank[b].made.present then
+          for x: Slice do
+            for g: Later do
+              if slice[x].stage[g].kind = CPL then
+                if !slice[x].stage[g].fetched & slice[x].stage[g].owner = b
+                   & slice[x].stage[g].index = bank[b].made.index then
+                  assert x = bank[b].made.slice & slice[x].stage[g].foreign = bank[b].made.foreign
+                    "entry reached the slice with another completion";
+                  slice[x].stage[g].fetched := true;
+                  slice[x].stage[g].hit := bank[b].made.hit;
+                endif;
+              endif;
+            endfor;
+          endfor;
+        endif;
+      endfor;
+    endif;
 
     -- np_ready is a register loaded from the counter after this cycle's changes
     for x: Slice do
