@@ -52,6 +52,7 @@
    "+test=errors",
    "+test=tag_pressure",
    "+test=banks",
+   "+test=window",
    "+test=completions",
    "+test=flush",
    "+test=translate",

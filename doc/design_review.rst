@@ -10,7 +10,9 @@ against the RTL. I1 has been fixed in the RTL. I2 was first documented in the in
 exposed window and is now fixed by the flush arming that C2 reviews. C1 to C3 record reviews of later changes (the shared slot-B read of a tag bank, the flush arming of
 the owner's allocator, and the early read slot with the repeated slot-A read), in which no case
 failed, so they list the cases tried instead of a failing one. I3 was found in the review of the
-last two. A finding is high when
+last two. W1 to W5 come from a review of the release 1.1 direction (a completion's bank read
+anywhere in a five-edge window, the entry used in the slice's last cycle), and W6 to W14 from the
+review of its specification and RTL by a reviewer who did not write them. A finding is high when
 its failing case loses, corrupts or misroutes data or stops traffic, and medium when it costs
 throughput, a reset or a physical target.
 
@@ -314,3 +316,121 @@ tested. So no run offered a random read, configuration request or message, and n
        floor in the testbench and in the *Wivenhoe-RTR verification* entry for ``completions``.
      - bench run ``completions``: second flush steps at 7 and 8 cycles after A, which answer
        NOT_READY and OK. Fixed in the interface and the testbench.
+   * - W1
+     - Slice 0 takes a completion for tag 154 of bank 2 (word 77) at edge 100. Edges 102 to 104 are
+       booked, so the bank books edge 105 in cycle 101. Slice 2 allocated tag 155 (same word) in cycle
+       99, and its write lands at 105. In cycle 101 the band knew only the writes landing at 102 and
+       103, so the read met the write of its word and, with parity kept even by the array's
+       corruption, the completion went to the wrong port without error.
+     - high
+     - The owner sends each allocated index from its stage-3 register (``tag_alloc_*``), five edges
+       before the write can land, and the band keeps it in registers that advance with the header. An
+       edge at which a write may land on the word is unusable for that read.
+     - bench run ``window``, case ``write_at_window_end`` (exactly this pattern, the restored ID, tag
+       and port checked); proof ``read_order`` (no read meets a landing write, 21 invariants); model
+       variant ``pipeline_window_writes_at_grant``
+   * - W2
+     - With three requests in one cycle, placing each in a four-edge calendar masked by its own
+       word's writes, one after another, adds about three find-first stages (about 100 ps at SS) to a
+       request and grant loop that had 53 ps of slack at placement.
+     - high
+     - Grant when a request's usable edges exceed the grants still waiting plus its rank (Hall's
+       condition). Only the next edge's read is chosen in the request cycle; the others are booked in
+       the next cycle, in their grant order.
+     - placement of both levels before routing: the loop kept 36.1 ps at the block's placement and
+       26.3 ps after its ECO stage (record *Release 1.1 layouts*); proof ``read_order``
+   * - W3
+     - The seed-1 burst (seven reads of bank 2 in three cycles) fits seven edges only if the first
+       goes to a proxy completion's early read. An ID-routed completion whose function number names
+       the bank can take it, and slice 2 still makes 5,999 decisions.
+     - high
+     - An early request also needs the raw requester bus to equal the proxy bus of an enabled
+       domain. The compare runs from the west port register in cycle 0, because before the register
+       it missed by 175 ps.
+     - bench run ``window``, case ``id_routed_early``; the workload over 16 seeds (no cycle lost on
+       any slice, ``scripts/workload_seeds``)
+   * - W4
+     - If the free waits for the parity check in cycle 7, it passes the crossbar at edge 9 and
+       reaches the flush logic at edge 10. A last completion taken at the first flush step A and read
+       early at A + 1 is expected, so a second step at A + 8 must answer CANCELLED; it answered OK and
+       freed a held tag.
+     - high
+     - The band forms the free from its return-lane register at edge 6 (hit, last flag, the entry's
+       parity), so it still passes the crossbar at edge 7.
+     - bench run ``flush``, case ``flush_read_window`` (reads at every edge of the window from A − 1
+       to A + 3); model variant ``pipeline_window_flush_late_free``
+   * - W5
+     - Slice 1 takes N (tag 20, not last) at 200, L (last) at 201 and a duplicate last D at 202. N
+       books edge 205, L shares it, and D's window also holds 205, so D shares too. Both L and D are
+       restored and both free tag 20.
+     - high
+     - Once a last completion joins a read, no later header shares it.
+     - bench run ``window``, cases ``duplicate_distances`` and ``shared_slots``; model variant
+       ``pipeline_window_share_after_last``
+   * - W6
+     - A header held in stage 1 without an output credit shares the read in flight, which was an
+       early read for the header behind it that served nothing. Read as written, that read returns
+       nothing, so the held header leaves UNEXPECTED and its tag leaks, or, if its entry is loaded
+       but nothing is cleared, a later duplicate frees the tag again.
+     - high
+     - Only a read made for a granted request can be shared, never an early read (the RTL already
+       did so). The specification says it.
+     - the reviewer's band testbench (random, outside the project); not covered by a directed case
+       of the project's testbench
+   * - W7
+     - A duplicate last completion one cycle behind a last completion that booked the read itself
+       shares that read, because only a joining last completion closed it.
+     - high
+     - A read that a last completion made or joined is never shared (the RTL already did so). The
+       specification says it.
+     - bench run ``window``, case ``duplicate_distances`` (gaps of 0 to 5 cycles, one slice and two)
+   * - W8
+     - The specification did not say in which order last cycle's grants take the free edges. In the
+       cycle's own rotating order one of them met a write on its word at its last usable edge and
+       missed its deadline.
+     - medium
+     - They keep the order they were granted in (the RTL already did so).
+     - proof ``read_order`` (its Hall bound per waiting read); model run ``pipeline_window``
+   * - W9
+     - "Grants that still wait" can be read as leaving out the one that takes the next edge. Read so,
+       six reads were granted for five edges without any write.
+     - medium
+     - The count takes every grant of the last cycle without a booked edge (the RTL already did so).
+     - proof ``read_order``, broken variant ``PROOF_FITS_WITHOUT_WAITING`` not proved
+   * - W10
+     - The early request compares the raw bus with proxy bus registers that have no reset, so after
+       reset ``tag_early_valid`` was unknown in the four-state simulation.
+     - low
+     - Compare only with enabled domains, whose enable bits are reset.
+     - four-state reset check (``make check-four-state``)
+   * - W11
+     - The rank counted only requests that needed an edge, which put the sharing compares into the
+       grant loop: 45 ps longer than in release 1.0 in synthesis, and the placed block missed the loop
+       by 77 ps.
+     - medium
+     - Every request ahead that its early read did not serve counts in the rank, sharers and refused
+       ones too. It can only refuse more. The order rule compares only with the requesting slice's
+       own due reads.
+     - placement of the block (record *Release 1.1 layouts*); bench run ``window``, case
+       ``sharer_rank``
+   * - W12
+     - ``tag_req_last`` reached the valid bits' clear in cycle 1 when a last completion joined the
+       read in flight or was served early, and missed by 77.6 ps on the placed block's global routes.
+     - medium
+     - Such a clear is held one edge in a pending register and lands an edge later; every read in
+       between applies it by an index compare.
+     - placement and ECO stage of the block (the flag's worst path kept 25.9 ps after the ECO stage);
+       bench run ``window``, case ``duplicate_distances`` at gap 0 and 1
+   * - W13
+     - The consume term in the booked read's hit looked unreachable.
+     - low
+     - Kept: since reads of one tag are ordered only within a slice, a read of another slice can be
+       booked at the edge after a last completion's read of the same index.
+     - bench run ``window``, case ``duplicate_distances`` on two slices
+   * - W14
+     - While a slice's front holds without a credit, its early request reads the bank at every free
+       edge (ten reads of one word in one trace), which serves nothing and costs power.
+     - low
+     - None made; function is not affected. The workload's activity, which sign-off's power check
+       reads, has the early reads of the traffic as it is.
+     - none

@@ -2203,7 +2203,6 @@ module wivenhoe_rtr_tb;
     drain();
     check_pool_full("after the bank bursts");
     early_reads();
-    read_window_cases();
     device_auto = 1'b1;
     capture_on = 1'b0;
     generate_on = 1'b1;
@@ -3091,6 +3090,24 @@ module wivenhoe_rtr_tb;
     sharer_rank();
     write_at_window_end();
     id_routed_early();
+  endtask
+
+  // The read window's bank cases run as a test of their own, which keeps each test's code small
+  // enough for the simulator's build.
+  task automatic run_window();
+    bring_up();
+    for (int s = 0; s < 4; s++) east_force[s] = 1;
+    capture_on = 1'b1;
+    device_auto = 1'b0;
+    read_window_cases();
+    device_auto = 1'b1;
+    capture_on = 1'b0;
+    generate_on = 1'b1;
+    w_mrd = 50;
+    cross_percent = 80;
+    tick(2000);
+    drain();
+    check_pool_full("end of read window cases");
   endtask
 
   // S4: the last completion of a tag read at its edge 1 to 5 (behind fills), with the first flush
@@ -4291,6 +4308,8 @@ module wivenhoe_rtr_tb;
 
   // ------------------------------------------------------------------
 
+  logic bench_ready = 1'b0;
+
   initial begin
     $timeformat(-9, 3, " ns", 12);
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.909;
@@ -4333,21 +4352,11 @@ module wivenhoe_rtr_tb;
     rsp_beat0 = '0;
     $display("test %s seed %0d period %0d ps TAGS %0d", test_name, seed, period_ps, TAGS);
 
-    case (test_name)
-      "workload":     begin cycle_limit = 30000; run_workload(); end
-      "backpressure": begin cycle_limit = 30000; run_backpressure(); end
-      "mgmt_live":    begin cycle_limit = 40000; run_mgmt_live(); end
-      "reset":        begin cycle_limit = 50000; run_reset(); end
-      "errors":       begin cycle_limit = 30000; run_errors(); end
-      "tag_pressure": begin cycle_limit = 50000; run_tag_pressure(); end
-      "banks":        begin cycle_limit = 60000; run_banks(); end
-      "completions":  begin cycle_limit = 80000; run_completions(); end
-      "flush":        begin cycle_limit = 40000; run_flush(); end
-      "translate":    begin cycle_limit = 30000; run_translate(); end
-      "sensor":       begin cycle_limit = 12000; run_sensor(); end
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (!(test_name inside {"workload", "backpressure", "mgmt_live", "reset", "errors", "tag_pressure", "banks", "window", "completions", "flush", "translate", "sensor"})) fail($sformatf("unknown test %s", test_name));
+    bench_ready = 1'b1;
+  end
 
+  task automatic finish_test();
     finishing = 1'b1;
     if (model.in_flight() != 0) fail($sformatf("%0d headers never came out", model.in_flight()));
     $display("%0d decisions checked, errors by code: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
@@ -4356,6 +4365,117 @@ module wivenhoe_rtr_tb;
              model.errors_seen[9], model.errors_seen[10], model.errors_seen[11], model.errors_seen[12]);
     $display("BENCH PASS");
     $finish;
+  endtask
+
+  // Each test runs from an initial block of its own, so that the simulator builds each test as a
+  // function of its own. As one function the whole testbench took over 40 minutes to compile.
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      cycle_limit = 30000;
+      run_workload();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "backpressure") begin
+      cycle_limit = 30000;
+      run_backpressure();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "mgmt_live") begin
+      cycle_limit = 40000;
+      run_mgmt_live();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset") begin
+      cycle_limit = 50000;
+      run_reset();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "errors") begin
+      cycle_limit = 30000;
+      run_errors();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "tag_pressure") begin
+      cycle_limit = 50000;
+      run_tag_pressure();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "banks") begin
+      cycle_limit = 60000;
+      run_banks();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "window") begin
+      cycle_limit = 60000;
+      run_window();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "completions") begin
+      cycle_limit = 80000;
+      run_completions();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "flush") begin
+      cycle_limit = 40000;
+      run_flush();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "translate") begin
+      cycle_limit = 30000;
+      run_translate();
+      finish_test();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "sensor") begin
+      cycle_limit = 12000;
+      run_sensor();
+      finish_test();
+    end
   end
 
   // clock: the half periods add up to the exact period at 1 ps resolution
