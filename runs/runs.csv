@@ -63,3 +63,10 @@ tag-owner-proof,2026-12-21,wivenhoe_rtr,proof,,,,,,,8eab6b6,formal/prove_invaria
 bank-domain-proof,2026-12-21,rtr_tag_bank,proof,,,,,,,241e6bd,formal/prove_invariants bank_domain: 30 of 30 invariants proved in 15 s (two banks stay equal when the second takes another write domain at edges without a write); ungated 29 of 30 (exit 1); record mutant-106
 read-data-proof,2026-12-21,wivenhoe_rtr,proof,,,,,,,241e6bd,formal/prove_invariants read_data_fresh: 9 of 9 invariants proved (the configuration unit reads cfg_rd_data only after every slice loaded it outside reset); taken at Execute 8 of 9 (exit 1); record mutant-106
 prove-mutants-4,2026-12-21,both,proofs,,,,,,,241e6bd,scripts/prove_mutants: 22 passed 0 failed in 2529 s (adds the tag owner proof and the bank_domain and read_data_fresh proofs with a bad case each); record mutant-106
+slice-place-w1,2026-12-22,rtr_slice,global placement,-0.0007,-0.0007,,1 edge,,4707,cf34fb3,release 1.1 slice with the return lane at the east end of the north edge; -5.5 ps on global routes; entry register to the east port register +63.1 ps; tag_early_valid +0.1 ps
+top-place-w1,2026-12-22,wivenhoe_rtr,global placement,-0.0775,-1.4848,,10667 edges,,42125,ee356ce,release 1.1 band at density 0.45: grant loop -77.5 ps (-159.8 on global routes) through the sharing compares and rank; a third of the band logic in the edge strips; record route-window-1
+top-place-w2,2026-12-22,wivenhoe_rtr,global placement,0.0,0.0,,7816 edges,,41811,9dd67f5,grant compares only the slice's own due reads and the rank counts every request ahead; density 0.56; -106.8 ps on global routes; band's horizontal layers overflow; record route-window-1
+top-place-w3,2026-12-22,wivenhoe_rtr,global placement,-0.0399,-0.8309,,704 edges,,41952,317b8ae,return lane mid-edge and density 0.52; tag_req_last into the valid bits -77.6 ps on global routes; record route-window-1
+top-place-w4,2026-12-22,wivenhoe_rtr,global placement,0.0,0.0,,1121 edges,,41913,b61c63e,pending clear for a late last flag; -18.6 ps on global routes; grant loop +36.1 ps; record route-window-1
+route-window-1-slice,2026-12-22,rtr_slice,ECO after routing,0.0079,0.0,0.0104,,0,4885,317b8ae,slice RTL 4463e36: ECO added 417 cells and resized 32; worst path proxy bus to tag_early_valid; record route-window-1
+route-window-1-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0082,0.0,0.0157,,0,42153,b61c63e,route -21.1 ps at SS mended by the ECO stage (801 added and 175 resized); TT clock pin slew 49.2 ps; record route-window-1
