@@ -1,0 +1,41 @@
+Throughput with the read window (seeds-1)
+==========================================
+
+Release 1.0 lost two cycles on slice 2 in the seed-1 workload run (5,998 decisions in the 6,000-cycle
+window, 1,099.7 M headers/s) and ten over seeds 1 to 16, because a completion's bank read had to come
+at edge 1, 2 or 3 of its header (record *Throughput with the early read slot*). Release 1.1 uses the
+entry in the slice's last cycle, so a read may come at any edge from 1 to 5, and each bank books its
+reads earliest deadline first (*Wivenhoe-RTR specification*, section "Tag path").
+
+We ran the workload for seeds 1 to 16 with ``scripts/workload_seeds`` (Verilator build of the
+testbench, four jobs) on the RTL of ``b61c63e``, whose band and slice are those laid out in
+``route-window-1``. The run's traffic, seed, window, counting and FIGURE lines are those of release 1.0:
+the first 1,786 lines of ``tb/wivenhoe_rtr_tb.sv``, which hold the traffic generator, the driver,
+``run_workload`` and ``worst_latency``, are identical to those of ``c444c35`` (``diff`` of the two
+files' first 1,786 lines is empty). Only the dispatch changed: the workload test now starts from an
+initial block of its own, with the same cycle limit of 30,000.
+
+::
+
+    seed   decisions (slices 0 to 3)   lost (slices 0 to 3)
+    1      6000 6000 6000 6000         0 0 0 0
+    ...
+    16     6000 6000 6000 6000         0 0 0 0
+    lost cycles per slice: 0 0 0 0, overall 0
+
+================================================  ===========  ===============  ==================
+RTL                                               lost, sum    seed 1, lowest   slices at 6000,
+                                                  of 16 seeds  slice            seeds of 16
+================================================  ===========  ===============  ==================
+2702d90, release 1.0 (early read, repeated read)  10           5998             12
+b61c63e, release 1.1 (read window)                0            6000             16
+================================================  ===========  ===============  ==================
+
+Sign-off's bench check reads the seed-1 figure: ``FIGURE slice_mheaders_per_s 1100.1``, with every
+slice at 6,000 decisions (bench run ``bench-top-5``, 15 of 15 items passed). The throughput goal is
+met, so its row left ``signoff/pending``.
+
+Two rules of the band cost grants against a pure earliest-deadline arbiter, and neither cost a cycle
+here: every request ahead counts in a request's rank, sharers and refused ones too (review row W11),
+and an early read steps back for any request of the cycle that could use its edge. The 16 seeds are
+the testbench's figures and are not part of sign-off.
