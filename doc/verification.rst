@@ -30,20 +30,25 @@ completion frees its tag in the model when the completion is taken, which is ear
 router. A router that frees a tag too early, or twice, is therefore caught when it hands the tag out
 again.
 
-The model judges a completion by the bank as it stands after its read edge, which is edge 2 (slot A)
-unless the bank's state differs at the other two edges at which it can be read, edge 1 (the early
-read) and edge 3 (slot B). It then accepts any of the three, and clears the valid bit of a last
-completion at the edge after the one that matched.
+A completion's bank read may come at any edge from the one after the header was taken to the third
+edge before its decision is loaded into the east register (edges 1 to 5 of a header that was not
+held), and the model does not predict which. It judges the completion by the valid bit at the first
+edge of that window. Reads of one tag from one slice reach the bank in the order of their grants, so
+the window begins after the read of the previous completion of that tag from the same slice. Of two
+last completions of one tag that two slices hand over at the same edge only one can hit, so the
+second one's window begins after the first one's read when that read cleared the bit. If the valid
+bit changes inside the window, or a later slice hands over a last completion of the same tag at the
+same edge, the model accepts either outcome. It then takes as the read edge the earliest edge of the
+window that gives the outcome seen, and a last completion that hit clears the valid bit at the edge
+after it. Once a slice's ``east_ready`` has been low, the load edge no longer tells when its
+decisions left the front, and the model drops the order for that slice.
 
 A second tag flush step is judged by the edges A and B that take the last beats of the two steps.
-It answers NOT_READY unless B is at least A + 8 and at least A + flush_delay. The interface gives 7,
-which predates the early bank read. A completion taken at edge A is now read early at A + 1, before
-the first step's clear, so it restores, and its free passes the free crossbar at A + 7 and cancels
-the flush only from A + 8. The RTL of ``ab81c63`` takes 8 for that reason.
-It must answer CANCELLED when a free of the tag passed the free crossbar from A + 1 to B, or when a
-request's bank write landed from A + 2 to B + 7. The second range holds every request whose
-allocation (its edge 3) came from A − 3 to B + 2, which the band's write cancel or the armed tag in
-the owner's allocator must catch. Otherwise the step must answer OK and free the tag, unless a
+It answers NOT_READY unless B is at least A + 8 and at least A + flush_delay. It must answer
+CANCELLED when a free of the tag passed the free crossbar from A + 1 to B, or when a request's bank
+write landed from A + 2 to B + 7. The second range holds every request whose allocation (its edge 3)
+came from A − 3 to B + 2, which the band's write cancel or the armed tag in the owner's allocator
+must catch. Otherwise the step must answer OK and free the tag, unless a
 request's allocation lands at the free's edge B + 3, which keeps the tag. A request allocated up to
 B + 2 can still be inside its slice when the response comes, so while the owner slice holds a
 non-posted header taken before B, the model accepts either answer and judges it once the last such
@@ -111,7 +116,8 @@ Runs
 
 Every run programs the tables and domains over the management port, waits out the quiet time, runs its
 cases, lets all traffic drain and then reads the free count of every slice, which must be TAGS again.
-The wall times were measured with Verilator 5.046 on the 15-core development machine.
+Each test starts from an initial block of its own, so that the simulator compiles it as a function
+of its own and the build stays short.
 
 .. list-table::
    :header-rows: 1
@@ -127,8 +133,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        header that met no bank conflict. The error logs are compared at the end. Before the traffic,
        ten lone headers per slice (writes, local and cross-domain reads, configuration requests and
        messages) find an empty pipeline and must take exactly eight edges.
-     - 30214
-     - 1.6 s
+     - 30239
+     - 2.4 s
    * - ``backpressure``
      - ``east_ready`` toggling at a different duty cycle per slice, ``np_space`` and
        ``mgmt_rsp_ready`` toggling, order and no loss. With ``east_ready`` low for 200 cycles
@@ -141,8 +147,8 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        fail (27 per slice) on a copy of the RTL whose output queue was deepened to 24 entries. It
        cannot see ``np_ready`` ignoring ``np_space``, because no read is offered after the fall, and
        such a copy stops the run earlier at the per-cycle ``np_ready`` check.
-     - 11826
-     - 1.0 s
+     - 11830
+     - 1.4 s
    * - ``mgmt_live``
      - An address entry, an ID entry and two domain control registers rewritten 60 times while 60% of
        the traffic uses them, with table reads in between. At least 20 changes must be seen both old
@@ -152,7 +158,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        read, segment shifts 11 and 41) followed by read-backs that prove that nothing changed, and a
        change of segment shift and window base of a live domain.
      - 12974
-     - 0.8 s
+     - 1.4 s
    * - ``reset``
      - A reset in mid-traffic with a table write on its way. During reset every port is idle. A
        header on each slice and a management beat, offered from the last reset cycle, must be taken at
@@ -160,9 +166,14 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        sensor sequencer must convert within its reset interval. The tables are programmed again, and a
        completion of a tag that was outstanding before the reset must come out unexpected. Every
        slice's error log is read after the reset in mid-traffic, and again after a quiet reset that
-       follows a window miss in every slice, when it must read clear.
-     - 7415
-     - 0.8 s
+       follows a window miss in every slice, when it must read clear. Last, a reset comes while every
+       bank has booked reads and refused requests waiting, and again while the bank writes of
+       cross-domain reads pass the band's write registers. A header on each slice offered in the
+       first cycle after it must be taken then and nothing from before it may come out. After the
+       quiet time the pool must be full, and the late last completions of the held reads and a
+       completion for every index of every owner must all be unexpected.
+     - 9640
+     - 2.5 s
    * - ``errors``
      - Single-bit (2%) and double-bit (1%) header errors, EP set, unsupported types, window misses,
        invalid entries, mask and limit failures, a disabled domain, stray completions, and the error
@@ -171,7 +182,7 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        the live index (and an index at TAGS when TAGS is below 256). The real completion must still
        restore afterwards. Table words read back with their check bits.
      - 14148
-     - 0.9 s
+     - 1.4 s
    * - ``tag_pressure``
      - 768 cross-domain reads from port 0 to a device on port 1 of the same slice, whose completions
        return 500 to 700 cycles later on the same west port, with posted writes mixed in. The pool
@@ -183,19 +194,27 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        answered. Cross-domain reads offered back to back with no completion must stop after exactly
        TAGS − 2 in slice 0.
      - 14720
-     - 1.7 s
+     - 1.8 s
    * - ``banks``
      - Completions of slices 1 and 2 on bank 0 in one cycle with slice 1's next completion on bank 3
        one to four cycles later, and four completions for one bank in one cycle, then one per bank.
-       Shared reads in 40 cases and bit-2 neighbours in 128, described below. A flush free, a local
-       release and four last completions aimed at one bitmap in 21 timings, each followed by a full
-       pool. A bank read of the word that the owner writes at the same edge, swept over 14
-       offsets, in which both halves must restore (14 of 14 reached the same word). Bursts at one
-       bank from every slice that mix split completions of held tags, stray completions, completions
-       with another domain's proxy ID and local reads. The early read cases, described below. Then
-       random traffic with 80% of the memory requests crossing domains.
-     - 11751
-     - 1.7 s
+       Shared reads in 40 cases and bit-2 neighbours in 128 (section Shared bank reads). A flush
+       free, a local release and four last completions aimed at one bitmap in 21 timings, each
+       followed by a full pool. A bank read of the word that the owner writes at the same edge, swept
+       over 14 offsets, in which both halves must restore (14 of 14 reached the same word). Bursts at
+       one bank from every slice that mix split completions of held tags, stray completions,
+       completions with another domain's proxy ID and local reads. The early read cases (section
+       Early bank reads). Then random traffic with 80% of the memory requests crossing domains.
+     - 11750
+     - 2.3 s
+   * - ``window``
+     - The read window's cases (section Read window): rounds that fill a bank's edges, duplicate
+       last completions 0 to 5 cycles apart, a shared read at every edge of the window, a sharer
+       beside other requests, a read at the last edge of its window next to a write of its word, and
+       an ID-routed completion beside proxy completions. Then random traffic with 80% of the memory
+       requests crossing domains.
+     - 10115
+     - 1.9 s
    * - ``completions``
      - Split completions that keep the tag (free count unchanged after the first parts), the
        2-byte read at ...3F, byte count 0 with length 0 and with length 512, UR and CA, completions
@@ -205,22 +224,24 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
        flush against the tag's own last completion and against the next request on a free tag.
        Completions without data (SC, UR, CA) pass through every slice while the ID entry of the
        domain's proxy bus is invalid or leads into another domain, and must restore.
-     - 10370
-     - 1.0 s
+     - 10401
+     - 1.4 s
    * - ``flush``
      - A tag that is free at the first flush step is taken by a cross-domain read whose allocation
        lands 9 edges before to 4 edges after the edge B that takes the second step. The second step
        comes 12 edges after the first, and again 8 edges after it, with allocations from the edge
-       after the first step on. Then a local read takes the tag. Described below.
-     - 6834
-     - 1.6 s
+       after the first step on. Then a local read takes the tag. Foreign flushes follow, and last a
+       last completion whose bank read lands at every edge of its window around the first step.
+       Described below.
+     - 7512
+     - 2.0 s
    * - ``translate``
      - Translations from 3DW to 4DW and from 4DW to 3DW, onto both sides of 4 GB and across the
        64-bit wrap, 4DW headers below 4 GB. Configuration requests with bus rewrite, Type 1 to
        Type 0, cross allowed and refused. Messages of every routing code. A completion for every
        slice's proxy ID.
      - 14184
-     - 0.8 s
+     - 1.7 s
    * - ``sensor``
      - The first conversion after reset, codes and alarm against the threshold (below, equal, above),
        conversions exactly one interval apart, trim as the sensor receives it, no conversion while
@@ -229,32 +250,105 @@ The wall times were measured with Verilator 5.046 on the 15-core development mac
      - 0
      - 0.2 s
 
-The wall times above add up to 11.7 s, measured in the sign-off's own build of the testbench
-on the RTL of ``ab81c63``. The ``banks`` row is from the build of ``mut-block-5`` (testbench of
-``de056cd``), after the bit-2 neighbour and served-read cases went in.
+The decisions and wall times are those that the runs printed in the sign-off's bench run
+``bench-top-5`` (testbench of ``326c9ac``, RTL of ``b61c63e``, Verilator 5.046 on one thread per
+run). The wall times add up to 20.2 s, and the bench check took 252 s with the build.
+
+Read window
+-----------
+
+A bank makes one read per edge, and a completion's read may come at any edge from 1 to 5 of its
+header. Each bank books its reads earliest deadline first, and it grants a request when the usable
+edges up to the request's deadline exceed the reads still waiting plus the request's rank
+(*Wivenhoe-RTR specification*, section "Tag path"). The ``window`` run aims at these rules. Its
+figures, and the lost cycles of the shared and early read cases of the ``banks`` run, were worked from
+the specification and not from the RTL.
+
+A case plans a few rounds of headers for each slice and sends them back to back from one edge, so
+that the r-th header of every slice is taken at the same edge. It names the rounds whose headers
+must take exactly eight edges and the number of cycles that the four slices lose in all. To place a
+completion's read at a chosen edge, the run holds six reads of the bank and sends part completions
+of them (fills) in the rounds before, which take the bank's earlier edges. The bank is idle before
+the first round, so one completion of that round can be read early at its edge 1. The scoreboard
+checks the restored requester ID, tag and port of every completion, and the owner's free count is
+read after every case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Case
+     - Sent
+     - Must hold
+   * - Rounds that fill the window (20 cases)
+     - Part completions for one bank through three slices in one cycle and three in the next, then
+       four and three, three and four, four and four, and three and three with a corrected
+       single-bit error in every header of the first round, for every bank
+     - Three and three lose no cycle, since six reads fit edges 1 to 6 of the first round. Four and
+       three, and three and four, lose exactly one cycle. Four and four lose three, because two
+       requests of the second cycle are refused and one of them again. The corrected round loses one,
+       because an early read serves only a header that needed no correction.
+   * - Duplicate last completions (22 cases)
+     - A last completion L and a duplicate D without data 0 to 5 cycles later, through one slice or
+       two, alone or behind four fills that put L's read at its edge 4
+     - Exactly one of the two restores and frees, and the other is unexpected and poisoned to the
+       error port of its domain (D when the two are apart). Alone, nothing is lost. Behind the fills
+       on one slice D is refused while L's read is due, so the round loses two cycles with D one
+       cycle behind L, one with D two cycles behind and none from three. On two slices the reads are
+       not ordered and nothing is lost.
+   * - Shared reads at every edge (20 cases)
+     - A part completion N read at its edge 1 to 5, four more parts, the last completion L and a
+       duplicate D, all through one slice. Then N, up to three parts, L and D, with N at edge 1, 2 or
+       3 and no part, at edge 4 with no part to two parts, and at edge 5 with no part to three parts
+     - The parts that come while N's read is due share it, and in the first ten cases nothing is
+       lost. L restores and frees, and D is unexpected. In the others L joins N's read, and D may not
+       share a read that L joined, so D is refused until that read has been made. That loses one cycle
+       with N at edge 4 and no part before L, two with N at edge 5 and no part, one with N at edge 5
+       and one part, and none otherwise.
+   * - A sharer beside other requests (16 cases)
+     - N read at its edge 3 behind fills, and its next part P, which shares N's read in the cycle in
+       which two or three other slices ask the same bank
+     - P is never held. Beside two requests nothing is lost, wherever P stands in the arbiter's
+       rotating order. Beside three, a round loses at most one cycle, since the last of them in the
+       order has rank 3 when P is ahead of it.
+   * - A write at the window's end (4 cases)
+     - Slice 0 takes a last completion C of the even tag of a bank-2 word at edge t, and slice 2
+       allocated the odd tag of the word in cycle t − 1, so that its write lands at t + 5. Two
+       completions for bank 2 at t − 2 and four at t − 1 take edges t − 1 to t + 4.
+     - C counts three usable edges against three waiting reads and is refused once, so exactly one
+       cycle is lost, and its read comes at t + 6, after the write. C restores its own requester
+       exactly, and so does the odd tag's completion after it.
+   * - An ID-routed completion (16 cases)
+     - An ID-routed completion whose function number names the bank, beside three proxy completions
+       for that bank in one cycle and three more in the next. Its requester bus is no domain's proxy
+       bus.
+     - It may not ask early, so the early edge goes to a proxy completion and nothing is lost.
+
+The trials of each case move the slices and the start of the rounds against the arbiter's rotating
+order. In ``bench-top-5`` 5 of the 8 rounds of a sharer beside three requests lost a cycle. The
+``flush`` run adds a last completion read at every edge of its window around a first flush step
+(section Flush window).
 
 Shared bank reads
 -----------------
 
-A bank has two read slots per request cycle. A completion whose slot A is booked by the previous
-cycle's slot-B read of the same tag, from its own slice and in its own domain, shares that read
-instead of needing a slot, unless the booked completion is a last one. The ``banks`` run checks this
-with two slices, X and Y, that send completions of two held tags of one bank (T through X, U through
-Y) in the same cycles. In the first cycle one of the two reads in slot B, and the arbiter chooses
-which. Either way the next completion of that tag from the same slice shares the booked read and the
-other slice's completion takes slot B, so no front holds. Without sharing both would need slot B.
+A completion shares a read of the same tag that is still due when it comes from the same slice in
+the same domain and no last completion made or joined that read. The sharer needs no edge of its own
+and is granted at once, but it still counts in the rank of the requests behind it. The ``banks`` run
+checks this with two slices, X and Y, that send completions of two held tags of one bank (T through
+X, U through Y) in the same cycles. The next completion of a tag from the same slice shares that
+tag's read, and the other slice's completion takes an edge of its own.
 
 Each case runs eight times, twice for every bank, with the owner's own slice as X in one of the two
-and the next slice in the other, 40 cases in all. Each header must be taken at its planned edge, the scoreboard checks the restored ID, tag
-and port of every completion, and the owner's free count must be TAGS afterwards.
+and the next slice in the other, 40 cases in all. Each header must be taken at its planned edge, the
+scoreboard checks the restored ID, tag and port of every completion, and the owner's free count must
+be TAGS afterwards.
 
 The bit-2 neighbours take 16 reads of one bank into one domain, which hold 16 tags in a row and so
-at least four such pairs with bit 2 clear in the first tag and four with it set. The case runs 32
-times for every bank: with every slice as X and the next one as Y, from each of the four phases of
-the arbiter's rotating order, and with T and U having bit 2 clear or set. The later of the two
-second-round reads in that order is booked, so every slice is booked in every bank with both
-values of bit 2. The testbench also checks each restored requester, tag and port against the
-request itself.
+at least four pairs led by a tag with bit 2 clear and four led by one with bit 2 set. The case runs
+32 times for every bank: with every slice as X and the next one as Y, from each of the four phases
+of the arbiter's rotating order, and with the pairs led by either value of bit 2. The testbench also
+checks each restored requester, tag and port against the request itself.
 
 .. list-table::
    :header-rows: 1
@@ -274,10 +368,10 @@ request itself.
    * - Booked last
      - Split completions of U through X and of T through Y, last completions of T through X and of U
        through Y, then a duplicate last of each tag through the same slice
-     - The first two pairs take 8 edges. The split pair keeps the bank busy in the cycle in which the
-       last pair waits in the west port register, and asks for other entries, so neither of the last
-       pair is read early and one of them takes slot B. The duplicates lose exactly one cycle
-       between them, because neither may share and both need slot B, and both are unexpected.
+     - The first two pairs take 8 edges. The split pair keeps the early read from the last pair, so
+       one of the last completions is granted and waits a cycle for its edge. Its duplicate may not
+       share that read and is refused once, until the read has been made, so the duplicates lose
+       exactly one cycle between them. Both are unexpected.
    * - Other slice
      - Split completions, then the next ones swapped between X and Y
      - The first pair takes 8 edges. All restore and keep their tags.
@@ -287,14 +381,14 @@ request itself.
        completions restore afterwards.
    * - Bit-2 neighbours
      - Split completions of two other tags, then of T through X and U through Y, then of T' and U',
-       which differ from T and U in bit 2 alone
-     - The first two pairs take 8 edges and exactly one cycle is lost, because T' and U' may not
-       share and both need slot B. Every completion restores its own request.
+       which differ from T and U in bit 2 alone and come while the reads of T and U are due
+     - Every header takes 8 edges, since the six reads fit edges 1 to 6 of the first round. T' and
+       U' may not share, and every completion restores its own request.
 
-Each of these checks was seen to fail on a copy of the bank built outside the repository: with no
-sharing, the split-completion and last-sharer cases report a held front, and with sharing behind a
-last completion, across slices or across domains, the scoreboard reports a wrongly restored or
-unexpected completion.
+In release 1.0 each of these checks was seen to fail on a copy of the bank built outside the
+repository: with no sharing, the split-completion and last-sharer cases reported a held front, and
+with sharing behind a last completion, across slices or across domains, the scoreboard reported a
+wrongly restored or unexpected completion.
 
 Flush window
 ------------
@@ -330,7 +424,15 @@ The allocator's hand-out disarms the tag all the same, so the second step must a
 an allocation from A + 3 to B + 2 and OK otherwise, and the pool must be full afterwards. The run
 fails unless every offset of every series was reached.
 
-On the RTL before the change (``26be294``) the run fails at the first case in the window, an
+The last series aims the tag's own last completion at the first step. Behind fills (section Read
+window) the completion is read at each edge 1 to 5 of its header, and the first step is placed so
+that the read comes from A − 1 to A + 3, 25 placements in all. A read at A + 1 or earlier still finds
+the valid bit set, so the completion must restore its own requester and free the tag, and its free
+must make the second step at A + 8 answer CANCELLED. A read at A + 2 or later must find the bit
+cleared, the completion must be unexpected, and the second step must answer OK. The run fails unless
+it reached every placement.
+
+On the RTL before the flush arming (``26be294``) the run fails at the first case in the window, an
 allocation at B − 4, where the model expected CANCELLED and the second step answered OK. Each of the
 run's own checks was also seen to fail there on its own, with the checks before it switched off in a
 copy of the testbench outside the repository: the answer, the free count (256 instead of 255), the
@@ -338,27 +440,24 @@ next read getting the same tag, and the completion restored to another requester
 reporting instead of stopping, the cases from B − 4 to B + 2 failed in both series and those at
 B − 9 to B − 5, B + 3 and B + 4 passed. The local-read series, run first in another copy of the
 testbench, failed on that RTL at its first case in the window, an allocation at A + 3 that was
-answered OK. On the RTL with flush arming (``7c3c496``) and on the RTL with the early read as well
-(``ab81c63``) every case passes. The first step answers without waiting for the slices, so the port
-still takes a second step 4 edges after the first, which answers NOT_READY.
+answered OK. Every case passed on the RTL with flush arming (``7c3c496``), on the RTL with the early
+read as well (``ab81c63``), and with the read window in ``bench-top-5``, which also passed the last
+series. The first step answers without waiting for the slices, so the port still takes a second step
+4 edges after the first, which answers NOT_READY.
 
 Early bank reads
 ----------------
 
-A bank also reads early, for the header in a slice's west port register (stage 0) whose raw bits
-look like a completion with T9 and T8 clear, at the bank that its raw function number names and at
-its raw tag index. The read comes at the edge that takes the header into stage 1 (its edge 1), one
-edge ahead of slot A. A bank grants one early read per edge, and only at an edge that nothing else
-uses. The read serves the header only if the slice's stage-1 register then asks for exactly the same
-owner, index and domain, and a read that serves nothing changes nothing. A served request needs no
-slot, sees the bank as it stands after its edge 1, clears the valid bit of a last completion at
-edge 2 and still reaches its slice at edge 5. So a lone completion is read at its edge 1, and three
-completions for different tags of one bank in one cycle are all served without a hold.
-
-The RTL of ``ab81c63`` asks early only for a header whose raw requester ID is a proxy ID of its
-raw domain, and it also serves the next header of a slice with the same slot-A read when both ask
-for the same entry and the first is not a last completion. Neither can be told apart at the ports
-from an early read of that header at the same edge.
+A bank also reads early for a header still in a slice's west port register. The header's raw bits
+must say completion with T9 and T8 clear, and its raw requester bus must equal the proxy bus of an
+enabled domain. The bank and index are those that its raw fields name. The read comes at the edge
+that takes the header into stage 1 (its edge 1). A bank grants one early read per edge, in a rotating
+order, and only at an edge that no due read can use, while no read of the same index is due from
+that slice and no write lands on the word. The read serves the header only if the header enters
+stage 1 at that edge as a tag request that needed no correction, and a read that serves nothing
+changes nothing. A served request needs no edge of its own and sees the bank as it stands after its
+edge 1, and the clear of a served last completion applies to every later read. So a lone completion
+is read at its edge 1.
 
 The ``banks`` run plays these cases from one edge, with the held reads' tags chosen by the run and the
 scoreboard checking every restored ID, tag and port. Every header must be taken at its planned edge.
@@ -376,7 +475,7 @@ scoreboard checking every restored ID, tag and port. Every header must be taken 
      - Every header takes 8 edges.
    * - Four in one cycle
      - The same through all four slices
-     - Exactly one cycle is lost.
+     - Every header takes 8 edges. One is read early and the other three fit the rest of the window.
    * - Three behind a served one
      - A completion through one slice, read early, and one edge later completions of three other tags
        of the same bank through the other three slices, for every bank and every first slice
@@ -385,7 +484,7 @@ scoreboard checking every restored ID, tag and port. Every header must be taken 
    * - Two and two
      - Completions of two tags through two slices, and of two more tags through the other two slices
        one edge later
-     - Every header takes 8 edges. Without the early read the second pair found slot A booked.
+     - Every header takes 8 edges.
    * - Serves nothing
      - A completion that is not a proxy completion (function bit 2 set, or another device) naming a
        live tag, or a proxy completion with a single-bit error in its tag, domain or function field,
@@ -400,7 +499,7 @@ scoreboard checking every restored ID, tag and port. Every header must be taken 
    * - Write of the word
      - A completion of the even tag of a word, taken so that its early read falls 3 edges before to 3
        edges after the edge at which the owner's new request writes the odd tag of the word
-     - The read takes 8 edges and restores, also when the write keeps it from the early slot.
+     - The read takes 8 edges and restores, also when the write keeps it from the early read.
        A read at the write's edge gets a corrupted word from the SRAM model.
    * - Split completions
      - Three split completions and the last one of one read through one slice, then a duplicate
@@ -411,8 +510,9 @@ The cases were written before the RTL with the early read existed. On the RTL of
 which has none, the ``banks`` run fails at the first case (a front held for the third completion).
 With every latency and lost-cycle requirement of these cases removed in a copy of the testbench,
 all of them pass there, so their entries, outcomes and free counts hold without the early read.
-On the RTL with the early read (``ab81c63``) every case passes. Each case was also run alone against
-copies of that RTL with a fault, and each failed on at least one copy:
+In release 1.0 every case passed on the RTL with the early read (``ab81c63``), and each case was
+also run alone against copies of that RTL with a fault, each failing on at least one copy. The
+faults below are those of release 1.0, whose banks had two read slots (A and B) per request cycle.
 
 .. list-table::
    :header-rows: 1
@@ -445,16 +545,10 @@ copies of that RTL with a fault, and each failed on at least one copy:
    * - the next header of a slice takes a slot-A read of a last completion of the same entry
      - none of these, but the shared-read case with a last sharer in the full run
 
-The domain, function-bit and not-a-proxy cases need two faults on this RTL, because it asks early
-only for a raw proxy ID of the raw domain and serves a request only in the bank that granted the
-early read. Before the RTL existed the cases were checked in the same way on a stand-in of the early
-read built outside the repository.
-
-Two older cases changed with the early read. In the ``completions`` run a lone last completion
-taken at the edge of the first flush step is now read before the clear, so it restores and cancels
-the flush. The shared-read case with booked last completions now sends a split pair of the other
-tags first, as described above. In random traffic the model accepts a completion read at its edge 1, 2 or 3,
-because which request a bank serves early depends on the order in which it picks one of several.
+The domain, function-bit and not-a-proxy cases needed two faults on that RTL, because it asked early
+only for a raw proxy ID of the raw domain and served a request only in the bank that granted the
+early read. In the ``completions`` run a lone last completion taken at the edge of the first flush
+step is read early, before the clear, so it restores and cancels the flush.
 
 Checks in every run
 -------------------
@@ -487,7 +581,7 @@ Figures
      - Measured
    * - ``slice_mheaders_per_s`` (lowest slice)
      - 1100 or more
-     - 1099.7
+     - 1100.1
    * - ``latency_cycles``
      - 8
      - 8
@@ -499,20 +593,12 @@ if it loses no cycle in the window. The testbench prints the lowest slice's rate
 never rounded up. It used to print a whole number, which turned 1099.9 into 1100 and hid a lost
 cycle. The sign-off reads the figure as a decimal number.
 
-On the RTL before the early read slot, slices 0 and 2 each gave 5999 decisions in the window
-(1099.9) and slices 1 and 3 gave 6000 (1100.1), so the figure is 1099.9 and misses the target by
-one cycle. Both lost cycles are fronts that held for a refused bank read. Slice 0 held after
-completions of slices 0, 1 and 3 for three tags of bank 0 were taken at edge 7286, and slice 2 held
-after two completions for bank 2 were taken at edge 7948 and two more, one of them slice 2's, at edge
-7949, whose slot A the first pair's slot-B read had booked. The early read slot is meant to serve
-the third read in both.
-
-With the early read slot (``ab81c63``) neither of those fronts holds, but the traffic after them
-shifts, and the window now ends with 5999, 5999, 5998 and 6000 decisions (1099.7). All four lost
-cycles follow one burst on bank 2: completions for bank 2 were taken at edge 9377 (slice 0), 9378
-(slices 0, 2 and 3), 9379 (slices 0 and 3) and 9380 (slices 1 and 2), eight reads in four edges,
-which one early read and two slots per edge cannot serve. Slices 0 and 1 lost one cycle each and
-slice 2 two.
+Both figures are those of the sign-off's bench run ``bench-top-5``, in which every slice made 6000
+decisions in the window. The same workload at seeds 1 to 16 (``scripts/workload_seeds`` on the RTL
+of ``b61c63e``, run ``seeds-1``) gave 6000 decisions on every slice at every seed, so no cycle was
+lost. Release 1.0 lost ten cycles over those seeds and two on slice 2 at seed 1 (1099.7), because a
+completion's bank read had to come at edge 1, 2 or 3 of its header (record *Throughput with the read
+window*). The seeds other than 1 are not part of the sign-off.
 
 The latency is counted from the edge that takes a header on the west port to the edge that loads its
 decision into the east port register. The figure is the longest such latency among headers that met
@@ -548,14 +634,14 @@ Some outcomes are left open by the interface, or are only bounded:
   that was already running.
 * The next-error mask is taken as one bit per error code, bit n for code n. The sensor status bit
   "valid seen" is taken as set from the first conversion after reset until the next reset.
-* The shared-read cases leave it to the arbiter which of two reads in one cycle takes slot B, and
-  they hold for either choice. A slot B that a read takes because its slot A meets a write, followed
-  by a sharer, is not aimed at. In the other-slice and other-domain cases only the outcome is
-  checked, not which front holds.
-* Only two completions of one owner can restore in the same cycle, because the arbiter serves two
-  reads of one bank per cycle. So the case of five frees into one bitmap reaches at most two crossbar
-  frees, the local release and a flush free at one edge. No free is dropped, because the pool is full
-  again after each of the 21 timings.
+* The shared-read cases hold for every order in which the arbiter takes the two slices. A read that
+  a write on its word pushes to a later edge, followed by a sharer, is not aimed at. In the
+  other-slice and other-domain cases only the outcome is checked, not which front holds.
+* The case of five frees into one bitmap sends four last completions of the owner's tags through the
+  four slices in one cycle, beside a local release and a flush free, in 21 timings. With the read
+  window the four can restore in the same cycle, but how many of the timings brought all six frees to
+  one edge was not counted for release 1.1. No free is dropped, because the pool is full again after
+  each timing.
 * The latency figure depends on the rule above for bank conflicts, which is read from the ports and
   can miss a conflict of another kind.
 * The eight-cycle floor between the flush steps can be probed only while the port takes a second
@@ -570,6 +656,18 @@ Some outcomes are left open by the interface, or are only bounded:
   in the owner slice between A + 3 and B + 2. The ``flush`` run places such a read itself and
   checks the answer exactly.
 
+Some weaknesses of the testbench itself are known:
+
+* A copy of the RTL that leaves the request bits of the band's delay lines, or the bank write
+  registers, without reset was not caught by any case.
+* The reference model does not order reads of one tag from two slices, except that of two last
+  completions handed over at one edge only one may hit. In random traffic it therefore accepts a
+  second restore of a tag through another slice when the second one's window begins before the first
+  one's clear. Only the directed cases (duplicate last completions on two slices in the ``window``
+  run, and the early read duplicates in the ``banks`` run) check a double restore across slices.
+* The case of a sharer beside three requests only bounds the lost cycles of each round (0 or 1),
+  instead of giving the exact figure for each round.
+
 The testbench never drives ``scan_en`` and does not look at ``scan_out``. Scan is checked by its own
 shift simulation. Clock gating cannot be seen at the ports beyond its effect on reset, which the reset
 checks cover.
@@ -577,6 +675,8 @@ checks cover.
 Mutants
 =======
 
+The figures in this section are those of release 1.0 (RTL ``2702d90``), and release 1.1's draws
+follow in the record of its sign-off runs.
 The sign-off draws mutants of the RTL at both levels and runs every run of the testbench against
 each: 30 drawn over all modules and 20 more in control logic. A mutant that no run catches is
 answered in one of two ways. Either a run gets a check that catches it, or a proof shows that it
@@ -712,6 +812,8 @@ Both also fail in the simulator, on the same build and on copies of the RTL with
 Proofs
 ------
 
+The proofs below were run for release 1.0 (RTL ``2702d90``), and those for release 1.1's draws
+follow in the record of its sign-off runs.
 A proof compares the RTL with a copy changed by the mutant, kept as a patch in ``formal/mutants/``.
 It starts from a reset at the first edge, holds ``scan_en`` low and keeps the SRAMs as boxes compared
 at their pins. Equivalence is checked first (``tools/prove_mutant``). Where it gave no answer, two
