@@ -39,3 +39,30 @@ Two rules of the band cost grants against a pure earliest-deadline arbiter, and 
 here: every request ahead counts in a request's rank, sharers and refused ones too (review row W11),
 and an early read steps back for any request of the cycle that could use its edge. The 16 seeds are
 the testbench's figures and are not part of sign-off.
+
+The release 1.0 burst, counted again
+------------------------------------
+
+The record *Throughput with the early read slot* lists seven reads of bank 2 from headers taken in
+three cycles, and the specification and README of release 1.0 speak of eight. A probe in a copy of
+the release 1.0 bank (``c444c35``, seed 1, outside the project, not kept) printed every request,
+grant, refusal and read of bank 2. There were eight reads, from headers taken at four consecutive
+edges (9377 to 9380), one read at every edge from 9378 to 9385, none shared:
+
+=====  =====  =====  ===  ====  ==========================================
+taken  read   slice  tag  last  served by
+=====  =====  =====  ===  ====  ==========================================
+9377   9378   0      154  no    early read
+9378   9379   0      154  no    early read
+9378   9380   2      151  yes   slot A
+9378   9381   3      132  yes   slot B
+9379   9383   0      154  yes   slot B, after one refusal
+9379   9382   3      148  yes   slot B
+9380   9384   1      161  yes   slot B, after one refusal
+9380   9385   2      145  yes   slot B, after two refusals
+=====  =====  =====  ===  ====  ==========================================
+
+The record had left out the first completion of tag 154 (taken at 9377). The four refusals of the
+whole run were these, and slice 2's two refusals of tag 145 are its two lost cycles. With the read
+window, the headers taken at 9379 and 9380 may be read up to edge 9385 without a refusal, which is
+where the eight reads go.
