@@ -63,6 +63,5 @@ taken  read   slice  tag  last  served by
 =====  =====  =====  ===  ====  ==========================================
 
 The record had left out the first completion of tag 154 (taken at 9377). The four refusals of the
-whole run were these, and slice 2's two refusals of tag 145 are its two lost cycles. With the read
-window, the headers taken at 9379 and 9380 may be read up to edge 9385 without a refusal, which is
-where the eight reads go.
+whole run were these, and slice 2's two refusals of tag 145 are its two lost cycles. The same burst
+was not traced on release 1.1, whose seed-1 run loses no cycle on any slice.
