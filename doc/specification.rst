@@ -236,6 +236,11 @@ Early read
    and clears nothing. The bus test keeps an ID-routed completion from taking the edge that a proxy
    completion behind it needs.
 
+Over seeds 1 to 16 of the workload run every slice makes 6,000 decisions in the 6,000-cycle window,
+so no cycle is lost (release 1.0 lost 10, two of them at seed 1, because a read had to come at edge 1,
+2 or 3). The seed-1 burst that cost release 1.0 its two cycles was eight reads of one bank from
+headers taken in four consecutive cycles (run record *Throughput with the read window*).
+
 A read hits when its index is below TAGS, the valid bit is set and the stored domain equals the
 completion's domain, all taken as they stand after the read edge. A booked read has its hit looked up
 in the cycle before its edge, with the clears that land at that edge applied, so that a read at the
