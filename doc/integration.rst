@@ -9,9 +9,13 @@ across the middle and the thermal sensor with its VDDA bump at the centre. Its b
 is given in the *Wivenhoe-RTR interface*. These notes cover what the chip around it must provide and
 what the chip team gets from ``make handoff``.
 
-Unless a row says otherwise, the figures below come from run ``block-views-2``, on the final
+Unless a row says otherwise, the figures below come from run ``block-views-2``, on the release 1.0
 layouts of the RTL of ``2702d90`` built by the flow of ``bd66d4f``, which sign-off judged in runs
-``slice-final-6`` and ``top-final-3``. The records of every run are in ``runs/``.
+``slice-final-6`` and ``top-final-3``. Release 1.1 changed the completion path inside the block
+and the slice's pins toward the band, but not the block's ports, outline, sensor place or pin
+edges. Its layouts (record ``route-window-1``) have not yet been through ``make handoff`` and
+``make check-block-model``, so the views' timing figures below are those of release 1.0. The
+records of every run are in ``runs/``.
 
 Placement
 =========
@@ -357,10 +361,8 @@ checks already carry those derates, so the chip should not derate the model's ch
 Known limits and open items
 ===========================
 
-- The block is not signed off. Its throughput in the sustained workload is 1,099.7 M headers/s on
-  the lowest slice against 1,100, which stays open after three changes of the tag bank's read path
-  (*Wivenhoe-RTR specification* and the README give the cause). Every other check of both levels
-  passed (runs ``slice-final-6`` and ``top-final-3``).
+- Release 1.1's hand-off views have not been built: ``make handoff`` and ``make check-block-model``
+  ran on release 1.0's layouts only (``block-views-2``).
 - The GDS holds the tag banks (``fakeregfile_128x64``) and the sensor (``thermal_sensor``) as empty
   cells, because no drawing of either exists in the kit or the project. Their owners' drawings must
   be put in at chip level, and the chip's DRC and LVS cannot judge those areas before that.
@@ -375,9 +377,12 @@ Known limits and open items
   ``slice-drc-final-seed2`` and ``-seed3``). The draws may overlap, so between 112 and 336 of the
   block's windows and between 36 and 91 of the slice's were judged. The other windows were not.
 - The 20 um bump pad is an assumption, and the IR figures depend on it.
-- The ingress cluster must keep the ``westN_np_ready`` rule. In a trial that broke it, slice 1 took
-  300 reads with no completion, handed tag 0 out again while a read still held it, and its free count
-  wrapped from 256 to 468, after which ``westN_np_ready`` rose again (run ``mutant-106``). Under the
-  rule, a header always finds a free tag, which is proved at the slice (*Wivenhoe-RTR verification*,
-  Tag pool), and a tag that slice 1 holds free has no entry or write in bank 1 and no free on its
-  way, which is proved at the block for slice 1 (Tag owner).
+- The ingress cluster must keep the ``westN_np_ready`` rule. In a trial on release 1.0 that broke
+  it, slice 1 took 300 reads with no completion, handed tag 0 out again while a read still held it,
+  and its free count wrapped from 256 to 468, after which ``westN_np_ready`` rose again (run
+  ``mutant-106``). Under the rule, a header always finds a free tag, which is proved at the slice
+  (*Wivenhoe-RTR verification*, Tag pool). The block's half of that argument (Tag owner) was proved on
+  release 1.0 for slice 1 and bank 1.
+- Reads of one tag from two slices are not ordered against each other (*Wivenhoe-RTR
+  specification*, Tag path). Only a faulty completer sends completions of one tag into two slices,
+  and then whichever is read first is restored and the other is unexpected.
