@@ -112,6 +112,8 @@ if {[info exists ::env(NETLIST)]} {
 }
 set site asap7sc7p5t
 set utilization 0.52
+# Slice outline frozen at RTL freeze (52% utilization then)
+set slice_outline {127.818 65.340}
 set row_height 0.270
 set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R

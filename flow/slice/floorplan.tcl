@@ -9,8 +9,8 @@ link_design $design
 read_sdc constraints/$design.sdc
 
 # outline
-# The width follows from the cells and macros at the target utilization, and the height from the
-# block's aspect with two slice columns and the band. It must leave rows above the 42 um SRAMs.
+# The outline was frozen at RTL freeze, when the cells and macros filled 52% of the core, and the
+# block is built around it. Later RTL changes fill the same core a little more.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set area 0.0
@@ -23,22 +23,12 @@ foreach inst [$block getInsts] {
 # the core's edge have their pins on tracks.
 set margin 1.08
 set south_margin 2.16
-set rows 170
-while {1} {
-    set core_height [expr {$rows * $row_height}]
-    set core_width [expr {ceil($area / $utilization / $core_height / $site_width) * $site_width}]
-    set die_width [expr {$core_width + 2 * $margin}]
-    set die_height [expr {$south_margin + $core_height + $margin}]
-    set block_width [expr {2 * $die_width + $channel_width + 2 * $strip_width}]
-    set block_height [expr {2 * $die_height + $band_height + 2 * $strip_height}]
-    if {$block_width <= $block_aspect * $block_height} {
-        break
-    }
-    incr rows
-}
-puts [format "slice outline: cells and macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um (%d rows)" \
-    $area $die_width $die_height $core_width $core_height $rows]
-puts [format "block outline: %.3f x %.3f um, %.2f:1" $block_width $block_height [expr {$block_width / $block_height}]]
+lassign $slice_outline die_width die_height
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - $south_margin - $margin}]
+set rows [expr {round($core_height / $row_height)}]
+puts [format "slice outline: cells and macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um (%d rows), %.1f%% full" \
+    $area $die_width $die_height $core_width $core_height $rows [expr {100.0 * $area / ($core_width * $core_height)}]]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
