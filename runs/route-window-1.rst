@@ -1,9 +1,14 @@
 Release 1.1 layouts (route-window-1)
 ====================================
 
-Both levels were laid out again on the frozen outline with the release 1.1 completion path: the
-slice uses the bank entry in its last cycle, and each bank books a completion's read anywhere in a
-five-edge window. The slice was built from the RTL of ``4463e36`` (unchanged since), the block from
+Both levels were laid out again with the release 1.1 completion path: the slice uses the bank
+entry in its last cycle, and each bank books a completion's read anywhere in a five-edge window.
+These layouts are not on the frozen outline. The slice's floorplan stage still sized the outline from
+the netlist's area at 52%, and release 1.1's slice is 1.5% larger, so the slice came out at
+128.520 x 65.880 um (frozen: 127.818 x 65.340) and the block at 279.936 x 200.880 um (frozen:
+278.208 x 199.800). The floorplan picture showed it. The flow now takes the frozen outline, and the
+layouts of record ``route-window-2`` replace these. The timing figures below still show how the
+band's design choices fared. The slice was built from the RTL of ``4463e36`` (unchanged since), the block from
 ``b61c63e``, with the flow of ``317b8ae``. We judged each change at placement first and routed only
 when the block's placement met timing with its global routes close to met.
 

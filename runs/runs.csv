@@ -68,7 +68,7 @@ top-place-w1,2026-12-22,wivenhoe_rtr,global placement,-0.0775,-1.4848,,10667 edg
 top-place-w2,2026-12-22,wivenhoe_rtr,global placement,0.0,0.0,,7816 edges,,41811,9dd67f5,grant compares only the slice's own due reads and the rank counts every request ahead; density 0.56; -106.8 ps on global routes; band's horizontal layers overflow; record route-window-1
 top-place-w3,2026-12-22,wivenhoe_rtr,global placement,-0.0399,-0.8309,,704 edges,,41952,317b8ae,return lane mid-edge and density 0.52; tag_req_last into the valid bits -77.6 ps on global routes; record route-window-1
 top-place-w4,2026-12-22,wivenhoe_rtr,global placement,0.0,0.0,,1121 edges,,41913,b61c63e,pending clear for a late last flag; -18.6 ps on global routes; grant loop +36.1 ps; record route-window-1
-route-window-1-slice,2026-12-22,rtr_slice,ECO after routing,0.0079,0.0,0.0104,,0,4885,317b8ae,slice RTL 4463e36: ECO added 417 cells and resized 32; worst path proxy bus to tag_early_valid; record route-window-1
-route-window-1-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0082,0.0,0.0157,,0,42153,b61c63e,route -21.1 ps at SS mended by the ECO stage (801 added and 175 resized); TT clock pin slew 49.2 ps; record route-window-1
+route-window-1-slice,2026-12-22,rtr_slice,ECO after routing,0.0079,0.0,0.0104,,0,4885,317b8ae,slice RTL 4463e36: ECO added 417 cells and resized 32; worst path proxy bus to tag_early_valid; record route-window-1 (slice outline grown to 128.520 x 65.880 um; superseded by route-window-2)
+route-window-1-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0082,0.0,0.0157,,0,42153,b61c63e,route -21.1 ps at SS mended by the ECO stage (801 added and 175 resized); TT clock pin slew 49.2 ps; record route-window-1 (block outline 279.936 x 200.880 um; superseded by route-window-2)
 seeds-1,2026-12-22,both,testbench,,,,,,,b61c63e,workload seeds 1 to 16 with scripts/workload_seeds: 6000 decisions on every slice at every seed; 0 cycles lost (release 1.0: 10); record throughput-window
 bench-top-5,2026-12-22,wivenhoe_rtr,sign-off bench,,,,,,,326c9ac,signoff run --only bench: 15 of 15 items passed in 252 s; FIGURE slice_mheaders_per_s 1100.1 and latency 8
