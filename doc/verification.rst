@@ -675,8 +675,58 @@ checks cover.
 Mutants
 =======
 
-The figures in this section are those of release 1.0 (RTL ``2702d90``), and release 1.1's draws
-follow in the record of its sign-off runs.
+Release 1.1's draws
+-------------------
+
+Sign-off drew new mutants from the release 1.1 RTL (runs ``func-slice-1`` and ``func-top-1``,
+``signoff run --only lock,design,bench,mutants,coverage`` on the RTL of ``b61c63e`` and the
+testbench of ``326c9ac``). The slice caught 28 of 30 over all modules and 17 of 20 in control logic,
+the block 29 of 30 and 18 of 20, with one more of the block's proved equivalent by sign-off itself
+(bit 25 of a delay line's load, an OR with a zero). Both meet the specification's 85% and 70%.
+Twelve of the block's draws fell in the new read order and delay lines, and all twelve were caught
+(by the runs ``tag_pressure``, ``errors``, ``backpressure``, ``translate``, ``mgmt_live``, ``flush``,
+``window`` and ``completions``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 52 32
+
+   * - Survivor
+     - Change
+     - Same mutant in release 1.0
+   * - slice 10
+     - the ID table's chip enable stuck at 1
+     - slice 10, ``id_table_always_on``
+   * - slice 23
+     - the reset of the slice's free input register lost
+     - slice 21, ``free_valid_unreset``
+   * - slice 98
+     - bit 3 of the credit count after a take stuck at 0
+     - slice 99, ``credit_take_bit3``
+   * - slice 107
+     - the Fmt data bit of the last-completion test stuck, so ``!stage1_data[126]`` reads 0
+     - none
+   * - slice 109
+     - the ID table's configuration read claimed in every slot
+     - slice 109, ``id_table_every_slot``
+   * - block 14
+     - bank 1's write clock inverted
+     - block 14, ``bank_write_clock_inverted``
+   * - block 97
+     - slice 2's ``decode_tag_request`` stuck at 0 in the stage-1 outlook with stage 1 empty
+     - none
+   * - block 98
+     - the reset term of slice 2's error log clock gate stuck at 0
+     - none
+
+The answers of release 1.0 carry over where the mutant is the same, once their proofs run on the
+release 1.1 RTL. The three new survivors need a better test or a proof, and until they have one they
+are listed open in the README.
+
+Release 1.0's draws
+-------------------
+
+The figures below are those of release 1.0 (RTL ``2702d90``).
 The sign-off draws mutants of the RTL at both levels and runs every run of the testbench against
 each: 30 drawn over all modules and 20 more in control logic. A mutant that no run catches is
 answered in one of two ways. Either a run gets a check that catches it, or a proof shows that it

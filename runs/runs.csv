@@ -72,3 +72,5 @@ route-window-1-slice,2026-12-22,rtr_slice,ECO after routing,0.0079,0.0,0.0104,,0
 route-window-1-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0082,0.0,0.0157,,0,42153,b61c63e,route -21.1 ps at SS mended by the ECO stage (801 added and 175 resized); TT clock pin slew 49.2 ps; record route-window-1 (block outline 279.936 x 200.880 um; superseded by route-window-2)
 seeds-1,2026-12-22,both,testbench,,,,,,,b61c63e,workload seeds 1 to 16 with scripts/workload_seeds: 6000 decisions on every slice at every seed; 0 cycles lost (release 1.0: 10); record throughput-window
 bench-top-5,2026-12-22,wivenhoe_rtr,sign-off bench,,,,,,,326c9ac,signoff run --only bench: 15 of 15 items passed in 252 s; FIGURE slice_mheaders_per_s 1100.1 and latency 8
+func-slice-1,2026-12-22,rtr_slice,sign-off function,,,,,,,326c9ac,"signoff run --only lock,design,bench,mutants,coverage on RTL b61c63e: PARTIAL, 5 passed; mutants 28 of 30 and 17 of 20 (survivors 10 23 98 107 109); lines 95.3% branches 96.2%; bench 888 s on a loaded machine"
+func-top-1,2026-12-22,wivenhoe_rtr,sign-off function,,,,,,,326c9ac,"same at the block: PARTIAL, 5 passed; mutants 29 of 30 (one proved equivalent) and 18 of 20 (survivors 14 97 98); lines 97.4% branches 96.7%; all 12 draws in the read order and delay lines caught"
