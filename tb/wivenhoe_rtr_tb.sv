@@ -3305,13 +3305,37 @@ module wivenhoe_rtr_tb;
       await_decision(header, got);
       if (!got.pred.frees) fail("completion without data kept its tag");
     end
-    // and it ends its request whatever its length and byte count say
+    // and it ends its request whatever its length and byte count say. The completion builder clears
+    // Length when there is no data, so the reserved Length of 1 is set here and the header sealed
+    // again. Byte count 0 (4096) with lower address bits set is past 4 x 1024 with Length 0.
     for (int s = 0; s < 4; s++) begin
-      cross_read(s, 3'(s + 1), reads[0]);
-      header = answer_for(reads[0], 3'b000, 1'b0, 10'd1, 12'd8, 7'd0);
-      inject((s + 1) % 4, header, 1'b0);
-      await_decision(header, got);
-      if (!got.pred.frees) fail("completion without data and a byte count past its length kept its tag");
+      for (int form = 0; form < 2; form++) begin
+        logic [3:0] error_port;
+        cross_read(s, 3'(s + 1 + 4 * form), reads[0]);
+        if (form == 0) begin
+          header = answer_for(reads[0], 3'b000, 1'b0, 10'd0, 12'd8, 7'd0);
+          header[105:96] = 10'd1;
+          header = seal_header(header[166:0]);
+        end else begin
+          header = answer_for(reads[0], 3'b000, 1'b0, 10'd0, 12'd0, 7'(1 + s % 3));
+        end
+        inject((s + 1) % 4, header, 1'b0);
+        await_decision(header, got);
+        check_restored(got, reads[0].header, $sformatf("completion without data, Length %0d, byte count %0d, lower address %h",
+                                                       header[105:96], header[75:64], header[38:32]));
+        if (got.pred.error != ERR_NONE || got.decision[164])
+          fail("completion without data and a byte count past its length not restored");
+        drain();
+        read_free_counts(counts);
+        if (counts[s] != TAGS) fail($sformatf("completion without data and a byte count past its length: slice %0d free count %0d",
+                                              s, counts[s]));
+        header = last_answer(reads[0]);
+        inject((s + 2) % 4, header, 1'b0);
+        await_decision(header, got);
+        error_port = model.domain[header[166:164]].error_port;
+        if (got.pred.error != ERR_UNEXPECTED || !got.decision[164] || got.decision[163:160] != error_port)
+          fail("completion behind a last one without data not unexpected and poisoned to the error port");
+      end
     end
     drain();
     check_pool_full("after completions without data");
