@@ -3083,6 +3083,60 @@ module wivenhoe_rtr_tb;
     end
   endtask
 
+  // A completion C that enters an empty stage 1 and is refused in its first cycle there. Slice x
+  // sends a part completion in the first round, nothing in the second and C in the third, while
+  // the other three slices send two rounds of part completions for the same bank. One request of
+  // the second round is refused. It goes first in the third cycle and takes the last usable edge,
+  // so C is refused once and takes nine edges. C must still be restored from its own read.
+  task automatic refused_after_gap();
+    capture_t reads [8];
+    capture_t got [8];
+    logic [175:0] headers [8];
+    int counts [4];
+    $display("read window, a refused completion behind an empty stage 1: cycle %0d", cycle);
+    release_fills();
+    for (int x = 0; x < 4; x++) begin
+      int bank;
+      int first;
+      int held_second;
+      bank = (x + 1) % 4;
+      for (int i = 0; i < 8; i++) cross_read(bank, 3'(bank + 1 + i), reads[i]);
+      drain();
+      foreach (headers[i]) headers[i] = part_answer(reads[i]);
+      for (int k = 0; k < 4; k++) inject((x + k) % 4, headers[k], 1'b0);
+      for (int k = 0; k < 3; k++) inject((x + 1 + k) % 4, headers[4 + k], 1'b0);
+      tick(2);
+      inject(x, headers[7], 1'b0);
+      foreach (headers[i]) await_decision(headers[i], got[i]);
+
+      first = got[0].accept_edge;
+      held_second = 0;
+      foreach (got[i]) begin
+        int round;
+        int latency;
+        round = (i < 4) ? 0 : ((i < 7) ? 1 : 2);
+        latency = got[i].load_edge - got[i].accept_edge;
+        if (got[i].accept_edge != first + round)
+          fail($sformatf("refused after a gap on slice %0d: completion %0d taken at edge %0d, not %0d", x, i,
+                         got[i].accept_edge, first + round));
+        if (got[i].pred.error != ERR_NONE || got[i].pred.frees || got[i].decision[164])
+          fail($sformatf("refused after a gap on slice %0d: part completion %0d not restored with its tag kept", x, i));
+        check_restored(got[i], reads[i].header, $sformatf("refused after a gap on slice %0d, completion %0d", x, i), 1'b0);
+        if (round == 1 && latency == LATENCY + 1) held_second++;
+        else if (latency != ((round == 2) ? LATENCY + 1 : LATENCY))
+          fail($sformatf("refused after a gap on slice %0d: completion %0d of round %0d took %0d edges", x, i, round,
+                         latency));
+      end
+      if (held_second != 1)
+        fail($sformatf("refused after a gap on slice %0d: %0d requests of the second round held, not 1", x, held_second));
+
+      for (int i = 0; i < 8; i++) inject(i % 4, last_answer(reads[i]), 1'b0);
+      drain();
+      read_free_counts(counts);
+      if (counts[bank] != TAGS) fail($sformatf("refused after a gap: bank %0d free count %0d", bank, counts[bank]));
+    end
+  endtask
+
   task automatic read_window_cases();
     window_fill();
     duplicate_distances();
@@ -3090,6 +3144,7 @@ module wivenhoe_rtr_tb;
     sharer_rank();
     write_at_window_end();
     id_routed_early();
+    refused_after_gap();
   endtask
 
   // The read window's bank cases run as a test of their own, which keeps each test's code small
