@@ -693,7 +693,7 @@ Twelve of the block's draws fell in the new read order and delay lines, and all 
 
    * - Survivor
      - Change
-     - Same mutant in release 1.0
+     - Answer
    * - slice 10
      - the ID table's chip enable stuck at 1
      - slice 10, ``id_table_always_on``
@@ -704,8 +704,12 @@ Twelve of the block's draws fell in the new read order and delay lines, and all 
      - bit 3 of the credit count after a take stuck at 0
      - slice 99, ``credit_take_bit3``
    * - slice 107
-     - the Fmt data bit of the last-completion test stuck, so ``!stage1_data[126]`` reads 0
-     - none
+     - the no-data term of the last-completion test lost, so a Successful Completion without data
+       whose byte count plus lower address bits exceeds four times its Length counts as not last
+     - new case in ``completions``: such completions (Length 1 with byte count 8, and byte count
+       4096 with lower address 1 to 3) through every slice, restored, freed and the free count
+       back to 256; it failed on the mutant (slice 0's count read 255). It had survived because the
+       testbench's completion builder zeroed Length whenever there was no data
    * - slice 109
      - the ID table's configuration read claimed in every slot
      - slice 109, ``id_table_every_slot``
@@ -713,15 +717,25 @@ Twelve of the block's draws fell in the new read order and delay lines, and all 
      - bank 1's write clock inverted
      - block 14, ``bank_write_clock_inverted``
    * - block 97
-     - slice 2's ``decode_tag_request`` stuck at 0 in the stage-1 outlook with stage 1 empty
-     - none
+     - slice 2's ``decode_tag_request`` stuck at 0 in the stage-1 outlook with stage 1 empty, so a
+       completion that enters an empty stage 1 and is refused leaves without its read
+     - new case ``refused_after_gap`` in ``window``, on every slice: a completion that enters an
+       empty stage 1 is refused once and must still be restored; it failed on the mutant in each of
+       the four slices
    * - block 98
-     - the reset term of slice 2's error log clock gate stuck at 0
-     - none
+     - the ``rst_n`` inside the ``!rst_n`` term of slice 2's error log gate stuck at 0, which holds
+       the gate open
+     - equivalent: ``tools/prove_mutant log_wake_gate_always_on`` (the registers behind the gate
+       keep their values in every cycle in which they have nothing to load); the same method finds
+       ``log_wake_gate_no_clear`` not equivalent
 
-The answers of release 1.0 carry over where the mutant is the same, once their proofs run on the
-release 1.1 RTL. The three new survivors need a better test or a proof, and until they have one they
-are listed open in the README.
+The three new survivors now have their answers, checked on copies of the RTL with the mutant put in
+by hand (the sign-off's own mutant step has not been run again with these cases). The answers of
+release 1.0 carry over where the mutant is the same, once their proofs run on the release 1.1 RTL.
+
+The four-state reset check cannot see a register of the error log that misses its reset: the log
+reaches only ``mgmt_rsp_data``, and only after a status read, which the check never issues. Block
+mutant 98 turned out not to be such a case, but the weakness stands.
 
 Release 1.0's draws
 -------------------
