@@ -74,3 +74,7 @@ seeds-1,2026-12-22,both,testbench,,,,,,,b61c63e,workload seeds 1 to 16 with scri
 bench-top-5,2026-12-22,wivenhoe_rtr,sign-off bench,,,,,,,326c9ac,signoff run --only bench: 15 of 15 items passed in 252 s; FIGURE slice_mheaders_per_s 1100.1 and latency 8
 func-slice-1,2026-12-22,rtr_slice,sign-off function,,,,,,,326c9ac,"signoff run --only lock,design,bench,mutants,coverage on RTL b61c63e: PARTIAL, 5 passed; mutants 28 of 30 and 17 of 20 (survivors 10 23 98 107 109); lines 95.3% branches 96.2%; bench 888 s on a loaded machine"
 func-top-1,2026-12-22,wivenhoe_rtr,sign-off function,,,,,,,326c9ac,"same at the block: PARTIAL, 5 passed; mutants 29 of 30 (one proved equivalent) and 18 of 20 (survivors 14 97 98); lines 97.4% branches 96.7%; all 12 draws in the read order and delay lines caught"
+slice-place-w2,2026-12-22,rtr_slice,global placement,0.0,0.0,,2 edges,,4718,70fec06,frozen outline 127.818 x 65.340 um at 52.7% of the core; -6.6 ps on global routes; record route-window-2
+top-place-w5,2026-12-22,wivenhoe_rtr,global placement,0.0,0.0,,170 edges,,41446,70fec06,frozen outline 278.208 x 199.800 um; 0.0 on global routes; record route-window-2
+route-window-2-slice,2026-12-22,rtr_slice,ECO after routing,0.0101,0.0,0.0105,,0,,70fec06,slice RTL 4463e36 on the frozen outline: ECO added 407 and resized 34; entry register to east port register +118.9 ps; record route-window-2
+route-window-2-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0086,0.0,0.0118,,0,41446,70fec06,RTL b61c63e on the frozen outline: route -7.0 ps at SS mended by the ECO stage; TT clock pin slew 50.3 ps; grant loop +34.3 ps; record route-window-2
