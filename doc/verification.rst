@@ -1110,6 +1110,24 @@ and in 188 s at the script's 4 jobs on ``241e6bd``. Without the pick rule
 script exits 1. The proof is about bank 1 and slice 1, where the mutant sits. The same statement for
 the other banks was not run.
 
+
+Read order
+----------
+
+Release 1.1's read order has a proof of its own, ``formal/prove_invariants read_order
+read_order_proof rtl/rtr_tag_arbiter.sv ""``. The property module ``formal/properties/read_order.sv``
+takes one bank's arbiter with every input free, except that a word which a write may land on at an
+edge in this cycle was already masked at that edge in the last one, as the bank's write chain
+gives. Its 21 invariants say that the grants still waiting are counted right, that at most two of
+them are left to book after the next edge is given out and each books an edge it can use, that no
+read meets a write of its word, that no header served by a read passes its deadline (the fifth edge
+of its window), and the Hall bound behind them: each waiting read has more usable edges among the
+next three than waiting reads ahead of it. Two more say that the arbiter's orders are strict. All 21
+were proved (about 4 s). With the waiting count left out of the grant (``read_order.patch``, define
+``PROOF_FITS_WITHOUT_WAITING``) 7 bits are not inductive and the script exits 1. The proof covers
+the reads that reach the bank, and not sharing, the order of one tag's reads or the early read's
+service, which the testbench's ``window`` run checks.
+
 Running it
 ==========
 
