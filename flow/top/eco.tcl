@@ -41,7 +41,10 @@ if {[failing_pins $before]} {
     repair_design_with_scan_free
 }
 if {[worst_figure $before setup] < $route_setup_margin} {
-    repair_timing -setup -setup_margin $route_setup_margin
+    # No pin swaps and no rebuilt cones of logic at the block: in one placement the repair rebuilt a
+    # cone that moved bank 0's domain register's loads onto a register of bank 2, which sign-off's
+    # equivalence check found.
+    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
 }
 # A split leaf clocks its moved pins earlier, which takes hold from paths out of them, so hold is
 # repaired after any split too.
