@@ -1,18 +1,18 @@
 name,figure,value
 rtr_slice,bench_latency_cycles,8
-rtr_slice,bench_slice_mheaders_per_s,1099.7
-rtr_slice,cell_area_um2,3765.81
+rtr_slice,bench_slice_mheaders_per_s,1100.1
+rtr_slice,cell_area_um2,3848.74
 rtr_slice,core_area_um2,7803.36
 rtr_slice,die_area_um2,8351.63
 rtr_slice,excepted_endpoints,0
 rtr_slice,exceptions,1
-rtr_slice,hold_slack_ns,0.010024
+rtr_slice,hold_slack_ns,0.010299
 rtr_slice,period_ns,0.909
-rtr_slice,power_mw,21.3452
-rtr_slice,setup_slack_ns,0.018535
-rtr_slice,synth_cells,19447
-rtr_slice,timed_endpoints,21850
-rtr_slice,wire_length_um,173770
+rtr_slice,power_mw,21.4472
+rtr_slice,setup_slack_ns,0.011668
+rtr_slice,synth_cells,20188
+rtr_slice,timed_endpoints,22010
+rtr_slice,wire_length_um,172064
 wivenhoe_rtr,bench_latency_cycles,8
 wivenhoe_rtr,bench_slice_mheaders_per_s,1099.7
 wivenhoe_rtr,cell_area_um2,5700.44

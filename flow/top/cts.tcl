@@ -126,10 +126,9 @@ balance_slices [lindex $repair_corners 0] -placement 0
 read_sdc constraints/$design.sdc
 estimate_parasitics -placement
 repair_design_with_scan_free
-# No pin swaps and no rebuilt cones of logic at the block: in one placement the repair rebuilt a
-# cone that moved bank 0's domain register's loads onto a register of bank 2, which sign-off's
-# equivalence check found.
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# This stage may rebuild logic, unlike placement (see place.tcl). Its changes are judged by
+# sign-off's equivalence check on the routed netlist.
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -41,10 +41,9 @@ if {[failing_pins $before]} {
     repair_design_with_scan_free
 }
 if {[worst_figure $before setup] < $route_setup_margin} {
-    # No pin swaps and no rebuilt cones of logic at the block: in one placement the repair rebuilt a
-    # cone that moved bank 0's domain register's loads onto a register of bank 2, which sign-off's
-    # equivalence check found.
-    repair_timing -setup -setup_margin $route_setup_margin -skip_pin_swap
+    # The ECO stage may rebuild logic, unlike the stages before it (see place.tcl): its few changes
+    # are then judged by sign-off's equivalence check on this very netlist.
+    repair_timing -setup -setup_margin $route_setup_margin
 }
 # A split leaf clocks its moved pins earlier, which takes hold from paths out of them, so hold is
 # repaired after any split too.

@@ -40,9 +40,9 @@ set_dont_touch [get_nets [$reset_port getName]]
 repair_design
 
 # timing repair against ideal clocks
-# No pin swaps and no rebuilt cones of logic at the block: in one placement the repair rebuilt a
-# cone that moved bank 0's domain register's loads onto a register of bank 2, which sign-off's
-# equivalence check found.
+# No pin swaps and no rebuilt cones of logic in the block's placement: there the repair once rebuilt
+# a cone that moved bank 0's domain register's loads onto a register of bank 2, which sign-off's
+# equivalence check found. The later stages may rebuild logic (their setup misses are few and short).
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 detailed_placement
 improve_placement
