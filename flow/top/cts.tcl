@@ -126,8 +126,6 @@ balance_slices [lindex $repair_corners 0] -placement 0
 read_sdc constraints/$design.sdc
 estimate_parasitics -placement
 repair_design_with_scan_free
-# This stage may rebuild logic, unlike placement (see place.tcl). Its changes are judged by
-# sign-off's equivalence check on the routed netlist.
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -41,8 +41,6 @@ if {[failing_pins $before]} {
     repair_design_with_scan_free
 }
 if {[worst_figure $before setup] < $route_setup_margin} {
-    # The ECO stage may rebuild logic, unlike the stages before it (see place.tcl): its few changes
-    # are then judged by sign-off's equivalence check on this very netlist.
     repair_timing -setup -setup_margin $route_setup_margin
 }
 # A split leaf clocks its moved pins earlier, which takes hold from paths out of them, so hold is

@@ -11,12 +11,15 @@ set_global_routing_layer_adjustment $signal_layers $layer_adjustment
 # global placement
 # The first pass only orders the scan chains by location. It is not timing driven, because
 # timing-driven placement buffers nets, and the unstitched scan inputs ride on the flops' own outputs.
+# The second pass is not timing driven either at the block: there its buffering once took the loads
+# of bank 0's domain register onto a buffer of bank 2's (release 1.1, record top-final-w2), which
+# sign-off's equivalence check found. The repair below sees the timing.
 global_placement -routability_driven -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 source flow/scan/stitch.tcl
-global_placement -incremental -timing_driven -routability_driven -density $place_density \
+global_placement -incremental -routability_driven -density $place_density \
     -pad_left $cell_padding -pad_right $cell_padding
 
-# The timing-driven pass moves the flops, so the chains are ordered again. Stitching adds
+# The second pass moves the flops, so the chains are ordered again. Stitching adds
 # scan_out buffers after the grid's global_connect, so their supply pins are joined here.
 source flow/scan/stitch.tcl
 global_connect
@@ -40,10 +43,7 @@ set_dont_touch [get_nets [$reset_port getName]]
 repair_design
 
 # timing repair against ideal clocks
-# No pin swaps and no rebuilt cones of logic in the block's placement: there the repair once rebuilt
-# a cone that moved bank 0's domain register's loads onto a register of bank 2, which sign-off's
-# equivalence check found. The later stages may rebuild logic (their setup misses are few and short).
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 improve_placement
 check_placement -verbose

@@ -50,8 +50,6 @@ route_globally $reports/6_congestion.rpt
 # the port to slice paths 7 to 12 ps better than extraction.
 set route_hold_margin 15
 estimate_parasitics -global_routing
-# This stage may rebuild logic, unlike placement (see place.tcl). Its changes are judged by
-# sign-off's equivalence check on the routed netlist.
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
