@@ -14,6 +14,8 @@ module bank_domain_proof (
   input  logic [3:0]       early_request,
   input  logic [3:0][7:0]  early_index,
   input  logic [3:0][2:0]  early_domain,
+  input  logic             alloc_valid,
+  input  logic [7:0]       alloc_index,
   input  logic             write_valid,
   input  logic [7:0]       write_index,
   input  logic [31:0]      write_entry,
@@ -22,7 +24,7 @@ module bank_domain_proof (
   input  logic             flush_valid,
   input  logic [7:0]       flush_index,
   output logic             proof_env,
-  output logic [29:0]      proof_holds
+  output logic [31:0]      proof_holds
 );
 
   logic [2:0] second_domain;
@@ -35,13 +37,10 @@ module bank_domain_proof (
 
   logic [3:0]  grant_a, grant_b;
   logic        flush_written_a, flush_written_b;
-  logic        slot_a_valid_a, slot_a_valid_b, slot_a_hit_a, slot_a_hit_b;
-  logic [1:0]  slot_a_slice_a, slot_a_slice_b;
-  logic        slot_b_valid_a, slot_b_valid_b, slot_b_hit_a, slot_b_hit_b;
-  logic [1:0]  slot_b_slice_a, slot_b_slice_b;
-  logic        early_valid_a, early_valid_b, early_hit_a, early_hit_b;
-  logic [1:0]  early_slice_a, early_slice_b;
-  logic [31:0] unused_a0, unused_a1, unused_a2, unused_b0, unused_b1, unused_b2;
+  logic        result_valid_a, result_valid_b, result_hit_a, result_hit_b;
+  logic [1:0]  result_slice_a, result_slice_b;
+  logic [4:0]  result_targets_a, result_targets_b;
+  logic [31:0] unused_a, unused_b;
 
   rtr_tag_bank first (
     .clk            (clk),
@@ -55,6 +54,8 @@ module bank_domain_proof (
     .early_request  (early_request),
     .early_index    (early_index),
     .early_domain   (early_domain),
+    .alloc_valid    (alloc_valid),
+    .alloc_index    (alloc_index),
     .write_valid    (write_valid),
     .write_index    (write_index),
     .write_entry    (write_entry),
@@ -62,18 +63,11 @@ module bank_domain_proof (
     .flush_valid    (flush_valid),
     .flush_index    (flush_index),
     .flush_written  (flush_written_a),
-    .slot_a_valid   (slot_a_valid_a),
-    .slot_a_slice   (slot_a_slice_a),
-    .slot_a_hit     (slot_a_hit_a),
-    .slot_a_entry   (unused_a0),
-    .slot_b_valid   (slot_b_valid_a),
-    .slot_b_slice   (slot_b_slice_a),
-    .slot_b_hit     (slot_b_hit_a),
-    .slot_b_entry   (unused_a1),
-    .early_valid    (early_valid_a),
-    .early_slice    (early_slice_a),
-    .early_hit      (early_hit_a),
-    .early_entry    (unused_a2)
+    .result_valid   (result_valid_a),
+    .result_slice   (result_slice_a),
+    .result_targets (result_targets_a),
+    .result_hit     (result_hit_a),
+    .result_entry   (unused_a)
   );
 
   rtr_tag_bank second (
@@ -88,6 +82,8 @@ module bank_domain_proof (
     .early_request  (early_request),
     .early_index    (early_index),
     .early_domain   (early_domain),
+    .alloc_valid    (alloc_valid),
+    .alloc_index    (alloc_index),
     .write_valid    (write_valid),
     .write_index    (write_index),
     .write_entry    (write_entry),
@@ -95,18 +91,11 @@ module bank_domain_proof (
     .flush_valid    (flush_valid),
     .flush_index    (flush_index),
     .flush_written  (flush_written_b),
-    .slot_a_valid   (slot_a_valid_b),
-    .slot_a_slice   (slot_a_slice_b),
-    .slot_a_hit     (slot_a_hit_b),
-    .slot_a_entry   (unused_b0),
-    .slot_b_valid   (slot_b_valid_b),
-    .slot_b_slice   (slot_b_slice_b),
-    .slot_b_hit     (slot_b_hit_b),
-    .slot_b_entry   (unused_b1),
-    .early_valid    (early_valid_b),
-    .early_slice    (early_slice_b),
-    .early_hit      (early_hit_b),
-    .early_entry    (unused_b2)
+    .result_valid   (result_valid_b),
+    .result_slice   (result_slice_b),
+    .result_targets (result_targets_b),
+    .result_hit     (result_hit_b),
+    .result_entry   (unused_b)
   );
 
   logic proof_armed = 1'b0;
@@ -129,75 +118,99 @@ module bank_domain_proof (
     end
   end
 
-  logic [29:0] holds;
+  logic [31:0] holds;
 
-  // write registers
-  assign holds[0] = first.write1_valid_q == second.write1_valid_q;
-  assign holds[1] = !first.write1_valid_q
+  // allocations seen ahead and write registers
+  assign holds[0] = first.alloc4_valid_q == second.alloc4_valid_q && first.alloc5_valid_q == second.alloc5_valid_q
+                    && first.alloc4_word_q == second.alloc4_word_q && first.alloc5_word_q == second.alloc5_word_q;
+  assign holds[1] = first.write1_valid_q == second.write1_valid_q;
+  assign holds[2] = !first.write1_valid_q
                     || (first.write1_index_q == second.write1_index_q && first.write1_entry_q == second.write1_entry_q
                         && first.write1_domain_q == second.write1_domain_q);
-  assign holds[2] = first.write2_valid_q == second.write2_valid_q;
-  assign holds[3] = !first.write2_valid_q
+  assign holds[3] = first.write2_valid_q == second.write2_valid_q;
+  assign holds[4] = !first.write2_valid_q
                     || (first.write2_index_q == second.write2_index_q && first.write2_entry_q == second.write2_entry_q
                         && first.write2_domain_q == second.write2_domain_q);
 
   // valid bits and the domains of valid tags
-  assign holds[4] = first.valid_q == second.valid_q;
-  assign holds[5] = domains_equal;
+  assign holds[5] = first.valid_q == second.valid_q;
+  assign holds[6] = domains_equal;
 
-  // arbitration and booked reads
-  assign holds[6] = first.u_arbiter.pointer_q == second.u_arbiter.pointer_q;
-  assign holds[7] = first.u_arbiter.low_first_q == second.u_arbiter.low_first_q;
-  assign holds[8] = first.u_arbiter.reserved_q == second.u_arbiter.reserved_q;
-  assign holds[9] = !first.u_arbiter.reserved_q
-                    || (first.reserved_slice_q == second.reserved_slice_q
-                        && first.reserved_index_q == second.reserved_index_q
-                        && first.reserved_domain_q == second.reserved_domain_q
-                        && first.reserved_last_q == second.reserved_last_q);
-  assign holds[10] = first.early_granted_q == second.early_granted_q;
-  assign holds[11] = first.repeat_q == second.repeat_q;
-  assign holds[12] = first.early_pointer_q == second.early_pointer_q;
+  // order of requests
+  assign holds[7] = first.u_arbiter.pointer_q == second.u_arbiter.pointer_q
+                    && first.u_arbiter.low_first_q == second.u_arbiter.low_first_q
+                    && first.u_arbiter.early_pointer_q == second.u_arbiter.early_pointer_q;
+
+  // booked reads
+  assign holds[8] = first.u_arbiter.booked_valid_q == second.u_arbiter.booked_valid_q;
+  for (genvar k = 0; k < 2; k++) begin : g_booked
+    assign holds[9+k] = !first.u_arbiter.booked_valid_q[k]
+                        || (first.u_arbiter.booked_slice_q[k] == second.u_arbiter.booked_slice_q[k]
+                            && first.u_arbiter.booked_index_q[k] == second.u_arbiter.booked_index_q[k]
+                            && first.u_arbiter.booked_domain_q[k] == second.u_arbiter.booked_domain_q[k]
+                            && first.u_arbiter.booked_last_q[k] == second.u_arbiter.booked_last_q[k]
+                            && first.u_arbiter.booked_targets_q[k] == second.u_arbiter.booked_targets_q[k]);
+  end
+
+  // grants waiting for an edge; their fields are loaded at every edge
+  assign holds[11] = first.u_arbiter.waiting_q == second.u_arbiter.waiting_q
+                     && first.u_arbiter.waiting_count_q == second.u_arbiter.waiting_count_q;
+  assign holds[12] = first.u_arbiter.waiting_index_q == second.u_arbiter.waiting_index_q
+                     && first.u_arbiter.waiting_domain_q == second.u_arbiter.waiting_domain_q
+                     && first.u_arbiter.waiting_last_q == second.u_arbiter.waiting_last_q
+                     && first.u_arbiter.waiting_targets_q == second.u_arbiter.waiting_targets_q;
+  assign holds[13] = first.u_arbiter.waiting_q == 4'b0000
+                     || first.u_arbiter.waiting_low_first_q == second.u_arbiter.waiting_low_first_q;
 
   // read in flight
-  assign holds[13] = first.flight_valid_q == second.flight_valid_q
-                     && first.flight_early_read_q == second.flight_early_read_q
-                     && first.flight_slot_a_q == second.flight_slot_a_q
-                     && first.flight_shared_q == second.flight_shared_q;
-  assign holds[14] = !first.flight_valid_q
-                     || (first.flight_slice_q == second.flight_slice_q && first.flight_index_q == second.flight_index_q
-                         && first.flight_domain_q == second.flight_domain_q
-                         && first.flight_last_q == second.flight_last_q);
-  assign holds[15] = !(first.flight_valid_q && !first.flight_slot_a_q && !first.flight_early_read_q)
-                     || first.flight_early_hit_q == second.flight_early_hit_q;
+  assign holds[14] = first.u_arbiter.flight_read_q == second.u_arbiter.flight_read_q
+                     && first.u_arbiter.flight_early_q == second.u_arbiter.flight_early_q;
+  assign holds[15] = !(first.u_arbiter.flight_read_q || first.u_arbiter.flight_early_q)
+                     || (first.u_arbiter.flight_booked_q == second.u_arbiter.flight_booked_q
+                         && first.u_arbiter.flight_slice_q == second.u_arbiter.flight_slice_q
+                         && first.u_arbiter.flight_index_q == second.u_arbiter.flight_index_q
+                         && first.u_arbiter.flight_domain_q == second.u_arbiter.flight_domain_q
+                         && first.u_arbiter.flight_last_q == second.u_arbiter.flight_last_q
+                         && first.u_arbiter.flight_targets_q == second.u_arbiter.flight_targets_q);
 
-  // an early read is never a last completion's, so its looked-up hit is never used
-  assign holds[29] = !first.flight_early_read_q || !first.flight_last_q;
+  // a booked read's hit, looked up before its edge
+  assign holds[16] = !(first.u_arbiter.flight_read_q && first.u_arbiter.flight_booked_q)
+                     || first.booked_hit_q == second.booked_hit_q;
 
-  // result registers
-  assign holds[16] = first.slot_a_valid == second.slot_a_valid;
-  assign holds[17] = !first.slot_a_valid
-                     || (first.slot_a_slice == second.slot_a_slice && first.slot_a_hit == second.slot_a_hit);
-  assign holds[18] = first.early_valid_q == second.early_valid_q;
-  assign holds[19] = !first.early_valid_q
-                     || (first.early_slice_q == second.early_slice_q && first.early_hit_q == second.early_hit_q);
-  assign holds[20] = first.early_valid == second.early_valid;
-  assign holds[21] = !first.early_valid
-                     || (first.early_slice == second.early_slice && first.early_hit == second.early_hit);
+  // pending clear
+  assign holds[17] = first.pending_q == second.pending_q;
+  assign holds[18] = !first.pending_q || first.pending_index_q == second.pending_index_q;
+
+  // an early read that served no header is neither valid in flight nor a booked read
+  assign holds[19] = !first.u_arbiter.flight_early_q || !first.u_arbiter.flight_read_q;
 
   // SRAM pins
-  assign holds[22] = first.read_valid == second.read_valid;
-  assign holds[23] = !first.read_valid || first.read_index[7:1] == second.read_index[7:1];
+  assign holds[20] = first.read_valid == second.read_valid;
+  assign holds[21] = !first.read_valid || first.read_index[7:1] == second.read_index[7:1];
+
+  // the read booked for the next edge and its hit
+  assign holds[22] = first.booked_valid == second.booked_valid;
+  assign holds[23] = !first.booked_valid
+                     || (first.booked_index == second.booked_index && first.booked_hit == second.booked_hit);
+
+  // the read in flight as it serves this cycle
+  assign holds[24] = first.flight_valid == second.flight_valid;
+  assign holds[25] = !first.flight_valid
+                     || (first.flight_slice == second.flight_slice && first.flight_index == second.flight_index
+                         && first.flight_last == second.flight_last && first.flight_late_last == second.flight_late_last
+                         && first.flight_targets == second.flight_targets);
+  assign holds[26] = !first.flight_valid || first.result_hit == second.result_hit;
+  assign holds[27] = first.consume_valid == second.consume_valid && first.pending_next == second.pending_next;
 
   // outputs
-  assign holds[24] = grant_a == grant_b;
-  assign holds[25] = flush_written_a == flush_written_b;
-  assign holds[26] = slot_b_valid_a == slot_b_valid_b;
-  assign holds[27] = !slot_b_valid_a || (slot_b_slice_a == slot_b_slice_b && slot_b_hit_a == slot_b_hit_b);
-  assign holds[28] = slot_a_valid_a == slot_a_valid_b && early_valid_a == early_valid_b
-                     && (!slot_a_valid_a || (slot_a_slice_a == slot_a_slice_b && slot_a_hit_a == slot_a_hit_b))
-                     && (!early_valid_a || (early_slice_a == early_slice_b && early_hit_a == early_hit_b));
+  assign holds[28] = grant_a == grant_b;
+  assign holds[29] = flush_written_a == flush_written_b;
+  assign holds[30] = result_valid_a == result_valid_b;
+  assign holds[31] = !result_valid_a
+                     || (result_slice_a == result_slice_b && result_targets_a == result_targets_b
+                         && result_hit_a == result_hit_b);
 
-  assign proof_holds = holds | {30{!proof_armed}};
+  assign proof_holds = holds | {32{!proof_armed}};
 
   // every invariant one edge back
   logic proof_was_ok = 1'b1;
