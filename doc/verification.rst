@@ -696,13 +696,13 @@ Twelve of the block's draws fell in the new read order and delay lines, and all 
      - Answer
    * - slice 10
      - the ID table's chip enable stuck at 1
-     - slice 10, ``id_table_always_on``
+     - as release 1.0's slice 10: ``formal/mutant_reach id_table_always_on``, refreshed for 1.1
    * - slice 23
      - the reset of the slice's free input register lost
-     - slice 21, ``free_valid_unreset``
+     - as release 1.0's slice 21: ``formal/mutant_miter free_valid_unreset``
    * - slice 98
      - bit 3 of the credit count after a take stuck at 0
-     - slice 99, ``credit_take_bit3``
+     - as release 1.0's slice 99: ``formal/mutant_reach credit_take_bit3``
    * - slice 107
      - the no-data term of the last-completion test lost, so a Successful Completion without data
        whose byte count plus lower address bits exceeds four times its Length counts as not last
@@ -712,10 +712,11 @@ Twelve of the block's draws fell in the new read order and delay lines, and all 
        testbench's completion builder zeroed Length whenever there was no data
    * - slice 109
      - the ID table's configuration read claimed in every slot
-     - slice 109, ``id_table_every_slot``
+     - as release 1.0's slice 109: ``formal/mutant_reach id_table_every_slot``, refreshed for 1.1
    * - block 14
      - bank 1's write clock inverted
-     - block 14, ``bank_write_clock_inverted``
+     - as release 1.0's block 14: ``formal/mutant_reach bank_write_clock_inverted``, ported to the
+       1.1 bank under the slice's write rule, which ``bank_write_seen_ahead`` proves
    * - block 97
      - slice 2's ``decode_tag_request`` stuck at 0 in the stage-1 outlook with stage 1 empty, so a
        completion that enters an empty stage 1 and is refused leaves without its read
@@ -730,8 +731,9 @@ Twelve of the block's draws fell in the new read order and delay lines, and all 
        ``log_wake_gate_no_clear`` not equivalent
 
 The three new survivors now have their answers, checked on copies of the RTL with the mutant put in
-by hand (the sign-off's own mutant step has not been run again with these cases). The answers of
-release 1.0 carry over where the mutant is the same, once their proofs run on the release 1.1 RTL.
+by hand. The slice's whole sign-off (``slice-final-w2``) ran its draw again with the new cases and
+caught slice 107; the block's mutant step has not been run again with them. The answers of release
+1.0 carry over where the mutant is the same, and their proofs pass on the release 1.1 RTL (Proofs).
 
 The four-state reset check cannot see a register of the error log that misses its reset: the log
 reaches only ``mgmt_rsp_data``, and only after a status read, which the check never issues. Block
@@ -876,8 +878,18 @@ Both also fail in the simulator, on the same build and on copies of the RTL with
 Proofs
 ------
 
-The proofs below were run for release 1.0 (RTL ``2702d90``), and those for release 1.1's draws
-follow in the record of its sign-off runs.
+On release 1.1 every entry of ``scripts/prove_mutants`` was run again and, where the code it
+concerns had moved, ported to the new RTL: 28 passed and 0 failed in 5,298 s (at ``a7f6a03``, whose
+RTL is that of ``b61c63e``). Nothing was retired. The main changes were these. The tag owner proof now
+follows the watched tag through the band's booked, waiting and flight records, every delay-line
+position, the pending clear and the free formed from the return lane, and runs once for each of the
+four banks and their slices (109 invariants each, 176 to 217 s a bank), with its broken variant still
+failing (10 bits not inductive). The bank domain proof was rewritten for the new bank (32 invariants).
+Block mutant 14's flag holds under the slice's rule that a bank write follows its allocation by two
+edges, which a proof on the slice shows on its own (without the rule the flag rises). Block 30's flag
+follows a copy of the delay lines and proves in about half an hour. The entries for block mutant 98
+(``log_wake_gate_always_on``, equivalent) and the read order proof (below) were added afterwards and
+run on their own. The text below describes the method and release 1.0's entries.
 A proof compares the RTL with a copy changed by the mutant, kept as a patch in ``formal/mutants/``.
 It starts from a reset at the first edge, holds ``scan_en`` low and keeps the SRAMs as boxes compared
 at their pins. Equivalence is checked first (``tools/prove_mutant``). Where it gave no answer, two
