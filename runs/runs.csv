@@ -80,3 +80,5 @@ route-window-2-slice,2026-12-22,rtr_slice,ECO after routing,0.0101,0.0,0.0105,,0
 route-window-2-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0086,0.0,0.0118,,0,41446,70fec06,RTL b61c63e on the frozen outline: route -7.0 ps at SS mended by the ECO stage; TT clock pin slew 50.3 ps; grant loop +34.3 ps; record route-window-2
 top-final-w2,2026-12-22,wivenhoe_rtr,sign-off,,,,,,,ae7083c,"whole sign-off of route-window-2 stopped after FAIL equiv: 24 registers' next states differ from the synthesized netlist; placement's setup repair had moved bank 0's domain_q[661] loads onto bank 2's domain_q[486]; record top-final-w2"
 slice-final-w2,2026-12-22,rtr_slice,sign-off,0.0117,0.0,0.0103,,0,3849,81bdaec,"whole sign-off with --record of route-window-2's slice (RTL 4463e36, flow 70fec06): SIGNOFF PASS 28 checks; IR 0.33% VDD 0.33% VSS; clock pin slew 38.2 ps; mutants 28/30 and 18/20; record slice-final-w2"
+top-check-w3,2026-12-22,wivenhoe_rtr,sign-off equiv,,,,,,,36a2701,"signoff --only equiv,slack,electrical with -skip_pin_swap at every stage: the same 24 registers differ; ECO left -22.0 ps on the grant loop; record route-window-3"
+route-window-3-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0074,0.0,0.0135,,0,41141,8ab8929,"second global placement not timing driven; -30.0 ps on global routes at placement, 356 overflow edges; ECO -4.2 to +7.4 ps at SS; TT clock pin slew 43.3 ps; record route-window-3"
