@@ -381,8 +381,8 @@ Known limits and open items
   it, slice 1 took 300 reads with no completion, handed tag 0 out again while a read still held it,
   and its free count wrapped from 256 to 468, after which ``westN_np_ready`` rose again (run
   ``mutant-106``). Under the rule, a header always finds a free tag, which is proved at the slice
-  (*Wivenhoe-RTR verification*, Tag pool). The block's half of that argument (Tag owner) was proved on
-  release 1.0 for slice 1 and bank 1.
+  (*Wivenhoe-RTR verification*, Tag pool). The block's half of that argument (Tag owner) is proved on
+  release 1.1 for all four banks and slices.
 - Reads of one tag from two slices are not ordered against each other (*Wivenhoe-RTR
   specification*, Tag path). Only a faulty completer sends completions of one tag into two slices,
   and then whichever is read first is restored and the other is unexpected.
