@@ -61,5 +61,6 @@ request to ``tag_req_grant``                    +39.7 ps        +17.2 ps
 Sign-off's checks of equivalence, slack and electrical rules on this layout passed (run
 ``top-check-w4``, ``signoff run --only equiv,slack,electrical,clocks``): the routed netlist equals
 the synthesized one (6 of 6 items), setup keeps +5.0 ps at SS (``rst_n`` into slice 0) and hold
-+12.9 ps at FF, and 13 of 13 electrical items passed. The whole sign-off of the block on this layout
++12.9 ps at FF, 13 of 13 electrical items and 10 of 10 clock items passed (clock pin slew 42.3 ps at
+TT, port registers within 7.3 ps of the mean arrival). The whole sign-off of the block on this layout
 is still to be run.
