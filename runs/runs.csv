@@ -84,3 +84,4 @@ top-check-w3,2026-12-22,wivenhoe_rtr,sign-off equiv,,,,,,,36a2701,"signoff --onl
 route-window-3-top,2026-12-22,wivenhoe_rtr,ECO after routing,0.0074,0.0,0.0135,,0,41141,8ab8929,"second global placement not timing driven; -30.0 ps on global routes at placement, 356 overflow edges; ECO -4.2 to +7.4 ps at SS; TT clock pin slew 43.3 ps; record route-window-3"
 top-check-w4,2026-12-22,wivenhoe_rtr,sign-off checks,0.0050,0.0,0.0129,,,,8ab8929,"signoff run --only equiv,slack,electrical,clocks on route-window-3: equiv 6 of 6 (the fault is gone), slack 36 of 36 (setup +5.0 ps rst_n into slice 0, hold +12.9 ps at FF), electrical 13 of 13, clocks 10 of 10 (clock pin slew 42.3 ps at TT, port skew 7.3 ps); record route-window-3"
 own-checks-w1,2026-12-22,both,own checks,0.0027,0.0,0.0103,,,,8ab8929,"flat timing (setup +2.7 ps SS, hold +10.3 ps FF), port skew 15.4 ps, SLVT 13.7%, sensor surroundings: all pass on slice-final-w2 and top-check-w4; IR sum not run; record own-checks-w1"
+scan-final-w1,2026-12-22,both,scan flush,,,,,,,8ab8929,"make check-scan-final on route-window-2's slice and route-window-3's block: slice 8 chains of 5264 flops and block 36 chains of 27503 flops flushed; make check-four-state passes"
