@@ -140,14 +140,14 @@ Reset
 ``rst_n`` is synchronous and active low, so the chip must synchronize its reset to ``clk`` before it
 reaches the block. It has a budget of 455 ps outside. Reset takes effect at every rising edge at which
 ``rst_n`` is sampled 0, and it drops every header in flight without a decision. The outputs do the
-following while ``rst_n`` is 0.
+following after every edge that samples ``rst_n`` = 0.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 50
 
    * - Output
-     - While ``rst_n`` is 0
+     - After every edge that samples ``rst_n`` = 0
    * - ``westN_ready``, ``westN_np_ready``, ``mgmt_ready``
      - 0, so no header or command beat moves
    * - ``eastN_valid``, ``mgmt_rsp_valid``
@@ -158,6 +158,11 @@ following while ``rst_n`` is 0.
      - keeps following the sensor, since its synchronizer has no reset
    * - data outputs (``eastN_decision``, ``mgmt_rsp_data``)
      - not defined, since their valid is 0
+
+The ready and valid outputs come from registers, so at the first edge that samples ``rst_n`` = 0 a
+header or command beat can still be taken, and is then dropped with the rest in flight, and a
+decision or response beat can still leave. A response that the reset cuts ends without its last
+beat.
 
 ``westN_ready`` and ``mgmt_ready`` rise in the cycle after the first edge at which ``rst_n`` is
 sampled 1 (edge R). ``westN_np_ready`` stays 0 for the quiet time, 512 cycles after R unless
@@ -257,12 +262,12 @@ The sensor's codes leave on the north edge as ``sensor_code``, ``sensor_valid`` 
 Ingress cluster
 ===============
 
-The ingress cluster must keep posted requests, non-posted requests and completions in separate
-queues, and may offer a non-posted request (MRd, MRdLk, IO, AtomicOp, configuration) on ``westN``
-only while ``westN_np_ready`` is 1. Posted requests and completions may be offered at any time, so
-completions that free tags are never stuck behind waiting reads. Once offered, a header stays on
-``westN_header`` with ``westN_valid`` high until it moves. A header carries its domain and source
-port and its SEC-DED check bits, computed as the interface specifies.
+The ingress cluster must keep posted requests, non-posted requests and completions in separate queues,
+and may offer a non-posted request (MRd, MRdLk, IO, AtomicOp, configuration) on ``westN`` only in a
+cycle in which ``westN_ready`` and ``westN_np_ready`` are both 1. Posted requests and completions may
+be offered at any time, so completions that free tags are never stuck behind waiting reads. Once
+offered, a header stays on ``westN_header`` with ``westN_valid`` high until it moves. A header carries
+its domain and source port and its SEC-DED check bits, computed as the interface specifies.
 
 Fabric scheduler
 ================

@@ -557,7 +557,9 @@ is sent after all four copies have changed.
      - bus and device of the domain's proxy requester IDs
 
 Registers without a reset value hold unknown data after power-up and are not changed by a reset.
-Software writes them before it enables the domain.
+Software writes them before it enables the domain. It changes a domain's proxy_bus, proxy_dev or
+enable only while no proxy request into that domain is outstanding, because the completions of such
+requests would no longer match and their tags would stay busy until a flush.
 
 Routing
 =======
@@ -635,6 +637,9 @@ Every header goes through these checks in order, and the first that fails gives 
 3. The type. An unknown type gives UNSUPPORTED.
 4. The routing checks of the type, below, in their listed order.
 
+A header that fails one of the first three checks is served by no tag bank read and changes no valid
+bit.
+
 Address routing
 ---------------
 
@@ -700,7 +705,8 @@ tag entry's parity is good. It then leaves with:
 * destination = entry [5:2], the original source port.
 
 A proxy completion that fails only the parity gives TAG_PARITY. Any other failure gives UNEXPECTED.
-Neither frees a tag.
+Neither frees a tag. A proxy completion with T9 or T8 set is served by no bank read and changes no
+valid bit.
 
 A completion is the last of its request when its status is not 000, or it carries no data
 (Fmt[1] = 0), or byte count (0 means 4096) plus lower address[1:0] is at most 4 × Length (0 means
@@ -779,8 +785,10 @@ Each slice keeps its own log, read with management opcode 0x0A.
   the last clear, held until the next clear. The syndrome is that of the table entry for ADDR_ECC and
   ID_ECC, and that of the header for every other code (0 when the header had no error).
 * Next-error mask: bit n is set by every error decision of code n while the first error is held.
+  The first error does not set its own bit.
 * Correctable count: 16 bits, saturating, plus one for every corrected header and every corrected
-  table entry that routes a header.
+  table entry read for a header that passed the header, domain, type and window checks, whatever
+  the header's later checks give (INVALID, MASK, LIMIT or CROSS, for example).
 
 Flow control
 ============
@@ -792,10 +800,10 @@ West
 holds when no output credit is free, when a configuration operation owns the cycle, or when a tag bank
 read was refused. It never holds for a tag.
 
-The ingress cluster offers a non-posted request (MRd, MRdLk, IO, AtomicOp, configuration) only while
-``westN_np_ready`` is 1 at that edge. Posted requests and completions may be offered whatever
-``westN_np_ready`` is. ``westN_np_ready`` is a register, set to 1 when all of these hold after the
-cycle's changes:
+The ingress cluster offers a non-posted request (MRd, MRdLk, IO, AtomicOp, configuration) only in a
+cycle in which ``westN_ready`` and ``westN_np_ready`` are both 1. Posted requests and completions may
+be offered whatever ``westN_np_ready`` is. ``westN_np_ready`` is a register, set to 1 when all of
+these hold after the cycle's changes:
 
 * the quiet timer has expired,
 * ``eastN_np_space`` is 1,
@@ -811,7 +819,8 @@ A decision stays on ``eastN_decision`` with ``eastN_valid`` high until the sched
 Decisions of one slice leave in the order their headers were accepted. A header accepted at edge a
 that nothing holds is in the east port register at edge a + 8 and can move at edge a + 9. Every cycle
 that its slice's front holds it adds one to that. With ``eastN_ready`` held at 1 a slice delivers one
-decision per cycle.
+decision per cycle, less one cycle for each bank refusal and each table write or read and the cycles
+of each domain register write's drain (section Slice ports).
 
 The scheduler must keep these rules.
 
@@ -825,8 +834,11 @@ Tags
 
 Each slice owns TAGS proxy tags (256 in ``rtr_pkg``, 128 to 256 allowed). A non-posted header takes
 a credit from the free-tag count as it leaves stage 0, and the allocator picks the tag at cycle 2 from
-the free bitmap, searching round-robin from the tag after the last one it allocated. A tag is released
-at edge 5 of its header if the header does not leave as a cross-domain proxy request.
+the free bitmap, searching round-robin from the tag after the last one it allocated, and from tag 0
+after reset. A tag is released at edge 5 of its header if the header does not leave as a
+cross-domain proxy request. So a non-posted header of a disabled domain takes a credit and a tag and
+releases the tag at edge 5. A header with an uncorrectable error is not taken as non-posted and takes
+no credit.
 
 A last completion that finds its entry clears the valid bit at the edge after its bank read, which is
 one of edges 2 to 6 of the completion. An expected last completion also frees its tag. The band forms
@@ -992,9 +1004,10 @@ Responses
 ---------
 
 Every command gets a two-beat response. Beat 0 is {opcode[7:0], status[7:0], 48'b0}. Beat 1 carries
-the read data, or 0 for a write, with ``mgmt_rsp_last`` set. Commands are answered one at a time, in
-order. ``mgmt_ready`` is 0 from the command's last beat until the second response beat has moved. The
-response of a write is sent after the write has landed in every slice.
+the read data, or 0 for a write, with ``mgmt_rsp_last`` set. Beat 1 of a command that does not answer
+OK is not defined. Commands are answered one at a time, in order. ``mgmt_ready`` is 0 from the
+command's last beat until the second response beat has moved. The response of a write is sent after
+the write has landed in every slice.
 
 .. list-table:: Status
    :header-rows: 1
@@ -1040,11 +1053,12 @@ the edge that takes the first command's last beat and B the edge that takes the 
    completion that reads the bank at or after that edge is unexpected until the tag is written
    again. The owner's allocator arms the tag at edge A + 3. The command answers without waiting for
    the slices, and the flush is now pending.
-2. The same command again ends the pending flush. It must come late enough. A second command whose
-   last beat is taken fewer than flush_delay cycles, or fewer than 8 cycles, after edge A answers
-   NOT_READY and changes nothing, and the flush stays pending. Otherwise the owner frees the tag into
-   its bitmap at edge B + 3, before the response, unless the flush was cancelled. A cancelled flush
-   answers CANCELLED and frees nothing.
+2. The same command again ends the pending flush. It names the same slice and index, and its domain
+   and select fields are ignored. It must come late enough, by the flush delay in force when it is
+   taken. A second command whose last beat is taken fewer than flush_delay cycles, or fewer than 8
+   cycles, after edge A answers NOT_READY and changes nothing, and the flush stays pending. Otherwise
+   the owner frees the tag into its bitmap at edge B + 3, before the response, unless the flush was
+   cancelled. A cancelled flush answers CANCELLED and frees nothing.
 
 While a flush is pending, a flush command for any other tag answers BUSY, also after a cancel.
 
@@ -1078,11 +1092,14 @@ Sensor
 While enabled, the sequencer starts a conversion every ``interval`` cycles, never while one is in
 progress. When the sensor reports done, ``sensor_code`` takes the code, ``sensor_valid`` pulses for
 one cycle, and ``sensor_alarm`` becomes (code ≥ threshold). All three are registers and hold between
-conversions. A done that no start of the sequencer asked for is ignored. After reset the sequencer
-runs the sensor's clock for 32 cycles before its first start, so that a conversion left over from
-power-up ends unseen, and the first ``sensor_valid`` comes at the earliest in the cycle after edge
-R + 58 (R as in section Reset). ``east_thermal_trip`` follows the sensor's asynchronous trip through
-three register stages that have no reset, so it is valid in reset too.
+conversions. A done that no start of the sequencer asked for is ignored. An interval shorter than a
+conversion, 0 included, starts each conversion as soon as the one before has finished. After reset the
+sequencer runs the sensor's clock for 32 cycles before its first start, so that a conversion left over
+from power-up ends unseen. The first conversion starts interval cycles after R (R as in section
+Reset), and not before those 32 cycles have ended, so the first ``sensor_valid`` comes in the cycle
+after edge R + 1049 with the reset interval of 1024, and after edge R + 58 at the earliest.
+``east_thermal_trip`` follows the sensor's asynchronous trip through three register stages that have
+no reset, so it is valid in reset too.
 
 Reset
 =====
@@ -1092,7 +1109,7 @@ Reset
    :widths: 40 60
 
    * - Output
-     - While ``rst_n`` is 0
+     - After every edge that samples ``rst_n`` = 0
    * - ``westN_ready``, ``westN_np_ready``, ``mgmt_ready``
      - 0
    * - ``eastN_valid``, ``mgmt_rsp_valid``
@@ -1101,6 +1118,11 @@ Reset
      - 0
    * - ``east_thermal_trip``
      - the synchronized trip, not reset
+
+These outputs come from registers, so at the first edge that samples ``rst_n`` = 0 a header or
+command beat can still be taken, and is then dropped with the other headers and packets in flight,
+and a decision or response beat can still leave. A response that the reset cuts ends without its
+last beat.
 
 Let R be the first rising edge at which ``rst_n`` is sampled 1. ``westN_ready`` and ``mgmt_ready`` are
 1 in the cycle after R, so a header or a command beat can move at edge R + 1. ``westN_np_ready`` stays 0
@@ -1135,20 +1157,23 @@ Domain register write and headers
    The port-level bounds are those of a table write.
 
 Two or more completions for one bank
-   A bank reads once per edge. A completion can be read at any edge from 1 to 5 of its header: at
-   edge 1 by an early read while it waits in the west port register, when no read that is due needs
-   that edge, and otherwise at an edge from 2 to 5 that the bank books for it, earliest deadline
-   first (*Wivenhoe-RTR specification*, section Tag path). A request is granted when its usable
-   edges exceed the grants of the previous cycle that still wait plus its rank among this cycle's
-   requests of the bank: requests refused in the previous cycle first, then a rotating order. A
-   request that is not granted holds its slice's front for that cycle and asks again. No entry is
-   lost or swapped, and each slice keeps its order. A request shares a read that is due for the same
-   slice, index and domain unless a last completion has joined that read, and is not refused. All
-   sharers get the entry as it stands at that read's edge, so a last sharer's clear comes after every
-   hit of that read. A request whose index equals that of a due read of its own slice that it cannot
-   share is refused until that read has been made, so the reads of one tag from one slice come in
-   the order in which their headers were granted. Reads of one tag from two slices are not ordered
-   against each other.
+   A bank reads once per edge. A completion can be read at any edge from 1 to 5 of its header: at edge
+   1 by an early read while it waits in the west port register, when no due read, and no request of
+   this cycle (also one that shares a read or is refused), can use that edge, and otherwise at an edge
+   from 2 to 5 that the bank books for it, earliest deadline first (*Wivenhoe-RTR specification*,
+   section Tag path). A request is granted when its usable edges exceed the grants of the previous
+   cycle that still wait plus its rank among this cycle's requests of the bank: requests refused in
+   the previous cycle first, then the others. Within each group the order starts at slice
+   (k + 1) mod 4 in the cycle after edge R + k (R as in section Reset) and goes up in slice number,
+   and the early reads of a bank are taken in the same rotation. A request that is not granted holds
+   its slice's front for that cycle and asks again. No entry is lost or swapped, and each slice keeps
+   its order. A request shares a read of the same slice, index and domain that is due or was made at
+   the last edge, unless a last completion has joined that read, and is not refused. All sharers get
+   the entry as it stands at that read's edge, so a last sharer's clear comes after every hit of that
+   read. A request whose index equals that of a due read of its own slice that it cannot share is
+   refused until that read has been made, so the reads of one tag from one slice come in the order in
+   which their headers were granted. Reads of one tag from two slices are not ordered against each
+   other.
 
 Bank read and write of one word
    The band learns every bank write five edges before it can land, from the owner's
@@ -1192,11 +1217,12 @@ Flush and the tag's own last completion
      clear, the first step clears that request's valid bit. Its completion, if it reads the bank
      before the tag is written again, is unexpected, goes poisoned to error_port[d] and frees
      nothing, and the second step returns the tag to the pool.
-   * If the tag is given to a new request whose bank write lands at or after the first step's
-     clear, the write cancels the flush. The second step answers CANCELLED and the request keeps its
-     tag.
-   * If the new request's write lands only after the second command has been taken, the second step
-     frees the tag while the request holds it (section Tag flush gives the edges).
+   * If the tag is handed out to a new request before the edge at which the second step's free
+     lands, and that request's bank write lands at or after the first step's clear, the allocation or
+     the write cancels the flush. The second step answers CANCELLED and the request keeps its tag.
+   * If the tag is handed out to a new request at the edge at which the second step's free lands,
+     the allocation wins in the bitmap. The request keeps its tag and the second step answers OK
+     (section Tag flush gives the edges).
 
    Software must therefore still flush only tags whose requests are older than its completion
    time-out. CANCELLED tells it that the tag came back without the flush.
@@ -1230,7 +1256,9 @@ Verification notes
 * Latency is counted from the edge at which a header moves on ``westN`` to the edge at which its
   decision is loaded into the east port register (``eastN_valid`` rises), and is 8 for a header that
   meets no hold. Throughput is decisions per second on one ``eastN`` with ``eastN_ready`` held at 1,
-  at least 1,100 M per slice.
+  at least 1,100 M per slice in the workload run of the *Wivenhoe-RTR verification* plan (sections
+  "Traffic and the device model" and "Runs"). Each bank refusal and each table write or read costs
+  its slice one cycle, and a domain register write costs the cycles of its drain.
 * A header error is injected through the check bits of ``westN_header``. At the top level, table and
   tag entry errors can be injected only into the SRAM models, because the configuration unit computes
   the check bits. At the slice level, ``cfg_op`` 1 and 2 write raw words with any check bits, and

@@ -190,14 +190,16 @@ Grant
    (including the one that takes edge c + 1 in this cycle) plus its rank, the number of this cycle's
    requests of the same bank ahead of it in the arbiter's order. A request ahead counts even when it
    shares a read or is refused, which keeps the compares of those rules out of the grant loop. The
-   order puts requests refused in the previous cycle first, the rest in an order that rotates every
-   cycle. A request served by its early read is not a request here. The reads granted in cycle
-   c − 1 keep the rank that they were granted with, and take edge c + 1 and then the earliest usable
-   edges of c + 2 and c + 3 in that rank. Every read that is granted this way is served by its
-   deadline (Hall's condition, since each read's usable edges exceed the reads placed ahead of it).
-   This cycle's requests take edge c + 1 in their order before their grant is known, which keeps the
-   count off the read address. A request that takes it and is then refused leaves the edge unused,
-   which the requests behind it have allowed for, since it counts in their rank.
+   order puts requests refused in the previous cycle first and the rest after them. Within each group
+   it starts at slice (k + 1) mod 4 in the cycle after edge R + k, where R is the first edge that
+   samples ``rst_n`` = 1, and goes up in slice number. A request served by its early read is not a
+   request here. The reads granted in cycle c − 1 keep the rank that they were granted with, and take
+   edge c + 1 and then the earliest usable edges of c + 2 and c + 3 in that rank. Every read that is
+   granted this way is served by its deadline (Hall's condition, since each read's usable edges exceed
+   the reads placed ahead of it). This cycle's requests take edge c + 1 in their order before their
+   grant is known, which keeps the count off the read address. A request that takes it and is then
+   refused leaves the edge unused, which the requests behind it have allowed for, since it counts in
+   their rank.
 
 Writes seen ahead
    The owner sends the index that its allocator handed out from the stage-3 register
@@ -209,12 +211,13 @@ Writes seen ahead
 
 Sharing a read
    Split completions of one read arrive back to back on one slice and all read the same entry. A
-   request shares a read that is already due (the read made at edge c for a granted request, a booked
-   read, or a read granted in cycle c − 1) when it comes from the same slice with the same index and
-   domain, and no last completion made or joined that read. An early read is never shared, because it
-   may serve nothing. The sharer needs no edge of its own and is granted at once. A last completion
-   may join, and then no later header shares that read, so that a duplicate last completion behind it
-   reads the bank at a later edge and finds the valid bit clear.
+   request shares a read (the read made at edge c for a granted request, a booked read, or a read
+   granted in cycle c − 1) when it comes from the same slice with the same index and domain, and no
+   last completion made or joined that read. The read made at edge c can be shared but is no longer a
+   due read. An early read is never shared, because it may serve nothing. The sharer needs no edge of
+   its own and is granted at once. A last completion may join, and then no later header shares that
+   read, so that a duplicate last completion behind it reads the bank at a later edge and finds the
+   valid bit clear.
 
 Order of reads of one tag
    A request whose index equals that of a read still due from its own slice that it cannot share
@@ -228,13 +231,15 @@ Early read
    A bank also reads early for headers still in a slice's west port register. A header whose raw Fmt
    and Type say completion, whose tag bits 9 and 8 are clear and whose raw requester bus equals the
    proxy bus of any enabled domain sends {owner, index, domain} from its raw fields (``tag_early_*``),
-   registered with the header. The bank grants one such request, in a rotating order, at edge c + 1
-   when no read that is due can use that edge, no read of the same index is due from the same slice
-   and no write lands on the word. The read is speculative. It serves the header only if the header enters stage 1 at that
-   edge as a tag request that needed no correction, which the slice flags on ``tag_req_early``. A
-   served request needs no edge and is granted at once. A read that serves nothing returns nothing
-   and clears nothing. The bus test keeps an ID-routed completion from taking the edge that a proxy
-   completion behind it needs.
+   registered with the header. The bank grants one such request at edge c + 1 when no due read, and no
+   request of this cycle (also one that shares a read or is refused), can use that edge, no due read
+   or request of this cycle with the same index comes from the same slice, and no write lands on the
+   word. The early requests are taken in the rotation of the grant order, without its refused group.
+   The read is speculative. It serves the header only if the header enters stage 1 at that edge as a
+   tag request that needed no correction, which the slice flags on ``tag_req_early``. A served request
+   needs no edge and is granted at once. A read that serves nothing returns nothing and clears
+   nothing. The bus test keeps an ID-routed completion from taking the edge that a proxy completion
+   behind it needs.
 
 Over seeds 1 to 16 of the workload run every slice makes 6,000 decisions in the 6,000-cycle window,
 so no cycle is lost (release 1.0 lost 10, two of them at seed 1, because a read had to come at edge 1,
@@ -295,11 +300,11 @@ Non-posted admission
 ====================
 
 The ingress cluster keeps posted requests, non-posted requests and completions in separate queues, as
-PCIe requires, and offers a non-posted request only while ``westN_np_ready`` is high. Posted requests
-and completions always pass. Completions can then free tags while reads wait, and posted writes are
-never stuck behind reads. This follows the convention of *TwinCastle: A Multi-processor North Bridge
-Server Chipset* (section "I/O Performance"), where non-posted requests do not block the head of the
-line.
+PCIe requires, and offers a non-posted request only in a cycle in which ``westN_ready`` and
+``westN_np_ready`` are both high. Posted requests and completions always pass. Completions can then
+free tags while reads wait, and posted writes are never stuck behind reads. This follows the
+convention of *TwinCastle: A Multi-processor North Bridge Server Chipset* (section "I/O Performance"),
+where non-posted requests do not block the head of the line.
 
 ``westN_np_ready`` is a register. It is high when the quiet timer has expired, ``eastN_np_space`` is
 high and the free-tag counter, after this cycle's changes, is at least NP_MARGIN. NP_MARGIN counts
@@ -474,9 +479,9 @@ East backpressure
    order is kept.
 
 Bank conflicts
-   Up to four completions can ask one bank in a cycle. Two are served, the others hold their fronts
-   for a cycle and go first in the next one. Each refusal adds one cycle to that header and the ones
-   behind it in its slice.
+   Up to four completions can ask one bank in a cycle. The grant rule (section Tag path) decides how
+   many are served, and the others hold their fronts for a cycle and go first in the next one. Each
+   refusal adds one cycle to that header and the ones behind it in its slice.
 
 Late completions
    A completion that finds its valid bit clear, its index at or above TAGS, a different stored domain
@@ -548,13 +553,17 @@ The block has one clock domain, ``clk``, and ``rst_n`` resets all of it at once.
 domain, also in mid-traffic, does the following.
 
 * Every header in the skid buffers, the pipeline and the output queues is dropped without a decision.
-  No port accepts a transfer while ``rst_n`` is low, and no decision is offered.
+  After every edge that samples ``rst_n`` = 0 no port accepts a transfer and no decision or response
+  is offered. These ready and valid outputs come from registers, so at the first such edge a header
+  or command beat can still be taken, and is then dropped with the rest in flight, and a decision or
+  response beat can still leave.
 * Every tag returns to the pool and every valid bit clears, so a completion of a request from before
   the reset is unexpected. The quiet timer starts and holds ``westN_np_ready`` low.
 * Every domain is disabled, and its upstream and error ports read 0. The other domain registers and
   the table SRAMs keep whatever they hold, which after power-up is unknown, so software writes them
   before it enables a domain.
-* A management packet in progress is dropped without a response, and a pending flush is forgotten.
+* A management packet in progress is dropped without a response, a response that the reset cuts ends
+  without its last beat, and a pending flush is forgotten.
 * The error logs and counters clear, and the control and sensor registers take their reset values.
 * A sensor conversion in progress is not waited for, and its ``done`` is ignored.
 

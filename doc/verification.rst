@@ -448,16 +448,15 @@ series. The first step answers without waiting for the slices, so the port still
 Early bank reads
 ----------------
 
-A bank also reads early for a header still in a slice's west port register. The header's raw bits
-must say completion with T9 and T8 clear, and its raw requester bus must equal the proxy bus of an
-enabled domain. The bank and index are those that its raw fields name. The read comes at the edge
-that takes the header into stage 1 (its edge 1). A bank grants one early read per edge, in a rotating
-order, and only at an edge that no due read can use, while no read of the same index is due from
-that slice and no write lands on the word. The read serves the header only if the header enters
-stage 1 at that edge as a tag request that needed no correction, and a read that serves nothing
-changes nothing. A served request needs no edge of its own and sees the bank as it stands after its
-edge 1, and the clear of a served last completion applies to every later read. So a lone completion
-is read at its edge 1.
+A bank also reads early for a header still in a slice's west port register. The header's raw bits must
+say completion with T9 and T8 clear, and its raw requester bus must equal the proxy bus of an enabled
+domain. The bank and index are those that its raw fields name. The read comes at the edge that takes
+the header into stage 1 (its edge 1). A bank grants one early read per edge, by the rule of the
+*Wivenhoe-RTR specification* (section Tag path, "Early read"), only at an edge that no due read and no
+request of that cycle can use. The read serves the header only if the header enters stage 1 at that
+edge as a tag request that needed no correction, and a read that serves nothing changes nothing. A
+served request needs no edge of its own and sees the bank as it stands after its edge 1, and the clear
+of a served last completion applies to every later read. So a lone completion is read at its edge 1.
 
 The ``banks`` run plays these cases from one edge, with the held reads' tags chosen by the run and the
 scoreboard checking every restored ID, tag and port. Every header must be taken at its planned edge.
@@ -557,8 +556,8 @@ Checks in every run
 * No decision reaches the east register earlier than eight edges after its header was taken.
 * A valid on the east port or the management response port is never dropped, and its data never
   changes, before the transfer.
-* While ``rst_n`` is low every ready, valid and sensor output is 0. In the first cycle after reset
-  ``westN_ready`` and ``mgmt_ready`` are 1.
+* After every edge that samples ``rst_n`` low, every ready, valid and sensor output is 0. In the first
+  cycle after reset ``westN_ready`` and ``mgmt_ready`` are 1.
 * ``westN_np_ready`` stays 0 for 512 cycles after reset and is 1 within five edges after that (while
   ``np_space`` is high and tags are free). It is 0 in the cycle after ``np_space`` was sampled low.
 * ``mgmt_ready`` is 0 while a command is pending. Every response has two beats, the opcode and zeros
