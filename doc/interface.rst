@@ -1167,13 +1167,13 @@ Two or more completions for one bank
    (k + 1) mod 4 in the cycle after edge R + k (R as in section Reset) and goes up in slice number,
    and the early reads of a bank are taken in the same rotation. A request that is not granted holds
    its slice's front for that cycle and asks again. No entry is lost or swapped, and each slice keeps
-   its order. A request shares a read of the same slice, index and domain that is due or was made at
-   the last edge, unless a last completion has joined that read, and is not refused. All sharers get
-   the entry as it stands at that read's edge, so a last sharer's clear comes after every hit of that
-   read. A request whose index equals that of a due read of its own slice that it cannot share is
-   refused until that read has been made, so the reads of one tag from one slice come in the order in
-   which their headers were granted. Reads of one tag from two slices are not ordered against each
-   other.
+   its order. A request shares a read of the same slice, index and domain that is due, or was made at
+   the last edge for a granted request (an early read is never shared), unless a last completion has
+   joined that read, and is not refused. All sharers get the entry as it stands at that read's edge,
+   so a last sharer's clear comes after every hit of that read. A request whose index equals that of a
+   due read of its own slice that it cannot share is refused until that read has been made, so the
+   reads of one tag from one slice come in the order in which their headers were granted. Reads of one
+   tag from two slices are not ordered against each other.
 
 Bank read and write of one word
    The band learns every bank write five edges before it can land, from the owner's
@@ -1257,8 +1257,9 @@ Verification notes
   decision is loaded into the east port register (``eastN_valid`` rises), and is 8 for a header that
   meets no hold. Throughput is decisions per second on one ``eastN`` with ``eastN_ready`` held at 1,
   at least 1,100 M per slice in the workload run of the *Wivenhoe-RTR verification* plan (sections
-  "Traffic and the device model" and "Runs"). Each bank refusal and each table write or read costs
-  its slice one cycle, and a domain register write costs the cycles of its drain.
+  "Traffic and the device model" and "Runs"). Each bank refusal costs its slice one cycle, each table
+  write or read, of whichever copy, costs every slice one cycle, and a domain register write costs
+  the cycles of its drain.
 * A header error is injected through the check bits of ``westN_header``. At the top level, table and
   tag entry errors can be injected only into the SRAM models, because the configuration unit computes
   the check bits. At the slice level, ``cfg_op`` 1 and 2 write raw words with any check bits, and
